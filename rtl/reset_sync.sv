@@ -1,0 +1,19 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_sync
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= 1'b1;
+      rst_sync <= 1'b1;
+    end else begin
+      first_stage <= 1'b0;
+      rst_sync <= first_stage;
+    end
+  end
+
+endmodule
