@@ -1,0 +1,264 @@
+import random
+
+from taveta_model import (ADDR_FORGET, ADDR_LOADING, ADDR_SCALE, KIND_COLUMN, KIND_CONFIG,
+                          KIND_RESIDUAL, KIND_VECTOR, Block, accumulate, config_beat, cov_update,
+                          factorize, identity_word, input_beat, make_tag, pack_output,
+                          run_sums_to_S, unpack_output, whiten)
+
+
+def random_samples(generator, bound=2048):
+    return [(generator.randrange(-bound, bound), generator.randrange(-bound, bound))
+            for _ in range(4)]
+
+
+def residual_run(group, residuals, flag=1, last=1):
+    beats = []
+    for n, r in enumerate(residuals):
+        beats.append(input_beat(KIND_RESIDUAL, r, rb=min(2 * group + n % 2, 272),
+                                flag=flag if n == 0 else 0,
+                                last=last if n == len(residuals) - 1 else 0))
+    return beats
+
+
+def expected_estimate(runs, k=4, m=5):
+    R, valid, fresh = [0] * 16, 0, 0
+    for residuals, flag in runs:
+        sums = [0] * 16
+        for r in residuals:
+            accumulate(sums, r)
+        R, valid, fresh = cov_update(R, run_sums_to_S(sums, m), valid, fresh, flag, k)
+    return R
+
+
+def test_vector_before_any_refresh_uses_identity():
+    generator = random.Random(41)
+    y = random_samples(generator)
+    beat = input_beat(KIND_VECTOR, y, rb=17, subcarrier=3, free=0x1ABC, last=1)
+    [(tdata, tuser, tlast)] = Block().run([beat])
+    samples, t_exp, tag = unpack_output(tdata, tuser)
+    assert samples == y
+    assert t_exp == 0
+    assert tag == make_tag(KIND_VECTOR, rb=17, subcarrier=3, free=0x1ABC)
+    assert tlast == 1
+
+
+def test_output_beat_layout():
+    samples = [(1, -1), (-32767, 32767), (2, 3), (-4, 5)]
+    tdata, tuser = pack_output(samples, -1, 0xDEADBEEF)
+    assert tdata & 0xFFFF == 1
+    assert (tdata >> 16) & 0xFFFF == 0xFFFF
+    assert (tdata >> 32) & 0xFFFF == 0x8001
+    assert tuser == 0xDEADBEEF << 8 | 0xFF
+    assert unpack_output(tdata, tuser) == (samples, -1, 0xDEADBEEF)
+
+
+def test_input_beat_layout():
+    tdata, _ = input_beat(KIND_COLUMN, [(-1, 1), (0, 0), (0, 0), (2047, -2048)], rb=272,
+                          column=3, subcarrier=11, flag=1, free=0x1FFF)
+    assert tdata >> 125 == KIND_COLUMN
+    assert (tdata >> 116) & 0x1FF == 272
+    assert (tdata >> 114) & 3 == 3
+    assert (tdata >> 110) & 0xF == 11
+    assert (tdata >> 109) & 1 == 1
+    assert (tdata >> 96) & 0x1FFF == 0x1FFF
+    assert tdata & 0xFFFFFF == 0x001FFF
+    assert (tdata >> 72) & 0xFFFFFF == 0x8007FF
+
+
+def test_vector_sees_the_refresh_of_the_run_before_it():
+    generator = random.Random(42)
+    residuals = [random_samples(generator, 400) for _ in range(24)]
+    y = random_samples(generator)
+    block = Block()
+    outputs = block.run(residual_run(3, residuals, last=0) + [input_beat(KIND_VECTOR, y, rb=7)])
+    word = factorize(expected_estimate([(residuals, 1)]), 16)
+    assert len(outputs) == 1
+    assert unpack_output(outputs[0][0], outputs[0][1])[:2] == whiten(y, word)
+
+
+def test_other_groups_keep_identity():
+    generator = random.Random(43)
+    block = Block()
+    block.run(residual_run(3, [random_samples(generator, 400) for _ in range(24)]))
+    y = random_samples(generator)
+    [(tdata, tuser, _)] = block.run([input_beat(KIND_COLUMN, y, rb=8, column=2)])
+    assert unpack_output(tdata, tuser)[:2] == (y, 0)
+
+
+def test_run_ends_at_another_group_and_at_tlast():
+    generator = random.Random(44)
+    first = [random_samples(generator, 400) for _ in range(6)]
+    second = [random_samples(generator, 400) for _ in range(6)]
+    block = Block()
+    block.run(residual_run(0, first, last=0) + residual_run(1, second, last=1))
+    assert block.refresh_count == 2
+    assert block.estimate[0] == expected_estimate([(first, 1)])
+    assert block.estimate[1] == expected_estimate([(second, 1)])
+    assert block.run_group is None
+
+
+def test_split_run_gives_two_updates():
+    generator = random.Random(45)
+    residuals = [random_samples(generator, 400) for _ in range(24)]
+    block = Block()
+    block.run(residual_run(4, residuals[:10], flag=1, last=1)
+              + residual_run(4, residuals[10:], flag=0, last=1))
+    assert block.refresh_count == 2
+    assert block.estimate[4] == expected_estimate([(residuals[:10], 1), (residuals[10:], 0)])
+
+
+def test_missing_tlast_joins_runs_of_one_group():
+    generator = random.Random(46)
+    first = [random_samples(generator, 400) for _ in range(8)]
+    second = [random_samples(generator, 400) for _ in range(8)]
+    block = Block()
+    block.run(residual_run(5, first, flag=1, last=0))
+    assert block.refresh_count == 0
+    block.run(residual_run(5, second, flag=1, last=1))
+    assert block.refresh_count == 1
+    assert block.estimate[5] == expected_estimate([(first + second, 1)])
+
+
+def test_missing_tlast_closes_at_the_next_beat():
+    generator = random.Random(47)
+    residuals = [random_samples(generator, 400) for _ in range(8)]
+    block = Block()
+    block.run(residual_run(136, residuals, last=0))
+    assert block.valid[136] == 0
+    block.run([config_beat(0x55, 0)])
+    assert block.valid[136] == 1
+    assert block.estimate[136] == expected_estimate([(residuals, 1)], m=4)
+
+
+def test_discarded_beats_have_no_effect():
+    generator = random.Random(48)
+    residuals = [random_samples(generator, 400) for _ in range(8)]
+    discarded = [
+        (input_beat(4, random_samples(generator), rb=10)[0], 1),
+        (input_beat(7, random_samples(generator), rb=10)[0], 1),
+        (input_beat(KIND_RESIDUAL, random_samples(generator), rb=273)[0], 1),
+        (input_beat(KIND_VECTOR, random_samples(generator), rb=511)[0], 1),
+        (input_beat(KIND_COLUMN, random_samples(generator), rb=300)[0], 1),
+        ((5 << 125) | (ADDR_FORGET << 96) | 1, 1),
+    ]
+    block = Block()
+    outputs = block.run(residual_run(5, residuals[:4], last=0) + discarded
+                        + residual_run(5, residuals[4:], flag=0, last=1))
+    assert outputs == []
+    assert block.refresh_count == 1
+    assert block.forget == 4
+    assert block.estimate[5] == expected_estimate([(residuals, 1)])
+
+
+def test_rb_272_is_group_136():
+    generator = random.Random(49)
+    residuals = [random_samples(generator, 400) for _ in range(12)]
+    y = random_samples(generator)
+    block = Block()
+    outputs = block.run(residual_run(136, residuals) + [input_beat(KIND_VECTOR, y, rb=272)])
+    word = factorize(expected_estimate([(residuals, 1)], m=4), 16)
+    assert unpack_output(outputs[0][0], outputs[0][1])[:2] == whiten(y, word)
+
+
+def test_configuration_registers():
+    block = Block()
+    assert (block.forget, block.scale, block.loading) == (4, 5, 16)
+    block.run([config_beat(ADDR_FORGET, 0xFFFFFFF3), config_beat(ADDR_SCALE, 0x17),
+               config_beat(ADDR_LOADING, 0xFFF12345)])
+    assert (block.forget, block.scale, block.loading) == (3, 7, 0x12345)
+    block.run([config_beat(ADDR_LOADING, 0x00100000)])
+    assert block.loading == 1
+    block.run([config_beat(ADDR_LOADING, 0)])
+    assert block.loading == 1
+    block.run([config_beat(0x03, 9), config_beat(0xFF, 9)])
+    assert (block.forget, block.scale, block.loading) == (3, 7, 1)
+
+
+def test_configuration_ignores_the_rb_range():
+    tdata, last = config_beat(ADDR_SCALE, 2)
+    tdata |= 0x1FF << 116
+    block = Block()
+    assert block.run([(tdata, 1)]) == []
+    assert block.scale == 2
+
+
+def test_configuration_applies_after_the_run_it_ends():
+    generator = random.Random(50)
+    residuals = [random_samples(generator, 400) for _ in range(24)]
+    y = random_samples(generator)
+    block = Block()
+    outputs = block.run(residual_run(6, residuals, last=0)
+                        + [config_beat(ADDR_SCALE, 0), config_beat(ADDR_LOADING, 5000)]
+                        + [input_beat(KIND_VECTOR, y, rb=12)])
+    R = expected_estimate([(residuals, 1)])
+    assert block.estimate[6] == R
+    assert unpack_output(outputs[0][0], outputs[0][1])[:2] == whiten(y, factorize(R, 16))
+
+
+def test_outputs_keep_input_order_and_tags():
+    generator = random.Random(51)
+    beats = []
+    tags = []
+    for n in range(40):
+        kind = KIND_VECTOR if n % 5 == 0 else KIND_COLUMN
+        rb = generator.randrange(0, 273)
+        beat = input_beat(kind, random_samples(generator), rb=rb, column=n % 4,
+                          subcarrier=n % 12, free=n, last=n % 5 == 4)
+        beats.append(beat)
+        tags.append((beat[0] >> 96, beat[1]))
+        if n % 7 == 3:
+            beats.append(config_beat(0x40, n))
+    outputs = Block().run(beats)
+    assert [(tuser >> 8, tlast) for _, tuser, tlast in outputs] == tags
+
+
+def test_run_matches_step_by_step():
+    generator = random.Random(52)
+    beats = []
+    for symbol in range(2):
+        for group in range(0, 6):
+            count = 24 if group < 5 else 12
+            beats += residual_run(group, [random_samples(generator, 300) for _ in range(count)],
+                                  flag=symbol == 0, last=group == 5)
+        for _ in range(20):
+            beats.append(input_beat(KIND_VECTOR, random_samples(generator),
+                                    rb=generator.randrange(0, 12)))
+    stepped = Block()
+    expected = []
+    for beat in beats:
+        expected.extend(stepped.step(beat))
+    assert Block().run(beats) == expected
+    assert len(expected) == 40
+
+
+def test_reset_restores_every_register_and_bit():
+    generator = random.Random(53)
+    block = Block()
+    block.run([config_beat(ADDR_FORGET, 1), config_beat(ADDR_SCALE, 2),
+               config_beat(ADDR_LOADING, 3)]
+              + residual_run(2, [random_samples(generator, 400) for _ in range(4)], last=0))
+    block.reset()
+    clean = Block()
+    assert (block.forget, block.scale, block.loading) == (4, 5, 16)
+    assert block.valid == clean.valid and block.fresh == clean.fresh
+    assert block.factor_valid == clean.factor_valid
+    assert block.run_group is None
+    y = random_samples(generator)
+    assert block.run([input_beat(KIND_VECTOR, y, rb=4)])[0][1] & 0xFF == 0
+    assert block.factor_word(2) == identity_word()
+
+
+def test_first_dmrs_slot_after_reset():
+    generator = random.Random(54)
+    symbols = [[random_samples(generator, 300) for _ in range(24)] for _ in range(3)]
+    block = Block()
+    block.run(residual_run(8, symbols[0], flag=1))
+    block.reset()
+    block.run(residual_run(8, symbols[1], flag=0) + residual_run(8, symbols[2], flag=1))
+    assert block.estimate[8] == expected_estimate([(symbols[1], 0), (symbols[2], 1)])
+    assert (block.valid[8], block.fresh[8]) == (1, 0)
+
+
+def test_configuration_beat_has_no_output():
+    assert Block().run([config_beat(ADDR_FORGET, 2, last=1)]) == []
+    assert KIND_CONFIG == 3
