@@ -1,0 +1,331 @@
+======================
+Taveta-IRC interface
+======================
+
+Taveta-IRC is seen from outside as one AXI4-Stream input, one AXI4-Stream
+output, three configuration registers written from the input stream, and
+the scan and reset pins. All ports belong to the single clock domain of
+``clk``. The arithmetic behind the output values is given in
+``doc/spec.rst``, and ``model/taveta_model.py`` gives the expected output
+of any input stream.
+
+
+Ports
+=====
+
+==================  =========  =====  =====  ==========================================
+port                direction  width  edge   function
+==================  =========  =====  =====  ==========================================
+``clk``             in         1      south  clock, 1.0 GHz functional, 100 MHz shift
+``rst_n``           in         1      south  reset, active low, asserted
+                                             asynchronously
+``s_axis_tdata``    in         128    west   input beat
+``s_axis_tlast``    in         1      west   last residual of a DMRS symbol
+``s_axis_tvalid``   in         1      west   input beat valid
+``s_axis_tready``   out        1      west   input beat accepted
+``m_axis_tdata``    out        128    east   whitened samples
+``m_axis_tuser``    out        40     east   exponent and input tag
+``m_axis_tlast``    out        1      east   copy of the input beat's ``s_axis_tlast``
+``m_axis_tvalid``   out        1      east   output beat valid
+``m_axis_tready``   in         1      east   output beat accepted
+``scan_en``         in         1      south  scan shift enable and clock-gate test
+                                             enable, low in functional mode
+``scan_in``         in         16     south  scan chain inputs
+``scan_out``        out        16     south  scan chain outputs, low until the chains
+                                             are stitched
+==================  =========  =====  =====  ==========================================
+
+A transfer takes place on a rising edge of ``clk`` at which both valid and
+ready are high. ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` stay
+stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, and
+``m_axis_tvalid`` is withdrawn without a transfer only by a reset.
+``s_axis_tready`` can be low in any cycle. The input stream is expected to
+follow the same rules.
+
+
+Input beat
+==========
+
+``s_axis_tdata[95:0]`` holds four complex samples, one for each antenna, in
+12-bit two's complement. ``s_axis_tdata[127:96]`` holds the tag.
+
+=======  ====================  ====================
+antenna  real part (I)         imaginary part (Q)
+=======  ====================  ====================
+0        ``[11:0]``            ``[23:12]``
+1        ``[35:24]``           ``[47:36]``
+2        ``[59:48]``           ``[71:60]``
+3        ``[83:72]``           ``[95:84]``
+=======  ====================  ====================
+
+=============  ===========  ================================================================
+bits           field        meaning
+=============  ===========  ================================================================
+``[127:125]``  kind         0 residual, 1 received vector, 2 channel column,
+                            3 configuration, 4 to 7 reserved
+``[124:116]``  rb           RB 0 to 272. The group is ``rb >> 1``, so RB 272 is group 136
+``[115:114]``  column       layer 0 to 3 of a channel column, 0 otherwise
+``[113:110]``  subcarrier   subcarrier 0 to 11 within the RB
+``[109]``      flag         on a residual, marks the first DMRS symbol of a slot
+``[108:96]``   free         not interpreted, carried to the output
+=============  ===========  ================================================================
+
+The column, subcarrier and free fields are carried to the output tag and do
+not affect any computation. A configuration beat uses
+``s_axis_tdata[103:96]`` as the register address and ``s_axis_tdata[31:0]``
+as the value.
+
+=====================  ===========  ==========================================  ===========
+kind                   rb           effect                                      output
+=====================  ===========  ==========================================  ===========
+residual               0 to 272     added to its group's run sums               none
+vector or column       0 to 272     whitened with its group's factor            one beat
+configuration          not checked  writes one register                         none
+residual, vector or    273 to 511   discarded                                   none
+column
+reserved (4 to 7)      not checked  discarded                                   none
+=====================  ===========  ==========================================  ===========
+
+A discarded beat has no effect at all. Its ``s_axis_tlast`` is ignored and
+it does not end a residual run.
+
+
+Output beat
+===========
+
+Each accepted vector or column gives exactly one output beat, and the
+output beats leave in the order of the input beats. No other beat gives an
+output.
+
+=======================  ====================================================================
+bits                     content
+=======================  ====================================================================
+``m_axis_tdata``         antenna ``i`` = 0 to 3: real part ``[32i+15 : 32i]``, imaginary part
+                         ``[32i+31 : 32i+16]``, 16-bit two's complement
+``m_axis_tuser[7:0]``    ``t_exp`` of the group's factor, two's complement, 0 for the
+                         identity factor
+``m_axis_tuser[39:8]``   the input beat's tag ``s_axis_tdata[127:96]``, unchanged
+``m_axis_tlast``         the input beat's ``s_axis_tlast``
+=======================  ====================================================================
+
+The whitened value of each sample part is ``m_axis_tdata`` part times
+``2^(-t_exp)``.
+
+
+Configuration registers
+=======================
+
+======  ===========  ======  =====  ==============================================================
+addr    name         bits    reset  function
+======  ===========  ======  =====  ==============================================================
+0x00    ``FORGET``   3:0     4      ``k``, forgetting factor ``2^-k``
+0x01    ``SCALE``    3:0     5      ``m``, run sums scaled by ``2^-m`` (group 136 by
+                                    ``2^-max(m-1, 0)``)
+0x02    ``LOADING``  19:0    16     diagonal loading in estimate LSBs. A value with bits 19:0
+                                    all zero stores 1
+======  ===========  ======  =====  ==============================================================
+
+Bits of the value outside the listed field are ignored. A write to any
+other address has no effect, but the beat is still a configuration beat for
+the rules below. A configuration beat applies to every beat after it and to
+no beat before it. Factors that already exist are not recomputed when
+``LOADING`` changes: a group takes the new loading at its next refresh.
+
+
+Residual runs
+=============
+
+A run is a sequence of consecutive residuals of one group, as defined in
+``doc/spec.rst``. A conforming stream sends the residuals of each DMRS
+symbol in RB order, so that each group has exactly one run per symbol, sets
+the flag on the first residual of every run of a slot's first DMRS symbol,
+and sets ``s_axis_tlast`` on the symbol's last residual. At the end of each
+run the group's estimate is updated and its factor is refreshed.
+
+
+Ordering rules
+==============
+
+Every vector and column is whitened with the factor computed from every
+residual that entered before it, and with the identity factor if its group
+has not been refreshed since reset. ``packet_decode`` keeps this with a
+pending bit for each group, cleared by reset.
+
+1. When a run of group ``g`` ends, ``pending(g)`` is set in the same cycle.
+   If a beat ends the run (rather than ``s_axis_tlast`` on the run's last
+   residual), that beat is held in ``packet_decode`` for at least one cycle,
+   so that it sees ``pending(g)`` and rules 4 and 5 apply to it.
+2. If ``pending(g)`` is already set when a run of ``g`` ends, the stream
+   stalls until ``pending(g)`` clears, and only then does the run end.
+3. ``cov_accum`` writes the new estimate of ``g`` and then queues ``g``.
+   ``factorize`` reads the estimate, computes the factor, writes the factor
+   word, and in the cycle after the write clears ``pending(g)`` and sets the
+   factor valid bit of ``g``.
+4. A vector or column of group ``g`` waits in ``packet_decode`` while
+   ``pending(g)`` is set.
+5. A configuration beat waits in ``packet_decode`` until no refresh is
+   pending, queued or in progress in ``cov_accum`` or ``factorize``.
+6. A vector or column of a group whose factor valid bit is clear is whitened
+   with the identity factor (``t_exp = 0``, output equal to input).
+
+The stream is in order, so every beat behind a held beat waits with it.
+
+Factor fetch
+------------
+
+Each vector or column reads its group's factor word from the factor SRAMs
+after it has passed rule 4, and keeps its own copy in a bank of its lane
+until it leaves the lane. A bank belongs to one vector and is never shared.
+A factor that a vector finds in a bank was therefore read after the
+vector's own pending check, and cannot be older than the factor that rule 4
+guarantees. A later refresh of the same group belongs to residuals that
+entered after the vector, so its factor write comes at least one residual
+slot, the estimate update and the factorization after the vector's check.
+The fetch read has priority at the factor SRAMs and must be issued within
+that time, so the vector never receives the newer factor either.
+
+Shared resources
+================
+
+The following table lists every case in which two requests meet on one
+address or resource.
+
+====================================  =========================================================
+case                                  outcome
+====================================  =========================================================
+a run of ``g`` ends while             the stream stalls until ``pending(g)`` clears (rule 2)
+``pending(g)`` is set
+a vector of ``g`` arrives while       the vector and the beats behind it wait (rule 4)
+``pending(g)`` is set
+a configuration beat arrives while    the beat and the beats behind it wait (rule 5)
+any refresh is outstanding
+a vector, column, configuration beat  the beat is held one cycle and then obeys rule 4 or 5
+or residual of another group ends a   for the run it ended (rule 1)
+run
+``cov_accum`` and a ``factorize``     ``cov_accum`` is served first. The ``factorize`` read
+read request the covariance SRAMs     waits at most 2 cycles
+in one cycle
+``factorize`` reads ``g`` while       order is free, the two groups' words are independent
+``cov_accum`` updates another group
+``factorize`` reads ``g`` while       cannot occur: ``g`` is queued only after its write has
+``cov_accum`` writes ``g``            completed (rule 3), and no new run of ``g`` can end
+                                      until ``pending(g)`` clears (rule 2)
+a fetch read and a ``factorize``      the fetch read is served first. The write waits at most
+write request the factor SRAMs in     ``LANES`` consecutive cycles
+one cycle
+a fetch of group ``g`` and a write    order is free
+of another group
+a fetch of group ``g`` and a write    the fetch reads the factor that was valid at its pending
+of group ``g``                        check (see Factor fetch)
+two vectors of one group in flight    each reads and keeps its own copy, order of the reads
+                                      is free
+refreshes of two different groups     order is free. Each vector waits only on its own
+queued together                       group's bit, and a configuration beat waits for all
+a vector of a group never refreshed   the identity factor is used, whatever the factor SRAMs
+since reset                           hold at that address
+first run of a group after reset      the estimate becomes the run's scaled sums, whatever
+                                      the covariance SRAMs hold at that address
+a read and a write on one SRAM in     never issued. Each SRAM has one port, the arbiters grant
+one cycle                             one access, and read data is used only in the cycle
+                                      after a read with chip enable high and write enable low
+``m_axis_tready`` low                 lanes never stall. ``dispatch`` stops when the output
+                                      buffer has no credit, and ``s_axis_tready`` falls when
+                                      ``stream_in`` is full. No beat is lost or reordered
+====================================  =========================================================
+
+
+Faults
+======
+
+Framing faults
+--------------
+
+A framing fault changes the estimate but is otherwise handled like a
+conforming stream. Its outcome is the model's output for the same beats.
+
+Split run
+    If a group's residuals in one symbol are separated by ``s_axis_tlast``
+    or by another beat that is not discarded, each part is a run of its own.
+    The group is updated and refreshed once for each part, each part taking
+    the row of the update table for its own first flag, and each refresh is
+    counted from the beat or ``s_axis_tlast`` that ended its part. Residuals
+    sent out of RB order give the same result.
+Missing ``s_axis_tlast``
+    The last run of the symbol stays open until the next beat that is not
+    discarded. The run ends there, and its refresh is counted from that
+    beat. If that beat is a residual of the same group, the two runs join
+    into one run with the flag of the first.
+Flag on a later residual of a run
+    Ignored. Only the flag of a run's first residual counts.
+
+Range faults and reserved kinds
+-------------------------------
+
+A residual, vector or column with an RB of 273 to 511, and any beat of kind
+4 to 7, is discarded as described under Input beat. The range check does not
+apply to configuration beats.
+
+Singular estimates
+------------------
+
+The loading is at least one estimate LSB, and every pivot ``d_j`` of the
+factorization is held at a positive floor (``doc/spec.rst``, Factorization).
+Every refresh therefore gives a factor with finite, non-zero reciprocals,
+whatever the estimate holds.
+
+
+Latency and throughput
+======================
+
+A vector or column that enters while no pending bit is set and no
+configuration beat waits, with ``m_axis_tready`` held high, leaves at most
+24 cycles after its input handshake. With ``LANES`` = 2 and
+``m_axis_tready`` held high the block accepts one vector or column every 2
+cycles, sustained, in any order of groups, while no ordering rule holds the
+stream. Vectors held by rules 2, 4 or 5
+are covered by the refresh bound of ``doc/spec.rst`` instead.
+
+
+Reset
+=====
+
+The block has one clock domain and one reset. A reset returns every unit to
+its reset state:
+
+* the configuration registers take their reset values,
+* every pending, valid, fresh and factor valid bit is cleared,
+* an open run and its sums are dropped, and queued or running refreshes are
+  abandoned,
+* every beat inside the block is dropped without an output.
+
+The SRAM contents are kept but are never used: a group's first run after
+reset takes its scaled sums as the estimate, and a group without a refresh
+since reset is whitened with the identity factor.
+
+``rst_n`` sets the synchronizer at once and is released through it on the
+second rising edge of ``clk``. The units see the reset two plain flop stages
+later, and all of them enter and leave reset on the same cycle.
+``s_axis_tready`` and ``m_axis_tvalid`` are forced low one cycle before the
+units enter reset and are released no earlier than the cycle after the
+units leave it, so no port accepts or offers a transfer while the logic
+behind it is in reset. Seen at the ports:
+
+=======================================  ==================================================
+event                                    ports
+=======================================  ==================================================
+``rst_n`` falls                          ``s_axis_tready`` and ``m_axis_tvalid`` are low
+                                         after the second rising edge of ``clk``
+``rst_n`` low                            both stay low. ``s_axis_*`` and ``m_axis_tready``
+                                         are ignored. ``m_axis_tdata``, ``m_axis_tuser``
+                                         and ``m_axis_tlast`` are undefined
+``rst_n`` rises                          both stay low until at least the fifth rising edge
+                                         of ``clk``
+first cycle with ``s_axis_tready`` high  a beat is accepted and handled like any beat
+                                         after reset
+=======================================  ==================================================
+
+Transfers can still take place on the first two rising edges after
+``rst_n`` falls. An input beat accepted on them is dropped by the reset
+without an output, and an output beat transferred on them is complete.
+``clk`` must run during reset, and ``rst_n`` must stay low for at least one
+clock cycle.
