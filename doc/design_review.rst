@@ -1,0 +1,206 @@
+==========================
+Taveta-IRC design review
+==========================
+
+The architecture was checked against the specification by working concrete
+cases through it: area and pin counts against the floorplan, budgets across
+boundaries and corners, the clock and power plans, and the hazards of the
+design itself. Each row below is a fault shown with its failing case, the
+change made to the architecture, and the test or run that covers it. Rows
+DR13 to DR17 concern later changes to the architecture and are kept in the
+same form.
+
+"Model test" names a test in ``model/tests/``, where every listed test
+passes. "Planned" marks a testbench case, run or check that is not yet
+written or not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A run of group 5 ends and the idle factorization reads the estimate
+       of group 5 two or three cycles before the accumulator has written
+       its update. After reset it reads a word that was never written.
+       Every group is factored one update late or from random data.
+     - high
+     - The pending bit is set at the run end, but the group is queued for
+       refresh only once the write of its estimate has completed.
+     - Planned: a vector sent right behind its group's run, compared with
+       the model, and gate-level runs from random and all-ones memories.
+   * - DR2
+     - A group's residuals are split into two runs by ``s_axis_tlast`` or by
+       another beat, which gives two forgetting steps and half the energy
+       in each. A symbol whose last residual lacks ``s_axis_tlast`` closes
+       its last run only at the next beat, possibly after more than 4,096
+       cycles.
+     - high
+     - One contiguous run per group and symbol, in RB order, with
+       ``s_axis_tlast`` on the symbol's last residual, is the conforming
+       stream. A violation is a framing fault with a defined outcome, and
+       its refresh counts from the beat that ends the run.
+     - Model tests ``test_split_run_gives_two_updates``,
+       ``test_missing_tlast_joins_runs_of_one_group`` and
+       ``test_missing_tlast_closes_at_the_next_beat``. Planned: split-run
+       and missing ``s_axis_tlast`` cases on the testbench.
+   * - DR3
+     - With three DMRS symbols in a slot and one forgetting step per run,
+       the old estimate keeps ``(1 - 2^-k)^3`` of its weight instead of
+       ``1 - 2^-k``, so the averaging depends on the DMRS configuration.
+     - medium
+     - A residual flag marks the first DMRS symbol of a slot. The
+       forgetting step is taken on that run only, and later runs of the
+       slot add ``S 2^-k``, or ``S`` while the group is fresh.
+     - Model tests ``test_slots_through_the_stream`` and
+       ``test_update_table_rows``. Planned: a slot with three DMRS symbols
+       on the testbench.
+   * - DR4
+     - Group 136 holds one RB and sums half the residuals of the other
+       groups, so its whitened noise is twice theirs and the detector's
+       LLRs on RB 272 are 3 dB overconfident.
+     - low
+     - The run sums of group 136 are scaled by ``2^-(m-1)``.
+     - Model tests ``test_group_136_has_the_weight_of_two_rbs`` and
+       ``test_group_136_with_scale_zero``. Planned: equal interference on
+       every group on the testbench.
+   * - DR5
+     - A vector of a group with no pending refresh queues behind a vector
+       held by rule 4, or behind a configuration beat held by rule 5, and
+       shows 47 to 1,770 cycles of latency.
+     - medium
+     - Latency is specified and measured for vectors that enter with no
+       refresh pending and no configuration beat waiting, with
+       ``m_axis_tready`` high. The refresh bound covers held vectors.
+     - Planned: ``latency_cycles`` taken only under that condition, and
+       the refresh run.
+   * - DR6
+     - A lane has three vectors in flight over 12 cycles. With a group
+       change on every vector and two factor banks a lane, vectors wait
+       for a bank and the rate falls to 80 M RE/s or less.
+     - medium
+     - A bank for every vector in flight, loaded only for the lane that
+       takes the vector.
+     - Planned: a group change on every vector at full rate.
+   * - DR7
+     - 137 group changes a symbol, each losing one to three lane slots to
+       the factor fetch, give 98.8 to 99.6 RE/us against the limit of 100.
+       A figure taken from the first input also counts the pipeline fill.
+     - high
+     - The fetch completes before dispatch, so a group change costs no
+       lane slot. ``re_per_us`` is taken between the first and last output
+       handshakes of the data symbols.
+     - Planned: ``re_per_us`` of the sustained workload against the
+       specification's limit.
+   * - DR8
+     - ``refresh_cycles`` subtracted the measured vector's own latency,
+       which contains the refresh wait, so the figure read about one cycle
+       whatever the refresh took.
+     - medium
+     - The unloaded latency of a group's first vector, measured in the
+       same run with no refresh pending, is subtracted instead.
+     - Planned: the refresh run, and a deliberately slowed refresh that the
+       figure must catch.
+   * - DR9
+     - With a loading of 0 and zero residuals, a single residual on a fresh
+       group, or full-scale residuals saturated asymmetrically (``A21`` =
+       -524,288 against ``A11 = A22`` = 524,287), a pivot ``d_j`` is zero or
+       negative and the reciprocal square root has no defined result.
+     - medium
+     - Symmetric saturation of every field, a minimum loading of one LSB,
+       and a positive floor on ``d_j`` ahead of the table, in the RTL and
+       the model alike.
+     - Model tests ``test_sat_is_symmetric``,
+       ``test_zero_estimate_with_minimum_loading``,
+       ``test_single_residual_on_a_fresh_group``,
+       ``test_full_scale_collinear_estimate_reaches_the_floor``,
+       ``test_d_floor_on_a_matrix_that_is_not_positive`` and
+       ``test_configuration_registers``. Planned: zero, rank-one and
+       full-scale cases on the testbench.
+   * - DR10
+     - One row for each bit puts a lane's 1,024 bank bits on 1,024 rows,
+       276 um, taller than the 131 um core. The registers of two lanes
+       alone need 86 um of rows.
+     - high
+     - A slice is one bit position: a band a few rows high that holds that
+       bit of every word and stage, stages from west to east, bands stacked
+       in bit order, registers filling about a third of each band.
+     - Planned: placement with the slice script, and the slice check at
+       sign-off.
+   * - DR11
+     - One residual a cycle needs 32 real 12 x 12 products a cycle, about
+       5,000 to 5,600 cells for the products alone, against 4,000 for the
+       whole accumulator.
+     - medium
+     - ``cov_accum`` takes one residual every 4 cycles on 8 shared
+       multipliers. A DMRS symbol's residuals then take 13,104 cycles,
+       within the slot's spare input time.
+     - Planned: cell count by unit at the first synthesis, and the residual
+       rate on the testbench.
+   * - DR12
+     - Sign-off adds 1.2 mW to each SRAM's Liberty power (2.8 mW without
+       clock gating at 1 GHz), about 4 mW each and 36 mW in the north
+       band, against 10.8 mW in the power plan.
+     - low
+     - ``sram_256x64`` gates its SRAM clock with the chip enable, and the
+       straps over the north band are sized for the Liberty power plus
+       1.2 mW.
+     - Planned: the sign-off IR drop and power checks.
+   * - DR13
+     - A vector of group ``g`` waits on the pending refresh of ``g`` while
+       the factor fetch has already loaded the old factor of ``g`` into a
+       bank shared with an earlier vector. The vector is released and
+       whitened with the old factor.
+     - high
+     - Every vector reads its own copy of the factor into its own bank,
+       and the read takes place after the vector has passed its pending
+       check. Banks are never shared.
+     - Planned: a vector of a group sent behind a vector of the same group
+       and a run that ends between them, compared with the model.
+   * - DR14
+     - With one exponent for ``M`` and the reciprocals, a group with large
+       ``M`` and pivots several powers of four apart (``A11`` = 64,
+       ``A21`` = 3,072, ``A22`` = 262,144, ``A33`` = 300,000) rounds the
+       smallest reciprocal mantissa to 0 and loses an antenna.
+     - high
+     - Separate exponents ``e_M`` for ``M`` and ``e_u`` for the reciprocals.
+       ``e_u`` reaches the detector on ``m_axis_tuser[7:0]`` as ``t_exp``.
+     - Model tests ``test_mixed_levels_keep_every_reciprocal`` and
+       ``test_widest_exponent_spread``. Planned: the same estimate on the
+       testbench.
+   * - DR15
+     - The first estimate after reset could add stale SRAM contents to the
+       new sums, and the update table did not say which row applies to the
+       first runs of a group after reset.
+     - high
+     - A valid bit and a fresh bit for each group, cleared by reset, select
+       the row of the update table. A group that is not valid takes the
+       scaled sums as its estimate.
+     - Model tests ``test_update_table_rows``,
+       ``test_reset_between_two_dmrs_symbols`` and
+       ``test_first_dmrs_slot_after_reset``. Planned: reset cases on the
+       testbench, and gate-level runs from random memories.
+   * - DR16
+     - A vector or configuration beat that ends a run of group ``g`` passes
+       its pending check in the same cycle in which ``pending(g)`` is set,
+       so it does not see the refresh of the run it ended.
+     - high
+     - The beat that ends a run is held in ``packet_decode`` for at least
+       one cycle, so rules 4 and 5 apply to it.
+     - Model tests ``test_vector_sees_the_refresh_of_the_run_before_it``
+       and ``test_configuration_applies_after_the_run_it_ends`` fix the
+       expected result. Planned: the same streams on the testbench.
+   * - DR17
+     - The reset reached the units without a synchronous stage, so its
+       assertion was not synchronous, and a beat could be accepted at a
+       port while the logic behind it entered reset.
+     - high
+     - Two plain flop stages follow the synchronizer (``rst_early``, then
+       one flop for each unit), and the port flops are forced low from
+       ``rst_early``, one cycle before the units enter reset.
+     - Planned: reset in mid-traffic with a transfer in the first cycle
+       after reset, and the four-state reset simulation.
