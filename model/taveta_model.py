@@ -344,8 +344,6 @@ def whiten_terms(y, word):
     def minus(a, b):
         return sat(a[0] - b[0], Z_BITS), sat(a[1] - b[1], Z_BITS)
 
-    steps = {}
-
     # step 1
     z1 = tuple(y[0])
     z2 = minus(y[1], product(M[(1, 0)], z1))
@@ -366,9 +364,8 @@ def whiten_terms(y, word):
         x.append((sat(rne_shift(zi[0] * u, 14), OUT_BITS),
                   sat(rne_shift(zi[1] * u, 14), OUT_BITS)))
 
-    steps.update(z1=z1, z2=z2, z3a=z3a, z4a=z4a, z3=z3, z4b=z4b, z4=z4, x=x)
-    steps["t_exp"] = factor["e_u"] - 14
-    return steps
+    return {"z1": z1, "z2": z2, "z3a": z3a, "z4a": z4a, "z3": z3, "z4b": z4b, "z4": z4,
+            "x": x, "t_exp": factor["e_u"] - 14}
 
 
 def whiten(y, word):
@@ -467,10 +464,11 @@ class Block:
         if group is None:
             return
         S = run_sums_to_S(self.run_sums, run_shift(group, self.scale))
-        self.estimate[group], self.valid[group], self.fresh[group] = cov_update(
-            self.estimate[group], S, self.valid[group], self.fresh[group], self.run_flag, self.forget)
+        R, valid, fresh = cov_update(self.estimate[group], S, self.valid[group],
+                                     self.fresh[group], self.run_flag, self.forget)
+        self.estimate[group], self.valid[group], self.fresh[group] = R, valid, fresh
 
-        # the scoreboard holds every later beat of the group until this factor is written, so it is applied at once
+        # later beats of the group wait for this factor in the block, so it is written at once
         self.factor[group] = factorize(self.estimate[group], self.loading)
         self.factor_valid[group] = 1
         self.refresh_count += 1
