@@ -1,0 +1,688 @@
+module factorize (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         ref_valid,
+  output logic         ref_ready,
+  input  logic [7:0]   ref_group,
+  input  logic [19:0]  cfg_loading,
+  output logic         b_valid,
+  input  logic         b_ready,
+  output logic [7:0]   b_addr,
+  input  logic [319:0] rd_data,
+  output logic         w_valid,
+  input  logic         w_ready,
+  output logic [7:0]   w_addr,
+  output logic [255:0] w_data,
+  output logic         clr_valid,
+  output logic [7:0]   clr_group,
+  output logic         busy
+);
+
+  localparam logic signed [27:0] W_MAX = 28'sd134217727;
+  localparam logic signed [29:0] M_MAX = 30'sd536870911;
+  localparam logic signed [29:0] MANT_MAX = 30'sd16383;
+
+  // factor entry codes, shared by the M registers and the W operands
+  localparam logic [2:0] E21 = 3'd0;
+  localparam logic [2:0] E31 = 3'd1;
+  localparam logic [2:0] E41 = 3'd2;
+  localparam logic [2:0] E32 = 3'd3;
+  localparam logic [2:0] E42 = 3'd4;
+  localparam logic [2:0] E43 = 3'd5;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    LOAD,
+    RUN,
+    WRITE,
+    CLEAR
+  } state_t;
+
+  typedef enum logic [2:0] {
+    MUL_NONE,
+    MUL_SCALE,
+    MUL_REAL,
+    MUL_IMAG,
+    MUL_PACK
+  } mul_op_t;
+
+  typedef enum logic [2:0] {
+    NEWTON_NONE,
+    NEWTON_NORM,
+    NEWTON_TABLE,
+    NEWTON_B,
+    NEWTON_C,
+    NEWTON_A
+  } newton_op_t;
+
+  // one issue slot of the multiplier pair: cterm results go to a diagonal (diag) or to the W entry dest
+  typedef struct packed {
+    mul_op_t    op;
+    logic [2:0] m;
+    logic [2:0] w;
+    logic [2:0] dest;
+    logic       diag;
+    logic       to_d;
+  } slot_t;
+
+  function automatic slot_t slot(input mul_op_t op, input logic [2:0] m, input logic [2:0] w,
+                                 input logic [2:0] dest, input logic diag, input logic to_d);
+    slot_t value;
+    value.op = op;
+    value.m = m;
+    value.w = w;
+    value.dest = dest;
+    value.diag = diag;
+    value.to_d = to_d;
+    return value;
+  endfunction
+
+  // round to nearest even by s places, s <= 26: add half, shift, and clear bit 0 on a tie
+  function automatic logic signed [45:0] rne46(input logic signed [45:0] value, input logic [4:0] s);
+    logic signed [45:0] half;
+    logic signed [45:0] sum;
+    logic signed [45:0] shifted;
+    logic [45:0] mask;
+    half = (s == 5'd0) ? 46'sd0 : (46'sd1 <<< (s - 5'd1));
+    mask = (46'd1 << s) - 46'd1;
+    sum = value + half;
+    shifted = sum >>> s;
+    if (s != 5'd0 && (sum & mask) == 46'd0) begin
+      shifted[0] = 1'b0;
+    end
+    return shifted;
+  endfunction
+
+  function automatic logic signed [29:0] sat30(input logic signed [45:0] value, input logic narrow);
+    logic signed [45:0] limit;
+    limit = narrow ? 46'(MANT_MAX) : 46'(M_MAX);
+    if (value > limit) begin
+      return 30'(limit);
+    end
+    if (value < -limit) begin
+      return 30'(-limit);
+    end
+    return 30'(value);
+  endfunction
+
+  function automatic logic signed [27:0] sat_w(input logic signed [43:0] value);
+    if (value > 44'(W_MAX)) begin
+      return W_MAX;
+    end
+    if (value < -44'(W_MAX)) begin
+      return -W_MAX;
+    end
+    return 28'(value);
+  endfunction
+
+  function automatic logic [28:0] magnitude(input logic signed [29:0] value);
+    return value[29] ? 29'(-value) : value[28:0];
+  endfunction
+
+  function automatic logic signed [19:0] field(input logic [319:0] word, input int f);
+    return word[20 * f +: 20];
+  endfunction
+
+  // engine clock
+
+  state_t state;
+  logic   engine_clk;
+  logic   clock_enable;
+
+  assign busy = state != IDLE;
+  assign clock_enable = rst | ref_valid | busy;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .en(clock_enable),
+    .test_en(scan_en),
+    .gclk(engine_clk)
+  );
+
+  // sequencing
+
+  logic [7:0] group;
+  logic [1:0] column;
+  logic [3:0] phase;
+  logic       last_step;
+
+  assign last_step = column == 2'd3 && phase == 4'd7;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      state <= IDLE;
+      column <= 2'd0;
+      phase <= 4'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (ref_valid) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (b_ready) begin
+            state <= LOAD;
+          end
+        end
+        LOAD: begin
+          state <= RUN;
+          column <= 2'd0;
+          phase <= 4'd0;
+        end
+        RUN: begin
+          if (last_step) begin
+            state <= WRITE;
+          end
+          if (phase == 4'd11) begin
+            phase <= 4'd0;
+            column <= column + 2'd1;
+          end else begin
+            phase <= phase + 4'd1;
+          end
+        end
+        WRITE: begin
+          if (w_ready) begin
+            state <= CLEAR;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (state == IDLE && ref_valid) begin
+      group <= ref_group;
+    end
+  end
+
+  assign ref_ready = state == IDLE;
+  assign b_valid = state == READ;
+  assign b_addr = group;
+  assign w_valid = state == WRITE;
+  assign w_addr = group;
+  assign clr_valid = state == CLEAR;
+  assign clr_group = group;
+
+  // schedule
+  // Each column runs its reciprocal square root on the Newton unit in phases 0 to 7 and hands
+  // the multiplier pair its mscale in phase 8 and the next diagonal's last cterm in phase 10.
+  // The pair fills the phases in between with the off-critical cterms.
+
+  slot_t      issue;
+  newton_op_t newton_op;
+  logic       running;
+
+  assign running = state == RUN;
+
+  always_comb begin
+    issue = slot(MUL_NONE, E21, E21, E21, 1'b0, 1'b0);
+    if (running) begin
+      case ({column, phase})
+        {2'd0, 4'd8}:  issue = slot(MUL_SCALE, E21, E21, E21, 1'b0, 1'b0);
+        {2'd0, 4'd9}:  issue = slot(MUL_SCALE, E21, E31, E31, 1'b0, 1'b0);
+        {2'd0, 4'd10}: issue = slot(MUL_REAL,  E21, E21, 3'd0, 1'b1, 1'b1);
+        {2'd0, 4'd11}: issue = slot(MUL_SCALE, E21, E41, E41, 1'b0, 1'b0);
+        {2'd1, 4'd0}:  issue = slot(MUL_REAL,  E31, E21, E32, 1'b0, 1'b0);
+        {2'd1, 4'd1}:  issue = slot(MUL_IMAG,  E31, E21, E32, 1'b0, 1'b0);
+        {2'd1, 4'd2}:  issue = slot(MUL_REAL,  E41, E21, E42, 1'b0, 1'b0);
+        {2'd1, 4'd3}:  issue = slot(MUL_IMAG,  E41, E21, E42, 1'b0, 1'b0);
+        {2'd1, 4'd4}:  issue = slot(MUL_REAL,  E31, E31, 3'd1, 1'b1, 1'b0);
+        {2'd1, 4'd5}:  issue = slot(MUL_REAL,  E41, E41, 3'd2, 1'b1, 1'b0);
+        {2'd1, 4'd6}:  issue = slot(MUL_REAL,  E41, E31, E43, 1'b0, 1'b0);
+        {2'd1, 4'd7}:  issue = slot(MUL_IMAG,  E41, E31, E43, 1'b0, 1'b0);
+        {2'd1, 4'd8}:  issue = slot(MUL_SCALE, E21, E32, E32, 1'b0, 1'b0);
+        {2'd1, 4'd9}:  issue = slot(MUL_SCALE, E21, E42, E42, 1'b0, 1'b0);
+        {2'd1, 4'd10}: issue = slot(MUL_REAL,  E32, E32, 3'd1, 1'b1, 1'b1);
+        {2'd2, 4'd0}:  issue = slot(MUL_REAL,  E42, E32, E43, 1'b0, 1'b0);
+        {2'd2, 4'd1}:  issue = slot(MUL_IMAG,  E42, E32, E43, 1'b0, 1'b0);
+        {2'd2, 4'd2}:  issue = slot(MUL_REAL,  E42, E42, 3'd2, 1'b1, 1'b0);
+        {2'd2, 4'd8}:  issue = slot(MUL_SCALE, E21, E43, E43, 1'b0, 1'b0);
+        {2'd2, 4'd10}: issue = slot(MUL_REAL,  E43, E43, 3'd2, 1'b1, 1'b1);
+        {2'd3, 4'd0}:  issue = slot(MUL_PACK,  E21, E21, E21, 1'b0, 1'b0);
+        {2'd3, 4'd1}:  issue = slot(MUL_PACK,  E31, E21, E31, 1'b0, 1'b0);
+        {2'd3, 4'd2}:  issue = slot(MUL_PACK,  E41, E21, E41, 1'b0, 1'b0);
+        {2'd3, 4'd3}:  issue = slot(MUL_PACK,  E32, E21, E32, 1'b0, 1'b0);
+        {2'd3, 4'd4}:  issue = slot(MUL_PACK,  E42, E21, E42, 1'b0, 1'b0);
+        {2'd3, 4'd5}:  issue = slot(MUL_PACK,  E43, E21, E43, 1'b0, 1'b0);
+        default:       issue = slot(MUL_NONE,  E21, E21, E21, 1'b0, 1'b0);
+      endcase
+    end
+  end
+
+  always_comb begin
+    newton_op = NEWTON_NONE;
+    if (running) begin
+      case (phase)
+        4'd0: newton_op = NEWTON_NORM;
+        4'd1: newton_op = NEWTON_TABLE;
+        4'd2: newton_op = NEWTON_B;
+        4'd3: newton_op = NEWTON_C;
+        4'd4: newton_op = NEWTON_A;
+        4'd5: newton_op = NEWTON_B;
+        4'd6: newton_op = NEWTON_C;
+        4'd7: newton_op = column == 2'd3 ? NEWTON_NONE : NEWTON_A;
+        default: newton_op = NEWTON_NONE;
+      endcase
+    end
+  end
+
+  // estimate registers
+
+  logic signed [27:0] d_value;
+  logic signed [27:0] diag [3];
+  logic signed [19:0] first_re [3];
+  logic signed [19:0] first_im [3];
+  logic signed [27:0] next_re [3];
+  logic signed [27:0] next_im [3];
+  logic signed [29:0] m_re [6];
+  logic signed [29:0] m_im [6];
+
+  logic signed [21:0] loaded_a11;
+  logic signed [21:0] loaded_diag [3];
+
+  assign loaded_a11 = 22'(field(rd_data, 0)) + 22'($signed({1'b0, cfg_loading}));
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      loaded_diag[j] = 22'(field(rd_data, j + 1)) + 22'($signed({1'b0, cfg_loading}));
+    end
+  end
+
+  // Newton unit
+
+  logic [15:0] xq;
+  logic [5:0]  table_index;
+  logic [15:0] y_value;
+  logic [15:0] t1_value;
+  logic signed [10:0] f_value;
+  logic [15:0] y_column [4];
+  logic [3:0]  p_column [4];
+
+  logic [3:0]  norm_p;
+  logic [27:0] norm_shifted;
+  logic [28:0] norm_rounded;
+  logic [15:0] norm_xq;
+  logic [15:0] table_value;
+  logic [15:0] table_square;
+  logic [24:0] step_b_sum;
+  logic [10:0] step_b_t2;
+  logic signed [26:0] step_c_sum;
+  logic signed [10:0] step_c_delta;
+  logic [30:0] step_a_sum;
+  logic [15:0] step_a_t1;
+
+  always_comb begin
+    norm_p = 4'd0;
+    for (int i = 1; i < 14; i++) begin
+      if (d_value[2 * i +: 2] != 2'd0) begin
+        norm_p = 4'(i);
+      end
+    end
+  end
+
+  // xq = rne(d << (26 - 2p), 12), which equals d << (14 - 2p) when p <= 7
+  assign norm_shifted = 28'(d_value) << (5'd26 - {norm_p, 1'b0});
+  assign norm_rounded = {1'b0, norm_shifted} + 29'd2048;
+
+  always_comb begin
+    norm_xq = norm_rounded[27:12];
+    if (norm_rounded[11:0] == 12'd0) begin
+      norm_xq[0] = 1'b0;
+    end
+    if (norm_rounded[28]) begin
+      norm_xq = 16'hffff;
+    end
+  end
+
+  rsqrt_table u_rsqrt_table (
+    .idx(table_index),
+    .value(table_value),
+    .square(table_square)
+  );
+
+  // The Newton values stay within t2 = 32768 + f with |f| < 512 and 16384 <= Y <= 32768 for every
+  // xq, so t2 is kept as its low 11 bits and Y * t3 is formed as Y * 2^16 - Y * f.
+  assign step_b_sum = {9'd0, xq} * {9'd0, t1_value} + 25'd8192;
+  assign step_c_sum = $signed({1'b0, y_value}) * f_value + 27'sd32768;
+  assign step_a_sum = y_value * y_value + 31'd16384;
+
+  always_comb begin
+    step_b_t2 = step_b_sum[24:14];
+    if (step_b_sum[13:0] == 14'd0) begin
+      step_b_t2[0] = 1'b0;
+    end
+    step_c_delta = step_c_sum[26:16];
+    if (step_c_sum[15:0] == 16'd0) begin
+      step_c_delta[0] = 1'b0;
+    end
+    step_a_t1 = step_a_sum[30:15];
+    if (step_a_sum[14:0] == 15'd0) begin
+      step_a_t1[0] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    case (newton_op)
+      NEWTON_NORM: begin
+        p_column[column] <= norm_p;
+        xq <= norm_xq;
+        table_index <= norm_xq[15] ? norm_xq[15:10] : {1'b0, norm_xq[13:9]};
+      end
+      NEWTON_TABLE: begin
+        y_value <= table_value;
+        t1_value <= table_square;
+      end
+      NEWTON_B: begin
+        f_value <= step_b_t2;
+      end
+      NEWTON_C: begin
+        y_value <= y_value - 16'(step_c_delta);
+        y_column[column] <= y_value - 16'(step_c_delta);
+      end
+      NEWTON_A: begin
+        t1_value <= step_a_t1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // multiplier pair, stage 1
+  // Each 30x28 product is taken as two 30x14 halves here and summed in stage 2.
+
+  logic signed [29:0] operand_a0;
+  logic signed [29:0] operand_a1;
+  logic signed [27:0] operand_b0;
+  logic signed [27:0] operand_b1;
+  logic signed [29:0] selected_m_re;
+  logic signed [29:0] selected_m_im;
+  logic signed [27:0] selected_w_re;
+  logic signed [27:0] selected_w_im;
+
+  logic signed [44:0] product_lo0;
+  logic signed [43:0] product_hi0;
+  logic signed [44:0] product_lo1;
+  logic signed [43:0] product_hi1;
+  mul_op_t            post_op;
+  logic [2:0]         post_dest;
+  logic               post_diag;
+  logic               post_to_d;
+
+  assign selected_m_re = m_re[issue.m];
+  assign selected_m_im = m_im[issue.m];
+
+  always_comb begin
+    if (issue.w < 3'd3) begin
+      selected_w_re = 28'(first_re[issue.w[1:0]]) <<< 4;
+      selected_w_im = 28'(first_im[issue.w[1:0]]) <<< 4;
+    end else begin
+      selected_w_re = next_re[2'(issue.w - 3'd3)];
+      selected_w_im = next_im[2'(issue.w - 3'd3)];
+    end
+  end
+
+  always_comb begin
+    operand_a0 = selected_m_re;
+    operand_a1 = selected_m_im;
+    operand_b0 = selected_w_re;
+    operand_b1 = selected_w_im;
+    case (issue.op)
+      MUL_SCALE: begin
+        operand_a0 = 30'(t1_value);
+        operand_a1 = 30'(t1_value);
+      end
+      MUL_IMAG: begin
+        operand_a0 = selected_m_im;
+        operand_a1 = selected_m_re;
+      end
+      MUL_PACK: begin
+        operand_b0 = 28'sd1;
+        operand_b1 = 28'sd1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (issue.op != MUL_NONE) begin
+      product_lo0 <= operand_a0 * $signed({1'b0, operand_b0[13:0]});
+      product_hi0 <= operand_a0 * $signed(operand_b0[27:14]);
+      product_lo1 <= operand_a1 * $signed({1'b0, operand_b1[13:0]});
+      product_hi1 <= operand_a1 * $signed(operand_b1[27:14]);
+      post_dest <= issue.dest;
+      post_diag <= issue.diag;
+      post_to_d <= issue.to_d;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      post_op <= MUL_NONE;
+    end else begin
+      post_op <= issue.op;
+    end
+  end
+
+  // multiplier pair, stage 2
+
+  logic signed [57:0] product0;
+  logic signed [57:0] product1;
+  logic [4:0]         scale_shift;
+  logic               scale_narrow;
+  logic signed [29:0] scaled0;
+  logic signed [29:0] scaled1;
+  logic signed [58:0] cterm_sum;
+  logic signed [42:0] cterm_value;
+  logic signed [27:0] cterm_target;
+  logic signed [43:0] cterm_difference;
+  logic signed [27:0] cterm_result;
+
+  assign product0 = (58'(product_hi0) <<< 14) + 58'(product_lo0);
+  assign product1 = (58'(product_hi1) <<< 14) + 58'(product_lo1);
+
+  assign scaled0 = sat30(rne46({product0[44:0], 1'b0}, scale_shift), scale_narrow);
+  assign scaled1 = sat30(rne46({product1[44:0], 1'b0}, scale_shift), scale_narrow);
+
+  always_comb begin
+    if (post_op == MUL_IMAG) begin
+      cterm_sum = 59'(product0) - 59'(product1) + 59'sd32768;
+    end else begin
+      cterm_sum = 59'(product0) + 59'(product1) + 59'sd32768;
+    end
+    cterm_value = cterm_sum[58:16];
+    if (cterm_sum[15:0] == 16'd0) begin
+      cterm_value[0] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (post_diag) begin
+      cterm_target = diag[post_dest[1:0]];
+    end else if (post_op == MUL_IMAG) begin
+      cterm_target = next_im[2'(post_dest - 3'd3)];
+    end else begin
+      cterm_target = next_re[2'(post_dest - 3'd3)];
+    end
+  end
+
+  assign cterm_difference = 44'(cterm_target) - 44'(cterm_value);
+  assign cterm_result = sat_w(cterm_difference);
+
+  // estimate and factor registers
+
+  always_ff @(posedge engine_clk) begin
+    if (state == LOAD) begin
+      d_value <= loaded_a11 > 22'sd0 ? {2'b00, loaded_a11[21:0], 4'd0} : 28'sd1;
+      for (int j = 0; j < 3; j++) begin
+        diag[j] <= 28'(loaded_diag[j]) <<< 4;
+      end
+      first_re[0] <= field(rd_data, 4);
+      first_im[0] <= field(rd_data, 5);
+      first_re[1] <= field(rd_data, 6);
+      first_im[1] <= field(rd_data, 7);
+      first_re[2] <= field(rd_data, 10);
+      first_im[2] <= field(rd_data, 11);
+      next_re[0] <= 28'(field(rd_data, 8)) <<< 4;
+      next_im[0] <= 28'(field(rd_data, 9)) <<< 4;
+      next_re[1] <= 28'(field(rd_data, 12)) <<< 4;
+      next_im[1] <= 28'(field(rd_data, 13)) <<< 4;
+      next_re[2] <= 28'(field(rd_data, 14)) <<< 4;
+      next_im[2] <= 28'(field(rd_data, 15)) <<< 4;
+    end else if (post_op == MUL_REAL || post_op == MUL_IMAG) begin
+      if (post_diag) begin
+        diag[post_dest[1:0]] <= cterm_result;
+      end else if (post_op == MUL_IMAG) begin
+        next_im[2'(post_dest - 3'd3)] <= cterm_result;
+      end else begin
+        next_re[2'(post_dest - 3'd3)] <= cterm_result;
+      end
+      if (post_to_d) begin
+        d_value <= cterm_result > 28'sd0 ? cterm_result : 28'sd1;
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (post_op == MUL_SCALE || post_op == MUL_PACK) begin
+      m_re[post_dest] <= scaled0;
+      m_im[post_dest] <= scaled1;
+    end
+  end
+
+  // packing
+  // e_M needs the largest M magnitude, so every mscale result is also kept for one cycle and its
+  // magnitude above bit 15 is collected.
+
+  logic signed [29:0] last_re;
+  logic signed [29:0] last_im;
+  logic               last_valid;
+  logic [12:0]        magnitude_high;
+  logic [3:0]         e_m;
+  logic [3:0]         e_m_next;
+  logic [3:0]         p_min;
+  logic [3:0]         p_min_next;
+  logic [1:0]         u_column;
+  logic               u_enable;
+  logic [15:0]        u_rounded;
+  logic [14:0]        u_mantissa;
+  logic [3:0]         u_shift;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= post_op == MUL_SCALE;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (post_op == MUL_SCALE) begin
+      last_re <= scaled0;
+      last_im <= scaled1;
+    end
+  end
+
+  always_comb begin
+    e_m_next = 4'd0;
+    for (int i = 0; i < 13; i++) begin
+      if (magnitude_high[i]) begin
+        e_m_next = 4'(i + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (state == LOAD) begin
+      magnitude_high <= 13'd0;
+      scale_narrow <= 1'b0;
+    end else if (last_valid) begin
+      magnitude_high <= magnitude_high | magnitude(last_re)[28:16] | magnitude(last_im)[28:16];
+    end
+    if (newton_op == NEWTON_NORM && column != 2'd3) begin
+      scale_shift <= {norm_p, 1'b0};
+    end
+    if (running && column == 2'd2 && phase == 4'd11) begin
+      e_m <= e_m_next;
+      scale_shift <= 5'd3 + 5'(e_m_next);
+      scale_narrow <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    u_enable = 1'b0;
+    u_column = 2'd3;
+    if (running && column == 2'd3) begin
+      case (phase)
+        4'd2: begin
+          u_enable = 1'b1;
+          u_column = 2'd0;
+        end
+        4'd3: begin
+          u_enable = 1'b1;
+          u_column = 2'd1;
+        end
+        4'd4: begin
+          u_enable = 1'b1;
+          u_column = 2'd2;
+        end
+        4'd7: begin
+          u_enable = 1'b1;
+          u_column = 2'd3;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    p_min_next = p_column[0];
+    for (int j = 1; j < 4; j++) begin
+      if (p_column[j] < p_min_next) begin
+        p_min_next = p_column[j];
+      end
+    end
+  end
+
+  assign u_shift = p_column[u_column] - p_min;
+  assign u_rounded = 16'(rne46(46'(y_column[u_column]), {1'b0, u_shift}));
+  assign u_mantissa = u_rounded > 16'd32767 ? 15'd32767 : u_rounded[14:0];
+
+  always_ff @(posedge engine_clk) begin
+    if (running && column == 2'd3 && phase == 4'd1) begin
+      p_min <= p_min_next;
+    end
+    if (u_enable) begin
+      y_column[u_column] <= {1'b0, u_mantissa};
+    end
+  end
+
+  // factor word
+
+  assign w_data[14:0]    = m_re[E21][14:0];
+  assign w_data[29:15]   = m_im[E21][14:0];
+  assign w_data[44:30]   = m_re[E31][14:0];
+  assign w_data[59:45]   = m_im[E31][14:0];
+  assign w_data[74:60]   = m_re[E32][14:0];
+  assign w_data[89:75]   = m_im[E32][14:0];
+  assign w_data[104:90]  = m_re[E41][14:0];
+  assign w_data[119:105] = m_im[E41][14:0];
+  assign w_data[134:120] = m_re[E42][14:0];
+  assign w_data[149:135] = m_im[E42][14:0];
+  assign w_data[164:150] = m_re[E43][14:0];
+  assign w_data[179:165] = m_im[E43][14:0];
+  assign w_data[194:180] = y_column[0][14:0];
+  assign w_data[209:195] = y_column[1][14:0];
+  assign w_data[224:210] = y_column[2][14:0];
+  assign w_data[239:225] = y_column[3][14:0];
+  assign w_data[247:240] = {4'd0, e_m};
+  assign w_data[255:248] = 8'd13 + {4'd0, p_min};
+
+endmodule

@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${FACTORIZE_OUT:-$root/build/factorize/unit}
+cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
+mkdir -p "$out"
+
+# the committed table must match its generator
+python3 "$root/scripts/gen_rsqrt_table.py" --output "$out/rsqrt_table.sv"
+if ! cmp -s "$out/rsqrt_table.sv" "$root/rtl/rsqrt_table.sv"; then
+  echo "run_factorize: rtl/rsqrt_table.sv differs from scripts/gen_rsqrt_table.py output" >&2
+  exit 1
+fi
+
+python3 "$root/tests/unit/gen_factorize_vectors.py" --output "$out" "$@"
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module factorize_tb --Mdir "$out/obj" -o factorize_tb \
+  "$root/tests/unit/factorize_tb.sv" \
+  "$root/rtl/factorize.sv" "$root/rtl/rsqrt_table.sv" "$root/rtl/clock_gate.sv" \
+  "$root/tb/ICGx2_ASAP7_75t_L.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log" >&2; exit 1; }
+
+cd "$out"
+"$out/obj/factorize_tb" +vectors="$out/factorize_vectors.hex" +count="$out/factorize_count.hex" \
+  | tee "$out/run.log"
+grep -q "^factorize_tb: PASS" "$out/run.log"
