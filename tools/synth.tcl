@@ -1,0 +1,35 @@
+# gatesyn tools/synth.tcl TOP OUT_DIR SDC THREADS, with SYNTH_LIBS and SYNTH_SOURCES in the environment
+lassign $argv top out_dir sdc threads
+
+# The first library sets the units (ps, fF), so the SRAM's Liberty, in ns and pF, comes last.
+read_liberty {*}$env(SYNTH_LIBS)
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so flops map to DFFHQN and are swapped to SDFH after the floorplan.
+# DFFASRHQNx1 stays usable because only the reset synchronizer needs it, and the chains leave it out.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+set_thread_count $threads
+
+# registers keep their names and polarity for the register-by-register checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# units stay visible as instance prefixes of the flat netlist
+set_keep_hierarchy -all -across
+
+read_rtl -top $top {*}$env(SYNTH_SOURCES)
+read_sdc -read_dir /opt/signoff $sdc
+
+# instantiated clock gates stay, also where their enable is constant
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates]} { set_dont_touch $gates }
+
+synthesize -stages $out_dir/stages
+write_netlist -flat -paths $out_dir/$top.v
+write_register_record -flat $out_dir/registers.tsv
+
+report_results > $out_dir/results.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+report_cell_usage -flat > $out_dir/cell_usage.txt
+report_self_check > $out_dir/self_check.txt
