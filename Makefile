@@ -1,0 +1,135 @@
+TOP := taveta_irc
+BUILD := build
+THREADS ?= 4
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# kit views, read in place; LVT first so that its units hold, the SRAM last
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+kit_libs = $(foreach vt,LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib)) $(ASAP7)/lib/NLDM/fakeram_256x64.lib
+LIBS_SS := $(call kit_libs,SS)
+LIBS_TT := $(call kit_libs,TT)
+LIBS_FF := $(call kit_libs,FF)
+KIT_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SLVT_MAX_PCT := 35
+EQUIV_WALL := 1200
+TEST_DIR := $(BUILD)/test
+
+export FLOW_HOME TOP BUILD THREADS RTL_FILES SDC_FUNC SDC_SHIFT LIBS_SS LIBS_TT LIBS_FF KIT_LEFS SYNTH_NETLIST
+
+.PHONY: all synth check-design equiv early test signoff FORCE
+all: synth
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# A stamp holds the hashes of what a stage reads and is rewritten only when they change. The build
+# folder outlives the checkout, so stages follow content, not file dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk flow/cell_report.py,$(LIBS_SS) $(THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	$(synthesize)
+
+# The report is removed again when SLVT cells are over their share, so that synth fails until that is mended.
+$(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_NETLIST)
+	@python3 flow/cell_report.py --netlist $< --top $(TOP) --max-slvt $(SLVT_MAX_PCT) $(LIBS_SS) > $@ \
+	  || { cat $@; rm -f $@; exit 1; }
+	@cat $@
+
+synth: $(SYNTH_DIR)/cells_by_unit.txt
+
+# checks of the placed design: constraints, macros, supplies
+$(BUILD)/check_design/inputs.sha: FORCE $(PLACED_DEF)
+	$(call stamp,$(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT) flow/check_design.tcl,$(KIT_LEFS) $(LIBS_SS))
+
+$(BUILD)/check_design/pass: $(BUILD)/check_design/inputs.sha $(PLACED_DEF)
+	@test -n "$(PLACED_DEF)" || { echo "PLACED_DEF is not set: flow/layout.mk is missing"; exit 1; }
+	rm -f $@
+	CHECK_LEFS="$(KIT_LEFS)" CHECK_LIBS="$(LIBS_SS)" CHECK_DEF=$(PLACED_DEF) CHECK_SUPPLIES="VDD VSS" \
+	  CHECK_MODES="func:$(SDC_FUNC) shift:$(SDC_SHIFT)" $(PNR) flow/check_design.tcl > $(@D)/check.log 2>&1; \
+	  status=$$?; grep '^check_design' $(@D)/check.log; exit $$status
+	touch $@
+
+check-design: $(BUILD)/check_design/pass
+
+# equivalence of the flow's last netlist with the RTL
+$(BUILD)/equiv/inputs.sha: FORCE $(PLACED_NETLIST)
+	$(call stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/eq_job.py tools/tools.mk,$(LIBS_SS) $(EQUIV_WALL))
+
+$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	@test -n "$(PLACED_NETLIST)" || { echo "PLACED_NETLIST is not set: flow/layout.mk is missing"; exit 1; }
+	rm -f $@
+	$(call prove_equal,$(BUILD)/equiv/job,$(PLACED_NETLIST))
+	touch $@
+
+equiv: $(BUILD)/equiv/pass
+
+# constraints and taps of the placed design against the sign-off limits
+early:
+	@test -n "$(PLACED_DEF)" || { echo "PLACED_DEF is not set: flow/layout.mk is missing"; exit 1; }
+	$(MAKE) $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(TEST_DIR)/early
+
+# Each step runs even when an earlier one failed, and a step that cannot run counts as failed.
+TEST_STEPS := model units bench place check-design equiv early targets
+.PHONY: $(addprefix test-,$(TEST_STEPS))
+
+test-model:
+	@test -d model/tests || { echo "model/tests is missing"; exit 1; }
+	python3 -m pytest -q model/tests
+
+test-units:
+	@set -- tests/unit/run_*.sh; test -e "$$1" || { echo "no unit benches in tests/unit"; exit 1; }; \
+	failed=0; for bench in "$$@"; do echo "== $$bench"; bash "$$bench" || failed=1; done; exit $$failed
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(TEST_DIR)/bench
+
+test-place:
+	@test -n "$(PLACED_DEF)" || { echo "PLACED_DEF is not set: flow/layout.mk is missing"; exit 1; }
+	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
+
+test-check-design: check-design
+test-equiv: equiv
+test-early: early
+
+test-targets:
+	@grep -q '^check-targets:' flow/layout.mk 2>/dev/null || { echo "flow/layout.mk has no check-targets target"; exit 1; }
+	$(MAKE) check-targets
+
+test:
+	@mkdir -p $(TEST_DIR); passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if timeout $(STEP_TIMEOUT) $(MAKE) --no-print-directory test-$$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+STEP_TIMEOUT := 1200
+
+# everything to GDS, then the whole sign-off run; outside CI, about 36 GB
+signoff:
+	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set: flow/layout.mk is missing"; exit 1; }
+	$(MAKE) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)
