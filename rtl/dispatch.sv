@@ -1,0 +1,78 @@
+module dispatch #(
+  parameter int LANES = 2,
+  parameter int OUT_DEPTH = 9
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             vec_valid,
+  output logic             vec_ready,
+  input  logic [95:0]      vec_data,
+  input  logic [31:0]      vec_tag,
+  input  logic             vec_last,
+  input  logic             credit_return,
+  output logic [LANES-1:0] ld_valid,
+  output logic [95:0]      ld_data,
+  output logic [31:0]      ld_tag,
+  output logic             ld_last
+);
+
+  // A lane shares its multipliers between its four steps, which issue 0, 3, 6 and 9
+  // cycles after entry. Entries into one lane must therefore never be 1, 2, 3, 6 or 9
+  // cycles apart.
+  localparam logic [9:1] Forbidden = 9'b100100111;
+
+  logic             vec_ready_q;
+  logic [4:0]       credit_q;
+  logic [1:0]       turn_q;
+  logic [9:1]       history_q [LANES];
+  logic             fire;
+  logic [4:0]       credit_next;
+  logic [1:0]       turn_next;
+  logic [9:1]       history_next [LANES];
+  logic [9:1]       turn_history;
+
+  assign fire = vec_valid & vec_ready_q;
+  assign credit_next = credit_q - 5'(fire) + 5'(credit_return);
+  assign turn_next = !fire ? turn_q : (turn_q == 2'(LANES - 1)) ? 2'd0 : turn_q + 2'd1;
+
+  always_comb begin
+    turn_history = '0;
+    for (int l = 0; l < LANES; l++) begin
+      history_next[l] = {history_q[l][8:1], fire && (turn_q == 2'(l))};
+      if (turn_next == 2'(l)) begin
+        turn_history = history_next[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vec_ready_q <= 1'b0;
+      credit_q <= 5'(OUT_DEPTH);
+      turn_q <= '0;
+      ld_valid <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        history_q[l] <= '0;
+      end
+    end else begin
+      vec_ready_q <= (credit_next != 5'd0) && ((turn_history & Forbidden) == '0);
+      credit_q <= credit_next;
+      turn_q <= turn_next;
+      for (int l = 0; l < LANES; l++) begin
+        history_q[l] <= history_next[l];
+        ld_valid[l] <= fire && (turn_q == 2'(l));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      ld_data <= vec_data;
+      ld_tag <= vec_tag;
+      ld_last <= vec_last;
+    end
+  end
+
+  assign vec_ready = vec_ready_q;
+
+endmodule

@@ -1,0 +1,90 @@
+module stream_out #(
+  parameter int DEPTH = 9
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         hold,
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  input  logic [39:0]  in_user,
+  input  logic         in_last,
+  output logic [127:0] m_axis_tdata,
+  output logic [39:0]  m_axis_tuser,
+  output logic         m_axis_tlast,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         credit_return
+);
+
+  // The output register holds the head beat and DEPTH - 1 rows hold the rest. The
+  // dispatcher never has more than DEPTH beats in flight, so a beat is always taken.
+  // m_axis_tready reaches only the head register and the pointers: an arriving beat is
+  // written into the row at wr_q whether or not it goes straight to the head.
+  localparam int Rows = DEPTH - 1;
+  localparam int PointerBits = (Rows > 8) ? 4 : (Rows > 4) ? 3 : 2;
+
+  logic [168:0] row_q [Rows];
+  logic [168:0] head_q;
+  logic         valid_q;
+  logic [PointerBits-1:0] wr_q;
+  logic [PointerBits-1:0] rd_q;
+  logic [4:0]   count_q;
+  logic         credit_q;
+  logic         pop;
+  logic         load;
+  logic         stored;
+  logic         take_row;
+  logic         direct;
+  logic         store_in;
+  logic [168:0] head_next;
+
+  assign pop = valid_q & m_axis_tready;
+  assign load = !valid_q | pop;
+  assign stored = count_q != 5'd0;
+  assign take_row = load & stored;
+  assign direct = load & !stored & in_valid;
+  assign store_in = in_valid & !direct;
+  assign head_next = stored ? row_q[rd_q] : {in_last, in_user, in_data};
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < Rows; r++) begin
+      if (in_valid && wr_q == PointerBits'(r)) begin
+        row_q[r] <= {in_last, in_user, in_data};
+      end
+    end
+    if (load) begin
+      head_q <= head_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= 1'b0;
+      wr_q <= '0;
+      rd_q <= '0;
+      count_q <= '0;
+      credit_q <= 1'b0;
+    end else begin
+      if (hold) begin
+        valid_q <= 1'b0;
+      end else if (load) begin
+        valid_q <= stored | in_valid;
+      end
+      if (store_in) begin
+        wr_q <= (wr_q == PointerBits'(Rows - 1)) ? '0 : wr_q + 1'b1;
+      end
+      if (take_row) begin
+        rd_q <= (rd_q == PointerBits'(Rows - 1)) ? '0 : rd_q + 1'b1;
+      end
+      count_q <= count_q + 5'(store_in) - 5'(take_row);
+      credit_q <= pop;
+    end
+  end
+
+  assign m_axis_tdata = head_q[127:0];
+  assign m_axis_tuser = head_q[167:128];
+  assign m_axis_tlast = head_q[168];
+  assign m_axis_tvalid = valid_q;
+  assign credit_return = credit_q;
+
+endmodule

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Unit benches of the back end (lane, fetch, dispatch, merge, output) in Verilator.
+# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${BACK_BUILD:-$root/build/back/unit}
+python=${PYTHON:-python3}
+jobs=${BACK_JOBS:-4}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+cell_models=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+if [ ! -f "$cell_models" ]; then
+  echo "FAIL: cell models not found at $cell_models" >&2
+  exit 1
+fi
+
+mkdir -p "$out"
+benches=("$@")
+if [ ${#benches[@]} -eq 0 ]; then
+  benches=(lane path)
+fi
+
+verilate() {
+  local top=$1
+  shift
+  rm -rf "$out/$top"
+  verilator --binary --timing -j "$jobs" --top-module "$top" -Mdir "$out/$top" \
+    -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-PINCONNECTEMPTY \
+    "$@" >"$out/$top.build.log" 2>&1 || {
+      tail -30 "$out/$top.build.log" >&2
+      echo "FAIL: $top does not build" >&2
+      return 1
+    }
+}
+
+status=0
+for bench in "${benches[@]}"; do
+  case $bench in
+    lane)
+      "$python" "$root/tests/unit/back_lane_cases.py" "$out/lane_cases.hex" --seed 7
+      verilate back_lane_tb "$root/tests/unit/back_lane_tb.sv" "$root/rtl/lane.sv" \
+        "$root/rtl/clock_gate.sv" "$root/tb/ICGx2_ASAP7_75t_L.sv" "$cell_models" || { status=1; continue; }
+      "$out/back_lane_tb/Vback_lane_tb" +cases="$out/lane_cases.hex" | tee "$out/lane.log" || status=1
+      grep -q "cases pass" "$out/lane.log" || status=1
+      ;;
+    path)
+      "$python" "$root/tests/unit/back_path_cases.py" "$out/path" --seed 11
+      verilate back_path_tb "$root/tests/unit/back_path_tb.sv" "$root/rtl/factor_fetch.sv" \
+        "$root/rtl/dispatch.sv" "$root/rtl/lane.sv" "$root/rtl/merge.sv" "$root/rtl/stream_out.sv" \
+        "$root/rtl/clock_gate.sv" "$root/tb/ICGx2_ASAP7_75t_L.sv" "$cell_models" || { status=1; continue; }
+      for mode in ready random; do
+        "$out/back_path_tb/Vback_path_tb" +cases="$out/path" +mode=$mode | tee "$out/path_$mode.log" || status=1
+        grep -q "pass" "$out/path_$mode.log" || status=1
+      done
+      ;;
+    *)
+      echo "FAIL: unknown bench $bench" >&2
+      status=1
+      ;;
+  esac
+done
+
+if [ $status -ne 0 ]; then
+  echo "back-end unit benches: FAIL"
+else
+  echo "back-end unit benches: PASS"
+fi
+exit $status
