@@ -10,21 +10,23 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; laypnr -version 2>&1 
 
 # synthesis: netlist, inner stages for the equivalence job, reports
 define synthesize
-	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_LIBS="$(LIBS_SS)" SYNTH_SOURCES="$(RTL_FILES)" \
+	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages
+	@SYNTH_LIBS="$(LIBS_SS)" SYNTH_SOURCES="$(RTL_FILES)" \
 	  $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FUNC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-9]|PROOF-001' $(SYNTH_DIR)/synth.log
+	@grep -E 'FLOW-04[0-9]|PROOF-001' $(SYNTH_DIR)/synth.log
 endef
 
 # equivalence of netlist $(2) with the RTL, in folder $(1); scan_en is held low and scan_out is left out of both
 define prove_equal
-	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(LIBS_SS)) --remove-port scan_out \
+	@echo "equivalence of $(2) with the RTL, logs in $(1)"
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(LIBS_SS)) --remove-port scan_out \
 	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { cat $(1)/ref.log; exit 1; }
-	python3 tools/eq_job.py --top $(TOP) --netlist $(2) --work $(1) --remove-port scan_out --hold scan_en=0 \
+	@python3 tools/eq_job.py --top $(TOP) --netlist $(2) --work $(1) --remove-port scan_out --hold scan_en=0 \
 	  --hints $(SYNTH_DIR)/stages --wall $(EQUIV_WALL) --threads $(THREADS) $(LIBS_SS)
-	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	@cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E 'Verdict|diagnosis' run.log; exit $$status
 endef
