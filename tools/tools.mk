@@ -13,7 +13,7 @@ define synthesize
 	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)/stages
 	@SYNTH_LIBS="$(LIBS_SS)" SYNTH_SOURCES="$(RTL_FILES)" \
-	  $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FUNC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-9]|PROOF-001' $(SYNTH_DIR)/synth.log
 endef
