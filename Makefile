@@ -2,19 +2,19 @@ TOP := taveta_irc
 BUILD := build
 THREADS ?= 4
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FUNC := constraints/func.sdc
-SDC_SHIFT := constraints/shift.sdc
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # kit views, read in place; LVT first so that its units hold, the SRAM last
-ASAP7 := $(FLOW_HOME)/platforms/asap7
-kit_libs = $(foreach vt,LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+kit_libs = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-  SEQ_$(vt)_$(1)_nldm_220123.lib)) $(ASAP7)/lib/NLDM/fakeram_256x64.lib
+  SEQ_$(vt)_$(1)_nldm_220123.lib)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 LIBS_SS := $(call kit_libs,SS)
 LIBS_TT := $(call kit_libs,TT)
 LIBS_FF := $(call kit_libs,FF)
-KIT_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 
 SYNTH_DIR := $(BUILD)/synth
@@ -23,7 +23,7 @@ SLVT_MAX_PCT := 35
 EQUIV_WALL := 1200
 TEST_DIR := $(BUILD)/test
 
-export FLOW_HOME TOP BUILD THREADS RTL_FILES SDC_FUNC SDC_SHIFT LIBS_SS LIBS_TT LIBS_FF KIT_LEFS SYNTH_NETLIST
+export FLOW_HOME PLATFORM_DIR TOP BUILD THREADS RTL_FILES FUNC_SDC SHIFT_SDC LIBS_SS LIBS_TT LIBS_FF KIT_LEFS SYNTH_NETLIST
 
 .PHONY: all synth check-design equiv early test signoff FORCE
 all: synth
@@ -41,7 +41,7 @@ endef
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk flow/cell_report.py,$(LIBS_SS) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/cell_report.py,$(LIBS_SS) $(THREADS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
@@ -57,13 +57,13 @@ synth: $(SYNTH_DIR)/cells_by_unit.txt
 
 # checks of the placed design: constraints, macros, supplies
 $(BUILD)/check_design/inputs.sha: FORCE $(PLACED_DEF)
-	$(call stamp,$(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT) flow/check_design.tcl,$(KIT_LEFS) $(LIBS_SS))
+	$(call stamp,$(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/check_design.tcl,$(KIT_LEFS) $(LIBS_SS))
 
 $(BUILD)/check_design/pass: $(BUILD)/check_design/inputs.sha $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "PLACED_DEF is not set: flow/layout.mk is missing"; exit 1; }
 	rm -f $@
 	CHECK_LEFS="$(KIT_LEFS)" CHECK_LIBS="$(LIBS_SS)" CHECK_DEF=$(PLACED_DEF) CHECK_SUPPLIES="VDD VSS" \
-	  CHECK_MODES="func:$(SDC_FUNC) shift:$(SDC_SHIFT)" $(PNR) flow/check_design.tcl > $(@D)/check.log 2>&1; \
+	  CHECK_MODES="func:$(FUNC_SDC) shift:$(SHIFT_SDC)" $(PNR) flow/check_design.tcl > $(@D)/check.log 2>&1; \
 	  status=$$?; grep '^check_design' $(@D)/check.log; exit $$status
 	touch $@
 
