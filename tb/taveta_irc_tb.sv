@@ -1,0 +1,619 @@
+module taveta_irc_tb;
+
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_SEGMENTS = 2;
+  localparam int GROUPS = 137;
+  localparam int RB_LIMIT = 273;
+  localparam int FLIGHT_SLOTS = 4096;
+  localparam int RESET_CYCLES = 12;
+  localparam int OPEN_LIMIT = 16;
+  localparam int QUIET_CYCLES = 64;
+  localparam int PROGRESS_LIMIT = 20000;
+  localparam int RUN_LIMIT = 400000;
+  localparam int MAX_ERRORS = 8;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic [127:0] s_axis_tdata = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [39:0]  m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b1;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  taveta_irc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clock
+  real clock_period_ns = 1.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clock_period_ns));
+    forever #(clock_period_ns / 2.0) clk = ~clk;
+  end
+
+  // run settings
+  string test = "workload";
+  int    seed = 1;
+  real   period_ns = 1.0;
+  int    segments;
+  bit    reset_before [0:MAX_SEGMENTS];
+  int    gap_percent [0:MAX_SEGMENTS];
+  int    stall_percent [0:MAX_SEGMENTS];
+  int    hold_low_at_start [0:MAX_SEGMENTS];
+  bit    interrupt_first;
+  int    reset_length;
+
+  // case data of the current segment
+  logic [131:0] in_beats [0:MAX_BEATS-1];
+  logic [171:0] out_beats [0:MAX_BEATS-1];
+  logic [31:0]  counts [0:1];
+  string        case_name;
+  int           segment;
+  int           in_count;
+  int           out_count;
+  int           in_next;
+  int           out_next;
+
+  // port state
+  bit     in_taken;
+  logic [131:0] in_taken_beat;
+  bit     out_taken;
+  logic [168:0] out_taken_beat;
+  int     switch_to;
+  bit     checking;
+  bit     closed;
+  bit     opening;
+  int     open_wait;
+  bit     out_held;
+  logic [168:0] out_held_beat;
+  int     hold_low_left;
+  int     stall_left;
+  longint cycle;
+  longint idle_cycles;
+  longint ready_low_cycles;
+  int     errors;
+
+  // random streams, one for valid gaps and one for ready stalls
+  logic [31:0] gap_state;
+  logic [31:0] stall_state;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] x);
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  // vectors in flight, in input order
+  longint flight_cycle [0:FLIGHT_SLOTS-1];
+  int     flight_group [0:FLIGHT_SLOTS-1];
+  longint flight_sequence [0:FLIGHT_SLOTS-1];
+  bit     flight_unloaded [0:FLIGHT_SLOTS-1];
+  longint flight_ready_low [0:FLIGHT_SLOTS-1];
+  int     flight_head;
+  int     flight_tail;
+  longint accepted;
+
+  // The stream's own view of runs and refreshes, for the latency condition. A run end marks
+  // its group until a vector of that group sent after it has left, which proves the refresh
+  // done. Only a vector that enters with no group marked and no configuration beat possibly
+  // waiting, and that sees m_axis_tready high until it leaves, counts for latency_cycles.
+  bit     run_open;
+  int     run_group;
+  bit     refresh_open [0:GROUPS-1];
+  longint refresh_sequence [0:GROUPS-1];
+  int     refreshes_open;
+  bit     config_open;
+  longint config_sequence;
+
+  // figures
+  int     latency_max;
+  int     latency_samples;
+  int     unloaded_latency;
+  longint residual_first_cycle;
+  longint residual_last_cycle;
+  int     residuals_seen;
+  bit     behind_set;
+  longint behind_sequence;
+  longint behind_residual_cycle;
+  int     refresh_cycles;
+  bit     refresh_measured;
+  bit     rate_window;
+  int     rate_outputs;
+  longint rate_first_cycle;
+  longint rate_last_cycle;
+  realtime data_start;
+  realtime data_end;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s: %s", test, reason);
+    $finish;
+    forever begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic error(input string reason);
+    $display("error: %s", reason);
+    errors++;
+    if (errors >= MAX_ERRORS) begin
+      fail($sformatf("%0d errors, the first ones above", errors));
+    end
+  endtask
+
+  task automatic load_segment(input int number);
+    segment = number;
+    case_name = $sformatf("%s_%0d", test, number);
+    // the top bits of every line are zero, so a line that the file lacks shows as ones
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      in_beats[i] = '1;
+      out_beats[i] = '1;
+    end
+    counts[0] = 'x;
+    counts[1] = 'x;
+    $readmemh($sformatf("tests/cases/%s.cnt.hex", case_name), counts);
+    if ($isunknown(counts[0]) || $isunknown(counts[1]) || counts[0] == 0 || counts[0] > MAX_BEATS
+        || counts[1] > MAX_BEATS) begin
+      fail($sformatf("tests/cases/%s.cnt.hex is missing or unreadable", case_name));
+    end
+    in_count = counts[0];
+    out_count = counts[1];
+    $readmemh($sformatf("tests/cases/%s.in.hex", case_name), in_beats);
+    if (out_count > 0) begin
+      $readmemh($sformatf("tests/cases/%s.out.hex", case_name), out_beats);
+    end
+    if (in_beats[in_count - 1][131:129] !== 3'b000 || (out_count > 0 && out_beats[out_count - 1][171:169] !== 3'b000)) begin
+      fail($sformatf("the case files of %s are shorter than their counts", case_name));
+    end
+    in_next = 0;
+    out_next = 0;
+    rate_window = (test == "workload") || (test == "groupchange" && number == 2);
+    hold_low_left = hold_low_at_start[number];
+    stall_left = 0;
+  endtask
+
+  task automatic forget_flight();
+    flight_head = 0;
+    flight_tail = 0;
+    run_open = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      refresh_open[g] = 1'b0;
+    end
+    refreshes_open = 0;
+    config_open = 1'b0;
+  endtask
+
+  task automatic end_run();
+    if (run_open) begin
+      if (!refresh_open[run_group]) begin
+        refreshes_open++;
+      end
+      refresh_open[run_group] = 1'b1;
+      refresh_sequence[run_group] = accepted;
+      run_open = 1'b0;
+    end
+  endtask
+
+  // input beat taken by the DUT
+  task automatic take_input(input logic [131:0] beat);
+    logic [2:0] kind;
+    int rb;
+    int group;
+    kind = beat[127:125];
+    rb = int'(beat[124:116]);
+    group = rb >> 1;
+    accepted++;
+
+    if (kind > 3 || (kind != 3 && rb >= RB_LIMIT)) begin
+      return;
+    end
+
+    if (kind == 0) begin
+      if (run_open && run_group != group) begin
+        end_run();
+      end
+      run_open = 1'b1;
+      run_group = group;
+      if (residuals_seen == 0) begin
+        residual_first_cycle = cycle;
+      end
+      residuals_seen++;
+      residual_last_cycle = cycle;
+      if (beat[128]) begin
+        end_run();
+      end
+      return;
+    end
+
+    end_run();
+    if (kind == 3) begin
+      config_open = 1'b1;
+      config_sequence = accepted;
+      return;
+    end
+
+    if (flight_tail - flight_head >= FLIGHT_SLOTS) begin
+      fail("more vectors in flight than the testbench can track");
+    end
+    flight_cycle[flight_tail % FLIGHT_SLOTS] = cycle;
+    flight_group[flight_tail % FLIGHT_SLOTS] = group;
+    flight_sequence[flight_tail % FLIGHT_SLOTS] = accepted;
+    flight_unloaded[flight_tail % FLIGHT_SLOTS] = (refreshes_open == 0) && !config_open;
+    flight_ready_low[flight_tail % FLIGHT_SLOTS] = ready_low_cycles;
+    flight_tail++;
+
+    if (test == "refresh" && segment == 2 && !behind_set && residuals_seen > 0) begin
+      behind_set = 1'b1;
+      behind_sequence = accepted;
+      behind_residual_cycle = residual_last_cycle;
+    end
+    if (test == "workload" && data_start == 0) begin
+      data_start = $realtime;
+    end
+  endtask
+
+  // output beat given by the DUT
+  task automatic take_output(input logic [168:0] beat);
+    int slot;
+    int latency;
+    int group;
+
+    if (out_next >= out_count || flight_head == flight_tail) begin
+      error($sformatf("%s: output beat %0d is one more than the %0d expected, tag %h", case_name, out_next,
+                      out_count, beat[167:136]));
+      out_next++;
+      return;
+    end
+    if (beat !== out_beats[out_next][168:0]) begin
+      error($sformatf("mismatch in %s at output beat %0d: expected tlast %b tuser %h tdata %h, got tlast %b tuser %h tdata %h",
+                      case_name, out_next, out_beats[out_next][168], out_beats[out_next][167:128],
+                      out_beats[out_next][127:0], beat[168], beat[167:128], beat[127:0]));
+    end
+    out_next++;
+
+    slot = flight_head % FLIGHT_SLOTS;
+    flight_head++;
+    latency = int'(cycle - flight_cycle[slot]);
+    group = flight_group[slot];
+    if (flight_unloaded[slot] && flight_ready_low[slot] == ready_low_cycles) begin
+      latency_samples++;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+    end
+    if (refresh_open[group] && flight_sequence[slot] >= refresh_sequence[group]) begin
+      refresh_open[group] = 1'b0;
+      refreshes_open--;
+    end
+    if (config_open && flight_sequence[slot] > config_sequence) begin
+      config_open = 1'b0;
+    end
+
+    if (test == "refresh" && segment == 1) begin
+      unloaded_latency = latency;
+    end
+    if (behind_set && flight_sequence[slot] == behind_sequence) begin
+      refresh_cycles = int'(cycle - behind_residual_cycle) - unloaded_latency;
+      refresh_measured = 1'b1;
+    end
+    if (rate_window) begin
+      if (rate_outputs == 0) begin
+        rate_first_cycle = cycle;
+      end
+      rate_outputs++;
+      rate_last_cycle = cycle;
+      data_end = $realtime;
+    end
+  endtask
+
+  // One cycle. Inputs change only at the falling edge, and the outputs read there are the
+  // ones that the next rising edge takes, so the transfers of that edge are known here and
+  // handled one cycle later, whatever the simulator's event order.
+  task automatic tick();
+    bit ready_now;
+    bit out_valid_now;
+    logic [168:0] out_beat_now;
+    logic [31:0] draw;
+
+    @(negedge clk);
+    cycle++;
+    if (cycle > RUN_LIMIT) begin
+      fail($sformatf("watchdog: %0d cycles in the run", cycle));
+    end
+    ready_now = s_axis_tready;
+    out_valid_now = m_axis_tvalid;
+    out_beat_now = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+
+    if (checking && ($isunknown(ready_now) || $isunknown(out_valid_now))) begin
+      fail($sformatf("%s: s_axis_tready %b or m_axis_tvalid %b unknown out of reset", case_name, ready_now,
+                     out_valid_now));
+    end
+
+    // ports closed in reset
+    if (opening) begin
+      open_wait++;
+      if (open_wait > 4) begin
+        closed = 1'b0;
+      end
+    end
+    if (closed) begin
+      if (ready_now !== 1'b0) begin
+        fail($sformatf("%s: s_axis_tready is %b in reset", case_name, ready_now));
+      end
+      if (out_valid_now !== 1'b0) begin
+        fail($sformatf("%s: m_axis_tvalid is %b in reset", case_name, out_valid_now));
+      end
+    end
+
+    // output rules: valid held until ready, beat stable meanwhile
+    if (checking && rst_n && out_held) begin
+      if (out_valid_now !== 1'b1) begin
+        fail($sformatf("%s: m_axis_tvalid fell before m_axis_tready, after output beat %0d", case_name, out_next));
+      end
+      if (out_beat_now !== out_held_beat) begin
+        fail($sformatf("%s: the output beat changed while m_axis_tvalid was high and m_axis_tready low, beat %0d",
+                       case_name, out_next));
+      end
+    end
+
+    // transfers of the last rising edge
+    if (in_taken || out_taken) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+    if (opening) begin
+      if (in_taken && !closed) begin
+        opening = 1'b0;
+      end else if (open_wait > OPEN_LIMIT) begin
+        fail($sformatf("%s: s_axis_tready still low %0d cycles after reset", case_name, OPEN_LIMIT));
+      end
+    end
+    if (out_taken) begin
+      take_output(out_taken_beat);
+    end
+    if (in_taken) begin
+      take_input(in_taken_beat);
+      in_next++;
+    end
+
+    if (switch_to != 0) begin
+      forget_flight();
+      load_segment(switch_to);
+      switch_to = 0;
+      s_axis_tvalid = 1'b0;
+    end
+
+    // input drive: a new beat only after the last one was taken
+    if (!s_axis_tvalid || in_taken) begin
+      gap_state = xorshift(gap_state);
+      if (in_next < in_count && ((gap_state % 100) >= gap_percent[segment] || closed || opening)) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = in_beats[in_next][127:0];
+        s_axis_tlast = in_beats[in_next][128];
+      end else begin
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata = {4{gap_state}};
+        s_axis_tlast = gap_state[0];
+      end
+    end
+
+    // output ready: held low at a segment's start, or random stalls of 1 to 16 cycles
+    if (closed || opening) begin
+      m_axis_tready = 1'b1;
+    end else if (hold_low_left > 0) begin
+      hold_low_left--;
+      m_axis_tready = 1'b0;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      m_axis_tready = 1'b0;
+    end else begin
+      stall_state = xorshift(stall_state);
+      draw = stall_state;
+      if ((draw % 100) < stall_percent[segment]) begin
+        stall_left = int'((draw >> 8) % 16);
+        m_axis_tready = 1'b0;
+      end else begin
+        m_axis_tready = 1'b1;
+      end
+    end
+    if (!m_axis_tready) begin
+      ready_low_cycles++;
+    end
+
+    // transfers that the next rising edge will make
+    in_taken = s_axis_tvalid && (ready_now === 1'b1);
+    in_taken_beat = {3'b000, s_axis_tlast, s_axis_tdata};
+    out_taken = (out_valid_now === 1'b1) && m_axis_tready;
+    out_taken_beat = out_beat_now;
+    out_held = checking && rst_n && (out_valid_now === 1'b1) && !m_axis_tready;
+    out_held_beat = out_beat_now;
+  endtask
+
+  // Reset of the given length in cycles, with the ports watched. Transfers may still take
+  // place on the first two rising edges after rst_n falls. From then on, and up to the fifth
+  // rising edge after rst_n rises, both ports must stay closed, while the next segment's
+  // first beat waits at the input until the block takes it.
+  task automatic apply_reset(input int next_segment, input int length);
+    rst_n = 1'b0;
+    out_held = 1'b0;
+    tick();
+    case_name = $sformatf("%s_%0d", test, next_segment);
+    checking = 1'b1;
+    stall_left = 0;
+    hold_low_left = 0;
+    switch_to = next_segment;
+    closed = 1'b1;
+    repeat (length - 1) begin
+      tick();
+    end
+    rst_n = 1'b1;
+    opening = 1'b1;
+    open_wait = 0;
+  endtask
+
+  // the whole segment, or only its first beats when stop_after is not negative
+  task automatic run_segment(input int stop_after);
+    idle_cycles = 0;
+    while (switch_to != 0 || (stop_after >= 0 ? in_next < stop_after : in_next < in_count || out_next < out_count)) begin
+      tick();
+      if (idle_cycles > PROGRESS_LIMIT) begin
+        fail($sformatf("watchdog: no transfer for %0d cycles in %s, input beat %0d of %0d, output beat %0d of %0d",
+                       PROGRESS_LIMIT, case_name, in_next, in_count, out_next, out_count));
+      end
+    end
+    if (stop_after < 0) begin
+      repeat (QUIET_CYCLES) begin
+        tick();
+      end
+      if (out_next != out_count) begin
+        error($sformatf("%s: %0d output beats, expected %0d", case_name, out_next, out_count));
+      end
+      if (errors > 0) begin
+        fail($sformatf("%0d errors up to the end of %s", errors, case_name));
+      end
+    end
+  endtask
+
+  task automatic set_up_test();
+    segments = 1;
+    interrupt_first = 1'b0;
+    reset_length = RESET_CYCLES;
+    for (int s = 0; s <= MAX_SEGMENTS; s++) begin
+      reset_before[s] = (s == 1);
+      gap_percent[s] = 0;
+      stall_percent[s] = 0;
+      hold_low_at_start[s] = 0;
+    end
+    case (test)
+      "workload", "config", "framing", "faults", "extremes": begin
+      end
+      "stalls": begin
+        gap_percent[1] = 30;
+        stall_percent[1] = 25;
+      end
+      "refresh", "groupchange": begin
+        segments = 2;
+      end
+      "reset": begin
+        segments = 2;
+        reset_before[2] = 1'b1;
+        interrupt_first = 1'b1;
+        reset_length = 1;
+        gap_percent[1] = 20;
+        stall_percent[1] = 20;
+        gap_percent[2] = 10;
+        stall_percent[2] = 10;
+      end
+      "dmrs3": begin
+        segments = 2;
+        reset_before[2] = 1'b1;
+      end
+      "race": begin
+        segments = 2;
+        hold_low_at_start[2] = 300;
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+  endtask
+
+  task automatic report();
+    real re_per_us;
+    if (latency_samples > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
+    if (test == "workload") begin
+      if (rate_outputs < 2) begin
+        fail("too few outputs for the throughput figure");
+      end
+      re_per_us = (real'(rate_outputs - 1) / 5.0) / (real'(rate_last_cycle - rate_first_cycle) * period_ns / 1000.0);
+      $display("FIGURE re_per_us %0.3f", re_per_us);
+      $display("FIGURE data_start_ns %0.1f", data_start);
+      $display("FIGURE data_end_ns %0.1f", data_end);
+    end
+    if (test == "refresh") begin
+      if (!refresh_measured) begin
+        fail("the vector behind the last residual was not seen");
+      end
+      $display("FIGURE unloaded_latency_cycles %0d", unloaded_latency);
+      $display("FIGURE refresh_cycles %0d", refresh_cycles);
+      $display("FIGURE residual_cycles %0d", residual_last_cycle - residual_first_cycle + 1);
+      // a slot must hold one DMRS symbol and 13 data symbols of 32,760 cycles in 500,000
+      if (residual_last_cycle - residual_first_cycle + 1 > 500000 - 13 * 32760) begin
+        fail("the residuals of one DMRS symbol leave no room for the slot's data symbols");
+      end
+    end
+    if (test == "groupchange") begin
+      // two lanes take one vector every two cycles between them, with no slot lost at a group change
+      if (rate_outputs < 2) begin
+        fail("too few outputs for the rate check");
+      end
+      if (rate_last_cycle - rate_first_cycle > 2 * (rate_outputs - 1)) begin
+        fail($sformatf("%0d outputs took %0d cycles, over one every two cycles", rate_outputs,
+                       rate_last_cycle - rate_first_cycle));
+      end
+      $display("FIGURE groupchange_cycles %0d", rate_last_cycle - rate_first_cycle);
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    gap_state = 32'h9e3779b9 ^ seed;
+    stall_state = 32'h85ebca6b ^ (seed * 7919);
+    if (gap_state == 0) begin
+      gap_state = 1;
+    end
+    if (stall_state == 0) begin
+      stall_state = 1;
+    end
+    set_up_test();
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+
+    repeat (3) begin
+      @(negedge clk);
+    end
+    for (int number = 1; number <= segments; number++) begin
+      if (reset_before[number]) begin
+        apply_reset(number, number == 1 ? RESET_CYCLES : reset_length);
+      end else begin
+        load_segment(number);
+      end
+      if (interrupt_first && number == 1) begin
+        gap_state = xorshift(gap_state);
+        run_segment(in_count * 35 / 100 + int'(gap_state % (in_count * 30 / 100)));
+      end else begin
+        run_segment(-1);
+      end
+    end
+
+    report();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
