@@ -20,6 +20,14 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the mean clock arrival at the registers, so port paths are timed with an
+# ideal clock here. Otherwise the estimated tree depth is charged to every output a second time.
+set_clock_latency 0 [get_clocks clk]
+
+# SLVT cells count as 15% larger than their LVT twins. At the default 4%, 33% of the cells were SLVT,
+# close to the limit of 35% before layout repair has added any.
+set_layout_estimate -figures {leak_price 0.15}
+
 # instantiated clock gates stay, also where their enable is constant
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
