@@ -79,15 +79,15 @@ module factorize (
     return value;
   endfunction
 
-  // round to nearest even by s places, s <= 26: add half, shift, and clear bit 0 on a tie
-  function automatic logic signed [45:0] rne46(input logic signed [45:0] value, input logic [4:0] s);
-    logic signed [45:0] half;
-    logic signed [45:0] sum;
+  // rounding by s <= 26 places: add half_of(s), then shift_even, which clears bit 0 on a tie
+  function automatic logic signed [45:0] half_of(input logic [4:0] s);
+    return (s == 5'd0) ? 46'sd0 : (46'sd1 <<< (s - 5'd1));
+  endfunction
+
+  function automatic logic signed [45:0] shift_even(input logic signed [45:0] sum, input logic [4:0] s);
     logic signed [45:0] shifted;
     logic [45:0] mask;
-    half = (s == 5'd0) ? 46'sd0 : (46'sd1 <<< (s - 5'd1));
     mask = (46'd1 << s) - 46'd1;
-    sum = value + half;
     shifted = sum >>> s;
     if (s != 5'd0 && (sum & mask) == 46'd0) begin
       shifted[0] = 1'b0;
@@ -131,7 +131,7 @@ module factorize (
   logic   engine_clk;
   logic   clock_enable;
 
-  assign busy = state != IDLE;
+  assign busy = state != IDLE && !rst;
   assign clock_enable = rst | ref_valid | busy;
 
   clock_gate u_clock_gate (
@@ -146,9 +146,52 @@ module factorize (
   logic [7:0] group;
   logic [1:0] column;
   logic [3:0] phase;
-  logic       last_step;
+  state_t     state_next;
+  logic [1:0] column_next;
+  logic [3:0] phase_next;
+  logic       running;
 
-  assign last_step = column == 2'd3 && phase == 4'd7;
+  always_comb begin
+    state_next = state;
+    column_next = column;
+    phase_next = phase;
+    case (state)
+      IDLE: begin
+        if (ref_valid) begin
+          state_next = READ;
+        end
+      end
+      READ: begin
+        if (b_ready) begin
+          state_next = LOAD;
+        end
+      end
+      LOAD: begin
+        state_next = RUN;
+        column_next = 2'd0;
+        phase_next = 4'd0;
+      end
+      RUN: begin
+        if (column == 2'd3 && phase == 4'd7) begin
+          state_next = WRITE;
+        end
+        if (phase == 4'd11) begin
+          phase_next = 4'd0;
+          column_next = column + 2'd1;
+        end else begin
+          phase_next = phase + 4'd1;
+        end
+      end
+      WRITE: begin
+        if (w_ready) begin
+          state_next = CLEAR;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
 
   always_ff @(posedge engine_clk) begin
     if (rst) begin
@@ -156,42 +199,9 @@ module factorize (
       column <= 2'd0;
       phase <= 4'd0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (ref_valid) begin
-            state <= READ;
-          end
-        end
-        READ: begin
-          if (b_ready) begin
-            state <= LOAD;
-          end
-        end
-        LOAD: begin
-          state <= RUN;
-          column <= 2'd0;
-          phase <= 4'd0;
-        end
-        RUN: begin
-          if (last_step) begin
-            state <= WRITE;
-          end
-          if (phase == 4'd11) begin
-            phase <= 4'd0;
-            column <= column + 2'd1;
-          end else begin
-            phase <= phase + 4'd1;
-          end
-        end
-        WRITE: begin
-          if (w_ready) begin
-            state <= CLEAR;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      column <= column_next;
+      phase <= phase_next;
     end
   end
 
@@ -201,74 +211,86 @@ module factorize (
     end
   end
 
-  assign ref_ready = state == IDLE;
-  assign b_valid = state == READ;
+  // the handshakes stay low in every cycle of reset, also before the state has returned to idle
+  assign running = state == RUN;
+  assign ref_ready = state == IDLE && !rst;
+  assign b_valid = state == READ && !rst;
   assign b_addr = group;
-  assign w_valid = state == WRITE;
+  assign w_valid = state == WRITE && !rst;
   assign w_addr = group;
-  assign clr_valid = state == CLEAR;
+  assign clr_valid = state == CLEAR && !rst;
   assign clr_group = group;
 
   // schedule
   // Each column runs its reciprocal square root on the Newton unit in phases 0 to 7 and hands
   // the multiplier pair its mscale in phase 8 and the next diagonal's last cterm in phase 10.
-  // The pair fills the phases in between with the off-critical cterms.
+  // The pair fills the phases in between with the off-critical cterms. Both operation words are
+  // decoded from the next step and registered, so that the operand selects start at flops.
 
   slot_t      issue;
+  slot_t      issue_next;
   newton_op_t newton_op;
-  logic       running;
-
-  assign running = state == RUN;
+  newton_op_t newton_next;
 
   always_comb begin
-    issue = slot(MUL_NONE, E21, E21, E21, 1'b0, 1'b0);
-    if (running) begin
-      case ({column, phase})
-        {2'd0, 4'd8}:  issue = slot(MUL_SCALE, E21, E21, E21, 1'b0, 1'b0);
-        {2'd0, 4'd9}:  issue = slot(MUL_SCALE, E21, E31, E31, 1'b0, 1'b0);
-        {2'd0, 4'd10}: issue = slot(MUL_REAL,  E21, E21, 3'd0, 1'b1, 1'b1);
-        {2'd0, 4'd11}: issue = slot(MUL_SCALE, E21, E41, E41, 1'b0, 1'b0);
-        {2'd1, 4'd0}:  issue = slot(MUL_REAL,  E31, E21, E32, 1'b0, 1'b0);
-        {2'd1, 4'd1}:  issue = slot(MUL_IMAG,  E31, E21, E32, 1'b0, 1'b0);
-        {2'd1, 4'd2}:  issue = slot(MUL_REAL,  E41, E21, E42, 1'b0, 1'b0);
-        {2'd1, 4'd3}:  issue = slot(MUL_IMAG,  E41, E21, E42, 1'b0, 1'b0);
-        {2'd1, 4'd4}:  issue = slot(MUL_REAL,  E31, E31, 3'd1, 1'b1, 1'b0);
-        {2'd1, 4'd5}:  issue = slot(MUL_REAL,  E41, E41, 3'd2, 1'b1, 1'b0);
-        {2'd1, 4'd6}:  issue = slot(MUL_REAL,  E41, E31, E43, 1'b0, 1'b0);
-        {2'd1, 4'd7}:  issue = slot(MUL_IMAG,  E41, E31, E43, 1'b0, 1'b0);
-        {2'd1, 4'd8}:  issue = slot(MUL_SCALE, E21, E32, E32, 1'b0, 1'b0);
-        {2'd1, 4'd9}:  issue = slot(MUL_SCALE, E21, E42, E42, 1'b0, 1'b0);
-        {2'd1, 4'd10}: issue = slot(MUL_REAL,  E32, E32, 3'd1, 1'b1, 1'b1);
-        {2'd2, 4'd0}:  issue = slot(MUL_REAL,  E42, E32, E43, 1'b0, 1'b0);
-        {2'd2, 4'd1}:  issue = slot(MUL_IMAG,  E42, E32, E43, 1'b0, 1'b0);
-        {2'd2, 4'd2}:  issue = slot(MUL_REAL,  E42, E42, 3'd2, 1'b1, 1'b0);
-        {2'd2, 4'd8}:  issue = slot(MUL_SCALE, E21, E43, E43, 1'b0, 1'b0);
-        {2'd2, 4'd10}: issue = slot(MUL_REAL,  E43, E43, 3'd2, 1'b1, 1'b1);
-        {2'd3, 4'd0}:  issue = slot(MUL_PACK,  E21, E21, E21, 1'b0, 1'b0);
-        {2'd3, 4'd1}:  issue = slot(MUL_PACK,  E31, E21, E31, 1'b0, 1'b0);
-        {2'd3, 4'd2}:  issue = slot(MUL_PACK,  E41, E21, E41, 1'b0, 1'b0);
-        {2'd3, 4'd3}:  issue = slot(MUL_PACK,  E32, E21, E32, 1'b0, 1'b0);
-        {2'd3, 4'd4}:  issue = slot(MUL_PACK,  E42, E21, E42, 1'b0, 1'b0);
-        {2'd3, 4'd5}:  issue = slot(MUL_PACK,  E43, E21, E43, 1'b0, 1'b0);
-        default:       issue = slot(MUL_NONE,  E21, E21, E21, 1'b0, 1'b0);
+    issue_next = slot(MUL_NONE, E21, E21, E21, 1'b0, 1'b0);
+    if (state_next == RUN) begin
+      case ({column_next, phase_next})
+        {2'd0, 4'd8}:  issue_next = slot(MUL_SCALE, E21, E21, E21, 1'b0, 1'b0);
+        {2'd0, 4'd9}:  issue_next = slot(MUL_SCALE, E21, E31, E31, 1'b0, 1'b0);
+        {2'd0, 4'd10}: issue_next = slot(MUL_REAL,  E21, E21, 3'd0, 1'b1, 1'b1);
+        {2'd0, 4'd11}: issue_next = slot(MUL_SCALE, E21, E41, E41, 1'b0, 1'b0);
+        {2'd1, 4'd0}:  issue_next = slot(MUL_REAL,  E31, E21, E32, 1'b0, 1'b0);
+        {2'd1, 4'd1}:  issue_next = slot(MUL_IMAG,  E31, E21, E32, 1'b0, 1'b0);
+        {2'd1, 4'd2}:  issue_next = slot(MUL_REAL,  E41, E21, E42, 1'b0, 1'b0);
+        {2'd1, 4'd3}:  issue_next = slot(MUL_IMAG,  E41, E21, E42, 1'b0, 1'b0);
+        {2'd1, 4'd4}:  issue_next = slot(MUL_REAL,  E31, E31, 3'd1, 1'b1, 1'b0);
+        {2'd1, 4'd5}:  issue_next = slot(MUL_REAL,  E41, E41, 3'd2, 1'b1, 1'b0);
+        {2'd1, 4'd6}:  issue_next = slot(MUL_REAL,  E41, E31, E43, 1'b0, 1'b0);
+        {2'd1, 4'd7}:  issue_next = slot(MUL_IMAG,  E41, E31, E43, 1'b0, 1'b0);
+        {2'd1, 4'd8}:  issue_next = slot(MUL_SCALE, E21, E32, E32, 1'b0, 1'b0);
+        {2'd1, 4'd9}:  issue_next = slot(MUL_SCALE, E21, E42, E42, 1'b0, 1'b0);
+        {2'd1, 4'd10}: issue_next = slot(MUL_REAL,  E32, E32, 3'd1, 1'b1, 1'b1);
+        {2'd2, 4'd0}:  issue_next = slot(MUL_REAL,  E42, E32, E43, 1'b0, 1'b0);
+        {2'd2, 4'd1}:  issue_next = slot(MUL_IMAG,  E42, E32, E43, 1'b0, 1'b0);
+        {2'd2, 4'd2}:  issue_next = slot(MUL_REAL,  E42, E42, 3'd2, 1'b1, 1'b0);
+        {2'd2, 4'd8}:  issue_next = slot(MUL_SCALE, E21, E43, E43, 1'b0, 1'b0);
+        {2'd2, 4'd10}: issue_next = slot(MUL_REAL,  E43, E43, 3'd2, 1'b1, 1'b1);
+        {2'd3, 4'd0}:  issue_next = slot(MUL_PACK,  E21, E21, E21, 1'b0, 1'b0);
+        {2'd3, 4'd1}:  issue_next = slot(MUL_PACK,  E31, E21, E31, 1'b0, 1'b0);
+        {2'd3, 4'd2}:  issue_next = slot(MUL_PACK,  E41, E21, E41, 1'b0, 1'b0);
+        {2'd3, 4'd3}:  issue_next = slot(MUL_PACK,  E32, E21, E32, 1'b0, 1'b0);
+        {2'd3, 4'd4}:  issue_next = slot(MUL_PACK,  E42, E21, E42, 1'b0, 1'b0);
+        {2'd3, 4'd5}:  issue_next = slot(MUL_PACK,  E43, E21, E43, 1'b0, 1'b0);
+        default:       issue_next = slot(MUL_NONE,  E21, E21, E21, 1'b0, 1'b0);
       endcase
     end
   end
 
   always_comb begin
-    newton_op = NEWTON_NONE;
-    if (running) begin
-      case (phase)
-        4'd0: newton_op = NEWTON_NORM;
-        4'd1: newton_op = NEWTON_TABLE;
-        4'd2: newton_op = NEWTON_B;
-        4'd3: newton_op = NEWTON_C;
-        4'd4: newton_op = NEWTON_A;
-        4'd5: newton_op = NEWTON_B;
-        4'd6: newton_op = NEWTON_C;
-        4'd7: newton_op = column == 2'd3 ? NEWTON_NONE : NEWTON_A;
-        default: newton_op = NEWTON_NONE;
+    newton_next = NEWTON_NONE;
+    if (state_next == RUN) begin
+      case (phase_next)
+        4'd0: newton_next = NEWTON_NORM;
+        4'd1: newton_next = NEWTON_TABLE;
+        4'd2: newton_next = NEWTON_B;
+        4'd3: newton_next = NEWTON_C;
+        4'd4: newton_next = NEWTON_A;
+        4'd5: newton_next = NEWTON_B;
+        4'd6: newton_next = NEWTON_C;
+        4'd7: newton_next = column_next == 2'd3 ? NEWTON_NONE : NEWTON_A;
+        default: newton_next = NEWTON_NONE;
       endcase
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      issue <= slot(MUL_NONE, E21, E21, E21, 1'b0, 1'b0);
+      newton_op <= NEWTON_NONE;
+    end else begin
+      issue <= issue_next;
+      newton_op <= newton_next;
     end
   end
 
@@ -383,7 +405,6 @@ module factorize (
       end
       NEWTON_C: begin
         y_value <= y_value - 16'(step_c_delta);
-        y_column[column] <= y_value - 16'(step_c_delta);
       end
       NEWTON_A: begin
         t1_value <= step_a_t1;
@@ -393,57 +414,98 @@ module factorize (
     endcase
   end
 
-  // multiplier pair, stage 1
-  // Each 30x28 product is taken as two 30x14 halves here and summed in stage 2.
+  // multiplier pair, operand registers
+  // Operands are selected a cycle ahead from the next slot. A value written in that same cycle
+  // (yy from the Newton unit, an M from stage 2) is taken from its source to avoid a bubble.
 
   logic signed [29:0] operand_a0;
   logic signed [29:0] operand_a1;
   logic signed [27:0] operand_b0;
   logic signed [27:0] operand_b1;
+  logic signed [29:0] operand_a0_next;
+  logic signed [29:0] operand_a1_next;
+  logic signed [27:0] operand_b0_next;
+  logic signed [27:0] operand_b1_next;
   logic signed [29:0] selected_m_re;
   logic signed [29:0] selected_m_im;
   logic signed [27:0] selected_w_re;
   logic signed [27:0] selected_w_im;
+  logic [15:0]        selected_yy;
+  logic               forward_m;
 
-  logic signed [44:0] product_lo0;
-  logic signed [43:0] product_hi0;
-  logic signed [44:0] product_lo1;
-  logic signed [43:0] product_hi1;
   mul_op_t            post_op;
   logic [2:0]         post_dest;
   logic               post_diag;
   logic               post_to_d;
-
-  assign selected_m_re = m_re[issue.m];
-  assign selected_m_im = m_im[issue.m];
+  logic signed [29:0] scaled0;
+  logic signed [29:0] scaled1;
 
   always_comb begin
-    if (issue.w < 3'd3) begin
-      selected_w_re = 28'(first_re[issue.w[1:0]]) <<< 4;
-      selected_w_im = 28'(first_im[issue.w[1:0]]) <<< 4;
-    end else begin
-      selected_w_re = next_re[2'(issue.w - 3'd3)];
-      selected_w_im = next_im[2'(issue.w - 3'd3)];
+    selected_m_re = m_re[0];
+    selected_m_im = m_im[0];
+    for (int i = 1; i < 6; i++) begin
+      if (issue_next.m == 3'(i)) begin
+        selected_m_re = m_re[i];
+        selected_m_im = m_im[i];
+      end
     end
   end
 
   always_comb begin
-    operand_a0 = selected_m_re;
-    operand_a1 = selected_m_im;
-    operand_b0 = selected_w_re;
-    operand_b1 = selected_w_im;
-    case (issue.op)
+    case (issue_next.w)
+      E31: begin
+        selected_w_re = 28'(first_re[1]) <<< 4;
+        selected_w_im = 28'(first_im[1]) <<< 4;
+      end
+      E41: begin
+        selected_w_re = 28'(first_re[2]) <<< 4;
+        selected_w_im = 28'(first_im[2]) <<< 4;
+      end
+      E32: begin
+        selected_w_re = next_re[0];
+        selected_w_im = next_im[0];
+      end
+      E42: begin
+        selected_w_re = next_re[1];
+        selected_w_im = next_im[1];
+      end
+      E43: begin
+        selected_w_re = next_re[2];
+        selected_w_im = next_im[2];
+      end
+      default: begin
+        selected_w_re = 28'(first_re[0]) <<< 4;
+        selected_w_im = 28'(first_im[0]) <<< 4;
+      end
+    endcase
+  end
+
+  assign selected_yy = newton_op == NEWTON_A ? step_a_t1 : t1_value;
+  assign forward_m = post_op == MUL_SCALE && post_dest == issue_next.m;
+
+  always_comb begin
+    operand_a0_next = selected_m_re;
+    operand_a1_next = selected_m_im;
+    operand_b0_next = selected_w_re;
+    operand_b1_next = selected_w_im;
+    case (issue_next.op)
       MUL_SCALE: begin
-        operand_a0 = 30'(t1_value);
-        operand_a1 = 30'(t1_value);
+        operand_a0_next = 30'(selected_yy);
+        operand_a1_next = 30'(selected_yy);
+      end
+      MUL_REAL: begin
+        if (forward_m) begin
+          operand_a0_next = scaled0;
+          operand_a1_next = scaled1;
+        end
       end
       MUL_IMAG: begin
-        operand_a0 = selected_m_im;
-        operand_a1 = selected_m_re;
+        operand_a0_next = forward_m ? scaled1 : selected_m_im;
+        operand_a1_next = forward_m ? scaled0 : selected_m_re;
       end
       MUL_PACK: begin
-        operand_b0 = 28'sd1;
-        operand_b1 = 28'sd1;
+        operand_b0_next = 28'sd1;
+        operand_b1_next = 28'sd1;
       end
       default: begin
       end
@@ -451,15 +513,28 @@ module factorize (
   end
 
   always_ff @(posedge engine_clk) begin
-    if (issue.op != MUL_NONE) begin
-      product_lo0 <= operand_a0 * $signed({1'b0, operand_b0[13:0]});
-      product_hi0 <= operand_a0 * $signed(operand_b0[27:14]);
-      product_lo1 <= operand_a1 * $signed({1'b0, operand_b1[13:0]});
-      product_hi1 <= operand_a1 * $signed(operand_b1[27:14]);
-      post_dest <= issue.dest;
-      post_diag <= issue.diag;
-      post_to_d <= issue.to_d;
-    end
+    operand_a0 <= operand_a0_next;
+    operand_a1 <= operand_a1_next;
+    operand_b0 <= operand_b0_next;
+    operand_b1 <= operand_b1_next;
+  end
+
+  // multiplier pair, stage 1
+  // Each 30x28 product is taken as two 30x14 halves here and summed in stage 2.
+
+  logic signed [44:0] product_lo0;
+  logic signed [43:0] product_hi0;
+  logic signed [44:0] product_lo1;
+  logic signed [43:0] product_hi1;
+
+  always_ff @(posedge engine_clk) begin
+    product_lo0 <= operand_a0 * $signed({1'b0, operand_b0[13:0]});
+    product_hi0 <= operand_a0 * $signed(operand_b0[27:14]);
+    product_lo1 <= operand_a1 * $signed({1'b0, operand_b1[13:0]});
+    product_hi1 <= operand_a1 * $signed(operand_b1[27:14]);
+    post_dest <= issue.dest;
+    post_diag <= issue.diag;
+    post_to_d <= issue.to_d;
   end
 
   always_ff @(posedge engine_clk) begin
@@ -471,48 +546,58 @@ module factorize (
   end
 
   // multiplier pair, stage 2
+  // Halves, rounding constant and accumulator are summed in one adder per path. A cterm subtracts
+  // rne(S, 16) from its accumulator as (acc * 2^16 - S + 2^15 - 1) >> 16, plus one where S ties
+  // and the rounded value is odd, which a 17-bit sum of the low bits finds.
 
-  logic signed [57:0] product0;
-  logic signed [57:0] product1;
   logic [4:0]         scale_shift;
   logic               scale_narrow;
-  logic signed [29:0] scaled0;
-  logic signed [29:0] scaled1;
-  logic signed [58:0] cterm_sum;
-  logic signed [42:0] cterm_value;
+  logic signed [45:0] scale_half;
+  logic signed [45:0] scale_sum0;
+  logic signed [45:0] scale_sum1;
+  logic               cterm_imag;
+  logic signed [43:0] flipped_hi1;
+  logic signed [44:0] flipped_lo1;
+  logic [16:0]        cterm_low;
+  logic               cterm_correct;
   logic signed [27:0] cterm_target;
+  logic signed [59:0] cterm_total;
   logic signed [43:0] cterm_difference;
   logic signed [27:0] cterm_result;
 
-  assign product0 = (58'(product_hi0) <<< 14) + 58'(product_lo0);
-  assign product1 = (58'(product_hi1) <<< 14) + 58'(product_lo1);
+  assign scale_half = half_of(scale_shift);
+  assign scale_sum0 = (46'(product_hi0) <<< 15) + (46'(product_lo0) <<< 1) + scale_half;
+  assign scale_sum1 = (46'(product_hi1) <<< 15) + (46'(product_lo1) <<< 1) + scale_half;
+  assign scaled0 = sat30(shift_even(scale_sum0, scale_shift), scale_narrow);
+  assign scaled1 = sat30(shift_even(scale_sum1, scale_shift), scale_narrow);
 
-  assign scaled0 = sat30(rne46({product0[44:0], 1'b0}, scale_shift), scale_narrow);
-  assign scaled1 = sat30(rne46({product1[44:0], 1'b0}, scale_shift), scale_narrow);
+  // the flipped second product is P1 for an imaginary part and -P1 for a real part
+  assign cterm_imag = post_op == MUL_IMAG;
+  assign flipped_hi1 = product_hi1 ^ {44{!cterm_imag}};
+  assign flipped_lo1 = product_lo1 ^ {45{!cterm_imag}};
 
-  always_comb begin
-    if (post_op == MUL_IMAG) begin
-      cterm_sum = 59'(product0) - 59'(product1) + 59'sd32768;
-    end else begin
-      cterm_sum = 59'(product0) + 59'(product1) + 59'sd32768;
-    end
-    cterm_value = cterm_sum[58:16];
-    if (cterm_sum[15:0] == 16'd0) begin
-      cterm_value[0] = 1'b0;
-    end
-  end
+  assign cterm_low = 17'(product_lo0) + (17'(product_hi0) << 14) - (17'(flipped_hi1) << 14) - 17'(flipped_lo1)
+                     - (cterm_imag ? 17'd0 : 17'd16385);
+  assign cterm_correct = cterm_low[15:0] == 16'h8000 && !cterm_low[16];
 
   always_comb begin
-    if (post_diag) begin
-      cterm_target = diag[post_dest[1:0]];
-    end else if (post_op == MUL_IMAG) begin
-      cterm_target = next_im[2'(post_dest - 3'd3)];
-    end else begin
-      cterm_target = next_re[2'(post_dest - 3'd3)];
-    end
+    case ({post_diag, cterm_imag, post_dest})
+      {2'b10, 3'd1}: cterm_target = diag[1];
+      {2'b10, 3'd2}: cterm_target = diag[2];
+      {2'b00, E32}:  cterm_target = next_re[0];
+      {2'b00, E42}:  cterm_target = next_re[1];
+      {2'b00, E43}:  cterm_target = next_re[2];
+      {2'b01, E32}:  cterm_target = next_im[0];
+      {2'b01, E42}:  cterm_target = next_im[1];
+      {2'b01, E43}:  cterm_target = next_im[2];
+      default:       cterm_target = diag[0];
+    endcase
   end
 
-  assign cterm_difference = 44'(cterm_target) - 44'(cterm_value);
+  assign cterm_total = (60'(cterm_target) <<< 16) - (60'(product_hi0) <<< 14) - 60'(product_lo0)
+                       + (60'(flipped_hi1) <<< 14) + 60'(flipped_lo1)
+                       + (cterm_imag ? 60'sd32767 : 60'sd49152) + (cterm_correct ? 60'sd65536 : 60'sd0);
+  assign cterm_difference = cterm_total[59:16];
   assign cterm_result = sat_w(cterm_difference);
 
   // estimate and factor registers
@@ -652,12 +737,18 @@ module factorize (
   end
 
   assign u_shift = p_column[u_column] - p_min;
-  assign u_rounded = 16'(rne46(46'(y_column[u_column]), {1'b0, u_shift}));
+  assign u_rounded = 16'(shift_even(46'(y_column[u_column]) + half_of({1'b0, u_shift}), {1'b0, u_shift}));
   assign u_mantissa = u_rounded > 16'd32767 ? 15'd32767 : u_rounded[14:0];
 
   always_ff @(posedge engine_clk) begin
     if (running && column == 2'd3 && phase == 4'd1) begin
       p_min <= p_min_next;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (newton_op == NEWTON_C && phase == 4'd6) begin
+      y_column[column] <= y_value - 16'(step_c_delta);
     end
     if (u_enable) begin
       y_column[u_column] <= {1'b0, u_mantissa};

@@ -101,6 +101,10 @@ module factorize_tb;
   bit   case_stalled = 1'b0;
   bit   data_cycle = 1'b0;
   bit   accepted = 1'b0;
+  int   reset_cycles = 4;
+  int   reset_case = -1;
+  int   aborted = 0;
+  bit   first_after_reset = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -124,8 +128,7 @@ module factorize_tb;
     if (total < 1 || total > MAX_CASES) begin
       $fatal(1, "factorize_tb: bad case count %0d", total);
     end
-    repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    reset_case = total > 100 ? total / 2 : -1;
   end
 
   // drivers change on the falling edge, checks sample on the rising edge
@@ -133,6 +136,20 @@ module factorize_tb;
   always @(negedge clk) begin
     logic [3:0] flags;
     noise = next_noise(noise);
+
+    // a second reset lands in the middle of one group, and a request follows in its first free cycle
+    if (active == reset_case && active >= 0 && cycle - start_cycle == 20) begin
+      reset_cycles = 3;
+    end
+    if (reset_cycles > 0) begin
+      reset_cycles--;
+      rst = 1'b1;
+      ref_valid = 1'b0;
+      accepted = 1'b0;
+    end else begin
+      first_after_reset = rst;
+      rst = 1'b0;
+    end
 
     if (accepted) begin
       accepted = 1'b0;
@@ -166,7 +183,21 @@ module factorize_tb;
     cycle++;
     data_cycle = 1'b0;
 
-    if (!rst) begin
+    if (rst) begin
+      if (ref_ready || b_valid || w_valid || clr_valid || busy) begin
+        fail("handshake or busy high in reset");
+      end
+      if (active >= 0) begin
+        active = -1;
+        aborted++;
+        finished++;
+      end
+      write_cycle = -10;
+      last_progress = cycle;
+    end else begin
+      if (first_after_reset && ref_valid && !ref_ready) begin
+        fail("request refused in the first cycle after reset");
+      end
       if (active >= 0 && !busy) begin
         fail("busy low while a group is in flight");
       end
@@ -257,7 +288,7 @@ module factorize_tb;
         if (latency_max > LATENCY_LIMIT) begin
           fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
         end
-        $display("factorize_tb: %0d cases, %0d with stalls, %0d back to back", total, stalled_cases, back_to_back);
+        $display("factorize_tb: %0d cases, %0d with stalls, %0d back to back, %0d cut by reset", total, stalled_cases, back_to_back, aborted);
         $display("factorize_tb: latency without stalls %0d to %0d cycles (request to clear)", latency_min, latency_max);
         if (errors > 0) begin
           $fatal(1, "factorize_tb: FAIL, %0d errors", errors);

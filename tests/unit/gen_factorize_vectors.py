@@ -8,6 +8,7 @@ cases.
 """
 
 import argparse
+import collections
 import pathlib
 import random
 import sys
@@ -102,7 +103,64 @@ def directed():
         cases.append((arbitrary(rng), LOADING_MAX))
     cases.append(([0] * 16, LOADING_MAX))
     cases.append(([-FIELD_MAX] * 4 + [0] * 12, LOADING_MAX))
+
+    # cterm sums that end exactly halfway are rare in random data but common with small fields
+    rng = random.Random(11)
+    ties = 0
+    while ties < 8:
+        R = [rng.randint(0, 300) for _ in range(4)] + [rng.randint(-200, 200) for _ in range(12)]
+        events = collections.Counter()
+        count_events(R, 1, events)
+        if events["cterm tie"]:
+            cases.append((R, 1))
+            ties += 1
     return cases
+
+
+# cterms of the factorization as (M, W, both parts); the others take the real part alone
+CTERMS = [
+    ((1, 0), (1, 0), False), ((2, 0), (1, 0), True), ((3, 0), (1, 0), True),
+    ((2, 0), (2, 0), False), ((3, 0), (3, 0), False), ((3, 0), (2, 0), True),
+    ((2, 1), (2, 1), False), ((3, 1), (2, 1), True), ((3, 1), (3, 1), False),
+    ((3, 2), (3, 2), False),
+]
+
+
+def is_tie(value, s):
+    return s > 0 and value % (1 << s) == 1 << (s - 1)
+
+
+def count_events(R, loading, events):
+    # the rounding ties and saturations that the bench must meet at least once
+    terms = model.factor_terms(R, loading)
+    M, W = terms["M"], terms["W"]
+    for m_key, w_key, both in CTERMS:
+        (mr, mi), (wr, wi) = M[m_key], W[w_key]
+        sums = [mr * wr + mi * wi] + ([mi * wr - mr * wi] if both else [])
+        events["cterm tie"] += sum(is_tie(value, 16) for value in sums)
+    for key, (wr, wi) in W.items():
+        events["W saturated"] += sum(abs(v) == (1 << 27) - 1 for v in (wr, wi))
+    for j, d in enumerate(terms["d"]):
+        events["d at floor"] += d == model.D_FLOOR
+        p = terms["roots"][j][1]
+        if p > 7:
+            events["xq clamped"] += model.rne_shift(d, 2 * p - 14) > 65535
+            events["xq tie"] += is_tie(d, 2 * p - 14)
+        if j < 3:
+            yy = terms["yy"][j]
+            for i in range(j + 1, 4):
+                for w in W[(i, j)]:
+                    events["mscale tie"] += is_tie(w * yy, 2 * p - 1)
+    parts = [value for key in model.FACTOR_ORDER for value in M[key]]
+    events["M saturated"] += sum(abs(v) == (1 << 29) - 1 for v in parts)
+    e_m = min(max(model.bitlen(max(abs(v) for v in parts)) - 16, 0), 14)
+    for value in parts:
+        events["mantissa tie"] += is_tie(value, 2 + e_m)
+        events["mantissa saturated"] += abs(model.rne_shift(value, 2 + e_m)) > 16383
+    p_min = min(p for _, p in terms["roots"])
+    for y, p in terms["roots"]:
+        events["reciprocal tie"] += is_tie(y, p - p_min)
+        events["reciprocal clamped"] += model.rne_shift(y, p - p_min) > 32767
 
 
 def main():
@@ -126,7 +184,9 @@ def main():
         cases.append((R, loading))
 
     lines = []
+    events = collections.Counter()
     for n, (R, loading) in enumerate(cases):
+        count_events(R, loading, events)
         word = model.factorize(R, loading)
         u_mantissas = model.unpack_factor(word)["u_mant"]
         if 0 in u_mantissas:
@@ -136,6 +196,13 @@ def main():
         group = n % 137
         line = f"{group:02x}{loading:05x}{flags:01x}{model.pack_cov(R):080x}{word:064x}"
         lines.append(line)
+
+    names = ["cterm tie", "mscale tie", "xq tie", "mantissa tie", "reciprocal tie", "d at floor",
+             "W saturated", "M saturated", "mantissa saturated", "xq clamped", "reciprocal clamped"]
+    print("gen_factorize_vectors: " + ", ".join(f"{name} {events[name]}" for name in names))
+    missing = [name for name in names if events[name] == 0]
+    if missing:
+        raise SystemExit("gen_factorize_vectors: no case has " + ", ".join(missing))
 
     folder = pathlib.Path(args.output)
     folder.mkdir(parents=True, exist_ok=True)

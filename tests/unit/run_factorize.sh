@@ -15,7 +15,7 @@ fi
 
 python3 "$root/tests/unit/gen_factorize_vectors.py" --output "$out" "$@"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module factorize_tb --Mdir "$out/obj" -o factorize_tb \
   "$root/tests/unit/factorize_tb.sv" \
   "$root/rtl/factorize.sv" "$root/rtl/rsqrt_table.sv" "$root/rtl/clock_gate.sv" \
