@@ -1,0 +1,220 @@
+module packet_decode (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic [127:0] beat_data,
+  input  logic         beat_last,
+  output logic [3:0]   cfg_k,
+  output logic [3:0]   cfg_m,
+  output logic [19:0]  cfg_loading,
+  output logic         acc_valid,
+  input  logic         acc_ready,
+  output logic         acc_end,
+  output logic [95:0]  acc_data,
+  output logic [7:0]   acc_group,
+  output logic         acc_flag,
+  input  logic         clr_valid,
+  input  logic [7:0]   clr_group,
+  input  logic         refresh_busy,
+  output logic         vec_valid,
+  input  logic         vec_ready,
+  output logic [95:0]  vec_data,
+  output logic [31:0]  vec_tag,
+  output logic         vec_last,
+  output logic [7:0]   vec_group
+);
+
+  localparam int GROUPS = 137;
+
+  // beat fields
+  logic [2:0]   in_kind;
+  logic [8:0]   in_rb;
+  logic         in_out_of_range;
+
+  assign in_kind = beat_data[127:125];
+  assign in_rb = beat_data[124:116];
+  assign in_out_of_range = (in_rb >= 9'd273);
+
+  // beat under decision
+  logic         cur_valid;
+  logic [127:0] cur_data;
+  logic         cur_last;
+  logic         cur_residual;
+  logic         cur_vector;
+  logic         cur_config;
+  logic         cur_discard;
+  logic [7:0]   cur_group;
+  logic         cur_flag;
+
+  assign cur_flag = cur_data[109];
+
+  // run and scoreboard state
+  logic               run_active;
+  logic [7:0]         run_group;
+  logic               run_flag;
+  logic               end_due;
+  logic [GROUPS-1:0]  pending;
+  logic               any_pending;
+  logic               end_sent;
+
+  // decision
+  logic acc_free;
+  logic vec_free;
+  logic end_needed;
+  logic end_go;
+  logic residual_go;
+  logic vector_go;
+  logic config_go;
+  logic consume;
+  logic cur_load;
+
+  assign acc_free = !acc_valid || acc_ready;
+  assign vec_free = !vec_valid || vec_ready;
+
+  // any beat other than a residual of the open group, or a tlast, closes the run first
+  assign end_needed = run_active && (end_due || (cur_valid && !cur_discard && !(cur_residual && cur_group == run_group)));
+  assign end_go = end_needed && !pending[run_group] && acc_free;
+
+  assign residual_go = cur_residual && acc_free;
+  assign vector_go = cur_vector && !pending[cur_group] && vec_free;
+  assign config_go = cur_config && !any_pending && !end_sent && !refresh_busy;
+  assign consume = cur_valid && !end_needed && (cur_discard || residual_go || vector_go || config_go);
+
+  assign cur_load = !cur_valid || consume;
+  assign beat_ready = cur_load && !rst;
+
+  always_ff @(posedge clk) begin
+    if (cur_load) begin
+      cur_data <= beat_data;
+      cur_last <= beat_last;
+      cur_residual <= (in_kind == 3'd0) && !in_out_of_range;
+      cur_vector <= (in_kind == 3'd1 || in_kind == 3'd2) && !in_out_of_range;
+      cur_config <= (in_kind == 3'd3);
+      cur_discard <= in_kind[2] || (in_kind != 3'd3 && in_out_of_range);
+      cur_group <= in_rb[8:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_valid <= 1'b0;
+    end else if (cur_load) begin
+      cur_valid <= beat_valid;
+    end
+  end
+
+  // run detection
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_active <= 1'b0;
+      end_due <= 1'b0;
+    end else if (end_go) begin
+      run_active <= 1'b0;
+      end_due <= 1'b0;
+    end else if (consume && cur_residual) begin
+      run_active <= 1'b1;
+      end_due <= cur_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume && cur_residual && !run_active) begin
+      run_group <= cur_group;
+      run_flag <= cur_flag;
+    end
+  end
+
+  // pending scoreboard, a set wins over a clear of the same group
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (end_go && run_group == 8'(g)) begin
+          pending[g] <= 1'b1;
+        end else if (clr_valid && clr_group == 8'(g)) begin
+          pending[g] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // any_pending lags the scoreboard by one cycle, and end_sent covers the bit set in that cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      any_pending <= 1'b0;
+      end_sent <= 1'b0;
+    end else begin
+      any_pending <= |pending;
+      end_sent <= end_go;
+    end
+  end
+
+  // covariance command register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_valid <= 1'b0;
+    end else if (end_go || (consume && cur_residual)) begin
+      acc_valid <= 1'b1;
+    end else if (acc_ready) begin
+      acc_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_go) begin
+      acc_end <= 1'b1;
+      acc_group <= run_group;
+      acc_flag <= run_flag;
+    end else if (consume && cur_residual) begin
+      acc_end <= 1'b0;
+      acc_data <= cur_data[95:0];
+      acc_group <= cur_group;
+      acc_flag <= cur_flag;
+    end
+  end
+
+  // vector register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vec_valid <= 1'b0;
+    end else if (consume && cur_vector) begin
+      vec_valid <= 1'b1;
+    end else if (vec_ready) begin
+      vec_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume && cur_vector) begin
+      vec_data <= cur_data[95:0];
+      vec_tag <= cur_data[127:96];
+      vec_last <= cur_last;
+      vec_group <= cur_group;
+    end
+  end
+
+  // configuration registers
+  logic [7:0]  config_address;
+  logic [19:0] config_value;
+
+  assign config_address = cur_data[103:96];
+  assign config_value = cur_data[19:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_k <= 4'd4;
+      cfg_m <= 4'd5;
+      cfg_loading <= 20'd16;
+    end else if (consume && cur_config) begin
+      case (config_address)
+        8'h00: cfg_k <= config_value[3:0];
+        8'h01: cfg_m <= config_value[3:0];
+        8'h02: cfg_loading <= (config_value[19:0] == 20'd0) ? 20'd1 : config_value[19:0];
+        default: ;
+      endcase
+    end
+  end
+
+endmodule

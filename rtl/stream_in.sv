@@ -1,0 +1,66 @@
+module stream_in (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         hold,
+  input  logic [127:0] s_axis_tdata,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [127:0] beat_data,
+  output logic         beat_last
+);
+
+  logic [127:0] entry_data [0:1];
+  logic [1:0]   entry_last;
+  logic         write_index;
+  logic         read_index;
+  logic [1:0]   count;
+  logic [1:0]   count_next;
+  logic         push;
+  logic         pop;
+
+  assign push = s_axis_tvalid & s_axis_tready;
+  assign pop = beat_valid & beat_ready;
+
+  // entry load ignores tvalid so that the input data sees no logic ahead of its register
+  always_ff @(posedge clk) begin
+    if (s_axis_tready) begin
+      entry_data[write_index] <= s_axis_tdata;
+      entry_last[write_index] <= s_axis_tlast;
+    end
+  end
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 2'd1;
+    end else if (pop && !push) begin
+      count_next = count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= 2'd0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (push) begin
+        write_index <= ~write_index;
+      end
+      if (pop) begin
+        read_index <= ~read_index;
+      end
+      s_axis_tready <= !hold && (count_next != 2'd2);
+    end
+  end
+
+  assign beat_valid = (count != 2'd0);
+  assign beat_data = entry_data[read_index];
+  assign beat_last = entry_last[read_index];
+
+endmodule

@@ -1,0 +1,470 @@
+module front_decode_tb;
+
+  localparam int MAX_BEATS = 20000;
+
+  logic         clk = 1'b0;
+  logic         rst = 1'b1;
+  logic         hold = 1'b1;
+  logic [127:0] s_axis_tdata = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic         beat_valid;
+  logic         beat_ready;
+  logic [127:0] beat_data;
+  logic         beat_last;
+  logic [3:0]   cfg_k;
+  logic [3:0]   cfg_m;
+  logic [19:0]  cfg_loading;
+  logic         acc_valid;
+  logic         acc_ready = 1'b0;
+  logic         acc_end;
+  logic [95:0]  acc_data;
+  logic [7:0]   acc_group;
+  logic         acc_flag;
+  logic         clr_valid = 1'b0;
+  logic [7:0]   clr_group = '0;
+  logic         refresh_busy;
+  logic         vec_valid;
+  logic         vec_ready = 1'b0;
+  logic [95:0]  vec_data;
+  logic [31:0]  vec_tag;
+  logic         vec_last;
+  logic [7:0]   vec_group;
+
+  stream_in u_stream_in (
+    .clk(clk),
+    .rst(rst),
+    .hold(hold),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .beat_valid(beat_valid),
+    .beat_ready(beat_ready),
+    .beat_data(beat_data),
+    .beat_last(beat_last)
+  );
+
+  packet_decode dut (
+    .clk(clk),
+    .rst(rst),
+    .beat_valid(beat_valid),
+    .beat_ready(beat_ready),
+    .beat_data(beat_data),
+    .beat_last(beat_last),
+    .cfg_k(cfg_k),
+    .cfg_m(cfg_m),
+    .cfg_loading(cfg_loading),
+    .acc_valid(acc_valid),
+    .acc_ready(acc_ready),
+    .acc_end(acc_end),
+    .acc_data(acc_data),
+    .acc_group(acc_group),
+    .acc_flag(acc_flag),
+    .clr_valid(clr_valid),
+    .clr_group(clr_group),
+    .refresh_busy(refresh_busy),
+    .vec_valid(vec_valid),
+    .vec_ready(vec_ready),
+    .vec_data(vec_data),
+    .vec_tag(vec_tag),
+    .vec_last(vec_last),
+    .vec_group(vec_group)
+  );
+
+  always #5 clk = ~clk;
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // stimulus
+  logic [128:0] beats [0:MAX_BEATS-1];
+  int           beat_count = 0;
+
+  function automatic logic [31:0] tag(input int kind, input int rb, input int flag, input int free);
+    return {3'(kind), 9'(rb), 2'(free >> 13), 4'(free >> 15), 1'(flag), 13'(free)};
+  endfunction
+
+  task automatic add(input int kind, input int rb, input int flag, input int last);
+    logic [95:0] samples;
+    samples = {$urandom, $urandom, $urandom};
+    beats[beat_count] = {1'(last), tag(kind, rb, flag, int'($urandom)), samples};
+    beat_count++;
+  endtask
+
+  task automatic add_config(input int address, input logic [31:0] value, input int last);
+    beats[beat_count] = {1'(last), 3'd3, 9'($urandom), 12'($urandom), 8'(address), $urandom, $urandom, value};
+    beat_count++;
+  endtask
+
+  task automatic add_run(input int rb, input int length, input int flag, input int last);
+    for (int i = 0; i < length; i++) begin
+      add(0, rb, (i == 0) ? flag : int'($urandom % 2), (last != 0 && i == length - 1) ? 1 : 0);
+    end
+  endtask
+
+  // expected command and vector streams, worked out from the beat list in stream order
+  typedef struct {
+    logic        is_end;
+    logic [7:0]  group;
+    logic        flag;
+    logic [95:0] data;
+    logic [3:0]  k;
+    logic [3:0]  m;
+    logic [19:0] loading;
+  } command_t;
+
+  typedef struct {
+    logic [128:0] beat;
+    logic [7:0]   group;
+    int           ends_before;
+  } vector_t;
+
+  command_t expected_commands [$];
+  vector_t  expected_vectors [$];
+  int       ends_in_group [0:255];
+  int       expected_configs = 0;
+
+  task automatic build_expected();
+    logic        run_active;
+    logic [7:0]  run_group;
+    logic        run_flag;
+    logic [3:0]  k;
+    logic [3:0]  m;
+    logic [19:0] loading;
+    run_active = 1'b0;
+    run_group = '0;
+    run_flag = 1'b0;
+    k = 4'd4;
+    m = 4'd5;
+    loading = 20'd16;
+    for (int g = 0; g < 256; g++) begin
+      ends_in_group[g] = 0;
+    end
+    for (int n = 0; n < beat_count; n++) begin
+      logic [2:0]  kind;
+      logic [8:0]  rb;
+      logic [7:0]  group;
+      logic        last;
+      command_t    command;
+      vector_t     vector;
+      kind = beats[n][127:125];
+      rb = beats[n][124:116];
+      group = rb[8:1];
+      last = beats[n][128];
+      if (kind >= 3'd4 || (kind != 3'd3 && rb >= 9'd273)) begin
+        continue;
+      end
+      if (run_active && !(kind == 3'd0 && group == run_group)) begin
+        command = '{1'b1, run_group, run_flag, '0, k, m, loading};
+        expected_commands.push_back(command);
+        ends_in_group[run_group]++;
+        run_active = 1'b0;
+      end
+      case (kind)
+        3'd0: begin
+          if (!run_active) begin
+            run_active = 1'b1;
+            run_group = group;
+            run_flag = beats[n][109];
+          end
+          command = '{1'b0, group, beats[n][109], beats[n][95:0], k, m, loading};
+          expected_commands.push_back(command);
+          if (last) begin
+            command = '{1'b1, run_group, run_flag, '0, k, m, loading};
+            expected_commands.push_back(command);
+            ends_in_group[run_group]++;
+            run_active = 1'b0;
+          end
+        end
+        3'd3: begin
+          expected_configs++;
+          case (beats[n][103:96])
+            8'h00: k = beats[n][3:0];
+            8'h01: m = beats[n][3:0];
+            8'h02: loading = (beats[n][19:0] == 20'd0) ? 20'd1 : beats[n][19:0];
+            default: ;
+          endcase
+        end
+        default: begin
+          vector.beat = beats[n];
+          vector.group = group;
+          vector.ends_before = ends_in_group[group];
+          expected_vectors.push_back(vector);
+        end
+      endcase
+    end
+  endtask
+
+  // refresh model: one group at a time with a random latency, then a clear pulse
+  logic [7:0] refresh_queue [$];
+  int         refresh_wait = 0;
+  logic       refresh_active = 1'b0;
+  logic [7:0] refresh_group = '0;
+  int         slow_refresh = 0;
+  int         issued_ends [0:255];
+  int         cleared_ends [0:255];
+  int         issued_total = 0;
+  int         cleared_total = 0;
+
+  assign refresh_busy = refresh_active || (refresh_queue.size() != 0);
+
+  always @(posedge clk) begin
+    clr_valid <= 1'b0;
+    if (acc_valid && acc_ready && acc_end) begin
+      refresh_queue.push_back(acc_group);
+    end
+    if (!refresh_active && refresh_queue.size() != 0) begin
+      refresh_group <= refresh_queue.pop_front();
+      refresh_active <= 1'b1;
+      refresh_wait <= (slow_refresh != 0) ? 150 : int'($urandom % 40);
+    end else if (refresh_active) begin
+      if (refresh_wait == 0) begin
+        clr_valid <= 1'b1;
+        clr_group <= refresh_group;
+        refresh_active <= 1'b0;
+      end else begin
+        refresh_wait <= refresh_wait - 1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clr_valid) begin
+      cleared_ends[clr_group]++;
+      cleared_total++;
+    end
+  end
+
+  // downstream ready patterns: the accumulator takes one command every fourth cycle at most
+  int acc_spacing = 0;
+
+  always @(posedge clk) begin
+    if (acc_valid && acc_ready) begin
+      acc_spacing <= 3;
+      acc_ready <= 1'b0;
+    end else if (acc_spacing != 0) begin
+      acc_spacing <= acc_spacing - 1;
+      acc_ready <= (acc_spacing == 1) && (($urandom % 4) != 0);
+    end else begin
+      acc_ready <= ($urandom % 4) != 0;
+    end
+    vec_ready <= ($urandom % 3) != 0;
+  end
+
+  // input driver
+  int next_beat = 0;
+
+  always @(posedge clk) begin
+    int n;
+    n = next_beat;
+    if (s_axis_tvalid && s_axis_tready) begin
+      n++;
+    end
+    next_beat <= n;
+    if (n < beat_count && ($urandom % 5) != 0) begin
+      s_axis_tvalid <= 1'b1;
+      {s_axis_tlast, s_axis_tdata} <= beats[n];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+    end
+  end
+
+  // command monitor, with the checks of rules R2 and R5 at the first cycle a command is shown
+  int   commands_seen = 0;
+  int   vectors_seen = 0;
+  logic acc_shown = 1'b0;
+  logic vec_shown = 1'b0;
+  int   r2_waits = 0;
+  int   r4_waits = 0;
+  int   r5_waits = 0;
+
+  always @(posedge clk) begin
+    acc_shown <= acc_valid && !acc_ready;
+    if (acc_valid && !acc_shown && acc_end) begin
+      if (issued_ends[acc_group] != cleared_ends[acc_group]) begin
+        $display("FAIL cycle %0d: run end of group %0d issued while its refresh is pending", cycle, acc_group);
+        errors++;
+      end
+      issued_ends[acc_group]++;
+      issued_total++;
+    end
+    if (acc_valid && acc_ready) begin
+      command_t e;
+      if (commands_seen >= expected_commands.size()) begin
+        $display("FAIL cycle %0d: command beyond the %0d expected", cycle, expected_commands.size());
+        errors++;
+      end else begin
+        e = expected_commands[commands_seen];
+        if (acc_end !== e.is_end || acc_group !== e.group
+            || (e.is_end && acc_flag !== e.flag) || (!e.is_end && acc_data !== e.data)) begin
+          $display("FAIL cycle %0d: command %0d is end %b group %0d flag %b data %h, expected end %b group %0d flag %b data %h",
+                   cycle, commands_seen, acc_end, acc_group, acc_flag, acc_data, e.is_end, e.group, e.flag, e.data);
+          errors++;
+        end
+        if (e.is_end && (cfg_k !== e.k || cfg_m !== e.m || cfg_loading !== e.loading)) begin
+          $display("FAIL cycle %0d: run end %0d sees k %0d m %0d loading %0d, expected %0d %0d %0d",
+                   cycle, commands_seen, cfg_k, cfg_m, cfg_loading, e.k, e.m, e.loading);
+          errors++;
+        end
+      end
+      commands_seen++;
+    end
+  end
+
+  // vector monitor, with the check of rules R1 and R4
+  always @(posedge clk) begin
+    vec_shown <= vec_valid && !vec_ready;
+    if (vec_valid && !vec_shown) begin
+      if (vectors_seen < expected_vectors.size()
+          && cleared_ends[vec_group] < expected_vectors[vectors_seen].ends_before) begin
+        $display("FAIL cycle %0d: vector %0d of group %0d leaves before the refresh of its group's run",
+                 cycle, vectors_seen, vec_group);
+        errors++;
+      end
+    end
+    if (vec_valid && vec_ready) begin
+      vector_t e;
+      if (vectors_seen >= expected_vectors.size()) begin
+        $display("FAIL cycle %0d: vector beyond the %0d expected", cycle, expected_vectors.size());
+        errors++;
+      end else begin
+        e = expected_vectors[vectors_seen];
+        if (vec_data !== e.beat[95:0] || vec_tag !== e.beat[127:96] || vec_last !== e.beat[128] || vec_group !== e.group) begin
+          $display("FAIL cycle %0d: vector %0d is %h %h %b %0d, expected %h %h %b %0d", cycle, vectors_seen,
+                   vec_tag, vec_data, vec_last, vec_group, e.beat[127:96], e.beat[95:0], e.beat[128], e.group);
+          errors++;
+        end
+      end
+      vectors_seen++;
+    end
+  end
+
+  // a configuration write only lands with no refresh pending anywhere
+  logic [27:0] cfg_before;
+
+  always @(posedge clk) begin
+    cfg_before <= {cfg_k, cfg_m, cfg_loading};
+    if (!rst && cycle > 8 && cfg_before !== {cfg_k, cfg_m, cfg_loading}) begin
+      if (issued_total != cleared_total || refresh_busy) begin
+        $display("FAIL cycle %0d: configuration changed with %0d refreshes pending", cycle, issued_total - cleared_total);
+        errors++;
+      end
+    end
+  end
+
+  // wait counters show that each stall rule was exercised
+  always @(posedge clk) begin
+    if (dut.cur_valid && !dut.end_go && dut.run_active && dut.end_needed && dut.pending[dut.run_group]) begin
+      r2_waits++;
+    end
+    if (dut.cur_valid && !dut.end_needed && dut.cur_vector && dut.pending[dut.cur_group]) begin
+      r4_waits++;
+    end
+    if (dut.cur_valid && !dut.end_needed && dut.cur_config && !dut.config_go) begin
+      r5_waits++;
+    end
+  end
+
+  initial begin
+    for (int g = 0; g < 256; g++) begin
+      issued_ends[g] = 0;
+      cleared_ends[g] = 0;
+    end
+
+    // run ended by a vector of its own group: the vector waits for the refresh
+    add_run(10, 6, 1, 0);
+    add(1, 11, 0, 0);
+    add(2, 10, 0, 0);
+
+    // run ended by a residual of another group, then a tlast
+    add_run(20, 4, 0, 0);
+    add_run(40, 3, 1, 1);
+    add(1, 41, 0, 0);
+
+    // second run of a group while its refresh is pending stalls at its end
+    add_run(50, 2, 1, 1);
+    add_run(51, 2, 0, 1);
+    add_run(50, 1, 0, 1);
+    add(2, 50, 0, 1);
+
+    // discarded beats do not end a run, their tlast included
+    add_run(60, 2, 1, 0);
+    add(4, 60, 0, 1);
+    add(7, 61, 0, 0);
+    add(0, 273, 0, 1);
+    add(1, 300, 0, 1);
+    add(2, 511, 0, 0);
+    add_run(60, 2, 0, 0);
+    add(0, 272, 0, 0);
+    add(1, 272, 0, 1);
+    add(1, 273, 0, 0);
+
+    // configuration waits for every refresh; a loading of 0 stores 1
+    add_run(70, 3, 1, 0);
+    add_config(8'h02, 32'h0, 0);
+    add_run(71, 2, 1, 1);
+    add_config(8'h00, 32'hffff_fff7, 0);
+    add_config(8'h01, 32'h0000_0003, 1);
+    add_config(8'h07, 32'h0000_0009, 0);
+    add_config(8'h02, 32'hfff1_2345, 0);
+    add_run(72, 2, 0, 1);
+    add_config(8'h02, 32'h0010_0000, 0);
+    add_run(73, 2, 0, 1);
+
+    // random traffic over every kind
+    for (int i = 0; i < 3000; i++) begin
+      int choice;
+      int rb;
+      choice = int'($urandom % 20);
+      rb = ($urandom % 16 == 0) ? int'($urandom % 512) : int'($urandom % 24);
+      if (choice < 8) begin
+        add_run(rb, 1 + int'($urandom % 6), int'($urandom % 2), int'($urandom % 2));
+      end else if (choice < 17) begin
+        add(1 + int'($urandom % 2), rb, 0, int'($urandom % 4 == 0));
+      end else if (choice < 18) begin
+        add_config(int'($urandom % 4), $urandom, 0);
+      end else begin
+        add(4 + int'($urandom % 4), rb, 0, int'($urandom % 2));
+      end
+    end
+
+    // the last run ends at its tlast with nothing behind it
+    add_run(136 * 2, 3, 1, 1);
+
+    build_expected();
+
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    hold <= 1'b0;
+
+    while ((commands_seen < expected_commands.size() || vectors_seen < expected_vectors.size()) && cycle < 400000) begin
+      @(posedge clk);
+    end
+    repeat (200) @(posedge clk);
+
+    if (commands_seen != expected_commands.size() || vectors_seen != expected_vectors.size()) begin
+      $display("FAIL %0d of %0d commands and %0d of %0d vectors seen", commands_seen, expected_commands.size(),
+               vectors_seen, expected_vectors.size());
+      errors++;
+    end
+    if (r2_waits == 0 || r4_waits == 0 || r5_waits == 0) begin
+      $display("FAIL a stall rule was not exercised: R2 %0d, R4 %0d, R5 %0d cycles", r2_waits, r4_waits, r5_waits);
+      errors++;
+    end
+    $display("front_decode_tb: %0d beats, %0d commands, %0d vectors, %0d configurations, waits R2 %0d R4 %0d R5 %0d, %0d cycles",
+             beat_count, commands_seen, vectors_seen, expected_configs, r2_waits, r4_waits, r5_waits, cycle);
+    if (errors == 0) begin
+      $display("PASS front_decode_tb");
+    end else begin
+      $error("front_decode_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
