@@ -368,9 +368,10 @@ module factorize (
     .square(table_square)
   );
 
-  // The Newton values stay within t2 = 32768 + f with |f| < 512 and 16384 <= Y <= 32768 for every
-  // xq, so t2 is kept as its low 11 bits and Y * t3 is formed as Y * 2^16 - Y * f.
-  assign step_b_sum = {9'd0, xq} * {9'd0, t1_value} + 25'd8192;
+  // The Newton values stay within t1 < 2^15, t2 = 32768 + f with |f| < 512 and 16384 <= Y <= 32768
+  // for every xq, so t2 is kept as its low 11 bits and Y * t3 is formed as Y * 2^16 - Y * f. Only yy,
+  // the t1 after the last step, reaches 32768.
+  assign step_b_sum = {9'd0, xq} * {10'd0, t1_value[14:0]} + 25'd8192;
   assign step_c_sum = $signed({1'b0, y_value}) * f_value + 27'sd32768;
   assign step_a_sum = y_value * y_value + 31'd16384;
 
@@ -437,6 +438,7 @@ module factorize (
   logic [2:0]         post_dest;
   logic               post_diag;
   logic               post_to_d;
+  logic               cterm_imag;
   logic signed [29:0] scaled0;
   logic signed [29:0] scaled1;
 
@@ -534,6 +536,7 @@ module factorize (
     product_hi1 <= operand_a1 * $signed(operand_b1[27:14]);
     post_dest <= issue.dest;
     post_diag <= issue.diag;
+    cterm_imag <= issue.op == MUL_IMAG;
     post_to_d <= issue.to_d;
   end
 
@@ -552,10 +555,9 @@ module factorize (
 
   logic [4:0]         scale_shift;
   logic               scale_narrow;
-  logic signed [45:0] scale_half;
+  logic [25:0]        scale_half;
   logic signed [45:0] scale_sum0;
   logic signed [45:0] scale_sum1;
-  logic               cterm_imag;
   logic signed [43:0] flipped_hi1;
   logic signed [44:0] flipped_lo1;
   logic [16:0]        cterm_low;
@@ -565,14 +567,12 @@ module factorize (
   logic signed [43:0] cterm_difference;
   logic signed [27:0] cterm_result;
 
-  assign scale_half = half_of(scale_shift);
-  assign scale_sum0 = (46'(product_hi0) <<< 15) + (46'(product_lo0) <<< 1) + scale_half;
-  assign scale_sum1 = (46'(product_hi1) <<< 15) + (46'(product_lo1) <<< 1) + scale_half;
+  assign scale_sum0 = (46'(product_hi0) <<< 15) + (46'(product_lo0) <<< 1) + $signed({20'd0, scale_half});
+  assign scale_sum1 = (46'(product_hi1) <<< 15) + (46'(product_lo1) <<< 1) + $signed({20'd0, scale_half});
   assign scaled0 = sat30(shift_even(scale_sum0, scale_shift), scale_narrow);
   assign scaled1 = sat30(shift_even(scale_sum1, scale_shift), scale_narrow);
 
   // the flipped second product is P1 for an imaginary part and -P1 for a real part
-  assign cterm_imag = post_op == MUL_IMAG;
   assign flipped_hi1 = product_hi1 ^ {44{!cterm_imag}};
   assign flipped_lo1 = product_lo1 ^ {45{!cterm_imag}};
 
@@ -655,6 +655,7 @@ module factorize (
   logic [3:0]         p_min_next;
   logic [1:0]         u_column;
   logic               u_enable;
+  logic [15:0]        u_source;
   logic [15:0]        u_rounded;
   logic [14:0]        u_mantissa;
   logic [3:0]         u_shift;
@@ -692,10 +693,12 @@ module factorize (
     end
     if (newton_op == NEWTON_NORM && column != 2'd3) begin
       scale_shift <= {norm_p, 1'b0};
+      scale_half <= 26'(half_of({norm_p, 1'b0}));
     end
     if (running && column == 2'd2 && phase == 4'd11) begin
       e_m <= e_m_next;
       scale_shift <= 5'd3 + 5'(e_m_next);
+      scale_half <= 26'(half_of(5'd3 + 5'(e_m_next)));
       scale_narrow <= 1'b1;
     end
   end
@@ -736,8 +739,10 @@ module factorize (
     end
   end
 
+  // the last column's Y is still in the Newton unit
+  assign u_source = u_column == 2'd3 ? y_value : y_column[u_column];
   assign u_shift = p_column[u_column] - p_min;
-  assign u_rounded = 16'(shift_even(46'(y_column[u_column]) + half_of({1'b0, u_shift}), {1'b0, u_shift}));
+  assign u_rounded = 16'(shift_even(46'(u_source) + half_of({1'b0, u_shift}), {1'b0, u_shift}));
   assign u_mantissa = u_rounded > 16'd32767 ? 15'd32767 : u_rounded[14:0];
 
   always_ff @(posedge engine_clk) begin
@@ -747,8 +752,8 @@ module factorize (
   end
 
   always_ff @(posedge engine_clk) begin
-    if (newton_op == NEWTON_C && phase == 4'd6) begin
-      y_column[column] <= y_value - 16'(step_c_delta);
+    if (running && phase == 4'd7 && column != 2'd3) begin
+      y_column[column] <= y_value;
     end
     if (u_enable) begin
       y_column[u_column] <= {1'b0, u_mantissa};

@@ -24,8 +24,8 @@ def reduced_rsqrt(xq, table, squares):
     for step in range(2):
         if step:
             t1 = model.rne_shift(y * y, 15)
-        if t1 >= 1 << 16:
-            raise ValueError(f"xq {xq}: t1 {t1} exceeds 16 bits")
+        if t1 >= 1 << 15:
+            raise ValueError(f"xq {xq}: t1 {t1} exceeds 15 bits")
         t2_low = model.rne_shift((xq * t1) % (1 << 25), 14) % (1 << 11)
         f = t2_low - (1 << 11) if t2_low >= 1 << 10 else t2_low
         full_t2 = model.rne_shift(xq * t1, 14)
