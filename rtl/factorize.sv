@@ -227,7 +227,10 @@ module factorize (
   // The pair fills the phases in between with the off-critical cterms. Both operation words are
   // decoded from the next step and registered, so that the operand selects start at flops.
 
-  slot_t      issue;
+  mul_op_t    issue_op;
+  logic [2:0] issue_dest;
+  logic       issue_diag;
+  logic       issue_to_d;
   slot_t      issue_next;
   newton_op_t newton_op;
   newton_op_t newton_next;
@@ -285,11 +288,17 @@ module factorize (
   end
 
   always_ff @(posedge engine_clk) begin
+    issue_dest <= issue_next.dest;
+    issue_diag <= issue_next.diag;
+    issue_to_d <= issue_next.to_d;
+  end
+
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
-      issue <= slot(MUL_NONE, E21, E21, E21, 1'b0, 1'b0);
+      issue_op <= MUL_NONE;
       newton_op <= NEWTON_NONE;
     end else begin
-      issue <= issue_next;
+      issue_op <= issue_next.op;
       newton_op <= newton_next;
     end
   end
@@ -534,17 +543,17 @@ module factorize (
     product_hi0 <= operand_a0 * $signed(operand_b0[27:14]);
     product_lo1 <= operand_a1 * $signed({1'b0, operand_b1[13:0]});
     product_hi1 <= operand_a1 * $signed(operand_b1[27:14]);
-    post_dest <= issue.dest;
-    post_diag <= issue.diag;
-    cterm_imag <= issue.op == MUL_IMAG;
-    post_to_d <= issue.to_d;
+    post_dest <= issue_dest;
+    post_diag <= issue_diag;
+    cterm_imag <= issue_op == MUL_IMAG;
+    post_to_d <= issue_to_d;
   end
 
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       post_op <= MUL_NONE;
     end else begin
-      post_op <= issue.op;
+      post_op <= issue_op;
     end
   end
 
