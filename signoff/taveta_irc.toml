@@ -1,0 +1,42 @@
+include = "signoff/taveta_irc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/taveta_irc.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into sixteen chains after the first global placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n sets the two flops of reset_sync at once and is released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift rst_n still reaches only the two flops of reset_sync, which the chains leave out"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "data_start_ns"
+to_ns = "data_end_ns"
