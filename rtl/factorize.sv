@@ -205,8 +205,11 @@ module factorize (
     end
   end
 
+  // the group drives the SRAM addresses, so it is reset to keep them known from reset on
   always_ff @(posedge engine_clk) begin
-    if (state == IDLE && ref_valid) begin
+    if (rst) begin
+      group <= 8'd0;
+    end else if (ref_valid && ref_ready) begin
       group <= ref_group;
     end
   end

@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module factorize_tb;
 
   localparam int MAX_CASES = 8192;
@@ -195,6 +197,12 @@ module factorize_tb;
       write_cycle = -10;
       last_progress = cycle;
     end else begin
+      if ($isunknown({ref_ready, b_valid, b_addr, w_valid, w_addr, clr_valid, clr_group, busy})) begin
+        fail("control output unknown");
+      end
+      if (w_valid && $isunknown(w_data)) begin
+        fail("factor word unknown");
+      end
       if (first_after_reset && ref_valid && !ref_ready) begin
         fail("request refused in the first cycle after reset");
       end
