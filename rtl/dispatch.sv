@@ -24,7 +24,7 @@ module dispatch #(
   logic             vec_ready_q;
   logic [4:0]       credit_q;
   logic [1:0]       turn_q;
-  logic [9:1]       history_q [LANES];
+  logic [8:1]       history_q [LANES];
   logic             fire;
   logic [4:0]       credit_next;
   logic [1:0]       turn_next;
@@ -38,7 +38,7 @@ module dispatch #(
   always_comb begin
     turn_history = '0;
     for (int l = 0; l < LANES; l++) begin
-      history_next[l] = {history_q[l][8:1], fire && (turn_q == 2'(l))};
+      history_next[l] = {history_q[l], fire && (turn_q == 2'(l))};
       if (turn_next == 2'(l)) begin
         turn_history = history_next[l];
       end
@@ -59,18 +59,16 @@ module dispatch #(
       credit_q <= credit_next;
       turn_q <= turn_next;
       for (int l = 0; l < LANES; l++) begin
-        history_q[l] <= history_next[l];
+        history_q[l] <= history_next[l][8:1];
         ld_valid[l] <= fire && (turn_q == 2'(l));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fire) begin
-      ld_data <= vec_data;
-      ld_tag <= vec_tag;
-      ld_last <= vec_last;
-    end
+    ld_data <= vec_data;
+    ld_tag <= vec_tag;
+    ld_last <= vec_last;
   end
 
   assign vec_ready = vec_ready_q;

@@ -13,16 +13,17 @@ module lane (
   output logic         out_last
 );
 
-  // A vector is loaded into bank load_bank_q in cycle 0 and spends lane cycles 1 to 12
-  // here. Its four steps issue their products in cycles 1, 4, 7 and 10 on one shared
-  // set of 16 multipliers, so two vectors must never enter 3, 6 or 9 cycles apart.
-  // The dispatcher keeps that rule and the spacing of at least 4 cycles.
+  // A vector is loaded in cycle 0 and spends lane cycles 1 to 12 here. Its four steps
+  // issue their products in cycles 1, 4, 7 and 10 on one shared set of 16 multipliers,
+  // so two vectors must never enter 3, 6 or 9 cycles apart. The dispatcher keeps that
+  // rule and the spacing of at least 4 cycles, which also leaves at most one vector in
+  // each of the multiply, sum and round stages in any cycle.
 
   logic        gclk;
   logic        lane_busy;
   logic [12:1] stage_valid_q;
-  logic [1:0]  stage_bank_q [1:12];
   logic [1:0]  load_bank_q;
+  logic [1:0]  load_slot_q;
   logic        out_valid_q;
 
   assign lane_busy = rst | ld_valid | (|stage_valid_q) | out_valid_q;
@@ -34,112 +35,210 @@ module lane (
     .gclk(gclk)
   );
 
-  // step and bank selects
+  // stage tracking
+  // Every vector keeps one of four factor banks until cycle 12 and one of three slots of
+  // samples until cycle 10. A vector in the round stage moves on to the multiply stage in
+  // the next cycle, so its bank and slot selects follow it round.
   logic [3:0] mul_step;
   logic [3:0] sum_step;
   logic [3:0] round_step;
-  logic [3:0] mul_sel_q;
-  logic [3:0] sum_sel_q;
-  logic [3:0] round_sel_q;
-  logic       mul_next_any;
-  logic [1:0] mul_next_bank;
+  logic [3:0] load_bank;
+  logic [2:0] load_slot;
+  logic       round_again;
+  logic [3:0] mul_bank_q;
+  logic [3:0] sum_bank_q;
+  logic [3:0] round_bank_q;
+  logic [2:0] mul_slot_q;
+  logic [2:0] sum_slot_q;
+  logic [2:0] round_slot_q;
 
   assign mul_step = {stage_valid_q[10], stage_valid_q[7], stage_valid_q[4], stage_valid_q[1]};
   assign sum_step = {stage_valid_q[11], stage_valid_q[8], stage_valid_q[5], stage_valid_q[2]};
   assign round_step = {stage_valid_q[12], stage_valid_q[9], stage_valid_q[6], stage_valid_q[3]};
+  assign round_again = |round_step[2:0];
 
-  assign mul_next_any = ld_valid | stage_valid_q[3] | stage_valid_q[6] | stage_valid_q[9];
+  for (genvar b = 0; b < 4; b++) begin : gen_load_bank
+    assign load_bank[b] = ld_valid && (load_bank_q == 2'(b));
+  end
 
-  always_comb begin
-    mul_next_bank = load_bank_q;
-    if (stage_valid_q[3]) begin
-      mul_next_bank = stage_bank_q[3];
-    end
-    if (stage_valid_q[6]) begin
-      mul_next_bank = stage_bank_q[6];
-    end
-    if (stage_valid_q[9]) begin
-      mul_next_bank = stage_bank_q[9];
-    end
+  for (genvar s = 0; s < 3; s++) begin : gen_load_slot
+    assign load_slot[s] = ld_valid && (load_slot_q == 2'(s));
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       stage_valid_q <= '0;
       load_bank_q <= '0;
+      load_slot_q <= '0;
       out_valid_q <= 1'b0;
-      mul_sel_q <= '0;
-      sum_sel_q <= '0;
-      round_sel_q <= '0;
-      for (int k = 1; k <= 12; k++) begin
-        stage_bank_q[k] <= '0;
-      end
+      mul_bank_q <= '0;
+      sum_bank_q <= '0;
+      round_bank_q <= '0;
+      mul_slot_q <= '0;
+      sum_slot_q <= '0;
+      round_slot_q <= '0;
     end else begin
       stage_valid_q <= {stage_valid_q[11:1], ld_valid};
-      stage_bank_q[1] <= load_bank_q;
-      for (int k = 2; k <= 12; k++) begin
-        stage_bank_q[k] <= stage_bank_q[k-1];
-      end
       if (ld_valid) begin
         load_bank_q <= load_bank_q + 2'd1;
+        load_slot_q <= (load_slot_q == 2'd2) ? 2'd0 : load_slot_q + 2'd1;
       end
       out_valid_q <= stage_valid_q[12];
-      for (int b = 0; b < 4; b++) begin
-        mul_sel_q[b] <= mul_next_any && (mul_next_bank == 2'(b));
-      end
-      sum_sel_q <= mul_sel_q;
-      round_sel_q <= sum_sel_q;
+      mul_bank_q <= load_bank | (round_again ? round_bank_q : 4'd0);
+      sum_bank_q <= mul_bank_q;
+      round_bank_q <= sum_bank_q;
+      mul_slot_q <= load_slot | (round_again ? round_slot_q : 3'd0);
+      sum_slot_q <= mul_slot_q;
+      round_slot_q <= sum_slot_q;
     end
   end
 
-  // factor banks and vector state
-  logic [255:0] bank_q [4];
-  logic [31:0]  tag_q [4];
-  logic         last_q [4];
-  logic [23:0]  z1_q [4];
-  logic [47:0]  z2_q [4];
-  logic [47:0]  z3_q [4];
-  logic [47:0]  z4_q [4];
-  logic [15:0]  round_out [8];
+  // copies of the step selects, one for each group of multipliers or sums, to keep fanout low
+  // multipliers 0 to 7 are idle in step 3
+  logic [2:0] mul_low_q [2];
+  logic [3:0] mul_high_q [2];
+  logic [3:0] mul_select [4];
+  logic [3:0] pair_step_q [2:5];
+  logic       first_out_q [2];
+  logic       round_out_q [8];
+  logic [3:0] mul_step_next;
+
+  assign mul_step_next = {stage_valid_q[9], stage_valid_q[6], stage_valid_q[3], ld_valid};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int g = 0; g < 2; g++) begin
+        mul_low_q[g] <= '0;
+        mul_high_q[g] <= '0;
+      end
+      for (int u = 2; u <= 5; u++) begin
+        pair_step_q[u] <= '0;
+      end
+      for (int u = 0; u < 2; u++) begin
+        first_out_q[u] <= 1'b0;
+      end
+      for (int u = 0; u < 8; u++) begin
+        round_out_q[u] <= 1'b0;
+      end
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        mul_low_q[g] <= {mul_step_next[3], mul_step_next[1:0]};
+        mul_high_q[g] <= mul_step_next;
+      end
+      for (int u = 2; u <= 5; u++) begin
+        pair_step_q[u] <= mul_step;
+      end
+      for (int u = 0; u < 2; u++) begin
+        first_out_q[u] <= mul_step[3];
+      end
+      for (int u = 0; u < 8; u++) begin
+        round_out_q[u] <= sum_step[3];
+      end
+    end
+  end
+
+  assign mul_select[0] = {mul_low_q[0][2], 1'b0, mul_low_q[0][1:0]};
+  assign mul_select[1] = {mul_low_q[1][2], 1'b0, mul_low_q[1][1:0]};
+  assign mul_select[2] = mul_high_q[0];
+  assign mul_select[3] = mul_high_q[1];
+
+  // factor banks, each on its own gated clock
+  logic [284:0] bank [4];
+
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    logic         bank_clk;
+    logic [284:0] bank_q;
+
+    clock_gate u_clock_gate (
+      .clk(gclk),
+      .en(load_bank[b]),
+      .test_en(scan_en),
+      .gclk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_q <= {ld_last, ld_tag, ld_word[255:248], ld_word[243:0]};
+    end
+
+    assign bank[b] = bank_q;
+  end
+
+  // sample slots: z1 is y1, z2 to z4 start as y2 to y4 and are overwritten by steps 1 to 3
+  logic [23:0] slot_z1 [3];
+  logic [47:0] slot_z2 [3];
+  logic [47:0] slot_z3 [3];
+  logic [47:0] slot_z4 [3];
+  logic [23:0] round_z [6];
 
   function automatic logic [23:0] widen(input logic [11:0] sample);
     widen = {{12{sample[11]}}, sample};
   endfunction
 
-  always_ff @(posedge gclk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (ld_valid && load_bank_q == 2'(b)) begin
-        bank_q[b] <= ld_word;
-        tag_q[b] <= ld_tag;
-        last_q[b] <= ld_last;
-      end
-    end
-  end
+  for (genvar s = 0; s < 3; s++) begin : gen_slot
+    logic z1_clk;
+    logic z2_clk;
+    logic z3_clk;
+    logic z4_clk;
+    logic write;
+    logic [23:0] z1_q;
+    logic [47:0] z2_q;
+    logic [47:0] z3_q;
+    logic [47:0] z4_q;
 
-  logic [23:0] round_z [6];
+    assign write = round_slot_q[s];
 
-  always_ff @(posedge gclk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (ld_valid && load_bank_q == 2'(b)) begin
-        z1_q[b] <= ld_data[23:0];
-        z2_q[b] <= {widen(ld_data[47:36]), widen(ld_data[35:24])};
-        z3_q[b] <= {widen(ld_data[71:60]), widen(ld_data[59:48])};
-        z4_q[b] <= {widen(ld_data[95:84]), widen(ld_data[83:72])};
-      end
-      if (round_sel_q[b] && round_step[0]) begin
-        z2_q[b] <= {round_z[1], round_z[0]};
-      end
-      if (round_sel_q[b] && (round_step[0] || round_step[1])) begin
-        z3_q[b] <= {round_z[3], round_z[2]};
-      end
-      if (round_sel_q[b] && (round_step[0] || round_step[1] || round_step[2])) begin
-        z4_q[b] <= {round_z[5], round_z[4]};
-      end
+    clock_gate u_z1_gate (
+      .clk(gclk),
+      .en(load_slot[s]),
+      .test_en(scan_en),
+      .gclk(z1_clk)
+    );
+
+    clock_gate u_z2_gate (
+      .clk(gclk),
+      .en(load_slot[s] || (write && round_step[0])),
+      .test_en(scan_en),
+      .gclk(z2_clk)
+    );
+
+    clock_gate u_z3_gate (
+      .clk(gclk),
+      .en(load_slot[s] || (write && (round_step[0] || round_step[1]))),
+      .test_en(scan_en),
+      .gclk(z3_clk)
+    );
+
+    clock_gate u_z4_gate (
+      .clk(gclk),
+      .en(load_slot[s] || (write && round_again)),
+      .test_en(scan_en),
+      .gclk(z4_clk)
+    );
+
+    always_ff @(posedge z1_clk) begin
+      z1_q <= ld_data[23:0];
     end
+
+    always_ff @(posedge z2_clk) begin
+      z2_q <= load_slot[s] ? {widen(ld_data[47:36]), widen(ld_data[35:24])} : {round_z[1], round_z[0]};
+    end
+
+    always_ff @(posedge z3_clk) begin
+      z3_q <= load_slot[s] ? {widen(ld_data[71:60]), widen(ld_data[59:48])} : {round_z[3], round_z[2]};
+    end
+
+    always_ff @(posedge z4_clk) begin
+      z4_q <= load_slot[s] ? {widen(ld_data[95:84]), widen(ld_data[83:72])} : {round_z[5], round_z[4]};
+    end
+
+    assign slot_z1[s] = z1_q;
+    assign slot_z2[s] = z2_q;
+    assign slot_z3[s] = z3_q;
+    assign slot_z4[s] = z4_q;
   end
 
   // stage 1: operand select and multiply
-  logic [247:0] mul_word;
+  logic [243:0] mul_word;
   logic [23:0]  mul_z1;
   logic [47:0]  mul_z2;
   logic [47:0]  mul_z3;
@@ -147,16 +246,21 @@ module lane (
 
   always_comb begin
     mul_word = '0;
+    for (int b = 0; b < 4; b++) begin
+      mul_word = mul_word | ({244{mul_bank_q[b]}} & bank[b][243:0]);
+    end
+  end
+
+  always_comb begin
     mul_z1 = '0;
     mul_z2 = '0;
     mul_z3 = '0;
     mul_z4 = '0;
-    for (int b = 0; b < 4; b++) begin
-      mul_word = mul_word | ({248{mul_sel_q[b]}} & bank_q[b][247:0]);
-      mul_z1 = mul_z1 | ({24{mul_sel_q[b]}} & z1_q[b]);
-      mul_z2 = mul_z2 | ({48{mul_sel_q[b]}} & z2_q[b]);
-      mul_z3 = mul_z3 | ({48{mul_sel_q[b]}} & z3_q[b]);
-      mul_z4 = mul_z4 | ({48{mul_sel_q[b]}} & z4_q[b]);
+    for (int s = 0; s < 3; s++) begin
+      mul_z1 = mul_z1 | ({24{mul_slot_q[s]}} & slot_z1[s]);
+      mul_z2 = mul_z2 | ({48{mul_slot_q[s]}} & slot_z2[s]);
+      mul_z3 = mul_z3 | ({48{mul_slot_q[s]}} & slot_z3[s]);
+      mul_z4 = mul_z4 | ({48{mul_slot_q[s]}} & slot_z4[s]);
     end
   end
 
@@ -221,45 +325,45 @@ module lane (
   logic [15:0] mul_a [16];
   logic [12:0] mul_b [16];
 
-  assign mul_a[0]  = pick_a(mul_step, coef[0], coef[4], zero_a, gain[1]);
-  assign mul_b[0]  = pick_b(mul_step, whole(y1_re), whole(z2_re[23:12]), zero_b, whole(z2_re[23:12]));
-  assign mul_a[1]  = pick_a(mul_step, coef[1], coef[5], zero_a, gain[0]);
-  assign mul_b[1]  = pick_b(mul_step, whole(y1_im), whole(z2_im[23:12]), zero_b, whole(z1_re[23:12]));
-  assign mul_a[2]  = pick_a(mul_step, coef[2], coef[4], zero_a, gain[1]);
-  assign mul_b[2]  = pick_b(mul_step, whole(y1_re), low_part(z2_re[11:0]), zero_b, low_part(z2_re[11:0]));
-  assign mul_a[3]  = pick_a(mul_step, coef[3], coef[5], zero_a, gain[0]);
-  assign mul_b[3]  = pick_b(mul_step, whole(y1_im), low_part(z2_im[11:0]), zero_b, low_part(z1_re[11:0]));
-  assign mul_a[4]  = pick_a(mul_step, coef[0], coef[4], zero_a, gain[1]);
-  assign mul_b[4]  = pick_b(mul_step, whole(y1_im), whole(z2_im[23:12]), zero_b, whole(z2_im[23:12]));
-  assign mul_a[5]  = pick_a(mul_step, coef[1], coef[5], zero_a, gain[0]);
-  assign mul_b[5]  = pick_b(mul_step, whole(y1_re), whole(z2_re[23:12]), zero_b, whole(z1_im[23:12]));
-  assign mul_a[6]  = pick_a(mul_step, coef[2], coef[4], zero_a, gain[1]);
-  assign mul_b[6]  = pick_b(mul_step, whole(y1_im), low_part(z2_im[11:0]), zero_b, low_part(z2_im[11:0]));
-  assign mul_a[7]  = pick_a(mul_step, coef[3], coef[5], zero_a, gain[0]);
-  assign mul_b[7]  = pick_b(mul_step, whole(y1_re), low_part(z2_re[11:0]), zero_b, low_part(z1_im[11:0]));
-  assign mul_a[8]  = pick_a(mul_step, zero_a, coef[8], coef[10], gain[2]);
-  assign mul_b[8]  = pick_b(mul_step, zero_b, whole(z2_re[23:12]), whole(z3_re[23:12]), whole(z3_re[23:12]));
-  assign mul_a[9]  = pick_a(mul_step, zero_a, coef[9], coef[11], gain[3]);
-  assign mul_b[9]  = pick_b(mul_step, zero_b, whole(z2_im[23:12]), whole(z3_im[23:12]), whole(z4_re[23:12]));
-  assign mul_a[10] = pick_a(mul_step, coef[6], coef[8], coef[10], gain[2]);
-  assign mul_b[10] = pick_b(mul_step, whole(y1_re), low_part(z2_re[11:0]), low_part(z3_re[11:0]), low_part(z3_re[11:0]));
-  assign mul_a[11] = pick_a(mul_step, coef[7], coef[9], coef[11], gain[3]);
-  assign mul_b[11] = pick_b(mul_step, whole(y1_im), low_part(z2_im[11:0]), low_part(z3_im[11:0]), low_part(z4_re[11:0]));
-  assign mul_a[12] = pick_a(mul_step, zero_a, coef[8], coef[10], gain[2]);
-  assign mul_b[12] = pick_b(mul_step, zero_b, whole(z2_im[23:12]), whole(z3_im[23:12]), whole(z3_im[23:12]));
-  assign mul_a[13] = pick_a(mul_step, zero_a, coef[9], coef[11], gain[3]);
-  assign mul_b[13] = pick_b(mul_step, zero_b, whole(z2_re[23:12]), whole(z3_re[23:12]), whole(z4_im[23:12]));
-  assign mul_a[14] = pick_a(mul_step, coef[6], coef[8], coef[10], gain[2]);
-  assign mul_b[14] = pick_b(mul_step, whole(y1_im), low_part(z2_im[11:0]), low_part(z3_im[11:0]), low_part(z3_im[11:0]));
-  assign mul_a[15] = pick_a(mul_step, coef[7], coef[9], coef[11], gain[3]);
-  assign mul_b[15] = pick_b(mul_step, whole(y1_re), low_part(z2_re[11:0]), low_part(z3_re[11:0]), low_part(z4_im[11:0]));
+  assign mul_a[0]  = pick_a(mul_select[0], coef[0], coef[4], zero_a, gain[1]);
+  assign mul_b[0]  = pick_b(mul_select[0], whole(y1_re), whole(z2_re[23:12]), zero_b, whole(z2_re[23:12]));
+  assign mul_a[1]  = pick_a(mul_select[0], coef[1], coef[5], zero_a, gain[0]);
+  assign mul_b[1]  = pick_b(mul_select[0], whole(y1_im), whole(z2_im[23:12]), zero_b, whole(z1_re[23:12]));
+  assign mul_a[2]  = pick_a(mul_select[0], coef[2], coef[4], zero_a, gain[1]);
+  assign mul_b[2]  = pick_b(mul_select[0], whole(y1_re), low_part(z2_re[11:0]), zero_b, low_part(z2_re[11:0]));
+  assign mul_a[3]  = pick_a(mul_select[0], coef[3], coef[5], zero_a, gain[0]);
+  assign mul_b[3]  = pick_b(mul_select[0], whole(y1_im), low_part(z2_im[11:0]), zero_b, low_part(z1_re[11:0]));
+  assign mul_a[4]  = pick_a(mul_select[1], coef[0], coef[4], zero_a, gain[1]);
+  assign mul_b[4]  = pick_b(mul_select[1], whole(y1_im), whole(z2_im[23:12]), zero_b, whole(z2_im[23:12]));
+  assign mul_a[5]  = pick_a(mul_select[1], coef[1], coef[5], zero_a, gain[0]);
+  assign mul_b[5]  = pick_b(mul_select[1], whole(y1_re), whole(z2_re[23:12]), zero_b, whole(z1_im[23:12]));
+  assign mul_a[6]  = pick_a(mul_select[1], coef[2], coef[4], zero_a, gain[1]);
+  assign mul_b[6]  = pick_b(mul_select[1], whole(y1_im), low_part(z2_im[11:0]), zero_b, low_part(z2_im[11:0]));
+  assign mul_a[7]  = pick_a(mul_select[1], coef[3], coef[5], zero_a, gain[0]);
+  assign mul_b[7]  = pick_b(mul_select[1], whole(y1_re), low_part(z2_re[11:0]), zero_b, low_part(z1_im[11:0]));
+  assign mul_a[8]  = pick_a(mul_select[2], zero_a, coef[8], coef[10], gain[2]);
+  assign mul_b[8]  = pick_b(mul_select[2], zero_b, whole(z2_re[23:12]), whole(z3_re[23:12]), whole(z3_re[23:12]));
+  assign mul_a[9]  = pick_a(mul_select[2], zero_a, coef[9], coef[11], gain[3]);
+  assign mul_b[9]  = pick_b(mul_select[2], zero_b, whole(z2_im[23:12]), whole(z3_im[23:12]), whole(z4_re[23:12]));
+  assign mul_a[10] = pick_a(mul_select[2], coef[6], coef[8], coef[10], gain[2]);
+  assign mul_b[10] = pick_b(mul_select[2], whole(y1_re), low_part(z2_re[11:0]), low_part(z3_re[11:0]), low_part(z3_re[11:0]));
+  assign mul_a[11] = pick_a(mul_select[2], coef[7], coef[9], coef[11], gain[3]);
+  assign mul_b[11] = pick_b(mul_select[2], whole(y1_im), low_part(z2_im[11:0]), low_part(z3_im[11:0]), low_part(z4_re[11:0]));
+  assign mul_a[12] = pick_a(mul_select[3], zero_a, coef[8], coef[10], gain[2]);
+  assign mul_b[12] = pick_b(mul_select[3], zero_b, whole(z2_im[23:12]), whole(z3_im[23:12]), whole(z3_im[23:12]));
+  assign mul_a[13] = pick_a(mul_select[3], zero_a, coef[9], coef[11], gain[3]);
+  assign mul_b[13] = pick_b(mul_select[3], zero_b, whole(z2_re[23:12]), whole(z3_re[23:12]), whole(z4_im[23:12]));
+  assign mul_a[14] = pick_a(mul_select[3], coef[6], coef[8], coef[10], gain[2]);
+  assign mul_b[14] = pick_b(mul_select[3], whole(y1_im), low_part(z2_im[11:0]), low_part(z3_im[11:0]), low_part(z3_im[11:0]));
+  assign mul_a[15] = pick_a(mul_select[3], coef[7], coef[9], coef[11], gain[3]);
+  assign mul_b[15] = pick_b(mul_select[3], whole(y1_re), low_part(z2_re[11:0]), low_part(z3_re[11:0]), low_part(z4_im[11:0]));
 
-  logic signed [28:0] prod_q [16];
+  logic signed [27:0] prod_q [16];
   logic [3:0]         sum_shift_q;
 
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 16; i++) begin
-      prod_q[i] <= $signed(mul_a[i]) * $signed(mul_b[i]);
+      prod_q[i] <= 28'($signed(mul_a[i]) * $signed(mul_b[i]));
     end
     sum_shift_q <= mul_step[3] ? 4'd14 : 4'd14 - mul_word[243:240];
   end
@@ -273,15 +377,15 @@ module lane (
   for (genvar u = 0; u < 2; u++) begin : gen_sum_first
     logic signed [29:0] high;
     logic signed [29:0] low;
-    logic signed [28:0] pa;
-    logic signed [28:0] pb;
-    logic signed [28:0] pc;
+    logic signed [27:0] pa;
+    logic signed [27:0] pb;
+    logic signed [27:0] pc;
 
     assign pa = prod_q[4*u];
     assign pb = prod_q[4*u+1];
     assign pc = prod_q[4*u+3];
-    assign high = sum_step[3] ? 30'(pb) : 30'sd0;
-    assign low = sum_step[3] ? 30'(pc) : (u == 0 ? 30'(pa) - 30'(pb) : 30'(pa) + 30'(pb));
+    assign high = first_out_q[u] ? 30'(pb) : 30'sd0;
+    assign low = first_out_q[u] ? 30'(pc) : (u == 0 ? 30'(pa) - 30'(pb) : 30'(pa) + 30'(pb));
     assign sum_next[u] = (40'(high) <<< 12) + 40'(low);
   end
 
@@ -290,15 +394,15 @@ module lane (
     localparam bit Minus = (u % 2) == 0;
     logic signed [29:0] high;
     logic signed [29:0] low;
-    logic signed [28:0] pa;
-    logic signed [28:0] pb;
-    logic signed [28:0] pc;
-    logic signed [28:0] pd;
+    logic signed [27:0] pa;
+    logic signed [27:0] pb;
+    logic signed [27:0] pc;
+    logic signed [27:0] pd;
 
-    assign pa = sum_step[0] ? 29'sd0 : prod_q[Base];
-    assign pb = (sum_step[1] || sum_step[2]) ? prod_q[Base+1] : 29'sd0;
+    assign pa = pair_step_q[u][0] ? 28'sd0 : prod_q[Base];
+    assign pb = (pair_step_q[u][1] || pair_step_q[u][2]) ? prod_q[Base+1] : 28'sd0;
     assign pc = prod_q[Base+2];
-    assign pd = sum_step[3] ? 29'sd0 : prod_q[Base+3];
+    assign pd = pair_step_q[u][3] ? 28'sd0 : prod_q[Base+3];
     assign high = Minus ? 30'(pa) - 30'(pb) : 30'(pa) + 30'(pb);
     assign low = Minus ? 30'(pc) - 30'(pd) : 30'(pc) + 30'(pd);
     assign sum_next[u] = (40'(high) <<< 12) + 40'(low);
@@ -327,16 +431,21 @@ module lane (
     round_z2 = '0;
     round_z3 = '0;
     round_z4 = '0;
+    for (int s = 0; s < 3; s++) begin
+      round_z2 = round_z2 | ({48{round_slot_q[s]}} & slot_z2[s]);
+      round_z3 = round_z3 | ({48{round_slot_q[s]}} & slot_z3[s]);
+      round_z4 = round_z4 | ({48{round_slot_q[s]}} & slot_z4[s]);
+    end
+  end
+
+  always_comb begin
     round_exp = '0;
     round_tag = '0;
     round_last = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      round_z2 = round_z2 | ({48{round_sel_q[b]}} & z2_q[b]);
-      round_z3 = round_z3 | ({48{round_sel_q[b]}} & z3_q[b]);
-      round_z4 = round_z4 | ({48{round_sel_q[b]}} & z4_q[b]);
-      round_exp = round_exp | ({8{round_sel_q[b]}} & bank_q[b][255:248]);
-      round_tag = round_tag | ({32{round_sel_q[b]}} & tag_q[b]);
-      round_last = round_last | (round_sel_q[b] & last_q[b]);
+      round_exp = round_exp | ({8{round_bank_q[b]}} & bank[b][251:244]);
+      round_tag = round_tag | ({32{round_bank_q[b]}} & bank[b][283:252]);
+      round_last = round_last | (round_bank_q[b] & bank[b][284]);
     end
   end
 
@@ -353,6 +462,7 @@ module lane (
 
   logic [13:0] half_mask;
   logic [13:0] sticky_mask;
+  logic [15:0] round_out [8];
 
   assign sticky_mask = round_mask_q >> 1;
   assign half_mask = round_mask_q ^ sticky_mask;
@@ -369,10 +479,10 @@ module lane (
     assign half = |(sum_q[u][13:0] & half_mask);
     assign sticky = |(sum_q[u][13:0] & sticky_mask);
     assign round_up = half & (sticky | quotient[0]);
-    assign base = round_step[3] ? 41'sd0 : 41'(signed'(round_base[u]));
+    assign base = round_out_q[u] ? 41'sd0 : 41'(signed'(round_base[u]));
 
-    // the output step adds the rounded product; the other steps subtract it from z
-    assign result = round_step[3] ? 41'(quotient) + 41'(round_up) : base + 41'(~quotient) + 41'(!round_up);
+    // the output step adds the rounded product, the other steps subtract it from z
+    assign result = round_out_q[u] ? 41'(quotient) + 41'(round_up) : base + 41'(~quotient) + 41'(!round_up);
 
     if (u < 6) begin : gen_z
       assign round_z[u] = (result > 41'sd8388607) ? 24'sd8388607 :
@@ -389,13 +499,11 @@ module lane (
   logic         out_last_q;
 
   always_ff @(posedge gclk) begin
-    if (round_step[3]) begin
-      for (int u = 0; u < 8; u++) begin
-        out_data_q[16*u +: 16] <= round_out[u];
-      end
-      out_user_q <= {round_tag, round_exp - 8'd14};
-      out_last_q <= round_last;
+    for (int u = 0; u < 8; u++) begin
+      out_data_q[16*u +: 16] <= round_out[u];
     end
+    out_user_q <= {round_tag, round_exp - 8'd14};
+    out_last_q <= round_last;
   end
 
   assign out_valid = out_valid_q;

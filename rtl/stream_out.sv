@@ -4,6 +4,7 @@ module stream_out #(
   input  logic         clk,
   input  logic         rst,
   input  logic         hold,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [127:0] in_data,
   input  logic [39:0]  in_user,
@@ -18,14 +19,16 @@ module stream_out #(
 
   // The output register holds the head beat and DEPTH - 1 rows hold the rest. The
   // dispatcher never has more than DEPTH beats in flight, so a beat is always taken.
-  // m_axis_tready reaches only the head register and the pointers: an arriving beat is
-  // written into the row at wr_q whether or not it goes straight to the head.
+  // m_axis_tready reaches only the head register, the valid flags and the pointers: an
+  // arriving beat is written into the row at wr_q whether or not it goes straight to the
+  // head. m_axis_tvalid has a flop of its own, so that the port sees one light load.
   localparam int Rows = DEPTH - 1;
   localparam int PointerBits = (Rows > 8) ? 4 : (Rows > 4) ? 3 : 2;
 
-  logic [168:0] row_q [Rows];
+  logic [168:0] row [Rows];
   logic [168:0] head_q;
   logic         valid_q;
+  logic         tvalid_q;
   logic [PointerBits-1:0] wr_q;
   logic [PointerBits-1:0] rd_q;
   logic [4:0]   count_q;
@@ -44,14 +47,28 @@ module stream_out #(
   assign take_row = load & stored;
   assign direct = load & !stored & in_valid;
   assign store_in = in_valid & !direct;
-  assign head_next = stored ? row_q[rd_q] : {in_last, in_user, in_data};
+  assign head_next = stored ? row[rd_q] : {in_last, in_user, in_data};
+
+  // rows, each on its own gated clock
+  for (genvar r = 0; r < Rows; r++) begin : gen_row
+    logic         row_clk;
+    logic [168:0] row_q;
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .en(in_valid && wr_q == PointerBits'(r)),
+      .test_en(scan_en),
+      .gclk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= {in_last, in_user, in_data};
+    end
+
+    assign row[r] = row_q;
+  end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < Rows; r++) begin
-      if (in_valid && wr_q == PointerBits'(r)) begin
-        row_q[r] <= {in_last, in_user, in_data};
-      end
-    end
     if (load) begin
       head_q <= head_next;
     end
@@ -60,6 +77,7 @@ module stream_out #(
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= 1'b0;
+      tvalid_q <= 1'b0;
       wr_q <= '0;
       rd_q <= '0;
       count_q <= '0;
@@ -67,8 +85,10 @@ module stream_out #(
     end else begin
       if (hold) begin
         valid_q <= 1'b0;
+        tvalid_q <= 1'b0;
       end else if (load) begin
         valid_q <= stored | in_valid;
+        tvalid_q <= stored | in_valid;
       end
       if (store_in) begin
         wr_q <= (wr_q == PointerBits'(Rows - 1)) ? '0 : wr_q + 1'b1;
@@ -84,7 +104,7 @@ module stream_out #(
   assign m_axis_tdata = head_q[127:0];
   assign m_axis_tuser = head_q[167:128];
   assign m_axis_tlast = head_q[168];
-  assign m_axis_tvalid = valid_q;
+  assign m_axis_tvalid = tvalid_q;
   assign credit_return = credit_q;
 
 endmodule

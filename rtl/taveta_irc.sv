@@ -306,6 +306,7 @@ module taveta_irc #(
     .clk(clk),
     .rst(rst_stream_out),
     .hold(rst_early),
+    .scan_en(scan_en),
     .in_valid(merge_valid),
     .in_data(merge_data),
     .in_user(merge_user),

@@ -99,6 +99,7 @@ module back_path_tb;
     .clk(clk),
     .rst(rst),
     .hold(rst),
+    .scan_en(1'b0),
     .in_valid(merge_valid),
     .in_data(merge_data),
     .in_user(merge_user),
