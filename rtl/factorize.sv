@@ -51,7 +51,6 @@ module factorize (
   typedef enum logic [2:0] {
     NEWTON_NONE,
     NEWTON_NORM,
-    NEWTON_TABLE,
     NEWTON_B,
     NEWTON_C,
     NEWTON_A
@@ -172,10 +171,10 @@ module factorize (
         phase_next = 4'd0;
       end
       RUN: begin
-        if (column == 2'd3 && phase == 4'd7) begin
+        if (column == 2'd3 && phase == 4'd6) begin
           state_next = WRITE;
         end
-        if (phase == 4'd11) begin
+        if (phase == 4'd10) begin
           phase_next = 4'd0;
           column_next = column + 2'd1;
         end else begin
@@ -225,8 +224,8 @@ module factorize (
   assign clr_group = group;
 
   // schedule
-  // Each column runs its reciprocal square root on the Newton unit in phases 0 to 7 and hands
-  // the multiplier pair its mscale in phase 8 and the next diagonal's last cterm in phase 10.
+  // Each column runs its reciprocal square root on the Newton unit in phases 0 to 6 and hands
+  // the multiplier pair its mscale in phase 7 and the next diagonal's last cterm in phase 9.
   // The pair fills the phases in between with the off-critical cterms. Both operation words are
   // decoded from the next step and registered, so that the operand selects start at flops.
 
@@ -242,26 +241,26 @@ module factorize (
     issue_next = slot(MUL_NONE, E21, E21, E21, 1'b0, 1'b0);
     if (state_next == RUN) begin
       case ({column_next, phase_next})
-        {2'd0, 4'd8}:  issue_next = slot(MUL_SCALE, E21, E21, E21, 1'b0, 1'b0);
-        {2'd0, 4'd9}:  issue_next = slot(MUL_SCALE, E21, E31, E31, 1'b0, 1'b0);
-        {2'd0, 4'd10}: issue_next = slot(MUL_REAL,  E21, E21, 3'd0, 1'b1, 1'b1);
-        {2'd0, 4'd11}: issue_next = slot(MUL_SCALE, E21, E41, E41, 1'b0, 1'b0);
+        {2'd0, 4'd7}:  issue_next = slot(MUL_SCALE, E21, E21, E21, 1'b0, 1'b0);
+        {2'd0, 4'd8}:  issue_next = slot(MUL_SCALE, E21, E31, E31, 1'b0, 1'b0);
+        {2'd0, 4'd9}:  issue_next = slot(MUL_REAL,  E21, E21, 3'd0, 1'b1, 1'b1);
+        {2'd0, 4'd10}: issue_next = slot(MUL_SCALE, E21, E41, E41, 1'b0, 1'b0);
         {2'd1, 4'd0}:  issue_next = slot(MUL_REAL,  E31, E21, E32, 1'b0, 1'b0);
         {2'd1, 4'd1}:  issue_next = slot(MUL_IMAG,  E31, E21, E32, 1'b0, 1'b0);
         {2'd1, 4'd2}:  issue_next = slot(MUL_REAL,  E41, E21, E42, 1'b0, 1'b0);
         {2'd1, 4'd3}:  issue_next = slot(MUL_IMAG,  E41, E21, E42, 1'b0, 1'b0);
         {2'd1, 4'd4}:  issue_next = slot(MUL_REAL,  E31, E31, 3'd1, 1'b1, 1'b0);
         {2'd1, 4'd5}:  issue_next = slot(MUL_REAL,  E41, E41, 3'd2, 1'b1, 1'b0);
-        {2'd1, 4'd6}:  issue_next = slot(MUL_REAL,  E41, E31, E43, 1'b0, 1'b0);
-        {2'd1, 4'd7}:  issue_next = slot(MUL_IMAG,  E41, E31, E43, 1'b0, 1'b0);
-        {2'd1, 4'd8}:  issue_next = slot(MUL_SCALE, E21, E32, E32, 1'b0, 1'b0);
-        {2'd1, 4'd9}:  issue_next = slot(MUL_SCALE, E21, E42, E42, 1'b0, 1'b0);
-        {2'd1, 4'd10}: issue_next = slot(MUL_REAL,  E32, E32, 3'd1, 1'b1, 1'b1);
-        {2'd2, 4'd0}:  issue_next = slot(MUL_REAL,  E42, E32, E43, 1'b0, 1'b0);
-        {2'd2, 4'd1}:  issue_next = slot(MUL_IMAG,  E42, E32, E43, 1'b0, 1'b0);
-        {2'd2, 4'd2}:  issue_next = slot(MUL_REAL,  E42, E42, 3'd2, 1'b1, 1'b0);
-        {2'd2, 4'd8}:  issue_next = slot(MUL_SCALE, E21, E43, E43, 1'b0, 1'b0);
-        {2'd2, 4'd10}: issue_next = slot(MUL_REAL,  E43, E43, 3'd2, 1'b1, 1'b1);
+        {2'd1, 4'd7}:  issue_next = slot(MUL_SCALE, E21, E32, E32, 1'b0, 1'b0);
+        {2'd1, 4'd8}:  issue_next = slot(MUL_SCALE, E21, E42, E42, 1'b0, 1'b0);
+        {2'd1, 4'd9}:  issue_next = slot(MUL_REAL,  E32, E32, 3'd1, 1'b1, 1'b1);
+        {2'd2, 4'd0}:  issue_next = slot(MUL_REAL,  E41, E31, E43, 1'b0, 1'b0);
+        {2'd2, 4'd1}:  issue_next = slot(MUL_IMAG,  E41, E31, E43, 1'b0, 1'b0);
+        {2'd2, 4'd2}:  issue_next = slot(MUL_REAL,  E42, E32, E43, 1'b0, 1'b0);
+        {2'd2, 4'd3}:  issue_next = slot(MUL_IMAG,  E42, E32, E43, 1'b0, 1'b0);
+        {2'd2, 4'd4}:  issue_next = slot(MUL_REAL,  E42, E42, 3'd2, 1'b1, 1'b0);
+        {2'd2, 4'd7}:  issue_next = slot(MUL_SCALE, E21, E43, E43, 1'b0, 1'b0);
+        {2'd2, 4'd9}:  issue_next = slot(MUL_REAL,  E43, E43, 3'd2, 1'b1, 1'b1);
         {2'd3, 4'd0}:  issue_next = slot(MUL_PACK,  E21, E21, E21, 1'b0, 1'b0);
         {2'd3, 4'd1}:  issue_next = slot(MUL_PACK,  E31, E21, E31, 1'b0, 1'b0);
         {2'd3, 4'd2}:  issue_next = slot(MUL_PACK,  E41, E21, E41, 1'b0, 1'b0);
@@ -278,13 +277,12 @@ module factorize (
     if (state_next == RUN) begin
       case (phase_next)
         4'd0: newton_next = NEWTON_NORM;
-        4'd1: newton_next = NEWTON_TABLE;
-        4'd2: newton_next = NEWTON_B;
-        4'd3: newton_next = NEWTON_C;
-        4'd4: newton_next = NEWTON_A;
-        4'd5: newton_next = NEWTON_B;
-        4'd6: newton_next = NEWTON_C;
-        4'd7: newton_next = column_next == 2'd3 ? NEWTON_NONE : NEWTON_A;
+        4'd1: newton_next = NEWTON_B;
+        4'd2: newton_next = NEWTON_C;
+        4'd3: newton_next = NEWTON_A;
+        4'd4: newton_next = NEWTON_B;
+        4'd5: newton_next = NEWTON_C;
+        4'd6: newton_next = column_next == 2'd3 ? NEWTON_NONE : NEWTON_A;
         default: newton_next = NEWTON_NONE;
       endcase
     end
@@ -331,7 +329,7 @@ module factorize (
   // Newton unit
 
   logic [15:0] xq;
-  logic [5:0]  table_index;
+  logic [5:0]  norm_index;
   logic [15:0] y_value;
   logic [15:0] t1_value;
   logic signed [10:0] f_value;
@@ -374,8 +372,10 @@ module factorize (
     end
   end
 
+  assign norm_index = norm_xq[15] ? norm_xq[15:10] : {1'b0, norm_xq[13:9]};
+
   rsqrt_table u_rsqrt_table (
-    .idx(table_index),
+    .idx(norm_index),
     .value(table_value),
     .square(table_square)
   );
@@ -407,9 +407,6 @@ module factorize (
       NEWTON_NORM: begin
         p_column[column] <= norm_p;
         xq <= norm_xq;
-        table_index <= norm_xq[15] ? norm_xq[15:10] : {1'b0, norm_xq[13:9]};
-      end
-      NEWTON_TABLE: begin
         y_value <= table_value;
         t1_value <= table_square;
       end
@@ -707,7 +704,7 @@ module factorize (
       scale_shift <= {norm_p, 1'b0};
       scale_half <= 26'(half_of({norm_p, 1'b0}));
     end
-    if (running && column == 2'd2 && phase == 4'd11) begin
+    if (running && column == 2'd2 && phase == 4'd10) begin
       e_m <= e_m_next;
       scale_shift <= 5'd3 + 5'(e_m_next);
       scale_half <= 26'(half_of(5'd3 + 5'(e_m_next)));
@@ -732,7 +729,7 @@ module factorize (
           u_enable = 1'b1;
           u_column = 2'd2;
         end
-        4'd7: begin
+        4'd6: begin
           u_enable = 1'b1;
           u_column = 2'd3;
         end
@@ -764,7 +761,7 @@ module factorize (
   end
 
   always_ff @(posedge engine_clk) begin
-    if (running && phase == 4'd7 && column != 2'd3) begin
+    if (running && phase == 4'd6 && column != 2'd3) begin
       y_column[column] <= y_value;
     end
     if (u_enable) begin
