@@ -306,6 +306,15 @@ module cov_accum (
   logic              case_new;
   logic              case_forget;
   logic              case_slow;
+  logic [255:0]      valid_by_group;
+  logic [255:0]      fresh_by_group;
+  logic              end_valid;
+  logic              end_fresh;
+
+  assign valid_by_group = 256'(group_valid);
+  assign fresh_by_group = 256'(group_fresh);
+  assign end_valid = valid_by_group[end_group];
+  assign end_fresh = fresh_by_group[end_group];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,9 +326,9 @@ module cov_accum (
 
   always_ff @(posedge clk) begin
     if (lookup) begin
-      case_new <= !group_valid[end_group];
-      case_forget <= group_valid[end_group] && end_flag;
-      case_slow <= group_valid[end_group] && !group_fresh[end_group] && !end_flag;
+      case_new <= !end_valid;
+      case_forget <= end_valid && end_flag;
+      case_slow <= end_valid && !end_fresh && !end_flag;
     end
   end
 
@@ -329,7 +338,7 @@ module cov_accum (
       group_fresh <= '0;
     end else if (lookup) begin
       group_valid[end_group] <= 1'b1;
-      group_fresh[end_group] <= !group_valid[end_group] || (group_fresh[end_group] && !end_flag);
+      group_fresh[end_group] <= !end_valid || (end_fresh && !end_flag);
     end
   end
 

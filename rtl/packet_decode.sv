@@ -57,6 +57,9 @@ module packet_decode (
   logic [GROUPS-1:0]  pending;
   logic               any_pending;
   logic               end_sent;
+  logic [255:0]       pending_by_group;
+
+  assign pending_by_group = 256'(pending);
 
   // decision
   logic acc_free;
@@ -74,10 +77,10 @@ module packet_decode (
 
   // any beat other than a residual of the open group, or a tlast, closes the run first
   assign end_needed = run_active && (end_due || (cur_valid && !cur_discard && !(cur_residual && cur_group == run_group)));
-  assign end_go = end_needed && !pending[run_group] && acc_free;
+  assign end_go = end_needed && !pending_by_group[run_group] && acc_free;
 
   assign residual_go = cur_residual && acc_free;
-  assign vector_go = cur_vector && !pending[cur_group] && vec_free;
+  assign vector_go = cur_vector && !pending_by_group[cur_group] && vec_free;
   assign config_go = cur_config && !any_pending && !end_sent && !refresh_busy;
   assign consume = cur_valid && !end_needed && (cur_discard || residual_go || vector_go || config_go);
 
