@@ -531,7 +531,25 @@ module factorize (
   end
 
   // multiplier pair, stage 1
-  // Each 30x28 product is taken as two 30x14 halves here and summed in stage 2.
+  // Each 30x28 product is taken as two 30x14 halves here and summed in stage 2. The accumulator
+  // of a cterm is picked here too. No two cterms in a row share one, so no forwarding is needed.
+
+  logic signed [27:0] accumulator_selected;
+  logic signed [27:0] cterm_target;
+
+  always_comb begin
+    case ({issue_diag, issue_op == MUL_IMAG, issue_dest})
+      {2'b10, 3'd1}: accumulator_selected = diag[1];
+      {2'b10, 3'd2}: accumulator_selected = diag[2];
+      {2'b00, E32}:  accumulator_selected = next_re[0];
+      {2'b00, E42}:  accumulator_selected = next_re[1];
+      {2'b00, E43}:  accumulator_selected = next_re[2];
+      {2'b01, E32}:  accumulator_selected = next_im[0];
+      {2'b01, E42}:  accumulator_selected = next_im[1];
+      {2'b01, E43}:  accumulator_selected = next_im[2];
+      default:       accumulator_selected = diag[0];
+    endcase
+  end
 
   logic signed [44:0] product_lo0;
   logic signed [43:0] product_hi0;
@@ -547,6 +565,7 @@ module factorize (
     post_diag <= issue_diag;
     cterm_imag <= issue_op == MUL_IMAG;
     post_to_d <= issue_to_d;
+    cterm_target <= accumulator_selected;
   end
 
   always_ff @(posedge engine_clk) begin
@@ -571,7 +590,6 @@ module factorize (
   logic signed [44:0] flipped_lo1;
   logic [16:0]        cterm_low;
   logic               cterm_correct;
-  logic signed [27:0] cterm_target;
   logic signed [59:0] cterm_total;
   logic signed [43:0] cterm_difference;
   logic signed [27:0] cterm_result;
@@ -589,19 +607,6 @@ module factorize (
                      - (cterm_imag ? 17'd0 : 17'd16385);
   assign cterm_correct = cterm_low[15:0] == 16'h8000 && !cterm_low[16];
 
-  always_comb begin
-    case ({post_diag, cterm_imag, post_dest})
-      {2'b10, 3'd1}: cterm_target = diag[1];
-      {2'b10, 3'd2}: cterm_target = diag[2];
-      {2'b00, E32}:  cterm_target = next_re[0];
-      {2'b00, E42}:  cterm_target = next_re[1];
-      {2'b00, E43}:  cterm_target = next_re[2];
-      {2'b01, E32}:  cterm_target = next_im[0];
-      {2'b01, E42}:  cterm_target = next_im[1];
-      {2'b01, E43}:  cterm_target = next_im[2];
-      default:       cterm_target = diag[0];
-    endcase
-  end
 
   assign cterm_total = (60'(cterm_target) <<< 16) - (60'(product_hi0) <<< 14) - 60'(product_lo0)
                        + (60'(flipped_hi1) <<< 14) + 60'(flipped_lo1)
@@ -610,43 +615,94 @@ module factorize (
   assign cterm_result = sat_w(cterm_difference);
 
   // estimate and factor registers
+  // The captured estimate, the accumulators and the M entries each have a clock gate of their own
+  // in place of hold multiplexers. Their enables are low whenever the engine is idle.
 
-  always_ff @(posedge engine_clk) begin
-    if (state == LOAD) begin
-      d_value <= loaded_a11 > 22'sd0 ? {2'b00, loaded_a11[21:0], 4'd0} : 28'sd1;
-      for (int j = 0; j < 3; j++) begin
-        diag[j] <= 28'(loaded_diag[j]) <<< 4;
-      end
-      first_re[0] <= field(rd_data, 4);
-      first_im[0] <= field(rd_data, 5);
-      first_re[1] <= field(rd_data, 6);
-      first_im[1] <= field(rd_data, 7);
-      first_re[2] <= field(rd_data, 10);
-      first_im[2] <= field(rd_data, 11);
-      next_re[0] <= 28'(field(rd_data, 8)) <<< 4;
-      next_im[0] <= 28'(field(rd_data, 9)) <<< 4;
-      next_re[1] <= 28'(field(rd_data, 12)) <<< 4;
-      next_im[1] <= 28'(field(rd_data, 13)) <<< 4;
-      next_re[2] <= 28'(field(rd_data, 14)) <<< 4;
-      next_im[2] <= 28'(field(rd_data, 15)) <<< 4;
-    end else if (post_op == MUL_REAL || post_op == MUL_IMAG) begin
-      if (post_diag) begin
-        diag[post_dest[1:0]] <= cterm_result;
-      end else if (post_op == MUL_IMAG) begin
-        next_im[2'(post_dest - 3'd3)] <= cterm_result;
-      end else begin
-        next_re[2'(post_dest - 3'd3)] <= cterm_result;
-      end
-      if (post_to_d) begin
-        d_value <= cterm_result > 28'sd0 ? cterm_result : 28'sd1;
-      end
+  localparam int NEXT_FIELD [3] = '{8, 12, 14};
+
+  logic       load;
+  logic       cterm_write;
+  logic       scale_write;
+  logic       first_clk;
+  logic [2:0] diag_clk;
+  logic [2:0] next_re_clk;
+  logic [2:0] next_im_clk;
+  logic [5:0] m_clk;
+
+  assign load = state == LOAD;
+  assign cterm_write = post_op == MUL_REAL || post_op == MUL_IMAG;
+  assign scale_write = post_op == MUL_SCALE || post_op == MUL_PACK;
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .en(load),
+    .test_en(scan_en),
+    .gclk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_re[0] <= field(rd_data, 4);
+    first_im[0] <= field(rd_data, 5);
+    first_re[1] <= field(rd_data, 6);
+    first_im[1] <= field(rd_data, 7);
+    first_re[2] <= field(rd_data, 10);
+    first_im[2] <= field(rd_data, 11);
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : accumulator
+    clock_gate u_diag_gate (
+      .clk(clk),
+      .en(load || (cterm_write && post_diag && post_dest == 3'(k))),
+      .test_en(scan_en),
+      .gclk(diag_clk[k])
+    );
+
+    clock_gate u_next_re_gate (
+      .clk(clk),
+      .en(load || (cterm_write && !post_diag && !cterm_imag && post_dest == 3'(k + 3))),
+      .test_en(scan_en),
+      .gclk(next_re_clk[k])
+    );
+
+    clock_gate u_next_im_gate (
+      .clk(clk),
+      .en(load || (cterm_write && !post_diag && cterm_imag && post_dest == 3'(k + 3))),
+      .test_en(scan_en),
+      .gclk(next_im_clk[k])
+    );
+
+    always_ff @(posedge diag_clk[k]) begin
+      diag[k] <= load ? 28'(loaded_diag[k]) <<< 4 : cterm_result;
+    end
+
+    always_ff @(posedge next_re_clk[k]) begin
+      next_re[k] <= load ? 28'(field(rd_data, NEXT_FIELD[k])) <<< 4 : cterm_result;
+    end
+
+    always_ff @(posedge next_im_clk[k]) begin
+      next_im[k] <= load ? 28'(field(rd_data, NEXT_FIELD[k] + 1)) <<< 4 : cterm_result;
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    if (post_op == MUL_SCALE || post_op == MUL_PACK) begin
-      m_re[post_dest] <= scaled0;
-      m_im[post_dest] <= scaled1;
+    if (load) begin
+      d_value <= loaded_a11 > 22'sd0 ? {2'b00, loaded_a11[21:0], 4'd0} : 28'sd1;
+    end else if (cterm_write && post_to_d) begin
+      d_value <= cterm_result > 28'sd0 ? cterm_result : 28'sd1;
+    end
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : m_entry
+    clock_gate u_gate (
+      .clk(clk),
+      .en(scale_write && post_dest == 3'(i)),
+      .test_en(scan_en),
+      .gclk(m_clk[i])
+    );
+
+    always_ff @(posedge m_clk[i]) begin
+      m_re[i] <= scaled0;
+      m_im[i] <= scaled1;
     end
   end
 
@@ -678,10 +734,8 @@ module factorize (
   end
 
   always_ff @(posedge engine_clk) begin
-    if (post_op == MUL_SCALE) begin
-      last_re <= scaled0;
-      last_im <= scaled1;
-    end
+    last_re <= scaled0;
+    last_im <= scaled1;
   end
 
   always_comb begin
