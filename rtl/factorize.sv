@@ -671,17 +671,25 @@ module factorize (
       .gclk(next_im_clk[k])
     );
 
+    logic signed [27:0] diag_value;
+    logic signed [27:0] next_re_value;
+    logic signed [27:0] next_im_value;
+
     always_ff @(posedge diag_clk[k]) begin
-      diag[k] <= load ? 28'(loaded_diag[k]) <<< 4 : cterm_result;
+      diag_value <= load ? 28'(loaded_diag[k]) <<< 4 : cterm_result;
     end
 
     always_ff @(posedge next_re_clk[k]) begin
-      next_re[k] <= load ? 28'(field(rd_data, NEXT_FIELD[k])) <<< 4 : cterm_result;
+      next_re_value <= load ? 28'(field(rd_data, NEXT_FIELD[k])) <<< 4 : cterm_result;
     end
 
     always_ff @(posedge next_im_clk[k]) begin
-      next_im[k] <= load ? 28'(field(rd_data, NEXT_FIELD[k] + 1)) <<< 4 : cterm_result;
+      next_im_value <= load ? 28'(field(rd_data, NEXT_FIELD[k] + 1)) <<< 4 : cterm_result;
     end
+
+    assign diag[k] = diag_value;
+    assign next_re[k] = next_re_value;
+    assign next_im[k] = next_im_value;
   end
 
   always_ff @(posedge engine_clk) begin
@@ -700,10 +708,16 @@ module factorize (
       .gclk(m_clk[i])
     );
 
+    logic signed [29:0] value_re;
+    logic signed [29:0] value_im;
+
     always_ff @(posedge m_clk[i]) begin
-      m_re[i] <= scaled0;
-      m_im[i] <= scaled1;
+      value_re <= scaled0;
+      value_im <= scaled1;
     end
+
+    assign m_re[i] = value_re;
+    assign m_im[i] = value_im;
   end
 
   // packing
