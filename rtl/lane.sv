@@ -37,11 +37,13 @@ module lane (
 
   // stage tracking
   // Every vector keeps one of four factor banks until cycle 12 and one of three slots of
-  // samples until cycle 10. A vector in the round stage moves on to the multiply stage in
-  // the next cycle, so its bank and slot selects follow it round.
+  // samples until cycle 9. The operands of a step are loaded in the cycle before it
+  // issues, which is the load cycle or the round cycle of the step before. The bank and
+  // slot selects follow the vector from its round stage to its next issue.
   logic [3:0] mul_step;
   logic [3:0] sum_step;
   logic [3:0] round_step;
+  logic [3:0] next_step;
   logic [3:0] load_bank;
   logic [2:0] load_slot;
   logic       round_again;
@@ -55,6 +57,7 @@ module lane (
   assign mul_step = {stage_valid_q[10], stage_valid_q[7], stage_valid_q[4], stage_valid_q[1]};
   assign sum_step = {stage_valid_q[11], stage_valid_q[8], stage_valid_q[5], stage_valid_q[2]};
   assign round_step = {stage_valid_q[12], stage_valid_q[9], stage_valid_q[6], stage_valid_q[3]};
+  assign next_step = {stage_valid_q[9], stage_valid_q[6], stage_valid_q[3], ld_valid};
   assign round_again = |round_step[2:0];
 
   for (genvar b = 0; b < 4; b++) begin : gen_load_bank
@@ -93,24 +96,13 @@ module lane (
     end
   end
 
-  // copies of the step selects, one for each group of multipliers or sums, to keep fanout low
-  // multipliers 0 to 7 are idle in step 3
-  logic [2:0] mul_low_q [2];
-  logic [3:0] mul_high_q [2];
-  logic [3:0] mul_select [4];
+  // copies of the step selects for the sum and round stages, to keep fanout low
   logic [3:0] pair_step_q [2:5];
   logic       first_out_q [2];
   logic       round_out_q [8];
-  logic [3:0] mul_step_next;
-
-  assign mul_step_next = {stage_valid_q[9], stage_valid_q[6], stage_valid_q[3], ld_valid};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      for (int g = 0; g < 2; g++) begin
-        mul_low_q[g] <= '0;
-        mul_high_q[g] <= '0;
-      end
       for (int u = 2; u <= 5; u++) begin
         pair_step_q[u] <= '0;
       end
@@ -121,10 +113,6 @@ module lane (
         round_out_q[u] <= 1'b0;
       end
     end else begin
-      for (int g = 0; g < 2; g++) begin
-        mul_low_q[g] <= {mul_step_next[3], mul_step_next[1:0]};
-        mul_high_q[g] <= mul_step_next;
-      end
       for (int u = 2; u <= 5; u++) begin
         pair_step_q[u] <= mul_step;
       end
@@ -137,17 +125,14 @@ module lane (
     end
   end
 
-  assign mul_select[0] = {mul_low_q[0][2], 1'b0, mul_low_q[0][1:0]};
-  assign mul_select[1] = {mul_low_q[1][2], 1'b0, mul_low_q[1][1:0]};
-  assign mul_select[2] = mul_high_q[0];
-  assign mul_select[3] = mul_high_q[1];
-
   // factor banks, each on its own gated clock
-  logic [284:0] bank [4];
+  // Step 1 takes its coefficients from the load bus, so a bank keeps M32, M42, M43, the
+  // gains, both exponents, the tag and tlast.
+  logic [194:0] bank [4];
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     logic         bank_clk;
-    logic [284:0] bank_q;
+    logic [194:0] bank_q;
 
     clock_gate u_clock_gate (
       .clk(gclk),
@@ -157,13 +142,22 @@ module lane (
     );
 
     always_ff @(posedge bank_clk) begin
-      bank_q <= {ld_last, ld_tag, ld_word[255:248], ld_word[243:0]};
+      bank_q <= {ld_last, ld_tag, ld_word[255:248], ld_word[243:120], ld_word[89:60]};
     end
 
     assign bank[b] = bank_q;
   end
 
-  // sample slots: z1 is y1, z2 to z4 start as y2 to y4 and are overwritten by steps 1 to 3
+  logic [194:0] kept;
+
+  always_comb begin
+    kept = '0;
+    for (int b = 0; b < 4; b++) begin
+      kept = kept | ({195{round_bank_q[b]}} & bank[b]);
+    end
+  end
+
+  // sample slots: z1 is y1, z2 to z4 start as y2 to y4 and are overwritten by steps 1 and 2
   logic [23:0] slot_z1 [3];
   logic [47:0] slot_z2 [3];
   logic [47:0] slot_z3 [3];
@@ -175,11 +169,10 @@ module lane (
   endfunction
 
   for (genvar s = 0; s < 3; s++) begin : gen_slot
-    logic z1_clk;
-    logic z2_clk;
-    logic z3_clk;
-    logic z4_clk;
-    logic write;
+    logic        z1_clk;
+    logic        z2_clk;
+    logic        z34_clk;
+    logic        write;
     logic [23:0] z1_q;
     logic [47:0] z2_q;
     logic [47:0] z3_q;
@@ -201,18 +194,11 @@ module lane (
       .gclk(z2_clk)
     );
 
-    clock_gate u_z3_gate (
+    clock_gate u_z34_gate (
       .clk(gclk),
       .en(load_slot[s] || (write && (round_step[0] || round_step[1]))),
       .test_en(scan_en),
-      .gclk(z3_clk)
-    );
-
-    clock_gate u_z4_gate (
-      .clk(gclk),
-      .en(load_slot[s] || (write && round_again)),
-      .test_en(scan_en),
-      .gclk(z4_clk)
+      .gclk(z34_clk)
     );
 
     always_ff @(posedge z1_clk) begin
@@ -223,11 +209,8 @@ module lane (
       z2_q <= load_slot[s] ? {widen(ld_data[47:36]), widen(ld_data[35:24])} : {round_z[1], round_z[0]};
     end
 
-    always_ff @(posedge z3_clk) begin
+    always_ff @(posedge z34_clk) begin
       z3_q <= load_slot[s] ? {widen(ld_data[71:60]), widen(ld_data[59:48])} : {round_z[3], round_z[2]};
-    end
-
-    always_ff @(posedge z4_clk) begin
       z4_q <= load_slot[s] ? {widen(ld_data[95:84]), widen(ld_data[83:72])} : {round_z[5], round_z[4]};
     end
 
@@ -237,50 +220,39 @@ module lane (
     assign slot_z4[s] = z4_q;
   end
 
-  // stage 1: operand select and multiply
-  logic [243:0] mul_word;
-  logic [23:0]  mul_z1;
-  logic [47:0]  mul_z2;
-  logic [47:0]  mul_z3;
-  logic [47:0]  mul_z4;
+  logic [23:0] round_z1;
+  logic [47:0] round_z2;
+  logic [47:0] round_z3;
+  logic [47:0] round_z4;
 
   always_comb begin
-    mul_word = '0;
-    for (int b = 0; b < 4; b++) begin
-      mul_word = mul_word | ({244{mul_bank_q[b]}} & bank[b][243:0]);
-    end
-  end
-
-  always_comb begin
-    mul_z1 = '0;
-    mul_z2 = '0;
-    mul_z3 = '0;
-    mul_z4 = '0;
+    round_z1 = '0;
+    round_z2 = '0;
+    round_z3 = '0;
+    round_z4 = '0;
     for (int s = 0; s < 3; s++) begin
-      mul_z1 = mul_z1 | ({24{mul_slot_q[s]}} & slot_z1[s]);
-      mul_z2 = mul_z2 | ({48{mul_slot_q[s]}} & slot_z2[s]);
-      mul_z3 = mul_z3 | ({48{mul_slot_q[s]}} & slot_z3[s]);
-      mul_z4 = mul_z4 | ({48{mul_slot_q[s]}} & slot_z4[s]);
+      round_z1 = round_z1 | ({24{round_slot_q[s]}} & slot_z1[s]);
+      round_z2 = round_z2 | ({48{round_slot_q[s]}} & slot_z2[s]);
+      round_z3 = round_z3 | ({48{round_slot_q[s]}} & slot_z3[s]);
+      round_z4 = round_z4 | ({48{round_slot_q[s]}} & slot_z4[s]);
     end
   end
 
-  logic [15:0] coef [12];
-  logic [15:0] gain [4];
+  // operand select for the next issue
+  function automatic logic [15:0] coef(input logic [14:0] field);
+    coef = {field[14], field};
+  endfunction
 
-  for (genvar k = 0; k < 12; k++) begin : gen_coef
-    assign coef[k] = {mul_word[15*k+14], mul_word[15*k +: 15]};
-  end
-
-  for (genvar j = 0; j < 4; j++) begin : gen_gain
-    assign gain[j] = {1'b0, mul_word[180+15*j +: 15]};
-  end
+  function automatic logic [15:0] gain(input logic [14:0] field);
+    gain = {1'b0, field};
+  endfunction
 
   function automatic logic [12:0] whole(input logic [11:0] part);
     whole = {part[11], part};
   endfunction
 
-  function automatic logic [12:0] low_part(input logic [11:0] part);
-    low_part = {1'b0, part};
+  function automatic logic [12:0] unsigned_part(input logic [11:0] part);
+    unsigned_part = {1'b0, part};
   endfunction
 
   function automatic logic [15:0] pick_a(input logic [3:0] step, input logic [15:0] a1,
@@ -295,77 +267,137 @@ module lane (
     pick_b = ({13{step[0]}} & b1) | ({13{step[1]}} & b2) | ({13{step[2]}} & b3) | ({13{step[3]}} & b4);
   endfunction
 
+  // coefficients: step 1 from the load bus, the others from the bank
+  logic [15:0] m21_re;
+  logic [15:0] m21_im;
+  logic [15:0] m31_re;
+  logic [15:0] m31_im;
+  logic [15:0] m41_re;
+  logic [15:0] m41_im;
+  logic [15:0] m32_re;
+  logic [15:0] m32_im;
+  logic [15:0] m42_re;
+  logic [15:0] m42_im;
+  logic [15:0] m43_re;
+  logic [15:0] m43_im;
+  logic [15:0] u1;
+  logic [15:0] u2;
+  logic [15:0] u3;
+  logic [15:0] u4;
+  logic [15:0] zero_a;
+
+  assign m21_re = coef(ld_word[14:0]);
+  assign m21_im = coef(ld_word[29:15]);
+  assign m31_re = coef(ld_word[44:30]);
+  assign m31_im = coef(ld_word[59:45]);
+  assign m41_re = coef(ld_word[104:90]);
+  assign m41_im = coef(ld_word[119:105]);
+  assign m32_re = coef(kept[14:0]);
+  assign m32_im = coef(kept[29:15]);
+  assign m42_re = coef(kept[44:30]);
+  assign m42_im = coef(kept[59:45]);
+  assign m43_re = coef(kept[74:60]);
+  assign m43_im = coef(kept[89:75]);
+  assign u1 = gain(kept[104:90]);
+  assign u2 = gain(kept[119:105]);
+  assign u3 = gain(kept[134:120]);
+  assign u4 = gain(kept[149:135]);
+  assign zero_a = '0;
+
+  // samples: step 1 from the load bus, steps 2 and 3 from the round stage, step 4 from
+  // the slot and, for z4, from the round stage
   logic [11:0] y1_re;
   logic [11:0] y1_im;
-  logic [23:0] z1_re;
-  logic [23:0] z1_im;
   logic [23:0] z2_re;
   logic [23:0] z2_im;
   logic [23:0] z3_re;
   logic [23:0] z3_im;
+  logic [23:0] z1_re_kept;
+  logic [23:0] z1_im_kept;
+  logic [23:0] z2_re_kept;
+  logic [23:0] z2_im_kept;
+  logic [23:0] z3_re_kept;
+  logic [23:0] z3_im_kept;
   logic [23:0] z4_re;
   logic [23:0] z4_im;
-  logic [15:0] zero_a;
   logic [12:0] zero_b;
 
-  assign y1_re = mul_z1[11:0];
-  assign y1_im = mul_z1[23:12];
-  assign z1_re = widen(y1_re);
-  assign z1_im = widen(y1_im);
-  assign z2_re = mul_z2[23:0];
-  assign z2_im = mul_z2[47:24];
-  assign z3_re = mul_z3[23:0];
-  assign z3_im = mul_z3[47:24];
-  assign z4_re = mul_z4[23:0];
-  assign z4_im = mul_z4[47:24];
-  assign zero_a = '0;
+  assign y1_re = ld_data[11:0];
+  assign y1_im = ld_data[23:12];
+  assign z2_re = round_z[0];
+  assign z2_im = round_z[1];
+  assign z3_re = round_z[2];
+  assign z3_im = round_z[3];
+  assign z4_re = round_z[4];
+  assign z4_im = round_z[5];
+  assign z1_re_kept = widen(round_z1[11:0]);
+  assign z1_im_kept = widen(round_z1[23:12]);
+  assign z2_re_kept = round_z2[23:0];
+  assign z2_im_kept = round_z2[47:24];
+  assign z3_re_kept = round_z3[23:0];
+  assign z3_im_kept = round_z3[47:24];
   assign zero_b = '0;
 
-  // multiplier operands by step: coefficient a, sample part b
-  logic [15:0] mul_a [16];
-  logic [12:0] mul_b [16];
+  // multipliers 0 to 7 are idle in step 3
+  logic [15:0] next_a [16];
+  logic [12:0] next_b [16];
 
-  assign mul_a[0]  = pick_a(mul_select[0], coef[0], coef[4], zero_a, gain[1]);
-  assign mul_b[0]  = pick_b(mul_select[0], whole(y1_re), whole(z2_re[23:12]), zero_b, whole(z2_re[23:12]));
-  assign mul_a[1]  = pick_a(mul_select[0], coef[1], coef[5], zero_a, gain[0]);
-  assign mul_b[1]  = pick_b(mul_select[0], whole(y1_im), whole(z2_im[23:12]), zero_b, whole(z1_re[23:12]));
-  assign mul_a[2]  = pick_a(mul_select[0], coef[2], coef[4], zero_a, gain[1]);
-  assign mul_b[2]  = pick_b(mul_select[0], whole(y1_re), low_part(z2_re[11:0]), zero_b, low_part(z2_re[11:0]));
-  assign mul_a[3]  = pick_a(mul_select[0], coef[3], coef[5], zero_a, gain[0]);
-  assign mul_b[3]  = pick_b(mul_select[0], whole(y1_im), low_part(z2_im[11:0]), zero_b, low_part(z1_re[11:0]));
-  assign mul_a[4]  = pick_a(mul_select[1], coef[0], coef[4], zero_a, gain[1]);
-  assign mul_b[4]  = pick_b(mul_select[1], whole(y1_im), whole(z2_im[23:12]), zero_b, whole(z2_im[23:12]));
-  assign mul_a[5]  = pick_a(mul_select[1], coef[1], coef[5], zero_a, gain[0]);
-  assign mul_b[5]  = pick_b(mul_select[1], whole(y1_re), whole(z2_re[23:12]), zero_b, whole(z1_im[23:12]));
-  assign mul_a[6]  = pick_a(mul_select[1], coef[2], coef[4], zero_a, gain[1]);
-  assign mul_b[6]  = pick_b(mul_select[1], whole(y1_im), low_part(z2_im[11:0]), zero_b, low_part(z2_im[11:0]));
-  assign mul_a[7]  = pick_a(mul_select[1], coef[3], coef[5], zero_a, gain[0]);
-  assign mul_b[7]  = pick_b(mul_select[1], whole(y1_re), low_part(z2_re[11:0]), zero_b, low_part(z1_im[11:0]));
-  assign mul_a[8]  = pick_a(mul_select[2], zero_a, coef[8], coef[10], gain[2]);
-  assign mul_b[8]  = pick_b(mul_select[2], zero_b, whole(z2_re[23:12]), whole(z3_re[23:12]), whole(z3_re[23:12]));
-  assign mul_a[9]  = pick_a(mul_select[2], zero_a, coef[9], coef[11], gain[3]);
-  assign mul_b[9]  = pick_b(mul_select[2], zero_b, whole(z2_im[23:12]), whole(z3_im[23:12]), whole(z4_re[23:12]));
-  assign mul_a[10] = pick_a(mul_select[2], coef[6], coef[8], coef[10], gain[2]);
-  assign mul_b[10] = pick_b(mul_select[2], whole(y1_re), low_part(z2_re[11:0]), low_part(z3_re[11:0]), low_part(z3_re[11:0]));
-  assign mul_a[11] = pick_a(mul_select[2], coef[7], coef[9], coef[11], gain[3]);
-  assign mul_b[11] = pick_b(mul_select[2], whole(y1_im), low_part(z2_im[11:0]), low_part(z3_im[11:0]), low_part(z4_re[11:0]));
-  assign mul_a[12] = pick_a(mul_select[3], zero_a, coef[8], coef[10], gain[2]);
-  assign mul_b[12] = pick_b(mul_select[3], zero_b, whole(z2_im[23:12]), whole(z3_im[23:12]), whole(z3_im[23:12]));
-  assign mul_a[13] = pick_a(mul_select[3], zero_a, coef[9], coef[11], gain[3]);
-  assign mul_b[13] = pick_b(mul_select[3], zero_b, whole(z2_re[23:12]), whole(z3_re[23:12]), whole(z4_im[23:12]));
-  assign mul_a[14] = pick_a(mul_select[3], coef[6], coef[8], coef[10], gain[2]);
-  assign mul_b[14] = pick_b(mul_select[3], whole(y1_im), low_part(z2_im[11:0]), low_part(z3_im[11:0]), low_part(z3_im[11:0]));
-  assign mul_a[15] = pick_a(mul_select[3], coef[7], coef[9], coef[11], gain[3]);
-  assign mul_b[15] = pick_b(mul_select[3], whole(y1_re), low_part(z2_re[11:0]), low_part(z3_re[11:0]), low_part(z4_im[11:0]));
+  assign next_a[0]  = pick_a(next_step, m21_re, m32_re, zero_a, u2);
+  assign next_b[0]  = pick_b(next_step, whole(y1_re), whole(z2_re[23:12]), zero_b, whole(z2_re_kept[23:12]));
+  assign next_a[1]  = pick_a(next_step, m21_im, m32_im, zero_a, u1);
+  assign next_b[1]  = pick_b(next_step, whole(y1_im), whole(z2_im[23:12]), zero_b, whole(z1_re_kept[23:12]));
+  assign next_a[2]  = pick_a(next_step, m31_re, m32_re, zero_a, u2);
+  assign next_b[2]  = pick_b(next_step, whole(y1_re), unsigned_part(z2_re[11:0]), zero_b, unsigned_part(z2_re_kept[11:0]));
+  assign next_a[3]  = pick_a(next_step, m31_im, m32_im, zero_a, u1);
+  assign next_b[3]  = pick_b(next_step, whole(y1_im), unsigned_part(z2_im[11:0]), zero_b, unsigned_part(z1_re_kept[11:0]));
+  assign next_a[4]  = pick_a(next_step, m21_re, m32_re, zero_a, u2);
+  assign next_b[4]  = pick_b(next_step, whole(y1_im), whole(z2_im[23:12]), zero_b, whole(z2_im_kept[23:12]));
+  assign next_a[5]  = pick_a(next_step, m21_im, m32_im, zero_a, u1);
+  assign next_b[5]  = pick_b(next_step, whole(y1_re), whole(z2_re[23:12]), zero_b, whole(z1_im_kept[23:12]));
+  assign next_a[6]  = pick_a(next_step, m31_re, m32_re, zero_a, u2);
+  assign next_b[6]  = pick_b(next_step, whole(y1_im), unsigned_part(z2_im[11:0]), zero_b, unsigned_part(z2_im_kept[11:0]));
+  assign next_a[7]  = pick_a(next_step, m31_im, m32_im, zero_a, u1);
+  assign next_b[7]  = pick_b(next_step, whole(y1_re), unsigned_part(z2_re[11:0]), zero_b, unsigned_part(z1_im_kept[11:0]));
+  assign next_a[8]  = pick_a(next_step, zero_a, m42_re, m43_re, u3);
+  assign next_b[8]  = pick_b(next_step, zero_b, whole(z2_re[23:12]), whole(z3_re[23:12]), whole(z3_re_kept[23:12]));
+  assign next_a[9]  = pick_a(next_step, zero_a, m42_im, m43_im, u4);
+  assign next_b[9]  = pick_b(next_step, zero_b, whole(z2_im[23:12]), whole(z3_im[23:12]), whole(z4_re[23:12]));
+  assign next_a[10] = pick_a(next_step, m41_re, m42_re, m43_re, u3);
+  assign next_b[10] = pick_b(next_step, whole(y1_re), unsigned_part(z2_re[11:0]), unsigned_part(z3_re[11:0]), unsigned_part(z3_re_kept[11:0]));
+  assign next_a[11] = pick_a(next_step, m41_im, m42_im, m43_im, u4);
+  assign next_b[11] = pick_b(next_step, whole(y1_im), unsigned_part(z2_im[11:0]), unsigned_part(z3_im[11:0]), unsigned_part(z4_re[11:0]));
+  assign next_a[12] = pick_a(next_step, zero_a, m42_re, m43_re, u3);
+  assign next_b[12] = pick_b(next_step, zero_b, whole(z2_im[23:12]), whole(z3_im[23:12]), whole(z3_im_kept[23:12]));
+  assign next_a[13] = pick_a(next_step, zero_a, m42_im, m43_im, u4);
+  assign next_b[13] = pick_b(next_step, zero_b, whole(z2_re[23:12]), whole(z3_re[23:12]), whole(z4_im[23:12]));
+  assign next_a[14] = pick_a(next_step, m41_re, m42_re, m43_re, u3);
+  assign next_b[14] = pick_b(next_step, whole(y1_im), unsigned_part(z2_im[11:0]), unsigned_part(z3_im[11:0]), unsigned_part(z3_im_kept[11:0]));
+  assign next_a[15] = pick_a(next_step, m41_im, m42_im, m43_im, u4);
+  assign next_b[15] = pick_b(next_step, whole(y1_re), unsigned_part(z2_re[11:0]), unsigned_part(z3_re[11:0]), unsigned_part(z4_im[11:0]));
 
+  // stage 1: multiply
+  logic [15:0]        op_a_q [16];
+  logic [12:0]        op_b_q [16];
+  logic [3:0]         mul_shift_q;
   logic signed [27:0] prod_q [16];
   logic [3:0]         sum_shift_q;
+  logic [3:0]         next_exponent;
+
+  assign next_exponent = ld_valid ? ld_word[243:240] : kept[153:150];
 
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 16; i++) begin
-      prod_q[i] <= 28'($signed(mul_a[i]) * $signed(mul_b[i]));
+      op_a_q[i] <= next_a[i];
+      op_b_q[i] <= next_b[i];
     end
-    sum_shift_q <= mul_step[3] ? 4'd14 : 4'd14 - mul_word[243:240];
+    mul_shift_q <= next_step[3] ? 4'd14 : 4'd14 - next_exponent;
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 16; i++) begin
+      prod_q[i] <= 28'($signed(op_a_q[i]) * $signed(op_b_q[i]));
+    end
+    sum_shift_q <= mul_shift_q;
   end
 
   // stage 2: combine products
@@ -375,25 +407,19 @@ module lane (
   logic [3:0]         round_shift_q;
 
   for (genvar u = 0; u < 2; u++) begin : gen_sum_first
-    logic signed [29:0] high;
-    logic signed [29:0] low;
-    logic signed [27:0] pa;
-    logic signed [27:0] pb;
-    logic signed [27:0] pc;
+    logic signed [27:0] high;
+    logic signed [27:0] low;
+    logic signed [28:0] middle;
 
-    assign pa = prod_q[4*u];
-    assign pb = prod_q[4*u+1];
-    assign pc = prod_q[4*u+3];
-    assign high = first_out_q[u] ? 30'(pb) : 30'sd0;
-    assign low = first_out_q[u] ? 30'(pc) : (u == 0 ? 30'(pa) - 30'(pb) : 30'(pa) + 30'(pb));
-    assign sum_next[u] = (40'(high) <<< 12) + 40'(low);
+    assign high = first_out_q[u] ? prod_q[4*u+1] : 28'sd0;
+    assign low = first_out_q[u] ? prod_q[4*u+3] : prod_q[4*u];
+    assign middle = first_out_q[u] ? 29'sd0 : (u == 0 ? -29'(prod_q[4*u+1]) : 29'(prod_q[4*u+1]));
+    assign sum_next[u] = (40'(high) <<< 12) + 40'(low) + 40'(middle);
   end
 
   for (genvar u = 2; u < 6; u++) begin : gen_sum_pair
     localparam int Base = 4 * (u - 2);
     localparam bit Minus = (u % 2) == 0;
-    logic signed [29:0] high;
-    logic signed [29:0] low;
     logic signed [27:0] pa;
     logic signed [27:0] pb;
     logic signed [27:0] pc;
@@ -403,9 +429,12 @@ module lane (
     assign pb = (pair_step_q[u][1] || pair_step_q[u][2]) ? prod_q[Base+1] : 28'sd0;
     assign pc = prod_q[Base+2];
     assign pd = pair_step_q[u][3] ? 28'sd0 : prod_q[Base+3];
-    assign high = Minus ? 30'(pa) - 30'(pb) : 30'(pa) + 30'(pb);
-    assign low = Minus ? 30'(pc) - 30'(pd) : 30'(pc) + 30'(pd);
-    assign sum_next[u] = (40'(high) <<< 12) + 40'(low);
+
+    if (Minus) begin : gen_minus
+      assign sum_next[u] = (40'(pa) <<< 12) - (40'(pb) <<< 12) + 40'(pc) - 40'(pd);
+    end else begin : gen_plus
+      assign sum_next[u] = (40'(pa) <<< 12) + (40'(pb) <<< 12) + 40'(pc) + 40'(pd);
+    end
   end
 
   assign sum_next[6] = (40'(prod_q[9]) <<< 12) + 40'(prod_q[11]);
@@ -420,35 +449,6 @@ module lane (
   end
 
   // stage 3: round, subtract, saturate
-  logic [47:0] round_z2;
-  logic [47:0] round_z3;
-  logic [47:0] round_z4;
-  logic [7:0]  round_exp;
-  logic [31:0] round_tag;
-  logic        round_last;
-
-  always_comb begin
-    round_z2 = '0;
-    round_z3 = '0;
-    round_z4 = '0;
-    for (int s = 0; s < 3; s++) begin
-      round_z2 = round_z2 | ({48{round_slot_q[s]}} & slot_z2[s]);
-      round_z3 = round_z3 | ({48{round_slot_q[s]}} & slot_z3[s]);
-      round_z4 = round_z4 | ({48{round_slot_q[s]}} & slot_z4[s]);
-    end
-  end
-
-  always_comb begin
-    round_exp = '0;
-    round_tag = '0;
-    round_last = 1'b0;
-    for (int b = 0; b < 4; b++) begin
-      round_exp = round_exp | ({8{round_bank_q[b]}} & bank[b][251:244]);
-      round_tag = round_tag | ({32{round_bank_q[b]}} & bank[b][283:252]);
-      round_last = round_last | (round_bank_q[b] & bank[b][284]);
-    end
-  end
-
   logic [23:0] round_base [8];
 
   assign round_base[0] = round_z2[23:0];
@@ -473,6 +473,8 @@ module lane (
     logic               sticky;
     logic               round_up;
     logic signed [40:0] base;
+    logic signed [39:0] term;
+    logic               carry;
     logic signed [40:0] result;
 
     assign quotient = sum_q[u] >>> round_shift_q;
@@ -482,7 +484,9 @@ module lane (
     assign base = round_out_q[u] ? 41'sd0 : 41'(signed'(round_base[u]));
 
     // the output step adds the rounded product, the other steps subtract it from z
-    assign result = round_out_q[u] ? 41'(quotient) + 41'(round_up) : base + 41'(~quotient) + 41'(!round_up);
+    assign term = round_out_q[u] ? quotient : ~quotient;
+    assign carry = round_up ^ !round_out_q[u];
+    assign result = base + 41'(term) + 41'(carry);
 
     if (u < 6) begin : gen_z
       assign round_z[u] = (result > 41'sd8388607) ? 24'sd8388607 :
@@ -502,8 +506,8 @@ module lane (
     for (int u = 0; u < 8; u++) begin
       out_data_q[16*u +: 16] <= round_out[u];
     end
-    out_user_q <= {round_tag, round_exp - 8'd14};
-    out_last_q <= round_last;
+    out_user_q <= {kept[193:162], kept[161:154] - 8'd14};
+    out_last_q <= kept[194];
   end
 
   assign out_valid = out_valid_q;
