@@ -130,7 +130,7 @@ module front_decode_tb;
   int       ends_in_group [0:255];
   int       expected_configs = 0;
 
-  task automatic build_expected();
+  task automatic build_expected(input int first, input int last);
     logic        run_active;
     logic [7:0]  run_group;
     logic        run_flag;
@@ -146,7 +146,7 @@ module front_decode_tb;
     for (int g = 0; g < 256; g++) begin
       ends_in_group[g] = 0;
     end
-    for (int n = 0; n < beat_count; n++) begin
+    for (int n = first; n < last; n++) begin
       logic [2:0]  kind;
       logic [8:0]  rb;
       logic [7:0]  group;
@@ -216,10 +216,14 @@ module front_decode_tb;
 
   always @(posedge clk) begin
     clr_valid <= 1'b0;
-    if (acc_valid && acc_ready && acc_end) begin
+    if (rst) begin
+      refresh_queue.delete();
+      refresh_active <= 1'b0;
+    end else if (acc_valid && acc_ready && acc_end) begin
       refresh_queue.push_back(acc_group);
     end
-    if (!refresh_active && refresh_queue.size() != 0) begin
+    if (rst) begin
+    end else if (!refresh_active && refresh_queue.size() != 0) begin
       refresh_group <= refresh_queue.pop_front();
       refresh_active <= 1'b1;
       refresh_wait <= (slow_refresh != 0) ? 150 : int'($urandom % 40);
@@ -235,7 +239,14 @@ module front_decode_tb;
   end
 
   always @(posedge clk) begin
-    if (clr_valid) begin
+    if (rst) begin
+      for (int g = 0; g < 256; g++) begin
+        issued_ends[g] = 0;
+        cleared_ends[g] = 0;
+      end
+      issued_total = 0;
+      cleared_total = 0;
+    end else if (clr_valid) begin
       cleared_ends[clr_group]++;
       cleared_total++;
     end
@@ -259,15 +270,19 @@ module front_decode_tb;
 
   // input driver
   int next_beat = 0;
+  int restart_beat = 0;
+  int drive_limit = 0;
 
   always @(posedge clk) begin
     int n;
     n = next_beat;
-    if (s_axis_tvalid && s_axis_tready) begin
+    if (rst) begin
+      n = restart_beat;
+    end else if (s_axis_tvalid && s_axis_tready) begin
       n++;
     end
     next_beat <= n;
-    if (n < beat_count && ($urandom % 5) != 0) begin
+    if (n < drive_limit && ($urandom % 5) != 0) begin
       s_axis_tvalid <= 1'b1;
       {s_axis_tlast, s_axis_tdata} <= beats[n];
     end else begin
@@ -279,6 +294,7 @@ module front_decode_tb;
   int   commands_seen = 0;
   int   vectors_seen = 0;
   logic acc_shown = 1'b0;
+  logic resetting = 1'b0;
   logic vec_shown = 1'b0;
   int   r2_waits = 0;
   int   r4_waits = 0;
@@ -286,7 +302,9 @@ module front_decode_tb;
 
   always @(posedge clk) begin
     acc_shown <= acc_valid && !acc_ready;
-    if (acc_valid && !acc_shown && acc_end) begin
+    if (rst || resetting) begin
+      commands_seen = 0;
+    end else if (acc_valid && !acc_shown && acc_end) begin
       if (issued_ends[acc_group] != cleared_ends[acc_group]) begin
         $display("FAIL cycle %0d: run end of group %0d issued while its refresh is pending", cycle, acc_group);
         errors++;
@@ -294,7 +312,7 @@ module front_decode_tb;
       issued_ends[acc_group]++;
       issued_total++;
     end
-    if (acc_valid && acc_ready) begin
+    if (!rst && !resetting && acc_valid && acc_ready) begin
       command_t e;
       if (commands_seen >= expected_commands.size()) begin
         $display("FAIL cycle %0d: command beyond the %0d expected", cycle, expected_commands.size());
@@ -320,7 +338,9 @@ module front_decode_tb;
   // vector monitor, with the check of rules R1 and R4
   always @(posedge clk) begin
     vec_shown <= vec_valid && !vec_ready;
-    if (vec_valid && !vec_shown) begin
+    if (rst || resetting) begin
+      vectors_seen = 0;
+    end else if (vec_valid && !vec_shown) begin
       if (vectors_seen < expected_vectors.size()
           && cleared_ends[vec_group] < expected_vectors[vectors_seen].ends_before) begin
         $display("FAIL cycle %0d: vector %0d of group %0d leaves before the refresh of its group's run",
@@ -328,7 +348,7 @@ module front_decode_tb;
         errors++;
       end
     end
-    if (vec_valid && vec_ready) begin
+    if (!rst && !resetting && vec_valid && vec_ready) begin
       vector_t e;
       if (vectors_seen >= expected_vectors.size()) begin
         $display("FAIL cycle %0d: vector beyond the %0d expected", cycle, expected_vectors.size());
@@ -358,6 +378,30 @@ module front_decode_tb;
     end
   end
 
+  // no port moves while the logic behind it is in reset
+  logic rst_before = 1'b1;
+  int   handshakes_in_reset = 0;
+
+  always @(posedge clk) begin
+    rst_before <= rst;
+    if (s_axis_tvalid && s_axis_tready && (rst || rst_before)) begin
+      $display("FAIL cycle %0d: input beat accepted in reset or in the cycle it ends", cycle);
+      errors++;
+    end
+    if (rst && beat_ready) begin
+      $display("FAIL cycle %0d: packet decode ready in reset", cycle);
+      errors++;
+    end
+    if (rst_before && (acc_valid || vec_valid)) begin
+      $display("FAIL cycle %0d: command or vector valid after a reset cycle", cycle);
+      errors++;
+    end
+    if (rst_before && !rst && {cfg_k, cfg_m, cfg_loading} !== {4'd4, 4'd5, 20'd16}) begin
+      $display("FAIL cycle %0d: configuration %0d %0d %0d after reset", cycle, cfg_k, cfg_m, cfg_loading);
+      errors++;
+    end
+  end
+
   // wait counters show that each stall rule was exercised
   always @(posedge clk) begin
     if (dut.cur_valid && !dut.end_go && dut.run_active && dut.end_needed && dut.pending[dut.run_group]) begin
@@ -370,6 +414,18 @@ module front_decode_tb;
       r5_waits++;
     end
   end
+
+  int first_count;
+  int restart;
+
+  task automatic check_counts(input string when);
+    if (commands_seen != expected_commands.size() || vectors_seen != expected_vectors.size()) begin
+      $display("FAIL %s: %0d of %0d commands and %0d of %0d vectors seen", when, commands_seen,
+               expected_commands.size(), vectors_seen, expected_vectors.size());
+      errors++;
+    end
+    $display("front_decode_tb %s: %0d commands, %0d vectors", when, commands_seen, vectors_seen);
+  endtask
 
   initial begin
     for (int g = 0; g < 256; g++) begin
@@ -436,8 +492,21 @@ module front_decode_tb;
 
     // the last run ends at its tlast with nothing behind it
     add_run(136 * 2, 3, 1, 1);
+    first_count = beat_count;
 
-    build_expected();
+    // after a reset in mid-traffic: a run, a vector of its group and a configuration
+    restart = beat_count;
+    add_run(30, 5, 1, 0);
+    add(1, 30, 0, 0);
+    add_config(8'h01, 32'h7, 0);
+    for (int i = 0; i < 300; i++) begin
+      add_run(int'($urandom % 40), 1 + int'($urandom % 4), int'($urandom % 2), int'($urandom % 2));
+      add(1 + int'($urandom % 2), int'($urandom % 40), 0, 0);
+    end
+    add_run(31, 2, 0, 1);
+
+    build_expected(0, first_count);
+    drive_limit = first_count;
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
@@ -447,18 +516,40 @@ module front_decode_tb;
       @(posedge clk);
     end
     repeat (200) @(posedge clk);
+    check_counts("before the reset");
 
-    if (commands_seen != expected_commands.size() || vectors_seen != expected_vectors.size()) begin
-      $display("FAIL %0d of %0d commands and %0d of %0d vectors seen", commands_seen, expected_commands.size(),
-               vectors_seen, expected_vectors.size());
-      errors++;
+    // reset while beats keep arriving; the input closes a cycle ahead, as the top level drives it
+    // beats taken just ahead of the reset are lost with it, so nothing is compared until it ends
+    resetting = 1'b1;
+    restart_beat = restart;
+    drive_limit = beat_count;
+    force s_axis_tvalid = 1'b1;
+    repeat (3) @(posedge clk);
+    hold <= 1'b1;
+    @(posedge clk);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    expected_commands.delete();
+    expected_vectors.delete();
+    expected_configs = 0;
+    build_expected(restart, beat_count);
+    hold <= 1'b0;
+    @(posedge clk);
+    rst <= 1'b0;
+    resetting = 1'b0;
+    release s_axis_tvalid;
+
+    while ((commands_seen < expected_commands.size() || vectors_seen < expected_vectors.size()) && cycle < 400000) begin
+      @(posedge clk);
     end
+    repeat (200) @(posedge clk);
+    check_counts("after the reset");
     if (r2_waits == 0 || r4_waits == 0 || r5_waits == 0) begin
       $display("FAIL a stall rule was not exercised: R2 %0d, R4 %0d, R5 %0d cycles", r2_waits, r4_waits, r5_waits);
       errors++;
     end
-    $display("front_decode_tb: %0d beats, %0d commands, %0d vectors, %0d configurations, waits R2 %0d R4 %0d R5 %0d, %0d cycles",
-             beat_count, commands_seen, vectors_seen, expected_configs, r2_waits, r4_waits, r5_waits, cycle);
+    $display("front_decode_tb: %0d beats, waits R2 %0d R4 %0d R5 %0d, %0d cycles",
+             beat_count, r2_waits, r4_waits, r5_waits, cycle);
     if (errors == 0) begin
       $display("PASS front_decode_tb");
     end else begin
