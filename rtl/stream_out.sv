@@ -33,21 +33,24 @@ module stream_out #(
   logic [PointerBits-1:0] rd_q;
   logic [4:0]   count_q;
   logic         credit_q;
-  logic         pop;
-  logic         load;
-  logic         stored;
-  logic         take_row;
-  logic         direct;
-  logic         store_in;
-  logic [168:0] head_next;
+  logic                   pop;
+  logic                   load;
+  logic                   stored;
+  logic [168:0]           head_next;
+  logic [4:0]             count_if_load;
+  logic [4:0]             count_if_hold;
+  logic [PointerBits-1:0] wr_next;
+  logic [PointerBits-1:0] rd_next;
 
+  // every next state is formed for both outcomes of m_axis_tready, which then only selects
   assign pop = valid_q & m_axis_tready;
   assign load = !valid_q | pop;
   assign stored = count_q != 5'd0;
-  assign take_row = load & stored;
-  assign direct = load & !stored & in_valid;
-  assign store_in = in_valid & !direct;
   assign head_next = stored ? row[rd_q] : {in_last, in_user, in_data};
+  assign count_if_load = stored ? count_q - 5'(!in_valid) : 5'd0;
+  assign count_if_hold = count_q + 5'(in_valid);
+  assign wr_next = (wr_q == PointerBits'(Rows - 1)) ? '0 : wr_q + 1'b1;
+  assign rd_next = (rd_q == PointerBits'(Rows - 1)) ? '0 : rd_q + 1'b1;
 
   // rows, each on its own gated clock
   for (genvar r = 0; r < Rows; r++) begin : gen_row
@@ -90,13 +93,13 @@ module stream_out #(
         valid_q <= stored | in_valid;
         tvalid_q <= stored | in_valid;
       end
-      if (store_in) begin
-        wr_q <= (wr_q == PointerBits'(Rows - 1)) ? '0 : wr_q + 1'b1;
+      if (in_valid && (stored || !load)) begin
+        wr_q <= wr_next;
       end
-      if (take_row) begin
-        rd_q <= (rd_q == PointerBits'(Rows - 1)) ? '0 : rd_q + 1'b1;
+      if (stored && load) begin
+        rd_q <= rd_next;
       end
-      count_q <= count_q + 5'(store_in) - 5'(take_row);
+      count_q <= load ? count_if_load : count_if_hold;
       credit_q <= pop;
     end
   end

@@ -142,6 +142,8 @@ module back_path_tb;
   int           burst_last = -1;
   int           burst_count = 0;
   bit           random_mode = 1'b0;
+  bit           stall_mode = 1'b0;
+  int           most_stored = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -198,7 +200,8 @@ module back_path_tb;
       $fatal(1, "no +cases file given");
     end
     if ($value$plusargs("mode=%s", mode)) begin
-      random_mode = (mode == "random");
+      random_mode = (mode == "random") || (mode == "stall");
+      stall_mode = (mode == "stall");
     end
     for (int i = 0; i < MaxEvents; i++) begin
       events[i] = '0;
@@ -268,15 +271,30 @@ module back_path_tb;
     if (errors != 0) begin
       $fatal(1, "back_path_tb: %0d errors", errors);
     end
-    $display("back_path_tb %s: %0d vectors pass, largest latency %0d, burst of %0d in %0d cycles",
-             mode, checked, max_latency, burst_count, burst_last - burst_first);
+    $display("back_path_tb %s: %0d vectors pass, largest latency %0d, burst of %0d in %0d cycles, %0d rows used",
+             mode, checked, max_latency, burst_count, burst_last - burst_first, most_stored);
     $finish;
   end
 
-  // random output stalls
+  // random output stalls, or long ones that fill the output buffer
+  int stall_phase = 0;
+
   always @(negedge clk) begin
-    if (random_mode) begin
+    stall_phase = (stall_phase + 1) % 60;
+    if (stall_mode) begin
+      m_axis_tready = (stall_phase >= 40) && ($urandom_range(0, 3) != 0);
+    end else if (random_mode) begin
       m_axis_tready = ($urandom_range(0, 9) < 6);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && int'(u_stream_out.count_q) > most_stored) begin
+      most_stored = int'(u_stream_out.count_q);
+    end
+    if (!rst && int'(u_stream_out.count_q) > OutDepth - 1) begin
+      $error("output buffer holds %0d rows", u_stream_out.count_q);
+      errors++;
     end
   end
 

@@ -49,7 +49,7 @@ for bench in "${benches[@]}"; do
       verilate back_path_tb "$root/tests/unit/back_path_tb.sv" "$root/rtl/factor_fetch.sv" \
         "$root/rtl/dispatch.sv" "$root/rtl/lane.sv" "$root/rtl/merge.sv" "$root/rtl/stream_out.sv" \
         "$root/rtl/clock_gate.sv" "$root/tb/ICGx2_ASAP7_75t_L.sv" "$cell_models" || { status=1; continue; }
-      for mode in ready random; do
+      for mode in ready random stall; do
         "$out/back_path_tb/Vback_path_tb" +cases="$out/path" +mode=$mode | tee "$out/path_$mode.log" || status=1
         grep -q "pass" "$out/path_$mode.log" || status=1
       done
