@@ -77,7 +77,10 @@ module packet_decode (
 
   // any beat other than a residual of the open group, or a tlast, closes the run first
   assign end_needed = run_active && (end_due || (cur_valid && !cur_discard && !(cur_residual && cur_group == run_group)));
-  assign end_go = end_needed && !pending_by_group[run_group] && acc_free;
+
+  // a run end waits for a vector held in the output register, because that vector
+  // has passed its pending check and must fetch the factor from before this run
+  assign end_go = end_needed && !pending_by_group[run_group] && acc_free && vec_free;
 
   assign residual_go = cur_residual && acc_free;
   assign vector_go = cur_vector && !pending_by_group[cur_group] && vec_free;
