@@ -39,9 +39,9 @@ module lane (
   // Every vector keeps one of four factor banks until cycle 12 and one of three slots of
   // samples until cycle 9. The operands of a step are loaded in the cycle before it
   // issues, which is the load cycle or the round cycle of the step before. The bank and
-  // slot selects follow the vector from its round stage to its next issue.
+  // slot selects follow the vector from its round stage to its next issue. The slot
+  // select stays empty for step 4, whose round stage then adds to zero.
   logic [3:0] mul_step;
-  logic [3:0] sum_step;
   logic [3:0] round_step;
   logic [3:0] next_step;
   logic [3:0] load_bank;
@@ -55,7 +55,6 @@ module lane (
   logic [2:0] round_slot_q;
 
   assign mul_step = {stage_valid_q[10], stage_valid_q[7], stage_valid_q[4], stage_valid_q[1]};
-  assign sum_step = {stage_valid_q[11], stage_valid_q[8], stage_valid_q[5], stage_valid_q[2]};
   assign round_step = {stage_valid_q[12], stage_valid_q[9], stage_valid_q[6], stage_valid_q[3]};
   assign next_step = {stage_valid_q[9], stage_valid_q[6], stage_valid_q[3], ld_valid};
   assign round_again = |round_step[2:0];
@@ -90,16 +89,15 @@ module lane (
       mul_bank_q <= load_bank | (round_again ? round_bank_q : 4'd0);
       sum_bank_q <= mul_bank_q;
       round_bank_q <= sum_bank_q;
-      mul_slot_q <= load_slot | (round_again ? round_slot_q : 3'd0);
+      mul_slot_q <= load_slot | ((round_step[0] || round_step[1]) ? round_slot_q : 3'd0);
       sum_slot_q <= mul_slot_q;
       round_slot_q <= sum_slot_q;
     end
   end
 
-  // copies of the step selects for the sum and round stages, to keep fanout low
+  // copies of the step selects for the sum stage, to keep fanout low
   logic [3:0] pair_step_q [2:5];
   logic       first_out_q [2];
-  logic       round_out_q [8];
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -109,18 +107,12 @@ module lane (
       for (int u = 0; u < 2; u++) begin
         first_out_q[u] <= 1'b0;
       end
-      for (int u = 0; u < 8; u++) begin
-        round_out_q[u] <= 1'b0;
-      end
     end else begin
       for (int u = 2; u <= 5; u++) begin
         pair_step_q[u] <= mul_step;
       end
       for (int u = 0; u < 2; u++) begin
         first_out_q[u] <= mul_step[3];
-      end
-      for (int u = 0; u < 8; u++) begin
-        round_out_q[u] <= sum_step[3];
       end
     end
   end
@@ -240,7 +232,7 @@ module lane (
 
   // operand select for the next issue
   function automatic logic [15:0] coef(input logic [14:0] field);
-    coef = {field[14], field};
+    coef = -{field[14], field};
   endfunction
 
   function automatic logic [15:0] gain(input logic [14:0] field);
@@ -268,6 +260,9 @@ module lane (
   endfunction
 
   // coefficients: step 1 from the load bus, the others from the bank
+  // Steps 1 to 3 multiply by -M, so that their sums arrive negated and the round stage
+  // adds the rounded sum to z in every step. Rounding to even is symmetric, so the
+  // result is the same.
   logic [15:0] m21_re;
   logic [15:0] m21_im;
   logic [15:0] m31_re;
@@ -473,20 +468,14 @@ module lane (
     logic               sticky;
     logic               round_up;
     logic signed [40:0] base;
-    logic signed [39:0] term;
-    logic               carry;
     logic signed [40:0] result;
 
     assign quotient = sum_q[u] >>> round_shift_q;
     assign half = |(sum_q[u][13:0] & half_mask);
     assign sticky = |(sum_q[u][13:0] & sticky_mask);
     assign round_up = half & (sticky | quotient[0]);
-    assign base = round_out_q[u] ? 41'sd0 : 41'(signed'(round_base[u]));
-
-    // the output step adds the rounded product, the other steps subtract it from z
-    assign term = round_out_q[u] ? quotient : ~quotient;
-    assign carry = round_up ^ !round_out_q[u];
-    assign result = base + 41'(term) + 41'(carry);
+    assign base = 41'(signed'(round_base[u]));
+    assign result = base + 41'(quotient) + 41'(round_up);
 
     if (u < 6) begin : gen_z
       assign round_z[u] = (result > 41'sd8388607) ? 24'sd8388607 :
