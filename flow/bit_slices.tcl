@@ -10,8 +10,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Bit position of a register within its field. Its name ends in the bit index, after synthesis'
 # own suffix is taken off. Packed words are known by their width and split into their fields:
-# factor words with their tag (285 bits) into 15-bit mantissas, output samples (128) into 16-bit
-# parts, sample pairs (48) into 24-bit parts. Words of up to 40 bits are one field.
+# output samples (128 bits) into 16-bit parts, sample pairs (48) into 24-bit parts, and any other
+# word over 64 bits, a bank's share of the factor word with its tag, into 15-bit mantissas. Words of
+# up to 40 bits are one field.
 proc register_word_bit {name} {
   regsub {\$.*$} $name "" name
   regsub {^gen_lane\[\d+\]\.u_lane\.} $name "" name
@@ -22,12 +23,11 @@ proc register_word_bit {name} {
 }
 
 proc band_of {word bit width} {
-  set field_width {285 15 128 16 48 24}
-  if {[dict exists $field_width $width]} {
-    return [expr {$bit % [dict get $field_width $width]}]
-  }
+  if {$width == 128} { return [expr {$bit % 16}] }
+  if {$width == 48} { return [expr {$bit % 24}] }
+  if {$width > 64} { return [expr {$bit % 15}] }
   if {$width > 40} {
-    error "lane word $word of $width bits has no field width"
+    error "lane word $word of $width bits has no known field width"
   }
   return $bit
 }
@@ -224,16 +224,24 @@ set lanes [lane_registers]
 set length [expr {$east - $west}]
 foreach strip [lane_strips] {
   lassign $strip lane strip_ly strip_uy
-  set registers [dict get $lanes $lane]
 
-  set stages [register_stages $registers]
+  # Datapath words are sliced. Narrower words are the lane's control (steps, selects, valid bits),
+  # whose bits each fan out across the whole stack of bands, so the placer puts them near their loads.
   set width_of [dict create]
-  foreach inst $registers {
+  set bits_of [dict create]
+  foreach inst [dict get $lanes $lane] {
     lassign [register_word_bit [plain_name $inst]] word bit
     if {![dict exists $width_of $word] || [dict get $width_of $word] <= $bit} {
       dict set width_of $word [expr {$bit + 1}]
     }
+    dict incr bits_of $word
   }
+  set registers {}
+  foreach inst [dict get $lanes $lane] {
+    lassign [register_word_bit [plain_name $inst]] word bit
+    if {[dict get $bits_of $word] >= $slice_min_width} { lappend registers $inst }
+  }
+  set stages [register_stages $registers]
 
   # registers by band and stage, with the cell width that each group takes
   set members [dict create]

@@ -32,3 +32,4 @@ set scan_enable_port scan_en
 # placement
 set place_density 0.60
 set slice_fill 0.33
+set slice_min_width 13
