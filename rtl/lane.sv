@@ -42,7 +42,7 @@ module lane (
   // slot selects follow the vector from its round stage to its next issue. The slot
   // select stays empty for step 4, whose round stage then adds to zero.
   logic [3:0] mul_step;
-  logic [3:0] round_step;
+  logic [2:0] round_step;
   logic [3:0] next_step;
   logic [3:0] load_bank;
   logic [2:0] load_slot;
@@ -55,9 +55,9 @@ module lane (
   logic [2:0] round_slot_q;
 
   assign mul_step = {stage_valid_q[10], stage_valid_q[7], stage_valid_q[4], stage_valid_q[1]};
-  assign round_step = {stage_valid_q[12], stage_valid_q[9], stage_valid_q[6], stage_valid_q[3]};
+  assign round_step = {stage_valid_q[9], stage_valid_q[6], stage_valid_q[3]};
   assign next_step = {stage_valid_q[9], stage_valid_q[6], stage_valid_q[3], ld_valid};
-  assign round_again = |round_step[2:0];
+  assign round_again = |round_step;
 
   for (genvar b = 0; b < 4; b++) begin : gen_load_bank
     assign load_bank[b] = ld_valid && (load_bank_q == 2'(b));

@@ -1,6 +1,7 @@
-module back_path_tb;
+module back_path_tb #(
+  parameter int Lanes = 2
+);
 
-  localparam int Lanes = 2;
   localparam int OutDepth = (17 * Lanes + 3) / 4;
   localparam int MaxEvents = 4096;
   localparam int Latency = 15;
@@ -264,15 +265,15 @@ module back_path_tb;
       $error("%0d outputs for %0d vectors", checked, vector_count);
       errors++;
     end
-    if (!random_mode && burst_last - burst_first > 2 * (burst_count - 1) + 1) begin
+    if (!random_mode && burst_last - burst_first > (4 * (burst_count - 1) + Lanes - 1) / Lanes + 1) begin
       $error("burst of %0d vectors took %0d cycles", burst_count, burst_last - burst_first);
       errors++;
     end
     if (errors != 0) begin
       $fatal(1, "back_path_tb: %0d errors", errors);
     end
-    $display("back_path_tb %s: %0d vectors pass, largest latency %0d, burst of %0d in %0d cycles, %0d rows used",
-             mode, checked, max_latency, burst_count, burst_last - burst_first, most_stored);
+    $display("back_path_tb %0d lanes, %s: %0d vectors pass, largest latency %0d, burst of %0d in %0d cycles, %0d rows used",
+             Lanes, mode, checked, max_latency, burst_count, burst_last - burst_first, most_stored);
     $finish;
   end
 

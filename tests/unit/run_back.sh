@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit benches of the back end (lane, fetch, dispatch, merge, output) in Verilator.
-# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path
+# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path (path runs with 2, 1 and 3 lanes)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -46,12 +46,15 @@ for bench in "${benches[@]}"; do
       ;;
     path)
       "$python" "$root/tests/unit/back_path_cases.py" "$out/path" --seed 11
-      verilate back_path_tb "$root/tests/unit/back_path_tb.sv" "$root/rtl/factor_fetch.sv" \
-        "$root/rtl/dispatch.sv" "$root/rtl/lane.sv" "$root/rtl/merge.sv" "$root/rtl/stream_out.sv" \
-        "$root/rtl/clock_gate.sv" "$root/tb/ICGx2_ASAP7_75t_L.sv" "$cell_models" || { status=1; continue; }
-      for mode in ready random stall; do
-        "$out/back_path_tb/Vback_path_tb" +cases="$out/path" +mode=$mode | tee "$out/path_$mode.log" || status=1
-        grep -q "pass" "$out/path_$mode.log" || status=1
+      for lanes in 2 1 3; do
+        verilate back_path_tb -GLanes=$lanes "$root/tests/unit/back_path_tb.sv" "$root/rtl/factor_fetch.sv" \
+          "$root/rtl/dispatch.sv" "$root/rtl/lane.sv" "$root/rtl/merge.sv" "$root/rtl/stream_out.sv" \
+          "$root/rtl/clock_gate.sv" "$root/tb/ICGx2_ASAP7_75t_L.sv" "$cell_models" || { status=1; continue; }
+        for mode in ready random stall; do
+          log="$out/path_${lanes}_$mode.log"
+          "$out/back_path_tb/Vback_path_tb" +cases="$out/path" +mode=$mode | tee "$log" || status=1
+          grep -q "vectors pass" "$log" || status=1
+        done
       done
       ;;
     *)
