@@ -443,7 +443,7 @@ module lane (
     round_mask_q <= 14'((15'd1 << sum_shift_q) - 15'd1);
   end
 
-  // stage 3: round, subtract, saturate
+  // stage 3: round, add, saturate
   logic [23:0] round_base [8];
 
   assign round_base[0] = round_z2[23:0];
