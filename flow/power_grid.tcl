@@ -21,13 +21,17 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: dense M5 and M6 over each macro to reach its M4 supply pins, sized for the Liberty power
-# plus 1.2 mW of each SRAM
+# SRAMs: dense M5 and M6 over each macro to reach its M4 supply pins, and three pairs of M7 straps
+# up to the core grid's M8, sized for the Liberty power plus 1.2 mW of each SRAM. The core grid's
+# M7 pitch is wider than a macro, so without straps of their own some SRAMs are fed only sideways
+# through M6 and the rails.
 define_pdn_grid -name sram_grid -macro -cells $macro_master -voltage_domains CORE -halo $sram_halo
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid sram_grid -layers {M7 M8}
 
 pdngen
