@@ -27,6 +27,7 @@ module taveta_irc #(
   // reset distribution
   logic             rst_sync;
   logic             rst_early;
+  logic             rst_late;
   logic             rst_stream_in;
   logic             rst_packet_decode;
   logic             rst_cov_accum;
@@ -44,18 +45,21 @@ module taveta_irc #(
     .rst_sync(rst_sync)
   );
 
+  // two plain stages make the assertion synchronous too; the ports close from the
+  // first, one cycle before any unit register sees the second
   always_ff @(posedge clk) begin
     rst_early <= rst_sync;
-    rst_stream_in <= rst_early;
-    rst_packet_decode <= rst_early;
-    rst_cov_accum <= rst_early;
-    rst_cov_store <= rst_early;
-    rst_factorize <= rst_early;
-    rst_factor_store <= rst_early;
-    rst_factor_fetch <= rst_early;
-    rst_dispatch <= rst_early;
-    rst_lane <= {LANES{rst_early}};
-    rst_stream_out <= rst_early;
+    rst_late <= rst_early;
+    rst_stream_in <= rst_late;
+    rst_packet_decode <= rst_late;
+    rst_cov_accum <= rst_late;
+    rst_cov_store <= rst_late;
+    rst_factorize <= rst_late;
+    rst_factor_store <= rst_late;
+    rst_factor_fetch <= rst_late;
+    rst_dispatch <= rst_late;
+    rst_lane <= {LANES{rst_late}};
+    rst_stream_out <= rst_late;
   end
 
   // input stream and decode
