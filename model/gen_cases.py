@@ -428,6 +428,30 @@ def case_extremes():
         stream.data(COLUMN, full_scale(rng), rbs_of(group)[-1], column=3)
         vector(stream, rng, group, amplitude=2047)
 
+    # the largest M part in each position of the factor, and the smallest pivot in each column
+    dominant = [
+        [(1, 0), (2000, -300), (0, 0), (0, 0)],
+        [(1, 0), (0, 0), (-1800, 900), (0, 0)],
+        [(0, 0), (1, 1), (1500, -700), (0, 0)],
+        [(1, 0), (0, 0), (0, 0), (-2000, 2000)],
+        [(0, 0), (1, 0), (0, 0), (700, 1900)],
+        [(0, 0), (0, 0), (1, 0), (2000, 0)],
+        [(0, 0), (0, 0), (1, -1), (-1500, -1500)],
+    ]
+    for index, samples in enumerate(dominant):
+        residual_run(stream, scene, 60 + index, 1, flag=1, last=True, samples=[samples])
+    for pivot in range(4):
+        diagonal = []
+        for antenna in range(4):
+            samples = [(0, 0)] * 4
+            samples[antenna] = (3, 0) if antenna == pivot else (2000, -1000)
+            diagonal.append(samples)
+        residual_run(stream, scene, 70 + pivot, 4, flag=1, last=True, samples=diagonal)
+    for group in list(range(60, 60 + len(dominant))) + list(range(70, 74)):
+        for samples in extreme_inputs[1:]:
+            stream.data(VECTOR, samples, rbs_of(group)[0])
+        vector(stream, rng, group, amplitude=2047)
+
     # pivots several powers of four apart: A11 = 64, Re A21 = 3072, A22 = 262144, A33 = 300000
     spread = [
         [(8, 0), (384, 0), (0, 0), (0, 0)],
@@ -524,6 +548,14 @@ def case_race():
     residual_run(first, scene, 51, 1, flag=0, last=False)
     vector(first, rng, 50)
     vector(first, rng, 51)
+
+    # refresh writes while every other cycle brings a factor read of another group
+    for index, group in enumerate((56, 57, 58, 59, 60, 61, 62, 63)):
+        residual_run(first, scene, group, 1, flag=1, last=True)
+        for count in range(40):
+            vector(first, rng, 70 + (index + count) % 12)
+    for group in (56, 57, 58, 59, 60, 61, 62, 63):
+        vector(first, rng, group)
 
     # output ready held low: older vectors wait in the lanes while a run of their group ends
     held = Stream()

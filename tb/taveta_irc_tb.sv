@@ -69,30 +69,30 @@ module taveta_irc_tb;
   logic [171:0] out_beats [0:MAX_BEATS-1];
   logic [31:0]  counts [0:1];
   string        case_name;
-  int           segment;
-  int           in_count;
-  int           out_count;
-  int           in_next;
-  int           out_next;
+  int           segment = 0;
+  int           in_count = 0;
+  int           out_count = 0;
+  int           in_next = 0;
+  int           out_next = 0;
 
   // port state
-  bit     in_taken;
-  logic [131:0] in_taken_beat;
-  bit     out_taken;
-  logic [168:0] out_taken_beat;
-  int     switch_to;
-  bit     checking;
-  bit     closed;
-  bit     opening;
-  int     open_wait;
-  bit     out_held;
-  logic [168:0] out_held_beat;
-  int     hold_low_left;
-  int     stall_left;
-  longint cycle;
-  longint idle_cycles;
-  longint ready_low_cycles;
-  int     errors;
+  bit     in_taken = 0;
+  logic [131:0] in_taken_beat = '0;
+  bit     out_taken = 0;
+  logic [168:0] out_taken_beat = '0;
+  int     switch_to = 0;
+  bit     checking = 0;
+  bit     closed = 0;
+  bit     opening = 0;
+  int     open_wait = 0;
+  bit     out_held = 0;
+  logic [168:0] out_held_beat = '0;
+  int     hold_low_left = 0;
+  int     stall_left = 0;
+  longint cycle = 0;
+  longint idle_cycles = 0;
+  longint ready_low_cycles = 0;
+  int     errors = 0;
 
   // random streams, one for valid gaps and one for ready stalls
   logic [31:0] gap_state;
@@ -111,40 +111,40 @@ module taveta_irc_tb;
   longint flight_sequence [0:FLIGHT_SLOTS-1];
   bit     flight_unloaded [0:FLIGHT_SLOTS-1];
   longint flight_ready_low [0:FLIGHT_SLOTS-1];
-  int     flight_head;
-  int     flight_tail;
-  longint accepted;
+  int     flight_head = 0;
+  int     flight_tail = 0;
+  longint accepted = 0;
 
   // The stream's own view of runs and refreshes, for the latency condition. A run end marks
   // its group until a vector of that group sent after it has left, which proves the refresh
   // done. Only a vector that enters with no group marked and no configuration beat possibly
   // waiting, and that sees m_axis_tready high until it leaves, counts for latency_cycles.
-  bit     run_open;
-  int     run_group;
+  bit     run_open = 0;
+  int     run_group = 0;
   bit     refresh_open [0:GROUPS-1];
   longint refresh_sequence [0:GROUPS-1];
-  int     refreshes_open;
-  bit     config_open;
-  longint config_sequence;
+  int     refreshes_open = 0;
+  bit     config_open = 0;
+  longint config_sequence = 0;
 
   // figures
-  int     latency_max;
-  int     latency_samples;
-  int     unloaded_latency;
-  longint residual_first_cycle;
-  longint residual_last_cycle;
-  int     residuals_seen;
-  bit     behind_set;
-  longint behind_sequence;
-  longint behind_residual_cycle;
-  int     refresh_cycles;
-  bit     refresh_measured;
-  bit     rate_window;
-  int     rate_outputs;
-  longint rate_first_cycle;
-  longint rate_last_cycle;
-  realtime data_start;
-  realtime data_end;
+  int     latency_max = 0;
+  int     latency_samples = 0;
+  int     unloaded_latency = 0;
+  longint residual_first_cycle = 0;
+  longint residual_last_cycle = 0;
+  int     residuals_seen = 0;
+  bit     behind_set = 0;
+  longint behind_sequence = 0;
+  longint behind_residual_cycle = 0;
+  int     refresh_cycles = 0;
+  bit     refresh_measured = 0;
+  bit     rate_window = 0;
+  int     rate_outputs = 0;
+  longint rate_first_cycle = 0;
+  longint rate_last_cycle = 0;
+  realtime data_start = 0.0;
+  realtime data_end = 0.0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s: %s", test, reason);
