@@ -40,3 +40,7 @@ reason = "in scan shift rst_n still reaches only the two flops of reset_sync, wh
 workload = "test=workload,seed=1"
 from_ns = "data_start_ns"
 to_ns = "data_end_ns"
+
+[[fault]]
+patch = "tests/faults/slow_refresh.patch"
+fails = "goals:bench_max_refresh_cycles"
