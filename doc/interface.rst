@@ -6,7 +6,7 @@ Taveta-IRC is seen from outside as one AXI4-Stream input, one AXI4-Stream
 output, three configuration registers written from the input stream, and
 the scan and reset pins. All ports belong to the single clock domain of
 ``clk``. The arithmetic behind the output values is given in
-``doc/spec.rst``, and ``model/taveta_model.py`` gives the expected output
+"Taveta-IRC specification", and ``model/taveta_model.py`` gives the expected output
 of any input stream.
 
 
@@ -136,7 +136,7 @@ Residual runs
 =============
 
 A run is a sequence of consecutive residuals of one group, as defined in
-``doc/spec.rst``. A conforming stream sends the residuals of each DMRS
+"Taveta-IRC specification". A conforming stream sends the residuals of each DMRS
 symbol in RB order, so that each group has exactly one run per symbol, sets
 the flag on the first residual of every run of a slot's first DMRS symbol,
 and sets ``s_axis_tlast`` on the symbol's last residual. At the end of each
@@ -269,7 +269,7 @@ Singular estimates
 ------------------
 
 The loading is at least one estimate LSB, and every pivot ``d_j`` of the
-factorization is held at a positive floor (``doc/spec.rst``, Factorization).
+factorization is held at a positive floor ("Taveta-IRC specification", section Factorization).
 Every refresh therefore gives a factor with finite, non-zero reciprocals,
 whatever the estimate holds.
 
@@ -283,7 +283,7 @@ configuration beat waits, with ``m_axis_tready`` held high, leaves at most
 ``m_axis_tready`` held high the block accepts one vector or column every 2
 cycles, sustained, in any order of groups, while no ordering rule holds the
 stream. Vectors held by rules 2, 4 or 5
-are covered by the refresh bound of ``doc/spec.rst`` instead.
+are covered by the refresh bound of "Taveta-IRC specification" instead.
 
 
 Reset

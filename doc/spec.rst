@@ -15,7 +15,7 @@ averaged over slots but never across a group boundary) and section 6
 The block is one flat ASAP7 partition, ``taveta_irc``, clocked at 1.0 GHz at
 the slow corner (SS, 0.63 V, 100 C), with nine ``fakeram_256x64`` macros.
 Ports, beat layouts, registers and ordering rules are given in
-``doc/interface.rst``. The reference model in ``model/taveta_model.py``
+"Taveta-IRC interface". The reference model in ``model/taveta_model.py``
 implements the arithmetic of this document bit for bit, and the testbench
 cases in ``tests/cases/`` are generated from it.
 
@@ -42,7 +42,7 @@ marks the last residual of the symbol with ``s_axis_tlast``.
 Every vector is whitened with the factor computed from every residual that
 entered before it. A scoreboard of one pending bit per group holds a vector
 back while its group's refresh is in progress, as described in
-``doc/interface.rst``.
+"Taveta-IRC interface".
 
 
 Units
@@ -109,7 +109,7 @@ cycle and sees a synchronous, active-high reset. The port flops
 ``s_axis_tready`` and ``m_axis_tvalid`` are forced low from ``rst_early``,
 which closes both ports one cycle before the units enter reset. Datapath
 registers have no reset. The behaviour seen at the ports is given in
-``doc/interface.rst``.
+"Taveta-IRC interface".
 
 
 Arithmetic
@@ -380,7 +380,7 @@ Latency
 -------
 
 The latency from a vector's input handshake to its output handshake is at
-most 24 cycles under the conditions given in ``doc/interface.rst``. The
+most 24 cycles under the conditions given in "Taveta-IRC interface". The
 plan is 17 cycles: ``stream_in`` 1, ``packet_decode`` 1, ``dispatch`` 1,
 lane 12, ``merge`` 1 and ``stream_out`` 1, which leaves 7 cycles. The lane's
 12 cycles are the three substitution steps and the scaling step, each a
@@ -419,7 +419,7 @@ figure                definition                                                
                       the sustained workload's data symbols
 ``latency_cycles``    largest distance from input handshake to output handshake   <= 24
                       of a vector that entered under the latency conditions of
-                      ``doc/interface.rst``
+                      "Taveta-IRC interface"
 ``refresh_cycles``    from the last residual's handshake to the output handshake  <= 4,096
                       of a vector of the last group sent right behind it, less
                       the unloaded latency of a group's first vector measured in
