@@ -43,4 +43,4 @@ to_ns = "data_end_ns"
 
 [[fault]]
 patch = "tests/faults/slow_refresh.patch"
-fails = "goals:bench_max_refresh_cycles"
+fails = "bench:run/test=refresh,seed=2"

@@ -544,6 +544,9 @@ module taveta_irc_tb;
     real re_per_us;
     if (latency_samples > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_max > 24) begin
+        fail($sformatf("a vector took %0d cycles under the latency conditions, over the specification's 24", latency_max));
+      end
     end
     if (test == "workload") begin
       if (rate_outputs < 2) begin
@@ -560,6 +563,9 @@ module taveta_irc_tb;
       end
       $display("FIGURE unloaded_latency_cycles %0d", unloaded_latency);
       $display("FIGURE refresh_cycles %0d", refresh_cycles);
+      if (refresh_cycles > 4096) begin
+        fail($sformatf("refresh_cycles %0d is over the specification's 4,096", refresh_cycles));
+      end
       $display("FIGURE residual_cycles %0d", residual_last_cycle - residual_first_cycle + 1);
       // a slot must hold one DMRS symbol and 13 data symbols of 32,760 cycles in 500,000
       if (residual_last_cycle - residual_first_cycle + 1 > 500000 - 13 * 32760) begin
