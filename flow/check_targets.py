@@ -10,6 +10,7 @@ PLACED_GROWTH_LIMIT = 3.0
 ASPECT_TOLERANCE = 0.005
 CHANNEL_RANGE = (0.8, 1.6)
 CLOCK_PIN_TOLERANCE = 1.0
+SLOT_TOLERANCE = 2.0
 SOUTH_PORTS = re.compile(r"^(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 METALS = [f"M{n}" for n in range(1, 10)]
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -307,11 +308,40 @@ def check_chains(block, settings):
            else f"{len(plain_flops)} plain registers, such as {', '.join(plain_flops[:3])}")
 
 
+def check_slots(block, slot_path):
+    slots = {}
+    with open(slot_path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 7:
+                raise ValueError(f"{slot_path}:{number}: unparsed line: {line.strip()}")
+            slots[fields[0]] = (float(fields[1]), float(fields[2]))
+    insts = {plain(inst.getName()): inst for inst in block.getInsts()}
+    far = []
+    missing = []
+    for name, (x, y) in slots.items():
+        inst = insts.get(name)
+        if inst is None:
+            missing.append(name)
+            continue
+        lx, ly = (value / 1000 for value in inst.getLocation())
+        distance = ((lx - x) ** 2 + (ly - y) ** 2) ** 0.5
+        if distance > SLOT_TOLERANCE:
+            far.append(f"{name} {distance:.2f} um")
+    report("bit slices", slots and not far and not missing,
+           f"{len(slots)} sliced registers within {SLOT_TOLERANCE} um of their slots"
+           + (f"; {len(far)} farther, such as {', '.join(far[:3])}" if far else "")
+           + (f"; {len(missing)} missing, such as {', '.join(missing[:3])}" if missing else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start", required=True, help="DEF after the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--slots", required=True, help="slot of each sliced register")
     args = parser.parse_args()
 
     try:
@@ -328,7 +358,8 @@ def main():
                   lambda: check_keepouts(placed, settings),
                   lambda: check_pins(placed, settings),
                   lambda: check_layers(placed, settings),
-                  lambda: check_chains(placed, settings)):
+                  lambda: check_chains(placed, settings),
+                  lambda: check_slots(placed, args.slots)):
         try:
             check()
         except Exception as error:

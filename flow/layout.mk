@@ -70,6 +70,7 @@ place: $(LAYOUT_DIR)/placed_timing.rpt $(LAYOUT_DIR)/7_detail_place.png
 
 check-targets: $(PLACED_DEF) flow/check_targets.py
 	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings flow/settings.tcl \
-	  --start $(LAYOUT_DIR)/2_scan_swap.def --placed $(PLACED_DEF) > $(LAYOUT_DIR)/check_targets.log 2>&1; \
+	  --start $(LAYOUT_DIR)/2_scan_swap.def --placed $(PLACED_DEF) --slots $(LAYOUT_DIR)/slices.txt \
+	  > $(LAYOUT_DIR)/check_targets.log 2>&1; \
 	status=$$?; grep "^PASS\|^FAIL\|^check_targets" $(LAYOUT_DIR)/check_targets.log; \
 	test $$status -eq 0 || { echo "check_targets ended with status $$status"; exit 1; }
