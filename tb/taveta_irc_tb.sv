@@ -331,8 +331,8 @@ module taveta_irc_tb;
   // ones that the next rising edge takes, so the transfers of that edge are known here and
   // handled one cycle later, whatever the simulator's event order.
   task automatic tick();
-    bit ready_now;
-    bit out_valid_now;
+    logic ready_now;
+    logic out_valid_now;
     logic [168:0] out_beat_now;
     logic [31:0] draw;
 
