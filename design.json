@@ -27,7 +27,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 10,
+    "seconds": 1,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=refresh +seed=2",

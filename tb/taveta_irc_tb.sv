@@ -442,10 +442,11 @@ module taveta_irc_tb;
       ready_low_cycles++;
     end
 
-    // transfers that the next rising edge will make
-    in_taken = s_axis_tvalid && (ready_now === 1'b1);
+    // Transfers that the next rising edge will make. Before the first reset has acted the
+    // block may still hand out a beat of its random start state, which is not judged.
+    in_taken = checking && s_axis_tvalid && (ready_now === 1'b1);
     in_taken_beat = {3'b000, s_axis_tlast, s_axis_tdata};
-    out_taken = (out_valid_now === 1'b1) && m_axis_tready;
+    out_taken = checking && (out_valid_now === 1'b1) && m_axis_tready;
     out_taken_beat = out_beat_now;
     out_held = checking && rst_n && (out_valid_now === 1'b1) && !m_axis_tready;
     out_held_beat = out_beat_now;
