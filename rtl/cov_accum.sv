@@ -392,8 +392,10 @@ module cov_accum (
     if (round_valid && round_phase == 2'd0) begin
       estimate <= rd_data;
     end else if (merge_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        estimate[20*(4*merge_phase + j) +: 20] <= merged[j];
+      for (int f = 0; f < 16; f++) begin
+        if (f / 4 == int'(merge_phase)) begin
+          estimate[20*f +: 20] <= merged[f % 4];
+        end
       end
     end
   end
