@@ -302,13 +302,17 @@ The SRAM contents are kept but are never used: a group's first run after
 reset takes its scaled sums as the estimate, and a group without a refresh
 since reset is whitened with the identity factor.
 
-``rst_n`` sets the synchronizer at once and is released through it on the
-second rising edge of ``clk``. The units see the reset two plain flop stages
-later, and all of them enter and leave reset on the same cycle.
-``s_axis_tready`` and ``m_axis_tvalid`` are forced low one cycle before the
-units enter reset and are released no earlier than the cycle after the
-units leave it, so no port accepts or offers a transfer while the logic
-behind it is in reset. Seen at the ports:
+``rst_n`` sets both flops of the synchronizer at once. Its release passes
+through the two synchronizer flops, two plain flops (``rst_early`` and a
+second stage) and one reset flop for each unit, so all units enter and leave
+reset on the same cycle. The rising edges of ``clk`` at which ``rst_n`` is
+high are counted here from 1. The synchronizer output falls after edge 2,
+``rst_early`` after edge 3 and the unit resets after edge 5, so the units run
+again from edge 6. ``s_axis_tready`` and ``m_axis_tvalid`` are flops held low
+while ``rst_early`` or the reset of their own unit is high. They are forced
+low one cycle before the units enter reset and can rise first after edge 6,
+the cycle after the units leave reset, so no port accepts or offers a
+transfer while the logic behind it is in reset. Seen at the ports:
 
 =======================================  ==================================================
 event                                    ports
@@ -318,8 +322,10 @@ event                                    ports
 ``rst_n`` low                            both stay low. ``s_axis_*`` and ``m_axis_tready``
                                          are ignored. ``m_axis_tdata``, ``m_axis_tuser``
                                          and ``m_axis_tlast`` are undefined
-``rst_n`` rises                          both stay low until at least the fifth rising edge
-                                         of ``clk``
+``rst_n`` rises                          both stay low after edges 1 to 5. ``s_axis_tready``
+                                         is high after edge 6, so a beat that waits at the
+                                         input is accepted on edge 7. ``m_axis_tvalid``
+                                         stays low until the first output beat
 first cycle with ``s_axis_tready`` high  a beat is accepted and handled like any beat
                                          after reset
 =======================================  ==================================================

@@ -6,7 +6,7 @@ module taveta_irc_tb;
   localparam int RB_LIMIT = 273;
   localparam int FLIGHT_SLOTS = 4096;
   localparam int RESET_CYCLES = 12;
-  localparam int OPEN_LIMIT = 16;
+  localparam int OPEN_EDGE = 6;
   localparam int QUIET_CYCLES = 64;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int RUN_LIMIT = 400000;
@@ -350,19 +350,25 @@ module taveta_irc_tb;
                      out_valid_now));
     end
 
-    // ports closed in reset
+    // ports closed in reset, s_axis_tready high after the sixth edge with rst_n high
     if (opening) begin
       open_wait++;
-      if (open_wait > 4) begin
+      if (open_wait == OPEN_EDGE) begin
         closed = 1'b0;
+        if (ready_now !== 1'b1) begin
+          fail($sformatf("%s: s_axis_tready is %b after the rising edge %0d of clk with rst_n high, expected 1",
+                         case_name, ready_now, OPEN_EDGE));
+        end
       end
     end
     if (closed) begin
       if (ready_now !== 1'b0) begin
-        fail($sformatf("%s: s_axis_tready is %b in reset", case_name, ready_now));
+        fail($sformatf("%s: s_axis_tready is %b in reset, after %0d rising edges with rst_n high", case_name,
+                       ready_now, open_wait));
       end
       if (out_valid_now !== 1'b0) begin
-        fail($sformatf("%s: m_axis_tvalid is %b in reset", case_name, out_valid_now));
+        fail($sformatf("%s: m_axis_tvalid is %b in reset, after %0d rising edges with rst_n high", case_name,
+                       out_valid_now, open_wait));
       end
     end
 
@@ -383,12 +389,8 @@ module taveta_irc_tb;
     end else begin
       idle_cycles++;
     end
-    if (opening) begin
-      if (in_taken && !closed) begin
-        opening = 1'b0;
-      end else if (open_wait > OPEN_LIMIT) begin
-        fail($sformatf("%s: s_axis_tready still low %0d cycles after reset", case_name, OPEN_LIMIT));
-      end
+    if (opening && in_taken && !closed) begin
+      opening = 1'b0;
     end
     if (out_taken) begin
       take_output(out_taken_beat);
@@ -453,11 +455,12 @@ module taveta_irc_tb;
   endtask
 
   // Reset of the given length in cycles, with the ports watched. Transfers may still take
-  // place on the first two rising edges after rst_n falls. From then on, and up to the fifth
-  // rising edge after rst_n rises, both ports must stay closed, while the next segment's
-  // first beat waits at the input until the block takes it.
+  // place on the first two rising edges after rst_n falls. From then on both ports stay
+  // closed up to the fifth rising edge with rst_n high, and s_axis_tready is high after the
+  // sixth, so the next segment's first beat, waiting at the input, is taken on the seventh.
   task automatic apply_reset(input int next_segment, input int length);
     rst_n = 1'b0;
+    open_wait = 0;
     out_held = 1'b0;
     tick();
     case_name = $sformatf("%s_%0d", test, next_segment);
