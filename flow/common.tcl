@@ -20,6 +20,16 @@ proc read_stage {name} {
   read_libs
 }
 
+# Repairs after the tree see the slow corner for setup and the fast one for hold in one session.
+# Corners must be named before any library is read.
+proc read_stage_corners {name} {
+  global layout_dir
+  define_corners ss ff
+  read_db $layout_dir/$name.odb
+  foreach lib $::env(LIBS_SS) { read_liberty -corner ss $lib }
+  foreach lib $::env(LIBS_FF) { read_liberty -corner ff $lib }
+}
+
 proc write_stage {name} {
   global layout_dir
   write_db $layout_dir/$name.odb
@@ -32,6 +42,27 @@ proc load_func_timing {} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Once the tree stands, the port budgets move to the mean clock arrival, which the SDC finds only
+# when it is read again. The scan enable is then left free, so that repair also sees the shift
+# paths into SI and the test enables of the clock gates; sign-off holds it by case analysis in each
+# mode.
+proc load_built_clock_timing {} {
+  global platform_dir clock_wire_layer
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports $::scan_enable_port]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc report_corner_slack {stage} {
+  foreach corner {ss ff} {
+    puts [format "%s: %s setup worst %.1f ps, total %.1f ps, hold worst %.1f ps, total %.1f ps" $stage $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
 }
 
 proc plain_name {obj} {

@@ -109,18 +109,26 @@ foreach group [list $cov_srams $factor_srams] {
 }
 
 # Space left beside the row widens the channels by up to 20%, and the rest stays at the east end.
-set spare [expr {$core_width - 9 * $sram_width - $channels * $sram_channel - 9 * $site_width}]
+set spare [expr {$core_width - 9 * $sram_width - $channels * $sram_channel - 9 * $site_width - 9 * $sram_back_gap}]
 if {$spare < 0} {
   error [format "core width %.2f um is %.2f um short of the SRAM row" $core_width [expr {-$spare}]]
 }
 set channel [expr {$sram_channel + min($spare / $channels, 0.2 * $sram_channel)}]
 set sram_y [expr {$core_uy - $sram_height}]
+# SRAMs that stand back to back keep sram_back_gap apart, because their M4 obstructions reach to
+# 20 nm of the macro edge and would break the M4 spacing rule if they touched.
 set x $core_lx
+set previous channel
 foreach slot $slots {
   if {$slot eq "channel"} {
     set x [expr {$x + $channel}]
+    set previous channel
     continue
   }
+  if {$previous ne "channel"} {
+    set x [expr {$x + $sram_back_gap}]
+  }
+  set previous $slot
   lassign $slot inst orient
   set x [expr {ceil(($x - $core_lx) / $site_width - 1e-6) * $site_width + $core_lx}]
   place_macro -macro_name [plain_name $inst] -location [list $x $sram_y] -orientation $orient -exact

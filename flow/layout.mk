@@ -4,7 +4,9 @@
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_THREADS ?= $(THREADS)
 PLACE_THREADS ?= $(THREADS)
+ROUTE_THREADS ?= 8
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
@@ -12,7 +14,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
 LAYOUT_SCRIPTS := $(addprefix flow/,settings.tcl common.tcl floorplan.tcl power_grid.tcl scan_swap.tcl \
   bit_slices.tcl global_place.tcl scan_stitch.tcl port_buffers.tcl detail_place.tcl placed_timing.tcl)
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-  FUNC_SDC=$(FUNC_SDC) KIT_LEFS="$(KIT_LEFS)" LIBS_SS="$(LIBS_SS)"
+  FUNC_SDC=$(FUNC_SDC) KIT_LEFS="$(KIT_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)"
 
 # $(1) stage, $(2) script, $(3) threads; the log keeps the whole output and runtimes.txt the time
 # of each stage
@@ -74,3 +76,57 @@ check-targets: $(PLACED_DEF) flow/check_targets.py
 	  > $(LAYOUT_DIR)/check_targets.log 2>&1; \
 	status=$$?; grep "^PASS\|^FAIL\|^check_targets" $(LAYOUT_DIR)/check_targets.log; \
 	test $$status -eq 0 || { echo "check_targets ended with status $$status"; exit 1; }
+
+# From the placed design to GDS. Each stage has a stamp of its own scripts and settings, so that a
+# change after placement redoes only the stages from there on.
+FINAL_ODB := $(LAYOUT_DIR)/final.odb
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+FINAL_PNG := $(LAYOUT_DIR)/final.png
+STAGE_COMMON := flow/common.tcl flow/settings.tcl
+
+$(LAYOUT_DIR)/8_clock_tree.sha: FORCE
+	$(call stamp,flow/clock_tree.tcl $(STAGE_COMMON) $(FUNC_SDC),$(LIBS_FF))
+
+$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/8_clock_tree.sha $(LAYOUT_DIR)/7_detail_place.odb
+	$(call run_layout_stage,8_clock_tree,clock_tree,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/9_global_route.sha: FORCE
+	$(call stamp,flow/global_route.tcl $(STAGE_COMMON) $(FUNC_SDC),$(LIBS_FF))
+
+$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/9_global_route.sha $(LAYOUT_DIR)/8_clock_tree.odb
+	$(call run_layout_stage,9_global_route,global_route,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/10_detail_route.sha: FORCE
+	$(call stamp,flow/detail_route.tcl $(STAGE_COMMON),$(ROUTE_THREADS))
+
+$(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/10_detail_route.sha $(LAYOUT_DIR)/9_global_route.odb
+	$(call run_layout_stage,10_detail_route,detail_route,$(ROUTE_THREADS))
+
+$(LAYOUT_DIR)/11_finish.sha: FORCE
+	$(call stamp,flow/finish.tcl $(STAGE_COMMON),)
+
+$(FINAL_ODB): $(LAYOUT_DIR)/11_finish.sha $(LAYOUT_DIR)/10_detail_route.odb
+	$(call run_layout_stage,11_finish,finish,$(LAYOUT_THREADS))
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB) ;
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	@echo "GDS merge, log in $(LAYOUT_DIR)/merge_gds.log"
+	@KIT_LEFS="$(KIT_LEFS)" $(PYTHON_EXE) flow/merge_gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) \
+	  --out $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1; }
+	@grep -h "^[a-z ]*: " $(LAYOUT_DIR)/merge_gds.log || true
+
+$(FINAL_PNG): flow/layout_image.tcl $(FINAL_DEF)
+	@$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/final_image.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+	@echo "picture of the routed design in $@"
+
+.PHONY: clock-tree global-route route gds
+clock-tree: $(LAYOUT_DIR)/8_clock_tree.odb
+global-route: $(LAYOUT_DIR)/9_global_route.odb
+route: $(FINAL_ODB)
+gds: $(FINAL_GDS) $(FINAL_PNG)

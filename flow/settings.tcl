@@ -11,6 +11,7 @@ set tap_distance 20.0
 # north band
 set sram_channel 10.0
 set sram_halo 1.0
+set sram_back_gap 0.216
 
 # south band, as a share of the core width left free at each end for the stream units
 set lane_west_reserve 0.10
@@ -33,3 +34,18 @@ set scan_enable_port scan_en
 set place_density 0.60
 set slice_fill 0.33
 set slice_min_width 13
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_sink_slew 60
+set sram_gate_cell ICGx5_ASAP7_75t_L
+
+# repair after the tree and after global routing, in ps
+set setup_margin 10
+set hold_margin 5
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

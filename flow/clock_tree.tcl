@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage_corners 7_detail_place
+load_func_timing
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# An ICGx2 drives the SRAM's clock pin (25 fF) with a slew of about 160 ps at SS. The wrapper gates
+# of the SRAMs get a stronger cell of the same function before the tree is balanced around them.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} { continue }
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  $gate swapMaster [$db findMaster $sram_gate_cell]
+}
+detailed_placement
+
+# The SRAMs stay on their wrapper gates while the tree is built. The tree builder then counts each
+# gate and the SRAM's pin as part of the branch and balances the SRAM's clock against the registers
+# from the same tree. Taken off their gates instead, as is usual with other builders, the gates are
+# balanced as plain leaves and the SRAMs are clocked 60 to 80 ps after the registers at SS.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+
+load_built_clock_timing
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+  return [get_property [sta::find_pin $pin] arrival_max_rise]
+}
+
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_register $master] && [string match SDF* [$master getName]]} {
+    lappend register_arrivals [late_arrival [$inst getName]/CLK]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    puts [format "clock tree: %s clock %.1f ps, registers %.1f ps on average" [plain_name $inst] \
+      [late_arrival [$inst getName]/clk] $mean_arrival]
+  }
+}
+report_corner_slack "clock tree before repair"
+
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corner_slack "clock tree"
+report_clock_skew
+
+write_stage 8_clock_tree
