@@ -3,6 +3,7 @@
 import argparse
 import pathlib
 import re
+import shutil
 import sys
 
 
@@ -34,6 +35,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE, an input held constant")
     parser.add_argument("--hints", default="")
+    parser.add_argument("--findings", default="", help="the reference's findings; x and the like let any value pass there")
     parser.add_argument("--wall", type=int, default=900)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("libs", nargs="+")
@@ -45,6 +47,15 @@ def main():
     netlist = pathlib.Path(args.netlist).read_text()
     (inputs / "net.v").write_text(strip_ports(netlist, args.top, args.remove_port))
 
+    # An x that the RTL writes leaves synthesis free to choose, so it must not be held to one value here.
+    golden_x = "free"
+    if args.findings:
+        loose = [line.strip() for line in open(args.findings)
+                 if line.split(" ", 1)[0] in {"x", "undriven", "full_case", "parallel_case"}]
+        if loose:
+            golden_x = "dont_care"
+            print(f"eq_job: golden_x dont_care for {len(loose)} findings, such as: " + "; ".join(loose[:4]))
+
     constants = ", ".join(f"{name}: {value}" for name, value in (h.split("=") for h in args.hold))
     lines = [
         "input_paths:",
@@ -54,7 +65,7 @@ def main():
         f"verilog_design2_top: {args.top}",
         "liberty_files: [" + ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.libs) + "]",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         "clock: ['clk']",
         "constants: {" + constants + "}",
@@ -64,7 +75,8 @@ def main():
         "log_file: eqcheck.log",
     ]
     if args.hints:
-        lines.append(f"hints: ['{pathlib.Path(args.hints).resolve()}']")
+        shutil.copytree(args.hints, inputs / "hints", dirs_exist_ok=True)
+        lines.append("hints: ['in/hints']")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
 
 

@@ -32,7 +32,8 @@ set_layout_estimate -figures {leak_price 0.15}
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -stages $out_dir/stages
+# Rewrites that the equivalence job cannot follow are left out. On the first full netlist this cost no area.
+synthesize -provable -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 

@@ -26,7 +26,7 @@ define prove_equal
 	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { cat $(1)/ref.log; exit 1; }
 	@python3 tools/eq_job.py --top $(TOP) --netlist $(2) --work $(1) --remove-port scan_out --hold scan_en=0 \
-	  --hints $(SYNTH_DIR)/stages --wall $(EQUIV_WALL) --threads $(THREADS) $(LIBS_SS)
+	  --findings $(1)/in/findings.txt --hints $(SYNTH_DIR)/stages --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) $(LIBS_SS)
 	@cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E 'Verdict|diagnosis' run.log; exit $$status
 endef
