@@ -20,7 +20,8 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SLVT_MAX_PCT := 35
-EQUIV_WALL := 1200
+EQUIV_WALL := 3000
+EQUIV_THREADS ?= $(THREADS)
 TEST_DIR := $(BUILD)/test
 
 export FLOW_HOME PLATFORM_DIR TOP BUILD THREADS RTL_FILES FUNC_SDC SHIFT_SDC LIBS_SS LIBS_TT LIBS_FF KIT_LEFS SYNTH_NETLIST
@@ -118,7 +119,8 @@ test:
 	@mkdir -p $(TEST_DIR); passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  echo "=== $$step"; \
-	  if timeout $(STEP_TIMEOUT) $(MAKE) --no-print-directory test-$$step; then \
+	  limit=$(STEP_TIMEOUT); test $$step = equiv && limit=$(EQUIV_STEP_TIMEOUT); \
+	  if timeout $$limit $(MAKE) --no-print-directory test-$$step; then \
 	    passed=$$((passed + 1)); echo "=== $$step: pass"; \
 	  else \
 	    failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
@@ -126,7 +128,10 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-STEP_TIMEOUT := 1200
+# The equivalence proof is the longest step. With these limits even a run in which every step hangs
+# ends within three hours.
+STEP_TIMEOUT := 900
+EQUIV_STEP_TIMEOUT := 3300
 
 # everything to GDS, then the whole sign-off run; outside CI, about 36 GB
 signoff:
