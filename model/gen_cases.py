@@ -466,6 +466,20 @@ def case_extremes():
     for _ in range(3):
         vector(stream, rng, 46, amplitude=2047)
 
+    # A large M43 beside M41 = 1.5 gives e_M = 13, so the lane shifts its sums by one. With
+    # y2 = y3 = 0, z2 and z3 stay zero and x4 shows the rounding of each tie M41 * y1. Real
+    # parts of y1 of 4n + 1 and 4n + 3, in pairs, round ties both ways on either lane.
+    floored = [
+        [(1, 0), (0, 0), (0, 0), (3, 0)],
+        [(0, 0), (1, 0), (2000, 0), (0, 0)],
+        [(0, 0), (0, 0), (18, 0), (18, 0)],
+    ]
+    residual_run(stream, scene, 48, 3, flag=1, last=True, samples=floored)
+    for index in range(12):
+        y1 = (4 * rng.randint(-512, 510) + 1 + 2 * (index // 2 % 2), rng.randint(-2047, 2047))
+        y4 = (rng.randint(-2047, 2047), rng.randint(-2047, 2047))
+        stream.data(VECTOR, [y1, (0, 0), (0, 0), y4], rbs_of(48)[0])
+
     # forgetting with k = 0, and the largest loading
     stream.config(FORGET, 0)
     residual_run(stream, scene, 42, 2, flag=1, last=True, samples=[asymmetric])
@@ -555,6 +569,11 @@ def case_race():
         for count in range(40):
             vector(first, rng, 70 + (index + count) % 12)
     for group in (56, 57, 58, 59, 60, 61, 62, 63):
+        vector(first, rng, group)
+
+    # every group's own pending bit: a vector right behind its run, after tlast or ending the run
+    for group in range(GROUPS):
+        residual_run(first, scene, group, 1, flag=1, last=(group % 2 == 0))
         vector(first, rng, group)
 
     # output ready held low: older vectors wait in the lanes while a run of their group ends
