@@ -48,6 +48,7 @@ report_corner_slack "clock tree before repair"
 
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

@@ -57,6 +57,26 @@ proc load_built_clock_timing {} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# Repairs may take out the buffer that buffer_ports put on an input port (rst_n lost its own so).
+# Every input but the clock whose net reaches anything other than buffers gets a new one.
+proc buffer_bare_inputs {} {
+  global port_buffer_cell
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[$bterm getName] eq "clk"} { continue }
+    set bare 0
+    foreach load [$net getITerms] {
+      if {![string match BUF* [[[$load getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} { continue }
+    set name [regsub -all {\W} [$bterm getName] _]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer_$name \
+      -net_name port_net_$name
+    puts "port buffer: [$bterm getName] buffered again"
+  }
+}
+
 proc report_corner_slack {stage} {
   foreach corner {ss ff} {
     puts [format "%s: %s setup worst %.1f ps, total %.1f ps, hold worst %.1f ps, total %.1f ps" $stage $corner \

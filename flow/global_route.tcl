@@ -11,6 +11,7 @@ report_corner_slack "global route before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -22,7 +22,7 @@ define run_layout_stage
 @mkdir -p $(LAYOUT_DIR)
 @echo "layout stage $(1), log in $(LAYOUT_DIR)/$(1).log"
 @start=$$(date +%s); \
-$(LAYOUT_ENV) LAYOUT_THREADS=$(3) $(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+$(LAYOUT_ENV) $(STAGE_ENV) LAYOUT_THREADS=$(3) $(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
   || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtimes.txt; \
 grep -h "^[a-z ]*: " $(LAYOUT_DIR)/$(1).log || true
@@ -104,11 +104,19 @@ $(LAYOUT_DIR)/10_detail_route.sha: FORCE
 $(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/10_detail_route.sha $(LAYOUT_DIR)/9_global_route.odb
 	$(call run_layout_stage,10_detail_route,detail_route,$(ROUTE_THREADS))
 
-$(LAYOUT_DIR)/11_finish.sha: FORCE
+# The routed design is extracted and timed at SS and FF, and repaired only where it misses.
+$(LAYOUT_DIR)/11_eco.sha: FORCE
+	$(call stamp,flow/eco_check.tcl flow/eco.tcl $(STAGE_COMMON) $(FUNC_SDC),$(LIBS_FF) $(ROUTE_THREADS))
+
+$(LAYOUT_DIR)/11_eco.odb: $(LAYOUT_DIR)/11_eco.sha $(LAYOUT_DIR)/10_detail_route.odb
+	$(call run_layout_stage,11_eco_check,eco_check,$(LAYOUT_THREADS))
+	$(call run_layout_stage,11_eco,eco,$(ROUTE_THREADS))
+
+$(LAYOUT_DIR)/12_finish.sha: FORCE
 	$(call stamp,flow/finish.tcl $(STAGE_COMMON),)
 
-$(FINAL_ODB): $(LAYOUT_DIR)/11_finish.sha $(LAYOUT_DIR)/10_detail_route.odb
-	$(call run_layout_stage,11_finish,finish,$(LAYOUT_THREADS))
+$(FINAL_ODB): $(LAYOUT_DIR)/12_finish.sha $(LAYOUT_DIR)/11_eco.odb
+	$(call run_layout_stage,12_finish,finish,$(LAYOUT_THREADS))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB) ;
 
@@ -125,8 +133,35 @@ $(FINAL_PNG): flow/layout_image.tcl $(FINAL_DEF)
 	@test -s $@ || { echo "no picture written"; exit 1; }
 	@echo "picture of the routed design in $@"
 
-.PHONY: clock-tree global-route route gds
+.PHONY: clock-tree global-route eco route gds
 clock-tree: $(LAYOUT_DIR)/8_clock_tree.odb
 global-route: $(LAYOUT_DIR)/9_global_route.odb
+eco: $(LAYOUT_DIR)/11_eco.odb
 route: $(FINAL_ODB)
 gds: $(FINAL_GDS) $(FINAL_PNG)
+
+# Hand-off views from the final database. The driving cells are left out of the SDC for the timing
+# views, because the tool would count the clock port's driver into every arc.
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEWS := $(addprefix $(VIEWS_DIR)/taveta_irc,.lef .sdc .v _ss.lib _ff.lib _ss.spef _ff.spef)
+
+$(VIEWS_DIR)/func_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/taveta_irc_ss.lib $(VIEWS_DIR)/taveta_irc_ff.lib: flow/views.tcl $(VIEWS_DIR)/func_views.sdc $(FINAL_ODB)
+	$(call run_layout_stage,views_$(VIEW_CORNER),views,$(LAYOUT_THREADS))
+
+$(VIEWS_DIR)/taveta_irc_ss.lib: VIEW_CORNER = ss
+$(VIEWS_DIR)/taveta_irc_ff.lib: VIEW_CORNER = ff
+$(VIEWS_DIR)/taveta_irc_ss.lib: STAGE_ENV = VIEW_CORNER=ss VIEW_LIBS="$(LIBS_SS)" VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_views.sdc
+$(VIEWS_DIR)/taveta_irc_ff.lib: STAGE_ENV = VIEW_CORNER=ff VIEW_LIBS="$(LIBS_FF)" VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_views.sdc
+$(VIEWS_DIR)/taveta_irc_%.spef: $(VIEWS_DIR)/taveta_irc_%.lib ;
+$(VIEWS_DIR)/taveta_irc.lef $(VIEWS_DIR)/taveta_irc.sdc: $(VIEWS_DIR)/taveta_irc_ss.lib ;
+
+$(VIEWS_DIR)/taveta_irc.v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEWS) $(FINAL_GDS)

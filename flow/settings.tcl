@@ -46,6 +46,11 @@ set sram_gate_cell ICGx5_ASAP7_75t_L
 # repair after the tree and after global routing, in ps
 set setup_margin 10
 set hold_margin 5
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+
+# routed repair, only where the extracted design misses these, in ps
+set eco_setup_margin 0
+set eco_hold_margin 0
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
