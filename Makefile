@@ -31,6 +31,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+-include checks/checks.mk
 
 # A stamp holds the hashes of what a stage reads and is rewritten only when they change. The build
 # folder outlives the checkout, so stages follow content, not file dates.
@@ -133,8 +134,9 @@ test:
 STEP_TIMEOUT := 900
 EQUIV_STEP_TIMEOUT := 3300
 
-# everything to GDS, then the whole sign-off run; outside CI, about 36 GB
+# everything to GDS, then the whole sign-off run and the project's own checks; outside CI, about 36 GB
 signoff:
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set: flow/layout.mk is missing"; exit 1; }
 	$(MAKE) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	  $(MAKE) --no-print-directory checks-final || status=1; exit $$status
