@@ -26,35 +26,47 @@ module cov_accum (
   localparam logic signed [35:0] SUM_LIMIT = 36'sh7_FFFF_FFFF;
   localparam logic signed [21:0] COV_LIMIT = 22'sh7_FFFF;
 
+  // Run sums leave the rings, and pass the update, in this field order (slot 0 in the low nibble).
+  // Slot 4p+j is position p of sum lane j.
+  localparam logic [63:0] FIELD_ORDER = 64'hD3BA_72FE_C198_6054;
+
   logic acc_fire;
   logic ref_fire;
 
   assign acc_fire = acc_valid && acc_ready;
   assign ref_fire = ref_valid && ref_ready;
 
-  // slot sequencer: each command owns the multipliers for four cycles
+  // slot sequencer: a residual holds the multipliers for 4 cycles, a run end the sum rings for 16
   logic       slot_active;
-  logic [1:0] slot_phase;
+  logic [3:0] slot_count;
   logic       slot_end;
   logic       slot_first;
+  logic       slot_last;
   logic       run_open;
   logic       slot_active_next;
-  logic [1:0] slot_phase_next;
+  logic [3:0] slot_count_next;
+  logic       slot_end_next;
+  logic       slot_last_next;
   logic [2:0] reserved;
   logic [2:0] reserved_next;
 
+  assign slot_last = slot_end ? (slot_count == 4'd15) : (slot_count[1:0] == 2'd3);
+
   always_comb begin
     slot_active_next = slot_active;
-    slot_phase_next = slot_phase;
+    slot_count_next = slot_count;
+    slot_end_next = slot_end;
     if (acc_fire) begin
       slot_active_next = 1'b1;
-      slot_phase_next = 2'd0;
+      slot_count_next = 4'd0;
+      slot_end_next = acc_end;
     end else if (slot_active) begin
-      slot_phase_next = slot_phase + 2'd1;
-      if (slot_phase == 2'd3) begin
+      slot_count_next = slot_count + 4'd1;
+      if (slot_last) begin
         slot_active_next = 1'b0;
       end
     end
+    slot_last_next = slot_end_next ? (slot_count_next == 4'd15) : (slot_count_next[1:0] == 2'd3);
   end
 
   // every run end accepted holds a queue place until the refresh is taken
@@ -70,76 +82,81 @@ module cov_accum (
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_active <= 1'b0;
-      slot_phase <= 2'd0;
+      slot_count <= 4'd0;
+      slot_end <= 1'b0;
       run_open <= 1'b0;
       reserved <= 3'd0;
       acc_ready <= 1'b0;
       busy <= 1'b0;
     end else begin
       slot_active <= slot_active_next;
-      slot_phase <= slot_phase_next;
+      slot_count <= slot_count_next;
+      slot_end <= slot_end_next;
       if (acc_fire) begin
         run_open <= !acc_end;
       end
       reserved <= reserved_next;
-      acc_ready <= (!slot_active_next || slot_phase_next == 2'd3) && (reserved_next < 3'(QUEUE_DEPTH));
+      acc_ready <= (!slot_active_next || slot_last_next) && (reserved_next < 3'(QUEUE_DEPTH));
       busy <= (reserved_next != 3'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (acc_fire) begin
-      slot_end <= acc_end;
       slot_first <= !run_open;
     end
   end
 
   // stage control
   logic       sum_valid;
-  logic       sum_end;
   logic       sum_first;
-  logic [1:0] sum_phase;
-  logic       round_valid;
-  logic [1:0] round_phase;
+  logic       readout;
+  logic [1:0] readout_lane;
+  logic       readout_first;
+  logic       readout_last;
   logic       update_valid;
-  logic [1:0] update_phase;
-  logic       merge_valid;
-  logic [1:0] merge_phase;
+  logic       update_last;
   logic       read_request;
   logic       write_request;
+  logic       estimate_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
-      round_valid <= 1'b0;
+      readout <= 1'b0;
       update_valid <= 1'b0;
-      merge_valid <= 1'b0;
       read_request <= 1'b0;
       write_request <= 1'b0;
     end else begin
-      sum_valid <= slot_active;
-      round_valid <= sum_valid && sum_end;
-      update_valid <= round_valid;
-      merge_valid <= update_valid;
-      read_request <= slot_active && slot_end && slot_phase == 2'd0;
-      write_request <= merge_valid && merge_phase == 2'd3;
+      sum_valid <= slot_active && !slot_end;
+      readout <= slot_active && slot_end;
+      update_valid <= readout;
+      read_request <= acc_fire && acc_end;
+      write_request <= update_valid && update_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_end <= slot_end;
     sum_first <= slot_first;
-    sum_phase <= slot_phase;
-    round_phase <= sum_phase;
-    update_phase <= round_phase;
-    merge_phase <= update_phase;
+    readout_lane <= slot_count[1:0];
+    readout_first <= (slot_count == 4'd0);
+    readout_last <= (slot_count == 4'd15);
+    update_last <= readout_last;
   end
 
-  // arithmetic clock
-  logic gclk;
-  logic arith_enable;
+  assign estimate_load = readout && readout_first;
 
-  assign arith_enable = acc_fire || slot_active || sum_valid || round_valid || update_valid || merge_valid;
+  // clocks: datapath stages, sum rings, estimate register
+  logic gclk;
+  logic sum_clk;
+  logic estimate_clk;
+  logic arith_enable;
+  logic sum_enable;
+  logic estimate_enable;
+
+  assign arith_enable = acc_fire || slot_active || sum_valid || readout || update_valid;
+  assign sum_enable = sum_valid || (readout && readout_lane == 2'd3);
+  assign estimate_enable = estimate_load || update_valid;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -148,84 +165,94 @@ module cov_accum (
     .gclk(gclk)
   );
 
-  // residual register
-  logic signed [11:0] re [0:3];
-  logic signed [11:0] im [0:3];
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .en(sum_enable),
+    .test_en(scan_en),
+    .gclk(sum_clk)
+  );
+
+  clock_gate u_estimate_gate (
+    .clk(clk),
+    .en(estimate_enable),
+    .test_en(scan_en),
+    .gclk(estimate_clk)
+  );
+
+  // residual ring: rotates by one antenna a cycle, so slot phase c sees antenna c in place 0
+  logic signed [11:0] ring_re [0:3];
+  logic signed [11:0] ring_im [0:3];
 
   always_ff @(posedge gclk) begin
     if (acc_fire && !acc_end) begin
       for (int a = 0; a < 4; a++) begin
-        re[a] <= acc_data[24*a +: 12];
-        im[a] <= acc_data[24*a + 12 +: 12];
+        ring_re[a] <= acc_data[24*a +: 12];
+        ring_im[a] <= acc_data[24*a + 12 +: 12];
+      end
+    end else begin
+      for (int a = 0; a < 4; a++) begin
+        ring_re[a] <= ring_re[(a + 1) % 4];
+        ring_im[a] <= ring_im[(a + 1) % 4];
       end
     end
   end
 
-  // operand select: lane j forms field 4*phase + j from two products
-  logic [1:0] first_antenna [0:3];
-  logic [1:0] second_antenna [0:3];
-  logic [3:0] imaginary_lane;
+  // products of antenna c with itself, with c+1 (lanes 0, 1) and with c+2 (lane 3)
+  logic               cross_imaginary;
+  logic               wrapped_pair;
+  logic signed [11:0] cross_first;
+  logic signed [11:0] cross_second;
+  logic signed [23:0] near_real_first;
+  logic signed [23:0] near_real_second;
+  logic signed [23:0] near_imag_up;
+  logic signed [23:0] near_imag_down;
+  logic signed [23:0] near_imag_plus;
+  logic signed [23:0] near_imag_minus;
+  logic signed [23:0] square_real;
+  logic signed [23:0] square_imag;
+  logic signed [23:0] cross_product_first;
+  logic signed [23:0] cross_product_second;
+  logic signed [24:0] term [0:3];
+
+  // Pair (3, 0) is A41 with the antennas in the other order, so its imaginary part is negated.
+  // Lane 3 forms the real part of (0, 2) and (1, 3) in phases 0 and 1, and the imaginary part in 2 and 3.
+  assign cross_imaginary = slot_count[1];
+  assign wrapped_pair = (slot_count[1:0] == 2'd3);
 
   always_comb begin
-    case (slot_phase)
-      2'd0: begin
-        first_antenna = '{2'd0, 2'd1, 2'd2, 2'd3};
-        second_antenna = '{2'd0, 2'd1, 2'd2, 2'd3};
-      end
-      2'd1: begin
-        first_antenna = '{2'd1, 2'd1, 2'd2, 2'd2};
-        second_antenna = '{2'd0, 2'd0, 2'd0, 2'd0};
-      end
-      2'd2: begin
-        first_antenna = '{2'd2, 2'd2, 2'd3, 2'd3};
-        second_antenna = '{2'd1, 2'd1, 2'd0, 2'd0};
-      end
-      default: begin
-        first_antenna = '{2'd3, 2'd3, 2'd3, 2'd3};
-        second_antenna = '{2'd1, 2'd1, 2'd2, 2'd2};
-      end
-    endcase
-    imaginary_lane = (slot_phase == 2'd0) ? 4'b0000 : 4'b1010;
-  end
-
-  // Re: re_i*re_j + im_i*im_j ; Im: im_i*re_j - re_i*im_j ; diagonal as Re with i = j
-  logic signed [11:0]  mult_a [0:7];
-  logic signed [11:0]  mult_b [0:7];
-  logic signed [23:0]  product [0:7];
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      mult_a[2*j] = imaginary_lane[j] ? im[first_antenna[j]] : re[first_antenna[j]];
-      mult_b[2*j] = re[second_antenna[j]];
-      mult_a[2*j+1] = imaginary_lane[j] ? re[first_antenna[j]] : im[first_antenna[j]];
-      mult_b[2*j+1] = im[second_antenna[j]];
-    end
+    near_real_first = ring_re[0] * ring_re[1];
+    near_real_second = ring_im[0] * ring_im[1];
+    near_imag_up = ring_im[1] * ring_re[0];
+    near_imag_down = ring_re[1] * ring_im[0];
+    near_imag_plus = wrapped_pair ? near_imag_down : near_imag_up;
+    near_imag_minus = wrapped_pair ? near_imag_up : near_imag_down;
+    square_real = ring_re[0] * ring_re[0];
+    square_imag = ring_im[0] * ring_im[0];
+    cross_first = cross_imaginary ? ring_im[0] : ring_re[0];
+    cross_second = cross_imaginary ? ring_re[0] : ring_im[0];
+    cross_product_first = cross_first * ring_re[2];
+    cross_product_second = cross_second * ring_im[2];
   end
 
   always_ff @(posedge gclk) begin
-    for (int i = 0; i < 8; i++) begin
-      product[i] <= mult_a[i] * mult_b[i];
+    term[0] <= 25'(near_real_first) + 25'(near_real_second);
+    term[1] <= 25'(near_imag_plus) - 25'(near_imag_minus);
+    term[2] <= 25'(square_real) + 25'(square_imag);
+    if (cross_imaginary) begin
+      term[3] <= 25'(cross_product_first) - 25'(cross_product_second);
+    end else begin
+      term[3] <= 25'(cross_product_first) + 25'(cross_product_second);
     end
   end
 
-  // run sums
+  // run sums: one ring of four positions per lane, element 4j of lane j at its head
   logic signed [35:0] sums [0:15];
-  logic signed [35:0] sum_read [0:3];
-  logic signed [24:0] term [0:3];
   logic signed [36:0] sum_total [0:3];
   logic signed [35:0] sum_next [0:3];
-  logic               sum_subtract [0:3];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      sum_read[j] = sums[4*sum_phase + j];
-      sum_subtract[j] = (j % 2 == 1) && (sum_phase != 2'd0);
-      if (sum_subtract[j]) begin
-        term[j] = 25'(product[2*j]) - 25'(product[2*j+1]);
-      end else begin
-        term[j] = 25'(product[2*j]) + 25'(product[2*j+1]);
-      end
-      sum_total[j] = (sum_first ? 37'sd0 : 37'(sum_read[j])) + 37'(term[j]);
+      sum_total[j] = (sum_first ? 37'sd0 : 37'(sums[4*j])) + 37'(term[j]);
       if (sum_total[j] > 37'(SUM_LIMIT)) begin
         sum_next[j] = SUM_LIMIT;
       end else if (sum_total[j] < -37'(SUM_LIMIT)) begin
@@ -236,22 +263,40 @@ module cov_accum (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int f = 0; f < 16; f++) begin
-      if (sum_valid && !sum_end && sum_phase == 2'(f / 4)) begin
-        sums[f] <= sum_next[f % 4];
+  // The rings also turn once for every four readout cycles of a run end, and take in sums that are
+  // never read, because the next run starts its lanes from zero.
+  // Positions 1 and 3 hold the complement, so that each flop's inverting output drives the next one
+  // directly. The library's flops have no true output, and a plain shift would need one inverter a bit.
+  always_ff @(posedge sum_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      for (int p = 0; p < 3; p++) begin
+        sums[4*j + p] <= ~sums[4*j + p + 1];
       end
+      sums[4*j + 3] <= ~sum_next[j];
     end
   end
 
-  // run end, scaling by 2^-shift: floor shift first, rounding in the next stage
-  logic [3:0]          end_shift;
-  logic [7:0]          end_group;
-  logic                end_flag;
-  logic [15:0]         scale_half;
-  logic signed [35:0]  scale_floor [0:3];
-  logic                scale_round [0:3];
-  logic                scale_sticky [0:3];
+  // readout and scaling by 2^-shift
+  logic signed [35:0] sum_read;
+  logic [3:0]         end_shift;
+  logic [7:0]         end_group;
+  logic               end_flag;
+  logic [15:0]        scale_half;
+  logic signed [35:0] scale_floor;
+  logic               scale_round;
+  logic               scale_sticky;
+  logic signed [35:0] scale_rounded;
+  logic signed [19:0] scaled;
+  logic signed [19:0] update_s;
+
+  always_comb begin
+    case (readout_lane)
+      2'd0: sum_read = sums[0];
+      2'd1: sum_read = sums[4];
+      2'd2: sum_read = sums[8];
+      default: sum_read = sums[12];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (acc_fire && acc_end) begin
@@ -267,36 +312,22 @@ module cov_accum (
 
   assign scale_half = 16'(17'd1 << end_shift) >> 1;
 
-  always_ff @(posedge gclk) begin
-    for (int j = 0; j < 4; j++) begin
-      scale_floor[j] <= sum_read[j] >>> end_shift;
-      scale_round[j] <= |(sum_read[j][15:0] & scale_half);
-      scale_sticky[j] <= |(sum_read[j][15:0] & (scale_half - 16'd1));
-    end
-  end
-
-  logic signed [35:0] scale_rounded [0:3];
-  logic signed [19:0] scaled [0:3];
-
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      scale_rounded[j] = scale_floor[j] + 36'(scale_round[j] && (scale_sticky[j] || scale_floor[j][0]));
-      if (scale_rounded[j] > 36'(COV_LIMIT)) begin
-        scaled[j] = 20'(COV_LIMIT);
-      end else if (scale_rounded[j] < -36'(COV_LIMIT)) begin
-        scaled[j] = -20'(COV_LIMIT);
-      end else begin
-        scaled[j] = 20'(scale_rounded[j]);
-      end
+    scale_floor = sum_read >>> end_shift;
+    scale_round = |(sum_read[15:0] & scale_half);
+    scale_sticky = |(sum_read[15:0] & (scale_half - 16'd1));
+    scale_rounded = scale_floor + 36'(scale_round && (scale_sticky || scale_floor[0]));
+    if (scale_rounded > 36'(COV_LIMIT)) begin
+      scaled = 20'(COV_LIMIT);
+    end else if (scale_rounded < -36'(COV_LIMIT)) begin
+      scaled = -20'(COV_LIMIT);
+    end else begin
+      scaled = 20'(scale_rounded);
     end
   end
 
-  logic signed [19:0] update_s [0:3];
-
   always_ff @(posedge gclk) begin
-    for (int j = 0; j < 4; j++) begin
-      update_s[j] <= scaled[j];
-    end
+    update_s <= scaled;
   end
 
   // valid and fresh bits per group
@@ -342,61 +373,65 @@ module cov_accum (
     end
   end
 
-  // estimate register: loaded from the read, updated field by field, written back
-  logic [319:0]        estimate;
-  logic signed [19:0]  update_r [0:3];
-  logic signed [20:0]  update_x [0:3];
-  logic [3:0]          update_shift;
-  logic [15:0]         update_half;
+  // estimate register: loaded from the read, then shifted one field a cycle through the update
+  // Odd slots hold the complement, for the same reason as the odd positions of the sum rings.
+  logic signed [19:0] estimate [0:15];
+  logic signed [19:0] estimate_read [0:15];
+  logic signed [19:0] estimate_shifted [0:15];
+  logic signed [20:0] update_x;
+  logic [3:0]         update_shift;
+  logic [15:0]        update_half;
+
+  for (genvar t = 0; t < 16; t++) begin : g_field
+    localparam int FIELD = int'(FIELD_ORDER[4*t +: 4]);
+
+    if (t % 2 == 1) begin : g_odd
+      assign estimate_read[t] = ~rd_data[20*FIELD +: 20];
+      assign a_wdata[20*FIELD +: 20] = ~estimate[t];
+    end else begin : g_even
+      assign estimate_read[t] = rd_data[20*FIELD +: 20];
+      assign a_wdata[20*FIELD +: 20] = estimate[t];
+    end
+  end
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      update_r[j] = estimate[20*(4*update_phase + j) +: 20];
-      update_x[j] = case_forget ? 21'(update_s[j]) - 21'(update_r[j]) : 21'(update_s[j]);
-    end
+    update_x = case_forget ? 21'(update_s) - 21'(estimate[0]) : 21'(update_s);
     update_shift = (case_forget || case_slow) ? cfg_k : 4'd0;
     update_half = 16'(17'd1 << update_shift) >> 1;
   end
 
-  logic signed [20:0] merge_floor [0:3];
-  logic               merge_round [0:3];
-  logic               merge_sticky [0:3];
-
-  always_ff @(posedge gclk) begin
-    for (int j = 0; j < 4; j++) begin
-      merge_floor[j] <= update_x[j] >>> update_shift;
-      merge_round[j] <= |(16'(update_x[j]) & update_half);
-      merge_sticky[j] <= |(16'(update_x[j]) & (update_half - 16'd1));
-    end
-  end
-
-  logic signed [19:0] merge_r [0:3];
-  logic signed [21:0] merge_total [0:3];
-  logic signed [19:0] merged [0:3];
+  logic signed [19:0] merge_r;
+  logic signed [20:0] merge_floor;
+  logic               merge_round;
+  logic               merge_sticky;
+  logic signed [21:0] merge_total;
+  logic signed [19:0] merged;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      merge_r[j] = case_new ? 20'sd0 : estimate[20*(4*merge_phase + j) +: 20];
-      merge_total[j] = 22'(merge_r[j]) + 22'(merge_floor[j]) + 22'(merge_round[j] && (merge_sticky[j] || merge_floor[j][0]));
-      if (merge_total[j] > COV_LIMIT) begin
-        merged[j] = 20'(COV_LIMIT);
-      end else if (merge_total[j] < -COV_LIMIT) begin
-        merged[j] = -20'(COV_LIMIT);
-      end else begin
-        merged[j] = 20'(merge_total[j]);
-      end
+    merge_r = case_new ? 20'sd0 : estimate[0];
+    merge_floor = update_x >>> update_shift;
+    merge_round = |(16'(update_x) & update_half);
+    merge_sticky = |(16'(update_x) & (update_half - 16'd1));
+    merge_total = 22'(merge_r) + 22'(merge_floor) + 22'(merge_round && (merge_sticky || merge_floor[0]));
+    if (merge_total > COV_LIMIT) begin
+      merged = 20'(COV_LIMIT);
+    end else if (merge_total < -COV_LIMIT) begin
+      merged = -20'(COV_LIMIT);
+    end else begin
+      merged = 20'(merge_total);
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (round_valid && round_phase == 2'd0) begin
-      estimate <= rd_data;
-    end else if (merge_valid) begin
-      for (int f = 0; f < 16; f++) begin
-        if (f / 4 == int'(merge_phase)) begin
-          estimate[20*f +: 20] <= merged[f % 4];
-        end
-      end
+  always_comb begin
+    for (int t = 0; t < 15; t++) begin
+      estimate_shifted[t] = ~estimate[t + 1];
+    end
+    estimate_shifted[15] = ~merged;
+  end
+
+  always_ff @(posedge estimate_clk) begin
+    for (int t = 0; t < 16; t++) begin
+      estimate[t] <= estimate_load ? estimate_read[t] : estimate_shifted[t];
     end
   end
 
@@ -404,7 +439,7 @@ module cov_accum (
   logic [7:0] write_group;
 
   always_ff @(posedge clk) begin
-    if (merge_valid && merge_phase == 2'd3) begin
+    if (update_valid && update_last) begin
       write_group <= end_group;
     end
   end
@@ -412,7 +447,6 @@ module cov_accum (
   assign a_en = read_request || write_request;
   assign a_we = write_request;
   assign a_addr = write_request ? write_group : end_group;
-  assign a_wdata = estimate;
 
   // refresh queue, pushed with the write so that a refresh never reads the old estimate
   logic [7:0] queue [0:QUEUE_DEPTH-1];

@@ -77,6 +77,8 @@ module front_cov_tb;
   int           checked_per_group [0:255];
   int           cycle = 0;
   int           longest_port_a_wait = 0;
+  int           end_cycles [$];
+  int           longest_update = 0;
   int           acc_wait = 0;
   string        folder;
 
@@ -227,6 +229,31 @@ module front_cov_tb;
     end
   end
 
+  // an accepted run end reaches its write, and the refresh queue, within 31 cycles
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (a_en && a_we) begin
+        if (end_cycles.size() == 0) begin
+          $display("FAIL estimate write with no run end outstanding");
+          errors++;
+        end else begin
+          int taken;
+          taken = cycle - end_cycles.pop_front();
+          if (taken > longest_update) begin
+            longest_update = taken;
+          end
+          if (taken > 31) begin
+            $display("FAIL run end written %0d cycles after it was accepted", taken);
+            errors++;
+          end
+        end
+      end
+      if (acc_valid && acc_ready && acc_end) begin
+        end_cycles.push_back(cycle);
+      end
+    end
+  end
+
   // port A never holds the SRAMs for more than two cycles in a row
   always @(posedge clk) begin
     if (a_en) begin
@@ -256,8 +283,8 @@ module front_cov_tb;
       $display("FAIL queue not empty at the end (ref_valid %b, busy %b)", ref_valid, busy);
       errors++;
     end
-    $display("front_cov_tb: %0d commands, %0d refreshes checked, %0d cycles, longest port B wait %0d",
-             command_count, checked, cycle, longest_port_a_wait);
+    $display("front_cov_tb: %0d commands, %0d refreshes checked, %0d cycles, longest port B wait %0d, longest update %0d",
+             command_count, checked, cycle, longest_port_a_wait, longest_update);
     if (errors == 0) begin
       $display("PASS front_cov_tb");
     end else begin
