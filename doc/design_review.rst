@@ -10,9 +10,10 @@ change made to the architecture, and the test or run that covers it. Rows
 DR13 to DR17 concern later changes to the architecture and are kept in the
 same form.
 
-"Model test" names a test in ``model/tests/``, where every listed test
-passes. "Planned" marks a testbench case, run or check that is not yet
-written or not yet run.
+A testbench run is named by its test (``+test=NAME``) and compares every
+output beat with the reference model. "Model test" names a test in
+``model/tests/``, where every listed test passes. "Not yet covered" marks a
+case, run or check that is not yet written or not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,11 @@ written or not yet run.
      - high
      - The pending bit is set at the run end, but the group is queued for
        refresh only once the write of its estimate has completed.
-     - Planned: a vector sent right behind its group's run, compared with
-       the model, and gate-level runs from random and all-ones memories.
+     - Testbench run ``race``: vectors and columns right behind their
+       group's run end, with and without ``s_axis_tlast``, and one such
+       vector for each of the 137 groups. Gate-level runs of the
+       synthesized and the routed netlist from three random starts and
+       from all ones, which also fill the SRAMs (sign-off gatesim check).
    * - DR2
      - A group's residuals are split into two runs by ``s_axis_tlast`` or by
        another beat, which gives two forgetting steps and half the energy
@@ -46,8 +50,11 @@ written or not yet run.
        its refresh counts from the beat that ends the run.
      - Model tests ``test_split_run_gives_two_updates``,
        ``test_missing_tlast_joins_runs_of_one_group`` and
-       ``test_missing_tlast_closes_at_the_next_beat``. Planned: split-run
-       and missing ``s_axis_tlast`` cases on the testbench.
+       ``test_missing_tlast_closes_at_the_next_beat``. Testbench run
+       ``framing``: runs split by a residual of another group and by
+       ``s_axis_tlast``, and runs left open by a missing ``s_axis_tlast``
+       and closed by a vector, a column, a configuration beat or the next
+       symbol's first residual.
    * - DR3
      - With three DMRS symbols in a slot and one forgetting step per run,
        the old estimate keeps ``(1 - 2^-k)^3`` of its weight instead of
@@ -57,8 +64,9 @@ written or not yet run.
        forgetting step is taken on that run only, and later runs of the
        slot add ``S 2^-k``, or ``S`` while the group is fresh.
      - Model tests ``test_slots_through_the_stream`` and
-       ``test_update_table_rows``. Planned: a slot with three DMRS symbols
-       on the testbench.
+       ``test_update_table_rows``. Testbench run ``dmrs3``: four slots,
+       two of them with three DMRS symbols, and vectors of seven groups
+       after every symbol.
    * - DR4
      - Group 136 holds one RB and sums half the residuals of the other
        groups, so its whitened noise is twice theirs and the detector's
@@ -66,8 +74,10 @@ written or not yet run.
      - low
      - The run sums of group 136 are scaled by ``2^-(m-1)``.
      - Model tests ``test_group_136_has_the_weight_of_two_rbs`` and
-       ``test_group_136_with_scale_zero``. Planned: equal interference on
-       every group on the testbench.
+       ``test_group_136_with_scale_zero``. Testbench run ``config``: the
+       same residuals on every RB of groups 0, 1, 2, 135 and 136, one
+       probe vector whitened on each of them, and group 136 with SCALE 0
+       and 1. The other groups are not loaded in this run.
    * - DR5
      - A vector of a group with no pending refresh queues behind a vector
        held by rule 4, or behind a configuration beat held by rule 5, and
@@ -76,8 +86,12 @@ written or not yet run.
      - Latency is specified and measured for vectors that enter with no
        refresh pending and no configuration beat waiting, with
        ``m_axis_tready`` high. The refresh bound covers held vectors.
-     - Planned: ``latency_cycles`` taken only under that condition, and
-       the refresh run.
+     - Every testbench run takes ``latency_cycles`` only from vectors that
+       enter while no refresh may still be pending and no configuration
+       beat may be waiting, and that see ``m_axis_tready`` high until they
+       leave. A run fails above 24 cycles (22 at most in the last runs).
+       Held vectors are covered by ``refresh_cycles`` in testbench run
+       ``refresh``.
    * - DR6
      - A lane has three vectors in flight over 12 cycles. With a group
        change on every vector and two factor banks a lane, vectors wait
@@ -85,7 +99,11 @@ written or not yet run.
      - medium
      - A bank for every vector in flight, loaded only for the lane that
        takes the vector.
-     - Planned: a group change on every vector at full rate.
+     - Testbench run ``groupchange``: its second segment changes group
+       between every two of its 577 vectors and columns, over refreshed
+       groups and groups never refreshed, and the run fails unless they
+       leave at one every two cycles or faster (1,152 cycles in the last
+       run, exactly that rate).
    * - DR7
      - 137 group changes a symbol, each losing one to three lane slots to
        the factor fetch, give 98.8 to 99.6 RE/us against the limit of 100.
@@ -94,8 +112,10 @@ written or not yet run.
      - The fetch completes before dispatch, so a group change costs no
        lane slot. ``re_per_us`` is taken between the first and last output
        handshakes of the data symbols.
-     - Planned: ``re_per_us`` of the sustained workload against the
-       specification's limit.
+     - Testbench run ``workload``: ``re_per_us`` over two data symbols at
+       full rate behind a DMRS symbol of all 137 groups (100.02 in the
+       last run), which the sign-off goals check holds to the
+       specification's minimum of 100.
    * - DR8
      - ``refresh_cycles`` subtracted the measured vector's own latency,
        which contains the refresh wait, so the figure read about one cycle
@@ -103,8 +123,12 @@ written or not yet run.
      - medium
      - The unloaded latency of a group's first vector, measured in the
        same run with no refresh pending, is subtracted instead.
-     - Planned: the refresh run, and a deliberately slowed refresh that the
-       figure must catch.
+     - Testbench run ``refresh``: ``refresh_cycles`` less the unloaded
+       latency measured in its first segment (72 in the last run), and the
+       run fails above 4,096. The planted fault
+       ``tests/faults/slow_refresh.patch`` starts the refresh of group 136
+       4,096 cycles late, and the sign-off faults check requires the
+       refresh run to fail with it (4,224 with the fault).
    * - DR9
      - With a loading of 0 and zero residuals, a single residual on a fresh
        group, or full-scale residuals saturated asymmetrically (``A21`` =
@@ -119,8 +143,13 @@ written or not yet run.
        ``test_single_residual_on_a_fresh_group``,
        ``test_full_scale_collinear_estimate_reaches_the_floor``,
        ``test_d_floor_on_a_matrix_that_is_not_positive`` and
-       ``test_configuration_registers``. Planned: zero, rank-one and
-       full-scale cases on the testbench.
+       ``test_configuration_registers``. Testbench run ``extremes``: zero
+       residuals with a loading written as 0, a single residual on a fresh
+       group, repeated rank-one residuals, full-scale residuals whose
+       fields saturate (``A21`` against ``A11`` and ``A22``), the largest
+       M part in each position and the smallest pivot in each column, each
+       with full-scale vectors, and two pivots at the floor beside an M
+       part at the largest exponent.
    * - DR10
      - One row for each bit puts a lane's 1,024 bank bits on 1,024 rows,
        276 um, taller than the 131 um core. The registers of two lanes
@@ -129,8 +158,9 @@ written or not yet run.
      - A slice is one bit position: a band a few rows high that holds that
        bit of every word and stage, stages from west to east, bands stacked
        in bit order, registers filling about a third of each band.
-     - Planned: placement with the slice script, and the slice check at
-       sign-off.
+     - The placement flow places and fixes the sliced registers from the
+       slot file, and ``make check-slices`` holds each of them within 2 um
+       of its slot in the placed and in the routed layout.
    * - DR11
      - One residual a cycle needs 32 real 12 x 12 products a cycle, about
        5,000 to 5,600 cells for the products alone, against 4,000 for the
@@ -139,8 +169,11 @@ written or not yet run.
      - ``cov_accum`` takes one residual every 4 cycles on 8 shared
        multipliers. A DMRS symbol's residuals then take 13,104 cycles,
        within the slot's spare input time.
-     - Planned: cell count by unit at the first synthesis, and the residual
-       rate on the testbench.
+     - Testbench run ``refresh``: ``residual_cycles`` of one DMRS symbol of
+       3,276 residuals (13,633 in the last run), and the run fails above
+       the 74,120 cycles that a slot leaves beside 13 data symbols.
+       Synthesis gives ``cov_accum`` 12,132 cells against the estimate of
+       4,000, so the size part of this row is still open.
    * - DR12
      - Sign-off adds 1.2 mW to each SRAM's Liberty power (2.8 mW without
        clock gating at 1 GHz), about 4 mW each and 36 mW in the north
@@ -149,7 +182,8 @@ written or not yet run.
      - ``sram_256x64`` gates its SRAM clock with the chip enable, and the
        straps over the north band are sized for the Liberty power plus
        1.2 mW.
-     - Planned: the sign-off IR drop and power checks.
+     - Not yet covered: the sign-off ir and power checks have not yet
+       been run.
    * - DR13
      - A vector of group ``g`` waits on the pending refresh of ``g`` while
        the factor fetch has already loaded the old factor of ``g`` into a
@@ -159,8 +193,9 @@ written or not yet run.
      - Every vector reads its own copy of the factor into its own bank,
        and the read takes place after the vector has passed its pending
        check. Banks are never shared.
-     - Planned: a vector of a group sent behind a vector of the same group
-       and a run that ends between them, compared with the model.
+     - Testbench run ``race``: vectors of a group still in the lanes, or
+       held there by 300 cycles of low ``m_axis_tready``, when a run of
+       the group ends, followed by more vectors of the group.
    * - DR14
      - With one exponent for ``M`` and the reciprocals, a group with large
        ``M`` and pivots several powers of four apart (``A11`` = 64,
@@ -170,8 +205,8 @@ written or not yet run.
      - Separate exponents ``e_M`` for ``M`` and ``e_u`` for the reciprocals.
        ``e_u`` reaches the detector on ``m_axis_tuser[7:0]`` as ``t_exp``.
      - Model tests ``test_mixed_levels_keep_every_reciprocal`` and
-       ``test_widest_exponent_spread``. Planned: the same estimate on the
-       testbench.
+       ``test_widest_exponent_spread``. Testbench run ``extremes``: the
+       same estimate (group 46) with extreme and random vectors.
    * - DR15
      - The first estimate after reset could add stale SRAM contents to the
        new sums, and the update table did not say which row applies to the
@@ -182,8 +217,12 @@ written or not yet run.
        scaled sums as its estimate.
      - Model tests ``test_update_table_rows``,
        ``test_reset_between_two_dmrs_symbols`` and
-       ``test_first_dmrs_slot_after_reset``. Planned: reset cases on the
-       testbench, and gate-level runs from random memories.
+       ``test_first_dmrs_slot_after_reset``. Testbench runs ``reset`` and
+       ``dmrs3``: runs without the flag on groups that held estimates
+       before a reset in mid-traffic, and a reset between two DMRS symbols
+       of one slot. Gate-level runs of the synthesized and the routed
+       netlist from three random starts and from all ones (sign-off
+       gatesim check).
    * - DR16
      - A vector or configuration beat that ends a run of group ``g`` passes
        its pending check in the same cycle in which ``pending(g)`` is set,
@@ -193,7 +232,10 @@ written or not yet run.
        one cycle, so rules 4 and 5 apply to it.
      - Model tests ``test_vector_sees_the_refresh_of_the_run_before_it``
        and ``test_configuration_applies_after_the_run_it_ends`` fix the
-       expected result. Planned: the same streams on the testbench.
+       expected result. Testbench runs ``race`` and ``framing``: runs ended
+       by a vector or column of their own group, and runs ended by a
+       vector of another group or by a configuration beat and followed by
+       a vector of the group.
    * - DR17
      - The reset reached the units without a synchronous stage, so its
        assertion was not synchronous, and a beat could be accepted at a
@@ -202,5 +244,10 @@ written or not yet run.
      - Two plain flop stages follow the synchronizer (``rst_early``, then
        one flop for each unit), and the port flops are forced low from
        ``rst_early``, one cycle before the units enter reset.
-     - Planned: reset in mid-traffic with a transfer in the first cycle
-       after reset, and the four-state reset simulation.
+     - Testbench run ``reset``: ``rst_n`` low for one cycle in
+       mid-traffic. Both ports must be closed from the second rising edge
+       after ``rst_n`` falls up to the fifth edge with ``rst_n`` high, and
+       the beat that waits at the input must be accepted on the seventh,
+       the first edge that the interface allows. Every run checks the same
+       at its first reset. The four-state reset simulation
+       (``make check-reset-x``) passes on the RTL.
