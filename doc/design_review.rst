@@ -124,7 +124,7 @@ case, run or check that is not yet written or not yet run.
      - The unloaded latency of a group's first vector, measured in the
        same run with no refresh pending, is subtracted instead.
      - Testbench run ``refresh``: ``refresh_cycles`` less the unloaded
-       latency measured in its first segment (72 in the last run), and the
+       latency measured in its first segment (82 in the last run), and the
        run fails above 4,096. The planted fault
        ``tests/faults/slow_refresh.patch`` starts the refresh of group 136
        4,096 cycles late, and the sign-off faults check requires the
@@ -170,10 +170,11 @@ case, run or check that is not yet written or not yet run.
        multipliers. A DMRS symbol's residuals then take 13,104 cycles,
        within the slot's spare input time.
      - Testbench run ``refresh``: ``residual_cycles`` of one DMRS symbol of
-       3,276 residuals (13,633 in the last run), and the run fails above
-       the 74,120 cycles that a slot leaves beside 13 data symbols.
-       Synthesis gives ``cov_accum`` 12,132 cells against the estimate of
-       4,000, so the size part of this row is still open.
+       3,276 residuals (15,265 in the last run, with the accumulator held
+       after each run end), and the run fails above the 74,120 cycles that
+       a slot leaves beside 13 data symbols. Synthesis gives ``cov_accum``
+       7,619 cells against the estimate of 4,000, so the size part of this
+       row is still open.
    * - DR12
      - Sign-off adds 1.2 mW to each SRAM's Liberty power (2.8 mW without
        clock gating at 1 GHz), about 4 mW each and 36 mW in the north
