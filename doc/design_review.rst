@@ -128,7 +128,7 @@ case, run or check that is not yet written or not yet run.
        run fails above 4,096. The planted fault
        ``tests/faults/slow_refresh.patch`` starts the refresh of group 136
        4,096 cycles late, and the sign-off faults check requires the
-       refresh run to fail with it (4,224 with the fault).
+       refresh run to fail with it (4,222 with the fault).
    * - DR9
      - With a loading of 0 and zero residuals, a single residual on a fresh
        group, or full-scale residuals saturated asymmetrically (``A21`` =
