@@ -174,13 +174,15 @@ Factor fetch
 ------------
 
 Each vector or column reads its group's factor word from the factor SRAMs
-after it has passed rule 4, and keeps its own copy in a bank of its lane
-until it leaves the lane. A bank belongs to one vector and is never shared.
-A factor that a vector finds in a bank was therefore read after the
-vector's own pending check, and cannot be older than the factor that rule 4
-guarantees. A later refresh of the same group belongs to residuals that
-entered after the vector, so its factor write comes at least one residual
-slot, the estimate update and the factorization after the vector's check.
+after it has passed rule 4. Its lane takes the coefficients of the first
+substitution step from the word as read, and keeps the rest of the word in
+one of its four banks until the vector leaves the lane. A bank belongs to
+one vector and is never shared. Every factor that a vector uses was
+therefore read after the vector's own pending check, and cannot be older
+than the factor that rule 4 guarantees. A later refresh of the same group
+belongs to residuals that entered after the vector, so its factor write
+comes at least one residual slot, the estimate update and the factorization
+after the vector's check.
 The fetch read has priority at the factor SRAMs and must be issued within
 that time, so the vector never receives the newer factor either.
 
@@ -203,8 +205,11 @@ a vector, column, configuration beat  the beat is held one cycle and then obeys 
 or residual of another group ends a   for the run it ended (rule 1)
 run
 ``cov_accum`` and a ``factorize``     ``cov_accum`` is served first. The ``factorize`` read
-read request the covariance SRAMs     waits at most 2 cycles
-in one cycle
+read request the covariance SRAMs     waits at most 1 cycle, because ``cov_accum`` never
+in one cycle                          uses the SRAMs in two consecutive cycles
+four run ends have been accepted      ``cov_accum`` takes no further residual or run end
+and not yet taken by ``factorize``    until ``factorize`` takes one of them, and the stream
+                                      stalls
 ``factorize`` reads ``g`` while       order is free, the two groups' words are independent
 ``cov_accum`` updates another group
 ``factorize`` reads ``g`` while       cannot occur: ``g`` is queued only after its write has

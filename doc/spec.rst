@@ -65,27 +65,30 @@ unit               function
 ``stream_in``      registered two-entry skid buffer, ``s_axis_tready`` from a flop
 ``packet_decode``  kind and range decode, configuration registers, run detection,
                    scoreboard of pending bits, stalls
-``cov_accum``      outer product of one residual every 4 cycles on shared multipliers,
-                   16 run sums, read-modify-write of the group's estimate, refresh queue
+``cov_accum``      outer product of one residual every 4 cycles on eight shared
+                   multipliers, 16 run sums in four rotating rings, update of the group's
+                   estimate one field a cycle, refresh queue of four places
 ``cov_store``      five SRAMs holding the estimates, one 320-bit word per group
 ``factorize``      diagonal loading, LDL factorization with four chained reciprocal
                    square roots, packing of the factor word, one group at a time
 ``factor_store``   four SRAMs holding the factor words, one 256-bit word per group
 ``factor_fetch``   reads the factor word of each vector after its pending check, and
                    keeps the factor valid bits
-``dispatch``       sends vectors to the lanes in turn
-``lane``           forward substitution and scaling of one vector every 4 cycles, with
-                   a factor bank for each vector in flight
-``merge``          restores input order over the lanes
-``stream_out``     output register and skid buffer, credits for the lanes
+``dispatch``       sends vectors to the lanes in turn, spaced as the lanes' shared
+                   multipliers require
+``lane``           forward substitution and scaling of one vector every 4 cycles on 16
+                   shared multipliers, with a factor bank for each vector in flight
+``merge``          combines the lane outputs, which leave in dispatch order
+``stream_out``     output register and eight buffer rows, credits for ``dispatch``
 ``reset_sync``     reset synchronizer
 ``clock_gate``     wrapper of the kit's integrated clock-gating cell
 ``sram_256x64``    wrapper of ``fakeram_256x64`` with a clock gate on the chip enable
 =================  ==========================================================================
 
-The number of lanes is the parameter ``LANES`` (1 to 3, planned 2). Lanes
-never stall. ``stream_out`` grants credits to ``dispatch``, so a vector is
-dispatched only when the output buffer has room for its result.
+The number of lanes is the parameter ``LANES`` (1 to 3). The block is built
+with ``LANES`` = 2, for the reason given under Size. Lanes never stall.
+``stream_out`` grants credits to ``dispatch``, so a vector is dispatched
+only when the output buffer has room for its result.
 
 
 Clocking and reset
@@ -95,21 +98,42 @@ All flops are clocked on the rising edge of ``clk``. The functional mode
 runs at 1.0 ns with ``scan_en`` low, and the scan shift mode at 10 ns with
 ``scan_en`` high. Clock uncertainty is 30 ps for setup and 8 ps for hold.
 
-Integrated clock gates, each with its test enable tied to ``scan_en``, stop
-the lanes, ``factorize`` and ``cov_accum`` when they are idle. Each
-``sram_256x64`` gates its macro clock with the macro's chip enable. The SRAM
-clock pins are driven from the register clock tree, not from a separate
-macro tree.
+Integrated clock gates (65 at ``LANES`` = 2), each with its test enable tied
+to ``scan_en``, stop registers that have no work:
+
+==================  =====================================================  =====
+unit                gated registers                                        gates
+==================  =====================================================  =====
+each lane           the whole lane while it holds no vector, and below     14
+                    that each of its four factor banks and, in each of
+                    its three sample slots, the ``z1`` register, the
+                    ``z2`` register and the ``z3`` and ``z4`` registers
+``stream_out``      each of the eight buffer rows                          8
+``cov_accum``       the datapath stages, the sum rings and the estimate    3
+                    register
+``factorize``       the engine while idle, and each of its working         17
+                    registers (first column, three diagonals, three
+                    real and three imaginary W values, six M entries)
+``sram_256x64``     the macro clock, enabled by the chip enable            9
+==================  =====================================================  =====
+
+The SRAM clock pins are driven through their wrapper gates from the
+register clock tree, not from a separate macro tree. The layout flow
+replaces each wrapper gate by a stronger cell of the same function before
+the tree is built, because the gate of the RTL is too weak for the macro's
+clock pin.
 
 ``rst_n`` is asserted asynchronously and released synchronously by
 ``reset_sync``, whose two flops are the only flops with an asynchronous
-reset. Its output passes through one plain flop (``rst_early``) and then one
-plain flop for each unit, so every unit enters and leaves reset on the same
-cycle and sees a synchronous, active-high reset. The port flops
-``s_axis_tready`` and ``m_axis_tvalid`` are forced low from ``rst_early``,
-which closes both ports one cycle before the units enter reset. Datapath
-registers have no reset. The behaviour seen at the ports is given in
-"Taveta-IRC interface".
+reset. Its output passes through two plain flop stages (``rst_early``, then
+``rst_late``) and then one plain flop for each unit, so every unit enters and
+leaves reset on the same cycle and sees a synchronous, active-high reset.
+The port flops ``s_axis_tready`` and ``m_axis_tvalid`` are forced low from
+``rst_early``, which closes both ports one cycle before any unit enters
+reset. They reopen at the earliest one cycle after the units leave reset,
+which puts ``s_axis_tready`` high after the sixth rising edge with ``rst_n``
+high. Datapath registers have no reset. The behaviour seen at the ports is
+given in "Taveta-IRC interface", section Reset.
 
 
 Arithmetic
@@ -340,51 +364,93 @@ At carrier load the vectors take 0.46 of the input stream's beats
 Residual time
 -------------
 
-``cov_accum`` takes one residual every 4 cycles on eight shared multipliers,
-so the 3,276 residuals of a DMRS symbol take 3,276 x 4 = 13,104 cycles. A
-data symbol takes 3,276 x 5 vectors x 2 cycles = 32,760 cycles. A slot with
-one DMRS symbol and 13 data symbols needs 13,104 + 13 x 32,760 = 438,984 of
-its 500,000 cycles, which leaves 12% for stalls.
+``cov_accum`` takes one residual every 4 cycles on eight shared multipliers.
+A run end holds the accumulator for 16 cycles while the run sums are read
+out, scaled and merged into the estimate one field a cycle. A DMRS symbol of 3,276 residuals in 137 runs therefore takes about
+3,276 x 4 + 137 x 16 = 15,296 cycles (15,265 measured in the testbench run
+``refresh``, commit 7dbf139). A data symbol takes 3,276 x 5 vectors x 2
+cycles = 32,760 cycles. A slot with one DMRS symbol and 13 data symbols
+needs about 15,300 + 13 x 32,760 = 441,180 of its 500,000 cycles, which
+leaves 12% for stalls.
 
 Refresh
 -------
 
 Every group's factor must be refreshed within 4,096 cycles of the symbol's
-last residual. A refresh takes the update write in ``cov_accum`` (``t_acc``
-cycles), a wait of at most 2 cycles for the covariance SRAMs, the
-factorization of at most 48 cycles, a wait of at most ``LANES`` = 2 cycles
-for the factor SRAMs and one cycle to clear the pending bit, so
-``t_acc + 53`` cycles in all. ``factorize`` handles one group at a time.
+last residual. Counted from the cycle in which ``cov_accum`` accepts the run
+end, a refresh takes:
 
-In a conforming symbol a group's run holds 24 residuals and ends every
-24 x 4 = 96 cycles. Each refresh is therefore complete before the next run
-ends whenever ``t_acc + 53 <= 96``, and no refresh waits for another. Only
-the last two runs are closer: group 136 has 12 residuals, so its run ends
-48 cycles after that of group 135. In the worst case the refresh of group
-136 waits for the whole refresh of group 135, and the last factor is
-written at most ``t_acc + 53 + 53 - 48 + 2 = t_acc + 60`` cycles after the
-last residual, counting 2 cycles through ``stream_in`` and ``packet_decode``.
-The bound of 4,096 cycles therefore holds with a margin of more than 3,900
-cycles for any ``t_acc`` up to 43 cycles, which is the same condition as no
-queueing. Rule 2 of the scoreboard never stalls a conforming stream, because
-a group's next run comes one DMRS symbol later.
+==========================================================  =========
+step                                                        cycles
+==========================================================  =========
+estimate written and group queued (``t_acc``)               19
+wait for the covariance SRAMs, which ``cov_accum`` has      at most 1
+first, and whose accesses by ``cov_accum`` are never in
+consecutive cycles
+factorization, from leaving the queue to the factor write   44
+wait for the factor SRAMs, which the fetch reads have       at most 2
+first (``LANES`` consecutive reads at most)
+clear of the pending bit                                    1
+total                                                       at most 67
+==========================================================  =========
+
+``factorize`` handles one group at a time and takes the next group 45
+cycles after the previous one when they are queued back to back.
+
+In a conforming symbol a group's run holds 24 residuals, so its run end
+comes 24 x 4 + 16 = 112 cycles after that of the group before it. This is
+more than one refresh, so no refresh waits for another. Group 136 has 12
+residuals, and its run end comes 12 x 4 + 16 = 64 cycles after that of
+group 135. By then ``factorize`` has finished group 135 (45 cycles plus at
+most 3 cycles of SRAM waits), so group 136 does not wait either.
+
+The input stalls while ``cov_accum`` works through a symbol's residuals, so
+the last residual enters behind the few residuals already held in
+``stream_in``, ``packet_decode`` and the accumulator, 4 cycles each. Its run
+end is accepted about 20 cycles after its handshake, and the last pending
+bit clears within about 90 cycles of it, far inside the bound of 4,096
+cycles. The testbench run ``refresh`` measured ``refresh_cycles`` = 82
+(commit 7dbf139). Rule 2 of the scoreboard never stalls a conforming
+stream, because a group's next run comes one DMRS symbol later.
 
 Runs that end faster than one refresh time apart queue in ``cov_accum``'s
 refresh queue. This happens with very short runs and with framing faults
 (a split run, a missing ``s_axis_tlast``), and it is outside the derivation
-above. Queued refreshes still complete in order, one every ``t_acc + 53``
-cycles at most. All 137 groups queued at once would take up to
-137 x 53 = 7,261 cycles plus ``t_acc``.
+above. The queue has four places. A place is held from the acceptance of the
+run end until ``factorize`` takes the group, and ``cov_accum`` accepts no
+further residual or run end while all four are held, so the input stalls.
+Queued refreshes complete in order, one every 45 cycles plus the SRAM
+waits. A burst of runs of all 137 groups therefore needs about
+137 x 48 = 6,576 cycles of refresh, during which the stream is held back.
 
 Latency
 -------
 
 The latency from a vector's input handshake to its output handshake is at
-most 24 cycles under the conditions given in "Taveta-IRC interface". The
-plan is 17 cycles: ``stream_in`` 1, ``packet_decode`` 1, ``dispatch`` 1,
-lane 12, ``merge`` 1 and ``stream_out`` 1, which leaves 7 cycles. The lane's
-12 cycles are the three substitution steps and the scaling step, each a
-two-stage multiply followed by a subtract or rounding stage.
+most 24 cycles under the conditions given in "Taveta-IRC interface". A
+vector that meets no wait takes 18 cycles:
+
+=================  ======  ==============================================
+unit               cycles  registers
+=================  ======  ==============================================
+``stream_in``      1       skid buffer entry
+``packet_decode``  2       decode register, vector register
+``dispatch``       1       lane load register, with the factor read
+lane               13      three substitution steps and the scaling step,
+                           issued 3 cycles apart and each a multiply, a
+                           sum and a round stage, and the output register
+``merge``          0       combinational
+``stream_out``     1       output register
+total              18
+=================  ======  ==============================================
+
+A lane issues the four steps of a vector 1, 4, 7 and 10 cycles after it is
+loaded, on one set of 16 multipliers, so ``dispatch`` never loads one lane
+twice within 3 cycles, nor 6 or 9 cycles apart. A vector can wait a few
+cycles in ``dispatch`` for its lane. The testbench runs at commit 7dbf139 measured
+18 cycles unloaded (run ``refresh``) and 22 cycles at most (runs
+``workload``, ``groupchange``, ``race``, ``reset`` and ``extremes``),
+which leaves 2 cycles to the limit.
 
 Port timing
 -----------
@@ -395,11 +461,12 @@ setup uncertainty.
 =====================================  =============  ======  ===================================
 ports                                  budget         left    design
 =====================================  =============  ======  ===================================
-``s_axis_tdata``, ``s_axis_tlast``,    450 ps input   520 ps  straight into the input register
-``s_axis_tvalid``                                             of ``stream_in``
+``s_axis_tdata``, ``s_axis_tlast``,    450 ps input   520 ps  straight into the two input
+``s_axis_tvalid``                                             entries of ``stream_in``
 ``s_axis_tready``                      400 ps output  570 ps  from a flop
-``m_axis_tready``                      650 ps input   320 ps  drives only the flops of the output
-                                                              skid buffer
+``m_axis_tready``                      650 ps input   320 ps  drives only the head register, the
+                                                              valid flags and the pointers of
+                                                              ``stream_out``
 ``m_axis_tdata``, ``m_axis_tuser``,    650 ps output  320 ps  from flops beside the east edge
 ``m_axis_tlast``, ``m_axis_tvalid``
 =====================================  =============  ======  ===================================
@@ -408,115 +475,174 @@ ports                                  budget         left    design
 Measured figures
 ================
 
-The testbench prints three figures, which sign-off compares with the
-specification's limits.
+The testbench prints the figures below. Sign-off compares the first three
+with the specification's limits, and the runs ``refresh`` and
+``groupchange`` fail when ``residual_cycles`` or ``groupchange_cycles``
+exceeds its limit. The measured values are from the
+testbench runs at commit 7dbf139.
 
-====================  ==========================================================  =========
-figure                definition                                                  limit
-====================  ==========================================================  =========
-``re_per_us``         resource elements a microsecond at 1.0 ns, over the         >= 100
-                      interval from the first to the last output handshake of
-                      the sustained workload's data symbols
-``latency_cycles``    largest distance from input handshake to output handshake   <= 24
-                      of a vector that entered under the latency conditions of
-                      "Taveta-IRC interface"
-``refresh_cycles``    from the last residual's handshake to the output handshake  <= 4,096
-                      of a vector of the last group sent right behind it, less
-                      the unloaded latency of a group's first vector measured in
-                      the same run with no refresh pending
-====================  ==========================================================  =========
+=============================  ================================================  =========  ========  ===============
+figure                         definition                                        limit      measured  run
+=============================  ================================================  =========  ========  ===============
+``re_per_us``                  resource elements a microsecond at 1.0 ns, over   >= 100     100.02    ``workload``
+                               the interval from the first to the last output
+                               handshake of the sustained workload's data
+                               symbols
+``latency_cycles``             largest distance from input handshake to output   <= 24      22        all runs
+                               handshake of a vector that entered under the
+                               latency conditions of "Taveta-IRC interface"
+``refresh_cycles``             from the last residual's handshake to the output  <= 4,096   82        ``refresh``
+                               handshake of a vector of the last group sent
+                               right behind it, less
+                               ``unloaded_latency_cycles``
+``unloaded_latency_cycles``    latency of a group's first vector with no                    18        ``refresh``
+                               refresh pending
+``residual_cycles``            from the first to the last residual handshake     <= 74,120  15,265    ``refresh``
+                               of one DMRS symbol
+``groupchange_cycles``         from the first to the last output handshake of    <= 1,152   1,152     ``groupchange``
+                               577 vectors and columns with a group change
+                               between every two
+=============================  ================================================  =========  ========  ===============
+
+The limit of ``residual_cycles`` is what a slot leaves beside 13 data
+symbols (500,000 - 13 x 32,760), and that of ``groupchange_cycles`` is one
+vector every 2 cycles.
 
 
 Size
 ====
 
-==================================  =====================================
+==================================  ==========================================
 item                                value
-==================================  =====================================
-standard cells                      set at first synthesis
-flops                               set at first synthesis
+==================================  ==========================================
+standard cells                      62,125 (commit 7dbf139)
+flops                               11,050 (commit 7dbf139)
 SRAM macros                         9 ``fakeram_256x64``, 6,320 um2
-core outline                        set at first synthesis
+die                                 228.096 um x 142.560 um (commit 7dbf139)
+core                                223.776 um x 138.240 um, 30,935 um2
 starting utilization                52%
-==================================  =====================================
+==================================  ==========================================
 
-The first estimate is about 52,000 cells: 16,000 for each lane, 7,000 for
-``factorize``, 4,000 for ``cov_accum``, 4,000 for the factor banks and 5,000
-for decoding, sequencing and output. The cell count at the first synthesis
-fixes ``LANES``.
+The cell counts are from synthesis at the slow corner with LVT and SLVT
+cells at 1.0 ns. The first synthesis of the complete RTL (commit 744b8c4)
+gave 82,620 cells at ``LANES`` = 2. Area was then recovered in the units
+furthest above their estimates without a change of function, which gave
+the counts below at commit 7dbf139:
 
-The utilization counts cells, tap cells and macros over the core area. With
-a first estimate of 8,000 um2 of cells including scan, the core area is
-(8,000 + 6,320) / 0.52 = 27,540 um2, which at 1.6:1 is about 210 um by
-131 um. The outline is fixed at RTL freeze from the synthesized area.
+==================================  ========  ========
+unit                                estimate  cells
+==================================  ========  ========
+each lane, with its factor banks    18,000    17,400
+``factorize``                       7,000     11,499
+``cov_accum``                       4,000     7,619
+``stream_out``, decoding and        5,000     8,207
+sequencing
+total at ``LANES`` = 2              52,000    62,125
+==================================  ========  ========
+
+Of the last row, ``stream_out`` takes 2,970 cells. Synthesis gives about one
+inverter for every flop, because the kit's flop with a scan twin has only
+an inverted output.
+
+The lane count rests on the rate, not on the cell count. One lane would
+come to about 44,700 cells, nearest the estimate of 52,000, but it whitens
+only 250 M vectors/s, which is 50 M RE/s at five vectors an RE. That is
+below the carrier load of 91.7 M RE/s and the specification's minimum of
+100 RE/us. ``LANES`` is therefore 2, the smallest count that carries the
+rate, and the block is 19% above the estimate.
+
+The utilization counts cells, tap cells and macros over the core area. The
+layout flow sizes the core from the synthesized netlist, counting every flop
+as its scan cell, at the starting utilization of 52% and an aspect ratio of
+1.6:1 for the die. At commit 7dbf139 the cells take 9,778 um2 with scan, so
+(9,778 + 6,320) / 0.52 = 30,957 um2, and with the tap cells the flow settles
+on the core above at an estimated 52.4%. The outline follows the netlist
+until it is fixed at RTL freeze, which has not been declared.
 
 
 Floorplan
 =========
 
-The outline is a 1.6:1 rectangle, longer from west to east. The data flow
-runs west to east, with storage in the north, control in the middle and the
-lanes in the south.
+The die is a 1.6:1 rectangle, longer from west to east, with a margin of
+2.16 um around the core. The data flow runs west to east, with storage in
+the north, control in the middle and the lanes in the south. The layout
+flow fixes the SRAMs, the pins and the lanes' sliced registers, and global
+placement puts the other cells.
 
 North band
     The nine SRAMs stand flush with the north core edge, covariance SRAMs to
     the west and factor SRAMs to the east. A ``fakeram_256x64`` is 16.72 um
     wide and 42.0 um tall, with its signal pins on M4 along its left edge.
-    The macros are placed in pairs whose pin edges face a shared channel of
-    about 10 um, the west macro of each pair mirrored about the y axis. The
-    channel holds the wrapper's interface flops and hold buffers. The four
-    factor SRAMs form two pairs, and the five covariance SRAMs form two pairs
-    and one single macro at the west end with a channel of its own. The
-    row is 9 x 16.72 + 5 x 10 = 200.5 um wide, which fits the 210 um core
-    with about 9.5 um left for the gaps between pairs. Macros are not
-    rotated.
+    The macros are placed in pairs whose pin edges face a shared channel,
+    the west macro of each pair mirrored about the y axis. The four factor
+    SRAMs form two pairs, and the five covariance SRAMs form two pairs and
+    one single macro at the east end of the group (bank 4), with a channel
+    of its own to its east. Macros that stand back to back are kept 0.216 um
+    apart, because their M4 obstructions reach to 20 nm of the macro edge.
+    The channels are 10 um wide, and the flow widens them by up to 20% when
+    the core leaves room. At commit 7dbf139 they are 12.00 um, so the row
+    takes 9 x 16.72 + 5 x 12.00 plus the gaps, and 12.55 um of the
+    223.776 um core stays free at the east end. Macros are not rotated.
 Middle band
-    ``cov_accum`` under the covariance SRAMs, ``factorize`` in the middle and
-    ``factor_fetch`` under the factor SRAMs.
+    ``cov_accum``, ``factorize``, ``factor_fetch`` and the rest of the
+    control, between the SRAMs and the lanes. Their positions are left to
+    global placement.
 South band
-    The lanes, one horizontal strip each, running west to east from
-    ``dispatch`` to ``merge``.
+    The lanes, one horizontal strip each from the south core edge up,
+    running west to east from ``dispatch`` to ``merge``. Each strip is
+    sized for its lane's registers, and 10% of the core width at the west
+    end and 8% at the east end are left to the stream units. At commit
+    7dbf139 the two strips span 2.16 um to 63.72 um.
 
 =====  ============================================================  =====
 edge   pins                                                          count
 =====  ============================================================  =====
-west   ``s_axis_*``, at the height of the lanes' entrance, with        131
+west   ``s_axis_*``, centred on the height of the lane strips, with    131
        ``stream_in`` and ``packet_decode`` beside them
-east   ``m_axis_*``, with ``merge`` and ``stream_out`` beside them       171
+east   ``m_axis_*``, centred on the height of the lane strips, with     171
+       ``merge`` and ``stream_out`` beside them
 south  ``clk`` at the midpoint, ``rst_n``, ``scan_en``,                 35
        ``scan_in[15:0]``, ``scan_out[15:0]``
 =====  ============================================================  =====
 
 Pins on the west and east edges are on M4 and pins on the south edge on M5.
-At a spacing of 0.5 um (about ten M4 tracks) the 171 east pins take 86 um
-of the 131 um edge.
+The west and east pins are each kept within a window of 0.144 um a pin, so
+the 131 west pins take about 19 um and the 171 east pins about 25 um of the
+142.56 um edge. On the south edge ``rst_n`` and
+``scan_en`` stand 2 um to either side of ``clk``, and each pair of
+``scan_in`` and ``scan_out`` lies under its sixteenth of the core, in chain
+order from west to east.
 
 Bit slices
 ----------
 
-The lanes' pipeline and accumulator registers and the factor banks are
-placed by the project's placement script in bit-ordered slices and fixed
-before global placement. A slice is one bit position of a unit: a band a
-few rows high that holds that bit of every word and pipeline stage, stages
-in order from west to east. The bands are stacked in bit order, and the
+The lanes' datapath registers (every word of 13 bits or more, the factor
+banks included) are placed by the layout flow in bit-ordered slices and
+fixed before global placement. A slice is one bit position of a lane: a
+band a few rows high that holds that bit of every word and pipeline stage,
+stages in order from west to east. The bands are stacked in bit order, and the
 registers fill about a third of each band, which leaves the rest to the
 logic. One row for each bit would not fit, because a lane's factor banks
-alone hold 4 x 256 = 1,024 bits, which at 0.27 um a row would take 276 um
-of a 131 um core. At sign-off every sliced register lies within 2 um of its
-slot.
+alone hold 4 x 195 = 780 bits, which at 0.27 um a row would take 211 um of
+a 138 um core. Every sliced register must lie within 2 um of its slot. At
+commit 7dbf139 each lane has 2,698 sliced registers in 40 bands, and all
+5,396 lie within 2 um of their slots in the placed design.
 
 Power grid
 ----------
 
-The standard-cell rows have M1 rails. Straps run on the layers up to M7,
-and the straps on M8 and M9 follow the pitch of the modem's grid. The
-block's supply pins are on M9. The SRAM supply stripes are on M4 and are
-reached by vias from the straps above them. The static IR drop is at most 3%
-of 0.63 V (18.9 mV) on each rail. Sign-off loads each SRAM with its Liberty
-power plus 1.2 mW, about 4 mW without clock gating, and the straps over the
-north band are sized for that load.
+The standard-cell rows have rails on M1 and M2, and straps run on M5 to M9.
+The block's supply pins are on M9. The SRAM supply pins are on M4 and are
+reached through a denser grid of M5 and M6 straps over each macro, with M7
+straps of its own up to the core grid's M8. The static IR drop is at most
+3% of 0.63 V (18.9 mV) on each rail. Sign-off loads each SRAM with its
+Liberty power plus 1.2 mW, about 4 mW without clock gating (an estimate,
+because the SRAM model has only a typical corner), and the straps over the
+north band are sized for that load. The sign-off IR-drop and power checks
+have not yet been run on the design as built.
 
-Signals are routed on M1 to M7. M8 and M9 carry power only.
+The router uses M2 to M7 for signals and M4 to M7 for the clock. M8 and M9
+carry power only.
 
 
 Test
@@ -529,12 +655,17 @@ placement and balanced to within one flop. The two flops of ``reset_sync``
 are left out of the chains. ``scan_en`` selects the shift path and enables
 every clock gate through its test enable, and it is buffered as a tree.
 ``scan_out`` is tied low in the RTL until the chains are stitched. Shift
-runs at 100 MHz. With the first estimate of about 11,000 flops a chain holds
-about 700 flops and loads in 7 us.
+runs at 100 MHz. In the placed design at commit 7dbf139 the chains hold
+11,048 flops, 690 or 691 each, so a chain loads in 6.91 us, and every scan
+flop takes its shift enable from ``scan_en``. The scan shift simulation
+(``make check-scan-shift``) on record (commit 495c01d) ran on a placed
+netlist from before the accumulator rework, whose chains held 715 and 716
+flops.
 
 
 Cell mix
 ========
 
 LVT cells may be used without restriction. SLVT cells are limited to 35% of
-the cell count.
+the cell count. Synthesis at commit 7dbf139 uses 6,193 SLVT cells, 10.0% of
+the total.
