@@ -19,17 +19,17 @@ module dispatch #(
   // A lane shares its multipliers between its four steps, which issue 0, 3, 6 and 9
   // cycles after entry. Entries into one lane must therefore never be 1, 2, 3, 6 or 9
   // cycles apart.
-  localparam logic [9:1] Forbidden = 9'b100100111;
+  localparam logic [8:0] Forbidden = 9'b100100111;
 
   logic             vec_ready_q;
   logic [4:0]       credit_q;
   logic [1:0]       turn_q;
-  logic [8:1]       history_q [LANES];
+  logic [7:0]       history_q [LANES];
   logic             fire;
   logic [4:0]       credit_next;
   logic [1:0]       turn_next;
-  logic [9:1]       history_next [LANES];
-  logic [9:1]       turn_history;
+  logic [8:0]       history_next [LANES];
+  logic [8:0]       turn_history;
 
   assign fire = vec_valid & vec_ready_q;
   assign credit_next = credit_q - 5'(fire) + 5'(credit_return);
@@ -59,7 +59,7 @@ module dispatch #(
       credit_q <= credit_next;
       turn_q <= turn_next;
       for (int l = 0; l < LANES; l++) begin
-        history_q[l] <= history_next[l][8:1];
+        history_q[l] <= history_next[l][7:0];
         ld_valid[l] <= fire && (turn_q == 2'(l));
       end
     end
