@@ -1,0 +1,57 @@
+First synthesis and the lane count
+==================================
+
+The first synthesis of the complete RTL (commit 744b8c4, ``make synth``, SS Liberty, LVT and
+SLVT, 1.0 ns) gave 82,620 cells with ``LANES = 2``. The count by unit, from
+``flow/cell_report.py``:
+
+=====================  =======  =========  ========  =====================
+unit                   cells    registers  SLVT %    estimate in the plan
+=====================  =======  =========  ========  =====================
+``gen_lane[0]``        23,171   2,828      19.8      16,000 with caches
+``gen_lane[1]``        23,487   2,828      20.6      16,000 with caches
+``u_cov_accum``        12,760   1,873      5.4       4,000
+``u_factorize``        12,270   1,349      15.1      7,000
+``u_stream_out``       5,624    1,534      0.9       5,000 with the rest
+``u_packet_decode``    1,957    565        0.7
+``u_stream_in``        544      263        0.4
+``u_factor_fetch``     499      138        0.0
+``u_dispatch``         353      155        0.0
+top level and SRAMs    1,955    14
+total                  82,620   11,547     14.6      52,000
+=====================  =======  =========  ========  =====================
+
+Nearly every register brings an inverter, because the kit's flip-flop with a scan twin
+(DFFHQN) has only an inverted output. That alone accounts for about 11,000 of the cells.
+
+Area was then recovered where a unit was far above its estimate, without changing any
+function: the lane shares its multipliers over the four-cycle slot and keeps only the factor
+fields read after the first step, the output buffer gates its rows instead of holding them
+through multiplexers, and the covariance accumulator updates one field a cycle. At commit
+7dbf139 the same synthesis gives 62,125 cells:
+
+=====================  =======  =========
+unit                   cells    registers
+=====================  =======  =========
+each lane              17,400   2,767
+``u_factorize``        11,499   1,371
+``u_cov_accum``        7,619    1,474
+``u_stream_out``       2,970    1,535
+rest                   5,237    1,136
+total                  62,125   11,050
+=====================  =======  =========
+
+Lane count
+----------
+
+Each lane is 17,400 cells and the rest of the block 27,300, so one lane would give about
+44,700 cells, two 62,100 and three 79,500. By cell count alone one lane comes nearest the
+52,000 of the specification. One lane, however, whitens 250 M vectors/s, which is 50 M RE/s
+at five vectors an RE. That is below the carrier's load of 91.7 M RE/s and below the
+specification's locked minimum of 100 RE/us for ``re_per_us``, so a one-lane block could never
+pass its sign-off goals. ``LANES`` is therefore 2, the smallest count that carries the rate,
+and the block is reported at 62,125 cells, 19% over the estimate. No logic was added or removed
+to move the count.
+
+The size check of sign-off holds the synthesized netlist to 1.5 times the locked planned size
+of 104,000 cells, so it passes at any of the three lane counts.
