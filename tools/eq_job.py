@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Lay out an eqcheck job: a copy of the netlist without the named output ports, and the job file."""
+"""Lay out an eqcheck job: copies of the netlists without the named output ports, and the job file.
+
+The golden is the RTL reference that gatesyn ref wrote to WORK/in/ref.v, or another netlist.
+"""
 import argparse
 import pathlib
 import re
@@ -34,6 +37,9 @@ def main():
     parser.add_argument("--work", required=True, help="eqcheck's working folder; inputs go to its in/")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE, an input held constant")
+    parser.add_argument("--golden-netlist", default="", help="a netlist as golden, in place of the RTL reference")
+    parser.add_argument("--reset", default="", help="NAME=VALUE, the reset input and its level")
+    parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--hints", default="")
     parser.add_argument("--findings", default="", help="the reference's findings; x and the like let any value pass there")
     parser.add_argument("--wall", type=int, default=900)
@@ -56,17 +62,23 @@ def main():
             golden_x = "dont_care"
             print(f"eq_job: golden_x dont_care for {len(loose)} findings, such as: " + "; ".join(loose[:4]))
 
+    if args.golden_netlist:
+        golden = pathlib.Path(args.golden_netlist).read_text()
+        (inputs / "golden.v").write_text(strip_ports(golden, args.top, args.remove_port))
+        paths = ["  - ['in/golden.v']", "  - ['in/net.v']"]
+    else:
+        paths = ["  - ['in/ref.v', 'in/ref.v.boxes']", "  - ['in/net.v', 'in/ref.v.boxes']"]
+
     constants = ", ".join(f"{name}: {value}" for name, value in (h.split("=") for h in args.hold))
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+        *paths,
         f"verilog_design1_top: {args.top}",
         f"verilog_design2_top: {args.top}",
         "liberty_files: [" + ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.libs) + "]",
         "mode: replace",
         f"golden_x: {golden_x}",
-        "coarse_cells: true",
+        f"coarse_cells: {'false' if args.golden_netlist else 'true'}",
         "clock: ['clk']",
         "constants: {" + constants + "}",
         f"budget_wall_s: {args.wall}",
@@ -74,6 +86,9 @@ def main():
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    if args.reset:
+        name, value = args.reset.split("=")
+        lines += [f"reset: {{{name}: {value}}}", f"reset_cycles: {args.reset_cycles}"]
     if args.hints:
         shutil.copytree(args.hints, inputs / "hints", dirs_exist_ok=True)
         lines.append("hints: ['in/hints']")
