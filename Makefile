@@ -20,7 +20,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SLVT_MAX_PCT := 35
-EQUIV_WALL := 3000
+EQUIV_WALL := 1200
 EQUIV_THREADS ?= $(THREADS)
 TEST_DIR := $(BUILD)/test
 
@@ -71,17 +71,25 @@ $(BUILD)/check_design/pass: $(BUILD)/check_design/inputs.sha $(PLACED_DEF)
 
 check-design: $(BUILD)/check_design/pass
 
-# equivalence of the flow's last netlist with the RTL
-$(BUILD)/equiv/inputs.sha: FORCE $(PLACED_NETLIST)
-	$(call stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/eq_job.py tools/tools.mk,$(LIBS_SS) $(EQUIV_WALL))
+# equivalence of the flow's last netlist with the RTL, by way of the synthesized netlist
+$(BUILD)/equiv/layout.sha: FORCE $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eq_job.py tools/tools.mk,$(LIBS_SS))
 
-$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha $(SYNTH_NETLIST) $(PLACED_NETLIST)
+$(BUILD)/equiv/layout.pass: $(BUILD)/equiv/layout.sha
 	@test -n "$(PLACED_NETLIST)" || { echo "PLACED_NETLIST is not set: flow/layout.mk is missing"; exit 1; }
-	rm -f $@
-	$(call prove_equal,$(BUILD)/equiv/job,$(PLACED_NETLIST))
-	touch $@
+	@rm -f $@
+	$(call prove_netlist,$(BUILD)/equiv/layout,$(PLACED_NETLIST))
+	@touch $@
 
-equiv: $(BUILD)/equiv/pass
+$(BUILD)/equiv/rtl.sha: FORCE $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/eq_job.py tools/tools.mk,$(LIBS_SS) $(EQUIV_WALL))
+
+$(BUILD)/equiv/rtl.pass: $(BUILD)/equiv/rtl.sha
+	@rm -f $@
+	$(call prove_rtl,$(BUILD)/equiv/rtl)
+	@touch $@
+
+equiv: $(BUILD)/equiv/layout.pass $(BUILD)/equiv/rtl.pass
 
 # constraints and taps of the placed design against the sign-off limits
 early:
@@ -102,7 +110,7 @@ test-units:
 	failed=0; for bench in "$$@"; do echo "== $$bench"; bash "$$bench" || failed=1; done; exit $$failed
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(TEST_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/bench
 
 test-place:
 	@test -n "$(PLACED_DEF)" || { echo "PLACED_DEF is not set: flow/layout.mk is missing"; exit 1; }
@@ -131,8 +139,8 @@ test:
 
 # The equivalence proof is the longest step. With these limits even a run in which every step hangs
 # ends within three hours.
-STEP_TIMEOUT := 900
-EQUIV_STEP_TIMEOUT := 3300
+STEP_TIMEOUT := 1100
+EQUIV_STEP_TIMEOUT := 2700
 
 # everything to GDS, then the whole sign-off run and the project's own checks; outside CI, about 36 GB
 signoff:
