@@ -55,6 +55,18 @@ for {set rows 200} {$rows <= 2000} {incr rows} {
   }
 }
 lassign $best miss rows core_bottom core_sites estimate
+
+# frozen outline
+if {[info exists frozen_rows]} {
+  puts [format "floorplan: the search gives %d rows over %d sites, the frozen outline %d over %d" \
+    $rows $core_sites $frozen_rows $frozen_core_sites]
+  set rows $frozen_rows
+  set core_sites $frozen_core_sites
+  set core_bottom [expr {(8 + (8 - $rows % 8) % 8) * $row_height}]
+  set taps [expr {$rows * (2 + $core_sites * $site_width / (2 * $tap_distance))}]
+  set used [expr {$cell_area + $macro_area + $taps * $tap_area}]
+  set estimate [expr {100.0 * $used / ($core_sites * $site_width * $rows * $row_height)}]
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set core_lx $core_margin
