@@ -556,8 +556,15 @@ layout flow sizes the core from the synthesized netlist, counting every flop
 as its scan cell, at the starting utilization of 52% and an aspect ratio of
 1.6:1 for the die. At commit 7dbf139 the cells take 9,778 um2 with scan, so
 (9,778 + 6,320) / 0.52 = 30,957 um2, and with the tap cells the flow settles
-on the core above at an estimated 52.4%. The outline follows the netlist
-until it is fixed at RTL freeze, which has not been declared.
+on the core above at an estimated 52.4%, and 52.5% once the tap cells are
+placed.
+
+RTL freeze is declared at commit 81132b0, and the outline is fixed there:
+512 rows of 0.270 um over 4,144 sites of 0.054 um, a core of 223.776 um x
+138.240 um (30,935 um2) and a die of 228.096 um x 142.560 um (32,517 um2),
+a ratio of 1.60. The layout flow's settings hold these numbers, and the
+sign-off configuration bounds ``die_area_um2`` by them. After the freeze, a
+change of the RTL needs a reason from a report, a review or a failing test.
 
 
 Floorplan

@@ -79,6 +79,11 @@ workload = "test=workload,seed=1"
 from_ns = "data_start_ns"
 to_ns = "data_end_ns"
 
+# outline fixed at RTL freeze (commit 81132b0): 228.096 x 142.560 um
+[[goal]]
+figure = "die_area_um2"
+max = 32518.0
+
 [[fault]]
 patch = "tests/faults/slow_refresh.patch"
 fails = "bench:run/test=refresh,seed=2"
