@@ -59,6 +59,9 @@ def utilization(block):
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
+        # fill cells take no part in the utilization
+        if master.getType() == "CORE_SPACER":
+            continue
         used += master.getWidth() * master.getHeight()
     return 100.0 * used / (core.dx() * core.dy())
 
@@ -78,7 +81,7 @@ def check_utilization(start_block, placed_block, settings):
            f"{start:.2f}% of the core after the scan swap (target {target}% +-{UTILIZATION_TOLERANCE})")
     placed = utilization(placed_block)
     report("placed utilization", start <= placed <= start + PLACED_GROWTH_LIMIT,
-           f"{placed:.2f}% after placement (at most {PLACED_GROWTH_LIMIT} points over the start)")
+           f"{placed:.2f}% in the layout checked (at most {PLACED_GROWTH_LIMIT} points over the start)")
 
 
 def macros_of(block, settings):
