@@ -1,0 +1,130 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup slack at SS in func mode and
+hold is the worst hold slack over SS, TT and FF, all in ps. The records beside this table give
+the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what was run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - die (um2)
+     - record
+   * - 1
+     - 744b8c4
+     - first synthesis, 82,620 cells
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - first_synthesis.rst
+   * - 2
+     - (1)
+     - placement with every lane register sliced
+     - detailed placement
+     - -35
+     - -1,825
+     - --
+     - --
+     - --
+     - 35,541
+     - (2)
+   * - 3
+     - c733189
+     - placement with only the lanes' datapath words sliced
+     - detailed placement
+     - -26.5
+     - -34.4
+     - --
+     - --
+     - --
+     - 35,541
+     - (2)
+   * - 4
+     - 37e3b24
+     - clock tree to GDS, first route
+     - detailed routing
+     - +42
+     - 0
+     - +4
+     - 0
+     - 0
+     - --
+     - first_routed.rst
+   * - 5
+     - bd4b32e
+     - SRAM clocks on the register tree, rst_n buffer kept
+     - detailed routing
+     - +43
+     - 0
+     - +3
+     - 0
+     - 0
+     - --
+     - clock_tree_srams.rst, routed_signoff_timing.rst
+   * - 6
+     - 7dbf139
+     - whole sign-off run
+     - GDS, sign-off
+     - +42.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 32,517
+     - first_whole_signoff.rst
+   * - 7
+     - 81132b0
+     - placement as CI runs it (4 threads)
+     - detailed placement
+     - -8.3
+     - -13.9
+     - --
+     - --
+     - --
+     - 32,517
+     - this table
+   * - 8
+     - 81132b0
+     - whole sign-off run
+     - GDS, sign-off
+     - +42.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 32,517
+     - final_signoff.rst
+   * - 9
+     - 181ddbd
+     - ``make signoff`` with the frozen outline
+     - GDS, sign-off, own checks
+     - +42.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 32,517
+     - final_signoff.rst
+
+(1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
+
+(2) Placement runs 2 and 3 decided the slicing rule: fixing the lanes' narrow control registers in
+bit 0 stretched their fanout across every band, so only words of 13 bits or more are sliced and
+the placer takes the rest (flow/bit_slices.tcl).
+
+Run 4 and 5 used the RTL of their commits, with about 66,900 synthesized cells; runs 6 to 8
+have 62,100. Placed timing at run 7 is within the 5% of the period (-50 ps) that placement is
+held to; the router's repair then closes it.
