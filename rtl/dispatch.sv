@@ -1,5 +1,5 @@
 module dispatch #(
-  parameter int LANES = 2,
+  parameter int LANES = 1,
   parameter int OUT_DEPTH = 9
 ) (
   input  logic             clk,

@@ -1,5 +1,5 @@
 module merge #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic [LANES-1:0] lane_valid,
   input  logic [127:0]     lane_data [LANES],
