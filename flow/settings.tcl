@@ -6,10 +6,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set core_utilization 52.0
 set die_aspect 1.6
 
-# The outline was fixed at RTL freeze (commit 81132b0): 512 rows over 4,144 sites, a die of
-# 228.096 x 142.560 um. The floorplan still prints what its row search would choose.
-set frozen_rows 512
-set frozen_core_sites 4144
 set core_margin 2.16
 set tap_distance 20.0
 
