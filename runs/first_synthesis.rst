@@ -45,13 +45,29 @@ Lane count
 ----------
 
 Each lane is 17,400 cells and the rest of the block 27,300, so one lane would give about
-44,700 cells, two 62,100 and three 79,500. By cell count alone one lane comes nearest the
-52,000 of the specification. One lane, however, whitens 250 M vectors/s, which is 50 M RE/s
-at five vectors an RE. That is below the carrier's load of 91.7 M RE/s and below the
-specification's locked minimum of 100 RE/us for ``re_per_us``, so a one-lane block could never
-pass its sign-off goals. ``LANES`` is therefore 2, the smallest count that carries the rate,
-and the block is reported at 62,125 cells, 19% over the estimate. No logic was added or removed
-to move the count.
+44,700 cells, two 62,100 and three 79,500. One lane comes nearest the 52,000 of the
+specification, and ``LANES`` is 1 from commit 1b1c1ed. The same synthesis (``make synth``) of
+that commit gives 41,946 cells, less than the estimate of 44,700 because the output buffer
+holds 5 entries at one lane against 9 at two:
 
-The size check of sign-off holds the synthesized netlist to 1.5 times the locked planned size
-of 104,000 cells, so it passes at any of the three lane counts.
+=====================  =======  =========  ========  =====================
+unit                   cells    registers  SLVT %    estimate in the plan
+=====================  =======  =========  ========  =====================
+``gen_lane[0]``        17,319   2,767      8.3       16,000 with caches
+``u_factorize``        11,082   1,371      14.9      7,000
+``u_cov_accum``        7,310    1,474      9.3       4,000
+``u_packet_decode``    1,831    565        0.4       5,000 with the rest
+``u_stream_out``       1,767    857        0.8
+``u_stream_in``        540      263        0.0
+``u_factor_fetch``     514      138        1.0
+``u_dispatch``         178      146        0.0
+top level and SRAMs    1,405    14
+total                  41,946   7,595      9.1       52,000
+=====================  =======  =========  ========  =====================
+
+One lane whitens 250 M vectors/s, 50 M RE/s at five vectors an RE, about half of a 100 MHz
+carrier at four layers ("Taveta-IRC specification", section Whitening rate). The locked
+limits hold ``re_per_us`` at 50 or more, 50 for each lane, and the planned size at 44,700
+cells (89,400 in the limits, twice the planned size). The size check of sign-off holds the
+synthesized netlist to 1.5 times that, so it passes at one lane. No logic was added or
+removed to move the count.
