@@ -34,11 +34,12 @@ include tools/tools.mk
 -include checks/checks.mk
 
 # A stamp holds the hashes of what a stage reads and is rewritten only when they change. The build
-# folder outlives the checkout, so stages follow content, not file dates.
+# folder outlives the checkout, so stages follow content, not file dates. Each writer has a temporary
+# file of its own, because the test steps run in parallel and evaluate the same stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -97,7 +98,8 @@ early:
 	$(MAKE) $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(TEST_DIR)/early
 
-# Each step runs even when an earlier one failed, and a step that cannot run counts as failed.
+# Each step runs even when an earlier one failed, and a step that cannot run counts as failed. The steps
+# run in parallel chains (scripts/run_tests.sh), each with its own log and time.
 TEST_STEPS := model units bench place check-design equiv early targets
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
@@ -125,17 +127,7 @@ test-targets:
 	$(MAKE) check-targets
 
 test:
-	@mkdir -p $(TEST_DIR); passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	  echo "=== $$step"; \
-	  limit=$(STEP_TIMEOUT); test $$step = equiv && limit=$(EQUIV_STEP_TIMEOUT); \
-	  if timeout $$limit $(MAKE) --no-print-directory test-$$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step: pass"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@MAKE="$(MAKE)" scripts/run_tests.sh $(TEST_DIR) $(STEP_TIMEOUT) $(EQUIV_STEP_TIMEOUT)
 
 # The equivalence proof is the longest step. With these limits even a run in which every step hangs
 # ends within three hours.
