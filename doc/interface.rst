@@ -216,7 +216,7 @@ and not yet taken by ``factorize``    until ``factorize`` takes one of them, and
 ``cov_accum`` writes ``g``            completed (rule 3), and no new run of ``g`` can end
                                       until ``pending(g)`` clears (rule 2)
 a fetch read and a ``factorize``      the fetch read is served first. The write waits at most
-write request the factor SRAMs in     ``LANES`` consecutive cycles
+write request the factor SRAMs in     ``LANES`` consecutive cycles, one cycle with one lane
 one cycle
 a fetch of group ``g`` and a write    order is free
 of another group
@@ -284,11 +284,12 @@ Latency and throughput
 
 A vector or column that enters while no pending bit is set and no
 configuration beat waits, with ``m_axis_tready`` held high, leaves at most
-24 cycles after its input handshake. With ``LANES`` = 2 and
-``m_axis_tready`` held high the block accepts one vector or column every 2
+24 cycles after its input handshake. With its one lane and
+``m_axis_tready`` held high the block accepts one vector or column every 4
 cycles, sustained, in any order of groups, while no ordering rule holds the
-stream. Vectors held by rules 2, 4 or 5
-are covered by the refresh bound of "Taveta-IRC specification" instead.
+stream. A build with ``LANES`` lanes accepts one every 4 / ``LANES``
+cycles. Vectors held by rules 2, 4 or 5 are covered by the refresh bound of
+"Taveta-IRC specification" instead.
 
 
 Reset

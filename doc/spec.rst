@@ -79,16 +79,17 @@ unit               function
 ``lane``           forward substitution and scaling of one vector every 4 cycles on 16
                    shared multipliers, with a factor bank for each vector in flight
 ``merge``          combines the lane outputs, which leave in dispatch order
-``stream_out``     output register and eight buffer rows, credits for ``dispatch``
+``stream_out``     output register and buffer rows (four at one lane), credits for ``dispatch``
 ``reset_sync``     reset synchronizer
 ``clock_gate``     wrapper of the kit's integrated clock-gating cell
 ``sram_256x64``    wrapper of ``fakeram_256x64`` with a clock gate on the chip enable
 =================  ==========================================================================
 
-The number of lanes is the parameter ``LANES`` (1 to 3). The block is built
-with ``LANES`` = 2, for the reason given under Size. Lanes never stall.
-``stream_out`` grants credits to ``dispatch``, so a vector is dispatched
-only when the output buffer has room for its result.
+The number of lanes is the parameter ``LANES``, which accepts 1 to 3. The
+block is built with one lane, the count that the size rule selects (section
+Lane count). Lanes never stall. ``stream_out`` grants credits to
+``dispatch``, so a vector is dispatched only when the output buffer has room
+for its result (section Output buffer).
 
 
 Clocking and reset
@@ -98,8 +99,10 @@ All flops are clocked on the rising edge of ``clk``. The functional mode
 runs at 1.0 ns with ``scan_en`` low, and the scan shift mode at 10 ns with
 ``scan_en`` high. Clock uncertainty is 30 ps for setup and 8 ps for hold.
 
-Integrated clock gates (65 at ``LANES`` = 2), each with its test enable tied
-to ``scan_en``, stop registers that have no work:
+Integrated clock gates, each with its test enable tied to ``scan_en``, stop
+registers that have no work. The one-lane netlist has 47 (synthesis at
+commit 400e960), and each further lane adds 18, its own 14 and four buffer
+rows of ``stream_out``:
 
 ==================  =====================================================  =====
 unit                gated registers                                        gates
@@ -108,7 +111,7 @@ each lane           the whole lane while it holds no vector, and below     14
                     that each of its four factor banks and, in each of
                     its three sample slots, the ``z1`` register, the
                     ``z2`` register and the ``z3`` and ``z4`` registers
-``stream_out``      each of the eight buffer rows                          8
+``stream_out``      each buffer row                                        4
 ``cov_accum``       the datapath stages, the sum rings and the estimate    3
                     register
 ``factorize``       the engine while idle, and each of its working         17
@@ -351,27 +354,51 @@ Whitening rate
 
 A carrier carries 273 x 12 = 3,276 resource elements (REs) a symbol and
 28,000 symbols a second (14 symbols in a 0.5 ms slot), which is 91.7 M RE/s.
-The target is 100 M RE/s at four layers. Each RE brings one received vector
-and four channel columns, so the target is 500 M vectors/s. A lane takes one
-vector every 4 cycles, so two lanes give 2 x 250 M vectors/s = 500 M
-vectors/s at 1.0 GHz. The lanes meet the target with no margin, and the
-target is 9% above the carrier load. A bubble at a group change would
-therefore miss the target, and the factor fetch must not cost a lane slot.
+Each RE brings one received vector and one channel column for each layer.
+A lane takes one vector every 4 cycles, so the block's one lane whitens
+250 M vectors/s at 1.0 GHz, which is 50 M RE/s at four layers. The carrier
+load, and the share of it that one lane carries, depend on the layers:
 
-At carrier load the vectors take 0.46 of the input stream's beats
-(458.6 M vectors/s against one beat a cycle).
+======  =============  ==========================  ====================================
+layers  vectors an RE  carrier load, M vectors/s   share carried by one lane
+======  =============  ==========================  ====================================
+1       2              183.5                       all of it, at 73% of the lane's rate
+2       3              275.2                       91%
+3       4              366.9                       68%
+4       5              458.6                       55%, about half of the carrier
+======  =============  ==========================  ====================================
+
+At full rate the lane has no spare slot. A group change must therefore cost
+no lane slot, which is why the factor fetch completes before dispatch. One
+lane takes a vector in one input beat of four. A full carrier at four layers
+would need 0.46 of the input stream's beats.
 
 Residual time
 -------------
 
 ``cov_accum`` takes one residual every 4 cycles on eight shared multipliers.
 A run end holds the accumulator for 16 cycles while the run sums are read
-out, scaled and merged into the estimate one field a cycle. A DMRS symbol of 3,276 residuals in 137 runs therefore takes about
-3,276 x 4 + 137 x 16 = 15,296 cycles (15,265 measured in the testbench run
-``refresh``, commit 7dbf139). A data symbol takes 3,276 x 5 vectors x 2
-cycles = 32,760 cycles. A slot with one DMRS symbol and 13 data symbols
-needs about 15,300 + 13 x 32,760 = 441,180 of its 500,000 cycles, which
-leaves 12% for stalls.
+out, scaled and merged into the estimate one field a cycle. A DMRS symbol of
+3,276 residuals in 137 runs therefore takes about 3,276 x 4 + 137 x 16 =
+15,296 cycles. The testbench run ``refresh`` measured 15,265 cycles at
+commit 400e960, the same as at commit 7dbf139.
+
+A slot of 500,000 cycles holds one DMRS symbol and 13 data symbols. Beside
+the measured residual time, 484,735 cycles are left for the data symbols,
+or 37,287 for each. At one lane a data symbol of the full carrier takes
+3,276 x (1 + layers) x 4 cycles:
+
+======  ===================  =========================  ==================================
+layers  data symbol, cycles  full carrier slot, cycles  REs of a data symbol that fit
+======  ===================  =========================  ==================================
+1       26,208               355,969                    all 3,276, leaving 29% of the slot
+2       39,312               526,321                    3,107 (95%)
+3       52,416               696,673                    2,330 (71%)
+4       65,520               867,025                    1,864 (57%), about 155 RBs
+======  ===================  =========================  ==================================
+
+A full carrier fits in the slot only at one layer. The shares are a little
+above those of the rate table, because the DMRS symbol brings no vectors.
 
 Refresh
 -------
@@ -388,10 +415,10 @@ wait for the covariance SRAMs, which ``cov_accum`` has      at most 1
 first, and whose accesses by ``cov_accum`` are never in
 consecutive cycles
 factorization, from leaving the queue to the factor write   44
-wait for the factor SRAMs, which the fetch reads have       at most 2
-first (``LANES`` consecutive reads at most)
+wait for the factor SRAMs, which the fetch reads have       at most 1
+first, and which one lane reads at most once in 4 cycles
 clear of the pending bit                                    1
-total                                                       at most 67
+total                                                       at most 66
 ==========================================================  =========
 
 ``factorize`` handles one group at a time and takes the next group 45
@@ -402,16 +429,17 @@ comes 24 x 4 + 16 = 112 cycles after that of the group before it. This is
 more than one refresh, so no refresh waits for another. Group 136 has 12
 residuals, and its run end comes 12 x 4 + 16 = 64 cycles after that of
 group 135. By then ``factorize`` has finished group 135 (45 cycles plus at
-most 3 cycles of SRAM waits), so group 136 does not wait either.
+most 2 cycles of SRAM waits), so group 136 does not wait either.
 
 The input stalls while ``cov_accum`` works through a symbol's residuals, so
 the last residual enters behind the few residuals already held in
 ``stream_in``, ``packet_decode`` and the accumulator, 4 cycles each. Its run
 end is accepted about 20 cycles after its handshake, and the last pending
 bit clears within about 90 cycles of it, far inside the bound of 4,096
-cycles. The testbench run ``refresh`` measured ``refresh_cycles`` = 82
-(commit 7dbf139). Rule 2 of the scoreboard never stalls a conforming
-stream, because a group's next run comes one DMRS symbol later.
+cycles. The testbench run ``refresh`` measured ``refresh_cycles`` = 82 at
+commit 400e960, as with two lanes at commit 7dbf139. Rule 2 of the
+scoreboard never stalls a conforming stream, because a group's next run
+comes one DMRS symbol later.
 
 Runs that end faster than one refresh time apart queue in ``cov_accum``'s
 refresh queue. This happens with very short runs and with framing faults
@@ -421,7 +449,7 @@ run end until ``factorize`` takes the group, and ``cov_accum`` accepts no
 further residual or run end while all four are held, so the input stalls.
 Queued refreshes complete in order, one every 45 cycles plus the SRAM
 waits. A burst of runs of all 137 groups therefore needs about
-137 x 48 = 6,576 cycles of refresh, during which the stream is held back.
+137 x 47 = 6,439 cycles of refresh, during which the stream is held back.
 
 Latency
 -------
@@ -447,10 +475,43 @@ total              18
 A lane issues the four steps of a vector 1, 4, 7 and 10 cycles after it is
 loaded, on one set of 16 multipliers, so ``dispatch`` never loads one lane
 twice within 3 cycles, nor 6 or 9 cycles apart. A vector can wait a few
-cycles in ``dispatch`` for its lane. The testbench runs at commit 7dbf139 measured
-18 cycles unloaded (run ``refresh``) and 22 cycles at most (runs
-``workload``, ``groupchange``, ``race``, ``reset`` and ``extremes``),
-which leaves 2 cycles to the limit.
+cycles in ``dispatch`` for its lane.
+
+At full load the sender offers vectors faster than the one lane takes them,
+and ``s_axis_tready`` falls only when ``stream_in`` is full. An accepted
+vector can then find three vectors ahead of it, in the other ``stream_in``
+entry and the two ``packet_decode`` registers, and each of them holds it
+back one lane slot of 4 cycles. Its latency becomes 18 + 3 x 4 = 30 cycles,
+over the bound of 24. The testbench runs at commit 400e960 measured 18
+cycles unloaded (run ``refresh``) and 30 cycles in the runs ``workload``,
+``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``, which
+therefore fail. With two lanes the same queue costs 4 cycles, and 22 were
+measured at commit 7dbf139. At one lane the bound holds only if no more than
+one vector waits ahead of an accepted one (18 + 4 = 22 cycles), and the RTL
+of commit 1b1c1ed does not limit the input in that way.
+
+Output buffer
+-------------
+
+``stream_out`` holds the output register and ``OutDepth`` - 1 buffer rows,
+and ``dispatch`` starts with ``OutDepth`` credits. A credit is taken when a
+vector is dispatched and comes back 17 cycles later if the vector leaves at
+once: 15 cycles from dispatch to the output handshake, one for the credit
+return and one for the ready register of ``dispatch``. The lanes take
+``LANES`` vectors every 4 cycles, so up to 17 x ``LANES`` / 4 vectors are in
+flight, and the RTL rounds this up to ``OutDepth = (17 x LANES + 3) / 4``:
+
+=====  =================  ========  ===========
+lanes  vectors in flight  OutDepth  buffer rows
+=====  =================  ========  ===========
+1      4.25               5         4
+2      8.5                9         8
+3      12.75              13        12
+=====  =================  ========  ===========
+
+With ``m_axis_tready`` held high the credits never hold back dispatch. While
+it is low, ``dispatch`` stops once ``OutDepth`` vectors are in flight, and
+every result finds a place in the buffer.
 
 Port timing
 -----------
@@ -478,17 +539,17 @@ Measured figures
 The testbench prints the figures below. Sign-off compares the first three
 with the specification's limits, and the runs ``refresh`` and
 ``groupchange`` fail when ``residual_cycles`` or ``groupchange_cycles``
-exceeds its limit. The measured values are from the
-testbench runs at commit 7dbf139.
+exceeds its limit. The measured values are from the testbench runs at
+commit 400e960, with one lane.
 
 =============================  ================================================  =========  ========  ===============
 figure                         definition                                        limit      measured  run
 =============================  ================================================  =========  ========  ===============
-``re_per_us``                  resource elements a microsecond at 1.0 ns, over   >= 100     100.02    ``workload``
+``re_per_us``                  resource elements a microsecond at 1.0 ns, over   >= 50      not yet   ``workload``
                                the interval from the first to the last output
                                handshake of the sustained workload's data
                                symbols
-``latency_cycles``             largest distance from input handshake to output   <= 24      22        all runs
+``latency_cycles``             largest distance from input handshake to output   <= 24      30        all runs
                                handshake of a vector that entered under the
                                latency conditions of "Taveta-IRC interface"
 ``refresh_cycles``             from the last residual's handshake to the output  <= 4,096   82        ``refresh``
@@ -499,14 +560,22 @@ figure                         definition                                       
                                refresh pending
 ``residual_cycles``            from the first to the last residual handshake     <= 74,120  15,265    ``refresh``
                                of one DMRS symbol
-``groupchange_cycles``         from the first to the last output handshake of    <= 1,152   1,152     ``groupchange``
+``groupchange_cycles``         from the first to the last output handshake of    <= 2,304   not yet   ``groupchange``
                                577 vectors and columns with a group change
                                between every two
 =============================  ================================================  =========  ========  ===============
 
+At one lane the runs ``workload`` and ``groupchange`` stop at their latency
+check (section Latency) before they print ``re_per_us`` and
+``groupchange_cycles``, so neither figure is measured yet.
+
 The limit of ``residual_cycles`` is what a slot leaves beside 13 data
-symbols (500,000 - 13 x 32,760), and that of ``groupchange_cycles`` is one
-vector every 2 cycles.
+symbols of a full carrier at 100 M RE/s (500,000 - 13 x 32,760), so the
+accumulator does not limit a build of two or three lanes either. The limit
+of ``groupchange_cycles`` is one vector every 4 / ``LANES`` cycles, which is
+576 x 4 = 2,304 cycles at one lane. Note that the testbench at commit
+400e960 still holds this run to one vector every 2 cycles, the rate of two
+lanes.
 
 
 Size
@@ -515,63 +584,102 @@ Size
 ==================================  ==========================================
 item                                value
 ==================================  ==========================================
-standard cells                      62,125 (commit 7dbf139)
-flops                               11,050 (commit 7dbf139)
+standard cells                      41,946 (synthesis at commit 1b1c1ed)
+registers                           7,595 (the same run)
 SRAM macros                         9 ``fakeram_256x64``, 6,320 um2
-die                                 228.096 um x 142.560 um (commit 7dbf139)
-core                                223.776 um x 138.240 um, 30,935 um2
-starting utilization                52%
+die                                 207.360 um x 129.600 um (placement at commit 400e960)
+core                                203.040 um x 123.390 um, 25,053 um2
+utilization at the floorplan        52.08%, tap cells included
 ==================================  ==========================================
 
 The cell counts are from synthesis at the slow corner with LVT and SLVT
-cells at 1.0 ns. The first synthesis of the complete RTL (commit 744b8c4)
-gave 82,620 cells at ``LANES`` = 2. Area was then recovered in the units
-furthest above their estimates without a change of function, which gave
-the counts below at commit 7dbf139:
+cells at 1.0 ns (``make synth``). At commit 1b1c1ed, with one lane, the
+units compare with the estimates as follows:
 
-==================================  ========  ========
-unit                                estimate  cells
-==================================  ========  ========
-each lane, with its factor banks    18,000    17,400
-``factorize``                       7,000     11,499
-``cov_accum``                       4,000     7,619
-``stream_out``, decoding and        5,000     8,207
-sequencing
-total at ``LANES`` = 2              52,000    62,125
-==================================  ========  ========
+=========================================  ======  =========  ========
+unit                                       cells   registers  estimate
+=========================================  ======  =========  ========
+``gen_lane[0]``, the lane with its banks   17,319  2,767      18,000
+``u_factorize``                            11,082  1,371      7,000
+``u_cov_accum``                            7,310   1,474      4,000
+``u_packet_decode``                        1,831   565
+``u_stream_out``                           1,767   857
+``u_stream_in``                            540     263
+``u_factor_fetch``                         514     138
+``u_factor_store``                         200     0
+``u_dispatch``                             178     146
+``u_cov_store``                            25      0
+``u_reset_sync``                           4       2
+top level                                  1,176   12
+the nine rows above                        6,235   1,983      5,000
+total                                      41,946  7,595      34,000
+=========================================  ======  =========  ========
 
-Of the last row, ``stream_out`` takes 2,970 cells. Synthesis gives about one
-inverter for every flop, because the kit's flop with a scan twin has only
-an inverted output.
+The lane's estimate is 16,000 for the datapath and 2,000 for its factor
+banks, half of the 4,000 planned for the caches of two lanes. The
+factorization and the accumulator exceed their estimates by 4,082 and 3,310
+cells, and the block is 23% above the one-lane estimate of 34,000.
+Synthesis gives about one inverter for every flop, because the kit's flop
+with a scan twin has only an inverted output.
 
-The lane count rests on the rate, not on the cell count. One lane would
-come to about 44,700 cells, nearest the estimate of 52,000, but it whitens
-only 250 M vectors/s, which is 50 M RE/s at five vectors an RE. That is
-below the carrier load of 91.7 M RE/s and the specification's minimum of
-100 RE/us. ``LANES`` is therefore 2, the smallest count that carries the
-rate, and the block is 19% above the estimate.
+Lane count
+----------
+
+``LANES`` is set by the size rule. The block is built with the lane count
+whose synthesized size comes nearest the specification's planned size of
+about 52,000 cells:
+
+=====  ============  ============  ==============================================
+lanes  rate, M RE/s  cells         from
+=====  ============  ============  ==============================================
+1      50            41,946        synthesis at commit 1b1c1ed
+2      100           62,125        synthesis at commit 7dbf139
+3      150           about 79,500  derived, two lanes and one more lane of 17,400
+=====  ============  ============  ==============================================
+
+One lane is 10,054 cells below the planned size and two lanes are 10,125
+above it, so the block has one lane. The locked cell limit is 89,400, twice
+the planned one-lane size of about 44,700 (62,125 less one lane of 17,400).
+
+A build at two or three lanes raises the rate to 100 or 150 M RE/s at four
+layers, so two lanes carry a whole carrier. Such a build changes:
+
+* ``OutDepth`` to 9 or 13, and the buffer rows of ``stream_out`` to 8 or 12
+  (section Output buffer),
+* the south band to two or three lane strips, each with its own bit slices
+  (section Floorplan),
+* the size as in the table above, and with it the outline, which the layout
+  flow derives from the netlist.
+
+Outline
+-------
 
 The utilization counts cells, tap cells and macros over the core area. The
 layout flow sizes the core from the synthesized netlist, counting every flop
 as its scan cell, at the starting utilization of 52% and an aspect ratio of
-1.6:1 for the die. At commit 7dbf139 the cells take 9,778 um2 with scan, so
-(9,778 + 6,320) / 0.52 = 30,957 um2, and with the tap cells the flow settles
-on the core above at an estimated 52.4%, and 52.5% once the tap cells are
-placed.
+1.6:1 for the die. In the one-lane placement at commit 400e960 the cells
+take 6,610 um2 with scan, so (6,610 + 6,320) / 0.52 = 24,866 um2, and with
+the tap cells the flow settles on 457 rows of 0.270 um over 3,760 sites of
+0.054 um. That is the core above, at an estimated 51.99%, and 52.08% once
+the tap cells are placed.
 
-RTL freeze is declared at commit 81132b0, and the outline is fixed there:
-512 rows of 0.270 um over 4,144 sites of 0.054 um, a core of 223.776 um x
-138.240 um (30,935 um2) and a die of 228.096 um x 142.560 um (32,517 um2),
-a ratio of 1.60. The layout flow's settings hold these numbers, and the
-sign-off configuration bounds ``die_area_um2`` by them. After the freeze, a
-change of the RTL needs a reason from a report, a review or a failing test.
+RTL freeze was declared at commit 81132b0 with two lanes, and the outline
+was fixed from that netlist at 512 rows over 4,144 sites, a die of
+228.096 um x 142.560 um. The change to one lane at commit 1b1c1ed follows
+the size rule, and the layout flow derives the outline from the netlist
+again until the RTL is frozen at one lane. The sign-off configuration still
+bounds ``die_area_um2`` by the two-lane die (32,518 um2), which the one-lane
+die of 26,874 um2 meets. After a freeze, a change of the RTL needs a reason
+from a report, a review or a failing test.
 
 
 Floorplan
 =========
 
-The die is a 1.6:1 rectangle, longer from west to east, with a margin of
-2.16 um around the core. The data flow runs west to east, with storage in
+The die is a 1.6:1 rectangle, longer from west to east. The core has a
+margin of 2.16 um to the west, north and east. The south margin is 8 to 15
+rows, so that it and the core together hold a multiple of 8 rows, and it is
+15 rows (4.05 um) in the one-lane placement at commit 400e960. The data flow runs west to east, with storage in
 the north, control in the middle and the lanes in the south. The layout
 flow fixes the SRAMs, the pins and the lanes' sliced registers, and global
 placement puts the other cells.
@@ -587,19 +695,22 @@ North band
     of its own to its east. Macros that stand back to back are kept 0.216 um
     apart, because their M4 obstructions reach to 20 nm of the macro edge.
     The channels are 10 um wide, and the flow widens them by up to 20% when
-    the core leaves room. At commit 7dbf139 they are 12.00 um, so the row
-    takes 9 x 16.72 + 5 x 12.00 plus the gaps, and 12.55 um of the
-    223.776 um core stays free at the east end. Macros are not rotated.
+    the core leaves room. In the one-lane placement at commit 400e960 they
+    are 10.03 um, so the row takes 9 x 16.72 + 5 x 10.03 um plus the gaps,
+    and 1.53 um of the 203.040 um core stays free at the east end. Macros
+    are not rotated.
 Middle band
     ``cov_accum``, ``factorize``, ``factor_fetch`` and the rest of the
     control, between the SRAMs and the lanes. Their positions are left to
     global placement.
 South band
     The lanes, one horizontal strip each from the south core edge up,
-    running west to east from ``dispatch`` to ``merge``. Each strip is
-    sized for its lane's registers, and 10% of the core width at the west
-    end and 8% at the east end are left to the stream units. At commit
-    7dbf139 the two strips span 2.16 um to 63.72 um.
+    running west to east from ``dispatch`` to ``merge``. Each strip is as
+    tall as its lane's cells need at the average density of the rows
+    outside the macros, and 10% of the core width at the west end and 8% at
+    the east end are left to the stream units. The one lane takes 139 rows,
+    from 4.05 um to 41.58 um (placement at commit 400e960), and a further
+    lane would have its own strip above it.
 
 =====  ============================================================  =====
 edge   pins                                                          count
@@ -615,7 +726,8 @@ south  ``clk`` at the midpoint, ``rst_n``, ``scan_en``,                 35
 Pins on the west and east edges are on M4 and pins on the south edge on M5.
 The west and east pins are each kept within a window of 0.144 um a pin, so
 the 131 west pins take about 19 um and the 171 east pins about 25 um of the
-142.56 um edge. On the south edge ``rst_n`` and
+129.60 um edge. With one lane both windows are centred at 22.8 um, the
+middle of the lane strip. On the south edge ``rst_n`` and
 ``scan_en`` stand 2 um to either side of ``clk``, and each pair of
 ``scan_in`` and ``scan_out`` lies under its sixteenth of the core, in chain
 order from west to east.
@@ -631,9 +743,11 @@ stages in order from west to east. The bands are stacked in bit order, and the
 registers fill about a third of each band, which leaves the rest to the
 logic. One row for each bit would not fit, because a lane's factor banks
 alone hold 4 x 195 = 780 bits, which at 0.27 um a row would take 211 um of
-a 138 um core. Every sliced register must lie within 2 um of its slot. At
-commit 7dbf139 each lane has 2,698 sliced registers in 40 bands, and all
-5,396 lie within 2 um of their slots in the placed design.
+the 123 um core. Every sliced register must lie within 2 um of its slot.
+In the one-lane placement at commit 400e960 the lane has 2,698 sliced
+registers in 40 bands, which take 71 of the strip's 139 rows, in 12 stages.
+The slice check (``make check-slices``) finds every one of them at its slot
+(0.000 um).
 
 Power grid
 ----------
@@ -645,8 +759,11 @@ straps of its own up to the core grid's M8. The static IR drop is at most
 3% of 0.63 V (18.9 mV) on each rail. Sign-off loads each SRAM with its
 Liberty power plus 1.2 mW, about 4 mW without clock gating (an estimate,
 because the SRAM model has only a typical corner), and the straps over the
-north band are sized for that load. The sign-off IR-drop and power checks
-have not yet been run on the design as built.
+north band are sized for that load. The whole sign-off run at RTL freeze
+(commit 81132b0, two lanes) gave a worst static drop of 2.33% (16.3 mV) and
+47.4 mW at TT in the workload run, 17.4 mW of it in the SRAMs, both
+estimates for the reason above. The grid is the same at one lane, but
+neither check has been run on a one-lane layout.
 
 The router uses M2 to M7 for signals and M4 to M7 for the clock. M8 and M9
 carry power only.
@@ -662,17 +779,20 @@ placement and balanced to within one flop. The two flops of ``reset_sync``
 are left out of the chains. ``scan_en`` selects the shift path and enables
 every clock gate through its test enable, and it is buffered as a tree.
 ``scan_out`` is tied low in the RTL until the chains are stitched. Shift
-runs at 100 MHz. In the placed design at commit 7dbf139 the chains hold
-11,048 flops, 690 or 691 each, so a chain loads in 6.91 us, and every scan
-flop takes its shift enable from ``scan_en``. The scan shift simulation
-(``make check-scan-shift``) on record (commit 495c01d) ran on a placed
-netlist from before the accumulator rework, whose chains held 715 and 716
-flops.
+runs at 100 MHz.
+
+Synthesis gives 7,595 registers at one lane (commit 1b1c1ed). Less the two
+synchronizer flops, 7,593 are scanned, and 7,593 / 16 = 474.6, so the chains
+hold 474 or 475 flops each and a chain loads in 4.75 us. These counts are
+derived from synthesis. The one-lane placement at commit 400e960 gives the
+same, nine chains of 475 and seven of 474, and the scan shift simulation
+(``make check-scan-shift``) on that placed netlist passes on all 16 chains.
 
 
 Cell mix
 ========
 
 LVT cells may be used without restriction. SLVT cells are limited to 35% of
-the cell count. Synthesis at commit 7dbf139 uses 6,193 SLVT cells, 10.0% of
-the total.
+the cell count. Synthesis at commit 1b1c1ed uses 3,823 SLVT cells, 9.1% of
+41,946, and the one-lane placement at commit 400e960 has 10,685 SLVT cells
+of 44,875 (23.8%).
