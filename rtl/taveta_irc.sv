@@ -85,8 +85,13 @@ module taveta_irc #(
   logic [31:0]  vec_tag;
   logic         vec_last;
   logic [7:0]   vec_group;
+  logic         vector_sent;
 
-  stream_in u_stream_in (
+  assign vector_sent = vec_valid & vec_ready;
+
+  stream_in #(
+    .LANES(LANES)
+  ) u_stream_in (
     .clk(clk),
     .rst(rst_stream_in),
     .hold(rst_early),
@@ -97,7 +102,8 @@ module taveta_irc #(
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_data(beat_data),
-    .beat_last(beat_last)
+    .beat_last(beat_last),
+    .vector_sent(vector_sent)
   );
 
   packet_decode u_packet_decode (

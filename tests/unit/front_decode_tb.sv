@@ -43,7 +43,8 @@ module front_decode_tb;
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_data(beat_data),
-    .beat_last(beat_last)
+    .beat_last(beat_last),
+    .vector_sent(vec_valid && vec_ready)
   );
 
   packet_decode dut (

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit benches of the back end (lane, fetch, dispatch, merge, output) in Verilator.
-# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path (path runs with 2, 1 and 3 lanes)
+# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path admit (path and admit run with 2, 1 and 3 lanes)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -18,7 +18,7 @@ fi
 mkdir -p "$out"
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(lane path)
+  benches=(lane path admit)
 fi
 
 verilate() {
@@ -55,6 +55,17 @@ for bench in "${benches[@]}"; do
           "$out/back_path_tb/Vback_path_tb" +cases="$out/path" +mode=$mode | tee "$log" || status=1
           grep -q "vectors pass" "$log" || status=1
         done
+      done
+      ;;
+    admit)
+      for lanes in 2 1 3; do
+        verilate back_admit_tb -GLanes=$lanes "$root/tests/unit/back_admit_tb.sv" "$root/rtl/stream_in.sv" \
+          "$root/rtl/packet_decode.sv" "$root/rtl/factor_fetch.sv" "$root/rtl/dispatch.sv" "$root/rtl/lane.sv" \
+          "$root/rtl/merge.sv" "$root/rtl/stream_out.sv" "$root/rtl/clock_gate.sv" "$root/tb/ICGx2_ASAP7_75t_L.sv" \
+          "$cell_models" || { status=1; continue; }
+        log="$out/admit_$lanes.log"
+        "$out/back_admit_tb/Vback_admit_tb" | tee "$log" || status=1
+        grep -q "vectors pass" "$log" || status=1
       done
       ;;
     *)
