@@ -40,7 +40,9 @@ ready are high. ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` stay
 stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, and
 ``m_axis_tvalid`` is withdrawn without a transfer only by a reset.
 ``s_axis_tready`` can be low in any cycle. The input stream is expected to
-follow the same rules.
+follow the same rules. Besides reset and a full input buffer,
+``s_axis_tready`` is held low so that vectors and columns are accepted no
+faster than the lanes take them, as given under Latency and throughput.
 
 
 Input beat
@@ -235,7 +237,8 @@ one cycle                             one access, and read data is used only in 
                                       after a read with chip enable high and write enable low
 ``m_axis_tready`` low                 lanes never stall. ``dispatch`` stops when the output
                                       buffer has no credit, and ``s_axis_tready`` falls when
-                                      ``stream_in`` is full. No beat is lost or reordered
+                                      ``LANES`` + 1 vectors wait for dispatch or ``stream_in``
+                                      is full. No beat is lost or reordered
 ====================================  =========================================================
 
 
@@ -284,12 +287,31 @@ Latency and throughput
 
 A vector or column that enters while no pending bit is set and no
 configuration beat waits, with ``m_axis_tready`` held high, leaves at most
-24 cycles after its input handshake. With its one lane and
-``m_axis_tready`` held high the block accepts one vector or column every 4
-cycles, sustained, in any order of groups, while no ordering rule holds the
-stream. A build with ``LANES`` lanes accepts one every 4 / ``LANES``
-cycles. Vectors held by rules 2, 4 or 5 are covered by the refresh bound of
-"Taveta-IRC specification" instead.
+24 cycles after its input handshake, at any input load. With its one lane
+and ``m_axis_tready`` held high the block accepts one vector or column
+every 4 cycles, sustained, in any order of groups, while no ordering rule
+holds the stream. A build with ``LANES`` lanes accepts one every
+4 / ``LANES`` cycles. Vectors held by rules 2, 4 or 5 are covered by the
+refresh bound of "Taveta-IRC specification" instead.
+
+To keep the latency bound at full load, the input admits vectors only as
+fast as the lanes take them. A vector or column counts as waiting from its
+input handshake until ``dispatch`` sends it to a lane. ``s_axis_tready`` is
+low in every cycle that starts with ``LANES`` + 1 vectors waiting, where
+the beat accepted at the clock edge that starts the cycle counts as a
+vector whatever its kind, because the kind is decoded only after the
+handshake. A sender therefore sees the following:
+
+* Vectors offered back to back at one lane are accepted on two consecutive
+  edges and then one every 4 cycles, each in the cycle after a vector ahead
+  is dispatched. They leave at most 22 cycles after their handshakes.
+* A residual, configuration or discarded beat accepted while ``LANES``
+  vectors wait closes the input for the next cycle. While fewer vectors
+  wait, such beats are accepted one a cycle.
+* While a vector is held by rule 4, or waits behind a configuration beat
+  held by rule 5, the input closes as soon as ``LANES`` + 1 vectors wait,
+  before ``stream_in`` is full. The stream is in order, so this delays no
+  beat further.
 
 
 Reset

@@ -62,7 +62,8 @@ Units
 =================  ==========================================================================
 unit               function
 =================  ==========================================================================
-``stream_in``      registered two-entry skid buffer, ``s_axis_tready`` from a flop
+``stream_in``      registered two-entry skid buffer, ``s_axis_tready`` from a flop, at
+                   most ``LANES`` + 1 vectors admitted ahead of ``dispatch``
 ``packet_decode``  kind and range decode, configuration registers, run detection,
                    scoreboard of pending bits, stalls
 ``cov_accum``      outer product of one residual every 4 cycles on eight shared
@@ -472,23 +473,61 @@ lane               13      three substitution steps and the scaling step,
 total              18
 =================  ======  ==============================================
 
-A lane issues the four steps of a vector 1, 4, 7 and 10 cycles after it is
-loaded, on one set of 16 multipliers, so ``dispatch`` never loads one lane
-twice within 3 cycles, nor 6 or 9 cycles apart. A vector can wait a few
-cycles in ``dispatch`` for its lane.
+Vectors that arrive faster than the lanes take them queue ahead of
+``dispatch``, and each vector ahead of a vector delays it by up to one lane
+slot. ``stream_in`` therefore bounds the queue. It accepts a beat only
+while fewer than ``LANES`` + 1 vectors wait between the input and
+``dispatch``, in its two entries, the decode register and the vector
+register. The kind of a beat is decoded from its entry in the cycle after
+its handshake, so ``s_axis_tready`` for the next cycle counts the beat taken
+in this cycle as a vector. A vector taken in cycle ``a`` thus finds at most
+``LANES`` vectors ahead of it, and without them it would be dispatched in
+cycle ``a`` + 3.
 
-At full load the sender offers vectors faster than the one lane takes them,
-and ``s_axis_tready`` falls only when ``stream_in`` is full. An accepted
-vector can then find three vectors ahead of it, in the other ``stream_in``
-entry and the two ``packet_decode`` registers, and each of them holds it
-back one lane slot of 4 cycles. Its latency becomes 18 + 3 x 4 = 30 cycles,
-over the bound of 24. The testbench runs at commit 400e960 measured 18
-cycles unloaded (run ``refresh``) and 30 cycles in the runs ``workload``,
-``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``, which
-therefore fail. With two lanes the same queue costs 4 cycles, and 22 were
-measured at commit 7dbf139. At one lane the bound holds only if no more than
-one vector waits ahead of an accepted one (18 + 4 = 22 cycles), and the RTL
-of commit 1b1c1ed does not limit the input in that way.
+A lane issues the four steps of a vector 1, 4, 7 and 10 cycles after it is
+loaded, on one set of 16 multipliers. ``dispatch`` therefore loads a lane
+4, 5, 7, 8 or 10 or more cycles after its previous load, and never 6 or 9
+cycles after the load before that. A vector is loaded at most 2 cycles
+after the cycle in which it could first be dispatched, or at most 5 cycles
+after the previous load of its lane, whichever is later.
+
+At one lane a vector taken in cycle ``a`` has at most one vector ``U``
+ahead of it, and the load before ``U`` took place by cycle ``a`` - 1. ``U``
+was taken by cycle ``a`` - 1, so it is loaded by cycle ``a`` + 4, and the
+vector by cycle ``a`` + 9. The largest wait is 6 cycles and the latency
+bound is 18 + 6 = 24 cycles. Vectors offered back to back are taken one in
+the cycle after each load and wait 4 cycles each (22 cycles in all). The
+vector ahead fills the lane slot in between, so the lane is still loaded
+every 4 cycles.
+
+``dispatch`` loads the lanes in turn, so at two and three lanes the lane of
+a vector last took the oldest of the ``LANES`` vectors ahead of it, and the
+argument above gives the same wait of 6 cycles. It assumes that the
+vectors in between, which go to the other lanes, leave the vector register
+before that lane's slot. This is not derived here and rests on the
+simulation below. The limit still keeps every lane fed: a vector taken in
+the cycle after a load can be dispatched 4 cycles after that load, and the
+``LANES`` vectors still ahead fill the slots until then.
+
+=====  =============  ===========  =======  ================  ================  ==============
+LANES  vectors ahead  wait,        latency  largest latency,  largest latency,  first to last
+       at most        derived      bound    mixed traffic     back to back      of 600 outputs
+=====  =============  ===========  =======  ================  ================  ==============
+1      1              6            24       24                22                2,396 cycles
+2      2              6            24       23                21                1,197 cycles
+3      3              6            24       23                20                798 cycles
+=====  =============  ===========  =======  ================  ================  ==============
+
+The measured figures are from the unit testbench ``back_admit_tb``
+(``tests/unit/run_back.sh admit``) at commit 55d2c12. It drives the path
+from ``stream_in`` to ``stream_out`` with ``m_axis_tready`` high, first
+with 600 vectors back to back and a group change on every one, whose
+outputs come one every 4 / ``LANES`` cycles, then with 3,000 vectors mixed
+with discarded and configuration beats, with and without gaps in the
+input. The top-level testbench at one lane measured 18 cycles unloaded
+(run ``refresh``) and 22 cycles at most (runs ``workload``,
+``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``) at
+commit 55d2c12.
 
 Output buffer
 -------------
