@@ -7,7 +7,7 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR17 concern later changes to the architecture and are kept in the
+DR13 to DR18 concern later changes to the architecture and are kept in the
 same form.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
@@ -252,3 +252,26 @@ case, run or check that is not yet written or not yet run.
        the first edge that the interface allows. Every run checks the same
        at its first reset. The four-state reset simulation
        (``make check-reset-x``) passes on the RTL.
+   * - DR18
+     - At one lane, vectors offered back to back fill the two input
+       entries, the decode register and the vector register, and
+       ``s_axis_tready`` falls only when the input entries are full. An
+       accepted vector finds three vectors ahead of it, each holding it
+       back one lane slot of 4 cycles, so its latency is 18 + 12 = 30
+       cycles against the limit of 24.
+     - high
+     - ``stream_in`` accepts a beat only while fewer than ``LANES`` + 1
+       vectors wait between the input and dispatch, and counts the beat
+       taken in the current cycle as a vector until its entry is decoded.
+       The largest wait becomes 6 cycles at one lane, which gives the
+       bound of 24 cycles, and at two and three lanes the simulated wait
+       is at most 5 cycles. The lanes still take one vector every
+       4 / ``LANES`` cycles.
+     - Unit testbench ``back_admit_tb`` at 1, 2 and 3 lanes: 600 vectors
+       back to back with a group change on every one, checked for
+       latency and rate, and 3,000 vectors mixed with discarded and
+       configuration beats with and without input gaps, each checked
+       against 24 cycles. It fails on the RTL before the fix (latency
+       27 cycles at the fourth vector). Testbench runs ``workload``,
+       ``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``
+       through ``latency_cycles``.
