@@ -40,7 +40,8 @@
       "+test=faults +seed=8",
       "+test=extremes +seed=9",
       "+test=dmrs3 +seed=10",
-      "+test=race +seed=11"
+      "+test=race +seed=11",
+      "+test=collinear +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -595,6 +595,36 @@ def case_race():
     return [(True, first), (False, held)]
 
 
+def case_collinear():
+    rng = random.Random(1212)
+    scene = Scene(rng)
+    stream = Stream()
+    stream.config(SCALE, 0)
+
+    # one full-scale residual with opposite samples on antennas 0 and 1 saturates A11, A22 and
+    # A21, so the second pivot is only what the loading leaves, 2 LSB at a loading of 1
+    opposite = [(2047, 2047), (-2047, -2047), (0, 0), (0, 0)]
+    small = [(32, 32), (-32, -32), (0, 0), (0, 0)]
+    probes = []
+    for antenna in range(4):
+        for value in ((2047, 0), (-2048, 2047)):
+            samples = [(0, 0)] * 4
+            samples[antenna] = value
+            probes.append(samples)
+    along = [(1500, 1500), (-1500, -1500), (0, 0), (0, 0)]
+    across = [(1500, -700), (1500, -700), (-900, 300), (0, 0)]
+
+    for group, loading, samples in ((80, 16, opposite), (81, 1, opposite), (82, 1, small), (83, 0, opposite)):
+        stream.config(LOADING, loading)
+        residual_run(stream, scene, group, 1, flag=1, last=True, samples=[samples])
+        for probe in probes + [along, across]:
+            stream.data(VECTOR, probe, rbs_of(group)[0])
+        for _ in range(3):
+            vector(stream, rng, group, amplitude=2047)
+        column(stream, rng, group, 1, last=1)
+    return [(True, stream)]
+
+
 CASES = {
     "workload": case_workload,
     "refresh": case_refresh,
@@ -607,6 +637,7 @@ CASES = {
     "extremes": case_extremes,
     "dmrs3": case_dmrs3,
     "race": case_race,
+    "collinear": case_collinear,
 }
 
 
