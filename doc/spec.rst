@@ -579,16 +579,16 @@ The testbench prints the figures below. Sign-off compares the first three
 with the specification's limits, and the runs ``refresh`` and
 ``groupchange`` fail when ``residual_cycles`` or ``groupchange_cycles``
 exceeds its limit. The measured values are from the testbench runs at
-commit 400e960, with one lane.
+commit 55d2c12, with one lane.
 
 =============================  ================================================  =========  ========  ===============
 figure                         definition                                        limit      measured  run
 =============================  ================================================  =========  ========  ===============
-``re_per_us``                  resource elements a microsecond at 1.0 ns, over   >= 50      not yet   ``workload``
+``re_per_us``                  resource elements a microsecond at 1.0 ns, over   >= 50      50.000    ``workload``
                                the interval from the first to the last output
                                handshake of the sustained workload's data
                                symbols
-``latency_cycles``             largest distance from input handshake to output   <= 24      30        all runs
+``latency_cycles``             largest distance from input handshake to output   <= 24      22        all runs
                                handshake of a vector that entered under the
                                latency conditions of "Taveta-IRC interface"
 ``refresh_cycles``             from the last residual's handshake to the output  <= 4,096   82        ``refresh``
@@ -597,24 +597,23 @@ figure                         definition                                       
                                ``unloaded_latency_cycles``
 ``unloaded_latency_cycles``    latency of a group's first vector with no                    18        ``refresh``
                                refresh pending
-``residual_cycles``            from the first to the last residual handshake     <= 74,120  15,265    ``refresh``
+``residual_cycles``            from the first to the last residual handshake     <= 65,520  15,265    ``refresh``
                                of one DMRS symbol
-``groupchange_cycles``         from the first to the last output handshake of    <= 2,304   not yet   ``groupchange``
+``groupchange_cycles``         from the first to the last output handshake of    <= 2,304   2,304     ``groupchange``
                                577 vectors and columns with a group change
                                between every two
 =============================  ================================================  =========  ========  ===============
 
-At one lane the runs ``workload`` and ``groupchange`` stop at their latency
-check (section Latency) before they print ``re_per_us`` and
-``groupchange_cycles``, so neither figure is measured yet.
-
 The limit of ``residual_cycles`` is what a slot leaves beside 13 data
-symbols of a full carrier at 100 M RE/s (500,000 - 13 x 32,760), so the
-accumulator does not limit a build of two or three lanes either. The limit
-of ``groupchange_cycles`` is one vector every 4 / ``LANES`` cycles, which is
-576 x 4 = 2,304 cycles at one lane. Note that the testbench at commit
-400e960 still holds this run to one vector every 2 cycles, the rate of two
-lanes.
+symbols of a full carrier at four layers at the lanes' rate,
+500,000 - 13 x T with T = 3,276 x 5 x 4 / ``LANES`` cycles, and never less
+than T. At one lane 13 such data symbols do not fit in a slot (section
+Residual time), so the limit is one data symbol's time, 65,520 cycles, and
+the accumulator keeps pace with the lane. At two lanes the limit is 74,120
+and at three 216,080. The limit of ``groupchange_cycles`` is one vector
+every 4 / ``LANES`` cycles, 576 x 4 = 2,304 cycles at one lane, and the
+``workload`` run holds its outputs to the same rate, so ``re_per_us`` is at
+least 50 x ``LANES``.
 
 
 Size
