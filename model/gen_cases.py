@@ -480,6 +480,29 @@ def case_extremes():
         y4 = (rng.randint(-2047, 2047), rng.randint(-2047, 2047))
         stream.data(VECTOR, [y1, (0, 0), (0, 0), y4], rbs_of(48)[0])
 
+    # Full-scale opposite samples on antennas 0 and 1 saturate A11, A22 and A21, so the second
+    # pivot is only what the loading leaves (2 LSB at a loading of 1). The loading is written as
+    # 16, 1 and 0, which stores 1, and the last group takes the same samples at small scale.
+    opposite = [(2047, 2047), (-2047, -2047), (0, 0), (0, 0)]
+    small = [(32, 32), (-32, -32), (0, 0), (0, 0)]
+    probe_rng = random.Random(1212)
+    probes = []
+    for antenna in range(4):
+        for value in ((2047, 0), (-2048, 2047)):
+            samples = [(0, 0)] * 4
+            samples[antenna] = value
+            probes.append(samples)
+    probes.append([(1500, 1500), (-1500, -1500), (0, 0), (0, 0)])
+    probes.append([(1500, -700), (1500, -700), (-900, 300), (0, 0)])
+    for group, loading, samples in ((80, 16, opposite), (81, 1, opposite), (82, 0, opposite), (83, 1, small)):
+        stream.config(LOADING, loading)
+        residual_run(stream, scene, group, 1, flag=1, last=True, samples=[samples])
+        for probe in probes:
+            stream.data(VECTOR, probe, rbs_of(group)[0])
+        for _ in range(3):
+            vector(stream, probe_rng, group, amplitude=2047)
+        column(stream, probe_rng, group, 1, last=1)
+
     # forgetting with k = 0, and the largest loading
     stream.config(FORGET, 0)
     residual_run(stream, scene, 42, 2, flag=1, last=True, samples=[asymmetric])
@@ -595,36 +618,6 @@ def case_race():
     return [(True, first), (False, held)]
 
 
-def case_collinear():
-    rng = random.Random(1212)
-    scene = Scene(rng)
-    stream = Stream()
-    stream.config(SCALE, 0)
-
-    # one full-scale residual with opposite samples on antennas 0 and 1 saturates A11, A22 and
-    # A21, so the second pivot is only what the loading leaves, 2 LSB at a loading of 1
-    opposite = [(2047, 2047), (-2047, -2047), (0, 0), (0, 0)]
-    small = [(32, 32), (-32, -32), (0, 0), (0, 0)]
-    probes = []
-    for antenna in range(4):
-        for value in ((2047, 0), (-2048, 2047)):
-            samples = [(0, 0)] * 4
-            samples[antenna] = value
-            probes.append(samples)
-    along = [(1500, 1500), (-1500, -1500), (0, 0), (0, 0)]
-    across = [(1500, -700), (1500, -700), (-900, 300), (0, 0)]
-
-    for group, loading, samples in ((80, 16, opposite), (81, 1, opposite), (82, 1, small), (83, 0, opposite)):
-        stream.config(LOADING, loading)
-        residual_run(stream, scene, group, 1, flag=1, last=True, samples=[samples])
-        for probe in probes + [along, across]:
-            stream.data(VECTOR, probe, rbs_of(group)[0])
-        for _ in range(3):
-            vector(stream, rng, group, amplitude=2047)
-        column(stream, rng, group, 1, last=1)
-    return [(True, stream)]
-
-
 CASES = {
     "workload": case_workload,
     "refresh": case_refresh,
@@ -637,7 +630,6 @@ CASES = {
     "extremes": case_extremes,
     "dmrs3": case_dmrs3,
     "race": case_race,
-    "collinear": case_collinear,
 }
 
 
