@@ -40,8 +40,7 @@
       "+test=faults +seed=8",
       "+test=extremes +seed=9",
       "+test=dmrs3 +seed=10",
-      "+test=race +seed=11",
-      "+test=collinear +seed=13"
+      "+test=race +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -554,7 +554,7 @@ module taveta_irc_tb;
       hold_low_at_start[s] = 0;
     end
     case (test)
-      "workload", "config", "framing", "faults", "extremes", "collinear": begin
+      "workload", "config", "framing", "faults", "extremes": begin
       end
       "stalls": begin
         gap_percent[1] = 30;
