@@ -24,7 +24,9 @@ M_BITS = 30
 Z_BITS = 24
 OUT_BITS = 16
 MANT_BITS = 15
-D_FLOOR = 1
+D_FLOOR = 16
+FLOOR_SHIFT = 12
+RECIPROCAL_BIAS = 16
 
 # field order of the covariance word: diagonal first, then (i, j) pairs, i > j
 OFF_DIAGONAL = [(1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (3, 2)]
@@ -179,9 +181,9 @@ def rsqrt_normalize(d):
     return min(xq, 65535), p
 
 
-def newton_step(Y, xq):
+def newton_step(Y, xq, bias=0):
     t1 = rne_shift(Y * Y, 15)
-    t2 = rne_shift(xq * t1, 14)
+    t2 = rne_shift(xq * t1, 14) + bias
     t3 = max(3 * 32768 - t2, 0)
     return min(rne_shift(Y * t3, 16), 65535)
 
@@ -192,7 +194,8 @@ def rsqrt(d):
     xq, p = rsqrt_normalize(d)
     Y = RSQRT_TABLE[rsqrt_index(xq)]
     Y = newton_step(Y, xq)
-    Y = newton_step(Y, xq)
+    # the biased last step keeps 1/d below its exact value, so that every later pivot errs upwards
+    Y = newton_step(Y, xq, RECIPROCAL_BIAS)
     return Y, p
 
 
@@ -221,6 +224,10 @@ def sub_w(a, b):
     return sat_w(a[0] - b[0]), sat_w(a[1] - b[1])
 
 
+def pivot_floor(a_jj):
+    return max(D_FLOOR, a_jj >> FLOOR_SHIFT)
+
+
 def factor_terms(R, loading):
     if loading < 1:
         raise ValueError("loading must be at least one LSB")
@@ -241,7 +248,7 @@ def factor_terms(R, loading):
     yy = [0] * 4
 
     # column 1
-    d[0] = max(a[(0, 0)], D_FLOOR)
+    d[0] = max(a[(0, 0)], pivot_floor(a[(0, 0)]))
     roots[0] = rsqrt(d[0])
     yy[0] = reciprocal(roots[0][0])
     for i in (1, 2, 3):
@@ -251,7 +258,7 @@ def factor_terms(R, loading):
     # column 2
     for i in (2, 3):
         W[(i, 1)] = sub_w(a[(i, 1)], cterm(M[(i, 0)], W[(1, 0)]))
-    d[1] = max(sat_w(a[(1, 1)] - cterm(M[(1, 0)], W[(1, 0)])[0]), D_FLOOR)
+    d[1] = max(sat_w(a[(1, 1)] - cterm(M[(1, 0)], W[(1, 0)])[0]), pivot_floor(a[(1, 1)]))
     roots[1] = rsqrt(d[1])
     yy[1] = reciprocal(roots[1][0])
     for i in (2, 3):
@@ -262,7 +269,7 @@ def factor_terms(R, loading):
     W[(3, 2)] = sub_w(partial, cterm(M[(3, 1)], W[(2, 1)]))
     diagonal = sat_w(a[(2, 2)] - cterm(M[(2, 0)], W[(2, 0)])[0])
     diagonal = sat_w(diagonal - cterm(M[(2, 1)], W[(2, 1)])[0])
-    d[2] = max(diagonal, D_FLOOR)
+    d[2] = max(diagonal, pivot_floor(a[(2, 2)]))
     roots[2] = rsqrt(d[2])
     yy[2] = reciprocal(roots[2][0])
     M[(3, 2)] = mscale(W[(3, 2)], yy[2], roots[2][1])
@@ -271,7 +278,7 @@ def factor_terms(R, loading):
     diagonal = sat_w(a[(3, 3)] - cterm(M[(3, 0)], W[(3, 0)])[0])
     diagonal = sat_w(diagonal - cterm(M[(3, 1)], W[(3, 1)])[0])
     diagonal = sat_w(diagonal - cterm(M[(3, 2)], W[(3, 2)])[0])
-    d[3] = max(diagonal, D_FLOOR)
+    d[3] = max(diagonal, pivot_floor(a[(3, 3)]))
     roots[3] = rsqrt(d[3])
     yy[3] = reciprocal(roots[3][0])
 
@@ -318,7 +325,7 @@ def factorize(R_fields, loading):
 
     exponents = [p for _, p in terms["roots"]]
     p_min = min(exponents)
-    u_mantissas = [min(rne_shift(Y, p - p_min), 32767) for Y, p in terms["roots"]]
+    u_mantissas = [rne_shift(Y, p - p_min) for Y, p in terms["roots"]]
 
     return pack_factor(mantissas, u_mantissas, e_m, 13 + p_min)
 

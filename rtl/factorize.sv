@@ -53,7 +53,8 @@ module factorize (
     NEWTON_NORM,
     NEWTON_B,
     NEWTON_C,
-    NEWTON_A
+    NEWTON_A,
+    NEWTON_LAST_B
   } newton_op_t;
 
   // one issue slot of the multiplier pair: cterm results go to a diagonal (diag) or to the W entry dest
@@ -280,7 +281,7 @@ module factorize (
         4'd1: newton_next = NEWTON_B;
         4'd2: newton_next = NEWTON_C;
         4'd3: newton_next = NEWTON_A;
-        4'd4: newton_next = NEWTON_B;
+        4'd4: newton_next = NEWTON_LAST_B;
         4'd5: newton_next = NEWTON_C;
         4'd6: newton_next = column_next == 2'd3 ? NEWTON_NONE : NEWTON_A;
         default: newton_next = NEWTON_NONE;
@@ -317,6 +318,8 @@ module factorize (
 
   logic signed [21:0] loaded_a11;
   logic signed [21:0] loaded_diag [3];
+  logic [12:0]        floor_value [3];
+  logic signed [27:0] d_floor;
 
   assign loaded_a11 = 22'(field(rd_data, 0)) + 22'($signed({1'b0, cfg_loading}));
 
@@ -342,6 +345,7 @@ module factorize (
   logic [15:0] norm_xq;
   logic [15:0] table_value;
   logic [15:0] table_square;
+  logic [24:0] step_b_round;
   logic [24:0] step_b_sum;
   logic [10:0] step_b_t2;
   logic signed [26:0] step_c_sum;
@@ -380,10 +384,11 @@ module factorize (
     .square(table_square)
   );
 
-  // The Newton values stay within t1 < 2^15, t2 = 32768 + f with |f| < 512 and 16384 <= Y <= 32768
+  // The Newton values stay within t1 < 2^15, t2 = 32768 + f with |f| < 512 and 16380 <= Y <= 32768
   // for every xq, so t2 is kept as its low 11 bits and Y * t3 is formed as Y * 2^16 - Y * f. Only yy,
-  // the t1 after the last step, reaches 32768.
-  assign step_b_sum = {9'd0, xq} * {10'd0, t1_value[14:0]} + 25'd8192;
+  // the t1 after the last step, reaches 32768. The last step adds 16 to t2 with its rounding constant.
+  assign step_b_round = newton_op == NEWTON_LAST_B ? 25'd270336 : 25'd8192;
+  assign step_b_sum = {9'd0, xq} * {10'd0, t1_value[14:0]} + step_b_round;
   assign step_c_sum = $signed({1'b0, y_value}) * f_value + 27'sd32768;
   assign step_a_sum = y_value * y_value + 31'd16384;
 
@@ -410,7 +415,7 @@ module factorize (
         y_value <= table_value;
         t1_value <= table_square;
       end
-      NEWTON_B: begin
+      NEWTON_B, NEWTON_LAST_B: begin
         f_value <= step_b_t2;
       end
       NEWTON_C: begin
@@ -640,6 +645,13 @@ module factorize (
     .gclk(first_clk)
   );
 
+  // pivot floors max(16, a_jj >> 12) of columns 2 to 4, in Q.4
+  always_ff @(posedge first_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      floor_value[k] <= loaded_diag[k] > 22'sd4095 ? loaded_diag[k][20:8] : 13'd16;
+    end
+  end
+
   always_ff @(posedge first_clk) begin
     first_re[0] <= field(rd_data, 4);
     first_im[0] <= field(rd_data, 5);
@@ -692,11 +704,20 @@ module factorize (
     assign next_im[k] = next_im_value;
   end
 
+  always_comb begin
+    case (post_dest)
+      3'd1: d_floor = $signed({15'd0, floor_value[1]});
+      3'd2: d_floor = $signed({15'd0, floor_value[2]});
+      default: d_floor = $signed({15'd0, floor_value[0]});
+    endcase
+  end
+
+  // a loaded a11 of one LSB or more is at least its own floor
   always_ff @(posedge engine_clk) begin
     if (load) begin
-      d_value <= loaded_a11 > 22'sd0 ? {2'b00, loaded_a11[21:0], 4'd0} : 28'sd1;
+      d_value <= loaded_a11 > 22'sd0 ? {2'b00, loaded_a11[21:0], 4'd0} : 28'sd16;
     end else if (cterm_write && post_to_d) begin
-      d_value <= cterm_result > 28'sd0 ? cterm_result : 28'sd1;
+      d_value <= cterm_result > d_floor ? cterm_result : d_floor;
     end
   end
 
@@ -820,7 +841,8 @@ module factorize (
   assign u_source = u_column == 2'd3 ? y_value : y_column[u_column];
   assign u_shift = p_column[u_column] - p_min;
   assign u_rounded = 16'(shift_even(46'(u_source) + half_of({1'b0, u_shift}), {1'b0, u_shift}));
-  assign u_mantissa = u_rounded > 16'd32767 ? 15'd32767 : u_rounded[14:0];
+  // Y is at most 32760 after the biased last step, so the mantissa fits in 15 bits
+  assign u_mantissa = u_rounded[14:0];
 
   always_ff @(posedge engine_clk) begin
     if (running && column == 2'd3 && phase == 4'd1) begin

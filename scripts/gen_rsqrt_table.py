@@ -22,18 +22,19 @@ def reduced_rsqrt(xq, table, squares):
     y = table[index]
     t1 = squares[index]
     for step in range(2):
+        bias = model.RECIPROCAL_BIAS if step else 0
         if step:
             t1 = model.rne_shift(y * y, 15)
         if t1 >= 1 << 15:
             raise ValueError(f"xq {xq}: t1 {t1} exceeds 15 bits")
-        t2_low = model.rne_shift((xq * t1) % (1 << 25), 14) % (1 << 11)
+        t2_low = model.rne_shift((xq * t1 + (bias << 14)) % (1 << 25), 14) % (1 << 11)
         f = t2_low - (1 << 11) if t2_low >= 1 << 10 else t2_low
-        full_t2 = model.rne_shift(xq * t1, 14)
+        full_t2 = model.rne_shift(xq * t1, 14) + bias
         if full_t2 - 32768 != f:
             raise ValueError(f"xq {xq}: t2 {full_t2} is outside 32768 +- 1023")
         y = y - model.rne_shift(y * f, 16)
-        if not 16384 <= y <= 32768:
-            raise ValueError(f"xq {xq}: Y {y} is outside 16384..32768")
+        if not 16380 <= y <= 32768:
+            raise ValueError(f"xq {xq}: Y {y} is outside 16380..32768")
     return y
 
 

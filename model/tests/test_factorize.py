@@ -8,7 +8,8 @@ from taveta_model import (FACTOR_ORDER, accumulate, factor_terms, factorize, ide
                           pack_factor, rne_shift, rsqrt, run_sums_to_S, unpack_factor, whiten)
 
 M_BOUND = 1e-3
-U_BOUND = 1e-3
+# the low reciprocal adds up to 0.07% of each pivot to the later columns, as extra loading
+U_BOUND = 3e-3
 WHITEN_BOUND = 4e-3
 CONDITION_LIMIT = 30
 
@@ -70,7 +71,7 @@ def test_zero_estimate_with_minimum_loading():
     assert terms["d"] == [16] * 4
     factor = unpack_factor(factorize([0] * 16, 1))
     assert factor["mant"] == [0] * 12
-    assert factor["u_mant"] == [32767] * 4
+    assert factor["u_mant"] == [32760] * 4
     assert (factor["e_m"], factor["e_u"]) == (0, 15)
 
 
@@ -83,22 +84,37 @@ def test_d_floor_on_a_matrix_that_is_not_positive():
     R = [100, 100, 100, 100] + [0] * 12
     R[4] = 524287
     terms = factor_terms(R, 1)
-    assert terms["d"][1] == 1
-    assert terms["roots"][1] == rsqrt(1)
+    assert terms["d"][1] == 16
+    assert terms["roots"][1] == rsqrt(16)
     factor = unpack_factor(factorize(R, 1))
     assert all(value > 0 for value in factor["u_mant"])
 
 
-def test_full_scale_collinear_estimate_reaches_the_floor():
-    # the reciprocal of d1 is 1e-4 high, more than the 2e-6 gap between A21 and A11, so d2 floors
+def test_full_scale_collinear_estimate_keeps_its_pivot():
+    # The exact d2 is 32, 2e-6 of the diagonal. The low reciprocal of d1 leaves d2 above it, by
+    # at most 0.069% of A22, and the floor of A22 >> 12 = 2048 lies below that.
     limit = (1 << 19) - 1
     R = [limit, limit, limit, limit] + [0] * 12
     R[4] = -limit
     terms = factor_terms(R, 1)
-    assert terms["d"] == [1 << 23, 1, 1 << 23, 1 << 23]
+    assert terms["d"][0] == terms["d"][2] == terms["d"][3] == 1 << 23
+    assert 2048 < terms["d"][1] <= 32 + 6.9e-4 * (1 << 23)
     factor = unpack_factor(factorize(R, 1))
-    assert factor["e_u"] == 13
     assert all(value > 0 for value in factor["u_mant"])
+
+
+def test_pivot_floor_scales_with_the_diagonal():
+    # A21 of full magnitude in both parts leaves d2 far below zero, so the floor sets it
+    limit = (1 << 19) - 1
+    R = [limit, limit, 0, 0] + [0] * 12
+    R[4] = R[5] = limit
+    assert factor_terms(R, 1)["d"][1] == ((limit + 1) << 4) >> 12
+    R[1] = 100000
+    assert factor_terms(R, 1)["d"][1] == 390
+    R[1] = 4351
+    assert factor_terms(R, 1)["d"][1] == 17
+    R[1] = 4350
+    assert factor_terms(R, 1)["d"][1] == 16
 
 
 def test_single_residual_on_a_fresh_group():

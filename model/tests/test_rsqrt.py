@@ -6,18 +6,25 @@ import pytest
 from taveta_model import (RSQRT_TABLE, newton_step, reciprocal, rsqrt, rsqrt_index,
                           rsqrt_normalize, rsqrt_table)
 
-# a Y of 16384 (x near 4) has one LSB of 6.1e-5, so the bound allows under two LSBs there
-RSQRT_BOUND = 1e-4
-RECIPROCAL_BOUND = 2.5e-4
+# Both results lie below their exact values by these relative ranges. A Y of 16384 (x near 4)
+# has one LSB of 6.1e-5, and xq drops up to 3.1e-5 of d above 2^16.
+ROOT_RANGE = (1.7e-4, 3.2e-4)
+RECIPROCAL_RANGE = (3.4e-4, 6.9e-4)
 
 
 def relative_errors(d):
     Y, p = rsqrt(d)
     exact = 1.0 / math.sqrt(d / 16.0)
-    root_error = abs(Y * 2.0 ** (-13 - p) - exact) / exact
+    root_error = (exact - Y * 2.0 ** (-13 - p)) / exact
     yy = reciprocal(Y)
-    reciprocal_error = abs(yy * 2.0 ** (-11 - 2 * p) - exact * exact) / (exact * exact)
+    reciprocal_error = (exact * exact - yy * 2.0 ** (-11 - 2 * p)) / (exact * exact)
     return root_error, reciprocal_error
+
+
+def within(errors):
+    root_error, reciprocal_error = errors
+    return (ROOT_RANGE[0] < root_error < ROOT_RANGE[1]
+            and RECIPROCAL_RANGE[0] < reciprocal_error < RECIPROCAL_RANGE[1])
 
 
 def test_table_formula():
@@ -66,25 +73,18 @@ def test_error_falls_with_each_step():
             Y = newton_step(Y, xq)
     assert worst[0] < 1 / 128
     assert worst[1] < 2e-4
-    assert worst[2] < RSQRT_BOUND
+    assert worst[2] < 1e-4
 
 
 def test_accuracy_every_normalized_input():
     # d = xq for p = 7, so this walks every table interval at full resolution
-    worst_root = worst_reciprocal = 0.0
     for d in range(16384, 65536):
-        root_error, reciprocal_error = relative_errors(d)
-        worst_root = max(worst_root, root_error)
-        worst_reciprocal = max(worst_reciprocal, reciprocal_error)
-    assert worst_root < RSQRT_BOUND
-    assert worst_reciprocal < RECIPROCAL_BOUND
+        assert within(relative_errors(d)), d
 
 
 def test_accuracy_small_inputs():
     for d in range(1, 16384):
-        root_error, reciprocal_error = relative_errors(d)
-        assert root_error < RSQRT_BOUND, d
-        assert reciprocal_error < RECIPROCAL_BOUND, d
+        assert within(relative_errors(d)), d
 
 
 def test_accuracy_large_inputs():
@@ -93,9 +93,7 @@ def test_accuracy_large_inputs():
     for p in range(8, 14):
         samples += [4 ** p, 4 ** p + 1, 4 ** (p + 1) - 1, 2 * 4 ** p - 1, 2 * 4 ** p]
     for d in samples:
-        root_error, reciprocal_error = relative_errors(d)
-        assert root_error < RSQRT_BOUND, d
-        assert reciprocal_error < RECIPROCAL_BOUND, d
+        assert within(relative_errors(d)), d
 
 
 def test_rejects_non_positive():

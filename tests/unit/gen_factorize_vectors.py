@@ -141,7 +141,9 @@ def count_events(R, loading, events):
     for key, (wr, wi) in W.items():
         events["W saturated"] += sum(abs(v) == (1 << 27) - 1 for v in (wr, wi))
     for j, d in enumerate(terms["d"]):
-        events["d at floor"] += d == model.D_FLOOR
+        floor = model.pivot_floor(terms["a"][(j, j)])
+        events["d at floor"] += j > 0 and d == floor
+        events["d at shifted floor"] += j > 0 and d == floor > model.D_FLOOR
         p = terms["roots"][j][1]
         if p > 7:
             events["xq clamped"] += model.rne_shift(d, 2 * p - 14) > 65535
@@ -160,7 +162,6 @@ def count_events(R, loading, events):
     p_min = min(p for _, p in terms["roots"])
     for y, p in terms["roots"]:
         events["reciprocal tie"] += is_tie(y, p - p_min)
-        events["reciprocal clamped"] += model.rne_shift(y, p - p_min) > 32767
 
 
 def main():
@@ -198,7 +199,7 @@ def main():
         lines.append(line)
 
     names = ["cterm tie", "mscale tie", "xq tie", "mantissa tie", "reciprocal tie", "d at floor",
-             "W saturated", "M saturated", "mantissa saturated", "xq clamped", "reciprocal clamped"]
+             "d at shifted floor", "W saturated", "M saturated", "mantissa saturated", "xq clamped"]
     print("gen_factorize_vectors: " + ", ".join(f"{name} {events[name]}" for name in names))
     missing = [name for name in names if events[name] == 0]
     if missing:
