@@ -7,7 +7,7 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR18 concern later changes to the architecture and are kept in the
+DR13 to DR19 concern later changes to the architecture and are kept in the
 same form.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
@@ -141,7 +141,7 @@ case, run or check that is not yet written or not yet run.
      - Model tests ``test_sat_is_symmetric``,
        ``test_zero_estimate_with_minimum_loading``,
        ``test_single_residual_on_a_fresh_group``,
-       ``test_full_scale_collinear_estimate_reaches_the_floor``,
+       ``test_full_scale_collinear_estimate_keeps_its_pivot``,
        ``test_d_floor_on_a_matrix_that_is_not_positive`` and
        ``test_configuration_registers``. Testbench run ``extremes``: zero
        residuals with a loading written as 0, a single residual on a fresh
@@ -275,3 +275,30 @@ case, run or check that is not yet written or not yet run.
        27 cycles at the fourth vector). Testbench runs ``workload``,
        ``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``
        through ``latency_cycles``.
+   * - DR19
+     - Full-scale residuals with opposite samples on two antennas
+       (``A11 = A22`` = 524,287, ``A21`` = -524,287, the other entries 0)
+       and a loading of one LSB leave an exact ``d2`` of 32 in Q.4. The
+       reciprocal of ``d1`` can be 1.9e-4 high, which takes up to 1,600
+       off ``d2``, so the computed ``d2`` fell below zero and the floor of
+       1 set it. Antenna 1 got 5.66 times its exact gain, and
+       near-singular residual sets gave up to 2,195 times.
+     - high
+     - The last Newton step adds 16 to ``t2``, so that the reciprocal lies
+       0.034% to 0.069% below its exact value and its error only raises
+       the later pivots. Each pivot is held at ``max(16, a_jj >> 12)``, a
+       shift and a compare per column. The gain of every antenna is then
+       at most 1.27 times its exact gain, and the offset and the floor act
+       as extra loading of at most 6.9e-4 of the pivot and the floor
+       itself.
+     - Model tests ``test_full_scale_opposite_pair``,
+       ``test_small_scale_opposite_pair`` and
+       ``test_near_singular_residual_sets`` compare the gain of every
+       antenna with an exact floating-point whitening (1.04 at most) and
+       fail on the model before the fix (5.66 and 2,195). The factorization
+       unit testbench (``tests/unit/run_factorize.sh``) matches the model
+       on 3,029 estimates, 1,305 with a pivot at a floor above 16, and
+       fails when the RTL drops the offset or the shifted floor.
+       Testbench run ``extremes``: the same estimate at loadings of 16, 1
+       and a written 0, and at small scale, with probes on each antenna
+       (all twelve runs pass at commit 1e672cd).
