@@ -1,7 +1,7 @@
 module taveta_irc_tb;
 
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_SEGMENTS = 2;
+  localparam int MAX_SEGMENTS = 3;
   localparam int GROUPS = 137;
   localparam int RB_LIMIT = 273;
   localparam int FLIGHT_SLOTS = 4096;
@@ -16,6 +16,8 @@ module taveta_irc_tb;
   localparam int RE_PER_SYMBOL = 3276;
   localparam int DATA_SYMBOLS = 13;
   localparam int SLOT_CYCLES = 500000;
+  localparam int STRETCH_VECTORS = 36;
+  localparam int IDLE_GAP = 20;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -66,6 +68,8 @@ module taveta_irc_tb;
   int    gap_percent [0:MAX_SEGMENTS];
   int    stall_percent [0:MAX_SEGMENTS];
   int    hold_low_at_start [0:MAX_SEGMENTS];
+  int    case_number [0:MAX_SEGMENTS];
+  bit    gapped [0:MAX_SEGMENTS];
   bit    interrupt_first;
   int    reset_length;
   int    lanes = 0;
@@ -80,6 +84,9 @@ module taveta_irc_tb;
   int           out_count = 0;
   int           in_next = 0;
   int           out_next = 0;
+  int           gap_before [0:MAX_BEATS-1];
+  int           stretch_of [0:MAX_BEATS-1];
+  int           gap_left = 0;
 
   // port state
   bit     in_taken = 0;
@@ -119,6 +126,7 @@ module taveta_irc_tb;
   longint flight_sequence [0:FLIGHT_SLOTS-1];
   bit     flight_unloaded [0:FLIGHT_SLOTS-1];
   longint flight_ready_low [0:FLIGHT_SLOTS-1];
+  int     flight_stretch [0:FLIGHT_SLOTS-1];
   int     flight_head = 0;
   int     flight_tail = 0;
   longint accepted = 0;
@@ -153,6 +161,15 @@ module taveta_irc_tb;
   longint rate_last_cycle = 0;
   realtime data_start = 0.0;
   realtime data_end = 0.0;
+  int     stretch_now = 0;
+  int     stretch_outputs = 0;
+  longint stretch_first_cycle = 0;
+  longint stretch_last_cycle = 0;
+  int     stretches = 0;
+  int     slow_stretches = 0;
+  longint stretch_excess = 0;
+  int     worst_outputs = 0;
+  longint worst_span = 0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s: %s", test, reason);
@@ -205,9 +222,35 @@ module taveta_irc_tb;
     return (longint'(LANE_CYCLES) * (outputs - 1) + lanes - 1) / lanes;
   endfunction
 
+  // Each episode sends one to three lone vectors and then a stretch of vectors back to back.
+  // The gap ahead of the stretch steps through 1 to 6 cycles, so that the stretch starts 2 to
+  // 7 cycles behind a lone vector, and the first lone vector either follows the last stretch
+  // at once or finds the lanes idle.
+  task automatic plan_gaps();
+    int beat;
+    int lone;
+    beat = 0;
+    for (int episode = 0; beat < in_count; episode++) begin
+      lone = 1 + (episode / 12) % 3;
+      gap_before[beat] = ((episode / 6) % 2 == 1) ? IDLE_GAP : 0;
+      for (int v = 1; v < lone && beat + v < in_count; v++) begin
+        gap_state = xorshift(gap_state);
+        gap_before[beat + v] = 1 + int'(gap_state % 6);
+      end
+      beat += lone;
+      if (beat < in_count) begin
+        gap_before[beat] = 1 + episode % 6;
+      end
+      for (int v = 0; v < STRETCH_VECTORS && beat < in_count; v++) begin
+        stretch_of[beat] = episode + 1;
+        beat++;
+      end
+    end
+  endtask
+
   task automatic load_segment(input int number);
     segment = number;
-    case_name = $sformatf("%s_%0d", test, number);
+    case_name = $sformatf("%s_%0d", test, case_number[number]);
     // the top bits of every line are zero, so a line that the file lacks shows as ones
     for (int i = 0; i < MAX_BEATS; i++) begin
       in_beats[i] = '1;
@@ -234,6 +277,15 @@ module taveta_irc_tb;
     rate_window = (test == "workload") || (test == "groupchange" && number == 2);
     hold_low_left = hold_low_at_start[number];
     stall_left = 0;
+
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      gap_before[i] = 0;
+      stretch_of[i] = 0;
+    end
+    if (gapped[number]) begin
+      plan_gaps();
+    end
+    gap_left = gap_before[0];
   endtask
 
   task automatic forget_flight();
@@ -304,6 +356,7 @@ module taveta_irc_tb;
     flight_sequence[flight_tail % FLIGHT_SLOTS] = accepted;
     flight_unloaded[flight_tail % FLIGHT_SLOTS] = (refreshes_open == 0) && !config_open;
     flight_ready_low[flight_tail % FLIGHT_SLOTS] = ready_low_cycles;
+    flight_stretch[flight_tail % FLIGHT_SLOTS] = stretch_of[in_next];
     flight_tail++;
 
     if (test == "refresh" && segment == 2 && !behind_set && residuals_seen > 0) begin
@@ -314,6 +367,33 @@ module taveta_irc_tb;
     if (test == "workload" && data_start == 0) begin
       data_start = $realtime;
     end
+  endtask
+
+  // A vector is loaded at most 2 cycles after it could first be dispatched. Behind a gap the
+  // first vector of each lane may wait that long for the lane's loads from before the gap.
+  // The first vector's wait comes before the stretch's first output, so a stretch may take
+  // 2 x (LANES - 1) cycles more than the lanes' rate, none at one lane.
+  function automatic longint stretch_allowance();
+    return 2 * (lanes - 1);
+  endfunction
+
+  // outputs of one back-to-back stretch
+  task automatic end_stretch();
+    longint span;
+    if (stretch_now != 0 && stretch_outputs >= 2) begin
+      span = stretch_last_cycle - stretch_first_cycle;
+      stretches++;
+      if (stretches == 1 || span - longest_span(stretch_outputs) > stretch_excess) begin
+        stretch_excess = span - longest_span(stretch_outputs);
+        worst_outputs = stretch_outputs;
+        worst_span = span;
+      end
+      if (span > longest_span(stretch_outputs) + stretch_allowance()) begin
+        slow_stretches++;
+      end
+    end
+    stretch_now = 0;
+    stretch_outputs = 0;
   endtask
 
   // output beat given by the DUT
@@ -360,6 +440,16 @@ module taveta_irc_tb;
       refresh_cycles = int'(cycle - behind_residual_cycle) - unloaded_latency;
       refresh_measured = 1'b1;
     end
+    if (flight_stretch[slot] != stretch_now) begin
+      end_stretch();
+      stretch_now = flight_stretch[slot];
+      stretch_first_cycle = cycle;
+    end
+    if (stretch_now != 0) begin
+      stretch_outputs++;
+      stretch_last_cycle = cycle;
+    end
+
     if (rate_window) begin
       if (rate_outputs == 0) begin
         rate_first_cycle = cycle;
@@ -441,6 +531,9 @@ module taveta_irc_tb;
     if (in_taken) begin
       take_input(in_taken_beat);
       in_next++;
+      if (in_next < in_count) begin
+        gap_left = gap_before[in_next];
+      end
     end
 
     if (switch_to != 0) begin
@@ -453,11 +546,14 @@ module taveta_irc_tb;
     // input drive: a new beat only after the last one was taken
     if (!s_axis_tvalid || in_taken) begin
       gap_state = xorshift(gap_state);
-      if (in_next < in_count && ((gap_state % 100) >= gap_percent[segment] || closed || opening)) begin
+      if (in_next < in_count && gap_left == 0 && ((gap_state % 100) >= gap_percent[segment] || closed || opening)) begin
         s_axis_tvalid = 1'b1;
         s_axis_tdata = in_beats[in_next][127:0];
         s_axis_tlast = in_beats[in_next][128];
       end else begin
+        if (gap_left > 0) begin
+          gap_left--;
+        end
         s_axis_tvalid = 1'b0;
         s_axis_tdata = {4{gap_state}};
         s_axis_tlast = gap_state[0];
@@ -506,7 +602,7 @@ module taveta_irc_tb;
     open_wait = 0;
     out_held = 1'b0;
     tick();
-    case_name = $sformatf("%s_%0d", test, next_segment);
+    case_name = $sformatf("%s_%0d", test, case_number[next_segment]);
     checking = 1'b1;
     stall_left = 0;
     hold_low_left = 0;
@@ -552,6 +648,8 @@ module taveta_irc_tb;
       gap_percent[s] = 0;
       stall_percent[s] = 0;
       hold_low_at_start[s] = 0;
+      case_number[s] = s;
+      gapped[s] = 1'b0;
     end
     case (test)
       "workload", "config", "framing", "faults", "extremes": begin
@@ -560,8 +658,15 @@ module taveta_irc_tb;
         gap_percent[1] = 30;
         stall_percent[1] = 25;
       end
-      "refresh", "groupchange": begin
+      "refresh": begin
         segments = 2;
+      end
+      // The burst is sent again with input gaps. It holds only vectors and columns, which
+      // change no state, so its outputs repeat.
+      "groupchange": begin
+        segments = 3;
+        case_number[3] = 2;
+        gapped[3] = 1'b1;
       end
       "reset": begin
         segments = 2;
@@ -651,6 +756,19 @@ module taveta_irc_tb;
       if (span > longest_span(rate_outputs)) begin
         miss($sformatf("%0d outputs with a group change between every two took %0d cycles, over the %0d allowed at LANES = %0d",
                        rate_outputs, span, longest_span(rate_outputs), lanes));
+      end
+
+      end_stretch();
+      if (stretches == 0) begin
+        fail("no stretch of vectors behind an input gap was seen");
+      end
+      $display("%0d stretches behind input gaps, the slowest %0d outputs in %0d cycles", stretches, worst_outputs,
+               worst_span);
+      $display("FIGURE stretch_excess_cycles %0d", stretch_excess);
+      if (slow_stretches > 0) begin
+        miss($sformatf("%0d of %0d stretches behind input gaps came slower than one vector every %0d cycles in each lane, the slowest %0d outputs in %0d cycles, over the %0d allowed at LANES = %0d",
+                       slow_stretches, stretches, LANE_CYCLES, worst_outputs, worst_span,
+                       longest_span(worst_outputs) + stretch_allowance(), lanes));
       end
     end
 
