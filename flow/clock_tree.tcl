@@ -14,6 +14,31 @@ foreach inst [$block getInsts] {
   set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
   $gate swapMaster [$db findMaster $sram_gate_cell]
 }
+
+# delay cell at each SRAM input
+# The SRAM needs 50 ps of hold and its clock is balanced with the registers, so a flop beside it
+# misses hold at FF by up to 30 ps. One HB4 at the pin covers that and keeps repair from padding
+# the channel with hold buffers. The kit's dont_use list still bars HB cells from repair, and
+# dont_touch keeps repair from sizing or removing these.
+set dbu [$block getDbUnitsPerMicron]
+set delay_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} { continue }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $pin eq "clk" || $net eq "NULL"} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $sram_input_delay_cell -load_pins [list [$inst getName]/$pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_input_delay -net_name sram_input_delay
+    incr delay_cells
+  }
+}
+set_dont_touch [get_cells sram_input_delay*]
+puts "clock tree: $delay_cells SRAM inputs behind a $sram_input_delay_cell"
 detailed_placement
 
 # The SRAMs stay on their wrapper gates while the tree is built. The tree builder then counts each
