@@ -164,7 +164,11 @@ pending bit for each group, cleared by reset.
    word, and in the cycle after the write clears ``pending(g)`` and sets the
    factor valid bit of ``g``.
 4. A vector or column of group ``g`` waits in ``packet_decode`` while
-   ``pending(g)`` is set.
+   ``pending(g)`` is set. Once it has passed this check it waits in the
+   vector register of ``packet_decode`` until ``dispatch`` takes it, and no
+   run end is accepted meanwhile, even while ``m_axis_tready`` is low and
+   ``dispatch`` has no credit. The vector therefore fetches the factor from
+   before any run that ends behind it.
 5. A configuration beat waits in ``packet_decode`` until no refresh is
    pending, queued or in progress in ``cov_accum`` or ``factorize``.
 6. A vector or column of a group whose factor valid bit is clear is whitened
@@ -182,11 +186,10 @@ one of its four banks until the vector leaves the lane. A bank belongs to
 one vector and is never shared. Every factor that a vector uses was
 therefore read after the vector's own pending check, and cannot be older
 than the factor that rule 4 guarantees. A later refresh of the same group
-belongs to residuals that entered after the vector, so its factor write
-comes at least one residual slot, the estimate update and the factorization
-after the vector's check.
-The fetch read has priority at the factor SRAMs and must be issued within
-that time, so the vector never receives the newer factor either.
+comes from a run that ends no earlier than the cycle in which the vector is
+dispatched (rule 4). Its factor write therefore comes at least the estimate
+update and the factorization after the fetch read, which has priority at
+the factor SRAMs, so the vector never receives the newer factor either.
 
 Shared resources
 ================
@@ -203,6 +206,10 @@ a vector of ``g`` arrives while       the vector and the beats behind it wait (r
 ``pending(g)`` is set
 a configuration beat arrives while    the beat and the beats behind it wait (rule 5)
 any refresh is outstanding
+a run end is due while a vector or    the run end and the beats behind it wait until
+column that has passed its pending    ``dispatch`` takes the vector, also while
+check waits for ``dispatch``          ``m_axis_tready`` is low. The vector fetches the factor
+                                      from before the run (rule 4)
 a vector, column, configuration beat  the beat is held one cycle and then obeys rule 4 or 5
 or residual of another group ends a   for the run it ended (rule 1)
 run
@@ -285,13 +292,26 @@ whatever the estimate holds.
 Latency and throughput
 ======================
 
-A vector or column that enters while no pending bit is set and no
-configuration beat waits, with ``m_axis_tready`` held high, leaves at most
-24 cycles after its input handshake, at any input load. With its one lane
+The latency conditions are stated at the ports. A run end marks its group
+from the input handshake of the beat that ends it (the residual with
+``s_axis_tlast``, or the next beat that is not discarded) up to the output
+handshake of a vector or column of that group accepted no earlier than that
+beat. A configuration beat is marked from its input handshake up to the
+output handshake of any vector or column accepted after it. A reset clears
+every mark. A vector or column meets the latency conditions when nothing is
+marked at its input handshake, including a run end that its own beat
+makes, and ``m_axis_tready`` is high at every rising edge after its input
+handshake up to its output handshake. A mark that ends at an output
+handshake on the same edge as the input handshake does not count. Such a
+vector or column leaves at most 24 cycles after its input handshake, at any
+input load. The pending bits cannot serve here, because a run that ended
+ahead of a vector at the port can still be in the input pipeline, with no
+pending bit set, when the vector enters. With its one lane
 and ``m_axis_tready`` held high the block accepts one vector or column
 every 4 cycles, sustained, in any order of groups, while no ordering rule
 holds the stream. A build with ``LANES`` lanes accepts one every
-4 / ``LANES`` cycles. Vectors held by rules 2, 4 or 5 are covered by the
+4 / ``LANES`` cycles. A vector or column that enters while a run end or a
+configuration beat is marked can wait for refreshes, and is covered by the
 refresh bound of "Taveta-IRC specification" instead.
 
 To keep the latency bound at full load, the input admits vectors only as
