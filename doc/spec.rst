@@ -652,10 +652,9 @@ commit 55d2c12, with one lane.
 =============================  ================================================  =========  ========  ===============
 figure                         definition                                        limit      measured  run
 =============================  ================================================  =========  ========  ===============
-``re_per_us``                  resource elements a microsecond at 1.0 ns, over   >= 50      50.000    ``workload``
-                               the interval from the first to the last output
-                               handshake of the sustained workload's data
-                               symbols
+``re_per_us``                  resource elements a microsecond at 1.0 ns and     >= 50      50.000    ``workload``
+                               four layers, over one contiguous run of data
+                               symbols (below)
 ``latency_cycles``             largest distance from input handshake to output   <= 24      22        all runs
                                handshake of a vector that entered under the
                                latency conditions of "Taveta-IRC interface"
@@ -671,6 +670,18 @@ figure                         definition                                       
                                577 vectors and columns with a group change
                                between every two
 =============================  ================================================  =========  ========  ===============
+
+``re_per_us`` is taken at four layers, one received vector and four
+channel columns an RE. The interval runs from the first to the last output
+handshake of one contiguous run of data symbols, offered continuously with
+``m_axis_tready`` held high, so that no DMRS symbol, input gap or output
+stall falls inside it. The REs are counted as the received vectors that
+leave in the interval. The ``workload`` run sends one DMRS symbol of all
+137 groups and then two data symbols with one RE in each of the 273 RBs,
+2,730 vectors and columns back to back. The testbench counts the output
+beats of the interval less one and divides by five. With whole REs this is
+a fifth of an RE below the count of received vectors, so the printed figure
+is slightly below the defined one (50.000 against 50.018 at full rate).
 
 The limit of ``residual_cycles`` is what a slot leaves beside 13 data
 symbols of a full carrier at four layers at the lanes' rate,
@@ -740,12 +751,19 @@ lanes  rate, M RE/s  cells         from
 =====  ============  ============  ==============================================
 1      50            41,946        synthesis at commit 1b1c1ed
 2      100           62,125        synthesis at commit 7dbf139
-3      150           about 79,500  derived, two lanes and one more lane of 17,400
+3      150           about 82,300  derived, 62,125 + (62,125 - 41,946)
 =====  ============  ============  ==============================================
 
 One lane is 10,054 cells below the planned size and two lanes are 10,125
-above it, so the block has one lane. The locked cell limit is 89,400, twice
-the planned one-lane size of about 44,700 (62,125 less one lane of 17,400).
+above it, so the block has one lane. The locked cell limit of 89,400 is
+twice the one-lane estimate that was made from the two-lane synthesis before
+one lane was built, about 44,700 cells (62,125 less one lane of 17,400). The
+synthesized one-lane netlist has 41,946 cells. It is smaller than the
+estimate mainly because the output buffer and ``dispatch`` shrink with the
+lane count (``u_stream_out`` has 1,767 cells against 2,970 at two lanes).
+The size rule, the outline and the figures of this document use the
+synthesized count. The step from one lane to two, 20,179 cells, includes
+that growth and gives the three-lane figure above.
 
 A build at two or three lanes raises the rate to 100 or 150 M RE/s at four
 layers, so two lanes carry a whole carrier. Such a build changes:
@@ -756,6 +774,11 @@ layers, so two lanes carry a whole carrier. Such a build changes:
   (section Floorplan),
 * the size as in the table above, and with it the outline, which the layout
   flow derives from the netlist.
+
+At two and three lanes the latency bound of 24 cycles is not derived
+(section Latency) and rests on simulation alone. With input admission those
+lane counts have been run only in the admission unit testbench, and the
+top-level testbench and sign-off have run one lane.
 
 Outline
 -------
@@ -771,12 +794,17 @@ the tap cells are placed.
 
 RTL freeze was declared at commit 81132b0 with two lanes, and the outline
 was fixed from that netlist at 512 rows over 4,144 sites, a die of
-228.096 um x 142.560 um. The change to one lane at commit 1b1c1ed follows
-the size rule, and the layout flow derives the outline from the netlist
-again until the RTL is frozen at one lane. The sign-off configuration still
-bounds ``die_area_um2`` by the two-lane die (32,518 um2), which the one-lane
-die of 26,874 um2 meets. After a freeze, a change of the RTL needs a reason
-from a report, a review or a failing test.
+228.096 um x 142.560 um. The freeze was reopened for the lane count. The
+size rule was applied to the first syntheses, 62,125 cells at two lanes and
+41,946 at one, and set one lane at commit 1b1c1ed. The two-lane outline
+would leave the one-lane netlist at about 42% utilization, so the layout flow
+derives the outline again from the one-lane netlist at 52% and 1.6:1, as
+derived above. The outline is fixed again at the second RTL freeze, whose
+commit is declared in the README and here, and ``die_area_um2`` is then
+bounded by that die. Until then the sign-off configuration bounds
+``die_area_um2`` by the two-lane die (32,518 um2), which the one-lane die of
+26,874 um2 meets. After a freeze, a change of the RTL needs a reason from a
+report, a review or a failing test.
 
 
 Floorplan
@@ -801,10 +829,27 @@ North band
     of its own to its east. Macros that stand back to back are kept 0.216 um
     apart, because their M4 obstructions reach to 20 nm of the macro edge.
     The channels are 10 um wide, and the flow widens them by up to 20% when
-    the core leaves room. In the one-lane placement at commit 400e960 they
-    are 10.03 um, so the row takes 9 x 16.72 + 5 x 10.03 um plus the gaps,
-    and 1.53 um of the 203.040 um core stays free at the east end. Macros
-    are not rotated.
+    the core leaves room. It sets aside for each macro one site (0.054 um),
+    because the macro is moved east onto the site grid, and one gap of
+    0.216 um, although only three pairs stand back to back. The row
+    therefore needs a core of at least 9 x 16.72 + 5 x 10 + 9 x 0.270 =
+    202.910 um. Macros are not rotated.
+
+    In the one-lane placement at commit 400e960 the core of 203.040 um
+    leaves 0.130 um beside that, and the channels are 10.026 um. The row
+    takes 9 x 16.72 + 5 x 10.026 + 3 x 0.216 = 201.258 um, the nine moves
+    onto the site grid add 0.250 um, and 1.53 um of the core stays free at
+    the east end (floorplan log: ``SRAM channels 10.03 um, 1.53 um free at
+    the east end``). The row thus takes over 99% of the core width.
+
+    A netlist with about 1.9% less cell area (below about 6,488 um2 with
+    scan at one lane) makes the row search choose the next smaller die,
+    456 rows over 3,696 sites, whose core of 199.584 um is 3.33 um short of
+    the row. The floorplan then stops with an error that gives the
+    shortfall. Such a netlist keeps the narrowest outline whose core holds
+    the row, fixed in the flow settings as at a freeze (3,760 sites and the
+    fewest rows that the search gives for them, 457 at one lane), and starts
+    below 52% utilization.
 Middle band
     ``cov_accum``, ``factorize``, ``factor_fetch`` and the rest of the
     control, between the SRAMs and the lanes. Their positions are left to
@@ -843,15 +888,29 @@ Bit slices
 
 The lanes' datapath registers (every word of 13 bits or more, the factor
 banks included) are placed by the layout flow in bit-ordered slices and
-fixed before global placement. A slice is one bit position of a lane: a
-band a few rows high that holds that bit of every word and pipeline stage,
-stages in order from west to east. The bands are stacked in bit order, and the
-registers fill about a third of each band, which leaves the rest to the
-logic. One row for each bit would not fit, because a lane's factor banks
-alone hold 4 x 195 = 780 bits, which at 0.27 um a row would take 211 um of
-the 123 um core. Every sliced register must lie within 2 um of its slot.
-In the one-lane placement at commit 400e960 the lane has 2,698 sliced
-registers in 40 bands, which take 71 of the strip's 139 rows, in 12 stages.
+fixed before global placement. A slice is one bit position of a lane's
+fields: a band of whole rows that holds that bit of every field and
+pipeline stage, stages in order from west to east. Packed words are split
+into their fields (output samples into 16-bit parts, sample pairs into
+24-bit parts, factor words into 15-bit mantissas), so the bit positions run
+from 0 to 39. The bands are stacked in bit order from the bottom of the
+strip, and the stack is centred in it.
+
+The height of a band is the total cell width of its registers divided by a
+third of the strip's length between the stream units' reserves (about
+166 um at one lane), rounded to whole rows and at least one row. If the
+bands together need more rows than the strip has, every band is filled
+further by the same factor until they fit. Each stage takes a share of the
+length in proportion to the row length that its registers need in their
+most crowded band, and within a band a stage's registers stand in columns
+across the band's rows. These positions are the slots of the slice check.
+The low bit positions, which every field has, take several rows each, and
+the high bits of the few wide fields one row each, so a single row for each
+bit position would not hold the registers with room for the logic.
+Every sliced register must lie within 2 um of its slot. In the one-lane
+placement at commit 400e960 the lane has 2,698 sliced registers in 40
+bands, which take 71 of the strip's 139 rows (1.8 rows a band on average),
+in 12 stages.
 The slice check (``make check-slices``) finds every one of them at its slot
 (0.000 um).
 
@@ -862,7 +921,9 @@ The standard-cell rows have rails on M1 and M2, and straps run on M5 to M9.
 The block's supply pins are on M9. The SRAM supply pins are on M4 and are
 reached through a denser grid of M5 and M6 straps over each macro, with M7
 straps of its own up to the core grid's M8. The static IR drop is at most
-3% of 0.63 V (18.9 mV) on each rail. Sign-off loads each SRAM with its
+3% on each rail. Sign-off computes it at the power of the workload run at
+the typical corner and states it as a share of that corner's supply,
+0.70 V, so the limit is 21.0 mV. Sign-off loads each SRAM with its
 Liberty power plus 1.2 mW, about 4 mW without clock gating (an estimate,
 because the SRAM model has only a typical corner), and the straps over the
 north band are sized for that load. The whole sign-off run at RTL freeze
