@@ -7,8 +7,18 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR19 concern later changes to the architecture and are kept in the
+DR13 to DR24 concern later changes to the architecture and are kept in the
 same form.
+
+The change to one lane was reviewed in the same way, by one reviewer who
+was given only the requirements and the updated specification. The cases
+worked were the rate with stalls and group changes, the latency at full
+load, the credit loop and the buffer depths, the south band and its bit
+slices, and the balance of the scan chains. Rows DR20 to DR24 are the
+faults found. The smaller findings were figures and wording of the
+specification (the three-lane size, the free width of the SRAM row, the
+base of the IR-drop limit, the height of the bit-slice bands and the
+latency at two and three lanes), and they are corrected there.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
 output beat with the reference model. "Model test" names a test in
@@ -302,3 +312,90 @@ case, run or check that is not yet written or not yet run.
        Testbench run ``extremes``: the same estimate at loadings of 16, 1
        and a written 0, and at small scale, with probes on each antenna
        (all twelve runs pass at commit 1e672cd).
+   * - DR20
+     - Residuals R1 to R7 of group 10, R8 of group 11 and a vector V of
+       group 50 are offered back to back to an idle block with
+       ``m_axis_tready`` high. V is accepted at edge 24 while R8 is still
+       in ``stream_in``, so no pending bit is set and V met the latency
+       conditions as the interface worded them. The run end of group 10
+       then holds the accumulator, and V leaves after 40 cycles against
+       the limit of 24.
+     - high
+     - The latency conditions are stated at the ports, as the testbench
+       applies them. A run end marks its group from the handshake of the
+       beat that ends it until a vector of that group accepted no earlier
+       has left, a configuration beat is marked until a later vector has
+       left, and a vector counts only if it enters with nothing marked and
+       sees ``m_axis_tready`` high until it leaves. A vector behind a run
+       end is covered by the refresh bound.
+     - Testbench figure ``latency_cycles``, which has always used these
+       conditions: 22 cycles at most in runs ``workload``,
+       ``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``
+       at commit 55d2c12. A vector behind the last run end of a symbol is
+       measured by ``refresh_cycles`` (run ``refresh``).
+   * - DR21
+     - V1 is accepted at edge 1, V2 after an input gap at edge 6, and V3
+       onward back to back. The lane loads V1 at 4 and V2 at 9, 5 cycles
+       apart. Every later vector then finds the load 4 cycles after the
+       last one forbidden, being 9 after the load before, and is loaded 5
+       cycles after it. The lane stays at one vector every 5 cycles,
+       40 M RE/s against 50, for as long as the input stays full.
+     - high
+     - ``dispatch`` forbids a load distance of 5 as well, so that loads are
+       4, 7, 8 or 10 or more cycles apart and no two distances add up to 6
+       or 9. A vector ready 5 or 6 cycles after a load is loaded at 7, and
+       the lane returns to one load every 4 cycles.
+     - Unit testbench ``back_admit_tb``, its gap case, at 1, 2 and 3 lanes.
+       Testbench run ``groupchange``, which sends its burst a second time
+       with input gaps.
+   * - DR22
+     - Group 5 has a factor and ``m_axis_tready`` is low from cycle 0.
+       Vectors V1 to V5 take the five output credits, and U of group 5
+       passes its pending check and waits for dispatch from cycle 20. A
+       residual of group 5 with ``s_axis_tlast`` is accepted at cycle 21.
+       If its run end went ahead, the refresh would write a new factor near
+       cycle 92, and U, dispatched when ``m_axis_tready`` rises at cycle
+       200, would be whitened with it. The interface did not say which
+       happens.
+     - high
+     - None in the RTL, which already holds a run end while a vector that
+       has passed its pending check waits for dispatch (``end_go`` of
+       ``packet_decode`` waits for the vector register). The interface
+       states it in rule 4, under Factor fetch and among the shared
+       resources.
+     - Not yet covered. No testbench run has a run end waiting behind such
+       a vector of the same group, and all twelve runs still pass with the
+       hold taken out of ``end_go``. In run ``race`` the vectors ahead of
+       the run end of group 52 are already dispatched when it ends. Five
+       vectors of one group, then a vector, a residual with
+       ``s_axis_tlast`` and a vector of another group at the start of its
+       second segment would cover it, and fail without the hold.
+   * - DR23
+     - RTL freeze at commit 81132b0 fixed the outline with two lanes
+       (228.096 x 142.560 um). The one-lane netlist in that outline starts
+       at about 42% utilization against 52%, while deriving the outline again
+       contradicts an outline fixed at RTL freeze. The ``die_area_um2``
+       bound of 32,518 um2 checks neither.
+     - medium
+     - The freeze is reopened for the lane count, which the size rule set
+       from the first syntheses (62,125 cells at two lanes, 41,946 at
+       one). The outline is derived again from the one-lane netlist at 52%
+       and 1.6:1 and is fixed, with the ``die_area_um2`` goal, at the
+       second RTL freeze.
+     - Not yet covered: the floorplan stage and the ``die_area_um2`` goal
+       at the second RTL freeze.
+   * - DR24
+     - ``re_per_us`` was defined over the sustained workload's data
+       symbols, with no layer count. At one layer a lane gives 125 RE/us,
+       and a DMRS symbol inside the interval adds at least 15,265 cycles
+       without output, so two four-layer data symbols would measure 44.8
+       with no lane slot lost.
+     - medium
+     - The figure is defined at four layers, over one contiguous run of
+       data symbols offered continuously with ``m_axis_tready`` high,
+       counting the received vectors that leave in it.
+     - Testbench run ``workload``: two data symbols of 273 REs at four
+       layers, back to back, 50.000 at commit 55d2c12. It fails when the
+       outputs come slower than one every 4 cycles in each lane. Its count
+       of output beats less one over five lies a fifth of an RE below the
+       count of received vectors.
