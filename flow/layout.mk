@@ -140,10 +140,11 @@ eco: $(LAYOUT_DIR)/11_eco.odb
 route: $(FINAL_ODB)
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
-# Hand-off views from the final database. The driving cells are left out of the SDC for the timing
-# views, because the tool would count the clock port's driver into every arc.
+# Hand-off views from the final database, one corner or mode a session. The driving cells are left
+# out of the SDC for the timing views, because the tool would count the clock port's driver into
+# every arc. The SDC of each mode keeps them.
 VIEWS_DIR := $(LAYOUT_DIR)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/taveta_irc,.lef .sdc .v _ss.lib _ff.lib _ss.spef _ff.spef)
+VIEWS := $(addprefix $(VIEWS_DIR)/taveta_irc,.lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 
 $(VIEWS_DIR)/func_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
@@ -156,8 +157,16 @@ $(VIEWS_DIR)/taveta_irc_ss.lib: VIEW_CORNER = ss
 $(VIEWS_DIR)/taveta_irc_ff.lib: VIEW_CORNER = ff
 $(VIEWS_DIR)/taveta_irc_ss.lib: STAGE_ENV = VIEW_CORNER=ss VIEW_LIBS="$(LIBS_SS)" VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_views.sdc
 $(VIEWS_DIR)/taveta_irc_ff.lib: STAGE_ENV = VIEW_CORNER=ff VIEW_LIBS="$(LIBS_FF)" VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_views.sdc
-$(VIEWS_DIR)/taveta_irc_%.spef: $(VIEWS_DIR)/taveta_irc_%.lib ;
-$(VIEWS_DIR)/taveta_irc.lef $(VIEWS_DIR)/taveta_irc.sdc: $(VIEWS_DIR)/taveta_irc_ss.lib ;
+$(VIEWS_DIR)/taveta_irc_%.spef $(VIEWS_DIR)/taveta_irc_%_ports.txt: $(VIEWS_DIR)/taveta_irc_%.lib ;
+$(VIEWS_DIR)/taveta_irc.lef: $(VIEWS_DIR)/taveta_irc_ss.lib ;
+
+$(VIEWS_DIR)/taveta_irc_func.sdc $(VIEWS_DIR)/taveta_irc_shift.sdc: flow/handoff_sdc.tcl $(VIEWS_DIR)/taveta_irc_ss.spef
+	$(call run_layout_stage,views_$(VIEW_MODE)_sdc,handoff_sdc,$(LAYOUT_THREADS))
+
+$(VIEWS_DIR)/taveta_irc_func.sdc: VIEW_MODE = func
+$(VIEWS_DIR)/taveta_irc_shift.sdc: VIEW_MODE = shift
+$(VIEWS_DIR)/taveta_irc_func.sdc: STAGE_ENV = VIEW_MODE=func VIEW_MODE_SDC=$(FUNC_SDC) VIEW_SPEF=$(VIEWS_DIR)/taveta_irc_ss.spef VIEWS_DIR=$(VIEWS_DIR)
+$(VIEWS_DIR)/taveta_irc_shift.sdc: STAGE_ENV = VIEW_MODE=shift VIEW_MODE_SDC=$(SHIFT_SDC) VIEW_SPEF=$(VIEWS_DIR)/taveta_irc_ss.spef VIEWS_DIR=$(VIEWS_DIR)
 
 $(VIEWS_DIR)/taveta_irc.v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
