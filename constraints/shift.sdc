@@ -15,9 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Scan enable is held high while shifting. This selects the scan inputs of the flops and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 # Every input is driven by a BUFx2 of the neighbouring block, and every output sees about 4 fF (a BUFx4 input and 20 um of wire).
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -32,6 +29,13 @@ set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# south edge: scan enable
+# scan_en is timed rather than held, so that its buffer tree, the scan muxes and the test enables of
+# the clock gates are checked for the shift and for the capture after it. A tester at 100 MHz changes
+# it on the same timing as the scan data, no earlier than the clock edge and by the middle of the cycle.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # stream ports keep their functional budgets
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tlast s_axis_tvalid}]

@@ -46,13 +46,15 @@ proc load_func_timing {} {
 
 # Once the tree stands, the port budgets move to the mean clock arrival, which the SDC finds only
 # when it is read again. The scan enable is then left free, so that repair also sees the shift
-# paths into SI and the test enables of the clock gates; sign-off holds it by case analysis in each
-# mode.
+# paths into SI and the test enables of the clock gates. It takes the earliest arrival of its shift
+# mode budget, so that hold repair also covers its own buffer tree.
 proc load_built_clock_timing {} {
-  global platform_dir clock_wire_layer
+  global platform_dir clock_wire_layer scan_enable_port
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC)
-  unset_case_analysis [get_ports $::scan_enable_port]
+  set scan_enable [get_ports $scan_enable_port]
+  unset_case_analysis $scan_enable
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_enable
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
 }

@@ -38,6 +38,11 @@ modes = ["shift"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "s_axis_*"
 modes = ["shift"]
 input_ns = [0.0, 0.45]
