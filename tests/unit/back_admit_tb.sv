@@ -6,6 +6,8 @@ module back_admit_tb #(
   localparam int MaxBeats = 8192;
   localparam int LatencyLimit = 24;
   localparam int BurstVectors = 600;
+  localparam int RecoveryVectors = 40;
+  localparam int RecoveryAllowance = 3;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -268,14 +270,18 @@ module back_admit_tb #(
 
   // input driver, a beat held until it is taken
   int gap_percent = 0;
+  int idle_before [MaxBeats];
+  int idle_cycles = 0;
 
   always @(negedge clk) begin
     if (!s_axis_tvalid || in_taken) begin
-      if (taken < beat_count && $urandom_range(0, 99) >= gap_percent) begin
+      if (taken < beat_count && idle_cycles >= idle_before[taken] && $urandom_range(0, 99) >= gap_percent) begin
         s_axis_tvalid = 1'b1;
         {s_axis_tlast, s_axis_tdata} = beats[taken];
+        idle_cycles = 0;
       end else begin
         s_axis_tvalid = 1'b0;
+        idle_cycles++;
       end
     end
   end
@@ -296,6 +302,12 @@ module back_admit_tb #(
   int discard_first;
   int discard_cycles;
   int latency_burst;
+  int recovery_first;
+  int recovery_cycles;
+  int recovery_limit;
+  int recovery_worst = 0;
+  int recovery_gap = 0;
+  int recovery_lead = 0;
 
   initial begin
     repeat (4) @(negedge clk);
@@ -360,6 +372,35 @@ module back_admit_tb #(
       end
     join
 
+    // one input gap after a few vectors, then vectors back to back
+    m_axis_tready = 1'b1;
+    timed = 1'b1;
+    recovery_limit = (4 * (RecoveryVectors - 1) + Lanes - 1) / Lanes + RecoveryAllowance;
+    for (int lead = 1; lead <= Lanes + 1; lead++) begin
+      for (int gap = 1; gap <= 12; gap++) begin
+        for (int n = 0; n < lead; n++) begin
+          add_vector(int'($urandom_range(0, 136)));
+        end
+        recovery_first = expected_count;
+        idle_before[beat_count] = gap;
+        for (int n = 0; n < RecoveryVectors; n++) begin
+          add_vector(int'($urandom_range(0, 136)));
+        end
+        drain();
+        recovery_cycles = output_cycle[recovery_first + RecoveryVectors - 1] - output_cycle[recovery_first];
+        if (recovery_cycles > recovery_limit) begin
+          $error("%0d vectors after a gap of %0d cycles behind %0d left over %0d cycles, limit %0d", RecoveryVectors,
+                 gap, lead, recovery_cycles, recovery_limit);
+          errors++;
+        end
+        if (recovery_cycles > recovery_worst) begin
+          recovery_worst = recovery_cycles;
+          recovery_gap = gap;
+          recovery_lead = lead;
+        end
+      end
+    end
+
     if (checked != expected_count) begin
       $error("%0d outputs for %0d vectors", checked, expected_count);
       errors++;
@@ -367,8 +408,9 @@ module back_admit_tb #(
     if (errors != 0) begin
       $fatal(1, "back_admit_tb: %0d errors", errors);
     end
-    $display("back_admit_tb %0d lanes: %0d vectors pass, largest latency %0d (%0d back to back), %0d back to back in %0d cycles, 200 discarded in %0d cycles",
-             Lanes, checked, max_latency, latency_burst, BurstVectors, burst_cycles, discard_cycles);
+    $display("back_admit_tb %0d lanes: %0d vectors pass, largest latency %0d (%0d back to back), %0d back to back in %0d cycles, 200 discarded in %0d cycles, %0d after an input gap in at most %0d cycles (gap %0d behind %0d)",
+             Lanes, checked, max_latency, latency_burst, BurstVectors, burst_cycles, discard_cycles, RecoveryVectors,
+             recovery_worst, recovery_gap, recovery_lead);
     $finish;
   end
 
