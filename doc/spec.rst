@@ -97,8 +97,14 @@ Clocking and reset
 ==================
 
 All flops are clocked on the rising edge of ``clk``. The functional mode
-runs at 1.0 ns with ``scan_en`` low, and the scan shift mode at 10 ns with
-``scan_en`` high. Clock uncertainty is 30 ps for setup and 8 ps for hold.
+runs at 1.0 ns with ``scan_en`` held low. The scan shift mode runs at 10 ns
+and times ``scan_en`` as an input, so the shift, the capture that follows
+it, the buffer tree of ``scan_en`` and the test enables of the clock gates
+are all checked at 100 MHz. The budget of ``scan_en`` is that of the scan
+data, 0 to 5 ns after the mean clock arrival at the registers, because a
+tester changes it on the same timing as ``scan_in``: no earlier than the
+clock edge and by the middle of the cycle. Clock uncertainty is 30 ps for
+setup and 8 ps for hold.
 
 Integrated clock gates, each with its test enable tied to ``scan_en``, stop
 registers that have no work. The one-lane netlist has 47 (synthesis at
@@ -126,6 +132,24 @@ register clock tree, not from a separate macro tree. The layout flow
 replaces each wrapper gate by a stronger cell of the same function before
 the tree is built, because the gate of the RTL is too weak for the macro's
 clock pin.
+
+Every SRAM input other than the clock is driven through one
+``HB4xp67_ASAP7_75t_L`` delay cell, which the layout flow places at the pin
+before the clock tree is built. The kit's list of cells barred from repair
+still holds this cell, so it appears only here. The cell is chosen from the
+SRAM's hold time. The SRAM takes its inputs 50 ps after its clock edge, and
+the hold uncertainty adds 8 ps. The flops that drive the inputs stand in the
+channel beside the pins, their clock-to-output at FF is 30 to 45 ps, and the
+balanced tree can clock the SRAM up to 25 ps after them. Without the cells
+the worst input of the placed design (``wd_in[15]`` of covariance SRAM 2)
+misses hold by 30 ps at FF, so a cell must add at least 35 ps there, with
+the 5 ps margin of the layout flow's repair. ``HB3xp67`` adds about 33 ps at
+FF and ``HB4xp67`` about 47 ps. At SS the ``HB4xp67`` adds about 100 ps,
+which the write paths can spare: their smallest setup slack at SS is 316 ps
+without the cells (``addr_in`` from ``packet_decode``) and 246 ps with them.
+The SRAM clock stays balanced with the registers, so the read paths are not
+changed. The SRAM output is valid 218 ps after its clock edge, or 240 ps
+with the macro's derate of 10%.
 
 ``rst_n`` is asserted asynchronously and released synchronously by
 ``reset_sync``, whose two flops are the only flops with an asynchronous
