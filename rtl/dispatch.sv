@@ -17,9 +17,10 @@ module dispatch #(
 );
 
   // A lane shares its multipliers between its four steps, which issue 0, 3, 6 and 9
-  // cycles after entry. Entries into one lane must therefore never be 1, 2, 3, 6 or 9
-  // cycles apart.
-  localparam logic [8:0] Forbidden = 9'b100100111;
+  // cycles after entry, so entries into one lane must never be 1, 2, 3, 6 or 9 cycles
+  // apart. A spacing of 5 is barred too, because it would rule out a spacing of 4 next
+  // (5 + 4 = 9) and vectors offered back to back would then keep entering every 5 cycles.
+  localparam logic [8:0] Forbidden = 9'b100110111;
 
   logic             vec_ready_q;
   logic [4:0]       credit_q;
@@ -29,18 +30,35 @@ module dispatch #(
   logic [4:0]       credit_next;
   logic [1:0]       turn_next;
   logic [8:0]       history_next [LANES];
-  logic [8:0]       turn_history;
+  logic [LANES-1:0] open_next;
+  logic [1:0]       turn_start;
 
   assign fire = vec_valid & vec_ready_q;
   assign credit_next = credit_q - 5'(fire) + 5'(credit_return);
-  assign turn_next = !fire ? turn_q : (turn_q == 2'(LANES - 1)) ? 2'd0 : turn_q + 2'd1;
+  assign turn_start = !fire ? turn_q : (turn_q == 2'(LANES - 1)) ? 2'd0 : turn_q + 2'd1;
 
   always_comb begin
-    turn_history = '0;
     for (int l = 0; l < LANES; l++) begin
       history_next[l] = {history_q[l], fire && (turn_q == 2'(l))};
-      if (turn_next == 2'(l)) begin
-        turn_history = history_next[l];
+      open_next[l] = (history_next[l] & Forbidden) == '0;
+    end
+  end
+
+  // next lane
+  // The vector goes to the first open lane counted from the one in turn. Lanes finish in
+  // load order whichever lane is taken. A strict turn order would hold three lanes at one
+  // load every 7 cycles each, once a gap in the input spreads three loads in a row over
+  // more than 4 cycles.
+  always_comb begin
+    turn_next = turn_start;
+    for (int step = LANES - 1; step >= 0; step--) begin
+      int lane;
+      lane = int'(turn_start) + step;
+      if (lane >= LANES) begin
+        lane = lane - LANES;
+      end
+      if (open_next[lane]) begin
+        turn_next = 2'(lane);
       end
     end
   end
@@ -55,7 +73,7 @@ module dispatch #(
         history_q[l] <= '0;
       end
     end else begin
-      vec_ready_q <= (credit_next != 5'd0) && ((turn_history & Forbidden) == '0);
+      vec_ready_q <= (credit_next != 5'd0) && (|open_next);
       credit_q <= credit_next;
       turn_q <= turn_next;
       for (int l = 0; l < LANES; l++) begin
