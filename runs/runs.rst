@@ -118,6 +118,40 @@ the paths, causes and fixes.
      - 0
      - 32,517
      - final_signoff.rst
+   * - 10
+     - acc5192
+     - one lane, flow before the SRAM input delay cells, clock tree to detailed routing
+     - detailed routing
+     - +30.9
+     - 0
+     - +6.3
+     - 1
+     - 0
+     - 26,874
+     - sram_hold.rst
+   * - 11
+     - 2fe108e
+     - one lane (RTL of acc5192), SRAM input delay cells and scan_en timed in shift mode;
+       sign-off sdc, constrained, exceptions, slack, clocks and electrical
+     - detailed routing, sign-off timing
+     - +38.1
+     - 0
+     - +6.0
+     - 6
+     - 0
+     - 26,874
+     - sram_hold.rst, scan_enable.rst
+   * - 12
+     - 32054dc
+     - the flow of run 11 on the RTL of its commit (43,411 cells)
+     - detailed routing
+     - +29.7
+     - 0
+     - +1.5
+     - 4
+     - 0
+     - 26,874
+     - sram_hold.rst
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -128,3 +162,7 @@ the placer takes the rest (flow/bit_slices.tcl).
 Run 4 and 5 used the RTL of their commits, with about 66,900 synthesized cells; runs 6 to 8
 have 62,100. Placed timing at run 7 is within the 5% of the period (-50 ps) that placement is
 held to; the router's repair then closes it.
+
+Runs 10 to 12 give the flow's own figures, except WNS and hold of run 11, which are the sign-off
+run's. Their overflow is the global router's count after its last repair, which detailed routing
+cleared.
