@@ -308,11 +308,12 @@ input load. The pending bits cannot serve here, because a run that ended
 ahead of a vector at the port can still be in the input pipeline, with no
 pending bit set, when the vector enters. With its one lane
 and ``m_axis_tready`` held high the block accepts one vector or column
-every 4 cycles, sustained, in any order of groups, while no ordering rule
-holds the stream. A build with ``LANES`` lanes accepts one every
-4 / ``LANES`` cycles. A vector or column that enters while a run end or a
-configuration beat is marked can wait for refreshes, and is covered by the
-refresh bound of "Taveta-IRC specification" instead.
+every 4 cycles, sustained, in any order of groups and also after a gap in
+the input, while no ordering rule holds the stream. A build with ``LANES``
+lanes accepts one every 4 / ``LANES`` cycles. A vector or column that
+enters while a run end or a configuration beat is marked can wait for
+refreshes, and is covered by the refresh bound of "Taveta-IRC
+specification" instead.
 
 To keep the latency bound at full load, the input admits vectors only as
 fast as the lanes take them. A vector or column counts as waiting from its

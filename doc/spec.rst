@@ -577,49 +577,71 @@ in this cycle as a vector. A vector taken in cycle ``a`` thus finds at most
 cycle ``a`` + 3.
 
 A lane issues the four steps of a vector 1, 4, 7 and 10 cycles after it is
-loaded, on one set of 16 multipliers. ``dispatch`` therefore loads a lane
-4, 5, 7, 8 or 10 or more cycles after its previous load, and never 6 or 9
-cycles after the load before that. A vector is loaded at most 2 cycles
-after the cycle in which it could first be dispatched, or at most 5 cycles
-after the previous load of its lane, whichever is later.
+loaded, on one set of 16 multipliers, so two loads of one lane must never be
+1, 2, 3, 6 or 9 cycles apart. ``dispatch`` also bars a spacing of 5 cycles,
+which the multipliers would allow. A spacing of 4 could not follow it
+(5 + 4 = 9), and a single gap in the input would then hold the lane at one
+load every 5 cycles for as long as vectors keep coming. A lane is therefore
+loaded 4, 7, 8 or 10 or more cycles after its previous load. No two of these
+spacings add up to 6 or 9, so a spacing of 4 is always allowed and a lane
+with a vector waiting for it is loaded every 4 cycles. A vector that could
+first be dispatched 5 or 6 cycles after the last load of its lane is loaded
+7 cycles after it, and one at 9 cycles is loaded at 10. A vector is thus
+loaded at most 2 cycles after the cycle in which it could first be
+dispatched, or 4 cycles after the previous load of its lane, whichever is
+later.
 
 At one lane a vector taken in cycle ``a`` has at most one vector ``U``
 ahead of it, and the load before ``U`` took place by cycle ``a`` - 1. ``U``
-was taken by cycle ``a`` - 1, so it is loaded by cycle ``a`` + 4, and the
-vector by cycle ``a`` + 9. The largest wait is 6 cycles and the latency
-bound is 18 + 6 = 24 cycles. Vectors offered back to back are taken one in
-the cycle after each load and wait 4 cycles each (22 cycles in all). The
-vector ahead fills the lane slot in between, so the lane is still loaded
-every 4 cycles.
+was taken by cycle ``a`` - 1 and could be dispatched by cycle ``a`` + 2, so
+it is loaded by cycle ``a`` + 4, and the vector by cycle ``a`` + 8. The
+largest wait is 5 cycles and the latency bound at one lane is 18 + 5 = 23
+cycles. Vectors offered back to back are taken one in the cycle after each
+load and wait 4 cycles each (22 cycles in all). The vector ahead fills the
+lane slot in between, so the lane is still loaded every 4 cycles.
 
-``dispatch`` loads the lanes in turn, so at two and three lanes the lane of
-a vector last took the oldest of the ``LANES`` vectors ahead of it, and the
-argument above gives the same wait of 6 cycles. It assumes that the
-vectors in between, which go to the other lanes, leave the vector register
-before that lane's slot. This is not derived here and rests on the
-simulation below. The limit still keeps every lane fed: a vector taken in
-the cycle after a load can be dispatched 4 cycles after that load, and the
-``LANES`` vectors still ahead fill the slots until then.
+At two and three lanes ``dispatch`` sends a vector to the first lane that
+may take a load, counted from the lane after the one loaded last. The lanes
+finish in the order in which they were loaded, whichever lane is taken. A
+strict turn order is not used because a gap in the input can spread three
+loads in a row over more than 4 cycles, after which three lanes in turn stay
+at one load every 7 cycles each. The limit of ``LANES`` + 1 waiting vectors
+still keeps every lane fed: a vector taken in the cycle after a load can be
+dispatched 4 cycles after that load, and the ``LANES`` vectors still ahead
+fill the slots until then. The wait at two and three lanes is not derived
+here, and the bound of 24 cycles rests on the simulation below.
 
-=====  =============  ===========  =======  ================  ================  ==============
-LANES  vectors ahead  wait,        latency  largest latency,  largest latency,  first to last
-       at most        derived      bound    mixed traffic     back to back      of 600 outputs
-=====  =============  ===========  =======  ================  ================  ==============
-1      1              6            24       24                22                2,396 cycles
-2      2              6            24       23                21                1,197 cycles
-3      3              6            24       23                20                798 cycles
-=====  =============  ===========  =======  ================  ================  ==============
+The rate after a gap in the input is checked with one to ``LANES`` + 1
+vectors, an idle gap of 1 to 12 cycles and then 40 vectors back to back.
+The outputs of the 40 vectors must come within 4 x 39 / ``LANES`` cycles,
+rounded up, plus 3 cycles. The loads of one turn of the lanes lie within 3
+cycles of each other, so a partial turn at the end, or a lane that starts
+late after the gap, costs at most 3 cycles. A lane held at one load every 5
+cycles costs about 39 / ``LANES`` cycles.
+
+=====  =======  =======  =======  ============  ============  ==============  ===========
+LANES  vectors  wait,    latency  largest       largest       first to last   40 outputs
+       ahead    derived  bound    latency,      latency,      of 600 outputs  after a gap
+                                  mixed         back to back                  (limit)
+=====  =======  =======  =======  ============  ============  ==============  ===========
+1      1        5        23       23            22            2,396 cycles    156 (159)
+2      2                 24       22            21            1,197 cycles    79 (81)
+3      3                 24       21            20            798 cycles      53 (55)
+=====  =======  =======  =======  ============  ============  ==============  ===========
 
 The measured figures are from the unit testbench ``back_admit_tb``
-(``tests/unit/run_back.sh admit``) at commit 55d2c12. It drives the path
+(``tests/unit/run_back.sh admit``) at commit 196cfca. It drives the path
 from ``stream_in`` to ``stream_out`` with ``m_axis_tready`` high, first
 with 600 vectors back to back and a group change on every one, whose
 outputs come one every 4 / ``LANES`` cycles, then with 3,000 vectors mixed
-with discarded and configuration beats, with and without gaps in the
-input. The top-level testbench at one lane measured 18 cycles unloaded
-(run ``refresh``) and 22 cycles at most (runs ``workload``,
-``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``) at
-commit 55d2c12.
+with discarded and configuration beats, with and without gaps in the input,
+and last with the input gaps above. At commit 4c9b33f, where ``dispatch``
+still allowed a spacing of 5, the 40 outputs after a gap took 195 cycles at
+one lane (one every 5 cycles, after a gap of 4 cycles), 96 at two lanes and
+64 at three. The top-level testbench at one lane measured 18 cycles
+unloaded (run ``refresh``) and 23 cycles at most (run ``groupchange``, whose
+second burst has input gaps, and 22 in runs ``workload``, ``reset``,
+``framing``, ``extremes`` and ``race``) at commit 196cfca.
 
 Output buffer
 -------------
