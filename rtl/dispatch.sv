@@ -52,13 +52,10 @@ module dispatch #(
   always_comb begin
     turn_next = turn_start;
     for (int step = LANES - 1; step >= 0; step--) begin
-      int lane;
-      lane = int'(turn_start) + step;
-      if (lane >= LANES) begin
-        lane = lane - LANES;
-      end
-      if (open_next[lane]) begin
-        turn_next = 2'(lane);
+      for (int l = 0; l < LANES; l++) begin
+        if (open_next[l] && (l == (int'(turn_start) + step) % LANES)) begin
+          turn_next = 2'(l);
+        end
       end
     end
   end
