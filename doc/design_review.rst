@@ -363,13 +363,18 @@ case, run or check that is not yet written or not yet run.
        ``packet_decode`` waits for the vector register). The interface
        states it in rule 4, under Factor fetch and among the shared
        resources.
-     - Not yet covered. No testbench run has a run end waiting behind such
-       a vector of the same group, and all twelve runs still pass with the
-       hold taken out of ``end_go``. In run ``race`` the vectors ahead of
-       the run end of group 52 are already dispatched when it ends. Five
-       vectors of one group, then a vector, a residual with
-       ``s_axis_tlast`` and a vector of another group at the start of its
-       second segment would cover it, and fail without the hold.
+     - Testbench run ``race``, third segment. ``m_axis_tready`` is held
+       low for its first 200 cycles while five vectors of group 56 take the
+       five output credits, a vector of group 57 passes its pending check
+       and waits for dispatch, and a residual of group 57 with
+       ``s_axis_tlast`` and a second vector of group 57 follow. The first
+       vector of group 57 must leave with the factor from before the run
+       and the second with the new one. With the hold taken out of
+       ``end_go`` the run fails at the first of them, which then leaves with
+       the new factor, while the other eleven runs still pass. The five
+       vectors take every credit only at one lane. At two and three lanes
+       (9 and 13 credits) the vector of group 57 finds a credit, so there
+       the case does not depend on the hold.
    * - DR23
      - RTL freeze at commit 81132b0 fixed the outline with two lanes
        (228.096 x 142.560 um). The one-lane netlist in that outline starts

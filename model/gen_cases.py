@@ -615,7 +615,17 @@ def case_race():
     residual_run(held, scene, 54, 2, flag=0, last=False)
     for _ in range(3):
         vector(held, rng, 54)
-    return [(True, first), (False, held)]
+
+    # With output ready low, five vectors take every output credit at one lane, so the first
+    # vector of 57 waits for dispatch after its pending check. The run end behind it must wait
+    # too, or that vector is whitened with the factor of the run that follows it.
+    waiting = Stream()
+    for _ in range(5):
+        vector(waiting, rng, 56)
+    vector(waiting, rng, 57)
+    residual_run(waiting, scene, 57, 1, flag=1, last=True)
+    vector(waiting, rng, 57)
+    return [(True, first), (False, held), (False, waiting)]
 
 
 CASES = {

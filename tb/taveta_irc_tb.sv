@@ -682,9 +682,12 @@ module taveta_irc_tb;
         segments = 2;
         reset_before[2] = 1'b1;
       end
+      // In the third segment ready stays low well past a refresh of one group, so a run end
+      // that went ahead of the vector waiting for dispatch would reach that vector's fetch.
       "race": begin
-        segments = 2;
+        segments = 3;
         hold_low_at_start[2] = 300;
+        hold_low_at_start[3] = 200;
       end
       default: begin
         fail($sformatf("unknown test %s", test));
