@@ -75,8 +75,8 @@ unit               function
 ``factor_store``   four SRAMs holding the factor words, one 256-bit word per group
 ``factor_fetch``   reads the factor word of each vector after its pending check, and
                    keeps the factor valid bits
-``dispatch``       sends vectors to the lanes in turn, spaced as the lanes' shared
-                   multipliers require
+``dispatch``       sends each vector to the first lane open to it, counted from the
+                   one in turn, spaced as the lanes' shared multipliers require
 ``lane``           forward substitution and scaling of one vector every 4 cycles on 16
                    shared multipliers, with a factor bank for each vector in flight
 ``merge``          combines the lane outputs, which leave in dispatch order
