@@ -1,5 +1,5 @@
-# Hand-off folder from the final database, and its read-back in a timer of its own. Included by the
-# top Makefile after flow/layout.mk, whose views and final files it takes.
+# Hand-off folder from the final database, and its read-back in fresh timing sessions. Included by
+# the top Makefile after flow/layout.mk, whose views and final files it takes.
 
 # The guard lets a sub-make name this file with -f whether or not the Makefile includes it.
 ifndef HANDOFF_MK
@@ -7,7 +7,6 @@ HANDOFF_MK := 1
 
 HANDOFF_DIR := $(BUILD)/handoff
 READBACK_DIR := $(BUILD)/handoff_readback
-STA ?= sta
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/taveta_irc,.lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
@@ -56,9 +55,13 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 # report for the comparison), so a missing or damaged file fails it.
 READBACK_STEPS := files lef liberty-ss liberty-ff netlist-func-ss netlist-shift-ss netlist-func-ff
 READBACK_OPTIMISM_PS := 5
-# The timer that reads back takes some arcs of multi-input cells (OA331x1) up to 6 ps faster than the
-# router's timer at the same slew and load, so the netlist's worst slacks may differ by that much.
-READBACK_TOLERANCE_PS := 10
+READBACK_TOLERANCE_PS := 2
+
+# Each step is a new session of the router's timer. OpenSTA reads the same files, but it passes no
+# clock through a clock gate whose test enable is held high, so in shift mode it times no port and
+# no register behind a gate, and it takes some arcs of multi-input cells (OA331x1) up to 6 ps
+# faster. The netlist steps fail in it for those reasons.
+READBACK_TIMER ?= $(PNR)
 
 # $(1) step, $(2) command
 define run_readback
@@ -73,13 +76,13 @@ readback-files:
 
 readback-lef:
 	$(call run_readback,lef,READBACK_TECH_LEF=$(TECH_LEF) READBACK_LEF=$(HANDOFF_DIR)/taveta_irc.lef \
-	  READBACK_NETLIST=$(HANDOFF_DIR)/taveta_irc.v $(OPENROAD) -no_init -no_splash -exit flow/handoff_read_lef.tcl)
+	  READBACK_NETLIST=$(HANDOFF_DIR)/taveta_irc.v $(READBACK_TIMER) flow/handoff_read_lef.tcl)
 
 readback-liberty-%:
 	$(call run_readback,liberty-$*,READBACK_CORNER=$* READBACK_WORK=$(READBACK_DIR)/liberty_$* \
 	  READBACK_LIB=$(HANDOFF_DIR)/taveta_irc_$*.lib READBACK_NETLIST=$(HANDOFF_DIR)/taveta_irc.v \
 	  READBACK_SDC=$(HANDOFF_DIR)/taveta_irc_func.sdc READBACK_PORTS=$(VIEWS_DIR)/taveta_irc_$*_ports.txt \
-	  READBACK_OPTIMISM_PS=$(READBACK_OPTIMISM_PS) $(STA) -no_splash -exit flow/handoff_read_liberty.tcl)
+	  READBACK_OPTIMISM_PS=$(READBACK_OPTIMISM_PS) $(READBACK_TIMER) flow/handoff_read_liberty.tcl)
 
 # The flow's figures exist for both modes at SS; at FF the netlist is only read and timed.
 readback-netlist-%:
@@ -88,7 +91,7 @@ readback-netlist-%:
 	  READBACK_SPEF=$(HANDOFF_DIR)/taveta_irc_$(word 2,$(subst -, ,$*)).spef \
 	  READBACK_SDC=$(HANDOFF_DIR)/taveta_irc_$(word 1,$(subst -, ,$*)).sdc \
 	  READBACK_FLOW_SLACK=$(if $(filter ss,$(word 2,$(subst -, ,$*))),$(VIEWS_DIR)/taveta_irc_$(word 1,$(subst -, ,$*))_slack.txt) \
-	  READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) $(STA) -no_splash -exit flow/handoff_read_netlist.tcl)
+	  READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) $(READBACK_TIMER) flow/handoff_read_netlist.tcl)
 
 uppercase = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
 

@@ -39,8 +39,8 @@ if {[llength [all_clocks]] != 1} { error "expected one clock in $::env(READBACK_
 
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
-set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 puts [format "readback netlist %s %s: setup worst %.1f ps, hold worst %.1f ps" $mode $corner $setup $hold]
 
 # the flow's own figures for the same views, where it wrote them
