@@ -14,9 +14,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# units stay visible as instance prefixes of the flat netlist
-set_keep_hierarchy -all -across
+# Every module keeps the ports of its text, and no logic crosses them, so that each unit can be proved
+# alone against its RTL. Optimized across its borders, the netlist could not be proved within hours.
+set_keep_hierarchy -all -ports
 
+# A unit's proof reads the other units as black boxes (SYNTH_BOXES).
+if {[info exists env(SYNTH_BOXES)]} {
+  foreach box $env(SYNTH_BOXES) {
+    read_rtl -blackbox $box
+  }
+}
 read_rtl -top $top {*}$env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -32,13 +39,23 @@ set_layout_estimate -figures {leak_price 0.15}
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-# Rewrites that the equivalence job cannot follow are left out. On the first full netlist this cost no area.
-synthesize -provable -stages $out_dir/stages
-write_netlist -flat -paths $out_dir/$top.v
-write_register_record -flat $out_dir/registers.tsv
+# Stages for a unit's proof (SYNTH_LIKE names the folder of the full run). The unit is built with the
+# times at its borders and the operator forms of the full run, so that its stages lead the checker to
+# the unit as the full netlist holds it. Nothing else is written.
+if {[info exists env(SYNTH_LIKE)]} {
+  synthesize -provable -stages $out_dir/stages -borders $env(SYNTH_LIKE)/borders.txt -like $env(SYNTH_LIKE)/choices.txt
+} else {
+  # rewrites that the equivalence job cannot follow are left out
+  synthesize -provable
+  write_netlist -flat -paths $out_dir/$top.v
+  write_netlist $out_dir/$top.units.v
+  write_register_record -flat $out_dir/registers.tsv
+  report_borders > $out_dir/borders.txt
+  report_choices > $out_dir/choices.txt
 
-report_results > $out_dir/results.txt
-report_estimate -path_count 4 > $out_dir/estimate.txt
-report_checks -path_count 20 > $out_dir/paths.txt
-report_cell_usage -flat > $out_dir/cell_usage.txt
-report_self_check > $out_dir/self_check.txt
+  report_results > $out_dir/results.txt
+  report_estimate -path_count 4 > $out_dir/estimate.txt
+  report_checks -path_count 20 > $out_dir/paths.txt
+  report_cell_usage -flat > $out_dir/cell_usage.txt
+  report_self_check > $out_dir/self_check.txt
+}
