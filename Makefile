@@ -20,7 +20,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SLVT_MAX_PCT := 35
-EQUIV_WALL := 1200
+EQUIV_WALL := 120
 EQUIV_THREADS ?= $(THREADS)
 TEST_DIR := $(BUILD)/test
 
@@ -83,7 +83,7 @@ $(BUILD)/equiv/layout.pass: $(BUILD)/equiv/layout.sha
 	@touch $@
 
 $(BUILD)/equiv/rtl.sha: FORCE $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/eq_job.py tools/tools.mk,$(LIBS_SS) $(EQUIV_WALL))
+	$(call stamp,$(SYNTH_NETLIST) $(EQUIV_RTL_INPUTS) $(RTL_FILES) $(FUNC_SDC),$(LIBS_SS) $(EQUIV_WALL))
 
 $(BUILD)/equiv/rtl.pass: $(BUILD)/equiv/rtl.sha
 	@rm -f $@
@@ -129,10 +129,10 @@ test-targets:
 test:
 	@MAKE="$(MAKE)" scripts/run_tests.sh $(TEST_DIR) $(STEP_TIMEOUT) $(EQUIV_STEP_TIMEOUT)
 
-# The equivalence proof is the longest step. With these limits even a run in which every step hangs
-# ends within three hours.
+# Both equivalence proofs together take under two minutes at four threads, each of their jobs under
+# half a minute, so the step and each job get about five times that.
 STEP_TIMEOUT := 1100
-EQUIV_STEP_TIMEOUT := 2700
+EQUIV_STEP_TIMEOUT := 600
 
 # everything to GDS, then the whole sign-off run and the project's own checks; outside CI, about 36 GB
 signoff:
