@@ -85,12 +85,13 @@ readback-liberty-%:
 	  READBACK_OPTIMISM_PS=$(READBACK_OPTIMISM_PS) $(READBACK_TIMER) flow/handoff_read_liberty.tcl)
 
 # The flow's figures exist for both modes at SS; at FF the netlist is only read and timed.
+readback-netlist-%: readback_mode = $(word 1,$(subst -, ,$*))
+readback-netlist-%: readback_corner = $(word 2,$(subst -, ,$*))
 readback-netlist-%:
-	$(call run_readback,netlist-$*,READBACK_MODE=$(word 1,$(subst -, ,$*)) READBACK_CORNER=$(word 2,$(subst -, ,$*)) \
-	  READBACK_LIBS="$(LIBS_$(call uppercase,$(word 2,$(subst -, ,$*))))" READBACK_NETLIST=$(HANDOFF_DIR)/taveta_irc.v \
-	  READBACK_SPEF=$(HANDOFF_DIR)/taveta_irc_$(word 2,$(subst -, ,$*)).spef \
-	  READBACK_SDC=$(HANDOFF_DIR)/taveta_irc_$(word 1,$(subst -, ,$*)).sdc \
-	  READBACK_FLOW_SLACK=$(if $(filter ss,$(word 2,$(subst -, ,$*))),$(VIEWS_DIR)/taveta_irc_$(word 1,$(subst -, ,$*))_slack.txt) \
+	$(call run_readback,netlist-$*,READBACK_MODE=$(readback_mode) READBACK_CORNER=$(readback_corner) \
+	  READBACK_LIBS="$(LIBS_$(call uppercase,$(readback_corner)))" READBACK_NETLIST=$(HANDOFF_DIR)/taveta_irc.v \
+	  READBACK_SPEF=$(HANDOFF_DIR)/taveta_irc_$(readback_corner).spef READBACK_SDC=$(HANDOFF_DIR)/taveta_irc_$(readback_mode).sdc \
+	  READBACK_FLOW_SLACK=$(if $(filter ss,$(readback_corner)),$(VIEWS_DIR)/taveta_irc_$(readback_mode)_slack.txt) \
 	  READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) $(READBACK_TIMER) flow/handoff_read_netlist.tcl)
 
 uppercase = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
