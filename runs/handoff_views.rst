@@ -135,6 +135,22 @@ build:
 * with a stray file in the folder, the manifest failed with ``1 files are left from an earlier
   hand-off``.
 
+Whole target on a later commit
+------------------------------
+
+``make -f Makefile -f flow/handoff.mk handoff-check`` was then run alone in a clean clone of commit
+a6be54f, which carries the read-back as committed and a changed ``dispatch``. Synthesis, layout,
+views, folder and read-back took 293 seconds::
+
+  readback liberty ss: pass, the Liberty's port slacks lie -12.8 to 3.4 ps from the routed block's
+  readback liberty ff: pass, the Liberty's port slacks lie -6.2 to 1.3 ps from the routed block's
+  readback netlist func ss: the flow read setup 34.5 ps, hold 14.3 ps, differences 0.0 and -0.0 ps
+  readback netlist shift ss: the flow read setup 288.3 ps, hold 14.3 ps, differences -0.0 and -0.0 ps
+  readback netlist func ff: setup worst 161.9 ps, hold worst 5.2 ps
+  handoff read-back: 7 passed, 0 failed
+
+The SS model's optimism of 3.4 ps is the largest seen so far, against the limit of 5 ps.
+
 Open
 ----
 
