@@ -20,7 +20,8 @@ Read-back
 ---------
 
 Each step is a fresh session that reads only the hand-off folder, and for the comparison the
-flow's port report of the same corner.
+flow's port report of the same corner. The results below are those of the read-back as committed
+at a314054, run on this build's folder.
 
 =================  ==============================================================  ===========
 step               what was read and checked                                       result
