@@ -6,6 +6,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set core_utilization 52.0
 set die_aspect 1.6
 
+# The outline was fixed at the second RTL freeze (one lane): 461 rows over 3,760 sites, a die of
+# 207.360 x 129.600 um. The floorplan still prints what its row search would choose.
+set frozen_rows 461
+set frozen_core_sites 3760
 set core_margin 2.16
 set tap_distance 20.0
 

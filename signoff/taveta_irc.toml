@@ -84,10 +84,10 @@ workload = "test=workload,seed=1"
 from_ns = "data_start_ns"
 to_ns = "data_end_ns"
 
-# outline fixed at RTL freeze (commit 81132b0): 228.096 x 142.560 um
+# outline fixed at the second RTL freeze (one lane): 207.360 x 129.600 um
 [[goal]]
 figure = "die_area_um2"
-max = 32518.0
+max = 26874.0
 
 [[fault]]
 patch = "tests/faults/slow_refresh.patch"
