@@ -832,24 +832,25 @@ Outline
 The utilization counts cells, tap cells and macros over the core area. The
 layout flow sizes the core from the synthesized netlist, counting every flop
 as its scan cell, at the starting utilization of 52% and an aspect ratio of
-1.6:1 for the die. In the one-lane placement at commit 400e960 the cells
-take 6,610 um2 with scan, so (6,610 + 6,320) / 0.52 = 24,866 um2, and with
-the tap cells the flow settles on 457 rows of 0.270 um over 3,760 sites of
-0.054 um. That is the core above, at an estimated 51.99%, and 52.08% once
-the tap cells are placed.
+1.6:1 for the die. The frozen netlist (synthesis at commit 2c10d06, 43,405
+cells) takes 6,724 um2 of cells with scan, so (6,724 + 6,320) / 0.52 =
+25,085 um2, and with the tap cells the row search settles on 461 rows of
+0.270 um over 3,760 sites of 0.054 um: a core of 203.040 um x 124.470 um
+and a die of 207.360 um x 129.600 um (26,874 um2), at an estimated 51.99%
+and 52.08% once the tap cells are placed.
 
-RTL freeze was declared at commit 81132b0 with two lanes, and the outline
-was fixed from that netlist at 512 rows over 4,144 sites, a die of
+RTL freeze was first declared at commit 81132b0 with two lanes, and the
+outline was fixed from that netlist at 512 rows over 4,144 sites, a die of
 228.096 um x 142.560 um. The freeze was reopened for the lane count. The
 size rule was applied to the first syntheses, 62,125 cells at two lanes and
 41,946 at one, and set one lane at commit 1b1c1ed. The two-lane outline
-would leave the one-lane netlist at about 42% utilization, so the layout flow
-derives the outline again from the one-lane netlist at 52% and 1.6:1, as
-derived above. The outline is fixed again at the second RTL freeze, whose
-commit is declared in the README and here, and ``die_area_um2`` is then
-bounded by that die. Until then the sign-off configuration bounds
-``die_area_um2`` by the two-lane die (32,518 um2), which the one-lane die of
-26,874 um2 meets. After a freeze, a change of the RTL needs a reason from a
+would leave the one-lane netlist at about 42% utilization, so the outline
+was derived again from the one-lane netlist. The second RTL freeze is
+declared at commit 2c10d06, for the lane count and for the pivot floor of
+section Factorization, with the review's fixes of input admission and
+dispatch. Its outline above is fixed in the flow settings (``frozen_rows``,
+``frozen_core_sites``), and the sign-off goal ``die_area_um2`` is bounded by
+that die, 26,874 um2. After a freeze, a change of the RTL needs a reason from a
 report, a review or a failing test.
 
 
