@@ -57,10 +57,9 @@ READBACK_STEPS := files lef liberty-ss liberty-ff netlist-func-ss netlist-shift-
 READBACK_OPTIMISM_PS := 5
 READBACK_TOLERANCE_PS := 2
 
-# Each step is a new session of the router's timer. OpenSTA reads the same files, but it passes no
-# clock through a clock gate whose test enable is held high, so in shift mode it times no port and
-# no register behind a gate, and it takes some arcs of multi-input cells (OA331x1) up to 6 ps
-# faster. The netlist steps fail in it for those reasons.
+# Each step is a new session of the router's timer. OpenSTA reads the same files, but it took some
+# arcs of multi-input cells (OA331x1) up to 6 ps faster than the router's timer, which fails the
+# netlist steps' tolerance.
 READBACK_TIMER ?= $(PNR)
 
 # $(1) step, $(2) command

@@ -14,7 +14,7 @@ ENTRIES = [
     ("taveta_irc_ss.spef", "SS", "parasitics of the routed block"),
     ("taveta_irc_ff.spef", "FF", "parasitics of the routed block"),
     ("taveta_irc_func.sdc", "func", "constraints, 1.0 GHz, scan_en low"),
-    ("taveta_irc_shift.sdc", "shift", "constraints, 100 MHz, scan_en high"),
+    ("taveta_irc_shift.sdc", "shift", "constraints, 100 MHz, scan_en timed as an input"),
     ("taveta_irc_scan_chains.txt", "shift", "scan chains traced in the final database"),
     ("placement/bit_slices.tcl", "-", "bit-slice placement script"),
     ("placement/common.tcl", "-", "procedures that the placement script sources"),
