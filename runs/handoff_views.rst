@@ -2,8 +2,8 @@ Hand-off views and their read-back
 ==================================
 
 Commit 6e06c43 was cloned into a clean folder and built with ``make gds`` and then
-``make -f Makefile -f flow/handoff.mk handoff-check``, on 4 threads with routing on 4. This is
-the closure build that the integration notes take their figures from. The layout stages took
+``make -f Makefile -f flow/handoff.mk handoff-check``, on 4 threads with routing on 4. The
+layout stages took
 128 seconds after synthesis, the views 31 seconds, the chain trace 60 seconds and the read-back
 16 seconds. The second make rebuilt the layout from the floorplan (see Open), and its routed
 slacks equal the first's (setup +29.3 ps at SS, hold +5.6 ps at FF).
@@ -140,8 +140,9 @@ Whole target on a later commit
 ------------------------------
 
 ``make -f Makefile -f flow/handoff.mk handoff-check`` was then run alone in a clean clone of commit
-a6be54f, which carries the read-back as committed and a changed ``dispatch``. Synthesis, layout,
-views, folder and read-back took 293 seconds::
+a6be54f, which carries the read-back as committed, a changed ``dispatch`` and a shift SDC that
+times ``scan_en`` as an input instead of holding it high. Synthesis, layout, views, folder and
+read-back took 293 seconds. This is the closure build whose figures the integration notes give::
 
   readback liberty ss: pass, the Liberty's port slacks lie -12.8 to 3.4 ps from the routed block's
   readback liberty ff: pass, the Liberty's port slacks lie -6.2 to 1.3 ps from the routed block's
@@ -150,7 +151,28 @@ views, folder and read-back took 293 seconds::
   readback netlist func ff: setup worst 161.9 ps, hold worst 5.2 ps
   handoff read-back: 7 passed, 0 failed
 
-The SS model's optimism of 3.4 ps is the largest seen so far, against the limit of 5 ps.
+The project's layout report on the final DEF with the SS SPEF (``make check-layout``) gave::
+
+  PASS clock skew: 24.1 ps over 7638 flop clock pins (at most 50.0 ps), 151.9 ps at ... to 176.0 ps at ...
+  PASS clock insertion delay: 176.0 ps (at most 300.0 ps) ...; 9 SRAM clock pins from 161.4 to 170.9 ps
+  PASS layout utilization: 54.52% of the core (from 52.08% to 55.08%)
+
+==========================================  ===============  ===============
+figure                                      6e06c43          a6be54f
+==========================================  ===============  ===============
+setup slack, func, SS (ps)                  +29.3            +34.5
+hold slack, func, FF, one corner (ps)       +5.6             +5.2
+setup slack, shift, SS (ps)                 +268.3           +288.3
+model less block, SS (ps)                   -9.5 to +0.6     -12.8 to +3.4
+model less block, FF (ps)                   -6.6 to +0.6     -6.2 to +1.3
+worst port hold slack, FF (ps)              +10.5            +5.8
+chains with inverters                       11 of 16         none
+==========================================  ===============  ===============
+
+The SS model's optimism of 3.4 ps is the largest seen so far, against the limit of 5 ps. With
+``scan_en`` timed in shift mode, repair put no inverter into a chain, and OpenSTA read the shift
+netlist within 0.1 ps of the flow, so its failure above belonged to the old shift SDC. Its
+OA331x1 difference remains the reason that the read-back uses the router's timer.
 
 Open
 ----
