@@ -31,6 +31,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 -include checks/checks.mk
 
 # A stamp holds the hashes of what a stage reads and is rewritten only when they change. The build

@@ -28,7 +28,7 @@ echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtimes.txt; \
 grep -h "^[a-z ]*: " $(LAYOUT_DIR)/$(1).log || true
 endef
 
-$(LAYOUT_DIR)/inputs.sha: FORCE
+$(LAYOUT_DIR)/inputs.sha: FORCE $(SYNTH_NETLIST)
 	$(call stamp,$(LAYOUT_SCRIPTS) $(SYNTH_NETLIST) $(FUNC_SDC),$(KIT_LEFS) $(LIBS_SS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/inputs.sha $(SYNTH_NETLIST)
