@@ -133,6 +133,20 @@ $(FINAL_PNG): flow/layout_image.tcl $(FINAL_DEF)
 	@test -s $@ || { echo "no picture written"; exit 1; }
 	@echo "picture of the routed design in $@"
 
+# The units are coloured by highlight groups, which need the GUI, run here without a display.
+UNITS_PNG := $(LAYOUT_DIR)/units.png
+
+$(UNITS_PNG): flow/unit_image.tcl $(FINAL_DEF)
+	@$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_settings -no_init -exit flow/unit_image.tcl > $(LAYOUT_DIR)/units_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/units_image.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+	@grep -h "^unit picture: " $(LAYOUT_DIR)/units_image.log
+	@echo "picture of the units in $@"
+
+.PHONY: unit-image
+unit-image: $(UNITS_PNG)
+
 .PHONY: clock-tree global-route eco route gds
 clock-tree: $(LAYOUT_DIR)/8_clock_tree.odb
 global-route: $(LAYOUT_DIR)/9_global_route.odb
