@@ -1002,6 +1002,59 @@ derived from synthesis. The one-lane placement at commit 400e960 gives the
 same, nine chains of 475 and seven of 474, and the scan shift simulation
 (``make check-scan-shift``) on that placed netlist passes on all 16 chains.
 
+Mutant survivors
+----------------
+
+The mutants check of the sign-off command, run on the RTL frozen at commit
+2c10d06, catches 28 of the 30 mutants drawn over all modules and 19 of the
+20 drawn in control logic. Its own proof gave no answer on the three that
+survive. None of them can change an output after reset, so they are
+answered by the arguments below and not by a test.
+
+======  ========================  ============================================
+number  place                     change
+======  ========================  ============================================
+0       ``factorize``, line 843   bit 33 of ``46'(u_source) + half_of(s)``
+                                  inverted, where ``s = {1'b0, u_shift}``
+2       ``taveta_irc``, line 50   ``rst_cov_store`` stuck at 0
+105     ``factorize``, line 796   condition of the ``e_m`` load inverted
+======  ========================  ============================================
+
+Survivor 0 is unobservable for any input, legal or not. ``shift_even``
+passes bits ``s`` to ``s + 15`` of the sum to ``u_rounded`` and reads
+the bits below ``s`` for its tie test. Because ``u_shift`` has four bits,
+``s`` is at most 15, and no bit above 30 is read. The sum itself is at most
+32,760 + 2^9 = 33,272, since ``Y_j`` is at most 32,760 and ``p_j - p_min``
+at most 10 (section Factorization), so bit 33 is always 0 in the design.
+A SAT proof of the expression with Yosys, over all 2^20 values of
+``u_source`` and ``u_shift``, finds no difference at bit 33 and finds one
+at bit 14. The proof is not kept in the project.
+
+For survivor 2, ``rst_cov_store`` and ``rst_factorize`` are loaded from
+``rst_late`` on the same edge, so they are equal from the first clock edge
+on. ``cov_store`` reads its reset only in ``b_ready``. The SRAMs see
+``b_ready`` only through ``b_valid && b_ready``, and ``b_valid`` is low
+while ``rst_factorize`` is asserted. ``factorize`` reads ``b_ready`` only
+to leave READ, and its state register takes IDLE in every cycle of reset.
+The mutant therefore changes ``b_ready`` in reset cycles only, where
+nothing acts on it.
+
+Survivor 105 loads ``e_m`` from ``e_m_next`` in every cycle but column 2,
+phase 10. ``e_m`` drives only bits [247:240] of the factor word, which is
+written in WRITE. The last MUL_SCALE is issued in column 2, phase 7, and
+``magnitude_high`` takes its result at the end of phase 9. Nothing else
+changes it before the next LOAD. The mutant loads the same ``e_m_next`` at
+the end of column 3, phase 0, six cycles before WRITE, with the engine
+clock running throughout. Between writes the two differ only on the write
+data of the factor SRAMs while their write enable is low.
+
+The change at commit 1e672cd (pivot floor and biased reciprocal) touched
+neither the reset stages, ``cov_store``, the schedule nor the ``e_m`` path,
+so the arguments for survivors 2 and 105 do not depend on it. The
+factorization unit testbench (``tests/unit/run_factorize.sh``, 3,029 cases,
+each factor word compared) passes at commit 6229221 on the RTL and on
+copies with survivor 0 or survivor 105 in place.
+
 
 Cell mix
 ========
