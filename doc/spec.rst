@@ -108,7 +108,7 @@ setup and 8 ps for hold.
 
 Integrated clock gates, each with its test enable tied to ``scan_en``, stop
 registers that have no work. The one-lane netlist has 47 (synthesis at
-commit 400e960), and each further lane adds 18, its own 14 and four buffer
+commit 2c10d06), and each further lane adds 18, its own 14 and four buffer
 rows of ``stream_out``:
 
 ==================  =====================================================  =====
@@ -473,8 +473,9 @@ Residual time
 A run end holds the accumulator for 16 cycles while the run sums are read
 out, scaled and merged into the estimate one field a cycle. A DMRS symbol of
 3,276 residuals in 137 runs therefore takes about 3,276 x 4 + 137 x 16 =
-15,296 cycles. The testbench run ``refresh`` measured 15,265 cycles at
-commit 400e960, the same as at commit 7dbf139.
+15,296 cycles. The testbench run ``refresh`` measured 15,265 cycles in the
+whole sign-off run of the second freeze (RTL of commit 2c10d06), the same as
+with two lanes at commit 7dbf139.
 
 A slot of 500,000 cycles holds one DMRS symbol and 13 data symbols. Beside
 the measured residual time, 484,735 cycles are left for the data symbols,
@@ -529,10 +530,10 @@ the last residual enters behind the few residuals already held in
 ``stream_in``, ``packet_decode`` and the accumulator, 4 cycles each. Its run
 end is accepted about 20 cycles after its handshake, and the last pending
 bit clears within about 90 cycles of it, far inside the bound of 4,096
-cycles. The testbench run ``refresh`` measured ``refresh_cycles`` = 82 at
-commit 400e960, as with two lanes at commit 7dbf139. Rule 2 of the
-scoreboard never stalls a conforming stream, because a group's next run
-comes one DMRS symbol later.
+cycles. The testbench run ``refresh`` measured ``refresh_cycles`` = 82 in
+the whole sign-off run of the second freeze, as with two lanes at commit
+7dbf139. Rule 2 of the scoreboard never stalls a conforming stream, because
+a group's next run comes one DMRS symbol later.
 
 Runs that end faster than one refresh time apart queue in ``cov_accum``'s
 refresh queue. This happens with very short runs and with framing faults
@@ -641,7 +642,8 @@ one lane (one every 5 cycles, after a gap of 4 cycles), 96 at two lanes and
 64 at three. The top-level testbench at one lane measured 18 cycles
 unloaded (run ``refresh``) and 23 cycles at most (run ``groupchange``, whose
 second burst has input gaps, and 22 in runs ``workload``, ``reset``,
-``framing``, ``extremes`` and ``race``) at commit 196cfca.
+``framing``, ``extremes`` and ``race``) at commit 196cfca, and the whole
+sign-off run of the second freeze gave the same figures.
 
 Output buffer
 -------------
@@ -691,9 +693,10 @@ Measured figures
 
 The testbench prints the figures below. Sign-off compares the first three
 with the specification's limits, and the runs ``refresh`` and
-``groupchange`` fail when ``residual_cycles`` or ``groupchange_cycles``
-exceeds its limit. The measured values are from the testbench runs at
-commit 55d2c12, with one lane.
+``groupchange`` fail when ``residual_cycles``, ``groupchange_cycles`` or
+``stretch_excess_cycles`` exceeds its limit. The measured values are from
+the whole sign-off run of the second freeze, on the RTL of commit 2c10d06
+with one lane ("Closure at one lane", section Second whole run).
 
 =============================  ================================================  =========  ========  ===============
 figure                         definition                                        limit      measured  run
@@ -701,7 +704,7 @@ figure                         definition                                       
 ``re_per_us``                  resource elements a microsecond at 1.0 ns and     >= 50      50.000    ``workload``
                                four layers, over one contiguous run of data
                                symbols (below)
-``latency_cycles``             largest distance from input handshake to output   <= 24      22        all runs
+``latency_cycles``             largest distance from input handshake to output   <= 24      23        ``groupchange``
                                handshake of a vector that entered under the
                                latency conditions of "Taveta-IRC interface"
 ``refresh_cycles``             from the last residual's handshake to the output  <= 4,096   82        ``refresh``
@@ -715,7 +718,13 @@ figure                         definition                                       
 ``groupchange_cycles``         from the first to the last output handshake of    <= 2,304   2,304     ``groupchange``
                                577 vectors and columns with a group change
                                between every two
+``stretch_excess_cycles``      largest time by which the outputs of vectors      <= 0       0         ``groupchange``
+                               sent back to back behind an input gap exceed
+                               one vector every 4 / ``LANES`` cycles
 =============================  ================================================  =========  ========  ===============
+
+``latency_cycles`` is 22 in the ``workload`` run, whose vectors come back to
+back, and 23 in ``groupchange``, whose second burst has input gaps.
 
 ``re_per_us`` is taken at four layers, one received vector and four
 channel columns an RE. The interval runs from the first to the last output
@@ -738,50 +747,66 @@ the accumulator keeps pace with the lane. At two lanes the limit is 74,120
 and at three 216,080. The limit of ``groupchange_cycles`` is one vector
 every 4 / ``LANES`` cycles, 576 x 4 = 2,304 cycles at one lane, and the
 ``workload`` run holds its outputs to the same rate, so ``re_per_us`` is at
-least 50 x ``LANES``.
+least 50 x ``LANES``. The limit of ``stretch_excess_cycles`` is
+2 x (``LANES`` - 1) cycles, because behind a gap the first vector of each
+lane may be loaded up to 2 cycles late (section Latency). At one lane it is 0.
 
 
 Size
 ====
 
-==================================  ==========================================
+==================================  ==============================================================
 item                                value
-==================================  ==========================================
-standard cells                      41,946 (synthesis at commit 1b1c1ed)
-registers                           7,595 (the same run)
+==================================  ==============================================================
+standard cells                      43,405 (synthesis at commit 2c10d06, the second freeze),
+                                    41,946 at commit 1b1c1ed
+registers                           7,638 at commit 2c10d06, 7,595 at commit 1b1c1ed
 SRAM macros                         9 ``fakeram_256x64``, 6,320 um2
-die                                 207.360 um x 129.600 um (placement at commit 400e960)
-core                                203.040 um x 123.390 um, 25,053 um2
+die                                 207.360 um x 129.600 um (outline of the second freeze)
+core                                203.040 um x 124.470 um, 25,272 um2
 utilization at the floorplan        52.08%, tap cells included
-==================================  ==========================================
+utilization after routing           54.52%, 49,501 cells (whole sign-off run of the second freeze)
+==================================  ==============================================================
 
 The cell counts are from synthesis at the slow corner with LVT and SLVT
-cells at 1.0 ns (``make synth``). At commit 1b1c1ed, with one lane, the
-units compare with the estimates as follows:
+cells at 1.0 ns (``make synth``). With one lane the units compare with the
+estimates as follows:
 
-=========================================  ======  =========  ========
-unit                                       cells   registers  estimate
-=========================================  ======  =========  ========
-``gen_lane[0]``, the lane with its banks   17,319  2,767      18,000
-``u_factorize``                            11,082  1,371      7,000
-``u_cov_accum``                            7,310   1,474      4,000
-``u_packet_decode``                        1,831   565
-``u_stream_out``                           1,767   857
-``u_stream_in``                            540     263
-``u_factor_fetch``                         514     138
-``u_factor_store``                         200     0
-``u_dispatch``                             178     146
-``u_cov_store``                            25      0
-``u_reset_sync``                           4       2
-top level                                  1,176   12
-the nine rows above                        6,235   1,983      5,000
-total                                      41,946  7,595      34,000
-=========================================  ======  =========  ========
+=========================================  =======  =======  =========  ========
+unit                                       cells    cells    registers  estimate
+                                           1b1c1ed  2c10d06  2c10d06
+=========================================  =======  =======  =========  ========
+``gen_lane[0]``, the lane with its banks   17,319   17,604   2,767      18,000
+``u_factorize``                            11,082   11,687   1,410      7,000
+``u_cov_accum``                            7,310    7,633    1,474      4,000
+``u_packet_decode``                        1,831    2,208    565
+``u_stream_out``                           1,767    1,899    857
+``u_stream_in``                            540      967      267
+``u_factor_fetch``                         514      840      138
+``u_dispatch``                             178      314      146
+``u_merge``                                         171      0
+top level                                  1,176    43       12
+``u_cov_store``                            25       17       0
+``u_factor_store``                         200      16       0
+``u_reset_sync``                           4        6        2
+the ten rows above                         6,235    6,481    1,987      5,000
+total                                      41,946   43,405   7,638      34,000
+=========================================  =======  =======  =========  ========
+
+Since commit 7afd6c8 synthesis keeps every unit inside the ports of its
+text (hard borders), so that the equivalence proof can take the units one
+at a time. The top level then holds only its reset stages and wiring, and
+``merge`` is counted on its own, where at commit 1b1c1ed its cells fell in
+the top level. The hard borders move the cell count by less than 3%
+(1,121 cells more on the RTL of commit 1b1c1ed, 207 fewer on the frozen
+RTL). Between the two commits the RTL also gained the pivot floor, input
+admission and the dispatch fix.
 
 The lane's estimate is 16,000 for the datapath and 2,000 for its factor
-banks, half of the 4,000 planned for the caches of two lanes. The
-factorization and the accumulator exceed their estimates by 4,082 and 3,310
-cells, and the block is 23% above the one-lane estimate of 34,000.
+banks, half of the 4,000 planned for the caches of two lanes. In the frozen
+netlist the factorization and the accumulator exceed their estimates by
+4,687 and 3,633 cells, and the block is 28% above the one-lane estimate of
+34,000.
 Synthesis gives about one inverter for every flop, because the kit's flop
 with a scan twin has only an inverted output.
 
@@ -804,12 +829,12 @@ One lane is 10,054 cells below the planned size and two lanes are 10,125
 above it, so the block has one lane. The locked cell limit of 89,400 is
 twice the one-lane estimate that was made from the two-lane synthesis before
 one lane was built, about 44,700 cells (62,125 less one lane of 17,400). The
-synthesized one-lane netlist has 41,946 cells. It is smaller than the
+first synthesized one-lane netlist had 41,946 cells. It is smaller than the
 estimate mainly because the output buffer and ``dispatch`` shrink with the
-lane count (``u_stream_out`` has 1,767 cells against 2,970 at two lanes).
-The size rule, the outline and the figures of this document use the
-synthesized count. The step from one lane to two, 20,179 cells, includes
-that growth and gives the three-lane figure above.
+lane count (``u_stream_out`` had 1,767 cells against 2,970 at two lanes).
+The size rule uses these synthesized counts, and the outline uses the count
+of the frozen netlist (section Outline). The step from one lane to two,
+20,179 cells, includes that growth and gives the three-lane figure above.
 
 A build at two or three lanes raises the rate to 100 or 150 M RE/s at four
 layers, so two lanes carry a whole carrier. Such a build changes:
@@ -860,10 +885,10 @@ Floorplan
 The die is a 1.6:1 rectangle, longer from west to east. The core has a
 margin of 2.16 um to the west, north and east. The south margin is 8 to 15
 rows, so that it and the core together hold a multiple of 8 rows, and it is
-15 rows (4.05 um) in the one-lane placement at commit 400e960. The data flow runs west to east, with storage in
-the north, control in the middle and the lanes in the south. The layout
-flow fixes the SRAMs, the pins and the lanes' sliced registers, and global
-placement puts the other cells.
+11 rows (2.97 um) in the outline of the second freeze. The data flow runs
+west to east, with storage in the north, control in the middle and the
+lanes in the south. The layout flow fixes the SRAMs, the pins and the lanes'
+sliced registers, and global placement puts the other cells.
 
 North band
     The nine SRAMs stand flush with the north core edge, covariance SRAMs to
@@ -882,21 +907,21 @@ North band
     therefore needs a core of at least 9 x 16.72 + 5 x 10 + 9 x 0.270 =
     202.910 um. Macros are not rotated.
 
-    In the one-lane placement at commit 400e960 the core of 203.040 um
-    leaves 0.130 um beside that, and the channels are 10.026 um. The row
-    takes 9 x 16.72 + 5 x 10.026 + 3 x 0.216 = 201.258 um, the nine moves
-    onto the site grid add 0.250 um, and 1.53 um of the core stays free at
-    the east end (floorplan log: ``SRAM channels 10.03 um, 1.53 um free at
-    the east end``). The row thus takes over 99% of the core width.
+    In the final layout of the second freeze (build of commit 2c10d06) the
+    core of 203.040 um leaves 0.130 um beside that, and the channels are
+    10.026 um. The row takes 9 x 16.72 + 5 x 10.026 + 3 x 0.216 =
+    201.258 um, the nine moves onto the site grid add 0.250 um, and 1.53 um
+    of the core stays free at the east end (floorplan log:
+    ``SRAM channels 10.03 um, 1.53 um free at the east end``). The row thus
+    takes over 99% of the core width.
 
-    A netlist with about 1.9% less cell area (below about 6,488 um2 with
-    scan at one lane) makes the row search choose the next smaller die,
-    456 rows over 3,696 sites, whose core of 199.584 um is 3.33 um short of
-    the row. The floorplan then stops with an error that gives the
-    shortfall. Such a netlist keeps the narrowest outline whose core holds
-    the row, fixed in the flow settings as at a freeze (3,760 sites and the
-    fewest rows that the search gives for them, 457 at one lane), and starts
-    below 52% utilization.
+    The frozen outline is fixed in the flow settings, so a netlist with
+    less cell area keeps it and starts below 52% utilization. Without it, a
+    netlist below about 6,488 um2 of cells with scan at one lane (3.5% less
+    than the frozen netlist) would make the row search choose the next
+    smaller die, 456 rows over 3,696 sites, whose core of 199.584 um is
+    3.33 um short of the row, and the floorplan would stop with an error
+    that gives the shortfall.
 Middle band
     ``cov_accum``, ``factorize``, ``factor_fetch`` and the rest of the
     control, between the SRAMs and the lanes. Their positions are left to
@@ -906,9 +931,9 @@ South band
     running west to east from ``dispatch`` to ``merge``. Each strip is as
     tall as its lane's cells need at the average density of the rows
     outside the macros, and 10% of the core width at the west end and 8% at
-    the east end are left to the stream units. The one lane takes 139 rows,
-    from 4.05 um to 41.58 um (placement at commit 400e960), and a further
-    lane would have its own strip above it.
+    the east end are left to the stream units. The one lane takes 141 rows,
+    from 2.97 um to 41.04 um (final layout of the second freeze), and a
+    further lane would have its own strip above it.
 
 =====  ============================================================  =====
 edge   pins                                                          count
@@ -924,7 +949,7 @@ south  ``clk`` at the midpoint, ``rst_n``, ``scan_en``,                 35
 Pins on the west and east edges are on M4 and pins on the south edge on M5.
 The west and east pins are each kept within a window of 0.144 um a pin, so
 the 131 west pins take about 19 um and the 171 east pins about 25 um of the
-129.60 um edge. With one lane both windows are centred at 22.8 um, the
+129.60 um edge. With one lane both windows are centred at 22.0 um, the
 middle of the lane strip. On the south edge ``rst_n`` and
 ``scan_en`` stand 2 um to either side of ``clk``, and each pair of
 ``scan_in`` and ``scan_out`` lies under its sixteenth of the core, in chain
@@ -954,12 +979,12 @@ across the band's rows. These positions are the slots of the slice check.
 The low bit positions, which every field has, take several rows each, and
 the high bits of the few wide fields one row each, so a single row for each
 bit position would not hold the registers with room for the logic.
-Every sliced register must lie within 2 um of its slot. In the one-lane
-placement at commit 400e960 the lane has 2,698 sliced registers in 40
-bands, which take 71 of the strip's 139 rows (1.8 rows a band on average),
-in 12 stages.
-The slice check (``make check-slices``) finds every one of them at its slot
-(0.000 um).
+Every sliced register must lie within 2 um of its slot. In the final
+layout of the second freeze (build of commit 2c10d06) the lane has 2,698
+sliced registers in 40 bands, which take 71 of the strip's 141 rows (1.8
+rows a band on average), in 12 stages. The slice check
+(``make check-slices``) on its final DEF finds every one of them at its
+slot (0.000 um).
 
 Power grid
 ----------
@@ -973,11 +998,11 @@ the typical corner and states it as a share of that corner's supply,
 0.70 V, so the limit is 21.0 mV. Sign-off loads each SRAM with its
 Liberty power plus 1.2 mW, about 4 mW without clock gating (an estimate,
 because the SRAM model has only a typical corner), and the straps over the
-north band are sized for that load. The whole sign-off run at RTL freeze
-(commit 81132b0, two lanes) gave a worst static drop of 2.33% (16.3 mV) and
-47.4 mW at TT in the workload run, 17.4 mW of it in the SRAMs, both
-estimates for the reason above. The grid is the same at one lane, but
-neither check has been run on a one-lane layout.
+north band are sized for that load. The whole sign-off run of the second
+freeze (build of commit 2c10d06, one lane) gave a worst static drop of
+2.41% on VDD (16.9 mV) and 2.34% on VSS (16.4 mV), and 31.5 mW at TT in the
+workload run, 14.7 mW of it in the SRAMs. Both figures are estimates for the
+reason above.
 
 The router uses M2 to M7 for signals and M4 to M7 for the clock. M8 and M9
 carry power only.
@@ -995,12 +1020,13 @@ every clock gate through its test enable, and it is buffered as a tree.
 ``scan_out`` is tied low in the RTL until the chains are stitched. Shift
 runs at 100 MHz.
 
-Synthesis gives 7,595 registers at one lane (commit 1b1c1ed). Less the two
-synchronizer flops, 7,593 are scanned, and 7,593 / 16 = 474.6, so the chains
-hold 474 or 475 flops each and a chain loads in 4.75 us. These counts are
-derived from synthesis. The one-lane placement at commit 400e960 gives the
-same, nine chains of 475 and seven of 474, and the scan shift simulation
-(``make check-scan-shift``) on that placed netlist passes on all 16 chains.
+The frozen netlist has 7,638 registers (synthesis at commit 2c10d06). Less
+the two synchronizer flops, 7,636 are scanned, and 7,636 / 16 = 477.25, so
+the chains hold 477 or 478 flops each and a chain loads in 4.78 us. These
+counts are derived from synthesis. The final layout of the second freeze
+(build of commit 2c10d06) gives the same, four chains of 478 and twelve of
+477, and the scan shift simulation (``make check-scan-shift``) on its final
+netlist passes on all 16 chains.
 
 Mutant survivors
 ----------------
@@ -1060,6 +1086,6 @@ Cell mix
 ========
 
 LVT cells may be used without restriction. SLVT cells are limited to 35% of
-the cell count. Synthesis at commit 1b1c1ed uses 3,823 SLVT cells, 9.1% of
-41,946, and the one-lane placement at commit 400e960 has 10,685 SLVT cells
-of 44,875 (23.8%).
+the cell count. Synthesis at commit 2c10d06 uses 3,756 SLVT cells, 8.7% of
+43,405. The routed netlist that the whole sign-off run of the second freeze
+judged has 10,071 SLVT cells of 49,501 (20.3%).
