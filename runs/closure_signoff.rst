@@ -119,6 +119,35 @@ proof (``make equiv``) proves them.
      - 93%, 90%
      - 93%, 95%
 
-The three surviving mutants are argued in "Taveta-IRC specification", section Test. Not run
-here: the project's own checks on this layout, which ``make signoff`` runs after the sign-off
-command.
+The three surviving mutants are argued in "Taveta-IRC specification", section Test.
+
+make signoff
+------------
+
+``make signoff THREADS=8 ROUTE_THREADS=8`` in a clean checkout of commit 1e1a9c1, with an empty
+build folder, rebuilt everything from synthesis to GDS, ran the whole sign-off command and then
+the project's own checks, in 20 min 21 s of wall time on 15 cores::
+
+  SIGNOFF PASS taveta_irc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  checks: 5 passed, 0 failed
+
+The record check passed with all 24 figures within 2% of ``runs/signoff.csv``, and every
+figure came out as in the second whole run (setup +44.5 ps, hold +5.5 ps, 31.5 mW, 43,405
+cells). The flow repeats exactly at a fixed thread count. The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset simulation
+     - PASS, 6 items, no control output unknown after reset, 838 cycles
+   * - scan shift simulation
+     - PASS, 16 chains of 477 to 478 registers shifted through (chains 4 to 15 invert)
+   * - layout report
+     - SLVT 10,071 of 49,501 cells (20.3%, at most 35%), clock skew 24.6 ps (at most 50),
+       insertion 180.0 ps (at most 300), SRAM clock pins 165.4 to 174.9 ps, utilization 54.52%
+   * - slice check
+     - 2,698 sliced registers, farthest 0.000 um from its slot (at most 2.0 um)
+   * - floorplan and scan targets
+     - 17 checks, 0 failed

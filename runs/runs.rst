@@ -152,6 +152,39 @@ the paths, causes and fixes.
      - 0
      - 26,874
      - sram_hold.rst
+   * - 13
+     - 2c10d06
+     - second RTL freeze, netlist to GDS (8 threads), first whole sign-off run
+     - GDS, sign-off (record failed)
+     - +44.5
+     - 0
+     - +5.5
+     - 8
+     - 0
+     - 26,874
+     - closure_signoff.rst
+   * - 14
+     - 6229221
+     - the same build, whole sign-off run with --record
+     - GDS, sign-off (PASS)
+     - +44.5
+     - 0
+     - +5.5
+     - 8
+     - 0
+     - 26,874
+     - closure_signoff.rst
+   * - 15
+     - 1e1a9c1
+     - ``make signoff`` in a clean checkout, own checks
+     - GDS, sign-off (PASS), own checks (PASS)
+     - +44.5
+     - 0
+     - +5.5
+     - 8
+     - 0
+     - 26,874
+     - closure_signoff.rst
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -164,5 +197,5 @@ have 62,100. Placed timing at run 7 is within the 5% of the period (-50 ps) that
 held to; the router's repair then closes it.
 
 Runs 10 to 12 give the flow's own figures, except WNS and hold of run 11, which are the sign-off
-run's. Their overflow is the global router's count after its last repair, which detailed routing
+run's. Runs 13 to 15 give the sign-off run's slacks and the global router's overflow. Their overflow is the global router's count after its last repair, which detailed routing
 cleared.
