@@ -71,3 +71,27 @@ limits hold ``re_per_us`` at 50 or more, 50 for each lane, and the planned size 
 cells (89,400 in the limits, twice the planned size). The size check of sign-off holds the
 synthesized netlist to 1.5 times that, so it passes at one lane. No logic was added or
 removed to move the count.
+
+Second freeze
+-------------
+
+The RTL frozen at commit 2c10d06 (input admission, the dispatch fix and the pivot floor) gives
+43,405 cells and 7,638 registers by the same synthesis. From commit 7afd6c8 synthesis keeps every
+unit inside its ports, so that each unit can be proved alone against its RTL, which moves the
+count by less than 3%. The layout's outline is derived from this netlist ("Taveta-IRC
+specification", section Outline).
+
+=====================  =======  =========
+unit                   cells    registers
+=====================  =======  =========
+``gen_lane[0]``        17,604   2,767
+``u_factorize``        11,687   1,410
+``u_cov_accum``        7,633    1,474
+``u_packet_decode``    2,208    565
+``u_stream_out``       1,899    857
+``u_stream_in``        967      267
+``u_factor_fetch``     840      138
+``u_dispatch``         314      146
+rest                   253      14
+total                  43,405   7,638
+=====================  =======  =========
