@@ -2,80 +2,104 @@
 
 Taveta-IRC whitens received vectors and channel-estimate columns against an
 estimate of the interference covariance, ahead of the sorted-QR detector of a
-5G handset modem's downlink receiver. One instance serves one 100 MHz carrier
-at 30 kHz spacing: 273 RBs in 137 two-RB precoding groups, four receive
-antennas and up to four layers. DMRS residuals are accumulated into a
-covariance estimate for each group, each estimate is factored (LDL form with
-diagonal loading, reciprocal square roots from a 64-entry table and two Newton
-steps), and every vector and column is forward-substituted in one of two
-lanes. The block is hardened as one flat ASAP7 partition at 1.0 GHz (SS,
-0.63 V, 100 C) with nine `fakeram_256x64` SRAMs.
+5G handset modem's downlink receiver. DMRS residuals are accumulated into a
+covariance estimate for each of the 137 two-RB precoding groups of a 100 MHz
+carrier, each estimate is factored (LDL form with diagonal loading,
+reciprocal square roots from a 64-entry table and two Newton steps), and every
+vector and column is forward-substituted in a whitening lane. The block is
+built with one lane (`LANES` = 1), which whitens 250 M vectors/s, 50 M RE/s at
+four layers. It is hardened as one flat ASAP7 block at 1.0 GHz (SS, 0.63 V,
+100 C) with nine `fakeram_256x64` SRAMs.
 
-![routed layout](runs/layout_final.png)
+![floorplan with the units in colour](runs/layout_units.png)
+
+The routed layout by unit (`make unit-image`): covariance SRAMs blue, factor
+SRAMs yellow, `cov_accum` cyan, `factorize` magenta, `factor_fetch` red, the
+lane's logic dark green and its bit-sliced registers bright green, the stream
+units (`stream_in`, `packet_decode`, `dispatch`, `merge`, `stream_out`) purple.
+The routed picture with its wires is `runs/layout_final.png`.
 
 ## Targets and results
 
-Figures are from the whole sign-off run at RTL freeze, commit 81132b0
-(`runs/final_signoff.rst`, verdict SIGNOFF PASS), unless the row names another source.
+The release run is `make signoff` in a clean checkout of commit 1e1a9c1
+(`runs/closure_signoff.rst`): SIGNOFF PASS with 30 checks passed, and the
+project's own checks passed. Figures are from that run unless the row names
+another.
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | setup slack +42.8 ps at SS | sign-off slack |
-| hold, every mode and corner | 8 ps uncertainty, also at FF | worst hold slack +3.0 ps (FF) | sign-off slack |
-| scan shift mode | 100 MHz | setup slack +248.5 ps at SS | sign-off slack |
+| clock, func mode | 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | setup slack +44.5 ps at SS | sign-off slack |
+| hold, every mode and corner | 8 ps uncertainty, also at FF | worst hold slack +5.5 ps (FF, `scan_in[10]` into a lane register) | sign-off slack |
+| scan shift mode | 100 MHz, `scan_en` timed as an input | setup slack +3.80 ns at SS (`scan_en` to a scan enable pin) | sign-off slack |
 | input stream (west) | input 450 ps, ready 400 ps from the mean clock arrival | met | sign-off sdc, slack |
 | output stream (east) | outputs 650 ps, ready 650 ps | met | sign-off sdc, slack |
-| whitening rate | at least 100 RE/us | 100.02 RE/us | bench, workload run |
-| latency | at most 24 cycles | 22 (18 unloaded) | bench |
+| whitening rate | at least 50 RE/us a lane | 50.000 RE/us | bench, workload run |
+| latency | at most 24 cycles | 23 (22 in the workload run, 18 unloaded) | bench |
 | refresh of 137 groups | within 4,096 cycles | 82 cycles | bench, refresh run |
-| size | about 52,000 cells (locked planned size 104,000) | 62,125 synthesized at LANES = 2 | `runs/first_synthesis.rst` |
-| outline | 1.6:1, 52% starting utilization | 228.096 x 142.560 um, 52.5% at the floorplan | flow, sign-off placement |
+| size | about 52,000 cells; one lane planned at 44,700 | 43,405 synthesized | `runs/first_synthesis.rst`, sign-off size |
+| outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | 207.360 x 129.600 um, 52.08% at the floorplan | flow settings, own target check |
 | routing layers | signals M1 to M7, supply pins on M9 | signals M2 to M7, supply pins on M9 | sign-off routing, own target check |
-| static IR drop | at most 3% a rail | 2.33% | sign-off ir |
-| Vt mix | SLVT at most 35% of cells | 21.6% of the routed cells (10.0% at synthesis) | `make checks-final` |
-| bit slices | every sliced register within 2 um of its slot | 5,396 registers, farthest 0.000 um | `make checks-final` |
-| scan | 16 chains balanced within one flop | 16 chains of 690 and 691 flops, each shifted through | `make checks-final` |
-| clock skew, insertion | 50 ps, 300 ps (the project's bounds) | 25.9 ps, 214.8 ps at SS | `make checks-final` |
+| static IR drop | at most 3% a rail | 2.41% (VDD), 2.34% (VSS) | sign-off ir |
+| Vt mix | SLVT at most 35% of cells | 20.3% of the routed cells (8.7% at synthesis) | own layout report |
+| bit slices | every sliced register within 2 um of its slot | 2,698 registers, farthest 0.000 um | own slice check |
+| scan | 16 chains balanced within one flop | 16 chains of 477 and 478 registers, each shifted through | own scan shift simulation |
+| clock skew, insertion | 50 ps, 300 ps (the project's bounds) | 24.6 ps, 180.0 ps at SS | own layout report |
 | DRC, LVS | no violation beyond a stock block's | 0 DRC violations, LVS clean | sign-off drc, lvs |
+| power | workload at TT | 31.5 mW, 14.7 mW of it in the SRAMs | sign-off power |
 
 The SRAM model has a typical corner only, so the SRAM's delays carry a 10%
-derate each way and the power and IR figures that include it are estimates.
+derate each way, and the power and IR figures that include it are estimates.
 
 ## Status
 
-RTL freeze is declared at commit 81132b0, and the outline is fixed there
-("Taveta-IRC specification", section Size). A whole sign-off run
-on that commit, built from a clean work tree, gives SIGNOFF PASS: setup and
-hold in both modes at SS, TT and FF, clocks, electrical limits, placement,
-routing, the power grid, static IR drop, DRC, LVS, equivalence of the final
-netlist with the synthesized one and with the RTL, the bench on RTL and
-netlists, coverage, mutants and the goals (`runs/final_signoff.rst`).
+The second RTL freeze is declared at commit 2c10d06, for the lane count and
+the pivot floor ("Taveta-IRC specification", section Outline). Its outline,
+derived from the frozen netlist, is fixed in `flow/settings.tcl`, and the
+sign-off goal `die_area_um2` is bounded by it. `make signoff` on commit
+1e1a9c1 rebuilds that design from a clean checkout and signs it off: setup
+and hold in both modes at SS, TT and FF, clocks, electrical limits,
+placement, routing, the power grid, static IR drop, DRC, LVS, equivalence,
+the bench on RTL and netlists, coverage, mutants, faults, the goals and the
+record. `signoff/pending` lists no open item.
+
+Closed since the first freeze at two lanes: the lane count set by the size
+rule, the pivot floor (the gain of every antenna within 1.27 times the exact
+whitening), input admission and the dispatch fix from the review of the
+one-lane specification (`doc/design_review.rst`), SRAM input hold by one
+delay cell at each SRAM input (`runs/sram_hold.rst`), `scan_en` timed in
+shift mode (`runs/scan_enable.rst`), and the equivalence of the synthesized
+netlist with the RTL, now proved unit by unit in under two minutes.
 
 Open:
 
-- The equivalence checker finds no answer for the synthesized netlist
-  against the RTL within its budget. The placed netlist is proved equal to
-  the synthesized one, and sign-off's own RTL check passes on the final
-  netlist. The item stands in `signoff/pending`, and CI lists it as a miss.
-- The block is 62,125 cells against the specification's estimate of about
-  52,000, at `LANES` = 2. One lane would be nearer the estimate but carries
-  only 50 M RE/s (`runs/first_synthesis.rst`).
 - The SRAM model has a typical corner only, and the platform ships no layout
   of it, so the GDS holds the SRAM as an empty cell that DRC and LVS treat as
   a black box.
-- The smallest margin is hold at FF, 3.0 ps, at a factor SRAM's data input.
-- `make signoff` on commit 181ddbd gave SIGNOFF PASS with the same figures,
-  the record check included. Its own checks then passed except the target
-  check's layout utilization, which counted fill cells (97.7%). The check was
-  mended to leave fill out (commit 2c5e031) and passes on that layout at
-  55.1%, with the other 16 targets. `make signoff` has not been run again
-  since.
+- The smallest margins are hold at FF (+5.5 ps) and the latency bound at two
+  and three lanes, which rests on the admission unit bench and not on a
+  derivation. One lane is derived at 23 cycles.
+- Three mutants survive. "Taveta-IRC specification", section Test, argues
+  that no legal input can catch them. Two of the arguments rest on reading
+  the RTL, not on a proof.
+- The sign-off rtl check leaves 1,194 lane product registers to random
+  simulation. The project's own unit-by-unit proof covers them.
 
-CI (`.ci/run`, which calls `make test`) runs the model's unit tests, the unit
-benches, the bench with coverage and mutants through the sign-off command,
-the flow through detailed placement with its design checks, the two
-equivalence proofs, the early sign-off run on the placed design, and the
-floorplan and scan target check.
+## Continuous integration
+
+CI (`.ci/run`) installs its packages and calls `make test THREADS=4`, which
+runs three chains side by side (`scripts/run_tests.sh`). Step times from a
+run of `.ci/run` in a clean checkout of commit 6229221, 4 min 54 s in all:
+
+| step | what it runs | time |
+|---|---|---|
+| model | the reference model's unit tests | 6 s |
+| units | unit benches of the front end, back end and factorization | 129 s |
+| bench | the bench, coverage and mutants through the sign-off command | 150 s |
+| place | synthesis and the flow through detailed placement | 29 s |
+| check-design | constraints, macros and supplies of the placed design | 7 s |
+| equiv | placed netlist against the synthesized one, and that against the RTL unit by unit | 88 s |
+| early | the sign-off command's early run on the placed design | 173 s |
+| targets | floorplan and scan targets of the placed design | 8 s |
 
 ## Using the repository
 
@@ -85,25 +109,31 @@ floorplan and scan target check.
 | `make synth` | synthesis and the cell count by unit |
 | `make place` | floorplan to detailed placement, with placed timing |
 | `make gds` | clock tree, routing, fill and the GDS merge |
-| `make views` | hand-off views: LEF, Liberty at SS and FF, SPEF, SDC, netlist |
 | `make checks-final` | the project's own checks on the final layout |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's checks (outside CI, about 36 GB) |
+| `make signoff THREADS=8 ROUTE_THREADS=8` | everything to GDS, the whole sign-off run and the project's checks (outside CI, about 20 minutes on 15 cores; run one at a time) |
+| `make handoff`, `make handoff-check` | the hand-off folder `build/handoff` and its read-back |
+| `make unit-image`, `make pin-table` | the picture above, and the pin table of the integration notes |
+
+The flow repeats exactly at a fixed thread count, and the recorded sign-off
+figures were made with 8 threads.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 the synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst` with their versions; OpenROAD and KLayout for pictures and
-the GDS merge; Verilator; and Python 3.11 with pytest. The ASAP7 platform is
-read in place from `$FLOW_HOME/platforms/asap7`. Build results go to `build/`.
+the GDS merge; Verilator; and Python 3.11 with pytest and NumPy. The ASAP7
+platform is read in place from `$FLOW_HOME/platforms/asap7`. Build results
+go to `build/`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `model/` | bit-exact reference model, its tests and the case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level testbench, generated cases, unit benches, planted faults |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, power grid, scan, bit slices, placement, clock tree, routing, ECO |
+| `flow/` | floorplan, power grid, scan, bit slices, placement, clock tree, routing, ECO, hand-off |
 | `checks/` | the project's own checks |
+| `scripts/` | the rsqrt table generator and the test step runner |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, report excerpts and pictures |
 | `tools/` | tool commands, synthesis script and tool notes |
