@@ -16,6 +16,31 @@ and lists 25 files: GDS, LEF, netlist, Liberty and SPEF at SS and FF, the SDC of
 scan chains, the bit-slice script with the two files it sources and its slot file, and 11 files of
 the reference model and its tests.
 
+Release build
+-------------
+
+The hand-off was built again from the signed-off database: ``make handoff-check THREADS=8
+ROUTE_THREADS=8`` in the clean checkout of commit 1e1a9c1 right after its ``make signoff``
+(``closure_signoff.rst``). It took 1 min 46 s and used the layout as signed off, without
+rebuilding it. The manifest names commit 1e1a9c1, and all seven read-back steps passed::
+
+  readback lef: pass, 337 signal pins match the netlist
+  readback liberty ss: pass, the Liberty's port slacks lie -12.8 to 3.4 ps from the routed block's
+  readback liberty ff: pass, the Liberty's port slacks lie -6.2 to 1.3 ps from the routed block's
+  readback netlist func ss: setup worst 34.5 ps, hold worst 14.3 ps
+  readback netlist shift ss: setup worst 288.3 ps, hold worst 14.3 ps
+  readback netlist func ff: setup worst 161.9 ps, hold worst 5.2 ps
+  handoff read-back: 7 passed, 0 failed
+
+The chain file traces 16 chains of 477 to 478 registers, 7,636 in all. The views count port
+budgets from a mean clock arrival of 160.2 ps at SS, where sign-off gives 183.1 ps, because the
+views' SDC has no driving cell on ``clk`` (the timing models would otherwise count the clock
+port's driver into every arc). The routed slacks that the netlist read-back gives are the flow's
+own, on the router's extraction, and differ from sign-off's (setup +44.5 ps, hold +5.5 ps).
+
+The record below is that of the first build at commit 6e06c43, which decided the read-back's
+form.
+
 Read-back
 ---------
 
