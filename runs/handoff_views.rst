@@ -38,6 +38,36 @@ views' SDC has no driving cell on ``clk`` (the timing models would otherwise cou
 port's driver into every arc). The routed slacks that the netlist read-back gives are the flow's
 own, on the router's extraction, and differ from sign-off's (setup +44.5 ps, hold +5.5 ps).
 
+Against sign-off's own port slacks
+----------------------------------
+
+The read-back compares each Liberty model with the routed block timed by the same SDC. Sign-off
+times the block with its SDC as committed, which drives every input, ``clk`` included, by a
+BUFx2. The worst slack of each port group in sign-off's timing of the release run
+(``timing/func/SS`` and ``FF`` of its output, read by a short script that is not kept) stands
+beside the Liberty model's below, in ps:
+
+===============  ============  =============  ============  =============
+port group       SS setup      SS setup       FF hold       FF hold
+                 sign-off      Liberty        sign-off      Liberty
+===============  ============  =============  ============  =============
+m_axis_tready    45.1          51.8           19.4          19.5
+s_axis_tdata     325.3         333.6          12.8          12.0
+s_axis_tvalid    257.9         263.7          22.5          21.2
+scan_in          309.7         317.3          5.5           4.3
+m_axis_tdata     191.2         164.0          37.8          21.7
+m_axis_tuser     172.9         147.1          40.2          24.8
+s_axis_tready    434.4         407.8          56.2          40.0
+===============  ============  =============  ============  =============
+
+At the inputs the models read 6 to 8 ps more setup slack than sign-off. That is the delay of the
+BUFx2 that sign-off puts on each data input, which a model leaves to the parent, whose own driver
+it then times. Hold at the inputs agrees within 1.3 ps. At the outputs the models are 16 to
+27 ps pessimistic, because sign-off's port budgets count from the mean clock arrival with the
+clock port's driver (183.1 ps at SS) and a model cannot take credit for the shared clock path.
+A parent that times the block by its models is therefore within 8 ps of sign-off at the inputs
+and on the safe side at the outputs.
+
 The record below is that of the first build at commit 6e06c43, which decided the read-back's
 form.
 
