@@ -44,7 +44,7 @@ design's extraction):
      - +4.7
      - the routed repair found nothing to mend
 
-The 659 SRAM inputs are driven through one HB4 delay cell each (``sram_hold.rst``), so the hold
+The 659 SRAM inputs are driven through one HB4 delay cell each ("SRAM input hold"), so the hold
 buffers are 2,391 in all, against about 5,000 at two lanes. The clock tree has 374 buffers.
 
 First whole run

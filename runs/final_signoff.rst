@@ -10,7 +10,7 @@ The verdict::
 
 ``antenna`` is not applicable because the kit has no antenna rules. ``record`` wrote the 21 main
 figures to ``runs/signoff.csv`` in this run; later runs are compared with it. The run differs from
-the first whole run (``first_whole_signoff.rst``) only in the dispatcher's register names, so
+the first whole run ("First whole sign-off run") only in the dispatcher's register names, so
 every timing and layout figure is the same.
 
 Excerpt of report.json:

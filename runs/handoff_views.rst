@@ -21,7 +21,7 @@ Release build
 
 The hand-off was built again from the signed-off database: ``make handoff-check THREADS=8
 ROUTE_THREADS=8`` in the clean checkout of commit 1e1a9c1 right after its ``make signoff``
-(``closure_signoff.rst``). It took 1 min 46 s and used the layout as signed off, without
+("Closure at one lane"). It took 1 min 46 s and used the layout as signed off, without
 rebuilding it. The manifest names commit 1e1a9c1, and all seven read-back steps passed::
 
   readback lef: pass, 337 signal pins match the netlist

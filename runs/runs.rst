@@ -29,7 +29,7 @@ the paths, causes and fixes.
      - --
      - --
      - --
-     - first_synthesis.rst
+     - First synthesis and the lane count
    * - 2
      - (1)
      - placement with every lane register sliced
@@ -62,7 +62,7 @@ the paths, causes and fixes.
      - 0
      - 0
      - --
-     - first_routed.rst
+     - First routed layout
    * - 5
      - bd4b32e
      - SRAM clocks on the register tree, rst_n buffer kept
@@ -73,7 +73,7 @@ the paths, causes and fixes.
      - 0
      - 0
      - --
-     - clock_tree_srams.rst, routed_signoff_timing.rst
+     - "Clock tree: SRAM clocks and hold", "Routed layout: sign-off timing, clocks and electrical"
    * - 6
      - 7dbf139
      - whole sign-off run
@@ -84,7 +84,7 @@ the paths, causes and fixes.
      - 0
      - 0
      - 32,517
-     - first_whole_signoff.rst
+     - First whole sign-off run
    * - 7
      - 81132b0
      - placement as CI runs it (4 threads)
@@ -106,7 +106,7 @@ the paths, causes and fixes.
      - 0
      - 0
      - 32,517
-     - final_signoff.rst
+     - Whole sign-off run at RTL freeze
    * - 9
      - 181ddbd
      - ``make signoff`` with the frozen outline
@@ -117,7 +117,7 @@ the paths, causes and fixes.
      - 0
      - 0
      - 32,517
-     - final_signoff.rst
+     - Whole sign-off run at RTL freeze
    * - 10
      - acc5192
      - one lane, flow before the SRAM input delay cells, clock tree to detailed routing
@@ -128,7 +128,7 @@ the paths, causes and fixes.
      - 1
      - 0
      - 26,874
-     - sram_hold.rst
+     - SRAM input hold
    * - 11
      - 2fe108e
      - one lane (RTL of acc5192), SRAM input delay cells and scan_en timed in shift mode;
@@ -140,7 +140,7 @@ the paths, causes and fixes.
      - 6
      - 0
      - 26,874
-     - sram_hold.rst, scan_enable.rst
+     - SRAM input hold, Scan enable in shift mode
    * - 12
      - 32054dc
      - the flow of run 11 on the RTL of its commit (43,411 cells)
@@ -151,7 +151,7 @@ the paths, causes and fixes.
      - 4
      - 0
      - 26,874
-     - sram_hold.rst
+     - SRAM input hold
    * - 13
      - 2c10d06
      - second RTL freeze, netlist to GDS (8 threads), first whole sign-off run
@@ -162,7 +162,7 @@ the paths, causes and fixes.
      - 8
      - 0
      - 26,874
-     - closure_signoff.rst
+     - Closure at one lane
    * - 14
      - 6229221
      - the same build, whole sign-off run with --record
@@ -173,7 +173,7 @@ the paths, causes and fixes.
      - 8
      - 0
      - 26,874
-     - closure_signoff.rst
+     - Closure at one lane
    * - 15
      - 1e1a9c1
      - ``make signoff`` in a clean checkout, own checks
@@ -184,7 +184,7 @@ the paths, causes and fixes.
      - 8
      - 0
      - 26,874
-     - closure_signoff.rst
+     - Closure at one lane
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 

@@ -1,7 +1,7 @@
 Scan enable in shift mode
 =========================
 
-Run on the routed layout of ``sram_hold.rst`` (after), with the sign-off command's sdc,
+Run on the routed layout of "SRAM input hold" (after), with the sign-off command's sdc,
 constrained, exceptions, slack, clocks and electrical checks.
 
 Cause

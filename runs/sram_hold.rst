@@ -3,9 +3,9 @@ SRAM input hold
 
 Both runs start from the one-lane netlist of commit acc5192 (41,946 cells by synthesis) and go
 from the placed design through the clock tree, global routing and detailed routing with 6
-threads. The run before is the flow of acc5192 (run 10 of ``runs.rst``). The run after is the
+threads. The run before is the flow of acc5192 (run 10 of the run table). The run after is the
 flow of commit 2fe108e, which adds the delay cells (73a0cca) and the scan enable change of
-``scan_enable.rst`` (run 11). Timing figures are the flow's own (placement or global-route
+"Scan enable in shift mode" (run 11). Timing figures are the flow's own (placement or global-route
 parasitics, and the routed design's own extraction), unless the row names the sign-off run.
 
 Cause

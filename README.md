@@ -22,7 +22,7 @@ The routed picture with its wires is `runs/layout_final.png`.
 ## Targets and results
 
 The release run is `make signoff` in a clean checkout of commit 1e1a9c1
-(`runs/closure_signoff.rst`): SIGNOFF PASS with 30 checks passed, and the
+(run record "Closure at one lane"): SIGNOFF PASS with 30 checks passed, and the
 project's own checks passed. Figures are from that run unless the row names
 another.
 
@@ -36,7 +36,7 @@ another.
 | whitening rate | at least 50 RE/us a lane | 50.000 RE/us | bench, workload run |
 | latency | at most 24 cycles | 23 (22 in the workload run, 18 unloaded) | bench |
 | refresh of 137 groups | within 4,096 cycles | 82 cycles | bench, refresh run |
-| size | about 52,000 cells; one lane planned at 44,700 | 43,405 synthesized | `runs/first_synthesis.rst`, sign-off size |
+| size | about 52,000 cells; one lane planned at 44,700 | 43,405 synthesized | run record "First synthesis and the lane count", sign-off size |
 | outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | 207.360 x 129.600 um, 52.08% at the floorplan | flow settings, own target check |
 | routing layers | signals M1 to M7, supply pins on M9 | signals M2 to M7, supply pins on M9 | sign-off routing, own target check |
 | static IR drop | at most 3% a rail | 2.41% (VDD), 2.34% (VSS) | sign-off ir |
@@ -65,9 +65,9 @@ record. `signoff/pending` lists no open item.
 Closed since the first freeze at two lanes: the lane count set by the size
 rule, the pivot floor (the gain of every antenna within 1.27 times the exact
 whitening), input admission and the dispatch fix from the review of the
-one-lane specification (`doc/design_review.rst`), SRAM input hold by one
-delay cell at each SRAM input (`runs/sram_hold.rst`), `scan_en` timed in
-shift mode (`runs/scan_enable.rst`), and the equivalence of the synthesized
+one-lane specification ("Taveta-IRC design review"), SRAM input hold by one
+delay cell at each SRAM input (run record "SRAM input hold"), `scan_en` timed in
+shift mode (run record "Scan enable in shift mode"), and the equivalence of the synthesized
 netlist with the RTL, now proved unit by unit in under two minutes.
 
 Open:
@@ -119,7 +119,7 @@ figures were made with 8 threads.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 the synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst` with their versions; OpenROAD and KLayout for pictures and
+the tool notes in `tools/` with their versions; OpenROAD and KLayout for pictures and
 the GDS merge; Verilator; and Python 3.11 with pytest and NumPy. The ASAP7
 platform is read in place from `$FLOW_HOME/platforms/asap7`. Build results
 go to `build/`.
