@@ -1,6 +1,8 @@
 TOP := taveta_irc
 BUILD := build
-THREADS ?= 4
+# The layout repeats exactly only at a fixed thread count, and the recorded sign-off figures were made
+# with 8. CI sets 4 for each of its parallel chains.
+THREADS ?= 8
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc

@@ -110,12 +110,12 @@ run of `.ci/run` in a clean checkout of commit 6229221, 4 min 54 s in all:
 | `make place` | floorplan to detailed placement, with placed timing |
 | `make gds` | clock tree, routing, fill and the GDS merge |
 | `make checks-final` | the project's own checks on the final layout |
-| `make signoff THREADS=8 ROUTE_THREADS=8` | everything to GDS, the whole sign-off run and the project's checks (outside CI, about 20 minutes on 15 cores; run one at a time) |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's checks (outside CI, about 20 minutes on 15 cores; run one at a time) |
 | `make handoff`, `make handoff-check` | the hand-off folder `build/handoff` and its read-back |
 | `make unit-image`, `make pin-table` | the picture above, and the pin table of the integration notes |
 
-The flow repeats exactly at a fixed thread count, and the recorded sign-off
-figures were made with 8 threads.
+The flow repeats exactly at a fixed thread count. The recorded sign-off
+figures were made with 8 threads, the default of every target but `make test`.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 the synthesis, place-and-route, simulation and equivalence tools named in
