@@ -131,6 +131,10 @@ the project's own checks, in 20 min 21 s of wall time on 15 cores::
   SIGNOFF PASS taveta_irc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   checks: 5 passed, 0 failed
 
+Plain ``make signoff`` in a clean checkout of commit d1bee23, whose only change to the build is
+the default of 8 threads, repeated it in 25 min 31 s with the same verdicts and the same figures.
+It is the release run.
+
 The record check passed with all 24 figures within 2% of ``runs/signoff.csv``, and every
 figure came out as in the second whole run (setup +44.5 ps, hold +5.5 ps, 31.5 mW, 43,405
 cells). The flow repeats exactly at a fixed thread count. The own checks:

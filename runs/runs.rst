@@ -185,6 +185,17 @@ the paths, causes and fixes.
      - 0
      - 26,874
      - Closure at one lane
+   * - 16
+     - d1bee23
+     - plain ``make signoff`` in a clean checkout (release run)
+     - GDS, sign-off (PASS), own checks (PASS)
+     - +44.5
+     - 0
+     - +5.5
+     - 8
+     - 0
+     - 26,874
+     - Closure at one lane
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -197,5 +208,5 @@ have 62,100. Placed timing at run 7 is within the 5% of the period (-50 ps) that
 held to; the router's repair then closes it.
 
 Runs 10 to 12 give the flow's own figures, except WNS and hold of run 11, which are the sign-off
-run's. Runs 13 to 15 give the sign-off run's slacks and the global router's overflow. Their overflow is the global router's count after its last repair, which detailed routing
+run's. Runs 13 to 16 give the sign-off run's slacks and the global router's overflow. Their overflow is the global router's count after its last repair, which detailed routing
 cleared.

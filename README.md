@@ -21,10 +21,11 @@ The routed picture with its wires is `runs/layout_final.png`.
 
 ## Targets and results
 
-The release run is `make signoff` in a clean checkout of commit 1e1a9c1
+The release run is `make signoff` in a clean checkout of commit d1bee23
 (run record "Closure at one lane"): SIGNOFF PASS with 30 checks passed, and the
-project's own checks passed. Figures are from that run unless the row names
-another.
+project's own checks passed, in 25 minutes. The same command on commit 1e1a9c1,
+with the thread counts given on its command line, gave the same figures.
+Figures are from the release run unless the row names another.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -56,7 +57,7 @@ The second RTL freeze is declared at commit 2c10d06, for the lane count and
 the pivot floor ("Taveta-IRC specification", section Outline). Its outline,
 derived from the frozen netlist, is fixed in `flow/settings.tcl`, and the
 sign-off goal `die_area_um2` is bounded by it. `make signoff` on commit
-1e1a9c1 rebuilds that design from a clean checkout and signs it off: setup
+d1bee23 rebuilds that design from a clean checkout and signs it off: setup
 and hold in both modes at SS, TT and FF, clocks, electrical limits,
 placement, routing, the power grid, static IR drop, DRC, LVS, equivalence,
 the bench on RTL and netlists, coverage, mutants, faults, the goals and the
