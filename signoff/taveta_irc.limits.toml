@@ -55,3 +55,9 @@ max = 24
 [[goal]]
 figure = "bench_max_refresh_cycles"
 max = 4096
+
+# outline fixed at the second RTL freeze: 207.360 x 129.600 um, 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26873.0
+max = 26875.0

@@ -84,11 +84,6 @@ workload = "test=workload,seed=1"
 from_ns = "data_start_ns"
 to_ns = "data_end_ns"
 
-# outline fixed at the second RTL freeze (one lane): 207.360 x 129.600 um
-[[goal]]
-figure = "die_area_um2"
-max = 26874.0
-
 [[fault]]
 patch = "tests/faults/slow_refresh.patch"
 fails = "bench:run/test=refresh,seed=2"
