@@ -12,10 +12,16 @@ KIND_CONFIG = 3
 ADDR_FORGET = 0x00
 ADDR_SCALE = 0x01
 ADDR_LOADING = 0x02
+ADDR_FLOOR = 0x03
 
 RESET_FORGET = 4
 RESET_SCALE = 5
 RESET_LOADING = 16
+RESET_FLOOR = 12
+
+# settings of FLOOR
+FLOOR_LOW = 8
+FLOOR_HIGH = 12
 
 COV_BITS = 20
 SUM_BITS = 36
@@ -25,7 +31,8 @@ Z_BITS = 24
 OUT_BITS = 16
 MANT_BITS = 15
 D_FLOOR = 16
-FLOOR_SHIFT = 12
+# the RTL keeps each pivot floor in 13 bits, the width that its pivot comparator takes
+FLOOR_LIMIT = (1 << 13) - 1
 RECIPROCAL_BIAS = 16
 
 # field order of the covariance word: diagonal first, then (i, j) pairs, i > j
@@ -224,11 +231,11 @@ def sub_w(a, b):
     return sat_w(a[0] - b[0]), sat_w(a[1] - b[1])
 
 
-def pivot_floor(a_jj):
-    return max(D_FLOOR, a_jj >> FLOOR_SHIFT)
+def pivot_floor(a_jj, floor=RESET_FLOOR):
+    return min(FLOOR_LIMIT, max(D_FLOOR, a_jj >> floor))
 
 
-def factor_terms(R, loading):
+def factor_terms(R, loading, floor=RESET_FLOOR):
     if loading < 1:
         raise ValueError("loading must be at least one LSB")
     if len(R) != 16:
@@ -248,7 +255,7 @@ def factor_terms(R, loading):
     yy = [0] * 4
 
     # column 1
-    d[0] = max(a[(0, 0)], pivot_floor(a[(0, 0)]))
+    d[0] = max(a[(0, 0)], pivot_floor(a[(0, 0)], floor))
     roots[0] = rsqrt(d[0])
     yy[0] = reciprocal(roots[0][0])
     for i in (1, 2, 3):
@@ -258,7 +265,7 @@ def factor_terms(R, loading):
     # column 2
     for i in (2, 3):
         W[(i, 1)] = sub_w(a[(i, 1)], cterm(M[(i, 0)], W[(1, 0)]))
-    d[1] = max(sat_w(a[(1, 1)] - cterm(M[(1, 0)], W[(1, 0)])[0]), pivot_floor(a[(1, 1)]))
+    d[1] = max(sat_w(a[(1, 1)] - cterm(M[(1, 0)], W[(1, 0)])[0]), pivot_floor(a[(1, 1)], floor))
     roots[1] = rsqrt(d[1])
     yy[1] = reciprocal(roots[1][0])
     for i in (2, 3):
@@ -269,7 +276,7 @@ def factor_terms(R, loading):
     W[(3, 2)] = sub_w(partial, cterm(M[(3, 1)], W[(2, 1)]))
     diagonal = sat_w(a[(2, 2)] - cterm(M[(2, 0)], W[(2, 0)])[0])
     diagonal = sat_w(diagonal - cterm(M[(2, 1)], W[(2, 1)])[0])
-    d[2] = max(diagonal, pivot_floor(a[(2, 2)]))
+    d[2] = max(diagonal, pivot_floor(a[(2, 2)], floor))
     roots[2] = rsqrt(d[2])
     yy[2] = reciprocal(roots[2][0])
     M[(3, 2)] = mscale(W[(3, 2)], yy[2], roots[2][1])
@@ -278,7 +285,7 @@ def factor_terms(R, loading):
     diagonal = sat_w(a[(3, 3)] - cterm(M[(3, 0)], W[(3, 0)])[0])
     diagonal = sat_w(diagonal - cterm(M[(3, 1)], W[(3, 1)])[0])
     diagonal = sat_w(diagonal - cterm(M[(3, 2)], W[(3, 2)])[0])
-    d[3] = max(diagonal, pivot_floor(a[(3, 3)]))
+    d[3] = max(diagonal, pivot_floor(a[(3, 3)], floor))
     roots[3] = rsqrt(d[3])
     yy[3] = reciprocal(roots[3][0])
 
@@ -313,8 +320,8 @@ def factor_sram_words(word):
     return [(word >> (64 * s)) & ((1 << 64) - 1) for s in range(4)]
 
 
-def factorize(R_fields, loading):
-    terms = factor_terms(R_fields, loading)
+def factorize(R_fields, loading, floor=RESET_FLOOR):
+    terms = factor_terms(R_fields, loading, floor)
 
     parts = []
     for key in FACTOR_ORDER:
@@ -451,6 +458,7 @@ class Block:
         self.forget = RESET_FORGET
         self.scale = RESET_SCALE
         self.loading = RESET_LOADING
+        self.floor = RESET_FLOOR
         self.estimate = [[0] * 16 for _ in range(GROUPS)]
         self.valid = [0] * GROUPS
         self.fresh = [0] * GROUPS
@@ -476,7 +484,7 @@ class Block:
         self.estimate[group], self.valid[group], self.fresh[group] = R, valid, fresh
 
         # later beats of the group wait for this factor in the block, so it is written at once
-        self.factor[group] = factorize(self.estimate[group], self.loading)
+        self.factor[group] = factorize(self.estimate[group], self.loading, self.floor)
         self.factor_valid[group] = 1
         self.refresh_count += 1
         self.run_group = None
@@ -488,6 +496,8 @@ class Block:
             self.scale = value & 0xF
         elif address == ADDR_LOADING:
             self.loading = max(value & 0xFFFFF, 1)
+        elif address == ADDR_FLOOR:
+            self.floor = min(max(value & 0xF, FLOOR_LOW), FLOOR_HIGH)
 
     def step(self, beat):
         tdata, tlast = beat

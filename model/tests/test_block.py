@@ -1,8 +1,10 @@
 import random
 
-from taveta_model import (ADDR_FORGET, ADDR_LOADING, ADDR_SCALE, KIND_COLUMN, KIND_CONFIG,
+import pytest
+
+from taveta_model import (ADDR_FLOOR, ADDR_FORGET, ADDR_LOADING, ADDR_SCALE, KIND_COLUMN, KIND_CONFIG,
                           KIND_RESIDUAL, KIND_VECTOR, Block, accumulate, config_beat, cov_update,
-                          factorize, identity_word, input_beat, make_tag, pack_output,
+                          factor_terms, factorize, identity_word, input_beat, make_tag, pack_output,
                           run_sums_to_S, unpack_output, whiten)
 
 
@@ -174,6 +176,39 @@ def test_configuration_registers():
     assert (block.forget, block.scale, block.loading) == (3, 7, 1)
 
 
+@pytest.mark.parametrize("value, stored", [
+    (8, 8), (12, 12), (9, 9), (11, 11), (7, 8), (0, 8), (13, 12), (15, 12),
+    (0xFFFFFFF9, 9), (0x1C, 12), (0x10, 8), (0xA7, 8), (0x3F, 12),
+])
+def test_floor_register(value, stored):
+    block = Block()
+    assert block.floor == 12
+    block.run([config_beat(ADDR_FLOOR, value)])
+    assert (block.floor, block.forget, block.scale, block.loading) == (stored, 4, 5, 16)
+    block.reset()
+    assert block.floor == 12
+
+
+def test_floor_applies_at_the_next_refresh():
+    # opposite full-scale samples on antennas 0 and 1 leave d2 to the floor at settings 8 to 10
+    opposite = [(2047, 2047), (-2047, -2047), (0, 0), (0, 0)]
+    R = expected_estimate([([opposite], 1)])
+    assert factor_terms(R, 16, 8)["d"][1] == 8191
+    assert factor_terms(R, 16, 10)["d"][1] == 4092
+    assert factorize(R, 16, 11) == factorize(R, 16, 12)
+    y = [(1000, 1000), (900, 1100), (0, 0), (0, 0)]
+    block = Block()
+    outputs = block.run(residual_run(3, [opposite], last=1)
+                        + [config_beat(ADDR_FLOOR, 8), input_beat(KIND_VECTOR, y, rb=6)]
+                        + residual_run(3, [opposite], flag=0, last=0)
+                        + [input_beat(KIND_VECTOR, y, rb=7)])
+    old, new = (unpack_output(tdata, tuser)[:2] for tdata, tuser, _ in outputs)
+    assert old == whiten(y, factorize(R, 16, 12))
+    assert new == whiten(y, factorize(block.estimate[3], 16, 8))
+    assert old != whiten(y, factorize(R, 16, 8))
+    assert new != whiten(y, factorize(block.estimate[3], 16, 12))
+
+
 def test_configuration_ignores_the_rb_range():
     tdata, last = config_beat(ADDR_SCALE, 2)
     tdata |= 0x1FF << 116
@@ -235,11 +270,11 @@ def test_reset_restores_every_register_and_bit():
     generator = random.Random(53)
     block = Block()
     block.run([config_beat(ADDR_FORGET, 1), config_beat(ADDR_SCALE, 2),
-               config_beat(ADDR_LOADING, 3)]
+               config_beat(ADDR_LOADING, 3), config_beat(ADDR_FLOOR, 8)]
               + residual_run(2, [random_samples(generator, 400) for _ in range(4)], last=0))
     block.reset()
     clean = Block()
-    assert (block.forget, block.scale, block.loading) == (4, 5, 16)
+    assert (block.forget, block.scale, block.loading, block.floor) == (4, 5, 16, 12)
     assert block.valid == clean.valid and block.fresh == clean.fresh
     assert block.factor_valid == clean.factor_valid
     assert block.run_group is None

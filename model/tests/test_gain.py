@@ -1,9 +1,11 @@
+import functools
 import random
 
 import numpy
 import pytest
 
-from taveta_model import OFF_DIAGONAL, accumulate, factorize, pair_field, run_sums_to_S, whiten
+from taveta_model import (FLOOR_HIGH, FLOOR_LOW, OFF_DIAGONAL, RESET_FLOOR, accumulate, factorize,
+                          pair_field, run_sums_to_S, whiten)
 
 # the specification's bound on the gain of every antenna against the exact whitening
 GAIN_BOUND = 1.27
@@ -22,10 +24,10 @@ def loaded_estimate(R, loading):
     return A
 
 
-def probe_outputs(R, loading):
+def probe_outputs(R, loading, floor=RESET_FLOOR):
     # a probe on antenna j alone leaves z_j = y_j, so output j shows the gain of that antenna
     lower = numpy.linalg.cholesky(loaded_estimate(R, loading))
-    word = factorize(R, loading)
+    word = factorize(R, loading, floor)
     outputs = []
     for j in range(4):
         y = [(0, 0)] * 4
@@ -36,9 +38,9 @@ def probe_outputs(R, loading):
     return outputs
 
 
-def gain_ratios(R, loading):
+def gain_ratios(R, loading, floor=RESET_FLOOR):
     # half an output LSB is taken off first, because a small output is mostly its own rounding
-    return [(value - lsb / 2) / exact for value, exact, lsb in probe_outputs(R, loading)]
+    return [(value - lsb / 2) / exact for value, exact, lsb in probe_outputs(R, loading, floor)]
 
 
 def opposite_pair(scale=LIMIT):
@@ -110,24 +112,43 @@ def near_singular_estimates(seed, count):
     return cases
 
 
+SETTINGS = range(FLOOR_LOW, FLOOR_HIGH + 1)
+
+
+@functools.lru_cache(maxsize=None)
+def cached_estimates(seed, count):
+    return near_singular_estimates(seed, count)
+
+
+@pytest.mark.parametrize("floor", SETTINGS)
 @pytest.mark.parametrize("loading", [1, 16])
-def test_full_scale_opposite_pair(loading):
-    ratios = gain_ratios(opposite_pair(), loading)
+def test_full_scale_opposite_pair(loading, floor):
+    ratios = gain_ratios(opposite_pair(), loading, floor)
     assert max(ratios) <= GAIN_BOUND, ratios
 
 
+@pytest.mark.parametrize("floor", SETTINGS)
 @pytest.mark.parametrize("scale", [LIMIT >> 8, 2048, 64])
-def test_small_scale_opposite_pair(scale):
+def test_small_scale_opposite_pair(scale, floor):
     for loading in (1, 16):
-        ratios = gain_ratios(opposite_pair(scale), loading)
+        ratios = gain_ratios(opposite_pair(scale), loading, floor)
         assert max(ratios) <= GAIN_BOUND, (scale, loading, ratios)
 
 
-def test_near_singular_residual_sets():
+@pytest.mark.parametrize("floor", SETTINGS)
+def test_near_singular_residual_sets(floor):
     worst = 0.0
-    for R, loading in near_singular_estimates(61, 2000):
-        worst = max(worst, max(gain_ratios(R, loading)))
+    for R, loading in cached_estimates(61, 2000):
+        worst = max(worst, max(gain_ratios(R, loading, floor)))
     assert worst <= GAIN_BOUND, worst
+
+
+# Case 947 of seed 39 is the first found above the bound at the setting past the range. The
+# same case stays within it at the top setting, so the test fails if the range edge moves.
+def test_first_setting_past_the_range_exceeds_the_bound():
+    R, loading = cached_estimates(39, 948)[947]
+    assert max(gain_ratios(R, loading, FLOOR_HIGH)) <= GAIN_BOUND
+    assert max(gain_ratios(R, loading, FLOOR_HIGH + 1)) > GAIN_BOUND
 
 
 def test_gain_of_a_well_conditioned_estimate_is_exact():
