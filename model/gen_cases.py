@@ -22,6 +22,7 @@ CONFIG = 3
 FORGET = 0x00
 SCALE = 0x01
 LOADING = 0x02
+FLOOR = 0x03
 
 MAX_BEATS = 8192
 CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -281,7 +282,58 @@ def case_config():
     for group in groups:
         vector(stream, rng, group)
         column(stream, rng, group, 2)
-    return [(True, stream)]
+
+    # The residual below saturates A11, A21 and A31, so the pivots of columns 2 to 4 all fall
+    # below zero and the floor sets each one. Every setting then gives its own factor, and a
+    # write shows in the vectors that follow the group's next refresh.
+    skewed = [(2047, 2047), (300, 0), (250, 0), (200, 0)]
+    floored = Stream()
+    floored.config(SCALE, 0)
+    residual_run(floored, scene, 20, 1, flag=1, last=True, samples=[skewed])
+    vector(floored, rng, 20)
+
+    # edges of the range, values outside it and upper bits, each seen through a refresh
+    for value in (7, 8, 12, 13, 9, 15, 0xFFFFFFFA, 0x1B, 0x10):
+        floored.config(FLOOR, value)
+        residual_run(floored, scene, 20, 1, flag=1, last=True, samples=[skewed])
+        vector(floored, rng, 20)
+        column(floored, rng, 20, 1)
+
+    # a write right behind a run end, after tlast and as the beat that ends the run, waits
+    # for that refresh, which still takes the old setting
+    floored.config(FLOOR, 12)
+    residual_run(floored, scene, 21, 1, flag=1, last=True, samples=[skewed])
+    floored.config(FLOOR, 8)
+    vector(floored, rng, 21)
+    residual_run(floored, scene, 22, 1, flag=1, last=False, samples=[skewed])
+    floored.config(FLOOR, 10)
+    vector(floored, rng, 22)
+    residual_run(floored, scene, 21, 1, flag=1, last=True, samples=[skewed])
+    residual_run(floored, scene, 22, 1, flag=1, last=True, samples=[skewed])
+    vector(floored, rng, 21)
+    vector(floored, rng, 22)
+
+    # groups refreshed at different settings keep their own factors through group changes
+    for group, value in ((23, 11), (24, 9), (25, 12)):
+        floored.config(FLOOR, value)
+        residual_run(floored, scene, group, 1, flag=1, last=True, samples=[skewed])
+    for index in range(24):
+        vector(floored, rng, (20, 21, 22, 23, 24, 25)[index % 6])
+
+    # the last write is left in place for the reset that follows
+    floored.config(FLOOR, 8)
+    residual_run(floored, scene, 20, 1, flag=1, last=True, samples=[skewed])
+    vector(floored, rng, 20, last=1)
+
+    # after the reset the floor is back at setting 12
+    after = Stream()
+    after.config(SCALE, 0)
+    residual_run(after, scene, 20, 1, flag=1, last=True, samples=[skewed])
+    vector(after, rng, 20)
+    after.config(FLOOR, 9)
+    residual_run(after, scene, 20, 1, flag=1, last=True, samples=[skewed])
+    vector(after, rng, 20)
+    return [(True, stream), (False, floored), (True, after)]
 
 
 def case_reset():
@@ -385,7 +437,8 @@ def case_faults():
     vector(stream, rng, 136)
     stream.data(VECTOR, random_samples(rng, 1500), 272)
 
-    # configuration at unmapped addresses is ignored; the rb range check does not apply to kind 3
+    # Configuration at unmapped addresses is ignored, and the rb range check does not apply to
+    # kind 3. FLOOR takes 0 as setting 8, whose floors stay below the pivots of groups 31 and 32.
     residual_run(stream, scene, 31, 3, flag=1, last=True)
     for address in (0x03, 0x04, 0x10, 0x80, 0xFF):
         stream.config(address, 0)
@@ -518,7 +571,45 @@ def case_extremes():
     residual_run(stream, scene, 41, 4, flag=1, last=True, samples=[full_scale(rng) for _ in range(4)])
     for samples in extreme_inputs:
         stream.data(VECTOR, samples, rbs_of(41)[-1], last=1)
-    return [(True, stream)]
+
+    floors = Stream()
+    floors.config(SCALE, 0)
+    floors.config(LOADING, 1)
+
+    # A saturated A11 with smaller diagonals leaves every later pivot to the floor. Each group
+    # is refreshed at every setting, from a floor of 16 up to one that the 13-bit limit holds
+    # (A22 of 160,000 at setting 8).
+    skewed = {
+        90: [(2047, 2047), (300, 0), (250, 0), (200, 0)],
+        91: [(2047, 2047), (400, 0), (60, 0), (1, 0)],
+        92: [(2047, -2047), (-2047, 0), (2047, 2047), (900, -900)],
+        93: [(2047, 2047), (40, 0), (30, 0), (20, 0)],
+    }
+    for setting in range(8, 13):
+        floors.config(FLOOR, setting)
+        for group, samples in skewed.items():
+            residual_run(floors, scene, group, 1, flag=1, last=True, samples=[samples])
+        for group in skewed:
+            for samples in extreme_inputs[1:]:
+                floors.data(VECTOR, samples, rbs_of(group)[0])
+            vector(floors, rng, group, amplitude=2047)
+
+    # Opposite samples leave the second pivot to the reciprocal's offset, which the larger
+    # floors exceed. At full scale the 13-bit limit holds the floors of settings 8 to 10.
+    for setting in (8, 9, 10, 11):
+        floors.config(FLOOR, setting)
+        for group, samples in ((94, opposite), (95, small)):
+            residual_run(floors, scene, group, 1, flag=1, last=True, samples=[samples])
+            for probe in probes:
+                floors.data(VECTOR, probe, rbs_of(group)[0])
+
+    # the largest loading, whose floors stop at the limit far below the pivots
+    floors.config(LOADING, 0xFFFFF)
+    floors.config(FLOOR, 8)
+    residual_run(floors, scene, 96, 1, flag=1, last=True, samples=[skewed[90]])
+    for samples in extreme_inputs:
+        floors.data(VECTOR, samples, rbs_of(96)[0], last=1)
+    return [(True, stream), (True, floors)]
 
 
 def case_dmrs3():
