@@ -143,8 +143,8 @@ def test_near_singular_residual_sets(floor):
     assert worst <= GAIN_BOUND, worst
 
 
-# Case 947 of seed 39 is the first found above the bound at the setting past the range. The
-# same case stays within it at the top setting, so the test fails if the range edge moves.
+# Of the 202,000 sets of seeds 61 and 1 to 100, case 947 of seed 39 is the only one above the
+# bound at setting 13, the first setting past the range. It stays within the bound at setting 12.
 def test_first_setting_past_the_range_exceeds_the_bound():
     R, loading = cached_estimates(39, 948)[947]
     assert max(gain_ratios(R, loading, FLOOR_HIGH)) <= GAIN_BOUND
