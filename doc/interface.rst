@@ -3,7 +3,7 @@ Taveta-IRC interface
 ======================
 
 Taveta-IRC is seen from outside as one AXI4-Stream input, one AXI4-Stream
-output, three configuration registers written from the input stream, and
+output, four configuration registers written from the input stream, and
 the scan and reset pins. All ports belong to the single clock domain of
 ``clk``. The arithmetic behind the output values is given in
 "Taveta-IRC specification", and ``model/taveta_model.py`` gives the expected output
@@ -125,13 +125,18 @@ addr    name         bits    reset  function
                                     ``2^-max(m-1, 0)``)
 0x02    ``LOADING``  19:0    16     diagonal loading in estimate LSBs. A value with bits 19:0
                                     all zero stores 1
+0x03    ``FLOOR``    3:0     12     ``F``, pivot floor ``2^-F`` of the loaded diagonal, settings 8
+                                    to 12. A value of bits 3:0 below 8 stores 8, and one above 12
+                                    stores 12
 ======  ===========  ======  =====  ==============================================================
 
 Bits of the value outside the listed field are ignored. A write to any
 other address has no effect, but the beat is still a configuration beat for
-the rules below. A configuration beat applies to every beat after it and to
-no beat before it. Factors that already exist are not recomputed when
-``LOADING`` changes: a group takes the new loading at its next refresh.
+the rules below. Release 1.0 had no register at 0x03 and ignored writes to
+it. A stream that writes there sets the floor from release 1.1 on. A
+configuration beat applies to every beat after it and to no beat before it.
+Factors that already exist are not recomputed when ``LOADING`` or ``FLOOR``
+changes: a group takes the new value at its next refresh.
 
 
 Residual runs

@@ -300,7 +300,7 @@ least one estimate LSB. The working values use ``satW = sat(., 28)`` and
     mscale(W, yy, p) = ( satM(cshift(Wr*yy, 2p - 1)),
                          satM(cshift(Wi*yy, 2p - 1)) )        # W / d, Q.16
 
-    f_j = max(16, a_jj >> 12)                                # pivot floor, Q.4
+    f_j = min(8191, max(16, a_jj >> F))                      # pivot floor, Q.4
 
     column 1:  d1 = max(a11, f1);  (Y1, p1) = rsqrt(d1)
                W_i1 = a_i1,  M_i1 = mscale(W_i1, yy1, p1)            i = 2, 3, 4
@@ -315,12 +315,17 @@ least one estimate LSB. The working values use ``satW = sat(., 28)`` and
                                           - Re cterm(M_42, W_42))
                                           - Re cterm(M_43, W_43)), f4);  (Y4, p4) = rsqrt(d4)
 
-Real and imaginary parts are saturated separately. The floor ``f_j`` is one
-estimate LSB, or 2^-12 of the loaded diagonal where that is larger. It keeps
-the reciprocal square root defined for an estimate that is not positive
-definite, which symmetric saturation of the fields and the minimum loading
-make rare but do not exclude, and it bounds the gain of every antenna as
-derived below. ``d1`` equals ``a11``, because ``a11`` is at least 16.
+Real and imaginary parts are saturated separately. ``F`` is the setting of
+the FLOOR register, 8 to 12 with a reset value of 12. The floor ``f_j`` is one
+estimate LSB, or 2^-F of the loaded diagonal where that is larger. It is held
+at 8,191 (512 estimate LSBs), because the RTL keeps it in a 13-bit register
+for the pivot comparator. This limit acts only below setting 12, on loaded
+diagonals ``R_jj + L`` of 2^(F+9) estimate LSBs or more, so at setting 12
+every floor is that of release 1.0. The floor keeps the reciprocal square
+root defined for an estimate that is not positive definite, which symmetric
+saturation of the fields and the minimum loading make rare but do not
+exclude, and it bounds the gain of every antenna as derived below. ``d1``
+equals ``a11``, because ``a11`` is at least 16.
 
 Pivot accuracy
 ~~~~~~~~~~~~~~
@@ -369,22 +374,60 @@ the exact whitening of ``A``.
 An error left in an earlier pivot ``d_k`` reaches ``d_j`` through the term
 ``|W_jk|^2 / d_k`` in proportion to the relative error of ``d_k``, which is
 largest when ``d_k`` is a small remainder of ``a_kk``. The relative floor
-``a_kk >> 12`` limits that case. This part is not derived in closed form.
-The model test ``test_near_singular_residual_sets`` whitens 2,000
-rank-one, chained and paired residual sets at full and small scale, with
-loadings from 1 to 2^20 - 1, and compares each antenna's gain with an exact
-floating-point whitening. The largest ratio it finds is 1.04. The same sets
-with the model's constants changed give 1.44 with a floor of 16 alone, and
-without the offset 22.6 at ``a_jj >> 12``, 1.87 at ``a_jj >> 8`` and 1.08 at
-``a_jj >> 6``, a floor 64 times higher.
+``a_kk >> F`` limits that case. This part is not derived in closed form, and
+it sets the range of ``F``. The model test ``test_near_singular_residual_sets``
+whitens 2,000 rank-one, chained and paired residual sets of seed 61 at full
+and small scale, with loadings from 1 to 2^20 - 1, and compares each
+antenna's gain with an exact floating-point whitening. It runs at every
+setting from 8 to 12 (``python3 -m pytest -q model/tests``). The sweep
+``python3 model/gain_sweep.py --seeds 61,1-100 --settings 8-18`` takes the
+same generator over 101 seeds, 202,000 sets. It gave the figures below at
+commit 41b699c, and with ``--seeds 61`` those of the test's own sets:
+
+=======  ==========  =========================  ============  =================  ============
+setting  floor, of   13-bit limit from          largest       largest ratio,     sets above
+         ``a_jj``    ``R_jj + L`` (LSB)         ratio,        202,000 sets       1.27
+                                                seed 61       (seed, set)
+=======  ==========  =========================  ============  =================  ============
+8        3.9e-3      131,072                    1.026         1.095 (41, 256)    0
+9        2.0e-3      262,144                    1.026         1.095 (41, 256)    0
+10       9.8e-4      524,288                    1.043         1.095 (41, 256)    0
+11       4.9e-4      1,048,576                  1.043         1.095 (41, 256)    0
+12       2.4e-4      not reached                1.043         1.141 (92, 1558)   0
+13       1.2e-4                                               1.376 (39, 947)    1
+14       6.1e-5                                               1.685 (39, 947)    1
+15       3.1e-5                                               1.685 (39, 947)    2
+16       1.5e-5                                               1.739 (76, 672)    13
+17       7.6e-6                                               1.739 (76, 672)    48
+18       3.8e-6                                               1.739 (76, 672)    107
+=======  ==========  =========================  ============  =================  ============
+
+Settings above 12 exceed the specification's bound of 1.27, and FLOOR
+therefore stores 12 for any of them. Set 947 of seed 39 is the only one of
+the 202,000 above the bound at setting 13 (1.376), and it stays at 0.96 at
+setting 12. The model test ``test_first_setting_past_the_range_exceeds_the_bound``
+checks both. A write below 8 stores 8 ("Taveta-IRC interface", section
+Configuration registers). Release 1.0 ignored writes to address 0x03 and
+always used setting 12.
+
+At setting 12 the sets of seed 61 with the model's constants changed give
+1.44 with a floor of 16 alone, and without the offset 22.6 at
+``a_jj >> 12``, 1.87 at ``a_jj >> 8`` and 1.08 at ``a_jj >> 6``, a floor 64
+times higher.
 
 The offset and the floor act as extra loading and only lower gains. The
 reciprocal of column ``k`` adds at most ``6.9e-4 d_k`` to antenna ``k`` for the
-later columns. Where the floor sets ``d_j``, it adds at most ``f_j`` to
-antenna ``j``, one estimate LSB or 2^-12 of ``a_jj``. A pivot below about
-7e-4 of its loaded diagonal is therefore resolved only to that level. In the
-example above ``d2`` becomes 4,112 instead of 32 at a loading of one LSB,
-and antenna 1 gets 0.088 of its exact gain.
+later columns, and this offset alone resolves a pivot only to about 7e-4 of
+its loaded diagonal (3.4e-4 to 6.9e-4 of the terms). Where the floor sets
+``d_j``, it adds at most ``f_j`` to antenna ``j``, which is 2^-F of ``a_jj``
+but at least one estimate LSB and at most 512. That is 2.4e-4 of the
+diagonal at setting 12, below the offset's level, and 3.9e-3 at setting 8,
+about six times above it. A smaller setting regularizes more and resolves
+small pivots less. In the example above the offset makes ``d2``
+4,112 instead of 32 at a loading of one LSB, above the floors of 2,048 at
+setting 12 and 4,096 at setting 11, and antenna 1 gets 0.088 of its exact
+gain. At settings 8 to 10 the floor sets ``d2`` to the 13-bit limit of
+8,191, and antenna 1 gets 0.062 of its exact gain.
 
 The factor word has 256 bits. ``M`` and the reciprocals have separate
 exponents, because a group can combine a large ``M`` with pivots that differ
