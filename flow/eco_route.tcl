@@ -89,23 +89,31 @@ foreach line [read_names $::env(ECO_CELLS)] { dict set patch_cells [lindex $line
 set start_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $patch_cells [plain_name $inst]]} {
-    lappend start_cells [list $inst [$inst getLocation] [$inst getOrient]]
+    lappend start_cells [list $inst [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   }
 }
 
-proc lock_start_cells {status} {
+proc lock_start_cells {} {
   global start_cells
-  foreach entry $start_cells { [lindex $entry 0] setPlacementStatus $status }
+  foreach entry $start_cells { [lindex $entry 0] setPlacementStatus LOCKED }
+}
+
+# Macros, taps and end caps go back to FIRM and the rest to PLACED, as they were.
+proc unlock_start_cells {} {
+  global start_cells
+  foreach entry $start_cells { [lindex $entry 0] setPlacementStatus [lindex $entry 3] }
 }
 
 proc check_start_cells {} {
   global start_cells
   set moved 0
   foreach entry $start_cells {
-    lassign $entry inst location orient
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { incr moved }
+    lassign $entry inst location orient status
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne $status} {
+      incr moved
+    }
   }
-  if {$moved} { error "$moved start cells moved" }
+  if {$moved} { error "$moved start cells moved or changed their placement status" }
   puts "eco route: [llength $start_cells] start and spare cells in place"
 }
 
@@ -131,13 +139,13 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  lock_start_cells LOCKED
+  lock_start_cells
   global_route -start_incremental
   if {$electrical > 0} { repair_design }
   if {$setup < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
   if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
   detailed_placement
-  lock_start_cells PLACED
+  unlock_start_cells
   check_start_cells
 
   set changed {}
@@ -155,6 +163,10 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
   puts "eco route: nothing to repair"
 }
 check_start_cells
+
+set antennas [check_antennas -report_file $layout_dir/eco_antennas.rpt]
+puts "eco route: $antennas antenna violations"
+if {$antennas > 0} { error "antenna violations after routing, see $layout_dir/eco_antennas.rpt" }
 
 # fill and write
 filler_placement $fill_cells
