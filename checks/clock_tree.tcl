@@ -59,10 +59,24 @@ set macro_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
 }
+# Spare registers have their clock tied low by a TIELO until a metal change uses them.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} { continue }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
+  foreach driver [[$clock getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      lappend spare_clocks "[$inst getName]/CLK"
+    }
+  }
+}
+
 set count(flop) 0
 set count(macro) 0
 set unreached {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_full_name $pin] in $spare_clocks} { continue }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
     lappend unreached [get_full_name $pin]
@@ -80,6 +94,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {$count(flop) == 0} { error "no flop clock pin has an arrival" }
 puts "clock_sinks: $count(flop) $count(macro)"
 puts "clock_unreached: [llength $unreached] [lrange $unreached 0 2]"
+puts "clock_spares: [llength $spare_clocks] spare register clock pins tied low, left out"
 foreach kind {flop macro} {
   if {$count($kind) == 0} { continue }
   puts [format "clock_${kind}_latest_ps: %.2f %s" {*}$latest($kind)]

@@ -252,9 +252,19 @@ def is_synchronizer(inst):
         mterm.getName() in ("SETN", "RESETN") for mterm in master.getMTerms())
 
 
+def is_spare(inst):
+    # a spare register of the ECO has its clock tied low and stays out of the chains until a metal change uses it
+    clock = inst.findITerm("CLK")
+    net = clock.getNet() if clock else None
+    drivers = [pin.getInst().getMaster().getName() for pin in net.getITerms() if pin.isOutputSignal()] if net else []
+    return inst.getName().startswith("spare_") and len(drivers) == 1 and drivers[0].startswith("TIELO")
+
+
 def check_chains(block, settings):
     count = int(settings["scan_chains"])
-    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    spares = {inst.getName() for inst in block.getInsts() if is_spare(inst)}
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDFH")} - spares
     on_chain = {}
     lengths = []
     problems = []
@@ -295,7 +305,8 @@ def check_chains(block, settings):
     balanced = lengths and max(lengths) - min(lengths) <= 1
     report("scan chains", len(lengths) == count and balanced and not problems,
            f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} registers, "
-           f"{len(on_chain)} of {len(scan_flops)} scan registers" + ("; " + "; ".join(problems[:6]) if problems else ""))
+           f"{len(on_chain)} of {len(scan_flops)} scan registers" + (f", {len(spares)} spare registers left out" if spares else "")
+           + ("; " + "; ".join(problems[:6]) if problems else ""))
 
     enable = block.findBTerm(settings["scan_enable_port"])
     pins, _ = loads_through_buffers(enable.getNet() if enable else None)

@@ -71,9 +71,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths [llength $order]
 }
 
-# Every scan flop must sit in exactly one chain.
+# Every scan flop must sit in exactly one chain. Spare registers, with their clock tied low by a
+# TIELO, stay out until a metal change uses them.
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr stitched }
+  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set tied 0
+  if {$clock_net ne "NULL"} {
+    foreach driver [$clock_net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+    }
+  }
+  if {$tied && [string match spare_* [$inst getName]]} {
+    incr spares
+  } else {
+    incr stitched
+  }
 }
 if {$stitched != $registers} { error "$stitched scan flops in the design, $registers in the chains" }
 
@@ -85,4 +99,4 @@ puts $file "# repair put into the chain. A register line gives the chain, the po
 puts $file "# and the inversions from scan_in to its SI pin."
 puts $file [join $lines \n]
 close $file
-puts "scan chains: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] registers, $registers in all"
+puts "scan chains: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] registers, $registers in all, $spares spare registers left out"
