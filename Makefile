@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
 -include checks/checks.mk
+-include flow/eco.mk
 
 # A stamp holds the hashes of what a stage reads and is rewritten only when they change. The build
 # folder outlives the checkout, so stages follow content, not file dates. Each writer has a temporary
@@ -110,11 +111,12 @@ test-model:
 	@test -d model/tests || { echo "model/tests is missing"; exit 1; }
 	python3 -m pytest -q model/tests
 
-test-units:
-	@set -- tests/unit/run_*.sh; test -e "$$1" || { echo "no unit benches in tests/unit"; exit 1; }; \
+# The unit benches and the bench run on release 1.1, the copy of the tree with eco/floor.patch applied.
+test-units: $(ECO_SRC)/patched
+	@set -- $(ECO_SRC)/tests/unit/run_*.sh; test -e "$$1" || { echo "no unit benches in $(ECO_SRC)/tests/unit"; exit 1; }; \
 	failed=0; for bench in "$$@"; do echo "== $$bench"; bash "$$bench" || failed=1; done; exit $$failed
 
-test-bench:
+test-bench: $(ECO_SRC)/patched
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/bench
 
 test-place:
@@ -122,7 +124,7 @@ test-place:
 	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
 
 test-check-design: check-design
-test-equiv: equiv
+test-equiv: equiv $(ECO_DIR)/equiv/rtl.pass
 test-early: early
 
 test-targets:
@@ -137,9 +139,25 @@ test:
 STEP_TIMEOUT := 1100
 EQUIV_STEP_TIMEOUT := 600
 
-# everything to GDS, then the whole sign-off run and the project's own checks; outside CI, about 36 GB
+# Release 1.1 is the ECO's final database, so its hand-off is made from the ECO's folder. That make
+# takes the final files as they are and never rebuilds them by the stages of the 1.0 flow.
+RELEASE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) \
+  $(addprefix -o ,$(ECO_FINAL_ODB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_GDS))
+
+.PHONY: handoff handoff-check commit-views
+handoff: $(ECO_FINAL_GDS) $(ECO_LAYOUT)/slices.txt
+	$(RELEASE_MAKE) handoff-files
+
+handoff-check: handoff
+	$(RELEASE_MAKE) handoff-readback
+
+# copies the release's text views into views/, to be committed after a release run
+commit-views: handoff
+	$(RELEASE_MAKE) release-views
+
+# release 1.1 from the 1.0 start to GDS and its hand-off, then the whole sign-off run and the
+# project's own checks on the ECO's layout; outside CI, about 36 GB
 signoff:
-	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set: flow/layout.mk is missing"; exit 1; }
-	$(MAKE) $(FINAL_GDS)
+	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	  $(MAKE) --no-print-directory checks-final || status=1; exit $$status
+	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status

@@ -31,11 +31,12 @@ $(ECO_START)/final.def $(ECO_START)/scan_chains.txt &:
 
 # patched sources
 $(ECO_DIR)/src.sha: FORCE
-	$(call stamp,eco/floor.patch design.json $(shell find rtl tb tests -type f | sort),)
+	$(call stamp,eco/floor.patch design.json $(shell find rtl tb tests model scripts -type f -not -path '*__pycache__*' | sort),)
 
 $(ECO_SRC)/patched: $(ECO_DIR)/src.sha
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb tests design.json $(ECO_SRC)/
+	@cp -r rtl tb tests model scripts design.json $(ECO_SRC)/
+	@rm -rf $(ECO_SRC)/model/tests/__pycache__ $(ECO_SRC)/model/__pycache__
 	@cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/floor.patch
 	@touch $@
 	@echo "patched sources in $(ECO_SRC)"
@@ -68,6 +69,11 @@ eco-gates: $(ECO_GATES_DIR)/floor_gates.v $(ECO_SYNTH_DIR)/registers.tsv flow/ec
 	python3 flow/eco_floor_gates.py --gates $(ECO_GATES_DIR)/floor_gates.v \
 	  --registers $(ECO_SYNTH_DIR)/registers.tsv --out eco/floor_gates.v
 	@git diff --stat -- eco/floor_gates.v
+
+# the bit-slice slots are the start's, since no start cell moves
+$(ECO_LAYOUT)/slices.txt: $(ECO_START)/final.def
+	@mkdir -p $(@D)
+	cp $(ECO_START)/slices.txt $@
 
 # stage 1: fill out, patch in, placed on free sites, scan and clock connected
 $(ECO_LAYOUT)/1_apply.sha: FORCE $(ECO_START)/final.def $(ECO_START)/scan_chains.txt

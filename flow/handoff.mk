@@ -13,11 +13,13 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/taveta_irc,.lef .v _ss.lib _ff.lib _
 HANDOFF_PLACEMENT := $(addprefix $(HANDOFF_DIR)/placement/,bit_slices.tcl common.tcl settings.tcl)
 HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/,$(wildcard model/*.py model/tests/*.py))
 HANDOFF_FILES := $(HANDOFF_DIR)/taveta_irc.gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/taveta_irc_scan_chains.txt \
-  $(HANDOFF_PLACEMENT) $(HANDOFF_DIR)/placement/slices.txt $(HANDOFF_MODEL)
+  $(HANDOFF_DIR)/taveta_irc_pins.rst $(HANDOFF_PLACEMENT) $(HANDOFF_DIR)/placement/slices.txt $(HANDOFF_MODEL)
 
+# The router's provenance line is left out, so that the text views compare equal to their committed
+# copies whatever the tool's build.
 $(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
 	@mkdir -p $(@D)
-	cp $< $@
+	sed '/^[#/* ]*generated-by: /d' $< > $@
 
 $(HANDOFF_DIR)/taveta_irc.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -42,14 +44,19 @@ $(HANDOFF_DIR)/taveta_irc_scan_chains.txt: flow/handoff_scan_chains.tcl $(FINAL_
 
 $(HANDOFF_DIR)/taveta_irc_scan_chains.txt: STAGE_ENV = HANDOFF_CHAINS=$(HANDOFF_DIR)/taveta_irc_scan_chains.txt
 
+# pin table of the final DEF, the same tables as in the integration notes
+$(HANDOFF_DIR)/taveta_irc_pins.rst: flow/handoff_pin_table.py $(FINAL_DEF)
+	@mkdir -p $(@D)
+	python3 flow/handoff_pin_table.py --def $(FINAL_DEF) --source "released layout" > $@
+
 # The manifest is written last. A file that it cannot name, or one left in the folder from an earlier
 # hand-off, fails it.
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff_manifest.py FORCE
 	@rm -f $@
 	@python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --out $@ $(HANDOFF_FILES)
 
-.PHONY: handoff handoff-check pin-table
-handoff: $(HANDOFF_DIR)/MANIFEST.txt
+.PHONY: handoff-files handoff-readback pin-table release-views
+handoff-files: $(HANDOFF_DIR)/MANIFEST.txt
 
 # Read-back of the folder as it stands. A step reads only the hand-off files (and the flow's port
 # report for the comparison), so a missing or damaged file fails it.
@@ -96,7 +103,7 @@ readback-netlist-%:
 uppercase = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
 
 # every step runs, also after one has failed
-handoff-check: handoff
+handoff-readback:
 	@passed=0; failed=0; \
 	for step in $(READBACK_STEPS); do \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f flow/handoff.mk --no-print-directory readback-$$step; then \
@@ -112,5 +119,13 @@ PIN_TABLE_SOURCE ?= build at commit $(shell git describe --always --dirty)
 
 pin-table: $(FINAL_DEF)
 	python3 flow/handoff_pin_table.py --def $(FINAL_DEF) --doc doc/integration.rst --source "$(PIN_TABLE_SOURCE)"
+
+# The release's text views are committed in views/, and sign-off compares them with the ones just built.
+RELEASE_VIEWS := taveta_irc.lef taveta_irc_ss.lib taveta_irc_ff.lib taveta_irc_func.sdc taveta_irc_shift.sdc \
+  taveta_irc_pins.rst taveta_irc_scan_chains.txt
+
+release-views: $(addprefix $(HANDOFF_DIR)/,$(RELEASE_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
 endif

@@ -16,6 +16,7 @@ ENTRIES = [
     ("taveta_irc_func.sdc", "func", "constraints, 1.0 GHz, scan_en low"),
     ("taveta_irc_shift.sdc", "shift", "constraints, 100 MHz, scan_en timed as an input"),
     ("taveta_irc_scan_chains.txt", "shift", "scan chains traced in the final database"),
+    ("taveta_irc_pins.rst", "-", "pin table: edges, layers and positions of every pin"),
     ("placement/bit_slices.tcl", "-", "bit-slice placement script"),
     ("placement/common.tcl", "-", "procedures that the placement script sources"),
     ("placement/settings.tcl", "-", "flow settings that the placement script sources"),
