@@ -48,9 +48,11 @@ def escaped(name):
 
 
 def cell(lines, master, name, group=None, **pins):
+    # a gate takes its output's name with _gate, since a cell and a wire of one module must differ in name
     connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
     place = f'(* group = "{group}" *) ' if group else ""
-    lines.append(f"  {place}{master} {escaped(name)}({connections});")
+    instance = name if master.startswith("SDFH") else f"{name}_gate"
+    lines.append(f"  {place}{master} {escaped(instance)}({connections});")
 
 
 def decode_patch(registers):
