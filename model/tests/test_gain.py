@@ -9,8 +9,17 @@ from taveta_model import (FLOOR_HIGH, FLOOR_LOW, OFF_DIAGONAL, RESET_FLOOR, accu
 
 # the specification's bound on the gain of every antenna against the exact whitening
 GAIN_BOUND = 1.27
+# settings that keep the bound, the rest of FLOOR's settings exceed it at a loading of one LSB
+BOUNDED_SETTINGS = range(FLOOR_LOW, 11)
 LIMIT = (1 << 19) - 1
 PROBE = 2047
+
+# chained cancellations, eigenvalues 0.0196 to 578,831 estimate LSBs
+CASE_A = [297078, 242272, 33176, 6759, 252591, -89813, -89649, -42506, -63419, -63313,
+          20698, 38760, 5806, 39382, -11826, -8713]
+# full scale, smallest eigenvalue 0.99
+CASE_B = [299399, 520026, 185345, 307119, 296522, 257960, -229083, -50949, -272875, 147979,
+          -265660, 140512, -142948, 371328, 180996, -154265]
 
 
 def loaded_estimate(R, loading):
@@ -39,8 +48,20 @@ def probe_outputs(R, loading, floor=RESET_FLOOR):
 
 
 def gain_ratios(R, loading, floor=RESET_FLOOR):
-    # half an output LSB is taken off first, because a small output is mostly its own rounding
+    """Gain of each antenna against the exact whitening of A = R + loading I.
+
+    g_j = (|x_j| - 1/2) 2^-t_exp sqrt(delta_j) / 2047, where x_j is output j for an input of 2047
+    on the real part of antenna j alone and delta_j is pivot j of the exact LDL factorization of A
+    in estimate LSBs. Half an output LSB is taken off, because a small output is mostly its own
+    rounding.
+    """
     return [(value - lsb / 2) / exact for value, exact, lsb in probe_outputs(R, loading, floor)]
+
+
+def reference_defined(R, loading):
+    # the floating-point reference needs some distance from a singular estimate
+    eigenvalues = numpy.linalg.eigvalsh(loaded_estimate(R, loading))
+    return eigenvalues.min() > 1e-12 * eigenvalues.max()
 
 
 def opposite_pair(scale=LIMIT):
@@ -105,9 +126,7 @@ def near_singular_estimates(seed, count):
             residuals.append([quantize(value + noise * complex_gauss(generator, 1.0)) for value in r])
         R = residual_estimate(residuals, generator.choice([0, 2, 5, 8]))
         loading = generator.choice([1, 1, 2, 16, generator.randint(1, 4096), generator.randint(1, (1 << 20) - 1)])
-        # the floating-point reference needs some distance from a singular estimate
-        eigenvalues = numpy.linalg.eigvalsh(loaded_estimate(R, loading))
-        if eigenvalues.min() > 1e-12 * eigenvalues.max():
+        if reference_defined(R, loading):
             cases.append((R, loading))
     return cases
 
