@@ -70,8 +70,12 @@ check-final-targets:
 # every check runs, also after one has failed
 CHECK_STEPS := check-reset-x check-scan-shift check-layout check-slices
 
+# CHECK_BUILD = 0 takes the design files as they stand, for a caller that has built them by rules of
+# its own (the ECO's final files, which the 1.0 flow's rules must not remake)
+CHECK_BUILD ?= 1
+
 checks:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(CHECK_DEF) $(CHECK_NETLIST) \
+	@$(if $(filter 0,$(CHECK_BUILD)),true,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(CHECK_DEF) $(CHECK_NETLIST)) \
 	  || { echo "checks: 0 passed, 1 failed (the design files were not built)"; exit 1; }
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \

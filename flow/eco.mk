@@ -188,7 +188,7 @@ eco-figures: $(ECO_LAYOUT)/figures.txt
 eco-equiv: $(ECO_DIR)/equiv/layout.pass $(ECO_DIR)/equiv/rtl.pass
 
 eco-checks: $(ECO_FINAL_DEF) $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory checks-final FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
+	$(MAKE) --no-print-directory checks-final CHECK_BUILD=0 FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
 	  CHECKS_DIR=$(ECO_DIR)/checks SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt SLICE_SLOTS=$(ECO_START)/slices.txt \
 	  FLOORPLAN_DEF=$(ECO_START)/2_scan_swap.def RESET_X_RTL="$(ECO_RTL_FILES)"
 
