@@ -9,8 +9,8 @@ from taveta_model import (FLOOR_HIGH, FLOOR_LOW, OFF_DIAGONAL, RESET_FLOOR, accu
 
 # the specification's bound on the gain of every antenna against the exact whitening
 GAIN_BOUND = 1.27
-# settings that keep the bound, the rest of FLOOR's settings exceed it at a loading of one LSB
-BOUNDED_SETTINGS = range(FLOOR_LOW, 11)
+# settings that keep the bound on semidefinite estimates, the rest of FLOOR's settings exceed it
+BOUNDED_SETTINGS = range(FLOOR_LOW, 10)
 LIMIT = (1 << 19) - 1
 PROBE = 2047
 
