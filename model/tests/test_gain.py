@@ -20,6 +20,9 @@ CASE_A = [297078, 242272, 33176, 6759, 252591, -89813, -89649, -42506, -63419, -
 # full scale, smallest eigenvalue 0.99
 CASE_B = [299399, 520026, 185345, 307119, 296522, 257960, -229083, -50949, -272875, 147979,
           -265660, 140512, -142948, 371328, 180996, -154265]
+# near case A, smallest eigenvalue 1.199, the worst the gain search found at setting 10
+CASE_C = [297217, 242272, 33198, 6699, 252464, -89754, -89640, -42529, -63419, -63331,
+          20719, 38759, 5793, 39397, -11833, -8722]
 
 
 def loaded_estimate(R, loading):
@@ -175,3 +178,66 @@ def test_gain_of_a_well_conditioned_estimate_is_exact():
     R[4] = 5000
     for value, exact, lsb in probe_outputs(R, 16):
         assert abs(value - exact) <= lsb / 2 + 2e-3 * exact
+
+
+SEMIDEFINITE_CASES = {"A": CASE_A, "B": CASE_B, "C": CASE_C}
+
+# worst ratio at settings 8 to 12 and LOADING 1
+SEMIDEFINITE_RATIOS = {
+    "A": [0.9902, 0.9902, 0.9819, 1.7148, 2.4258],
+    "B": [0.9982, 0.9982, 0.9940, 0.9940, 1.3572],
+    "C": [0.9904, 0.9821, 1.3288, 1.3288, 1.3288],
+}
+
+# Stored estimates that rounding left indefinite by almost the loading, so the loaded estimate
+# is nearly singular. Every setting exceeds the bound on them, 1.0's setting 12 included.
+OUTSIDE_THE_DOMAIN = [
+    ([2, 1, 3, 19, 1, -1, 1, 0, 1, 2, 0, -1, 2, -2, 1, 0], 1,
+     [1.5114, 1.5114, 1.5114, 1.5114, 1.5114]),
+    ([2090, 33, 3796, 60571, -18, 258, 16, -108, 20, 74, -79, -26, -116, -12, 80, 74], 1,
+     [3.5757, 3.5892, 3.5892, 3.5892, 3.5892]),
+    ([114, 16, 144, 968, 25, -24, 18, -95, 45, -22, 0, 3, 9, -1, -2, -18], 2,
+     [7.1069, 8.1157, 8.1157, 8.1157, 8.1157]),
+    ([446055, 35, 44, 4185, -457, -2707, 351, 338, 42, -2, 412, 153, -12, -16, 9, 38], 16,
+     [5.8164, 5.8797, 5.8797, 5.8797, 5.8797]),
+]
+
+
+def smallest_eigenvalue(R, loading=0):
+    return numpy.linalg.eigvalsh(loaded_estimate(R, loading)).min()
+
+
+@pytest.mark.parametrize("name", SEMIDEFINITE_CASES)
+def test_named_cases_are_semidefinite(name):
+    assert smallest_eigenvalue(SEMIDEFINITE_CASES[name]) > 0
+
+
+@pytest.mark.parametrize("floor", BOUNDED_SETTINGS)
+@pytest.mark.parametrize("loading", [1, 2, 4, 16])
+@pytest.mark.parametrize("name", SEMIDEFINITE_CASES)
+def test_named_cases_keep_the_bound_in_the_range(name, loading, floor):
+    ratios = gain_ratios(SEMIDEFINITE_CASES[name], loading, floor)
+    assert max(ratios) <= GAIN_BOUND, ratios
+
+
+# Settings 10 to 12 are stored but lie past the range. These figures measure how far past.
+@pytest.mark.parametrize("name", SEMIDEFINITE_CASES)
+def test_named_cases_across_the_settings(name):
+    R = SEMIDEFINITE_CASES[name]
+    measured = [max(gain_ratios(R, 1, floor)) for floor in SETTINGS]
+    assert measured == pytest.approx(SEMIDEFINITE_RATIOS[name], abs=1e-4)
+
+
+def test_settings_past_the_range_exceed_the_bound():
+    above = {name: [floor for floor in SETTINGS if max(gain_ratios(R, 1, floor)) > GAIN_BOUND]
+             for name, R in SEMIDEFINITE_CASES.items()}
+    assert above == {"A": [11, 12], "B": [12], "C": [10, 11, 12]}
+
+
+@pytest.mark.parametrize("R, loading, ratios", OUTSIDE_THE_DOMAIN)
+def test_indefinite_estimates_exceed_the_bound_at_every_setting(R, loading, ratios):
+    assert -loading < smallest_eigenvalue(R) < 0
+    assert smallest_eigenvalue(R, loading) < 0.1
+    measured = [max(gain_ratios(R, loading, floor)) for floor in SETTINGS]
+    assert measured == pytest.approx(ratios, abs=1e-4)
+    assert min(measured) > GAIN_BOUND
