@@ -125,18 +125,44 @@ addr    name         bits    reset  function
                                     ``2^-max(m-1, 0)``)
 0x02    ``LOADING``  19:0    16     diagonal loading in estimate LSBs. A value with bits 19:0
                                     all zero stores 1
-0x03    ``FLOOR``    3:0     12     ``F``, pivot floor ``2^-F`` of the loaded diagonal, settings 8
-                                    to 12. A value of bits 3:0 below 8 stores 8, and one above 12
-                                    stores 12
+0x03    ``FLOOR``    3:0     12     ``F``, pivot floor ``2^-F`` of the loaded diagonal, at most
+                                    8,191 in Q.4 (511.94 estimate LSBs), which it reaches from a
+                                    loaded diagonal ``R_jj + L`` of ``2^(F+9)`` LSBs. Bits 3:0 of
+                                    0 to 7 store 8, 8 to 12 store themselves and 13 to 15 store
+                                    12. Legal settings are 8 and 9
 ======  ===========  ======  =====  ==============================================================
 
 Bits of the value outside the listed field are ignored. A write to any
 other address has no effect, but the beat is still a configuration beat for
-the rules below. Release 1.0 had no register at 0x03 and ignored writes to
-it. A stream that writes there sets the floor from release 1.1 on. A
-configuration beat applies to every beat after it and to no beat before it.
-Factors that already exist are not recomputed when ``LOADING`` or ``FLOOR``
-changes: a group takes the new value at its next refresh.
+the rules below. A configuration beat applies to every beat after it and to
+no beat before it. Factors that already exist are not recomputed when
+``LOADING`` or ``FLOOR`` changes: a group takes the new value at its next
+refresh. No register can be read back, and the block has no version
+register.
+
+Pivot floor
+-----------
+
+Because ``FLOOR`` takes bits 3:0 alone, the stored setting does not follow
+the written value in order. A write of 15 stores 12, while 16 (0x10) stores
+8, as does every value whose bits 3:0 are 0 to 8, 0xFFFFFFF8 included.
+
+Release 1.0 had no register at 0x03 and ignored writes to it, always using
+setting 12. From release 1.1 on such a write takes effect. A write of 0 now
+stores 8, the strongest floor, and only values whose bits 3:0 are 12 to 15
+keep the output of release 1.0. Firmware cannot find out which release it
+drives from the block itself.
+
+The specification's gain bound of 1.27 holds at the legal settings, for a
+loaded estimate whose smallest eigenvalue is at least one estimate LSB
+("Taveta-IRC specification", section Pivot accuracy). Settings 10 to 12 are
+stored, and 12 is the reset value, but each of them can exceed the bound.
+That section also gives the ``LOADING`` that keeps a stored estimate in
+this domain. Firmware should write ``FLOOR`` (8 or 9) and ``LOADING``
+before the first DMRS symbol of a slot. A write between the runs of two
+groups in a DMRS symbol leaves the groups on different settings until each
+has been refreshed again, and the output does not show which setting a
+factor was computed with.
 
 
 Residual runs
