@@ -241,3 +241,12 @@ def test_indefinite_estimates_exceed_the_bound_at_every_setting(R, loading, rati
     measured = [max(gain_ratios(R, loading, floor)) for floor in SETTINGS]
     assert measured == pytest.approx(ratios, abs=1e-4)
     assert min(measured) > GAIN_BOUND
+
+
+# Real and imaginary parts saturate separately, so |R21| can reach sqrt(2) times the saturated
+# diagonals and leave the estimate indefinite by far more than any LOADING.
+def test_saturated_fields_leave_the_estimate_indefinite():
+    residual = [(2047, 0), (1447, 1447), (0, 0), (0, 0)]
+    R = residual_estimate([residual] * 24, 5)
+    assert R[:2] == [LIMIT, LIMIT] and R[4:6] == [LIMIT, LIMIT]
+    assert smallest_eigenvalue(R) == pytest.approx(-217167, abs=1)
