@@ -196,6 +196,28 @@ the paths, causes and fixes.
      - 0
      - 26,874
      - Closure at one lane
+   * - 17
+     - (3)
+     - release 1.1, first whole sign-off run of the ECO
+     - GDS, sign-off (FAIL: netlist names, run names)
+     - +44.5
+     - 0
+     - +5.8
+     - --
+     - 0
+     - 26,874
+     - Release 1.1 as an ECO
+   * - 18
+     - 7d08dc0 (3)
+     - release 1.1, second whole sign-off run, patch gates renamed
+     - GDS, sign-off (all but the record), own checks (PASS)
+     - +44.5
+     - 0
+     - +5.8
+     - --
+     - 0
+     - 26,874
+     - Release 1.1 as an ECO
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -210,3 +232,7 @@ held to; the router's repair then closes it.
 Runs 10 to 12 give the flow's own figures, except WNS and hold of run 11, which are the sign-off
 run's. Runs 13 to 16 give the sign-off run's slacks and the global router's overflow. Their overflow is the global router's count after its last repair, which detailed routing
 cleared.
+
+(3) Runs 17 and 18 judged the working tree after commits baaf3d2 and 7d08dc0, with the sign-off
+configuration that commit 3487413 holds. The ECO routes only the touched nets, so they have no
+overflow figure of their own.
