@@ -7,7 +7,7 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR24 concern later changes to the architecture and are kept in the
+DR13 to DR28 concern later changes to the architecture and are kept in the
 same form.
 
 The change to one lane was reviewed in the same way, by one reviewer who
@@ -19,6 +19,22 @@ faults found. The smaller findings were figures and wording of the
 specification (the three-lane size, the free width of the SRAM row, the
 base of the IR-drop limit, the height of the bit-slice bands and the
 latency at two and three lanes), and they are corrected there.
+
+The ``FLOOR`` register of release 1.1 was reviewed in the same way, by a
+reviewer given only the requirements and the changed specification and
+interface. The cases worked were writes at each edge of the range and
+outside it, a write between a run end and its refresh and while refreshes
+are queued, resets, group changes, the first refresh after reset, the
+behaviour with ``FLOOR`` unwritten, and every figure of the change. Rows
+DR25 to DR28 are the serious faults. The minor findings were corrected in
+the specification: the count of distinct seeds of the gain sweep (100, not
+101, so 200,000 sets), that a write of 0 to 0x03, which 1.0 ignored, now
+stores setting 8, that ``FLOOR`` cannot be read back and the block has no
+version register, and that a write between two groups' runs leaves the
+groups on mixed settings until each has refreshed, so that firmware should
+write ``FLOOR`` and ``LOADING`` ahead of a slot's first DMRS symbol. The
+cases that held were the write around a run end and its refresh (rules 1
+and 5 of the interface), reset, and 1.0's outputs with ``FLOOR`` unwritten.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
 output beat with the reference model. "Model test" names a test in
@@ -404,3 +420,59 @@ case, run or check that is not yet written or not yet run.
        outputs come slower than one every 4 cycles in each lane. Its count
        of output beats less one over five lies a fifth of an RE below the
        count of received vectors.
+   * - DR25
+     - The range 8 to 12 rested on random near-singular sets only. A local
+       search finds semidefinite estimates that break the 1.27 bound:
+       case A (diagonal 297,078, 242,272, 33,176, 6,759, LOADING 1) gives
+       2.43 times the exact gain on antenna 4 at setting 12, which is the
+       reset value and 1.0's floor, and 1.72 at 11; a case near it gives
+       1.33 at setting 10. An earlier pivot comes out slightly low, and
+       the error carried into the last pivot drops it to its floor. The
+       specification did not define the gain it bounded.
+     - serious
+     - The gain of an antenna is defined as a formula. The bound is stated
+       for semidefinite stored estimates, and the legal range is narrowed
+       to settings 8 and 9, measured by a worst-case search
+       (``model/gain_search.py``). Settings 10 to 12 are still accepted
+       and stored, with their measured worst cases, and 12 stays the reset
+       value so that an unwritten ``FLOOR`` gives 1.0's outputs. Estimates
+       left indefinite by rounding, forgetting or saturation exceed the
+       bound at every setting, also in 1.0, and are listed as open.
+     - Model tests ``test_named_cases_keep_the_bound_in_the_range``,
+       ``test_settings_past_the_range_exceed_the_bound`` and
+       ``test_indefinite_estimates_exceed_the_bound_at_every_setting``.
+   * - DR26
+     - A write of 16 (0x10) stores setting 8, because only bits 3:0 are
+       read, while the specification said that every setting above 12
+       stores 12. Writes are not monotone (15 stores 12, 16 stores 8).
+     - serious
+     - The documents state the rule of every register: bits above 3 are
+       ignored, so 13 to 15 store 12, 0 to 7 store 8, and 16 stores 8.
+       The RTL is unchanged.
+     - Testbench run ``config`` (case config_2 writes 7, 8, 12, 13, 15, 16
+       and values with upper bits set); model test ``test_floor_register``.
+   * - DR27
+     - The floor is held to 13 bits (8,191 in Q.4, 511.94 LSBs). At
+       LOADING 16 a saturated diagonal gives 32,769 at setting 8, cut to
+       8,191, so settings 8 to 10 coincide there, and at the largest
+       loaded diagonal settings 8 to 11 all give 3.25e-4 of it. The
+       interface row did not say so.
+     - serious
+     - Stated in the interface row and the specification, with the onset
+       at 2^(k + 9) LSBs. The floor is not widened, because the pivot
+       comparator that takes it has 41 ps of setup slack in the 1.0
+       layout and the change is made as an ECO.
+     - Testbench run ``extremes`` (case extremes_2 refreshes saturated
+       groups at every setting, up to the 13-bit limit); factorization
+       unit bench (the limit binds on 293 pivots).
+   * - DR28
+     - The specification did not say whether release 1.1 was an ECO or a
+       new freeze, and its figures (registers, chains, size, timing, IR
+       drop) were those of 1.0.
+     - serious
+     - The specification declares 1.1 an ECO on the 1.0 database, with its
+       own section and figures (section Release 1.1): 7,641 registers,
+       chains of 477 and 478 over 7,639, and the sign-off figures of the
+       ECO.
+     - Sign-off ``frozen`` against the 1.0 database, and the whole sign-off
+       run of release 1.1.
