@@ -23,6 +23,9 @@ CASE_B = [299399, 520026, 185345, 307119, 296522, 257960, -229083, -50949, -2728
 # near case A, smallest eigenvalue 1.199, the worst the gain search found at setting 10
 CASE_C = [297217, 242272, 33198, 6699, 252464, -89754, -89640, -42529, -63419, -63331,
           20719, 38759, 5793, 39397, -11833, -8722]
+# smallest eigenvalue 0.409, the worst the gain search found at setting 11, worse still at 12
+CASE_D = [270471, 136619, 146307, 441468, 122924, 147743, -6014, -198736, -111341, -87014,
+          15, -125, -1412, -2739, -3658, 5961]
 
 
 def loaded_estimate(R, loading):
@@ -180,13 +183,14 @@ def test_gain_of_a_well_conditioned_estimate_is_exact():
         assert abs(value - exact) <= lsb / 2 + 2e-3 * exact
 
 
-SEMIDEFINITE_CASES = {"A": CASE_A, "B": CASE_B, "C": CASE_C}
+SEMIDEFINITE_CASES = {"A": CASE_A, "B": CASE_B, "C": CASE_C, "D": CASE_D}
 
 # worst ratio at settings 8 to 12 and LOADING 1
 SEMIDEFINITE_RATIOS = {
     "A": [0.9902, 0.9902, 0.9819, 1.7148, 2.4258],
     "B": [0.9982, 0.9982, 0.9940, 0.9940, 1.3572],
     "C": [0.9904, 0.9821, 1.3288, 1.3288, 1.3288],
+    "D": [0.9964, 0.9964, 0.9924, 6.4826, 6.4855],
 }
 
 # Stored estimates that rounding left indefinite by almost the loading, so the loaded estimate
@@ -231,7 +235,7 @@ def test_named_cases_across_the_settings(name):
 def test_settings_past_the_range_exceed_the_bound():
     above = {name: [floor for floor in SETTINGS if max(gain_ratios(R, 1, floor)) > GAIN_BOUND]
              for name, R in SEMIDEFINITE_CASES.items()}
-    assert above == {"A": [11, 12], "B": [12], "C": [10, 11, 12]}
+    assert above == {"A": [11, 12], "B": [12], "C": [10, 11, 12], "D": [11, 12]}
 
 
 @pytest.mark.parametrize("R, loading, ratios", OUTSIDE_THE_DOMAIN)
