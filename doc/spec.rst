@@ -316,19 +316,32 @@ least one estimate LSB. The working values use ``satW = sat(., 28)`` and
                                           - Re cterm(M_43, W_43)), f4);  (Y4, p4) = rsqrt(d4)
 
 Real and imaginary parts are saturated separately. ``F`` is the setting of
-the FLOOR register, 8 to 12 with a reset value of 12. The floor ``f_j`` is one
+the FLOOR register. It stores 8 to 12 with a reset value of 12, and its
+legal range is 8 and 9 (section Pivot accuracy). The floor ``f_j`` is one
 estimate LSB, or 2^-F of the loaded diagonal where that is larger. It is held
-at 8,191 (512 estimate LSBs), because the RTL keeps it in a 13-bit register
-for the pivot comparator. This limit acts only below setting 12, on loaded
-diagonals ``R_jj + L`` of 2^(F+9) estimate LSBs or more, so at setting 12
+at 8,191 in Q.4 (511.94 estimate LSBs), because the RTL keeps it in a 13-bit
+register for the pivot comparator. The limit is reached on loaded diagonals
+``R_jj + L`` of 2^(F+9) estimate LSBs or more. The largest loaded diagonal
+is 1,572,862 LSBs, below the onset of setting 12, so with FLOOR unwritten
 every floor is that of release 1.0. The floor keeps the reciprocal square
-root defined for an estimate that is not positive definite, which symmetric
-saturation of the fields and the minimum loading make rare but do not
-exclude, and it bounds the gain of every antenna as derived below. ``d1``
-equals ``a11``, because ``a11`` is at least 16.
+root defined for an estimate that is not positive definite, and it bounds
+the gain of every antenna as derived below. ``d1`` equals ``a11``, because
+``a11`` is at least 16.
 
 Pivot accuracy
 ~~~~~~~~~~~~~~
+
+The gain of antenna ``j`` is taken with a probe of 2047 on the real part of
+antenna ``j`` alone, for which the substitution leaves ``z_j = y_j``. Against
+the exact whitening of ``A`` it is::
+
+    g_j = (|x_j| - 1/2) 2^-t_exp sqrt(delta_j) / 2047
+
+with ``x_j`` output ``j`` and ``delta_j`` pivot ``j`` of the exact ``M D M^H``
+factorization of ``A`` in estimate LSBs. Half an output LSB is taken off,
+because a small output is mostly its own rounding. The specification's bound
+is ``g_j`` at most 1.27 for every antenna, and every ratio below is ``g_j``
+as the model's gain test computes it (``gain_ratios``).
 
 A pivot is what remains of ``a_jj`` after the terms of the earlier columns
 are taken off. The exact pivot can be as small as the loading while the
@@ -374,19 +387,104 @@ the exact whitening of ``A``.
 An error left in an earlier pivot ``d_k`` reaches ``d_j`` through the term
 ``|W_jk|^2 / d_k`` in proportion to the relative error of ``d_k``, which is
 largest when ``d_k`` is a small remainder of ``a_kk``. The relative floor
-``a_kk >> F`` limits that case. This part is not derived in closed form, and
-it sets the range of ``F``. The model test ``test_near_singular_residual_sets``
-whitens 2,000 rank-one, chained and paired residual sets of seed 61 at full
-and small scale, with loadings from 1 to 2^20 - 1, and compares each
-antenna's gain with an exact floating-point whitening. It runs at every
-setting from 8 to 12 (``python3 -m pytest -q model/tests``). The sweep
-``python3 model/gain_sweep.py --seeds 61,1-100 --settings 8-18`` takes the
-same generator over 101 seeds, 202,000 sets. It gave the figures below at
-commit 41b699c, and with ``--seeds 61`` those of the test's own sets:
+``a_kk >> F`` limits that case. This part is not derived in closed form. It
+is measured by a worst-case search, and it sets the legal range of ``F``.
+
+Domain and legal range
+^^^^^^^^^^^^^^^^^^^^^^
+
+The factorization depends on the loaded estimate ``A`` alone. The bound is
+stated for an ``A`` whose smallest eigenvalue is at least one estimate LSB.
+A positive semidefinite stored estimate ``R`` always gives such an ``A``,
+because ``L`` is at least 1, and a covariance of residuals is positive
+semidefinite before it is rounded. Within this domain the legal range of
+``F`` is 8 and 9, at every ``LOADING``.
+
+The search ``model/gain_search.py`` looks for the ``R`` that gives one
+antenna the largest ratio, for each setting from 12 down to 8 and each
+``LOADING`` of 1, 2, 4 and 16. Each climb starts from case A or B below,
+from one of the three worst estimates of the setting before, or from the
+worst of 50 random estimates with chained cancellations or near-singular
+residual sets. A move changes one field part, scales or turns one
+off-diagonal entry, scales one diagonal or takes a rank-one step along an
+eigenvector of ``R``, and a move that leaves ``R`` indefinite is refused. A
+worse estimate is accepted with a probability that falls over the climb.
+The search exits with an error when setting 8 or 9 exceeds the bound, and
+it did so for setting 10 before the range was narrowed (commit c42b3d2).
+It was run for seeds 1 to 4 at commit 53f62f6, with 24 climbs of 5,000
+moves for every setting and loading (2.4 million moves a seed), each seed
+taking 370 to 490 s on three processes::
+
+    python3 model/gain_search.py --seed 1 --starts 24 --steps 5000
+
+Worst ratio over the four seeds:
+
+=======  =========  =========  =========  ==========
+setting  LOADING 1  LOADING 2  LOADING 4  LOADING 16
+=======  =========  =========  =========  ==========
+8        1.0628     1.0570     1.0224     1.0031
+9        1.0613     1.0324     1.0259     1.0156
+10       1.5293     1.5063     1.1588     1.0848
+11       6.4826     1.4860     1.1920     1.0841
+12       2.6819     1.4595     1.5432     1.0840
+=======  =========  =========  =========  ==========
+
+Settings 8 and 9 stay at or below 1.063 on every estimate that the search
+tried. The search takes setting 12 before 11, so its figure at 12 lies below
+that of case D, which it found at setting 11.
+
+A larger ``LOADING`` adds nothing new to the search at ``LOADING`` 1,
+because ``R + L*I`` equals ``(R + (L-1)*I) + 1*I`` and the first part is
+positive semidefinite as well. Only a diagonal within ``L - 1`` of the
+field's limit falls outside what the search at ``LOADING`` 1 covers.
+
+Settings 10 to 12
+^^^^^^^^^^^^^^^^^
+
+Settings 10 to 12 are accepted and stored but lie outside the legal range.
+Setting 12 is the reset value, kept so that a block whose FLOOR is never
+written gives output bit-identical to release 1.0. The model's gain test
+keeps four semidefinite estimates (``CASE_A`` to ``CASE_D``) and checks
+their ratios at ``LOADING`` 1:
+
+====  =========================  =====  =====  =====  =====  =====
+case  smallest eigenvalue of R   8      9      10     11     12
+====  =========================  =====  =====  =====  =====  =====
+A     0.0196                     0.990  0.990  0.982  1.715  2.426
+B     0.994                      0.998  0.998  0.994  0.994  1.357
+C     1.199                      0.990  0.982  1.329  1.329  1.329
+D     0.409                      0.996  0.996  0.992  6.483  6.486
+====  =========================  =====  =====  =====  =====  =====
+
+Case A has chained cancellations. At setting 12 its fourth pivot ends at its
+floor of 26 against an exact 153.1 (Q.4), so antenna 3 gets 2.43 times its
+exact gain. Case B is at full scale. Case C is the search's worst at setting
+10, where ``d3`` comes out 536 against an exact 523.3, just above its floor
+of 518. The error is carried into the term of ``d4``, which falls to its
+floor of 104 against an exact 183.8. Case D is the search's worst at
+setting 11. There the offset raises ``d2`` to 1,811 against an exact 803.4,
+and the error carried through columns 2 and 3 leaves ``d4`` at 3,445
+against an exact 144,975. All four stay at or below 1.0 at settings 8 and 9
+for ``LOADING`` 1, 2, 4 and 16. Release 1.0 always used setting 12, so its
+floor breaks the bound too, by 6.49 on case D at a loading of one LSB.
+
+Random residual sets
+^^^^^^^^^^^^^^^^^^^^
+
+The model test ``test_near_singular_residual_sets`` whitens 2,000 rank-one,
+chained and paired residual sets of seed 61 at full and small scale, with
+loadings from 1 to 2^20 - 1, at every setting from 8 to 12
+(``python3 -m pytest -q model/tests``). The sweep ``model/gain_sweep.py``
+takes the same generator over more seeds. These sets find none of the cases
+above, so they do not bound the legal range, but they set the upper edge of
+the stored settings. ``python3 model/gain_sweep.py --seeds 61,1-100
+--settings 8-18`` at commit 41b699c lists seed 61 twice, so it covers 100
+distinct seeds and 200,000 distinct sets. The seed 61 column comes from
+``--seeds 61`` at commit 4ed3f72.
 
 =======  ==========  =========================  ============  =================  ============
 setting  floor, of   13-bit limit from          largest       largest ratio,     sets above
-         ``a_jj``    ``R_jj + L`` (LSB)         ratio,        202,000 sets       1.27
+         ``a_jj``    ``R_jj + L`` (LSB)         ratio,        200,000 sets       1.27
                                                 seed 61       (seed, set)
 =======  ==========  =========================  ============  =================  ============
 8        3.9e-3      131,072                    1.026         1.095 (41, 256)    0
@@ -394,40 +492,100 @@ setting  floor, of   13-bit limit from          largest       largest ratio,    
 10       9.8e-4      524,288                    1.043         1.095 (41, 256)    0
 11       4.9e-4      1,048,576                  1.043         1.095 (41, 256)    0
 12       2.4e-4      not reached                1.043         1.141 (92, 1558)   0
-13       1.2e-4                                               1.376 (39, 947)    1
-14       6.1e-5                                               1.685 (39, 947)    1
-15       3.1e-5                                               1.685 (39, 947)    2
-16       1.5e-5                                               1.739 (76, 672)    13
-17       7.6e-6                                               1.739 (76, 672)    48
-18       3.8e-6                                               1.739 (76, 672)    107
+13       1.2e-4                                 1.043         1.376 (39, 947)    1
+14       6.1e-5                                 1.169         1.685 (39, 947)    1
+15       3.1e-5                                 1.169         1.685 (39, 947)    2
+16       1.5e-5                                 1.169         1.739 (76, 672)    13
+17       7.6e-6                                 1.169         1.739 (76, 672)    48
+18       3.8e-6                                 1.438         1.739 (76, 672)    106
 =======  ==========  =========================  ============  =================  ============
 
-Settings above 12 exceed the specification's bound of 1.27, and FLOOR
-therefore stores 12 for any of them. Set 947 of seed 39 is the only one of
-the 202,000 above the bound at setting 13 (1.376), and it stays at 0.96 at
-setting 12. The model test ``test_first_setting_past_the_range_exceeds_the_bound``
-checks both. A write below 8 stores 8 ("Taveta-IRC interface", section
-Configuration registers). Release 1.0 ignored writes to address 0x03 and
-always used setting 12.
+The sweep printed 107 sets above the bound at setting 18, because set 1643
+of seed 61 was counted twice. Settings above 12 exceed the bound on these
+sets, so FLOOR stores 12 for bits 3:0 of 13 to 15. Set 947 of seed 39 is
+the only one above the bound at setting 13 (1.376), and it stays at 0.96 at
+setting 12. The model test
+``test_first_setting_past_the_range_exceeds_the_bound`` checks both. Bits
+3:0 below 8 store 8, and the bits above them are ignored, so a write of 16
+stores 8 ("Taveta-IRC interface", section Pivot floor). Release 1.0 ignored
+writes to address 0x03 and always used setting 12.
 
 At setting 12 the sets of seed 61 with the model's constants changed give
 1.44 with a floor of 16 alone, and without the offset 22.6 at
 ``a_jj >> 12``, 1.87 at ``a_jj >> 8`` and 1.08 at ``a_jj >> 6``, a floor 64
 times higher.
 
+Regularization
+^^^^^^^^^^^^^^
+
 The offset and the floor act as extra loading and only lower gains. The
 reciprocal of column ``k`` adds at most ``6.9e-4 d_k`` to antenna ``k`` for the
 later columns, and this offset alone resolves a pivot only to about 7e-4 of
 its loaded diagonal (3.4e-4 to 6.9e-4 of the terms). Where the floor sets
 ``d_j``, it adds at most ``f_j`` to antenna ``j``, which is 2^-F of ``a_jj``
-but at least one estimate LSB and at most 512. That is 2.4e-4 of the
+but at least one estimate LSB and at most 511.94. That is 2.4e-4 of the
 diagonal at setting 12, below the offset's level, and 3.9e-3 at setting 8,
 about six times above it. A smaller setting regularizes more and resolves
-small pivots less. In the example above the offset makes ``d2``
+small pivots less. From 2^(F+9) LSBs on, the 13-bit limit holds the floor
+at 8,191, a smaller share of the diagonal, and the settings below it give
+the same floor. At ``R_jj`` = 524,287 and a loading of 16 (``a_jj`` =
+8,388,848) settings 8 to 10 all give 8,191, which is 9.8e-4 of the
+diagonal. At the largest loaded diagonal (``a_jj`` = 25,165,792) settings 8
+to 11 all give 8,191, which is 3.25e-4 of the diagonal and below the
+offset's smallest lift of 3.4e-4.
+
+In the opposite-pair example above the offset makes ``d2``
 4,112 instead of 32 at a loading of one LSB, above the floors of 2,048 at
 setting 12 and 4,096 at setting 11, and antenna 1 gets 0.088 of its exact
 gain. At settings 8 to 10 the floor sets ``d2`` to the 13-bit limit of
 8,191, and antenna 1 gets 0.062 of its exact gain.
+
+Estimates outside the domain
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stored estimate is rounded and saturated after the run sums, so it can
+be indefinite. When ``R`` is indefinite by almost the loading, ``A`` is
+nearly singular and no setting keeps the bound. The gain test keeps four
+such estimates (``OUTSIDE_THE_DOMAIN``) and checks their ratios:
+
+====  =======  ========================  ========================  =====  ==========
+case  LOADING  smallest eigenvalue of R  smallest eigenvalue of A  8      9 to 12
+====  =======  ========================  ========================  =====  ==========
+1     1        -0.949                    0.051                     1.511  1.511
+2     1        -0.989                    0.011                     3.576  3.589
+3     2        -1.969                    0.031                     7.107  8.116
+4     16       -15.94                    0.059                     5.816  5.880
+====  =======  ========================  ========================  =====  ==========
+
+In each of them a small pivot comes out slightly low. Its loaded diagonal
+is below 2^F LSBs, so its floor is the fixed 16 and FLOOR does not act on
+it. A large term then carries the error into ``d4``, which falls to its
+floor. Release 1.0 has the same weakness.
+
+The run sums are exact and positive semidefinite. Rounding each field part
+of ``S`` or of an update by at most 1/2 moves the smallest eigenvalue by at
+most 1/2 + 3/sqrt(2) = 2.62 LSBs (Gershgorin's theorem applied to the
+rounding). Under the forgetting updates the rounding of older slots decays
+with ``1 - 2^-k``, so an estimate without a saturated field stays at or
+above ``-2.62 n (2^k + 1)`` LSBs, with ``n`` DMRS symbols in a slot. That is
+-44.6 at ``k`` = 4 and one DMRS symbol. A ``LOADING`` of at least
+``2.62 n (2^k + 1) + 1``, 46 at these values, keeps ``A`` in the domain. This
+is a derived bound and was not searched. The reset ``LOADING`` of 16 does
+not reach it.
+
+A saturated field has no such bound. Real and imaginary parts saturate
+separately, so 24 residuals of (2047, 1447+1447j, 0, 0) at ``SCALE`` 5 give
+``R21`` = 524,287 + 524,287j beside diagonals of 524,287, and a smallest
+eigenvalue of -217,167 LSBs (``test_saturated_fields_leave_the_estimate_indefinite``).
+No ``LOADING`` covers that case. The modem can only avoid it with residual
+levels and a ``SCALE`` at which no field of ``S`` saturates.
+
+Firmware should therefore set FLOOR to 8 or 9 and ``LOADING`` to at least
+``2.62 n (2^k + 1) + 1`` LSBs. The reset values of both registers lie
+outside these limits, and so did release 1.0.
+
+Factor word
+~~~~~~~~~~~
 
 The factor word has 256 bits. ``M`` and the reciprocals have separate
 exponents, because a group can combine a large ``M`` with pivots that differ
