@@ -313,10 +313,12 @@ case, run or check that is not yet written or not yet run.
      - The last Newton step adds 16 to ``t2``, so that the reciprocal lies
        0.034% to 0.069% below its exact value and its error only raises
        the later pivots. Each pivot is held at ``max(16, a_jj >> 12)``, a
-       shift and a compare per column. The gain of every antenna is then
-       at most 1.27 times its exact gain, and the offset and the floor act
-       as extra loading of at most 6.9e-4 of the pivot and the floor
-       itself.
+       shift and a compare per column. On the random near-singular sets
+       the gain of every antenna then stays within 1.27 times its exact
+       gain, and the offset and the floor act as extra loading of at most
+       6.9e-4 of the pivot and the floor itself. The worst-case search of
+       DR25 later showed that this floor does not keep the bound on every
+       semidefinite estimate.
      - Model tests ``test_full_scale_opposite_pair``,
        ``test_small_scale_opposite_pair`` and
        ``test_near_singular_residual_sets`` compare the gain of every
@@ -425,8 +427,9 @@ case, run or check that is not yet written or not yet run.
        search finds semidefinite estimates that break the 1.27 bound:
        case A (diagonal 297,078, 242,272, 33,176, 6,759, LOADING 1) gives
        2.43 times the exact gain on antenna 4 at setting 12, which is the
-       reset value and 1.0's floor, and 1.72 at 11; a case near it gives
-       1.33 at setting 10. An earlier pivot comes out slightly low, and
+       reset value and 1.0's floor, and 1.72 at 11. The worst-case search
+       that followed found 1.53 at setting 10 and 6.49 at settings 11 and
+       12 (case D), all at LOADING 1. An earlier pivot comes out slightly low, and
        the error carried into the last pivot drops it to its floor. The
        specification did not define the gain it bounded.
      - serious
