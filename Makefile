@@ -158,6 +158,6 @@ commit-views: handoff
 # release 1.1 from the 1.0 start to GDS and its hand-off, then the whole sign-off run and the
 # project's own checks on the ECO's layout; outside CI, about 36 GB
 signoff:
-	$(MAKE) handoff
+	$(MAKE) handoff $(ECO_SRC)/patched $(ECO_SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
