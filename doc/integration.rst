@@ -342,11 +342,14 @@ Figures
 
 Rows marked sign-off are from the whole run of the sign-off command on the
 release 1.1 build, and rows marked read-back from ``make handoff-check`` on
-its hand-off folder. The sign-off run passed 31 checks and failed one, the
-record check, because the run table held a wire length of 390,333 um and the
-build has 398,711 um. The antenna check did not apply because the kit has
-no antenna rules, and the levels check did not apply because no macro is a
-hardened block with a GDS and no netlist.
+its hand-off folder. That run passed 31 checks and failed one, the record
+check, because the run table then held 1.0's wire length of 390,333 um and
+the build has 398,711 um. With the record renewed, the release run of 1.1
+(``make signoff`` in a clean checkout of commit a3c6a53) rebuilt the same
+layout, passed all 32 checks and gave the same figures. The antenna check
+did not apply because the kit has no antenna rules, and the levels check
+did not apply because no macro is a hardened block with a GDS and no
+netlist.
 
 =======================================  ========================================  =========
 figure                                   value                                     run

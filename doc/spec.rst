@@ -1424,7 +1424,9 @@ Figures
 
 The second whole sign-off run of the ECO (inputs of commit 7d08dc0, run
 record "Release 1.1 as an ECO") gave the figures below, beside those of the
-1.0 release run.
+1.0 release run. The release run of 1.1, ``make signoff`` in a clean
+checkout of commit a3c6a53, rebuilt the same layout and gave the same
+figures with SIGNOFF PASS.
 
 ==================================  ============  ============
 figure                              1.0           1.1

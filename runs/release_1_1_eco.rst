@@ -94,5 +94,24 @@ the target check allows. ``make handoff-check`` read every view of the 1.1
 hand-off back, with the Liberty port slacks -13.4 to +2.4 ps (SS) and -5.9
 to +2.0 ps (FF) from the routed block's.
 
+Release run
+-----------
+
+With the record renewed and the sign-off target building the patched
+sources and their synthesis (a clean checkout has neither, because the
+ECO's layout stages read only the committed gate-level patch), plain
+``make signoff`` in a clean checkout of commit a3c6a53 with an empty build
+folder rebuilt 1.0 from commit d1bee23, made the ECO, its GDS and its
+hand-off, and passed in 23 min 26 s on 15 cores::
+
+    PASS  frozen       7 of 7 items passed, 378 s
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS taveta_irc: 32 passed; not applicable: antenna, levels
+    checks: 5 passed, 0 failed
+
+Its figures equal those of the second run in the table above, the layout
+being the same at 8 threads.
+
 Not checked here: the SRAM has a typical-only model and no layout, as in
 1.0, and the spares' tie nets are judged by routing, DRC and LVS only.

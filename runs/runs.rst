@@ -218,6 +218,17 @@ the paths, causes and fixes.
      - 0
      - 26,874
      - Release 1.1 as an ECO
+   * - 19
+     - a3c6a53
+     - release 1.1: plain ``make signoff`` in a clean checkout, empty build folder (release run)
+     - 1.0 rebuilt, ECO, GDS, hand-off, sign-off (PASS), own checks (PASS)
+     - +44.5
+     - 0
+     - +5.8
+     - --
+     - 0
+     - 26,874
+     - Release 1.1 as an ECO
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
