@@ -121,18 +121,18 @@ the bench, coverage and mutants run on release 1.1 (the tree with
 tree's 1.0 flow, whose database is the ECO's start. The ECO itself, its
 routing and the whole sign-off run are left to `make signoff`. Step times
 from a run of `.ci/run` with an empty HOME in a clean checkout of commit
-3487413, 7 min 36 s in all:
+87483c9, 5 min 56 s in all:
 
 | step | what it runs | time |
 |---|---|---|
-| model | the reference model's unit tests, with FLOOR and the gain cases | 18 s |
-| units | unit benches of the front end, back end and factorization, on 1.1 | 207 s |
-| bench | the bench, coverage and mutants of 1.1 through the sign-off command | 224 s |
-| place | synthesis and the 1.0 flow through detailed placement | 48 s |
-| check-design | constraints, macros and supplies of the placed design | 15 s |
-| equiv | placed netlist against the synthesized one and that against the RTL unit by unit, then the synthesis of the 1.1 RTL against it unit by unit | 361 s |
-| early | the sign-off command's early run on the placed design | 347 s |
-| targets | floorplan and scan targets of the placed design | 14 s |
+| model | the reference model's unit tests, with FLOOR and the gain cases | 16 s |
+| units | unit benches of the front end, back end and factorization, on 1.1 | 153 s |
+| bench | the bench, coverage and mutants of 1.1 through the sign-off command | 179 s |
+| place | synthesis and the 1.0 flow through detailed placement | 39 s |
+| check-design | constraints, macros and supplies of the placed design | 10 s |
+| equiv | placed netlist against the synthesized one and that against the RTL unit by unit, then the synthesis of the 1.1 RTL against it unit by unit | 240 s |
+| early | the sign-off command's early run on the placed design | 234 s |
+| targets | floorplan and scan targets of the placed design | 15 s |
 
 ## Using the repository
 
