@@ -107,9 +107,12 @@ early:
 TEST_STEPS := model units bench place check-design equiv early targets
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
-test-model:
+# the model of the tree, then that of the patched copy
+test-model: $(ECO_SRC)/patched
 	@test -d model/tests || { echo "model/tests is missing"; exit 1; }
-	python3 -m pytest -q model/tests
+	@test -d $(ECO_SRC)/model/tests || { echo "$(ECO_SRC)/model/tests is missing"; exit 1; }
+	python3 -m pytest -q -p no:cacheprovider model/tests
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model/tests
 
 # The unit benches and the bench run on release 1.1, the copy of the tree with eco/floor.patch applied.
 test-units: $(ECO_SRC)/patched

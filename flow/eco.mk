@@ -31,13 +31,14 @@ $(ECO_START)/final.def $(ECO_START)/scan_chains.txt &:
 
 # patched sources
 $(ECO_DIR)/src.sha: FORCE
-	$(call stamp,eco/floor.patch design.json $(shell find rtl tb tests model scripts -type f -not -path '*__pycache__*' | sort),)
+	$(call stamp,eco/floor.patch eco/defaults.patch design.json $(shell find rtl tb tests model scripts -type f -not -path '*__pycache__*' | sort),)
 
 $(ECO_SRC)/patched: $(ECO_DIR)/src.sha
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl tb tests model scripts design.json $(ECO_SRC)/
 	@rm -rf $(ECO_SRC)/model/tests/__pycache__ $(ECO_SRC)/model/__pycache__
 	@cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/floor.patch
+	@cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/defaults.patch
 	@touch $@
 	@echo "patched sources in $(ECO_SRC)"
 
