@@ -114,7 +114,8 @@ test-model: $(ECO_SRC)/patched
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model/tests
 
-# The unit benches and the bench run on release 1.1, the copy of the tree with eco/floor.patch applied.
+# The unit benches and the bench run on release 1.2, the copy of the tree with eco/floor.patch and
+# eco/defaults.patch applied.
 test-units: $(ECO_SRC)/patched
 	@set -- $(ECO_SRC)/tests/unit/run_*.sh; test -e "$$1" || { echo "no unit benches in $(ECO_SRC)/tests/unit"; exit 1; }; \
 	failed=0; for bench in "$$@"; do echo "== $$bench"; bash "$$bench" || failed=1; done; exit $$failed
@@ -142,13 +143,13 @@ test:
 STEP_TIMEOUT := 1100
 EQUIV_STEP_TIMEOUT := 600
 
-# Release 1.1 is the ECO's final database, so its hand-off is made from the ECO's folder. That make
+# Release 1.2 is the ECO's final database, so its hand-off is made from the ECO's folder. That make
 # takes the final files as they are and never rebuilds them by the stages of the 1.0 flow.
 RELEASE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) \
   $(addprefix -o ,$(ECO_FINAL_ODB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_GDS))
 
 .PHONY: handoff handoff-check commit-views
-handoff: $(ECO_FINAL_GDS) $(ECO_LAYOUT)/slices.txt
+handoff: $(ECO_FINAL_GDS) $(ECO_LAYOUT)/slices.txt $(ECO_LAYOUT)/scan_chains.txt
 	$(RELEASE_MAKE) handoff-files
 
 handoff-check: handoff
@@ -158,9 +159,9 @@ handoff-check: handoff
 commit-views: handoff
 	$(RELEASE_MAKE) release-views
 
-# release 1.1 from the 1.0 start to GDS and its hand-off, then the whole sign-off run and the
+# release 1.2 from the 1.1 start to GDS and its hand-off, then the whole sign-off run and the
 # project's own checks on the ECO's layout; outside CI, about 36 GB
 signoff:
-	$(MAKE) handoff $(ECO_SRC)/patched $(ECO_SYNTH_NETLIST)
+	$(MAKE) handoff $(ECO_SRC)/patched $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/layers.txt
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status

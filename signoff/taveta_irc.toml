@@ -1,5 +1,6 @@
-# Release 1.1: the FLOOR register, made as a functional ECO on the routed database of release 1.0
-# (commit d1bee23), whose own files rebuild that start in build/release_1.0.
+# Release 1.2: reset values of FLOOR and LOADING inside the specification's limits, made as a
+# metal-only ECO on the spare cells of release 1.1 (commit a3c6a53), whose own files rebuild that
+# start in build/release_1.1.
 include = "signoff/taveta_irc.limits.toml"
 design = "eco/design.json"
 
@@ -8,68 +9,13 @@ synth = "build/eco/synth/taveta_irc.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
-# The removed cells are the 52 gates that fed the floor_value registers' D pins in 1.0 (the list of
-# build/eco/layout/1_apply_removed.txt); the patch drives those pins anew.
+# Five spare AO22 gates and three tie-high cells of the spare clusters are rewired; no cell is added,
+# removed, moved or resized, and the supply layers stay as they are.
 [frozen]
-start = "build/release_1.0/src/build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_packet_decode.cfg_floor*",
-  "spare_*",
-  "remap5990",
-  "remap5991",
-  "remap5992",
-  "u_factorize._22074_",
-  "u_factorize._22080_",
-  "u_factorize._22081_",
-  "u_factorize._22083_",
-  "u_factorize._22085_",
-  "u_factorize._22087_",
-  "u_factorize._22089_",
-  "u_factorize._22091_",
-  "u_factorize._22092_",
-  "u_factorize._22093_",
-  "u_factorize._22095_",
-  "u_factorize._22096_",
-  "u_factorize._22097_",
-  "u_factorize._22099_",
-  "u_factorize._22101_",
-  "u_factorize._22162_",
-  "u_factorize._22163_",
-  "u_factorize._22165_",
-  "u_factorize._22167_",
-  "u_factorize._22171_",
-  "u_factorize._22173_",
-  "u_factorize._22174_",
-  "u_factorize._22175_",
-  "u_factorize._22176_",
-  "u_factorize._22177_",
-  "u_factorize._22178_",
-  "u_factorize._22179_",
-  "u_factorize._22180_",
-  "u_factorize._22181_",
-  "u_factorize._22182_",
-  "u_factorize._22183_",
-  "u_factorize._22235_",
-  "u_factorize._22236_",
-  "u_factorize._22241_",
-  "u_factorize._22250_",
-  "u_factorize._22251_",
-  "u_factorize._22252_",
-  "u_factorize._22254_",
-  "u_factorize._22258_",
-  "u_factorize._22260_",
-  "u_factorize._22261_",
-  "u_factorize._22262_",
-  "u_factorize._22263_",
-  "u_factorize._22264_",
-  "u_factorize._22265_",
-  "u_factorize._22266_",
-  "u_factorize._22268_",
-  "u_factorize._22270_",
-  "u_factorize._22272_"
-]
-reason = "the three cfg_floor registers of the FLOOR register are new clock sinks on the nearest leaves of the free-running clock; the spare clusters are new cells with their clock tied low; the listed gates computed the 1.0 pivot floor, which the patch computes anew, and are removed"
+start = "build/release_1.1/src/build/eco/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "a metal-only change: the new reset values are built from spare gates placed in release 1.1, and the straps on M8 and M9 with their vias V7 and V8 carry the supply, which no signal route reaches"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -154,14 +100,22 @@ patch = "tests/faults/slow_refresh.patch"
 build = "make eco-src"
 fails = "bench:run/test=refresh,seed=2,cases=cases,rtl=rtl"
 
-# the ECO's own targets: no start cell moves, and no more than the 52 gates of the old floor go
+# the ECO's own targets: a metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_removed"
-max = 52
+figure = "cells_resized"
+max = 0
 
 # The release's text views are committed in views/ (make commit-views after a release run); each run
 # of make signoff builds them again by make handoff, and they must come out equal.
