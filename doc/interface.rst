@@ -123,9 +123,9 @@ addr    name         bits    reset  function
 0x00    ``FORGET``   3:0     4      ``k``, forgetting factor ``2^-k``
 0x01    ``SCALE``    3:0     5      ``m``, run sums scaled by ``2^-m`` (group 136 by
                                     ``2^-max(m-1, 0)``)
-0x02    ``LOADING``  19:0    16     diagonal loading in estimate LSBs. A value with bits 19:0
+0x02    ``LOADING``  19:0    180    diagonal loading in estimate LSBs. A value with bits 19:0
                                     all zero stores 1
-0x03    ``FLOOR``    3:0     12     ``F``, pivot floor ``2^-F`` of the loaded diagonal, at most
+0x03    ``FLOOR``    3:0     9      ``F``, pivot floor ``2^-F`` of the loaded diagonal, at most
                                     8,191 in Q.4 (511.94 estimate LSBs), which it reaches from a
                                     loaded diagonal ``R_jj + L`` of ``2^(F+9)`` LSBs. Bits 3:0 of
                                     0 to 7 store 8, 8 to 12 store themselves and 13 to 15 store
@@ -156,13 +156,30 @@ drives from the block itself.
 The specification's gain bound of 1.27 holds at the legal settings, for a
 loaded estimate whose smallest eigenvalue is at least one estimate LSB
 ("Taveta-IRC specification", section Pivot accuracy). Settings 10 to 12 are
-stored, and 12 is the reset value, but each of them can exceed the bound.
-That section also gives the ``LOADING`` that keeps a stored estimate in
-this domain. Firmware should write ``FLOOR`` (8 or 9) and ``LOADING``
-before the first DMRS symbol of a slot. A write between the runs of two
-groups in a DMRS symbol leaves the groups on different settings until each
-has been refreshed again, and the output does not show which setting a
-factor was computed with.
+stored, but each of them can exceed the bound. That section also gives the
+``LOADING`` that keeps a stored estimate in this domain for a number of
+DMRS symbols in a slot and a ``FORGET``. Firmware should write ``FLOOR``
+(8 or 9) and ``LOADING`` before the first DMRS symbol of a slot. A write
+between the runs of two groups in a DMRS symbol leaves the groups on
+different settings until each has been refreshed again, and the output does
+not show which setting a factor was computed with.
+
+Releases 1.0 and 1.1 reset ``FLOOR`` to 12 and ``LOADING`` to 16, both
+outside these limits. From release 1.2 they reset to 9 and 180, which keep
+them for up to four DMRS symbols in a slot at the reset ``FORGET`` of 4. A
+larger ``FORGET`` needs a larger ``LOADING``. Firmware sees the change as
+follows:
+
+=====================================  ==============================================================
+firmware                               outputs of release 1.2
+=====================================  ==============================================================
+writes ``FLOOR`` and ``LOADING``       as in release 1.1 for the same values. Writes of 12 and 16
+after every reset                      give the outputs of release 1.1 bit for bit
+never writes either register           differ from those of release 1.1, since every refresh takes
+                                       setting 9 and a loading of 180
+writes one of the two                  the other takes its new reset value, so the outputs differ
+                                       from those of release 1.1 wherever that value acts
+=====================================  ==============================================================
 
 
 Residual runs
@@ -372,7 +389,9 @@ Reset
 The block has one clock domain and one reset. A reset returns every unit to
 its reset state:
 
-* the configuration registers take their reset values,
+* the configuration registers take their reset values (section
+  Configuration registers), so firmware that keeps other values writes
+  them again after every reset,
 * every pending, valid, fresh and factor valid bit is cleared,
 * an open run and its sums are dropped, and queued or running refreshes are
   abandoned,

@@ -252,6 +252,14 @@ in a slot. The stored word holds field ``f`` in bits ``[20f+19 : 20f]``, and
 ``cov_store`` SRAM ``s`` (0 to 4) holds bits ``[64s+63 : 64s]`` at address
 ``group``.
 
+A slot carries one to four DMRS symbols, and never more: a front-loaded
+symbol and up to three additional positions, or two double symbols. The
+block does not count them, but the loading derived in section Pivot
+accuracy holds only up to four. In steady state ``R`` approaches the sum of
+the scaled sums of the slot's ``n`` symbols, ``n`` times the level of one
+symbol. With four symbols a group receives 96 residuals in a slot, and
+``m = 7`` keeps ``R`` at the level that ``m = 5`` gives one symbol.
+
 Reciprocal square root
 ----------------------
 
@@ -316,14 +324,14 @@ least one estimate LSB. The working values use ``satW = sat(., 28)`` and
                                           - Re cterm(M_43, W_43)), f4);  (Y4, p4) = rsqrt(d4)
 
 Real and imaginary parts are saturated separately. ``F`` is the setting of
-the FLOOR register. It stores 8 to 12 with a reset value of 12, and its
+the FLOOR register. It stores 8 to 12 with a reset value of 9, and its
 legal range is 8 and 9 (section Pivot accuracy). The floor ``f_j`` is one
 estimate LSB, or 2^-F of the loaded diagonal where that is larger. It is held
 at 8,191 in Q.4 (511.94 estimate LSBs), because the RTL keeps it in a 13-bit
 register for the pivot comparator. The limit is reached on loaded diagonals
 ``R_jj + L`` of 2^(F+9) estimate LSBs or more. The largest loaded diagonal
-is 1,572,862 LSBs, below the onset of setting 12, so with FLOOR unwritten
-every floor is that of release 1.0. The floor keeps the reciprocal square
+is 1,572,862 LSBs, below the onset of setting 12, so at setting 12 every
+floor is that of release 1.0. The floor keeps the reciprocal square
 root defined for an estimate that is not positive definite, and it bounds
 the gain of every antenna as derived below. ``d1`` equals ``a11``, because
 ``a11`` is at least 16.
@@ -442,8 +450,9 @@ Settings 10 to 12
 ^^^^^^^^^^^^^^^^^
 
 Settings 10 to 12 are accepted and stored but lie outside the legal range.
-Setting 12 is the reset value, kept so that a block whose FLOOR is never
-written gives output bit-identical to release 1.0. The model's gain test
+Setting 12 was the reset value in release 1.1, kept then so that a block
+whose FLOOR is never written gives output bit-identical to release 1.0.
+Release 1.2 resets FLOOR to 9 (section Reset values). The model's gain test
 keeps four semidefinite estimates (``CASE_A`` to ``CASE_D``) and checks
 their ratios at ``LOADING`` 1:
 
@@ -568,21 +577,141 @@ most 1/2 + 3/sqrt(2) = 2.62 LSBs (Gershgorin's theorem applied to the
 rounding). Under the forgetting updates the rounding of older slots decays
 with ``1 - 2^-k``, so an estimate without a saturated field stays at or
 above ``-2.62 n (2^k + 1)`` LSBs, with ``n`` DMRS symbols in a slot. That is
--44.6 at ``k`` = 4 and one DMRS symbol. A ``LOADING`` of at least
-``2.62 n (2^k + 1) + 1``, 46 at these values, keeps ``A`` in the domain. This
-is a derived bound and was not searched. The reset ``LOADING`` of 16 does
-not reach it.
+-44.6 at ``k`` = 4 and one DMRS symbol, and -178.2 at four. A ``LOADING``
+of at least ``2.62 n (2^k + 1) + 1`` keeps ``A`` in the domain. Section
+Reset values gives the search that tests this bound.
 
 A saturated field has no such bound. Real and imaginary parts saturate
 separately, so 24 residuals of (2047, 1447+1447j, 0, 0) at ``SCALE`` 5 give
 ``R21`` = 524,287 + 524,287j beside diagonals of 524,287, and a smallest
 eigenvalue of -217,167 LSBs (``test_saturated_fields_leave_the_estimate_indefinite``).
 No ``LOADING`` covers that case. The modem can only avoid it with residual
-levels and a ``SCALE`` at which no field of ``S`` saturates.
+levels and a ``SCALE`` at which no field of ``S`` or of ``R`` saturates.
+``R`` grows with the number of DMRS symbols in a slot, and so must ``SCALE``
+(section Covariance estimate).
 
 Firmware should therefore set FLOOR to 8 or 9 and ``LOADING`` to at least
-``2.62 n (2^k + 1) + 1`` LSBs. The reset values of both registers lie
-outside these limits, and so did release 1.0.
+``2.62 n (2^k + 1) + 1`` LSBs. The reset values of releases 1.0 and 1.1
+lay outside these limits: FLOOR 12 and a ``LOADING`` of 16, which does not
+cover even one DMRS symbol at ``k`` = 4.
+
+Reset values
+^^^^^^^^^^^^
+
+From release 1.2 FLOOR resets to 9 and ``LOADING`` to 180, so that a block
+that is never configured stays within the limits above at the reset
+FORGET (``k`` = 4) and SCALE (``m`` = 5) for every number of DMRS symbols
+that a slot can carry.
+
+Both 8 and 9 are legal, with a worst ratio of 1.063 in the worst-case search
+above. Setting 9 is taken because it regularizes less (a floor of 2.0e-3 of
+the loaded diagonal against 3.9e-3 at setting 8) and is the nearer to
+release 1.1. ``LOADING`` follows from the rounding bound at ``n`` = 4 and
+``k`` = 4, the most DMRS symbols a slot carries: 2.6213 x 4 x (2^4 + 1) + 1
+= 179.25, rounded up to 180. Firmware that writes a larger FORGET needs a
+larger ``LOADING`` by the same formula, 348 at ``k`` = 5.
+
+The bound rests on a derivation, so it is tested by a search through the
+model's own accumulation, rounding, saturation and forgetting.
+``model/loading_search.py`` builds one group's stored estimate over 100
+slots of 1 to 4 DMRS symbols, the first of each slot flagged and each a run
+of 24 residuals, at the reset FORGET, SCALE, FLOOR and ``LOADING``. Each
+residual is a Gaussian-integer combination of a basis of the null space of a
+chosen direction ``v``, with coefficients of up to a level of 60 or 200,
+plus at most one sample LSB in each part. The exact estimate then keeps
+``v`` nearly null, and its smallest eigenvalue comes from rounding alone.
+The offset keeps fields that the basis ties together from rounding alike.
+Before each run a hill climb of 600 moves picks the residuals that leave
+``v^H R v`` lowest after the update, which pushes every rounding of ``S``
+and of the forgetting step the worst way. The directions are equal phases,
+phases a quarter and an eighth turn apart, one antenna pair and four random
+Gaussian-integer directions, each at both levels. From slot 60 on, the
+script takes the smallest eigenvalue of ``R`` and of ``A = R + LOADING I``
+after every slot, and the gain test's ratio (``gain_ratios``) every ten
+slots and at the lowest estimate. It also runs the saturated residual of the
+gain test. An estimate counts as saturated if any field of its run sums, of
+``S`` or of an update was ever saturated. The script exits with an error
+when an estimate without saturation leaves the domain or exceeds 1.27. It
+was run at commit 696a8a0 on four processes in 213 s::
+
+    python3 model/loading_search.py --seed 1
+
+=======  ==========  =========  =============  ===========  ===========  =============
+DMRS     estimates   saturated  derived bound  smallest     smallest     largest ratio
+symbols                                        eigenvalue   eigenvalue
+                                               of ``R``     of ``A``
+=======  ==========  =========  =============  ===========  ===========  =============
+1        17          1          -44.6          -23.60       156.40       0.9997
+2        17          2          -89.1          -46.55       133.45       0.9998
+3        17          6          -133.7         -69.97       110.03       0.9998
+4        17          6          -178.2         -91.00       89.00        0.9998
+=======  ==========  =========  =============  ===========  ===========  =============
+
+Seed 2 at the same commit gives smallest eigenvalues of ``R`` of -23.26,
+-44.83, -68.27 and -89.85 and ratios of at most 0.9999. The search reaches
+about half the derived bound, and no estimate without saturation comes near
+the edge of the domain or the gain bound. The same search with ``--loading
+16 --symbols 1,4 --directions 0 --levels 60 --moves 300`` exits with an
+error: with one DMRS symbol three of the four estimates without saturation
+leave the domain (smallest eigenvalue of ``A`` down to -4.68), and with four
+DMRS symbols all four do (down to -65.39).
+The model tests in ``test_loading_search.py`` run a short climb with four
+DMRS symbols and check that it stays above the derived bound, inside the
+domain at ``LOADING`` 180 and outside it at 16, and that the search's
+estimates equal those of the model's stream.
+
+Saturated estimates still leave the domain, as the section above states.
+The search lists 15 of them, none with a defined exact whitening:
+
+==================================  =======  =====================================
+estimate                            symbols  smallest eigenvalue of ``A``
+==================================  =======  =====================================
+saturated residual of the gain      1 to 4   -216,987
+test, 24 of (2047, 1447+1447j,
+0, 0)
+climb at level 200                  2        -36,006
+climb at level 200                  3        -552 to -288,777 (five estimates)
+climb at level 200                  4        -66,976 to -447,199 (five estimates)
+==================================  =======  =====================================
+
+At level 200 the samples of the antenna that the null basis loads most
+reach about 1,000, and with two or more DMRS symbols at ``m`` = 5 its
+diagonal passes the field's limit.
+
+The cases of the testbench were made at 1.1's reset values. Each was either
+made again by ``model/gen_cases.py`` at the new values, where its purpose
+does not depend on them, or now writes the old values ahead of its own beats:
+
+================================================  ==============================================
+segments                                          at release 1.2
+================================================  ==============================================
+``workload_1``, ``refresh_1``, ``refresh_2``,     outputs made again at the new reset values,
+``stalls_1``, ``groupchange_1``,                  inputs unchanged (those of ``refresh_1`` do
+``groupchange_2``, ``config_1``, ``config_2``,    not change, its one vector meets no factor)
+``reset_1``, ``reset_2``, ``framing_1``,
+``faults_1``, ``dmrs3_2``, ``race_1`` to
+``race_3``
+``extremes_1``                                    writes FLOOR 12 first, because its pivots were
+                                                  chosen at that setting, and keeps the outputs
+                                                  of release 1.1
+``dmrs3_1``                                       writes ``LOADING`` 16 and FLOOR 12 first and
+                                                  keeps the outputs of release 1.1 bit for bit
+``extremes_2``                                    unchanged, it writes both registers before its
+                                                  first refresh
+``config_3``                                      new: from reset with no configuration write.
+                                                  FLOOR 9 sets the second pivot of group 20
+                                                  (8,027 in Q.4), and group 21 has zero
+                                                  residuals, so its factor shows every bit of
+                                                  ``LOADING``
+``dmrs3_3``                                       new: five slots of four DMRS symbols at the
+                                                  reset values
+================================================  ==============================================
+
+The written segments keep their own beats, sequence numbers included, so
+their expected outputs are the files of release 1.1. ``model/gen_cases.py``
+compares them with the files in place and stops when they differ, and the
+model test ``test_kept_segments_are_the_outputs_of_release_1_1`` checks them
+against a model put into the reset state of release 1.1.
 
 Factor word
 ~~~~~~~~~~~
