@@ -1347,7 +1347,8 @@ columns by 4 rows over the core, at a pitch of 22.56 um x 31.12 um. A grid
 point that falls inside an SRAM or its halo moves to the nearest row, so
 the clusters of the north grid row stand in the channels between the SRAMs.
 Each cell takes the free sites nearest to its grid point, no cell of the
-1.0 layout moves, and the spares are fixed (``flow/eco_spares.py``).
+1.0 layout moves, and the spares are fixed (``flow/eco_spares.py`` of
+commit a3c6a53).
 
 ==========  ========================  ==========  =====
 kind        cell                      a cluster   total
@@ -1386,6 +1387,36 @@ checks leave out a register only if its name starts with ``spare_`` and a
 TIELO drives its clock, and they report how many they left out. Sign-off's
 frozen comparison lists the spares as added cells (``spare_*``), and its
 structure check accepts tie nets and open outputs without a listing.
+
+Release 1.2 uses five of the AO22 gates (section Release 1.2). A spare that
+has been used is named as before, so the next change must read the rewire
+report of the release build (``build/eco/layout/1_rewire_spares.tsv``) or
+the table below to find what is left. A TIEHI that drives nothing is left
+out of the routed netlist, and sign-off's frozen comparison counts it as an
+added cell once it is connected. A later metal-only change should therefore
+make its constants from the cluster's TIELO, or from a net and its inverse,
+as release 1.2 does.
+
+==========  ==========  ====  ====
+kind        placed      used  left
+==========  ==========  ====  ====
+flop        72          0     72
+xor         36          0     36
+xnor        36          0     36
+aoi         36          0     36
+ao          72          5     67
+nand        108         0     108
+nor         108         0     108
+buf         72          0     72
+inv         108         0     108
+tiehi       36          0     36
+tielo       36          0     36
+total       720         5     715
+==========  ==========  ====  ====
+
+The used gates are ``ao0`` and ``ao1`` of clusters 1_2 and 2_0 and ``ao0``
+of cluster 2_2, all in the west half of the core beside ``packet_decode``.
+Clusters 1_2 and 2_0 have no AO22 left.
 
 
 Test
@@ -1475,7 +1506,9 @@ committed database. The tree's RTL and flow scripts stay those of 1.0. The
 RTL, testbench, unit bench and case changes of 1.1 are the patch
 ``eco/floor.patch``, which ``make`` applies to a copy of the tree in
 ``build/eco/src``, and the synthesis of that copy is the reference that the
-patched layout is proved equal to.
+patched layout is proved equal to. The ECO files named in this section are
+those of commit a3c6a53, which builds release 1.1. They are no longer in
+the tree, whose ECO scripts are those of release 1.2.
 
 Gate-level patch
 ----------------
@@ -1579,6 +1612,139 @@ flops are in none. The three mutants that survive on the 1.1 RTL are those
 of 1.0 (section Test), at lines 858 and 811 of the patched
 ``factorize.sv``.
 
+
+Release 1.2
+===========
+
+Release 1.2 resets ``FLOOR`` to setting 9 and ``LOADING`` to 180 (section
+Reset values) and changes nothing else. The base layers of release 1.1 are
+taken as manufactured, so it is made as a metal-only ECO from the spare
+cells that 1.1 placed. ``make`` rebuilds the routed database of 1.1 from
+commit a3c6a53's own files in a worktree of that commit
+(``build/release_1.1/src``), whose own start rebuilds release 1.0 from
+commit d1bee23. The RTL, model, testbench, unit bench and case changes are
+the patch ``eco/defaults.patch``, which ``make`` applies after
+``eco/floor.patch`` to the copy in ``build/eco/src``. The synthesis of that
+copy is the reference that the rewired layout is proved equal to.
+
+Rewiring
+--------
+
+Each reset bit that changes takes one spare AO22 between its register's D
+pin and the net that drove that pin (``flow/eco_rewire.py``, with the
+registers listed in ``eco/defaults_rewire.json``). The old D net is already
+at the old reset value while ``rst`` is high, so the gate changes the
+register in reset alone. A bit that goes from 0 to 1 gets
+``D = old | rst``, with both inputs of each AND pair on one net. A bit that
+goes from 1 to 0 gets ``D = old & !rst``, with B1 and B2 left on the
+cluster's TIELO. No tie-high cell is used (section Spare cells).
+
+=================  =========  =================  ========  ===================  ============
+register           reset      spare              distance  reset net (pins)     nearest pin
+=================  =========  =================  ========  ===================  ============
+``cfg_loading[2]`` 0 to 1     ``spare_2_2_ao0``  9.92 um   ``floor_reset`` (2)  51.58 um
+``cfg_loading[5]`` 0 to 1     ``spare_2_0_ao0``  10.35 um  ``floor_reset``      28.42 um
+``cfg_loading[7]`` 0 to 1     ``spare_2_0_ao1``  9.21 um   ``floor_reset``      1.35 um
+``cfg_floor[0]``   0 to 1     ``spare_1_2_ao0``  9.65 um   ``floor_reset``      22.19 um
+``cfg_floor[2]``   1 to 0     ``spare_1_2_ao1``  5.41 um   reset QN (7)         44.40 um
+=================  =========  =================  ========  ===================  ============
+
+``LOADING`` goes from 16 to 180 (bits 2, 5 and 7 set, bit 4 kept) and the
+stored ``FLOOR`` setting from 12 to 9 (``cfg_floor`` from 4 to 1). Each
+register takes an AO22 of the nearest cluster that has one left. The reset
+comes from the repeater tree of ``packet_decode``'s reset register, whose
+polarity the script traces through buffers and inverters. A net that gains
+a pin is routed again as a whole, so the script takes the net with the
+fewest pins among those that lie at or below M4: ``floor_reset``, the
+high-active reset of the 1.1 patch with two pins, for the four bits that go
+to 1, and the reset register's own QN net for the bit that goes to 0. The
+distances in the table are from the gate to its register and to the nearest
+pin of the reset net as the gates are added, in this order.
+
+Routing
+-------
+
+The 15 nets whose pins changed are routed again: the five new gate
+outputs, the five old D nets, the two reset nets and the tie nets of the
+three clusters. They are routed up to M4 only, and each of them already
+lay at or below M4, so the masks above M4 are not made again. The router
+rips up and reroutes the neighbours of the nets that it routes, which would
+change other nets and other masks. Every other routed net is therefore held
+as special wires of the same shapes in a copy of the layout that is only
+routed (``flow/eco_hold.py``), the touched nets are routed there
+(``flow/eco_metal_route.tcl``), and their routes are spliced into the
+rewired layout (``flow/eco_splice.py``). Some end-of-line rules apply to
+regular wires and not to special ones, so the spliced layout is checked as
+a whole (``flow/eco_drc.tcl``), and the place of each violation is blocked
+for the routed nets in the next round, up to three rounds. In the build of
+commit 19e57a0 the first round left one corner-spacing violation on M4
+between the reset register's QN net and a held wire, and the second round
+none. The timing stage (``flow/eco_metal_timing.tcl``) checks the design
+rules of the spliced layout again, extracts it, times it at SS and FF and
+checks antennas, and fails on any miss. No cell is placed, sized or
+repaired, and the fill stays. The rewired paths have 136 to 212 ps of setup
+slack at SS and 58 to 92 ps of hold slack at FF in the flow's own timing.
+
+Masks
+-----
+
+``flow/gds_layers.py`` compares the GDS of 1.2 with that of 1.1 mask by
+mask (``make eco-layers``). Cells whose shapes and placements are equal in
+both are left out, the rest are compared by area, and a difference that an
+unchanged cell covers is no difference. It fails when M8, M9, V7 or V8
+changed, and a self-test (a shape added on M8, a cell moved on M9) fails it
+before each comparison. The build of commit 19e57a0 changed six masks:
+
+=====  =================  ==============================
+mask   changed area, um2  compared shapes, 1.1 and 1.2
+=====  =================  ==============================
+V1     0.026              175,056 and 175,065
+M2     0.793              612,812 and 612,917
+V2     0.065              218,699 and 218,757
+M3     3.493              475,910 and 476,113
+V3     0.041              73,345 and 73,422
+M4     1.963              141,448 and 141,564
+=====  =================  ==============================
+
+The base layers, M1 and every mask from V4 up are unchanged.
+
+Frozen comparison
+-----------------
+
+Sign-off compares the final layout with the 1.1 database. Ports, pin
+shapes, pin order, outline, placement, base layers (the same cells in the
+same places, fill included) and the clock tree are kept, and the layers M8,
+M9, V7 and V8 hold the supply straps and must not change. Nothing is
+excepted. The goals hold cells added, removed, moved and resized to 0.
+
+Figures
+-------
+
+The whole sign-off run of the working tree at commit 19e57a0 gave SIGNOFF
+PASS with the figures below, beside those of the 1.1 release run.
+
+==================================  ============  ============
+figure                              1.1           1.2
+==================================  ============  ============
+setup slack, SS, func               +44.5 ps      +44.5 ps
+hold slack, FF                      +5.8 ps       +5.5 ps
+static IR drop, VDD (estimate)      2.41%         2.41%
+workload power, TT (estimate)       31.47 mW      31.48 mW
+synthesized cells                   43,746        43,755
+registers                           7,641         7,641
+placed cells                        50,737        50,737
+utilization after routing           55.08%        55.08%
+wire length                         398,711 um    398,962 um
+cells added, removed                1,252, 52     0, 0
+cells moved, resized                0, --         0, 0
+nets routed again                   931           15
+spare cells used, left              --            5, 715
+masks made again                    all           6 (V1 to M4)
+==================================  ============  ============
+
+The hold slack at FF is that of 1.0 again (+5.5 ps). The synthesized cells
+are those of the 1.2 RTL, the reference of the equivalence checks, and the
+layout's own cells are those of 1.1.
 
 Cell mix
 ========
