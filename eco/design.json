@@ -58,7 +58,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/taveta_model.py",
+  "model": "build/eco/src/model/taveta_model.py",
   "macros": [
     "fakeram_256x64"
   ],

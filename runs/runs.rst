@@ -229,6 +229,39 @@ the paths, causes and fixes.
      - 0
      - 26,874
      - Release 1.1 as an ECO
+   * - 20
+     - (4)
+     - release 1.2, rewired spares routed on the whole layout
+     - GDS, frozen (cells_added 3), GDS comparison (12 masks)
+     - +34.5 (flow)
+     - 0
+     - +4.7 (flow)
+     - --
+     - 0
+     - 26,874
+     - Release 1.2 as a metal-only ECO
+   * - 21
+     - (4)
+     - release 1.2, other nets held, M4 at most, two rounds
+     - GDS, frozen (PASS), GDS comparison (6 masks)
+     - +34.5 (flow)
+     - 0
+     - +4.7 (flow)
+     - --
+     - 0
+     - 26,874
+     - Release 1.2 as a metal-only ECO
+   * - 22
+     - 19e57a0
+     - release 1.2, ``make signoff`` on the working tree
+     - GDS, hand-off, sign-off (PASS), own checks (PASS)
+     - +44.5
+     - 0
+     - +5.5
+     - --
+     - 0
+     - 26,874
+     - Release 1.2 as a metal-only ECO
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -247,3 +280,6 @@ cleared.
 (3) Runs 17 and 18 judged the working tree after commits baaf3d2 and 7d08dc0, with the sign-off
 configuration that commit 3487413 holds. The ECO routes only the touched nets, so they have no
 overflow figure of their own.
+
+(4) Runs 20 and 21 built the working tree between commits 64281fa and 88df127. Their WNS and hold
+are the flow's own timing of the routed layout, which was the same as 1.1's in both.
