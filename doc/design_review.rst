@@ -7,7 +7,7 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR28 concern later changes to the architecture and are kept in the
+DR13 to DR33 concern later changes to the architecture and are kept in the
 same form.
 
 The change to one lane was reviewed in the same way, by one reviewer who
@@ -35,6 +35,28 @@ groups on mixed settings until each has refreshed, so that firmware should
 write ``FLOOR`` and ``LOADING`` ahead of a slot's first DMRS symbol. The
 cases that held were the write around a run end and its refresh (rules 1
 and 5 of the interface), reset, and 1.0's outputs with ``FLOOR`` unwritten.
+
+The reset values of release 1.2 (``FLOOR`` 9, ``LOADING`` 180) were reviewed
+in the same way, by a reviewer given only the requirements and the changed
+specification and interface. The cases worked were the writes after reset
+and their order, a reset in mid-traffic, firmware that writes 1.1's values
+or none, four DMRS symbols at the reset values, the ``LOADING`` rule against
+its own figures, and the legal range at large ``LOADING``. Rows DR29 to DR33
+are the serious faults. The minor findings were corrected in the
+specification and interface: the onset of the floor limit
+(``2^(F+9) - 2^(F-4)`` LSBs, 262,112 at setting 9), the floor's lower limit
+of one LSB in the ``FLOOR`` row, runs of a group per slot in place of DMRS
+symbols in the rounding bound, the count of saturated climbs at level 200,
+the residuals of value zero of ``config_3``, the ``LOADING`` of 217,168 that
+brings the saturated example into the domain, the smallest exact pivot,
+groups never refreshed in the firmware table, the segments that do not start
+from a reset, and the description of case C. The short loading search was
+kept as it stood, because ``--directions 0`` keeps the four named directions
+and so gives four estimates a symbol count. The build of release 1.2, which
+the reviewed copy lacked, is now given in section Release 1.2 of the
+specification. The cases that held were the write rules of both registers
+after reset, the reset of a run in progress, and most figures of the
+four-symbol case.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
 output beat with the reference model. "Model test" names a test in
@@ -440,7 +462,9 @@ case, run or check that is not yet written or not yet run.
        and stored, with their measured worst cases, and 12 stays the reset
        value so that an unwritten ``FLOOR`` gives 1.0's outputs. Estimates
        left indefinite by rounding, forgetting or saturation exceed the
-       bound at every setting, also in 1.0, and are listed as open.
+       bound at every setting, also in 1.0, and are listed as open. Row
+       DR33 later narrows the claim to loaded diagonals below the onset of
+       the 13-bit floor limit.
      - Model tests ``test_named_cases_keep_the_bound_in_the_range``,
        ``test_settings_past_the_range_exceed_the_bound`` and
        ``test_indefinite_estimates_exceed_the_bound_at_every_setting``.
@@ -464,7 +488,9 @@ case, run or check that is not yet written or not yet run.
      - Stated in the interface row and the specification, with the onset
        at 2^(k + 9) LSBs. The floor is not widened, because the pivot
        comparator that takes it has 41 ps of setup slack in the 1.0
-       layout and the change is made as an ECO.
+       layout and the change is made as an ECO. The onset was corrected
+       to ``2^(F+9) - 2^(F-4)`` LSBs in release 1.2, and row DR33 gives
+       an estimate on which the limit breaks the bound.
      - Testbench run ``extremes`` (case extremes_2 refreshes saturated
        groups at every setting, up to the 13-bit limit); factorization
        unit bench (the limit binds on 293 pivots).
@@ -479,3 +505,130 @@ case, run or check that is not yet written or not yet run.
        ECO.
      - Sign-off ``frozen`` against the 1.0 database, and the whole sign-off
        run of release 1.1.
+   * - DR29
+     - A reset comes in the middle of a slot's first DMRS symbol, and the
+       firmware writes ``FLOOR`` 12 and ``LOADING`` 16 again before the
+       next slot. Runs that end ahead of those writes are refreshed at the
+       reset values 9 and 180, and their factors stay until the group's
+       next refresh, up to a slot later. For ``R`` = diag(7500, 0, 0, 0)
+       the probe (200, 200j, 100 - 100j, -50) leaves as (36, 238j,
+       119 - 119j, -60) with ``t_exp`` 4, against 1.1's (18, 400j,
+       200 - 200j, -100) with ``t_exp`` 3, so the claim that these writes
+       give 1.1's outputs bit for bit fails after every such reset.
+     - serious
+     - No RTL change. The interface states that the writes give 1.1's
+       outputs only for runs that end after them, that firmware writes its
+       values as the first beats after every reset, ahead of any residual,
+       and what a group refreshed ahead of the writes gives until its next
+       refresh.
+     - Testbench run ``reset``, new segment ``reset_3``: groups 62 and 63
+       end runs ahead of the writes and group 64 after them. The sign-off
+       bench check (``signoff run signoff/taveta_irc.toml --only
+       lock,design,bench,coverage,mutants -j 4``) passes on the tree of
+       commit 5341778 with the patch of commit e835a90, and with 1.1's
+       outputs put in its expected file the run fails at the first four
+       output beats. Model tests
+       ``test_runs_ahead_of_the_old_values_in_reset_3`` and
+       ``test_old_values_need_both_writes_ahead_of_the_first_run``.
+   * - DR30
+     - The interface still said that ``FLOOR`` values 12 to 15 keep the
+       output of release 1.0. With ``LOADING`` at its new reset of 180,
+       ``FLOOR`` 12 alone gives DR29's probe as (36, 238j, 119 - 119j,
+       -60) with ``t_exp`` 4, where 1.0 gives ``t_exp`` 3. The test table
+       did not say whether ``extremes_1`` writes ``LOADING``, and it
+       described the kept-segment test as running the model in 1.1's reset
+       state, where a missing ``LOADING`` write would not show.
+     - serious
+     - The interface and specification state that output identical to
+       1.0 or 1.1 needs ``FLOOR`` 12 to 15 and ``LOADING`` 16, both
+       written ahead of the first run after reset. The test table states
+       that the first beat of ``extremes_1`` writes ``LOADING`` 0, which
+       stores 1, and that the kept segments run on the model in 1.2's
+       reset state with their writes, as ``model/gen_cases.py`` and the
+       test already did.
+     - Model tests ``test_old_values_need_both_writes_ahead_of_the_first_run``
+       (``FLOOR`` 12 alone leaves the probe at the reset values) and
+       ``test_kept_segments_are_the_outputs_of_release_1_1``. On a scratch
+       copy of the patched sources with the ``LOADING`` write of
+       ``extremes_1`` taken out, that test fails and
+       ``model/gen_cases.py`` stops at ``extremes_1`` because its outputs
+       differ from the file of release 1.1.
+   * - DR31
+     - The reset values were said to keep a block that is never configured
+       within the limits for every number of DMRS symbols, but ``SCALE``
+       resets to 5, the value for one. 24 residuals a run of (420,
+       297+297j, 0, 0) over 100 slots of four DMRS symbols saturate
+       ``R11 = R22`` at 524,287 beside ``R21`` = 374,218 + 374,218j, and
+       the smallest eigenvalue of ``A`` at ``LOADING`` 180 is -4,757. With
+       one DMRS symbol, or four at ``SCALE`` 7, it is 180.0 and 169.9.
+     - serious
+     - The claim is narrowed to estimates without a saturated field. The
+       specification gives the limit (a slot's sum of ``|r_i|^2`` within
+       ``(2^19 - 1) 2^m`` on every antenna), the largest rms residual at
+       ``SCALE`` 5 (836, 591, 482 and 418 sample LSBs for one to four DMRS
+       symbols) and ``m`` = 5, 6, 7 and 7. The interface tells firmware to
+       write 6 or 7. ``SCALE`` still resets to 5, so a block that is never
+       configured and carries more than one DMRS symbol stays open above
+       those levels.
+     - Model tests ``test_reset_scale_saturates_four_symbols`` and
+       ``test_largest_level_at_the_reset_scale`` (each level over 30
+       slots without saturation, and a field saturated one LSB higher).
+       Not yet covered: a loading search at ``SCALE`` 7 with three and
+       four DMRS symbols.
+   * - DR32
+     - The printed rule ``LOADING`` of at least 2.62 n (2^k + 1) + 1 gives
+       347 at four DMRS symbols and ``k`` = 5, where the exact constant
+       1/2 + 3/sqrt(2) needs 348, the value the same section printed, and
+       347 guarantees only 0.986 for the smallest eigenvalue of ``A``. The
+       gap grows with ``k``: 1,353 against 1,354 at 7, 5,378 against
+       5,380 at 9, 42,938 against 42,960 at 12 and 343,421 against 343,594
+       at 15, where the guarantee falls to -171.
+     - serious
+     - The specification gives the rule with the unrounded constant,
+       rounded up, and counts the runs that a group ends in a slot, since
+       a split run or a configuration beat inside a run adds one (a fifth
+       run takes the bound at ``LOADING`` 180 to -222.8). The interface
+       lists the ``LOADING`` for one to four runs and ``k`` = 0 to 15, as
+       ``required_loading`` in ``model/loading_search.py`` gives it.
+     - Model test ``test_required_loading``: every entry of the table, 348
+       at ``k`` = 5, and 347 from the rounded constant. It fails when
+       ``required_loading`` takes 2.62.
+   * - DR33
+     - The legal range 8 and 9 was claimed at every ``LOADING``, but the
+       gain search ran at ``LOADING`` 1 to 16 only. From a loaded diagonal
+       of ``2^(F+9) - 2^(F-4)`` LSBs on, the 13-bit limit holds the floor
+       at 8,191 in Q.4, less than 2^-F of the diagonal, and at a large
+       ``LOADING`` less than the 9.8e-4 of it that the search reached at
+       16. A search with every diagonal near
+       the field's limit found a positive semidefinite ``R`` (smallest
+       eigenvalue 2.628, of ``A`` 3.63 at ``LOADING`` 1) whose ``d2`` comes
+       out 14,905 against an exact 10,738 and ``d4`` 8,194 against 31,756
+       in Q.4, just above the limit of 8,191. Antenna 3 gets 1.968 times
+       its exact gain at every setting from 8 to 12. ``R - 179 I`` at
+       ``LOADING`` 180 gives the same ``A``, and its smallest eigenvalue of
+       -176.37 lies inside the rounding bound of -178.25 that 180 covers.
+     - serious
+     - The claim is narrowed and the case is kept as a known miss. The
+       bound is claimed at settings 8 and 9 for loaded diagonals below the
+       onset of the floor limit, where the searches kept it on every
+       estimate they tried. The specification gives the searches near the
+       field's limit and this estimate, and the interface tells firmware.
+       ``FLOOR`` 9 and ``LOADING`` 180 are kept, because they remain the
+       values that the rules give, release 1.2 changes only the two reset
+       values in metal, and it is not shown that the block's rounding can
+       produce the estimate (the rounding search reached -91.00 at four
+       DMRS symbols). Widening the floor is an RTL change of the pivot
+       comparator, which has 41 ps of setup slack (DR27). Open.
+     - Model tests ``test_near_the_limit_is_in_the_domain`` and
+       ``test_near_the_limit_exceeds_the_bound_at_every_setting`` keep the
+       estimate at ``LOADING`` 1 and as ``R - 179 I`` at 180, and fail if
+       it leaves the domain or its ratio moves from 1.968, so also if it
+       drops below 1.27. ``test_wider_floor_keeps_the_bound_near_the_limit``
+       gives 0.989 at setting 9 and 0.997 at 8 with a 15-bit floor. At
+       commit e835a90, ``python3 model/gain_search.py --seed 1 --settings
+       8-11 --loadings 1,180,348,5380,42960,343594,1048575 --starts 16
+       --steps 3000 --diagonals top`` (302 s on four processes) exits 1
+       with 1.9679 at settings 8 and 9 and ``LOADING`` 1, and at most
+       1.0033 at ``LOADING`` 180 and above. The same at settings 8 to 10
+       with any diagonals and ``LOADING`` 180 and above (164 s) finds at
+       most 1.0006.

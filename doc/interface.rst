@@ -122,14 +122,20 @@ addr    name         bits    reset  function
 ======  ===========  ======  =====  ==============================================================
 0x00    ``FORGET``   3:0     4      ``k``, forgetting factor ``2^-k``
 0x01    ``SCALE``    3:0     5      ``m``, run sums scaled by ``2^-m`` (group 136 by
-                                    ``2^-max(m-1, 0)``)
+                                    ``2^-max(m-1, 0)``). The reset value suits one DMRS
+                                    symbol in a slot. Firmware writes 6 for two DMRS symbols
+                                    and 7 for three or four
 0x02    ``LOADING``  19:0    180    diagonal loading in estimate LSBs. A value with bits 19:0
-                                    all zero stores 1
-0x03    ``FLOOR``    3:0     9      ``F``, pivot floor ``2^-F`` of the loaded diagonal, at most
-                                    8,191 in Q.4 (511.94 estimate LSBs), which it reaches from a
-                                    loaded diagonal ``R_jj + L`` of ``2^(F+9)`` LSBs. Bits 3:0 of
-                                    0 to 7 store 8, 8 to 12 store themselves and 13 to 15 store
-                                    12. Legal settings are 8 and 9
+                                    all zero stores 1. The value needed for a ``FORGET`` and
+                                    a number of runs in a slot is given under Loading
+0x03    ``FLOOR``    3:0     9      ``F``, pivot floor ``2^-F`` of the loaded diagonal, at least
+                                    16 in Q.4 (one estimate LSB) and at most 8,191 in Q.4
+                                    (511.94 estimate LSBs). The upper limit is reached from a
+                                    loaded diagonal ``R_jj + L`` of ``2^(F+9) - 2^(F-4)`` LSBs
+                                    (262,112 at setting 9). Bits 3:0 of 0 to 7 store 8, 8 to
+                                    12 store themselves and 13 to 15 store 12. Legal settings
+                                    are 8 and 9. The gain bound is claimed only for loaded
+                                    diagonals below the upper limit's onset (see Pivot floor)
 ======  ===========  ======  =====  ==============================================================
 
 Bits of the value outside the listed field are ignored. A write to any
@@ -149,36 +155,104 @@ the written value in order. A write of 15 stores 12, while 16 (0x10) stores
 
 Release 1.0 had no register at 0x03 and ignored writes to it, always using
 setting 12. From release 1.1 on such a write takes effect. A write of 0 now
-stores 8, the strongest floor, and only values whose bits 3:0 are 12 to 15
-keep the output of release 1.0. Firmware cannot find out which release it
-drives from the block itself.
+stores 8, the strongest floor. Only values whose bits 3:0 are 12 to 15 keep
+the floor of release 1.0, and from release 1.2 the output of release 1.0
+also needs a ``LOADING`` of 16, written ahead of the first run after reset
+(see Reset values below). Firmware cannot find out which release it drives
+from the block itself.
 
-The specification's gain bound of 1.27 holds at the legal settings, for a
-loaded estimate whose smallest eigenvalue is at least one estimate LSB
-("Taveta-IRC specification", section Pivot accuracy). Settings 10 to 12 are
-stored, but each of them can exceed the bound. That section also gives the
-``LOADING`` that keeps a stored estimate in this domain for a number of
-DMRS symbols in a slot and a ``FORGET``. Firmware should write ``FLOOR``
-(8 or 9) and ``LOADING`` before the first DMRS symbol of a slot. A write
-between the runs of two groups in a DMRS symbol leaves the groups on
-different settings until each has been refreshed again, and the output does
-not show which setting a factor was computed with.
+The specification's gain bound of 1.27 is claimed at the legal settings
+for a loaded estimate whose smallest eigenvalue is at least one estimate
+LSB and whose loaded diagonals all lie below the onset of the floor's upper
+limit ("Taveta-IRC specification", section Domain and legal range).
+Settings 10 to 12 are stored, but each of them can exceed the bound also
+below the onset. Above the onset the bound does not hold for every
+estimate. A positive semidefinite estimate with every diagonal within 2,386
+LSBs of the field's limit gives one antenna 1.968 times its exact gain at
+every setting, as it does in releases 1.0 and 1.1, and the same estimate
+less 179 on each diagonal does so at the reset ``LOADING`` of 180. No
+``FLOOR`` write avoids it, and widening the floor needs an RTL change
+("Taveta-IRC specification", section Diagonals near the field's limit).
+
+The ``LOADING`` that keeps a stored estimate in the domain is given under
+Loading. Firmware should write ``FLOOR`` (8 or 9) and ``LOADING`` before
+the first DMRS symbol of a slot. A write between the runs of two groups in
+a DMRS symbol leaves the groups on different settings until each has been
+refreshed again, and the output does not show which setting a factor was
+computed with.
+
+Loading
+-------
+
+The stored estimate is rounded in every run and can be indefinite by up to
+a few hundred estimate LSBs. ``LOADING`` keeps the loaded estimate in the
+domain of the gain bound when it is at least the value below for the
+``FORGET`` setting ``k`` and the number of runs that a group ends in a slot
+("Taveta-IRC specification", section Estimates outside the domain). A
+conforming stream gives one run for each DMRS symbol. A split run, or a
+configuration beat inside a run, adds one.
+
+====  =======  =======  =======  =======
+k     1 run    2 runs   3 runs   4 runs
+====  =======  =======  =======  =======
+0     7        12       17       22
+1     9        17       25       33
+2     15       28       41       54
+3     25       49       72       96
+4     46       91       135      180
+5     88       175      261      348
+6     172      342      513      683
+7     340      678      1016     1354
+8     675      1349     2023     2696
+9     1346     2691     4036     5380
+10    2688     5375     8062     10749
+11    5373     10744    16115    21486
+12    10741    21481    32220    42960
+13    21478    42954    64431    85907
+14    42952    85902    128853   171803
+15    85900    171798   257696   343594
+====  =======  =======  =======  =======
+
+The values hold for estimates without a saturated field. A saturated field
+can leave the estimate indefinite by far more than any useful ``LOADING``,
+so ``SCALE`` must follow the number of DMRS symbols in a slot as given in
+the register table.
+The residual levels that each ``SCALE`` allows are given in "Taveta-IRC
+specification", section Covariance estimate.
+
+Reset values
+------------
 
 Releases 1.0 and 1.1 reset ``FLOOR`` to 12 and ``LOADING`` to 16, both
-outside these limits. From release 1.2 they reset to 9 and 180, which keep
-them for up to four DMRS symbols in a slot at the reset ``FORGET`` of 4. A
-larger ``FORGET`` needs a larger ``LOADING``. Firmware sees the change as
-follows:
+outside these limits. From release 1.2 they reset to 9 and 180, the
+``LOADING`` of the table for four runs in a slot at the reset ``FORGET`` of
+4. ``SCALE`` still resets to 5, which suits one DMRS symbol, so a block that
+is never configured keeps its estimates unsaturated with more DMRS symbols
+only at lower residual levels.
+
+A configuration beat applies to no beat before it. After a reset, a run that
+ends ahead of the writes is therefore refreshed at the reset values, and
+its group keeps that factor until its next refresh, up to a slot later.
+Firmware that keeps other values writes them as the first beats after every
+reset, ahead of any residual. Firmware sees the change as follows:
 
 =====================================  ==============================================================
 firmware                               outputs of release 1.2
 =====================================  ==============================================================
 writes ``FLOOR`` and ``LOADING``       as in release 1.1 for the same values. Writes of 12 and 16
-after every reset                      give the outputs of release 1.1 bit for bit
-never writes either register           differ from those of release 1.1, since every refresh takes
-                                       setting 9 and a loading of 180
-writes one of the two                  the other takes its new reset value, so the outputs differ
-                                       from those of release 1.1 wherever that value acts
+after every reset, ahead of any        give the outputs of release 1.1 bit for bit
+residual
+writes them after every reset, with    a group whose run ends ahead of the writes is whitened with
+residuals ahead of the writes          the factor of setting 9 and a loading of 180 until its next
+                                       refresh. Every other output is that of release 1.1 for the
+                                       same values
+never writes either register           a group refreshed since reset is whitened at setting 9 and a
+                                       loading of 180, so its outputs differ from those of release
+                                       1.1. A group not refreshed since reset gets the identity
+                                       factor, as in release 1.1
+writes one of the two                  the other takes its new reset value, so the outputs of a
+                                       refreshed group differ from those of release 1.1 wherever
+                                       that value acts
 =====================================  ==============================================================
 
 
@@ -391,7 +465,8 @@ its reset state:
 
 * the configuration registers take their reset values (section
   Configuration registers), so firmware that keeps other values writes
-  them again after every reset,
+  them again after every reset, ahead of any residual (section Reset
+  values),
 * every pending, valid, fresh and factor valid bit is cleared,
 * an open run and its sums are dropped, and queued or running refreshes are
   abandoned,

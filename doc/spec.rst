@@ -255,10 +255,26 @@ in a slot. The stored word holds field ``f`` in bits ``[20f+19 : 20f]``, and
 A slot carries one to four DMRS symbols, and never more: a front-loaded
 symbol and up to three additional positions, or two double symbols. The
 block does not count them, but the loading derived in section Pivot
-accuracy holds only up to four. In steady state ``R`` approaches the sum of
-the scaled sums of the slot's ``n`` symbols, ``n`` times the level of one
-symbol. With four symbols a group receives 96 residuals in a slot, and
-``m = 7`` keeps ``R`` at the level that ``m = 5`` gives one symbol.
+accuracy holds only up to four runs of a group in a slot. In steady state
+``R`` approaches the sum of the scaled sums of the slot's ``n`` symbols,
+``n`` times the level of one symbol.
+
+A diagonal field stays below the field's limit while the sum of ``|r_i|^2``
+over the residuals that a group receives in a slot stays within
+``(2^19 - 1) 2^m`` on every antenna ``i``. Since ``|A_ij|^2`` is at most
+``A_ii A_jj``, the other fields then stay within the limit as well, up to
+rounding. With 24 residuals a symbol and the reset ``m = 5`` this allows an
+rms residual amplitude on an antenna of 836 sample LSBs at one DMRS symbol,
+and of 591, 482 and 418 at two, three and four (``largest_level`` in
+``model/loading_search.py``). The model test
+``test_largest_level_at_the_reset_scale`` repeats a residual of each of
+these amplitudes over 30 slots without saturation and sees a field saturate
+one LSB higher. ``SCALE`` should therefore follow the residuals of a slot,
+``m`` = 5 for one DMRS symbol, 6 for two and 7 for three or four, which
+allows 836 at two and four symbols and 965 at three. It resets to 5, so
+firmware that sends more than one DMRS symbol in a slot writes it. A
+saturated estimate lies outside the domain of the gain bound (section
+Estimates outside the domain).
 
 Reciprocal square root
 ----------------------
@@ -324,17 +340,17 @@ least one estimate LSB. The working values use ``satW = sat(., 28)`` and
                                           - Re cterm(M_43, W_43)), f4);  (Y4, p4) = rsqrt(d4)
 
 Real and imaginary parts are saturated separately. ``F`` is the setting of
-the FLOOR register. It stores 8 to 12 with a reset value of 9, and its
-legal range is 8 and 9 (section Pivot accuracy). The floor ``f_j`` is one
-estimate LSB, or 2^-F of the loaded diagonal where that is larger. It is held
-at 8,191 in Q.4 (511.94 estimate LSBs), because the RTL keeps it in a 13-bit
+the FLOOR register. It stores 8 to 12 with a reset value of 9, and its legal
+range is 8 and 9 (section Pivot accuracy). The floor ``f_j`` is one estimate
+LSB, or 2^-F of the loaded diagonal where that is larger. It is held at
+8,191 in Q.4 (511.94 estimate LSBs), because the RTL keeps it in a 13-bit
 register for the pivot comparator. The limit is reached on loaded diagonals
-``R_jj + L`` of 2^(F+9) estimate LSBs or more. The largest loaded diagonal
-is 1,572,862 LSBs, below the onset of setting 12, so at setting 12 every
-floor is that of release 1.0. The floor keeps the reciprocal square
-root defined for an estimate that is not positive definite, and it bounds
-the gain of every antenna as derived below. ``d1`` equals ``a11``, because
-``a11`` is at least 16.
+``R_jj + L`` of ``2^(F+9) - 2^(F-4)`` estimate LSBs or more (262,112 at
+setting 9). The largest loaded diagonal is 1,572,862 LSBs, below the onset
+of setting 12, so at setting 12 every floor is that of release 1.0. The
+floor keeps the reciprocal square root defined for an estimate that is not
+positive definite, and it bounds the gain of every antenna as derived below.
+``d1`` equals ``a11``, because ``a11`` is at least 16.
 
 Pivot accuracy
 ~~~~~~~~~~~~~~
@@ -352,9 +368,10 @@ is ``g_j`` at most 1.27 for every antenna, and every ratio below is ``g_j``
 as the model's gain test computes it (``gain_ratios``).
 
 A pivot is what remains of ``a_jj`` after the terms of the earlier columns
-are taken off. The exact pivot can be as small as the loading while the
-terms are as large as ``a_jj``, so the error of the terms sets the accuracy
-of ``d_j``. The term of column ``k`` is computed as::
+are taken off. The exact pivot can be as small as the smallest eigenvalue
+of ``A``, one LSB at the edge of the domain defined below, while the terms
+are as large as ``a_jj``, so the error of the terms sets the accuracy of
+``d_j``. The term of column ``k`` is computed as::
 
     Re cterm(M_jk, W_jk) = x (1 + e_k) + Re(r * conj(W_jk)) + t,    x = |W_jk|^2 / d_k
 
@@ -405,8 +422,17 @@ The factorization depends on the loaded estimate ``A`` alone. The bound is
 stated for an ``A`` whose smallest eigenvalue is at least one estimate LSB.
 A positive semidefinite stored estimate ``R`` always gives such an ``A``,
 because ``L`` is at least 1, and a covariance of residuals is positive
-semidefinite before it is rounded. Within this domain the legal range of
-``F`` is 8 and 9, at every ``LOADING``.
+semidefinite before it is rounded.
+
+The legal range of ``F`` is 8 and 9. Within the domain the bound is claimed
+at these settings while every loaded diagonal ``R_jj + L`` lies below the
+onset of the 13-bit floor limit, ``2^(F+9) - 2^(F-4)`` LSBs (131,056 at
+setting 8 and 262,112 at setting 9), where each floor is 2^-F of its loaded
+diagonal. Settings 8 and 9 kept the bound on every estimate with such
+diagonals that the searches below tried. Above the onset the limit holds
+the floor at 8,191 in Q.4, and the bound does not hold for every estimate.
+The searches found one estimate near the field's limit that exceeds it at
+every setting (section Diagonals near the field's limit).
 
 The search ``model/gain_search.py`` looks for the ``R`` that gives one
 antenna the largest ratio, for each setting from 12 down to 8 and each
@@ -444,7 +470,72 @@ that of case D, which it found at setting 11.
 A larger ``LOADING`` adds nothing new to the search at ``LOADING`` 1,
 because ``R + L*I`` equals ``(R + (L-1)*I) + 1*I`` and the first part is
 positive semidefinite as well. Only a diagonal within ``L - 1`` of the
-field's limit falls outside what the search at ``LOADING`` 1 covers.
+field's limit falls outside what the search at ``LOADING`` 1 covers. The
+next section searches the diagonals near that limit alone, at ``LOADING``
+1 and at the larger values that firmware writes.
+
+Diagonals near the field's limit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``--diagonals top`` the gain search keeps every stored diagonal
+between 2^18 LSBs and the field's limit, so that the 13-bit limit holds the
+floor of settings 8 and 9 in every column. It was run at commit e835a90 for
+seed 1 on four processes in 302 s, with 16 climbs of 3,000 moves for every
+setting and loading::
+
+    python3 model/gain_search.py --seed 1 --settings 8-11 \
+        --loadings 1,180,348,5380,42960,343594,1048575 --starts 16 --steps 3000 --diagonals top
+
+=======  =========  ===========  ===========  =====================
+setting  LOADING 1  LOADING 180  LOADING 348  LOADING 5,380 to
+                                              1,048,575
+=======  =========  ===========  ===========  =====================
+8        1.9679     1.0033       1.0020       0.9999 at most
+9        1.9679     1.0033       1.0014       0.9999 at most
+10       1.0000     1.0032       1.0011       0.9999 at most
+11       1.5286     1.0022       1.0011       0.9999 at most
+=======  =========  ===========  ===========  =====================
+
+The same command with any diagonals, at settings 8 to 10 and the loadings
+from 180 up, took 164 s and found at most 1.0006 (``LOADING`` 348). At
+settings 8 and 9 and ``LOADING`` 1 the search reported one estimate over
+the bound and exited with an error. The gain test keeps it as
+``NEAR_THE_LIMIT``::
+
+    R = [524150, 524260, 524242, 521901, 210328, -479794, -358795, 380216,
+         -492680, -176019, -1324, -469, -59, -2485, -23691, -20163]
+
+Its smallest eigenvalue is 2.63 LSBs, 3.63 at ``LOADING`` 1, so ``A`` lies
+in the domain. Every diagonal is within 2,386 LSBs of the field's limit, so
+the floor of every column is 8,191 in Q.4 at settings 8 and 9 and no more
+at 10 to 12. The offset raises ``d2`` to 14,905 against an exact 10,738,
+above that floor, and the error carried through columns 2 and 3 leaves
+``d4`` at 8,194 against an exact 31,756, just above the floor as well.
+Antenna 3 then gets 1.968 times its exact gain at every setting from 8 to
+12. Setting 12 is the floor of release 1.0 and the reset value of release
+1.1, so both give the same. The climbs of setting 10 ran before
+those of setting 9 and missed the estimate. With the floor held to 15 bits
+instead, setting 9 would floor ``d2`` at 16,383 and give 0.989, and setting
+8 would floor it at 32,766 and give 0.997 (model test
+``test_wider_floor_keeps_the_bound_near_the_limit``).
+
+The factorization sees only ``A``, so ``R - 179 I`` at the reset
+``LOADING`` of 180 gives the same 1.968 at setting 9. Its smallest
+eigenvalue of -176.37 lies within the rounding bound of -178.25 that
+``LOADING`` 180 is sized for (section Estimates outside the domain).
+Whether the rounding and forgetting of the block can produce such a stored
+estimate is not shown. The worst-case rounding search of section Reset
+values reaches -91.00 at four DMRS symbols.
+
+The case stays open as a known miss of the bound. The model test
+``test_near_the_limit_is_in_the_domain`` checks that both forms lie in the
+domain, with their loaded diagonals above the onset of settings 8 and 9, and
+``test_near_the_limit_exceeds_the_bound_at_every_setting`` checks the ratio
+of 1.968 at settings 8 to 12 for both. The second test fails when the ratio
+changes, so a change that removes the miss is noticed. Widening the floor
+register is an RTL change of the pivot comparator, which has 41 ps of setup
+slack in the 1.0 layout ("Taveta-IRC design review", row DR27), and release
+1.2 changes only two reset values in metal (section Release 1.2).
 
 Settings 10 to 12
 ^^^^^^^^^^^^^^^^^
@@ -452,9 +543,11 @@ Settings 10 to 12
 Settings 10 to 12 are accepted and stored but lie outside the legal range.
 Setting 12 was the reset value in release 1.1, kept then so that a block
 whose FLOOR is never written gives output bit-identical to release 1.0.
-Release 1.2 resets FLOOR to 9 (section Reset values). The model's gain test
-keeps four semidefinite estimates (``CASE_A`` to ``CASE_D``) and checks
-their ratios at ``LOADING`` 1:
+Release 1.2 resets FLOOR to 9 and ``LOADING`` to 180 (section Reset values),
+so from then on output identical to release 1.0 needs FLOOR 12 to 15 and a
+``LOADING`` of 16, both written ahead of the first run after reset. The
+model's gain test keeps four semidefinite estimates (``CASE_A`` to
+``CASE_D``) and checks their ratios at ``LOADING`` 1:
 
 ====  =========================  =====  =====  =====  =====  =====
 case  smallest eigenvalue of R   8      9      10     11     12
@@ -467,15 +560,17 @@ D     0.409                      0.996  0.996  0.992  6.483  6.486
 
 Case A has chained cancellations. At setting 12 its fourth pivot ends at its
 floor of 26 against an exact 153.1 (Q.4), so antenna 3 gets 2.43 times its
-exact gain. Case B is at full scale. Case C is the search's worst at setting
-10, where ``d3`` comes out 536 against an exact 523.3, just above its floor
-of 518. The error is carried into the term of ``d4``, which falls to its
-floor of 104 against an exact 183.8. Case D is the search's worst at
-setting 11. There the offset raises ``d2`` to 1,811 against an exact 803.4,
-and the error carried through columns 2 and 3 leaves ``d4`` at 3,445
-against an exact 144,975. All four stay at or below 1.0 at settings 8 and 9
-for ``LOADING`` 1, 2, 4 and 16. Release 1.0 always used setting 12, so its
-floor breaks the bound too, by 6.49 on case D at a loading of one LSB.
+exact gain. Case B is at full scale. Case C, near case A, was the worst
+estimate at setting 10 when the range was narrowed (commit 53f62f6). The
+runs of the table above reach 1.529 there. In case C ``d3`` comes out 536
+against an exact 523.3, just above its floor of 518. The error is carried
+into the term of ``d4``, which falls to its floor of 104 against an exact
+183.8. Case D is the search's worst at setting 11. There the offset raises
+``d2`` to 1,811 against an exact 803.4, and the error carried through
+columns 2 and 3 leaves ``d4`` at 3,445 against an exact 144,975. All four
+stay at or below 1.0 at settings 8 and 9 for ``LOADING`` 1, 2, 4 and 16.
+Release 1.0 always used setting 12, so its floor breaks the bound too, by
+6.49 on case D at a loading of one LSB.
 
 Random residual sets
 ^^^^^^^^^^^^^^^^^^^^
@@ -496,10 +591,10 @@ setting  floor, of   13-bit limit from          largest       largest ratio,    
          ``a_jj``    ``R_jj + L`` (LSB)         ratio,        200,000 sets       1.27
                                                 seed 61       (seed, set)
 =======  ==========  =========================  ============  =================  ============
-8        3.9e-3      131,072                    1.026         1.095 (41, 256)    0
-9        2.0e-3      262,144                    1.026         1.095 (41, 256)    0
-10       9.8e-4      524,288                    1.043         1.095 (41, 256)    0
-11       4.9e-4      1,048,576                  1.043         1.095 (41, 256)    0
+8        3.9e-3      131,056                    1.026         1.095 (41, 256)    0
+9        2.0e-3      262,112                    1.026         1.095 (41, 256)    0
+10       9.8e-4      524,224                    1.043         1.095 (41, 256)    0
+11       4.9e-4      1,048,448                  1.043         1.095 (41, 256)    0
 12       2.4e-4      not reached                1.043         1.141 (92, 1558)   0
 13       1.2e-4                                 1.043         1.376 (39, 947)    1
 14       6.1e-5                                 1.169         1.685 (39, 947)    1
@@ -528,20 +623,22 @@ Regularization
 ^^^^^^^^^^^^^^
 
 The offset and the floor act as extra loading and only lower gains. The
-reciprocal of column ``k`` adds at most ``6.9e-4 d_k`` to antenna ``k`` for the
-later columns, and this offset alone resolves a pivot only to about 7e-4 of
-its loaded diagonal (3.4e-4 to 6.9e-4 of the terms). Where the floor sets
+reciprocal of column ``k`` adds at most ``6.9e-4 d_k`` to antenna ``k`` for
+the later columns, and this offset alone resolves a pivot only to about 7e-4
+of its loaded diagonal (3.4e-4 to 6.9e-4 of the terms). Where the floor sets
 ``d_j``, it adds at most ``f_j`` to antenna ``j``, which is 2^-F of ``a_jj``
 but at least one estimate LSB and at most 511.94. That is 2.4e-4 of the
 diagonal at setting 12, below the offset's level, and 3.9e-3 at setting 8,
 about six times above it. A smaller setting regularizes more and resolves
-small pivots less. From 2^(F+9) LSBs on, the 13-bit limit holds the floor
-at 8,191, a smaller share of the diagonal, and the settings below it give
-the same floor. At ``R_jj`` = 524,287 and a loading of 16 (``a_jj`` =
-8,388,848) settings 8 to 10 all give 8,191, which is 9.8e-4 of the
-diagonal. At the largest loaded diagonal (``a_jj`` = 25,165,792) settings 8
-to 11 all give 8,191, which is 3.25e-4 of the diagonal and below the
-offset's smallest lift of 3.4e-4.
+small pivots less. From ``2^(F+9) - 2^(F-4)`` LSBs on (262,112 at setting
+9), the 13-bit limit holds the floor at 8,191, a smaller share of the
+diagonal, and the settings below it give the same floor. At ``R_jj`` =
+524,287 and a loading of 16 (``a_jj`` = 8,388,848) settings 8 to 10 all give
+8,191, which is 9.8e-4 of the diagonal. At the largest loaded diagonal
+(``a_jj`` = 25,165,792) settings 8 to 11 all give 8,191, which is 3.25e-4 of
+the diagonal and below the offset's smallest lift of 3.4e-4. Section
+Diagonals near the field's limit gives an estimate on which this floor
+breaks the bound.
 
 In the opposite-pair example above the offset makes ``d2``
 4,112 instead of 32 at a loading of one LSB, above the floors of 2,048 at
@@ -573,46 +670,82 @@ floor. Release 1.0 has the same weakness.
 
 The run sums are exact and positive semidefinite. Rounding each field part
 of ``S`` or of an update by at most 1/2 moves the smallest eigenvalue by at
-most 1/2 + 3/sqrt(2) = 2.62 LSBs (Gershgorin's theorem applied to the
-rounding). Under the forgetting updates the rounding of older slots decays
-with ``1 - 2^-k``, so an estimate without a saturated field stays at or
-above ``-2.62 n (2^k + 1)`` LSBs, with ``n`` DMRS symbols in a slot. That is
--44.6 at ``k`` = 4 and one DMRS symbol, and -178.2 at four. A ``LOADING``
-of at least ``2.62 n (2^k + 1) + 1`` keeps ``A`` in the domain. Section
-Reset values gives the search that tests this bound.
+most ``c`` = 1/2 + 3/sqrt(2) = 2.6213 LSBs (Gershgorin's theorem applied to
+the rounding). Under the forgetting updates the rounding of older slots
+decays with ``1 - 2^-k``, so an estimate without a saturated field stays at
+or above ``-c n (2^k + 1)`` LSBs, where ``n`` counts the runs that the
+group ends in a slot. A conforming stream ends one run for each DMRS
+symbol, and a split run or a configuration beat inside a run adds one. The
+bound is -44.6 at ``k`` = 4 and one run, and -178.2 at four.
+
+A ``LOADING`` of at least ``c n (2^k + 1) + 1`` keeps ``A`` in the domain.
+It must be rounded up from the unrounded ``c``: with 2.62 in its place the
+value falls one LSB short at four runs and ``k`` = 5 (347 against 348), and
+173 short at ``k`` = 15. "Taveta-IRC interface", section Loading, lists the
+value for one to four runs and every ``FORGET``, as ``required_loading`` in
+``model/loading_search.py`` gives it (model test ``test_required_loading``).
+At the reset ``LOADING`` of 180 the bound leaves 1.75 LSBs at four runs,
+and a fifth run takes it to -222.8. Section Reset values gives the search
+that tests the bound.
 
 A saturated field has no such bound. Real and imaginary parts saturate
 separately, so 24 residuals of (2047, 1447+1447j, 0, 0) at ``SCALE`` 5 give
 ``R21`` = 524,287 + 524,287j beside diagonals of 524,287, and a smallest
 eigenvalue of -217,167 LSBs (``test_saturated_fields_leave_the_estimate_indefinite``).
-No ``LOADING`` covers that case. The modem can only avoid it with residual
-levels and a ``SCALE`` at which no field of ``S`` or of ``R`` saturates.
-``R`` grows with the number of DMRS symbols in a slot, and so must ``SCALE``
-(section Covariance estimate).
+Only a ``LOADING`` of 217,168 or more, 41% of the saturated diagonal, brings
+it into the domain, so no ``LOADING`` that keeps the estimate of use covers
+it. The modem can only avoid it with residual levels and a ``SCALE`` at
+which no field of ``S`` or of ``R`` saturates. ``R`` grows with the number
+of DMRS symbols in a slot, and so must ``SCALE`` (section Covariance
+estimate).
 
-Firmware should therefore set FLOOR to 8 or 9 and ``LOADING`` to at least
-``2.62 n (2^k + 1) + 1`` LSBs. The reset values of releases 1.0 and 1.1
-lay outside these limits: FLOOR 12 and a ``LOADING`` of 16, which does not
-cover even one DMRS symbol at ``k`` = 4.
+Firmware should therefore set FLOOR to 8 or 9, ``SCALE`` as given in
+section Covariance estimate, and ``LOADING`` to at least the value above.
+The reset values of releases 1.0 and 1.1 lay outside these limits: FLOOR 12
+and a ``LOADING`` of 16, which does not cover even one DMRS symbol at ``k``
+= 4.
 
 Reset values
 ^^^^^^^^^^^^
 
-From release 1.2 FLOOR resets to 9 and ``LOADING`` to 180, so that a block
-that is never configured stays within the limits above at the reset
-FORGET (``k`` = 4) and SCALE (``m`` = 5) for every number of DMRS symbols
-that a slot can carry.
+From release 1.2 FLOOR resets to 9 and ``LOADING`` to 180. With them every
+stored estimate without a saturated field stays in the domain at the reset
+FORGET (``k`` = 4) for up to four runs of a group in a slot, the most that
+four DMRS symbols give. SCALE still resets to 5, the value for one DMRS
+symbol, because release 1.2 changes no other reset value (section Release
+1.2). A block that is never configured therefore keeps its estimates
+unsaturated only up to the residual levels of section Covariance estimate,
+836 rms at one DMRS symbol and 418 at four, and above them no reset value
+keeps the bound. For example 24 residuals a run of (420, 297+297j, 0, 0),
+one interferer on two antennas at about a fifth of full scale, give after
+100 slots of four DMRS symbols ``R11 = R22`` = 524,287 beside ``R21`` =
+374,218 + 374,218j, and a smallest eigenvalue of ``A`` of -4,757. With one
+DMRS symbol, or with four at SCALE 7, the same residuals saturate nothing
+and the smallest eigenvalue of ``A`` is 180.0 and 169.9 (model test
+``test_reset_scale_saturates_four_symbols``). Firmware that sends more than
+one DMRS symbol in a slot must write SCALE.
 
 Both 8 and 9 are legal, with a worst ratio of 1.063 in the worst-case search
-above. Setting 9 is taken because it regularizes less (a floor of 2.0e-3 of
-the loaded diagonal against 3.9e-3 at setting 8) and is the nearer to
-release 1.1. ``LOADING`` follows from the rounding bound at ``n`` = 4 and
-``k`` = 4, the most DMRS symbols a slot carries: 2.6213 x 4 x (2^4 + 1) + 1
-= 179.25, rounded up to 180. Firmware that writes a larger FORGET needs a
-larger ``LOADING`` by the same formula, 348 at ``k`` = 5.
+of section Domain and legal range, and both give 1.968 on the estimate near
+the field's limit. Setting 9 is taken because it regularizes less (a floor
+of 2.0e-3 of the loaded diagonal against 3.9e-3 at setting 8) and is the
+nearer to release 1.1. ``LOADING`` follows from the rounding bound at ``n``
+= 4 and ``k`` = 4, the most DMRS symbols a slot carries: 2.6213 x 4 x (2^4 +
+1) + 1 = 179.25, rounded up to 180. Firmware that writes a larger FORGET
+needs a larger ``LOADING`` by the same rule, 348 at ``k`` = 5 ("Taveta-IRC
+interface", section Loading).
 
-The bound rests on a derivation, so it is tested by a search through the
-model's own accumulation, rounding, saturation and forgetting.
+``LOADING`` 180 keeps the loaded estimate in the domain, but the domain
+alone does not keep the bound once loaded diagonals pass the onset of the
+floor limit. ``R - 179 I`` of section Diagonals near the field's limit lies
+within the rounding bound at four runs and gives 1.968 at the reset values.
+FLOOR 9 and ``LOADING`` 180 are kept, because they remain the values that
+the rules above give, the RTL cannot change beyond these two reset values
+in release 1.2, and it is not shown that the block's rounding can produce
+that estimate.
+
+The rounding bound rests on a derivation, so it is tested by a search
+through the model's own accumulation, rounding, saturation and forgetting.
 ``model/loading_search.py`` builds one group's stored estimate over 100
 slots of 1 to 4 DMRS symbols, the first of each slot flagged and each a run
 of 24 residuals, at the reset FORGET, SCALE, FLOOR and ``LOADING``. Each
@@ -650,15 +783,15 @@ symbols                                        eigenvalue   eigenvalue
 Seed 2 at the same commit gives smallest eigenvalues of ``R`` of -23.26,
 -44.83, -68.27 and -89.85 and ratios of at most 0.9999. The search reaches
 about half the derived bound, and no estimate without saturation comes near
-the edge of the domain or the gain bound. The same search with ``--loading
-16 --symbols 1,4 --directions 0 --levels 60 --moves 300`` exits with an
-error: with one DMRS symbol three of the four estimates without saturation
-leave the domain (smallest eigenvalue of ``A`` down to -4.68), and with four
-DMRS symbols all four do (down to -65.39).
-The model tests in ``test_loading_search.py`` run a short climb with four
-DMRS symbols and check that it stays above the derived bound, inside the
-domain at ``LOADING`` 180 and outside it at 16, and that the search's
-estimates equal those of the model's stream.
+the edge of the domain or the gain bound. The same search with
+``--loading 16 --symbols 1,4 --directions 0 --levels 60 --moves 300``, which
+keeps the four named directions at level 60, exits with an error: with one
+DMRS symbol three of these four estimates leave the domain (smallest
+eigenvalue of ``A`` down to -4.68), and with four DMRS symbols all four do
+(down to -65.39). The model tests in ``test_loading_search.py`` run a short
+climb with four DMRS symbols and check that it stays above the derived
+bound, inside the domain at ``LOADING`` 180 and outside it at 16, and that
+the search's estimates equal those of the model's stream.
 
 Saturated estimates still leave the domain, as the section above states.
 The search lists 15 of them, none with a defined exact whitening:
@@ -675,43 +808,75 @@ climb at level 200                  4        -66,976 to -447,199 (five estimates
 ==================================  =======  =====================================
 
 At level 200 the samples of the antenna that the null basis loads most
-reach about 1,000, and with two or more DMRS symbols at ``m`` = 5 its
-diagonal passes the field's limit.
+reach about 1,000, above the levels of section Covariance estimate. At
+``m`` = 5 one of the eight level-200 climbs saturates with two DMRS symbols
+and five with three and four.
 
 The cases of the testbench were made at 1.1's reset values. Each was either
 made again by ``model/gen_cases.py`` at the new values, where its purpose
-does not depend on them, or now writes the old values ahead of its own beats:
+does not depend on them, or now writes the old values ahead of its own beats.
+Every segment starts from a reset except ``config_2``, ``refresh_2``,
+``groupchange_2`` (sent twice), ``race_2`` and ``race_3``, which go on from
+the state that the segment before leaves. ``reset_1`` is cut short by the
+reset ahead of ``reset_2``:
 
 ================================================  ==============================================
 segments                                          at release 1.2
 ================================================  ==============================================
-``workload_1``, ``refresh_1``, ``refresh_2``,     outputs made again at the new reset values,
-``stalls_1``, ``groupchange_1``,                  inputs unchanged (those of ``refresh_1`` do
-``groupchange_2``, ``config_1``, ``config_2``,    not change, its one vector meets no factor)
-``reset_1``, ``reset_2``, ``framing_1``,
+``workload_1``, ``refresh_1``, ``refresh_2``,     outputs made again at the new reset values
+``stalls_1``, ``groupchange_1``,                  from unchanged inputs. Those of ``refresh_1``
+``groupchange_2``, ``config_1``, ``config_2``,    stay the same, because its one vector meets
+``reset_1``, ``reset_2``, ``framing_1``,          no factor
 ``faults_1``, ``dmrs3_2``, ``race_1`` to
 ``race_3``
 ``extremes_1``                                    writes FLOOR 12 first, because its pivots were
                                                   chosen at that setting, and keeps the outputs
-                                                  of release 1.1
+                                                  of release 1.1. Its own first beat writes
+                                                  ``LOADING`` 0, which stores 1, before any run
+``reset_3``                                       new: after a reset, runs of groups 62 and 63
+                                                  end ahead of writes of ``LOADING`` 16 and
+                                                  FLOOR 12, the second at the ``LOADING`` write,
+                                                  and keep factors at the reset values until the
+                                                  next slot. Group 64 ends its run after the
+                                                  writes
 ``dmrs3_1``                                       writes ``LOADING`` 16 and FLOOR 12 first and
                                                   keeps the outputs of release 1.1 bit for bit
 ``extremes_2``                                    unchanged, it writes both registers before its
                                                   first refresh
 ``config_3``                                      new: from reset with no configuration write.
                                                   FLOOR 9 sets the second pivot of group 20
-                                                  (8,027 in Q.4), and group 21 has zero
-                                                  residuals, so its factor shows every bit of
-                                                  ``LOADING``
+                                                  (8,027 in Q.4), and group 21 has residuals
+                                                  of value zero, so its factor shows every bit
+                                                  of ``LOADING``
 ``dmrs3_3``                                       new: five slots of four DMRS symbols at the
                                                   reset values
 ================================================  ==============================================
 
 The written segments keep their own beats, sequence numbers included, so
 their expected outputs are the files of release 1.1. ``model/gen_cases.py``
-compares them with the files in place and stops when they differ, and the
-model test ``test_kept_segments_are_the_outputs_of_release_1_1`` checks them
-against a model put into the reset state of release 1.1.
+makes them on the model in the reset state of release 1.2, writes included,
+and stops when they differ from the files in place. The model test
+``test_kept_segments_are_the_outputs_of_release_1_1`` runs them the same way
+and compares the outputs with the files and with those of a model in the
+reset state of release 1.1 that is given the segment without the writes.
+Both checks would fail if a segment lacked a ``LOADING`` write ahead of its
+first run.
+
+Writes of 1.1's values give 1.1's outputs only for the runs that end after
+them. After a reset, a run that ends ahead of the writes is refreshed at the
+reset values, and its group keeps that factor until its next refresh, up to
+a slot later, where release 1.1 used 12 and 16 from the start. In
+``reset_3``, 24 residuals of (100, 0, 0, 0) give group 62 the estimate
+``R`` = diag(7500, 0, 0, 0). The probe (200, 200j, 100 - 100j, -50) comes
+out as (36, 238j, 119 - 119j, -60) with ``t_exp`` 4 at the reset values,
+against (18, 400j, 200 - 200j, -100) with ``t_exp`` 3 at 1.1's values, so
+antennas 1 to 3 come out 3.35 times smaller (sqrt(180/16)). The model test
+``test_runs_ahead_of_the_old_values_in_reset_3`` checks that only the
+vectors of groups 62 and 63 ahead of the next slot differ from 1.1's
+outputs, and ``test_old_values_need_both_writes_ahead_of_the_first_run``
+that a write of FLOOR 12 alone leaves this probe at the reset values. With
+1.1's outputs put in its expected file, the testbench fails ``reset_3`` at
+its first four output beats.
 
 Factor word
 ~~~~~~~~~~~
