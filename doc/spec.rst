@@ -1804,15 +1804,15 @@ register in reset alone. A bit that goes from 0 to 1 gets
 goes from 1 to 0 gets ``D = old & !rst``, with B1 and B2 left on the
 cluster's TIELO. No tie-high cell is used (section Spare cells).
 
-=================  =========  =================  ========  ===================  ============
-register           reset      spare              distance  reset net (pins)     nearest pin
-=================  =========  =================  ========  ===================  ============
-``cfg_loading[2]`` 0 to 1     ``spare_2_2_ao0``  9.92 um   ``floor_reset`` (2)  51.58 um
-``cfg_loading[5]`` 0 to 1     ``spare_2_0_ao0``  10.35 um  ``floor_reset``      28.42 um
-``cfg_loading[7]`` 0 to 1     ``spare_2_0_ao1``  9.21 um   ``floor_reset``      1.35 um
-``cfg_floor[0]``   0 to 1     ``spare_1_2_ao0``  9.65 um   ``floor_reset``      22.19 um
-``cfg_floor[2]``   1 to 0     ``spare_1_2_ao1``  5.41 um   reset QN (7)         44.40 um
-=================  =========  =================  ========  ===================  ============
+==================  =========  =================  ========  ===================  ============
+register            reset      spare              distance  reset net (pins)     nearest pin
+==================  =========  =================  ========  ===================  ============
+``cfg_loading[2]``  0 to 1     ``spare_2_2_ao0``  9.92 um   ``floor_reset`` (2)  51.58 um
+``cfg_loading[5]``  0 to 1     ``spare_2_0_ao0``  10.35 um  ``floor_reset``      28.42 um
+``cfg_loading[7]``  0 to 1     ``spare_2_0_ao1``  9.21 um   ``floor_reset``      1.35 um
+``cfg_floor[0]``    0 to 1     ``spare_1_2_ao0``  9.65 um   ``floor_reset``      22.19 um
+``cfg_floor[2]``    1 to 0     ``spare_1_2_ao1``  5.41 um   reset QN (7)         44.40 um
+==================  =========  =================  ========  ===================  ============
 
 ``LOADING`` goes from 16 to 180 (bits 2, 5 and 7 set, bit 4 kept) and the
 stored ``FLOOR`` setting from 12 to 9 (``cfg_floor`` from 4 to 1). Each
