@@ -149,15 +149,22 @@ RELEASE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) \
   $(addprefix -o ,$(ECO_FINAL_ODB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_GDS))
 
 .PHONY: handoff handoff-check commit-views
-handoff: $(ECO_FINAL_GDS) $(ECO_LAYOUT)/slices.txt $(ECO_LAYOUT)/scan_chains.txt
-	$(RELEASE_MAKE) handoff-files
+# Because that make takes the final files as old, it would keep views and hand-off files made from
+# an earlier layout. They are removed whenever the final files differ from those of the last hand-off.
+handoff: $(ECO_FINAL_GDS) $(ECO_LAYOUT)/slices.txt $(ECO_LAYOUT)/scan_chains.txt $(ECO_SRC)/patched
+	@sha256sum $(ECO_FINAL_ODB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_GDS) > $(ECO_LAYOUT)/handoff_inputs.new
+	@if ! cmp -s $(ECO_LAYOUT)/handoff_inputs.new $(ECO_LAYOUT)/handoff_inputs.sha; then \
+	  echo "hand-off: the final layout differs from the last hand-off's, views and hand-off folder are made again"; \
+	  rm -rf $(ECO_LAYOUT)/views $(BUILD)/handoff $(BUILD)/handoff_readback; fi
+	$(RELEASE_MAKE) handoff-files MODEL_DIR=$(ECO_SRC)/model
+	@mv $(ECO_LAYOUT)/handoff_inputs.new $(ECO_LAYOUT)/handoff_inputs.sha
 
 handoff-check: handoff
-	$(RELEASE_MAKE) handoff-readback
+	$(RELEASE_MAKE) handoff-readback MODEL_DIR=$(ECO_SRC)/model
 
 # copies the release's text views into views/, to be committed after a release run
 commit-views: handoff
-	$(RELEASE_MAKE) release-views
+	$(RELEASE_MAKE) release-views MODEL_DIR=$(ECO_SRC)/model
 
 # release 1.2 from the 1.1 start to GDS and its hand-off, then the whole sign-off run and the
 # project's own checks on the ECO's layout; outside CI, about 36 GB

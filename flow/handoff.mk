@@ -11,7 +11,9 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/taveta_irc,.lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 HANDOFF_PLACEMENT := $(addprefix $(HANDOFF_DIR)/placement/,bit_slices.tcl common.tcl settings.tcl)
-HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/,$(wildcard model/*.py model/tests/*.py))
+# the reference model of the release, which the top Makefile takes from the patched copy
+MODEL_DIR ?= model
+HANDOFF_MODEL := $(patsubst $(MODEL_DIR)/%,$(HANDOFF_DIR)/model/%,$(wildcard $(MODEL_DIR)/*.py $(MODEL_DIR)/tests/*.py))
 HANDOFF_FILES := $(HANDOFF_DIR)/taveta_irc.gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/taveta_irc_scan_chains.txt \
   $(HANDOFF_DIR)/taveta_irc_pins.rst $(HANDOFF_PLACEMENT) $(HANDOFF_DIR)/placement/slices.txt $(HANDOFF_MODEL)
 
@@ -33,7 +35,7 @@ $(HANDOFF_DIR)/placement/slices.txt: $(FINAL_ODB)
 	@mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/slices.txt $@
 
-$(HANDOFF_MODEL): $(HANDOFF_DIR)/%: %
+$(HANDOFF_MODEL): $(HANDOFF_DIR)/model/%: $(MODEL_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
