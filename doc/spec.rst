@@ -1841,10 +1841,9 @@ routed (``flow/eco_hold.py``), the touched nets are routed there
 rewired layout (``flow/eco_splice.py``). Some end-of-line rules apply to
 regular wires and not to special ones, so the spliced layout is checked as
 a whole (``flow/eco_drc.tcl``), and the place of each violation is blocked
-for the routed nets in the next round, up to three rounds. In the build of
-commit 19e57a0 the first round left one corner-spacing violation on M4
-between the reset register's QN net and a held wire, and the second round
-none. The timing stage (``flow/eco_metal_timing.tcl``) checks the design
+for the routed nets in the next round, up to three rounds. In the release
+build the first round left one corner-spacing violation on M4 between the
+reset register's QN net and a held wire, and the second round none. The timing stage (``flow/eco_metal_timing.tcl``) checks the design
 rules of the spliced layout again, extracts it, times it at SS and FF and
 checks antennas, and fails on any miss. No cell is placed, sized or
 repaired, and the fill stays. The rewired paths have 136 to 212 ps of setup
@@ -1858,7 +1857,7 @@ mask (``make eco-layers``). Cells whose shapes and placements are equal in
 both are left out, the rest are compared by area, and a difference that an
 unchanged cell covers is no difference. It fails when M8, M9, V7 or V8
 changed, and a self-test (a shape added on M8, a cell moved on M9) fails it
-before each comparison. The build of commit 19e57a0 changed six masks:
+before each comparison. The release build changed six masks:
 
 =====  =================  ==============================
 mask   changed area, um2  compared shapes, 1.1 and 1.2
@@ -1885,8 +1884,11 @@ excepted. The goals hold cells added, removed, moved and resized to 0.
 Figures
 -------
 
-The whole sign-off run of the working tree at commit 19e57a0 gave SIGNOFF
-PASS with the figures below, beside those of the 1.1 release run.
+The release run of 1.2, ``make signoff`` in a clean checkout of commit
+6c0de11 with an empty build folder, rebuilt 1.0 and 1.1, made the ECO and
+gave SIGNOFF PASS with the figures below, beside those of the 1.1 release
+run. The earlier whole run on the working tree at commit 19e57a0 gave the
+same figures and the same final DEF.
 
 ==================================  ============  ============
 figure                              1.1           1.2

@@ -108,6 +108,38 @@ and ``u_cov_accum.sums[14][8]`` at 106.9 ps here, so every input hold path
 lost 0.5 ps. The clock tree and the mean arrival at FF (116.2 ps) are those
 of 1.1.
 
+Release run
+-----------
+
+``make signoff`` in a clean checkout of commit 6c0de11 with an empty build
+folder took 32 min 34 s on 15 cores. It made the worktree of commit a3c6a53,
+built 1.0 and 1.1 there, rewired and routed the ECO (two rounds, as above),
+made the hand-off anew and ran sign-off and the own checks::
+
+    rewire: 5 spare gates used, 15 nets touched, no cell added, moved or removed
+    eco drc: 1 violations
+    eco drc: 0 violations
+    changed: M2 V1 V2 M3 V3 M4
+    gds layers: PASS, 6 layers changed, none of the 4 held
+    PASS  frozen       11 of 11 items passed, 481 s
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    SIGNOFF PASS taveta_irc: 32 passed; not applicable: antenna, levels
+    checks: 5 passed, 0 failed
+
+Its final DEF equals that of the whole run at commit 19e57a0 byte for byte,
+and every sign-off figure is the same but the simulator's time. The
+committed views, made from that earlier build, equal the views it built.
+
+Hand-off in a reused build folder
+---------------------------------
+
+The hand-off folder of the earlier whole run still held the GDS of a 1.1
+build and the tree's model. Its sub-make takes the final files as old, so
+nothing made from them was made again. ``make handoff`` now compares the
+final files with those of the last hand-off and, when they differ, removes
+the views and the folder first, and it takes the model from the patched
+copy. The release run started from an empty folder and did not meet this.
+
 Spares used and left
 --------------------
 

@@ -262,6 +262,17 @@ the paths, causes and fixes.
      - 0
      - 26,874
      - Release 1.2 as a metal-only ECO
+   * - 23
+     - 6c0de11
+     - release 1.2: plain ``make signoff`` in a clean checkout, empty build folder (release run)
+     - 1.0 and 1.1 rebuilt, ECO, GDS, hand-off, sign-off (PASS), own checks (PASS)
+     - +44.5
+     - 0
+     - +5.5
+     - --
+     - 0
+     - 26,874
+     - Release 1.2 as a metal-only ECO
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
