@@ -21,9 +21,12 @@ release 1.0 as a functional ECO ("Taveta-IRC specification", sections
 Release 1.1 and Release 1.2).
 
 Every measured figure in these notes is from the release 1.2 build, made by
-``make signoff`` at 8 threads on the working tree at commit 19e57a0. That
-run gave SIGNOFF PASS. The figures are collected in the section Figures, and
-the pin tables are generated from that build's final DEF.
+the release run: ``make signoff`` at 8 threads in a clean checkout of commit
+6c0de11 with an empty build folder, which gave SIGNOFF PASS. The read-back
+rows come from ``make handoff-check`` on that build's hand-off folder. An
+earlier whole run on the working tree at commit 19e57a0 gave the same final
+DEF byte for byte and the same figures, and the pin tables were generated
+from its final DEF. The figures are collected in the section Figures.
 
 
 Views
@@ -77,12 +80,9 @@ and passed, because sign-off allows Liberty figures to differ by 1%. The
 GDS, the netlist and the SPEF files change with release 1.2, are too large
 to commit and come from ``make handoff``.
 
-In the hand-off folder of the release 1.2 build, ``build/handoff``, two
-parts are not those of release 1.2. ``taveta_irc.gds`` is a GDS left there
-by an earlier build of release 1.1, because ``make handoff`` does not copy
-the final GDS again over an existing one, and ``model/`` is the model of
-the tree, which keeps the reset values of 1.1. The GDS of release 1.2 is
-``build/eco/layout/final.gds`` and its model is ``build/eco/src/model``.
+``make handoff`` makes the views and the folder again whenever the final
+files differ from those of the last hand-off, and takes the reference model
+from the release's patched copy (``build/eco/src/model``).
 
 The timing models cover the functional mode. The parent times scan shift
 with the netlist, the SPEF and the shift SDC. A model's arcs include the
@@ -450,10 +450,9 @@ simulation alone.
 Figures
 =======
 
-Rows marked sign-off are from the whole sign-off run of the release 1.2
-build, and rows marked read-back from the seven read-back steps of
-``make handoff-check``, which were run on its hand-off folder after the
-sign-off run without making the folder again. All seven steps passed. The
+Rows marked sign-off are from the release run of 1.2, and rows marked
+read-back from the seven read-back steps of ``make handoff-check``, run on
+its hand-off folder after the sign-off run. All seven steps passed. The
 sign-off run passed 32 checks. The antenna check did not apply because the
 kit has no antenna rules, and the levels check did not apply because no
 macro is a hardened block with a GDS and no netlist.
