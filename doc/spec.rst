@@ -1657,6 +1657,17 @@ factorization unit testbench (``tests/unit/run_factorize.sh``, 3,029 cases,
 each factor word compared) passes at commit 6229221 on the RTL and on
 copies with survivor 0 or survivor 105 in place.
 
+On the RTL of release 1.2 the check catches the same 28 of 30 and 19 of 20,
+and the three that survive are those above (the release run of commit
+6c0de11). None of its mutants falls on the reset values that release 1.2
+changes. Each of the 20 bits of the ``LOADING`` reset value and the 3 bits
+of the ``cfg_floor`` reset value was therefore inverted by hand in a scratch
+copy of the 1.2 RTL, one at a time, and the register's reset was removed
+for each register. The bench failed on every one of these copies: 11 of
+the 12 runs for a ``LOADING`` bit (the ``extremes`` run writes its own
+values) and the ``config`` run for a ``FLOOR`` bit. These copies are not
+kept in the project.
+
 
 Release 1.1
 ===========

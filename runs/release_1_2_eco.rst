@@ -146,12 +146,24 @@ Spares used and left
 =====  ======  ====  ====
 kind   placed  used  left
 =====  ======  ====  ====
+flop   72      0     72
+xor    36      0     36
+xnor   36      0     36
+aoi    36      0     36
 ao     72      5     67
-other  648     0     648
+nand   108     0     108
+nor    108     0     108
+buf    72      0     72
+inv    108     0     108
+tiehi  36      0     36
+tielo  36      0     36
+total  720     5     715
 =====  ======  ====  ====
 
 The used gates are ``ao0`` and ``ao1`` of clusters 1_2 and 2_0 and ``ao0``
-of 2_2. No tie-high cell is used.
+of 2_2, and clusters 1_2 and 2_0 have no AO22 left. No tie-high cell is
+used. The rewire report of each build lists the same
+(``build/eco/layout/1_rewire_spares.tsv``).
 
 Not checked
 -----------
