@@ -573,8 +573,11 @@ case, run or check that is not yet written or not yet run.
      - Model tests ``test_reset_scale_saturates_four_symbols`` and
        ``test_largest_level_at_the_reset_scale`` (each level over 30
        slots without saturation, and a field saturated one LSB higher).
-       Not yet covered: a loading search at ``SCALE`` 7 with three and
-       four DMRS symbols.
+       The loading search at ``SCALE`` 7 with three and four DMRS symbols
+       (``python3 model/loading_search.py --seed 1 --scale 7 --symbols 3,4``
+       at commit 3e47de3): smallest eigenvalue of ``A`` 110.40 and 88.75,
+       ratio at most 0.9999, and only the gain test's known saturated
+       residual saturates.
    * - DR32
      - The printed rule ``LOADING`` of at least 2.62 n (2^k + 1) + 1 gives
        347 at four DMRS symbols and ``k`` = 5, where the exact constant

@@ -788,7 +788,13 @@ the edge of the domain or the gain bound. The same search with
 keeps the four named directions at level 60, exits with an error: with one
 DMRS symbol three of these four estimates leave the domain (smallest
 eigenvalue of ``A`` down to -4.68), and with four DMRS symbols all four do
-(down to -65.39). The model tests in ``test_loading_search.py`` run a short
+(down to -65.39). At the ``SCALE`` of 7 that firmware writes for three and
+four DMRS symbols, ``--scale 7 --symbols 3,4`` with seed 1 at commit
+3e47de3 (four processes, 160 s) gives smallest eigenvalues of ``R`` of
+-69.60 and -91.25, of ``A`` 110.40 and 88.75, and ratios of at most 0.9999.
+Only the known saturated residual of the gain test saturates there, and the
+climbs at level 200 that saturate at ``SCALE`` 5 do not.
+The model tests in ``test_loading_search.py`` run a short
 climb with four DMRS symbols and check that it stays above the derived
 bound, inside the domain at ``LOADING`` 180 and outside it at 16, and that
 the search's estimates equal those of the model's stream.

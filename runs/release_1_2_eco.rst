@@ -70,7 +70,11 @@ Only the 15 touched nets differ from the 1.1 DEF, and six masks changed::
 A first version of the GDS comparison took only the changed cells and the
 top's own wires, and reported M1 as changed by 0.078 um2, where new via
 pads lay inside the cells' own M1 pins. It now takes away what unchanged
-cells cover, which a self-test case holds.
+cells cover, which a self-test case holds. The self-test runs before each
+comparison and must see the comparison fail on a changed held layer::
+
+    gds layers: self-test, M8 shape, failed as it must: held layers changed: M8
+    gds layers: self-test, moved cell, failed as it must: held layers changed: M9
 
 Whole sign-off run
 ------------------

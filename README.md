@@ -113,7 +113,8 @@ Open:
   sample at two, three and four DMRS symbols a slot, and a saturated
   estimate lies outside the bound's domain. Firmware must write `SCALE` 6
   for two symbols and 7 for three or four (DR31). The loading search was
-  run at `SCALE` 5 only.
+  run at `SCALE` 5 for one to four symbols and at 7 for three and four,
+  not at 6.
 - The reset `LOADING` of 180 rests on the rounding bound for four runs of a
   group in a slot at `FORGET` 4. The worst-case rounding search reached
   about half that bound (-91.00 against -178.25 at four DMRS symbols).
