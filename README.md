@@ -179,7 +179,7 @@ with an empty HOME in a clean checkout of commit 6c0de11, 6 min 1 s in all:
 | `make eco-route`, `make eco-gds` | the spares rewired and their nets routed, to GDS in `build/eco/layout`, with the pictures |
 | `make eco-layers`, `make eco-figures` | the masks that differ from 1.1's GDS; timing and power beside the start's |
 | `make eco-equiv`, `make eco-checks` | the ECO's netlist against the new synthesis and the new RTL unit by unit; the project's own checks on its layout |
-| `make signoff` | release 1.2 from the 1.1 start to GDS and its hand-off, the whole sign-off run and the project's checks (outside CI, about 40 minutes on 15 cores from an empty build folder; run one at a time) |
+| `make signoff` | release 1.2 from the 1.1 start to GDS and its hand-off, the whole sign-off run and the project's checks (outside CI, 33 minutes on 15 cores from an empty build folder in the release run; run one at a time) |
 | `make handoff`, `make handoff-check` | the hand-off folder `build/handoff` of release 1.2 and its read-back |
 | `make commit-views` | the release's text views copied into `views/` after a release run |
 | `make unit-image`, `make pin-table` | the 1.0 picture by unit, and the pin table of the integration notes |
