@@ -35,7 +35,6 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
 -include checks/checks.mk
--include flow/eco.mk
 
 # A stamp holds the hashes of what a stage reads and is rewritten only when they change. The build
 # folder outlives the checkout, so stages follow content, not file dates. Each writer has a temporary
@@ -107,20 +106,15 @@ early:
 TEST_STEPS := model units bench place check-design equiv early targets
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
-# the model of the tree, then that of the patched copy
-test-model: $(ECO_SRC)/patched
+test-model:
 	@test -d model/tests || { echo "model/tests is missing"; exit 1; }
-	@test -d $(ECO_SRC)/model/tests || { echo "$(ECO_SRC)/model/tests is missing"; exit 1; }
 	python3 -m pytest -q -p no:cacheprovider model/tests
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model/tests
 
-# The unit benches and the bench run on release 1.2, the copy of the tree with eco/floor.patch and
-# eco/defaults.patch applied.
-test-units: $(ECO_SRC)/patched
-	@set -- $(ECO_SRC)/tests/unit/run_*.sh; test -e "$$1" || { echo "no unit benches in $(ECO_SRC)/tests/unit"; exit 1; }; \
+test-units:
+	@set -- tests/unit/run_*.sh; test -e "$$1" || { echo "no unit benches in tests/unit"; exit 1; }; \
 	failed=0; for bench in "$$@"; do echo "== $$bench"; bash "$$bench" || failed=1; done; exit $$failed
 
-test-bench: $(ECO_SRC)/patched
+test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/bench
 
 test-place:
@@ -128,7 +122,7 @@ test-place:
 	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
 
 test-check-design: check-design
-test-equiv: equiv $(ECO_DIR)/equiv/rtl.pass
+test-equiv: equiv
 test-early: early
 
 test-targets:
@@ -143,32 +137,17 @@ test:
 STEP_TIMEOUT := 1100
 EQUIV_STEP_TIMEOUT := 600
 
-# Release 1.2 is the ECO's final database, so its hand-off is made from the ECO's folder. That make
-# takes the final files as they are and never rebuilds them by the stages of the 1.0 flow.
-RELEASE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) \
-  $(addprefix -o ,$(ECO_FINAL_ODB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_GDS))
-
 .PHONY: handoff handoff-check commit-views
-# Because that make takes the final files as old, it would keep views and hand-off files made from
-# an earlier layout. They are removed whenever the final files differ from those of the last hand-off.
-handoff: $(ECO_FINAL_GDS) $(ECO_LAYOUT)/slices.txt $(ECO_LAYOUT)/scan_chains.txt $(ECO_SRC)/patched
-	@sha256sum $(ECO_FINAL_ODB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_GDS) > $(ECO_LAYOUT)/handoff_inputs.new
-	@if ! cmp -s $(ECO_LAYOUT)/handoff_inputs.new $(ECO_LAYOUT)/handoff_inputs.sha; then \
-	  echo "hand-off: the final layout differs from the last hand-off's, views and hand-off folder are made again"; \
-	  rm -rf $(ECO_LAYOUT)/views $(BUILD)/handoff $(BUILD)/handoff_readback; fi
-	$(RELEASE_MAKE) handoff-files MODEL_DIR=$(ECO_SRC)/model
-	@mv $(ECO_LAYOUT)/handoff_inputs.new $(ECO_LAYOUT)/handoff_inputs.sha
-
-handoff-check: handoff
-	$(RELEASE_MAKE) handoff-readback MODEL_DIR=$(ECO_SRC)/model
+handoff: handoff-files
+handoff-check: handoff-readback
 
 # copies the release's text views into views/, to be committed after a release run
-commit-views: handoff
-	$(RELEASE_MAKE) release-views MODEL_DIR=$(ECO_SRC)/model
+commit-views: release-views
 
-# release 1.2 from the 1.1 start to GDS and its hand-off, then the whole sign-off run and the
-# project's own checks on the ECO's layout; outside CI, about 36 GB
+# everything to GDS and its hand-off, then the whole sign-off run and the project's own checks;
+# outside CI, about 36 GB
 signoff:
-	$(MAKE) handoff $(ECO_SRC)/patched $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/layers.txt
+	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set: flow/layout.mk is missing"; exit 1; }
+	$(MAKE) $(FINAL_GDS) handoff
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory checks-final || status=1; exit $$status

@@ -71,7 +71,7 @@ check-final-targets:
 CHECK_STEPS := check-reset-x check-scan-shift check-layout check-slices
 
 # CHECK_BUILD = 0 takes the design files as they stand, for a caller that has built them by rules of
-# its own (the ECO's final files, which the 1.0 flow's rules must not remake)
+# its own
 CHECK_BUILD ?= 1
 
 checks:

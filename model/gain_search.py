@@ -20,6 +20,10 @@ from taveta_model import OFF_DIAGONAL, pair_field  # noqa: E402
 from test_gain import (BOUNDED_SETTINGS, CASE_A, CASE_B, GAIN_BOUND, LIMIT, gain_ratios,  # noqa: E402
                        loaded_estimate, near_singular_estimates, reference_defined)
 
+# With every stored diagonal at 2^18 or more, the 13-bit limit holds the floor of settings 8 and 9
+# in every column, so the floor is a smaller share of the diagonal than 2^-F.
+TOP_DIAGONAL = 1 << 18
+
 
 def numbers(text):
     values = []
@@ -44,8 +48,10 @@ def smallest_eigenvalue(R):
     return numpy.linalg.eigvalsh(loaded_estimate(R, 0)).min()
 
 
-def admissible(R, loading, semidefinite):
+def admissible(R, loading, semidefinite, top=False):
     if any(value < 0 for value in R[:4]) or any(abs(value) > LIMIT for value in R):
+        return False
+    if top and min(R[:4]) < TOP_DIAGONAL:
         return False
     if semidefinite:
         # margin for the rounding of eigvalsh, far below one LSB
@@ -88,21 +94,39 @@ def chained_estimate(generator):
     return to_fields(lower @ lower.conj().T)
 
 
-def start_estimate(generator, loading, semidefinite):
+# D R D with a positive diagonal D keeps the estimate semidefinite and every pivot the same share
+# of its diagonal. Each diagonal is taken to between 2^18 and the field's limit, mostly close to it.
+def raised(generator, R):
+    targets = [max(TOP_DIAGONAL, LIMIT - 2.0 ** generator.uniform(0, 18)) for _ in range(4)]
+    scales = numpy.sqrt([target / max(R[j], 1) for j, target in enumerate(targets)])
+    return to_fields(numpy.diag(scales) @ hermitian(R) @ numpy.diag(scales))
+
+
+def start_estimate(generator, loading, semidefinite, top=False):
     while True:
         if generator.random() < 0.6:
             R = chained_estimate(generator)
         else:
             R, _ = near_singular_estimates(generator.randrange(1 << 30), 1)[0]
-        if admissible(R, loading, semidefinite):
+        if top:
+            R = raised(generator, R)
+        if admissible(R, loading, semidefinite, top):
             return R
+
+
+def raised_origin(generator, R, loading, semidefinite):
+    for _ in range(1000):
+        candidate = raised(generator, R)
+        if admissible(candidate, loading, semidefinite, True):
+            return candidate
+    return start_estimate(generator, loading, semidefinite, True)
 
 
 def hermitian(R):
     return loaded_estimate(R, 0)
 
 
-def move(generator, R, loading, semidefinite):
+def move(generator, R, loading, semidefinite, top):
     candidate = list(R)
     kind = generator.randrange(4)
 
@@ -134,25 +158,27 @@ def move(generator, R, loading, semidefinite):
         v = vectors[:, k]
         candidate = to_fields(hermitian(R) + generator.choice([-1, 1]) * scale * numpy.outer(v, v.conj()))
 
-    if candidate == R or not admissible(candidate, loading, semidefinite):
+    if candidate == R or not admissible(candidate, loading, semidefinite, top):
         return None
     return candidate
 
 
 def climb(job):
-    seed, setting, loading, start, origin, screen, steps, semidefinite = job
+    seed, setting, loading, start, origin, screen, steps, semidefinite, top = job
     generator = random.Random((seed * 1009 + setting) * 1000003 + loading * 10007 + start)
 
     if origin is None:
-        starts = [start_estimate(generator, loading, semidefinite) for _ in range(screen)]
+        starts = [start_estimate(generator, loading, semidefinite, top) for _ in range(screen)]
         R = max(starts, key=lambda candidate: score(candidate, loading, setting)[0])
+    elif top and not admissible(origin, loading, semidefinite, True):
+        R = raised_origin(generator, origin, loading, semidefinite)
     else:
         R = list(origin)
     current, antenna = score(R, loading, setting)
     best = (current, antenna, R)
 
     for step in range(steps):
-        candidate = move(generator, R, loading, semidefinite)
+        candidate = move(generator, R, loading, semidefinite, top)
         if candidate is None:
             continue
         value, antenna = score(candidate, loading, setting)
@@ -183,9 +209,12 @@ def main():
     parser.add_argument("--carry", type=int, default=3, help="best estimates of a setting that start the next")
     parser.add_argument("--estimates", choices=["semidefinite", "any"], default="semidefinite",
                         help="stored estimates searched, positive semidefinite ones or any")
+    parser.add_argument("--diagonals", choices=["any", "top"], default="any",
+                        help="any diagonals, or every diagonal from 2^18 up to the field's limit")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     semidefinite = args.estimates == "semidefinite"
+    top = args.diagonals == "top"
 
     settings = sorted(numbers(args.settings), reverse=True)
     loadings = numbers(args.loadings)
@@ -203,7 +232,7 @@ def main():
                 for start in range(args.starts):
                     origin = origins[start] if start < len(origins) else None
                     jobs.append((args.seed, setting, loading, start, origin, args.screen, args.steps,
-                                 semidefinite))
+                                 semidefinite, top))
             results = {loading: [] for loading in loadings}
             for _, loading, start, best in pool.imap_unordered(climb, jobs):
                 results[loading].append((best[0], origin_name(start, len(carried[loading])), best[1], best[2]))
@@ -217,7 +246,8 @@ def main():
             print(f"setting {setting} done after {time.time() - began:.0f} s", flush=True)
 
     print(f"seed {args.seed}, {args.starts} climbs of {args.steps} moves for each setting and loading, "
-          f"{args.estimates} estimates, bound {GAIN_BOUND}, {time.time() - began:.0f} s")
+          f"{args.estimates} estimates, {args.diagonals} diagonals, bound {GAIN_BOUND}, "
+          f"{time.time() - began:.0f} s")
     print("setting  loading  worst ratio  antenna  start")
     for setting in sorted(settings):
         for loading in loadings:

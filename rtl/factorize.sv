@@ -6,6 +6,7 @@ module factorize (
   output logic         ref_ready,
   input  logic [7:0]   ref_group,
   input  logic [19:0]  cfg_loading,
+  input  logic [2:0]   cfg_floor,
   output logic         b_valid,
   input  logic         b_ready,
   output logic [7:0]   b_addr,
@@ -115,6 +116,18 @@ module factorize (
       return -W_MAX;
     end
     return 28'(value);
+  endfunction
+
+  function automatic logic [12:0] pivot_floor(input logic signed [21:0] diag, input logic [2:0] setting);
+    logic signed [21:0] shifted;
+    shifted = diag >>> (5'd4 + 5'(setting));
+    if (shifted < 22'sd16) begin
+      return 13'd16;
+    end
+    if (shifted > 22'sd8191) begin
+      return 13'd8191;
+    end
+    return shifted[12:0];
   endfunction
 
   function automatic logic [28:0] magnitude(input logic signed [29:0] value);
@@ -645,10 +658,12 @@ module factorize (
     .gclk(first_clk)
   );
 
-  // pivot floors max(16, a_jj >> 12) of columns 2 to 4, in Q.4
+  // pivot floors of columns 2 to 4, max(16, a_jj >> k) in Q.4 with k = cfg_floor + 8
+  // The floor is held to 13 bits, because the pivot comparator takes no wider floor. Only settings
+  // below 12 reach the limit, at diagonals of 2^(k + 9) and more.
   always_ff @(posedge first_clk) begin
     for (int k = 0; k < 3; k++) begin
-      floor_value[k] <= loaded_diag[k] > 22'sd4095 ? loaded_diag[k][20:8] : 13'd16;
+      floor_value[k] <= pivot_floor(loaded_diag[k], cfg_floor);
     end
   end
 

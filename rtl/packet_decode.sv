@@ -8,6 +8,7 @@ module packet_decode (
   output logic [3:0]   cfg_k,
   output logic [3:0]   cfg_m,
   output logic [19:0]  cfg_loading,
+  output logic [2:0]   cfg_floor,
   output logic         acc_valid,
   input  logic         acc_ready,
   output logic         acc_end,
@@ -208,16 +209,31 @@ module packet_decode (
   assign config_address = cur_data[103:96];
   assign config_value = cur_data[19:0];
 
+  // FLOOR keeps its shift minus 8, saturated to the settings 8 to 12
+  logic [2:0] floor_written;
+
+  always_comb begin
+    if (config_value[3:0] > 4'd12) begin
+      floor_written = 3'd4;
+    end else if (config_value[3:0] < 4'd8) begin
+      floor_written = 3'd0;
+    end else begin
+      floor_written = 3'(config_value[3:0] - 4'd8);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_k <= 4'd4;
       cfg_m <= 4'd5;
-      cfg_loading <= 20'd16;
+      cfg_loading <= 20'd180;
+      cfg_floor <= 3'd1;
     end else if (consume && cur_config) begin
       case (config_address)
         8'h00: cfg_k <= config_value[3:0];
         8'h01: cfg_m <= config_value[3:0];
         8'h02: cfg_loading <= (config_value[19:0] == 20'd0) ? 20'd1 : config_value[19:0];
+        8'h03: cfg_floor <= floor_written;
         default: ;
       endcase
     end

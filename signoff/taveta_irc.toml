@@ -1,21 +1,11 @@
-# Release 1.2: reset values of FLOOR and LOADING inside the specification's limits, made as a
-# metal-only ECO on the spare cells of release 1.1 (commit a3c6a53), whose own files rebuild that
-# start in build/release_1.1.
+# Release 2.0: the block placed and routed again from rtl/, with the function of release 1.2
 include = "signoff/taveta_irc.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 [files]
-synth = "build/eco/synth/taveta_irc.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
-
-# Five spare AO22 gates and three tie-high cells of the spare clusters are rewired; no cell is added,
-# removed, moved or resized, and the supply layers stay as they are.
-[frozen]
-start = "build/release_1.1/src/build/eco/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "a metal-only change: the new reset values are built from spare gates placed in release 1.1, and the straps on M8 and M9 with their vias V7 and V8 carry the supply, which no signal route reaches"
+synth = "build/synth/taveta_irc.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -91,31 +81,18 @@ modes = ["shift"]
 reason = "in scan shift rst_n still reaches only the two flops of reset_sync, which the chains leave out"
 
 [power]
-workload = "test=workload,seed=1,cases=cases,rtl=rtl"
+workload = "test=workload,seed=1"
 from_ns = "data_start_ns"
 to_ns = "data_end_ns"
 
 [[fault]]
 patch = "tests/faults/slow_refresh.patch"
-build = "make eco-src"
-fails = "bench:run/test=refresh,seed=2,cases=cases,rtl=rtl"
+fails = "bench:run/test=refresh,seed=2"
 
-# the ECO's own targets: a metal-only change adds, removes, moves and resizes no cell
+# the power target of release 2.0: 10% below release 1.2's 31.48 mW in the same workload run
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+figure = "power_mw"
+max = 28.3
 
 # The release's text views are committed in views/ (make commit-views after a release run); each run
 # of make signoff builds them again by make handoff, and they must come out equal.

@@ -73,6 +73,8 @@ module taveta_irc_tb;
   bit    interrupt_first;
   int    reset_length;
   int    lanes = 0;
+  string case_folder = "tests/cases";
+  string rtl_folder = "rtl";
 
   // case data of the current segment
   logic [131:0] in_beats [0:MAX_BEATS-1];
@@ -202,9 +204,9 @@ module taveta_irc_tb;
     int file;
     int value;
     string line;
-    file = $fopen("rtl/taveta_irc.sv", "r");
+    file = $fopen({rtl_folder, "/taveta_irc.sv"}, "r");
     if (file == 0) begin
-      fail("rtl/taveta_irc.sv can't be read for LANES");
+      fail($sformatf("%s/taveta_irc.sv can't be read for LANES", rtl_folder));
     end
     while (lanes == 0 && $fgets(line, file) != 0) begin
       if ($sscanf(line, " parameter int LANES = %d", value) == 1) begin
@@ -213,7 +215,7 @@ module taveta_irc_tb;
     end
     $fclose(file);
     if (lanes < 1 || lanes > 3) begin
-      fail($sformatf("LANES is %0d in rtl/taveta_irc.sv, expected 1 to 3", lanes));
+      fail($sformatf("LANES is %0d in %s/taveta_irc.sv, expected 1 to 3", lanes, rtl_folder));
     end
   endtask
 
@@ -258,16 +260,16 @@ module taveta_irc_tb;
     end
     counts[0] = 'x;
     counts[1] = 'x;
-    $readmemh($sformatf("tests/cases/%s.cnt.hex", case_name), counts);
+    $readmemh($sformatf("%s/%s.cnt.hex", case_folder, case_name), counts);
     if ($isunknown(counts[0]) || $isunknown(counts[1]) || counts[0] == 0 || counts[0] > MAX_BEATS
         || counts[1] > MAX_BEATS) begin
-      fail($sformatf("tests/cases/%s.cnt.hex is missing or unreadable", case_name));
+      fail($sformatf("%s/%s.cnt.hex is missing or unreadable", case_folder, case_name));
     end
     in_count = counts[0];
     out_count = counts[1];
-    $readmemh($sformatf("tests/cases/%s.in.hex", case_name), in_beats);
+    $readmemh($sformatf("%s/%s.in.hex", case_folder, case_name), in_beats);
     if (out_count > 0) begin
-      $readmemh($sformatf("tests/cases/%s.out.hex", case_name), out_beats);
+      $readmemh($sformatf("%s/%s.out.hex", case_folder, case_name), out_beats);
     end
     if (in_beats[in_count - 1][131:129] !== 3'b000 || (out_count > 0 && out_beats[out_count - 1][171:169] !== 3'b000)) begin
       fail($sformatf("the case files of %s are shorter than their counts", case_name));
@@ -652,7 +654,16 @@ module taveta_irc_tb;
       gapped[s] = 1'b0;
     end
     case (test)
-      "workload", "config", "framing", "faults", "extremes": begin
+      "workload", "framing", "faults": begin
+      end
+      // config_2 goes on from the state that config_1 leaves, and config_3 follows a reset
+      "config": begin
+        segments = 3;
+        reset_before[3] = 1'b1;
+      end
+      "extremes": begin
+        segments = 2;
+        reset_before[2] = 1'b1;
       end
       "stalls": begin
         gap_percent[1] = 30;
@@ -668,19 +679,26 @@ module taveta_irc_tb;
         case_number[3] = 2;
         gapped[3] = 1'b1;
       end
+      // reset_3 follows a reset of one cycle as well, with the residuals of a symbol ahead of
+      // the configuration writes
       "reset": begin
-        segments = 2;
+        segments = 3;
         reset_before[2] = 1'b1;
+        reset_before[3] = 1'b1;
         interrupt_first = 1'b1;
         reset_length = 1;
         gap_percent[1] = 20;
         stall_percent[1] = 20;
         gap_percent[2] = 10;
         stall_percent[2] = 10;
+        gap_percent[3] = 10;
+        stall_percent[3] = 10;
       end
+      // dmrs3_3 has four DMRS symbols in every slot
       "dmrs3": begin
-        segments = 2;
+        segments = 3;
         reset_before[2] = 1'b1;
+        reset_before[3] = 1'b1;
       end
       // In the third segment ready stays low well past a refresh of one group, so a run end
       // that went ahead of the vector waiting for dispatch would reach that vector's fetch.
@@ -786,6 +804,8 @@ module taveta_irc_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("rtl=%s", rtl_folder));
     gap_state = 32'h9e3779b9 ^ seed;
     stall_state = 32'h85ebca6b ^ (seed * 7919);
     if (gap_state == 0) begin

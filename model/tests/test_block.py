@@ -3,9 +3,9 @@ import random
 import pytest
 
 from taveta_model import (ADDR_FLOOR, ADDR_FORGET, ADDR_LOADING, ADDR_SCALE, KIND_COLUMN, KIND_CONFIG,
-                          KIND_RESIDUAL, KIND_VECTOR, Block, accumulate, config_beat, cov_update,
-                          factor_terms, factorize, identity_word, input_beat, make_tag, pack_output,
-                          run_sums_to_S, unpack_output, whiten)
+                          KIND_RESIDUAL, KIND_VECTOR, RESET_FLOOR, RESET_LOADING, Block, accumulate,
+                          config_beat, cov_update, factor_terms, factorize, identity_word, input_beat,
+                          make_tag, pack_output, run_sums_to_S, unpack_output, unpack_tag, whiten)
 
 
 def random_samples(generator, bound=2048):
@@ -73,7 +73,7 @@ def test_vector_sees_the_refresh_of_the_run_before_it():
     y = random_samples(generator)
     block = Block()
     outputs = block.run(residual_run(3, residuals, last=0) + [input_beat(KIND_VECTOR, y, rb=7)])
-    word = factorize(expected_estimate([(residuals, 1)]), 16)
+    word = factorize(expected_estimate([(residuals, 1)]), RESET_LOADING, RESET_FLOOR)
     assert len(outputs) == 1
     assert unpack_output(outputs[0][0], outputs[0][1])[:2] == whiten(y, word)
 
@@ -158,13 +158,13 @@ def test_rb_272_is_group_136():
     y = random_samples(generator)
     block = Block()
     outputs = block.run(residual_run(136, residuals) + [input_beat(KIND_VECTOR, y, rb=272)])
-    word = factorize(expected_estimate([(residuals, 1)], m=4), 16)
+    word = factorize(expected_estimate([(residuals, 1)], m=4), RESET_LOADING, RESET_FLOOR)
     assert unpack_output(outputs[0][0], outputs[0][1])[:2] == whiten(y, word)
 
 
 def test_configuration_registers():
     block = Block()
-    assert (block.forget, block.scale, block.loading) == (4, 5, 16)
+    assert (block.forget, block.scale, block.loading, block.floor) == (4, 5, 180, 9)
     block.run([config_beat(ADDR_FORGET, 0xFFFFFFF3), config_beat(ADDR_SCALE, 0x17),
                config_beat(ADDR_LOADING, 0xFFF12345)])
     assert (block.forget, block.scale, block.loading) == (3, 7, 0x12345)
@@ -182,11 +182,11 @@ def test_configuration_registers():
 ])
 def test_floor_register(value, stored):
     block = Block()
-    assert block.floor == 12
+    assert block.floor == 9
     block.run([config_beat(ADDR_FLOOR, value)])
-    assert (block.floor, block.forget, block.scale, block.loading) == (stored, 4, 5, 16)
+    assert (block.floor, block.forget, block.scale, block.loading) == (stored, 4, 5, 180)
     block.reset()
-    assert block.floor == 12
+    assert block.floor == 9
 
 
 def test_floor_applies_at_the_next_refresh():
@@ -198,7 +198,8 @@ def test_floor_applies_at_the_next_refresh():
     assert factorize(R, 16, 11) == factorize(R, 16, 12)
     y = [(1000, 1000), (900, 1100), (0, 0), (0, 0)]
     block = Block()
-    outputs = block.run(residual_run(3, [opposite], last=1)
+    outputs = block.run([config_beat(ADDR_LOADING, 16), config_beat(ADDR_FLOOR, 12)]
+                        + residual_run(3, [opposite], last=1)
                         + [config_beat(ADDR_FLOOR, 8), input_beat(KIND_VECTOR, y, rb=6)]
                         + residual_run(3, [opposite], flag=0, last=0)
                         + [input_beat(KIND_VECTOR, y, rb=7)])
@@ -227,7 +228,7 @@ def test_configuration_applies_after_the_run_it_ends():
                         + [input_beat(KIND_VECTOR, y, rb=12)])
     R = expected_estimate([(residuals, 1)])
     assert block.estimate[6] == R
-    assert unpack_output(outputs[0][0], outputs[0][1])[:2] == whiten(y, factorize(R, 16))
+    assert unpack_output(outputs[0][0], outputs[0][1])[:2] == whiten(y, factorize(R, RESET_LOADING, RESET_FLOOR))
 
 
 def test_outputs_keep_input_order_and_tags():
@@ -274,7 +275,7 @@ def test_reset_restores_every_register_and_bit():
               + residual_run(2, [random_samples(generator, 400) for _ in range(4)], last=0))
     block.reset()
     clean = Block()
-    assert (block.forget, block.scale, block.loading, block.floor) == (4, 5, 16, 12)
+    assert (block.forget, block.scale, block.loading, block.floor) == (4, 5, 180, 9)
     assert block.valid == clean.valid and block.fresh == clean.fresh
     assert block.factor_valid == clean.factor_valid
     assert block.run_group is None
@@ -297,3 +298,116 @@ def test_first_dmrs_slot_after_reset():
 def test_configuration_beat_has_no_output():
     assert Block().run([config_beat(ADDR_FORGET, 2, last=1)]) == []
     assert KIND_CONFIG == 3
+
+
+def test_reset_values_reach_the_first_refresh():
+    # group 10 gets its second pivot from the floor of setting 9, group 11 the loading alone
+    close = [[(2047, 2047), (1433, 1433), (300, -200), (-100, 50)],
+             [(2047, 2047), (1433, 1433), (-250, 100), (80, 90)]]
+    zero = [(0, 0)] * 4
+    y = [(2047, 0), (-2048, 2047), (1500, -700), (-900, 300)]
+    block = Block()
+    outputs = block.run(residual_run(10, close) + residual_run(11, [zero] * 4)
+                        + [input_beat(KIND_VECTOR, y, rb=20), input_beat(KIND_VECTOR, y, rb=22)])
+    floored, plain = (unpack_output(tdata, tuser)[:2] for tdata, tuser, _ in outputs)
+
+    R = expected_estimate([(close, 1)])
+    terms = factor_terms(R, 180, 9)
+    assert terms["d"][1] == ((R[1] + 180) << 4) >> 9 == 8027
+    assert floored == whiten(y, factorize(R, 180, 9))
+    for loading, floor in ((180, 8), (180, 10), (16, 12), (181, 9)):
+        assert floored != whiten(y, factorize(R, loading, floor))
+
+    assert plain == whiten(y, factorize([0] * 16, 180, 9))
+    for loading in (16, 179, 181, 52):
+        assert plain != whiten(y, factorize([0] * 16, loading, 9))
+
+
+def release_1_1_block():
+    block = Block()
+    block.loading, block.floor = 16, 12
+    return block
+
+
+def test_writes_of_the_old_values_give_release_1_1_outputs():
+    generator = random.Random(55)
+    beats = []
+    for slot in range(6):
+        for symbol in range(1 + slot % 4):
+            for group in (0, 1, 2, 136):
+                residuals = [random_samples(generator, 2047 >> generator.randrange(8))
+                             for _ in range(generator.choice([1, 4, 24]))]
+                beats += residual_run(group, residuals, flag=int(symbol == 0), last=int(group == 136))
+            for _ in range(6):
+                beats.append(input_beat(KIND_VECTOR, random_samples(generator), rb=generator.choice([0, 2, 5, 272])))
+        if slot == 3:
+            beats.append(config_beat(ADDR_FORGET, 2))
+    old = [config_beat(ADDR_LOADING, 16), config_beat(ADDR_FLOOR, 12)]
+    expected = release_1_1_block().run(beats)
+    assert Block().run(old + beats) == expected
+    assert Block().run(beats) != expected
+
+
+def test_kept_segments_are_the_outputs_of_release_1_1():
+    import gen_cases
+
+    # each segment writes these ahead of its own beats, which are those of release 1.1
+    segments = {
+        "extremes_1": (gen_cases.case_extremes()[0], [(ADDR_FLOOR, 12)]),
+        "dmrs3_1": (gen_cases.case_dmrs3()[0], [(ADDR_LOADING, 16), (ADDR_FLOOR, 12)]),
+    }
+    assert sorted(segments) == sorted(gen_cases.KEPT_OUTPUTS)
+    for name, ((reset_before, stream), writes) in segments.items():
+        assert reset_before
+        ahead = stream.beats[:len(writes)]
+        assert [((tdata >> 96) & 0xFF, tdata & 0xFFFFFFFF) for tdata, _ in ahead] == writes
+        assert all(tdata >> 125 == KIND_CONFIG for tdata, _ in ahead)
+        outputs = Block().run(stream.beats)
+        assert outputs == release_1_1_block().run(stream.beats[len(writes):])
+        lines = (gen_cases.CASE_DIR / f"{name}.out.hex").read_text().splitlines()[1:]
+        assert [int(line, 16) for line in lines] == [(last << 168) | (tuser << 128) | tdata
+                                                     for tdata, tuser, last in outputs]
+
+
+# Group 3 with 24 residuals of (100, 0, 0, 0), so R = diag(7500, 0, 0, 0), and its probe, whitened
+# at the reset values (FLOOR 9, LOADING 180) and at 1.1's (FLOOR 12, LOADING 16)
+SINGLE = [(100, 0), (0, 0), (0, 0), (0, 0)]
+PROBE = [(200, 0), (0, 200), (100, -100), (-50, 0)]
+AT_RESET_VALUES = ([(36, 0), (0, 238), (119, -119), (-60, 0)], 4)
+AT_OLD_VALUES = ([(18, 0), (0, 400), (200, -200), (-100, 0)], 3)
+
+
+def test_old_values_need_both_writes_ahead_of_the_first_run():
+    run = residual_run(3, [SINGLE] * 24)
+    probe = [input_beat(KIND_VECTOR, PROBE, rb=6)]
+
+    def seen(writes, beats):
+        outputs = Block().run([config_beat(address, value) for address, value in writes] + beats)
+        return [unpack_output(tdata, tuser)[:2] for tdata, tuser, _ in outputs]
+
+    old = [(ADDR_LOADING, 16), (ADDR_FLOOR, 12)]
+    assert seen(old, run + probe) == [AT_OLD_VALUES]
+    assert seen([], run + probe) == [AT_RESET_VALUES]
+    assert seen([(ADDR_FLOOR, 12)], run + probe) == [AT_RESET_VALUES]
+
+    # a run that ends ahead of the writes keeps the reset values until its group's next refresh
+    assert seen([], run + [config_beat(*value) for value in old] + probe + run + probe) == [AT_RESET_VALUES,
+                                                                                            AT_OLD_VALUES]
+
+
+def test_runs_ahead_of_the_old_values_in_reset_3():
+    import gen_cases
+
+    reset_before, stream = gen_cases.case_reset()[2]
+    assert reset_before
+    outputs = Block().run(stream.beats)
+    expected = release_1_1_block().run(stream.beats)
+    assert len(outputs) == len(expected) == 4 * len(gen_cases.WINDOW_GROUPS)
+
+    # only the vectors of the two groups refreshed ahead of the writes differ, up to the next slot
+    groups = [unpack_tag(unpack_output(tdata, tuser)[2])["rb"] >> 1 for tdata, tuser, _ in outputs]
+    changed = [n for n, (new, old) in enumerate(zip(outputs, expected)) if new != old]
+    assert changed == [0, 1, 2, 3]
+    assert [groups[n] for n in changed] == [62, 62, 63, 63]
+    assert unpack_output(*outputs[0][:2])[:2] == AT_RESET_VALUES
+    assert unpack_output(*expected[0][:2])[:2] == AT_OLD_VALUES

@@ -92,14 +92,14 @@ def test_d_floor_on_a_matrix_that_is_not_positive():
 
 def test_full_scale_collinear_estimate_keeps_its_pivot():
     # The exact d2 is 32, 2e-6 of the diagonal. The low reciprocal of d1 leaves d2 above it, by
-    # at most 0.069% of A22, and the floor of A22 >> 12 = 2048 lies below that.
+    # at most 0.069% of A22, and the floor of A22 >> 12 = 2048 at setting 12 lies below that.
     limit = (1 << 19) - 1
     R = [limit, limit, limit, limit] + [0] * 12
     R[4] = -limit
-    terms = factor_terms(R, 1)
+    terms = factor_terms(R, 1, 12)
     assert terms["d"][0] == terms["d"][2] == terms["d"][3] == 1 << 23
     assert 2048 < terms["d"][1] <= 32 + 6.9e-4 * (1 << 23)
-    factor = unpack_factor(factorize(R, 1))
+    factor = unpack_factor(factorize(R, 1, 12))
     assert all(value > 0 for value in factor["u_mant"])
 
 
@@ -108,12 +108,22 @@ def test_pivot_floor_scales_with_the_diagonal():
     limit = (1 << 19) - 1
     R = [limit, limit, 0, 0] + [0] * 12
     R[4] = R[5] = limit
-    assert factor_terms(R, 1)["d"][1] == ((limit + 1) << 4) >> 12
+    assert factor_terms(R, 1, 12)["d"][1] == ((limit + 1) << 4) >> 12
     R[1] = 100000
-    assert factor_terms(R, 1)["d"][1] == 390
+    assert factor_terms(R, 1, 12)["d"][1] == 390
     R[1] = 4351
-    assert factor_terms(R, 1)["d"][1] == 17
+    assert factor_terms(R, 1, 12)["d"][1] == 17
     R[1] = 4350
+    assert factor_terms(R, 1, 12)["d"][1] == 16
+
+    # the same at the reset setting 9, up to the 13-bit limit
+    R[1] = 100000
+    assert factor_terms(R, 1)["d"][1] == 3125
+    R[1] = limit
+    assert factor_terms(R, 1)["d"][1] == 8191
+    R[1] = 543
+    assert factor_terms(R, 1)["d"][1] == 17
+    R[1] = 542
     assert factor_terms(R, 1)["d"][1] == 16
 
 

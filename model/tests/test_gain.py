@@ -4,8 +4,10 @@ import random
 import numpy
 import pytest
 
-from taveta_model import (FLOOR_HIGH, FLOOR_LOW, OFF_DIAGONAL, RESET_FLOOR, accumulate, factorize,
-                          pair_field, run_sums_to_S, whiten)
+import taveta_model
+from taveta_model import (FLOOR_HIGH, FLOOR_LIMIT, FLOOR_LOW, OFF_DIAGONAL, RESET_FLOOR, RESET_FORGET,
+                          RESET_LOADING, accumulate, factor_terms, factorize, pair_field, pivot_floor,
+                          run_sums_to_S, whiten)
 
 # the specification's bound on the gain of every antenna against the exact whitening
 GAIN_BOUND = 1.27
@@ -207,6 +209,20 @@ OUTSIDE_THE_DOMAIN = [
 ]
 
 
+# Known miss of the gain bound inside the domain, smallest eigenvalue 2.628, every diagonal within
+# 2,386 LSBs of the field's limit (gain search with --diagonals top). The 13-bit limit holds the
+# floor of settings 8 and 9 at 8,191 in Q.4 in every column, below the computed d2 of 14,905 (exact
+# 10,738), and the error carried to the last column leaves d4 at 8,194 against an exact 31,756.
+# Antenna 3 gets the same ratio at every setting, so no FLOOR write avoids it.
+NEAR_THE_LIMIT = [524150, 524260, 524242, 521901, 210328, -479794, -358795, 380216, -492680, -176019,
+                  -1324, -469, -59, -2485, -23691, -20163]
+NEAR_THE_LIMIT_RATIO = 1.9679
+
+
+def lowered(R, amount):
+    return [value - amount for value in R[:4]] + R[4:]
+
+
 def smallest_eigenvalue(R, loading=0):
     return numpy.linalg.eigvalsh(loaded_estimate(R, loading)).min()
 
@@ -245,6 +261,41 @@ def test_indefinite_estimates_exceed_the_bound_at_every_setting(R, loading, rati
     measured = [max(gain_ratios(R, loading, floor)) for floor in SETTINGS]
     assert measured == pytest.approx(ratios, abs=1e-4)
     assert min(measured) > GAIN_BOUND
+
+
+# R - 179 I at the reset LOADING gives the same loaded estimate as NEAR_THE_LIMIT at LOADING 1,
+# and lies within the rounding bound that the reset LOADING is sized for
+NEAR_THE_LIMIT_LOADINGS = [(NEAR_THE_LIMIT, 1), (lowered(NEAR_THE_LIMIT, RESET_LOADING - 1), RESET_LOADING)]
+
+
+@pytest.mark.parametrize("R, loading", NEAR_THE_LIMIT_LOADINGS)
+def test_near_the_limit_is_in_the_domain(R, loading):
+    from loading_search import derived_bound
+
+    assert smallest_eigenvalue(R) >= derived_bound(4, RESET_FORGET)
+    assert smallest_eigenvalue(R, loading) >= 1
+    assert smallest_eigenvalue(NEAR_THE_LIMIT) >= 0
+    for floor in BOUNDED_SETTINGS:
+        assert [pivot_floor((R[j] + loading) << 4, floor) for j in range(4)] == [FLOOR_LIMIT] * 4
+
+
+# A listed miss: the test holds the measured ratio, so a change that removes the miss fails it.
+@pytest.mark.parametrize("floor", SETTINGS)
+@pytest.mark.parametrize("R, loading", NEAR_THE_LIMIT_LOADINGS)
+def test_near_the_limit_exceeds_the_bound_at_every_setting(R, loading, floor):
+    ratios = gain_ratios(R, loading, floor)
+    assert max(ratios) == pytest.approx(NEAR_THE_LIMIT_RATIO, abs=1e-4)
+    assert max(ratios) > GAIN_BOUND
+    assert ratios.index(max(ratios)) == 3
+    assert factor_terms(R, loading, floor)["d"][1:] == [14905, 34063, 8194]
+
+
+# With a floor register of 15 bits, settings 8 and 9 would floor d2 at 2^-F of its loaded diagonal
+# and keep the bound on this estimate.
+@pytest.mark.parametrize("floor", BOUNDED_SETTINGS)
+def test_wider_floor_keeps_the_bound_near_the_limit(monkeypatch, floor):
+    monkeypatch.setattr(taveta_model, "FLOOR_LIMIT", (1 << 15) - 1)
+    assert max(gain_ratios(NEAR_THE_LIMIT, 1, floor)) <= GAIN_BOUND
 
 
 # Real and imaginary parts saturate separately, so |R21| can reach sqrt(2) times the saturated

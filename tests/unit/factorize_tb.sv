@@ -6,8 +6,8 @@ module factorize_tb;
   localparam int LATENCY_LIMIT = 48;
   localparam int TIMEOUT = 400;
 
-  // case line: group, loading, stall flags, estimate, expected factor word
-  localparam int CASE_BITS = 8 + 20 + 4 + 320 + 256;
+  // case line: group, loading, stall flags, FLOOR setting less 8, estimate, expected factor word
+  localparam int CASE_BITS = 8 + 20 + 4 + 4 + 320 + 256;
 
   logic [CASE_BITS-1:0] cases [MAX_CASES];
   logic [31:0]          case_count [1];
@@ -18,6 +18,7 @@ module factorize_tb;
   logic         ref_ready;
   logic [7:0]   ref_group = '0;
   logic [19:0]  cfg_loading = 20'd1;
+  logic [2:0]   cfg_floor = 3'd4;
   logic         b_valid;
   logic         b_ready = 1'b0;
   logic [7:0]   b_addr;
@@ -38,6 +39,7 @@ module factorize_tb;
     .ref_ready(ref_ready),
     .ref_group(ref_group),
     .cfg_loading(cfg_loading),
+    .cfg_floor(cfg_floor),
     .b_valid(b_valid),
     .b_ready(b_ready),
     .b_addr(b_addr),
@@ -65,8 +67,12 @@ module factorize_tb;
     return cases[n][CASE_BITS-29 -: 4];
   endfunction
 
+  function automatic logic [2:0] case_floor(input int n);
+    return cases[n][CASE_BITS-34 -: 3];
+  endfunction
+
   function automatic logic [319:0] case_estimate(input int n);
-    return cases[n][CASE_BITS-33 -: 320];
+    return cases[n][CASE_BITS-37 -: 320];
   endfunction
 
   function automatic logic [255:0] case_expected(input int n);
@@ -157,6 +163,7 @@ module factorize_tb;
       accepted = 1'b0;
       ref_valid = 1'b0;
       cfg_loading = case_loading(active);
+      cfg_floor = case_floor(active);
     end
 
     if (!rst && !ref_valid && issued < total) begin

@@ -16,6 +16,7 @@ module front_decode_tb;
   logic [3:0]   cfg_k;
   logic [3:0]   cfg_m;
   logic [19:0]  cfg_loading;
+  logic [2:0]   cfg_floor;
   logic         acc_valid;
   logic         acc_ready = 1'b0;
   logic         acc_end;
@@ -57,6 +58,7 @@ module front_decode_tb;
     .cfg_k(cfg_k),
     .cfg_m(cfg_m),
     .cfg_loading(cfg_loading),
+    .cfg_floor(cfg_floor),
     .acc_valid(acc_valid),
     .acc_ready(acc_ready),
     .acc_end(acc_end),
@@ -118,6 +120,7 @@ module front_decode_tb;
     logic [3:0]  k;
     logic [3:0]  m;
     logic [19:0] loading;
+    logic [2:0]  floor;
   } command_t;
 
   typedef struct {
@@ -131,6 +134,17 @@ module front_decode_tb;
   int       ends_in_group [0:255];
   int       expected_configs = 0;
 
+  // FLOOR holds its setting less 8, and a write outside 8 to 12 stores the nearer edge
+  function automatic logic [2:0] floor_setting(input logic [31:0] value);
+    if (value[3:0] > 4'd12) begin
+      return 3'd4;
+    end
+    if (value[3:0] < 4'd8) begin
+      return 3'd0;
+    end
+    return 3'(value[3:0] - 4'd8);
+  endfunction
+
   task automatic build_expected(input int first, input int last);
     logic        run_active;
     logic [7:0]  run_group;
@@ -138,12 +152,14 @@ module front_decode_tb;
     logic [3:0]  k;
     logic [3:0]  m;
     logic [19:0] loading;
+    logic [2:0]  floor;
     run_active = 1'b0;
     run_group = '0;
     run_flag = 1'b0;
     k = 4'd4;
     m = 4'd5;
-    loading = 20'd16;
+    loading = 20'd180;
+    floor = 3'd1;
     for (int g = 0; g < 256; g++) begin
       ends_in_group[g] = 0;
     end
@@ -162,7 +178,7 @@ module front_decode_tb;
         continue;
       end
       if (run_active && !(kind == 3'd0 && group == run_group)) begin
-        command = '{1'b1, run_group, run_flag, '0, k, m, loading};
+        command = '{1'b1, run_group, run_flag, '0, k, m, loading, floor};
         expected_commands.push_back(command);
         ends_in_group[run_group]++;
         run_active = 1'b0;
@@ -174,10 +190,10 @@ module front_decode_tb;
             run_group = group;
             run_flag = beats[n][109];
           end
-          command = '{1'b0, group, beats[n][109], beats[n][95:0], k, m, loading};
+          command = '{1'b0, group, beats[n][109], beats[n][95:0], k, m, loading, floor};
           expected_commands.push_back(command);
           if (last) begin
-            command = '{1'b1, run_group, run_flag, '0, k, m, loading};
+            command = '{1'b1, run_group, run_flag, '0, k, m, loading, floor};
             expected_commands.push_back(command);
             ends_in_group[run_group]++;
             run_active = 1'b0;
@@ -189,6 +205,7 @@ module front_decode_tb;
             8'h00: k = beats[n][3:0];
             8'h01: m = beats[n][3:0];
             8'h02: loading = (beats[n][19:0] == 20'd0) ? 20'd1 : beats[n][19:0];
+            8'h03: floor = floor_setting(beats[n][31:0]);
             default: ;
           endcase
         end
@@ -326,9 +343,9 @@ module front_decode_tb;
                    cycle, commands_seen, acc_end, acc_group, acc_flag, acc_data, e.is_end, e.group, e.flag, e.data);
           errors++;
         end
-        if (e.is_end && (cfg_k !== e.k || cfg_m !== e.m || cfg_loading !== e.loading)) begin
-          $display("FAIL cycle %0d: run end %0d sees k %0d m %0d loading %0d, expected %0d %0d %0d",
-                   cycle, commands_seen, cfg_k, cfg_m, cfg_loading, e.k, e.m, e.loading);
+        if (e.is_end && (cfg_k !== e.k || cfg_m !== e.m || cfg_loading !== e.loading || cfg_floor !== e.floor)) begin
+          $display("FAIL cycle %0d: run end %0d sees k %0d m %0d loading %0d floor %0d, expected %0d %0d %0d %0d",
+                   cycle, commands_seen, cfg_k, cfg_m, cfg_loading, cfg_floor, e.k, e.m, e.loading, e.floor);
           errors++;
         end
       end
@@ -367,11 +384,11 @@ module front_decode_tb;
   end
 
   // a configuration write only lands with no refresh pending anywhere
-  logic [27:0] cfg_before;
+  logic [30:0] cfg_before;
 
   always @(posedge clk) begin
-    cfg_before <= {cfg_k, cfg_m, cfg_loading};
-    if (!rst && cycle > 8 && cfg_before !== {cfg_k, cfg_m, cfg_loading}) begin
+    cfg_before <= {cfg_k, cfg_m, cfg_loading, cfg_floor};
+    if (!rst && cycle > 8 && cfg_before !== {cfg_k, cfg_m, cfg_loading, cfg_floor}) begin
       if (issued_total != cleared_total || refresh_busy) begin
         $display("FAIL cycle %0d: configuration changed with %0d refreshes pending", cycle, issued_total - cleared_total);
         errors++;
@@ -397,8 +414,9 @@ module front_decode_tb;
       $display("FAIL cycle %0d: command or vector valid after a reset cycle", cycle);
       errors++;
     end
-    if (rst_before && !rst && {cfg_k, cfg_m, cfg_loading} !== {4'd4, 4'd5, 20'd16}) begin
-      $display("FAIL cycle %0d: configuration %0d %0d %0d after reset", cycle, cfg_k, cfg_m, cfg_loading);
+    if (rst_before && !rst && {cfg_k, cfg_m, cfg_loading, cfg_floor} !== {4'd4, 4'd5, 20'd180, 3'd1}) begin
+      $display("FAIL cycle %0d: configuration %0d %0d %0d %0d after reset", cycle, cfg_k, cfg_m, cfg_loading,
+               cfg_floor);
       errors++;
     end
   end
@@ -418,6 +436,8 @@ module front_decode_tb;
 
   int first_count;
   int restart;
+  logic [31:0] floor_values [10] = '{32'd7, 32'd8, 32'd12, 32'd13, 32'd15, 32'd0, 32'hffff_fff9,
+                                     32'h0000_001b, 32'h0000_0010, 32'd10};
 
   task automatic check_counts(input string when);
     if (commands_seen != expected_commands.size() || vectors_seen != expected_vectors.size()) begin
@@ -474,6 +494,13 @@ module front_decode_tb;
     add_config(8'h02, 32'h0010_0000, 0);
     add_run(73, 2, 0, 1);
 
+    // FLOOR at both edges of its range, outside it and with upper bits set, each behind a run
+    foreach (floor_values[i]) begin
+      add_run(74 + 2 * (i % 4), 2, 1, i % 2);
+      add_config(8'h03, floor_values[i], 0);
+    end
+    add_run(82, 2, 0, 1);
+
     // random traffic over every kind
     for (int i = 0; i < 3000; i++) begin
       int choice;
@@ -500,6 +527,7 @@ module front_decode_tb;
     add_run(30, 5, 1, 0);
     add(1, 30, 0, 0);
     add_config(8'h01, 32'h7, 0);
+    add_config(8'h03, 32'hc, 0);
     for (int i = 0; i < 300; i++) begin
       add_run(int'($urandom % 40), 1 + int'($urandom % 4), int'($urandom % 2), int'($urandom % 2));
       add(1 + int'($urandom % 2), int'($urandom % 40), 0, 0);

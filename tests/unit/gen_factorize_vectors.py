@@ -3,8 +3,8 @@
 
 Each line of factorize_vectors.hex holds the group, the loading, the stall flags (bit 0 holds
 b_ready low at random, bit 1 w_ready, bit 2 leaves idle cycles before the next request), the
-320-bit estimate and the expected 256-bit factor word. factorize_count.hex holds the number of
-cases.
+FLOOR setting less 8, the 320-bit estimate and the expected 256-bit factor word.
+factorize_count.hex holds the number of cases.
 """
 
 import argparse
@@ -20,6 +20,9 @@ import taveta_model as model  # noqa: E402
 
 FIELD_MAX = (1 << 19) - 1
 LOADING_MAX = (1 << 20) - 1
+SETTINGS = range(model.FLOOR_LOW, model.FLOOR_HIGH + 1)
+# the directed cases and half the random ones keep the one floor of release 1.0
+RELEASE_1_0_SETTING = 12
 
 
 def residual(levels, directions, rng):
@@ -71,6 +74,11 @@ def arbitrary(rng):
     return [rng.randint(-FIELD_MAX, FIELD_MAX) for _ in range(16)]
 
 
+def skewed(samples):
+    # A11 saturates with A21, A31 and A41 beside smaller diagonals, so the floors set d2 to d4
+    return model.run_sums_to_S(model.accumulate([0] * 16, samples), 0)
+
+
 def directed():
     cases = []
     cases.append(([0] * 16, 1))
@@ -103,6 +111,22 @@ def directed():
         cases.append((arbitrary(rng), LOADING_MAX))
     cases.append(([0] * 16, LOADING_MAX))
     cases.append(([-FIELD_MAX] * 4 + [0] * 12, LOADING_MAX))
+    cases = [(R, loading, RELEASE_1_0_SETTING) for R, loading in cases]
+
+    # every setting on floors from 16 up to the 13-bit limit, and on saturated estimates
+    estimates = [
+        skewed([(2047, 2047), (300, 0), (250, 0), (200, 0)]),
+        skewed([(2047, 2047), (400, 0), (60, 0), (1, 0)]),
+        skewed([(2047, -2047), (-2047, 0), (2047, 2047), (900, -900)]),
+        skewed([(2047, 2047), (40, 0), (30, 0), (20, 0)]),
+        skewed([(-2047, 2047), (0, 0), (1000, 1000), (0, 0)]),
+        [FIELD_MAX] * 4 + [-FIELD_MAX] * 12,
+        saturated,
+    ]
+    for R in estimates:
+        for loading in (1, 16, 40000, LOADING_MAX):
+            for setting in SETTINGS:
+                cases.append((R, loading, setting))
 
     # cterm sums that end exactly halfway are rare in random data but common with small fields
     rng = random.Random(11)
@@ -110,9 +134,9 @@ def directed():
     while ties < 8:
         R = [rng.randint(0, 300) for _ in range(4)] + [rng.randint(-200, 200) for _ in range(12)]
         events = collections.Counter()
-        count_events(R, 1, events)
+        count_events(R, 1, RELEASE_1_0_SETTING, events)
         if events["cterm tie"]:
-            cases.append((R, 1))
+            cases.append((R, 1, RELEASE_1_0_SETTING))
             ties += 1
     return cases
 
@@ -130,9 +154,9 @@ def is_tie(value, s):
     return s > 0 and value % (1 << s) == 1 << (s - 1)
 
 
-def count_events(R, loading, events):
-    # the rounding ties and saturations that the bench must meet at least once
-    terms = model.factor_terms(R, loading)
+def count_events(R, loading, setting, events):
+    # the rounding ties, saturations and floors that the bench must meet at least once
+    terms = model.factor_terms(R, loading, setting)
     M, W = terms["M"], terms["W"]
     for m_key, w_key, both in CTERMS:
         (mr, mi), (wr, wi) = M[m_key], W[w_key]
@@ -141,9 +165,11 @@ def count_events(R, loading, events):
     for key, (wr, wi) in W.items():
         events["W saturated"] += sum(abs(v) == (1 << 27) - 1 for v in (wr, wi))
     for j, d in enumerate(terms["d"]):
-        floor = model.pivot_floor(terms["a"][(j, j)])
+        floor = model.pivot_floor(terms["a"][(j, j)], setting)
         events["d at floor"] += j > 0 and d == floor
         events["d at shifted floor"] += j > 0 and d == floor > model.D_FLOOR
+        events["d at limited floor"] += j > 0 and d == floor == model.FLOOR_LIMIT
+        events[f"d at floor of setting {setting}"] += j > 0 and d == floor > model.D_FLOOR
         p = terms["roots"][j][1]
         if p > 7:
             events["xq clamped"] += model.rne_shift(d, 2 * p - 14) > 65535
@@ -172,6 +198,8 @@ def main():
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
+    # settings come from their own generator, so the estimates are those of the bench before FLOOR
+    setting_rng = random.Random(f"settings {args.seed}")
     cases = directed()
     for _ in range(args.random):
         choice = rng.random()
@@ -182,24 +210,26 @@ def main():
         else:
             R = arbitrary(rng)
         loading = rng.choice([1, 1, 16, rng.randint(1, 4096), rng.randint(1, LOADING_MAX)])
-        cases.append((R, loading))
+        setting = RELEASE_1_0_SETTING if setting_rng.random() < 0.5 else setting_rng.choice(SETTINGS)
+        cases.append((R, loading, setting))
 
     lines = []
     events = collections.Counter()
-    for n, (R, loading) in enumerate(cases):
-        count_events(R, loading, events)
-        word = model.factorize(R, loading)
+    for n, (R, loading, setting) in enumerate(cases):
+        count_events(R, loading, setting, events)
+        word = model.factorize(R, loading, setting)
         u_mantissas = model.unpack_factor(word)["u_mant"]
         if 0 in u_mantissas:
             raise SystemExit(f"case {n}: a reciprocal mantissa is 0")
         # the first cases run without stalls so that the bench measures the plain latency
         flags = 0 if n < 40 else rng.randint(0, 7)
         group = n % 137
-        line = f"{group:02x}{loading:05x}{flags:01x}{model.pack_cov(R):080x}{word:064x}"
+        line = f"{group:02x}{loading:05x}{flags:01x}{setting - model.FLOOR_LOW:01x}{model.pack_cov(R):080x}{word:064x}"
         lines.append(line)
 
     names = ["cterm tie", "mscale tie", "xq tie", "mantissa tie", "reciprocal tie", "d at floor",
-             "d at shifted floor", "W saturated", "M saturated", "mantissa saturated", "xq clamped"]
+             "d at shifted floor", "d at limited floor", "W saturated", "M saturated", "mantissa saturated",
+             "xq clamped"] + [f"d at floor of setting {setting}" for setting in SETTINGS]
     print("gen_factorize_vectors: " + ", ".join(f"{name} {events[name]}" for name in names))
     missing = [name for name in names if events[name] == 0]
     if missing:
