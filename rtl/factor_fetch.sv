@@ -6,6 +6,8 @@ module factor_fetch (
   input  logic [7:0]   vec_group,
   input  logic         clr_valid,
   input  logic [7:0]   clr_group,
+  input  logic         w_fire,
+  output logic         r_busy,
   output logic         r_en,
   output logic [7:0]   r_addr,
   input  logic [255:0] r_data,
@@ -20,8 +22,17 @@ module factor_fetch (
   logic [Groups-1:0] fvalid_q;
   logic              identity_q;
   logic              fresh;
+  logic              take;
+  logic              held_q;
+  logic [7:0]        held_group_q;
 
-  assign r_en = vec_valid & vec_ready;
+  // The SRAMs' clocks are gated by their enable, so their read ports hold the last word read until
+  // they are clocked again. A vector of the group whose factor they hold takes that word without a
+  // read. Any write clocks them and ends the hold; the store takes no write in a cycle that hands a
+  // vector over (r_busy), so a held word is never replaced under a vector.
+  assign take = vec_valid & vec_ready;
+  assign r_busy = take;
+  assign r_en = take && !(held_q && held_group_q == vec_group);
   assign r_addr = vec_group;
 
   // a factor written in this very cycle already counts
@@ -35,9 +46,21 @@ module factor_fetch (
       if (clr_valid && clr_group < 8'(Groups)) begin
         fvalid_q[clr_group] <= 1'b1;
       end
-      if (r_en) begin
+      if (take) begin
         identity_q <= !(fresh || (vec_group < 8'(Groups) && fvalid_q[vec_group]));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_q <= 1'b0;
+      held_group_q <= 8'd0;
+    end else if (r_en) begin
+      held_q <= 1'b1;
+      held_group_q <= vec_group;
+    end else if (w_fire) begin
+      held_q <= 1'b0;
     end
   end
 

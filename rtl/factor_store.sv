@@ -2,22 +2,26 @@ module factor_store (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         r_busy,
   input  logic         r_en,
   input  logic [7:0]   r_addr,
   output logic [255:0] r_data,
   input  logic         w_valid,
   output logic         w_ready,
   input  logic [7:0]   w_addr,
-  input  logic [255:0] w_data
+  input  logic [255:0] w_data,
+  output logic         w_fire
 );
 
   logic       ce;
   logic       we;
   logic [7:0] addr;
 
-  assign w_ready = !r_en && !rst;
-  assign ce = r_en || (w_valid && w_ready);
-  assign we = !r_en && w_valid && w_ready;
+  // no write in a cycle that hands a vector over, also where the word is held and not read
+  assign w_ready = !r_busy && !rst;
+  assign w_fire = w_valid && w_ready;
+  assign ce = r_en || w_fire;
+  assign we = w_fire;
   assign addr = r_en ? r_addr : w_addr;
 
   for (genvar s = 0; s < 4; s++) begin : g_bank

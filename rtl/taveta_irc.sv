@@ -70,6 +70,7 @@ module taveta_irc #(
   logic [3:0]   cfg_k;
   logic [3:0]   cfg_m;
   logic [19:0]  cfg_loading;
+  logic [2:0]   cfg_floor;
   logic         acc_valid;
   logic         acc_ready;
   logic         acc_end;
@@ -116,6 +117,7 @@ module taveta_irc #(
     .cfg_k(cfg_k),
     .cfg_m(cfg_m),
     .cfg_loading(cfg_loading),
+    .cfg_floor(cfg_floor),
     .acc_valid(acc_valid),
     .acc_ready(acc_ready),
     .acc_end(acc_end),
@@ -199,6 +201,7 @@ module taveta_irc #(
     .ref_ready(ref_ready),
     .ref_group(ref_group),
     .cfg_loading(cfg_loading),
+    .cfg_floor(cfg_floor),
     .b_valid(b_valid),
     .b_ready(b_ready),
     .b_addr(b_addr),
@@ -213,7 +216,9 @@ module taveta_irc #(
   );
 
   // factor fetch and dispatch
+  logic         r_busy;
   logic         r_en;
+  logic         w_fire;
   logic [7:0]   r_addr;
   logic [255:0] r_data;
   logic [255:0] fetch_word;
@@ -227,13 +232,15 @@ module taveta_irc #(
     .clk(clk),
     .rst(rst_factor_store),
     .scan_en(scan_en),
+    .r_busy(r_busy),
     .r_en(r_en),
     .r_addr(r_addr),
     .r_data(r_data),
     .w_valid(w_valid),
     .w_ready(w_ready),
     .w_addr(w_addr),
-    .w_data(w_data)
+    .w_data(w_data),
+    .w_fire(w_fire)
   );
 
   factor_fetch u_factor_fetch (
@@ -244,6 +251,8 @@ module taveta_irc #(
     .vec_group(vec_group),
     .clr_valid(clr_valid),
     .clr_group(clr_group),
+    .w_fire(w_fire),
+    .r_busy(r_busy),
     .r_en(r_en),
     .r_addr(r_addr),
     .r_data(r_data),
