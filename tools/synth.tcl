@@ -16,6 +16,10 @@ set_design_rules -same_polarity
 
 # Every module keeps the ports of its text, and no logic crosses them, so that each unit can be proved
 # alone against its RTL. Optimized across its borders, the netlist could not be proved within hours.
+# Registers with an enable get clock gates of the library in place of their multiplexers. The
+# flow ties the gates' test enable to scan_en after the floorplan.
+set_clock_gating -cells ICGx2_ASAP7_75t_L
+
 set_keep_hierarchy -all -ports
 
 # A unit's proof reads the other units as black boxes (SYNTH_BOXES).
