@@ -48,7 +48,31 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect $tie_net
   incr swapped
 }
+
+# The clock gates that synthesis inferred hold their test enable low. They take scan_en, as the
+# gates of the RTL do, so that every flop is clocked in shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} { continue }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+  if {$old_net eq "NULL"} { continue }
+  set loads 0
+  set driver ""
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+  }
+  if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+    if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+  }
+}
 global_connect
 
+puts "scan swap: $gates clock gates of synthesis now take $scan_enable_port"
 puts "scan swap: $swapped flops now SDFH, [llength $kept] left out: $kept"
 write_stage 2_scan_swap
