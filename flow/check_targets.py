@@ -253,11 +253,17 @@ def is_synchronizer(inst):
 
 
 def is_spare(inst):
-    # a spare register of the ECO has its clock tied low and stays out of the chains until a metal change uses it
-    clock = inst.findITerm("CLK")
-    net = clock.getNet() if clock else None
-    drivers = [pin.getInst().getMaster().getName() for pin in net.getITerms() if pin.isOutputSignal()] if net else []
-    return inst.getName().startswith("spare_") and len(drivers) == 1 and drivers[0].startswith("TIELO")
+    # a spare register is clocked from the tree but holds D, SI and SE low, out of the chains, until
+    # a metal change uses it
+    if not inst.getName().startswith("spare_"):
+        return False
+    for pin in ("D", "SI", "SE"):
+        iterm = inst.findITerm(pin)
+        net = iterm.getNet() if iterm else None
+        drivers = [it.getInst().getMaster().getName() for it in net.getITerms() if it.isOutputSignal()] if net else []
+        if len(drivers) != 1 or not drivers[0].startswith("TIELO"):
+            return False
+    return True
 
 
 def check_chains(block, settings):

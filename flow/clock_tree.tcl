@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage_corners 7_detail_place
+read_def_corners 7_spares
 load_func_timing
 set_wire_rc -clock -layer $clock_wire_layer
 

@@ -86,10 +86,24 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_PNG := $(LAYOUT_DIR)/final.png
 STAGE_COMMON := flow/common.tcl flow/settings.tcl
 
-$(LAYOUT_DIR)/8_clock_tree.sha: FORCE
-	$(call stamp,flow/clock_tree.tcl $(STAGE_COMMON) $(FUNC_SDC),$(LIBS_FF))
+# Spare cells go on free sites after detailed placement, so that the tree reaches the spare flops.
+# The placement database passes to the spare script and back as DEF.
+$(LAYOUT_DIR)/7_spares.sha: FORCE
+	$(call stamp,flow/spares.py,$(KIT_LEFS))
 
-$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/8_clock_tree.sha $(LAYOUT_DIR)/7_detail_place.odb
+$(LAYOUT_DIR)/7_spares.def: $(LAYOUT_DIR)/7_spares.sha $(LAYOUT_DIR)/7_detail_place.odb
+	@echo "layout stage 7_spares, log in $(LAYOUT_DIR)/7_spares.log"
+	@start=$$(date +%s); KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/spares.py \
+	  --def-in $(LAYOUT_DIR)/7_detail_place.def --def-out $@.new > $(LAYOUT_DIR)/7_spares.log 2>&1 && test -s $@.new \
+	  || { tail -20 $(LAYOUT_DIR)/7_spares.log; exit 1; }; \
+	echo "7_spares $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtimes.txt
+	@mv $@.new $@
+	@grep -h "^spares: " $(LAYOUT_DIR)/7_spares.log || true
+
+$(LAYOUT_DIR)/8_clock_tree.sha: FORCE
+	$(call stamp,flow/clock_tree.tcl flow/scan_order.tcl $(STAGE_COMMON) $(FUNC_SDC),$(LIBS_FF))
+
+$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/8_clock_tree.sha $(LAYOUT_DIR)/7_spares.def
 	$(call run_layout_stage,8_clock_tree,clock_tree,$(LAYOUT_THREADS))
 
 $(LAYOUT_DIR)/9_global_route.sha: FORCE

@@ -39,6 +39,7 @@ set scan_enable_port scan_en
 set place_density 0.60
 set slice_fill 0.33
 set slice_min_width 13
+set fetch_density 0.5
 
 # clock tree
 set clock_wire_layer M5
