@@ -17,8 +17,10 @@ set_design_rules -same_polarity
 # Every module keeps the ports of its text, and no logic crosses them, so that each unit can be proved
 # alone against its RTL. Optimized across its borders, the netlist could not be proved within hours.
 # Registers with an enable get clock gates of the library in place of their multiplexers. The
-# flow ties the gates' test enable to scan_en after the floorplan.
-set_clock_gating -cells ICGx2_ASAP7_75t_L
+# flow ties the gates' test enable to scan_en after the floorplan. The output head stays on
+# multiplexers, because each of its enables reads m_axis_tready, the port with the least slack,
+# and the held-high ready of the workload would keep such gates open anyway.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -except {u_stream_out}
 
 set_keep_hierarchy -all -ports
 
