@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
 -include checks/checks.mk
+-include tools/release_proof.mk
 
 # A stamp holds the hashes of what a stage reads and is rewritten only when they change. The build
 # folder outlives the checkout, so stages follow content, not file dates. Each writer has a temporary
@@ -151,3 +152,13 @@ signoff:
 	$(MAKE) $(FINAL_GDS) handoff
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  $(MAKE) --no-print-directory checks-final || status=1; exit $$status
+
+# Workload power by unit and class, leakage by Vt and cells by purpose, from the whole sign-off run's
+# per-instance power and the final layout. POWER_RUN and POWER_LAYOUT name another build's folders.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_LAYOUT ?= $(LAYOUT_DIR)
+.PHONY: power-table
+power-table:
+	python3 flow/power_table.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
+	  --def $(POWER_LAYOUT)/final.def --chains $(POWER_LAYOUT)/scan_chains.txt \
+	  --limits signoff/$(TOP).limits.toml --out $(POWER_LAYOUT)/power_table.rst

@@ -6,6 +6,7 @@ close $check
 if {[llength $failing] == 0} {
   file copy -force $layout_dir/10_detail_route.odb $layout_dir/11_eco.odb
   file copy -force $layout_dir/10_detail_route.def $layout_dir/11_eco.def
+  file copy -force $layout_dir/10_detail_route.spef $layout_dir/11_eco.spef
   puts "eco: routed design taken as it is"
   exit
 }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 11_eco
+read_stage 11_vt
 
 filler_placement $fill_cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -71,19 +71,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths [llength $order]
 }
 
-# Every scan flop must sit in exactly one chain. Spare registers, with their clock tied low by a
-# TIELO, stay out until a metal change uses them.
+# Every scan flop must sit in exactly one chain. Spare registers are clocked from the tree but hold
+# D, SI and SE low by a TIELO, and stay out until a metal change uses them.
+proc tied_low {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set tied 0
-  if {$clock_net ne "NULL"} {
-    foreach driver [$clock_net getITerms] {
-      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
-    }
-  }
-  if {$tied && [string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && [tied_low $inst D] && [tied_low $inst SI] && [tied_low $inst SE]} {
     incr spares
   } else {
     incr stitched

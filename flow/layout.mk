@@ -126,10 +126,17 @@ $(LAYOUT_DIR)/11_eco.odb: $(LAYOUT_DIR)/11_eco.sha $(LAYOUT_DIR)/10_detail_route
 	$(call run_layout_stage,11_eco_check,eco_check,$(LAYOUT_THREADS))
 	$(call run_layout_stage,11_eco,eco,$(ROUTE_THREADS))
 
+# SLVT cells go back to LVT on the routed design, which keeps its wires, since twins share a footprint.
+$(LAYOUT_DIR)/11_vt.sha: FORCE
+	$(call stamp,flow/vt_recover.tcl $(STAGE_COMMON) $(FUNC_SDC),$(LIBS_FF))
+
+$(LAYOUT_DIR)/11_vt.odb: $(LAYOUT_DIR)/11_vt.sha $(LAYOUT_DIR)/11_eco.odb
+	$(call run_layout_stage,11_vt,vt_recover,$(LAYOUT_THREADS))
+
 $(LAYOUT_DIR)/12_finish.sha: FORCE
 	$(call stamp,flow/finish.tcl $(STAGE_COMMON),)
 
-$(FINAL_ODB): $(LAYOUT_DIR)/12_finish.sha $(LAYOUT_DIR)/11_eco.odb
+$(FINAL_ODB): $(LAYOUT_DIR)/12_finish.sha $(LAYOUT_DIR)/11_vt.odb
 	$(call run_layout_stage,12_finish,finish,$(LAYOUT_THREADS))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB) ;
@@ -161,10 +168,11 @@ $(UNITS_PNG): flow/unit_image.tcl $(FINAL_DEF)
 .PHONY: unit-image
 unit-image: $(UNITS_PNG)
 
-.PHONY: clock-tree global-route eco route gds
+.PHONY: clock-tree global-route eco vt route gds
 clock-tree: $(LAYOUT_DIR)/8_clock_tree.odb
 global-route: $(LAYOUT_DIR)/9_global_route.odb
 eco: $(LAYOUT_DIR)/11_eco.odb
+vt: $(LAYOUT_DIR)/11_vt.odb
 route: $(FINAL_ODB)
 gds: $(FINAL_GDS) $(FINAL_PNG)
 

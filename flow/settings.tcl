@@ -57,7 +57,12 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 
 # routed repair, only where the extracted design misses these, in ps
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 5
+
+# SLVT cells back to LVT after routing, where the extracted design keeps these, in ps
+set vt_setup_margin 20
+set vt_hold_margin 5
+set vt_batch 200
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
