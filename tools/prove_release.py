@@ -175,10 +175,12 @@ def main():
             ports = stub_ports(boxes_text, module or "")
             if module is None or pin not in dict(CONNECTION.findall(found.group(2))):
                 problems.append(f"{point['pin']} is not found in the netlist")
-            elif point["action"] == "tie":
+                continue
+            if point["action"] == "tie":
                 edits.setdefault(instance, {})[pin] = point["value"]
             elif ports is not None and pin in ports:
                 problems.append(f"{point['pin']} is listed as new, but the reference's {module} has it")
+                continue
             elif ports is not None:
                 edits.setdefault(instance, {})[pin] = None
             else:
