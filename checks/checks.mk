@@ -15,7 +15,15 @@ CHECK_TIMEOUT := 900
 # targets
 UTILIZATION_TARGET := 52.0
 UTILIZATION_TOLERANCE := 0.5
-UTILIZATION_GROWTH := 3.0
+UTILIZATION_GROWTH := 2.0
+HOLD_BUFFER_MAX := 500
+# one delay cell at each SRAM input that a logic cell drives, 659 on the 2.0 netlist
+SRAM_INPUT_DELAYS := 659
+
+# A routed layout is held to its own SLVT share. Repair adds SLVT cells and only the routed design
+# trades them back, so a placed layout keeps the share that synthesis may use.
+LAYOUT_SLVT_MAX_PCT := 10
+ROUTED_CHECKS ?=
 CLOCK_PERIOD_PS := 1000
 # Skew is held to 5% of the period. The 5% derates each way cost a register pair whose clock paths
 # part at the root a tenth of the insertion delay, so 300 ps keeps that to the setup uncertainty.
@@ -51,7 +59,8 @@ check-layout:
 	@python3 checks/layout_report.py --lef $(KIT_LEFS) --floorplan $(FLOORPLAN_DEF) --layout $(CHECK_DEF) \
 	  --clock $(CHECKS_DIR)/layout/clock.log $(if $(JUDGE_CLOCK),--judge-clock) \
 	  --utilization $(UTILIZATION_TARGET) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
-	  --utilization-growth $(UTILIZATION_GROWTH) --slvt-max $(SLVT_MAX_PCT) \
+	  --utilization-growth $(UTILIZATION_GROWTH) --slvt-max $(if $(ROUTED_CHECKS),$(LAYOUT_SLVT_MAX_PCT),$(SLVT_MAX_PCT)) \
+	  --hold-max $(HOLD_BUFFER_MAX) $(if $(ROUTED_CHECKS),--sram-delays $(SRAM_INPUT_DELAYS)) \
 	  --skew-max $(CLOCK_SKEW_MAX_PS) --insertion-max $(CLOCK_INSERTION_MAX_PS)
 
 check-slices:
@@ -63,7 +72,7 @@ check-final-targets:
 	@test -f "$(FINAL_DEF)" || { echo "check_targets: FAIL, no final layout at '$(FINAL_DEF)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings flow/settings.tcl \
-	  --start $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --slots $(SLICE_SLOTS) > $(CHECKS_DIR)/final_targets.log 2>&1; \
+	  --start $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --slots $(SLICE_SLOTS) --final > $(CHECKS_DIR)/final_targets.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^check_targets" $(CHECKS_DIR)/final_targets.log; \
 	  test $$status -eq 0 || { echo "check_targets ended with status $$status"; exit 1; }
 
@@ -91,4 +100,4 @@ checks:
 checks-final:
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_NETLIST)" || { echo "checks: FAIL, FINAL_DEF or FINAL_NETLIST is not set"; exit 1; }
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_STEPS="$(CHECK_STEPS) check-final-targets" \
-	  CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF="$(FINAL_SPEF)" JUDGE_CLOCK=1
+	  CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF="$(FINAL_SPEF)" JUDGE_CLOCK=1 ROUTED_CHECKS=1

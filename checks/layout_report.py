@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from layout_files import read_def, read_lef_masters
+from layout_files import open_text, plain, read_def, read_lef_masters
 
 results = []
 unjudged = []
@@ -46,6 +46,90 @@ def vt_mix(layout, masters):
             raise ValueError(f"{layout.path}: no threshold voltage in the cell name {component.master}")
         counts[flavor.group(1)] += 1
     return counts
+
+
+# pin directions of every macro, which the layout files do not keep
+def read_lef_directions(paths):
+    directions = {}
+    for path in paths:
+        with open_text(path) as handle:
+            text = handle.read()
+        for macro in re.finditer(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            pins = directions.setdefault(macro.group(1), {})
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", macro.group(2), re.M | re.S):
+                direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin.group(2), re.M)
+                pins[pin.group(1)] = direction.group(1) if direction else ""
+    return directions
+
+
+# instance pins of every net, as (instance, pin) pairs
+def read_nets(path):
+    with open_text(path) as handle:
+        text = handle.read()
+    section = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS", text, re.M | re.S)
+    if section is None:
+        raise ValueError(f"{path}: no NETS section")
+    nets = {}
+    for statement in section.group(2).split(";"):
+        head = statement.split("+", 1)[0].split()
+        if not head:
+            continue
+        if head[0] != "-" or len(head) < 2:
+            raise ValueError(f"{path}: unparsed net: {statement.strip()[:120]}")
+        nets[plain(head[1])] = [(plain(inst), pin) for inst, pin in
+                                re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])]
+    if len(nets) != int(section.group(1)):
+        raise ValueError(f"{path}: NETS gives {section.group(1)}, found {len(nets)}")
+    return nets
+
+
+def judge_repair_cells(layout, masters, directions, nets, args):
+    hold = sorted(name for name in layout.components if name.startswith("hold"))
+    report("hold buffers", len(hold) <= args.hold_max,
+           f"{len(hold)} cells named hold* (at most {args.hold_max})")
+
+    if args.sram_delays is None:
+        not_judged("SRAM input delay cells", "no count given for a layout before the clock tree", False)
+        return
+
+    # Each SRAM input that a logic cell drives gets its own delay cell at the pin, and the SRAM
+    # clock and the inputs that a tie cell holds get none.
+    delays = {name for name in layout.components if name.startswith("sram_input_delay")}
+    driven_by = {}
+    net_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            component = layout.components.get(inst)
+            if component and directions.get(component.master, {}).get(pin) == "OUTPUT":
+                driven_by[net] = inst
+
+    served = {}
+    problems = []
+    inputs = 0
+    for name, component in layout.components.items():
+        if masters[component.master].kind != "BLOCK":
+            continue
+        for pin, direction in directions.get(component.master, {}).items():
+            if direction != "INPUT" or pin == "clk" or (name, pin) not in net_of:
+                continue
+            driver = driven_by.get(net_of[(name, pin)])
+            if driver is not None and layout.components[driver].master.startswith("TIE"):
+                continue
+            inputs += 1
+            if driver not in delays:
+                problems.append(f"{name}/{pin} driven by {driver or 'no cell'}")
+            else:
+                served.setdefault(driver, []).append(f"{name}/{pin}")
+    shared = [f"{cell} drives {len(pins)} SRAM pins" for cell, pins in served.items() if len(pins) > 1]
+    idle = sorted(delays - set(served))
+    if idle:
+        problems.append(f"{len(idle)} delay cells at no SRAM input, such as {idle[0]}")
+    report("SRAM input delay cells",
+           len(delays) == args.sram_delays and inputs == args.sram_delays and not problems and not shared,
+           f"{len(delays)} cells named sram_input_delay* for {inputs} SRAM inputs driven by logic "
+           f"(exactly {args.sram_delays}, one at each)"
+           + ("; " + "; ".join((problems + shared)[:4]) if problems or shared else ""))
 
 
 def read_clock(path):
@@ -110,6 +194,8 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, required=True, help="points either way")
     parser.add_argument("--utilization-growth", type=float, required=True, help="points from floorplan to layout")
     parser.add_argument("--slvt-max", type=float, required=True, help="largest SLVT share of cells, percent")
+    parser.add_argument("--hold-max", type=int, required=True, help="largest number of hold buffers")
+    parser.add_argument("--sram-delays", type=int, help="delay cells, one at each SRAM input, in a layout after the clock tree")
     parser.add_argument("--skew-max", type=float, required=True, help="ps")
     parser.add_argument("--insertion-max", type=float, required=True, help="ps")
     args = parser.parse_args()
@@ -121,6 +207,8 @@ def main():
         start = area(floorplan, masters)
         placed = area(layout, masters)
         counts = vt_mix(layout, masters)
+        directions = read_lef_directions(args.lef)
+        nets = read_nets(args.layout)
         figures = read_clock(args.clock)
     except Exception as error:
         print(f"FAIL inputs: {error}")
@@ -139,6 +227,11 @@ def main():
     report("threshold voltage mix", cells > 0 and share <= args.slvt_max,
            f"SLVT {counts['SL']} of {cells} cells, {share:.1f}% (at most {args.slvt_max}%), "
            f"LVT {counts['L']}, RVT {counts['R']}")
+
+    try:
+        judge_repair_cells(layout, masters, directions, nets, args)
+    except Exception as error:
+        report("repair cells", False, str(error))
 
     try:
         judge_clock(figures, args)

@@ -1,12 +1,14 @@
 import argparse
+import math
 import os
 import re
 import sys
+from collections import Counter
 
 import odb
 
 UTILIZATION_TOLERANCE = 0.5
-PLACED_GROWTH_LIMIT = 3.0
+UTILIZATION_GROWTH = 2.0
 ASPECT_TOLERANCE = 0.005
 CHANNEL_RANGE = (0.8, 1.6)
 CLOCK_PIN_TOLERANCE = 1.0
@@ -14,6 +16,27 @@ SLOT_TOLERANCE = 2.0
 SOUTH_PORTS = re.compile(r"^(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 METALS = [f"M{n}" for n in range(1, 10)]
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+REGISTER = re.compile(r"^(SDF|DFF)")
+
+# spare cells
+SPARE_CLUSTERS = 36
+SPARE_MIX = {
+    "SDFHx1_ASAP7_75t_L": 2,
+    "XOR2x1_ASAP7_75t_L": 1,
+    "XNOR2x1_ASAP7_75t_L": 1,
+    "AOI22x1_ASAP7_75t_L": 1,
+    "AO22x1_ASAP7_75t_L": 2,
+    "NAND2x1_ASAP7_75t_L": 3,
+    "NOR2x1_ASAP7_75t_L": 3,
+    "BUFx2_ASAP7_75t_L": 2,
+    "INVx1_ASAP7_75t_L": 3,
+    "TIEHIx1_ASAP7_75t_L": 1,
+    "TIELOx1_ASAP7_75t_L": 1,
+}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
+SPARE_DISTANCE = 20.0
+SPARE_SAMPLE_STEP = 0.5
+SPARE_MIN_ROW_WIDTH = 1.0
 
 results = []
 
@@ -80,8 +103,8 @@ def check_utilization(start_block, placed_block, settings):
     report("starting utilization", abs(start - target) <= UTILIZATION_TOLERANCE,
            f"{start:.2f}% of the core after the scan swap (target {target}% +-{UTILIZATION_TOLERANCE})")
     placed = utilization(placed_block)
-    report("placed utilization", start <= placed <= start + PLACED_GROWTH_LIMIT,
-           f"{placed:.2f}% in the layout checked (at most {PLACED_GROWTH_LIMIT} points over the start)")
+    report("placed utilization", start <= placed <= start + UTILIZATION_GROWTH,
+           f"{placed:.2f}% in the layout checked (at most {UTILIZATION_GROWTH} points over the start)")
 
 
 def macros_of(block, settings):
@@ -326,6 +349,7 @@ def check_chains(block, settings):
     report("scan coverage", not plain_flops,
            "every register outside the synchronizer is a scan register" if not plain_flops
            else f"{len(plain_flops)} plain registers, such as {', '.join(plain_flops[:3])}")
+    return on_chain
 
 
 def check_slots(block, slot_path):
@@ -356,12 +380,158 @@ def check_slots(block, slot_path):
            + (f"; {len(missing)} missing, such as {', '.join(missing[:3])}" if missing else ""))
 
 
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2000, (box.yMin() + box.yMax()) / 2000
+
+
+def check_fetch(block, settings):
+    fetch = [inst for inst in block.getInsts() if plain(inst.getName()).startswith("u_factor_fetch.")]
+    srams = [m for m in macros_of(block, settings) if plain(m.getName()).startswith("u_factor_store.")]
+    lanes = [inst for inst in block.getInsts()
+             if re.match(r"^gen_lane\[\d+\]\.", plain(inst.getName())) and REGISTER.match(inst.getMaster().getName())
+             and inst.isPlaced()]
+    if not fetch or len(srams) != 4 or not lanes:
+        report("fetch placement", False,
+               f"{len(fetch)} cells of u_factor_fetch, {len(srams)} factor SRAMs, {len(lanes)} placed lane registers")
+        return
+
+    points = [centre(inst) for inst in fetch]
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    left = min(m.getBBox().xMin() for m in srams) / 1000
+    right = max(m.getBBox().xMax() for m in srams) / 1000
+    top = min(m.getBBox().yMin() for m in srams) / 1000
+    bottom = max(inst.getBBox().yMax() for inst in lanes) / 1000
+    report("fetch placement", left <= x <= right and bottom < y < top,
+           f"centroid of {len(fetch)} u_factor_fetch cells at ({x:.2f}, {y:.2f}) um, box x {left:.2f} to {right:.2f} "
+           f"(factor SRAMs) and y {bottom:.2f} (top of the {len(lanes)} lane registers) to {top:.2f} um (SRAM bottom)")
+
+
+# Rows under a micron, such as the strip east of the last SRAM, hold only end caps and are left
+# out, as where the spares are placed.
+def row_samples(block):
+    samples = set()
+    dbu = block.getDbUnitsPerMicron()
+    step = int(SPARE_SAMPLE_STEP * dbu)
+    for row in block.getRows():
+        x, y = row.getOrigin()
+        right = x + row.getSiteCount() * row.getSpacing()
+        if right - x < SPARE_MIN_ROW_WIDTH * dbu:
+            continue
+        xs = list(range(x, right, step)) + [right]
+        for edge in (y, y + row.getSite().getHeight()):
+            samples.update((value / dbu, edge / dbu) for value in xs)
+    return sorted(samples)
+
+
+def check_spares(block, settings, on_chain):
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    clusters = {}
+    strays = []
+    for inst in spares:
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            clusters.setdefault((int(match.group(1)), int(match.group(2))), []).append(inst)
+        else:
+            strays.append(inst)
+    columns = 1 + max((column for column, _ in clusters), default=-1)
+    rows = 1 + max((row for _, row in clusters), default=-1)
+    total = sum(SPARE_MIX.values())
+    full_grid = len(clusters) == columns * rows
+    report("spare count", len(spares) == SPARE_CLUSTERS * total and len(clusters) == SPARE_CLUSTERS and full_grid
+           and not strays,
+           f"{len(spares)} cells named spare_* (exactly {SPARE_CLUSTERS * total}), {len(clusters)} clusters "
+           f"(exactly {SPARE_CLUSTERS}) on a grid of {columns} x {rows}" + ("" if full_grid else " with gaps")
+           + (f"; {len(strays)} outside the cluster names, such as "
+              + ", ".join(f"{plain(inst.getName())} {inst.getMaster().getName()}" for inst in strays[:3])
+              if strays else ""))
+
+    wrong = []
+    for (column, row), cells in sorted(clusters.items()):
+        mix = Counter(inst.getMaster().getName() for inst in cells)
+        if mix != Counter(SPARE_MIX):
+            difference = (mix - Counter(SPARE_MIX)) + (Counter(SPARE_MIX) - mix)
+            wrong.append(f"spare_{column}_{row} differs in {', '.join(sorted(difference))}")
+    report("spare mix", clusters and not wrong,
+           f"every cluster holds the {total} cells of the mix" if not wrong
+           else f"{len(wrong)} clusters off the mix: " + "; ".join(wrong[:4]))
+
+    # Inputs stay on the cluster's own tie cells and the flops on the tree, so that neither is
+    # taken out of the netlist. Outputs are left open.
+    clock_port = block.findBTerm("clk")
+    clock_pins, _ = loads_through_buffers(clock_port.getNet() if clock_port else None)
+    clocked = {(pin.getInst().getName(), pin.getMTerm().getName()) for pin, inverted in clock_pins if not inverted}
+    untied = []
+    unclocked = []
+    idle_ties = []
+    for (column, row), cells in sorted(clusters.items()):
+        ties = {f"spare_{column}_{row}_tielo0", f"spare_{column}_{row}_tiehi0"}
+        for inst in cells:
+            for iterm in inst.getITerms():
+                mterm = iterm.getMTerm()
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = f"{plain(inst.getName())}/{mterm.getName()}"
+                if inst.getName() in ties:
+                    if net is None or not any(it.isInputSignal() for it in net.getITerms()):
+                        idle_ties.append(pin)
+                    continue
+                if not iterm.isInputSignal():
+                    continue
+                if mterm.getSigType() == "CLOCK":
+                    drivers = [it for it in net.getITerms() if it.isOutputSignal()] if net else []
+                    driver = drivers[0].getInst().getMaster().getName() if drivers else ""
+                    if (inst.getName(), mterm.getName()) not in clocked or not driver.startswith("BUF"):
+                        unclocked.append(f"{pin} on {plain(net.getName()) if net else 'no net'} from "
+                                         + (driver or "no cell"))
+                    continue
+                drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()] if net else []
+                if len(drivers) != 1 or drivers[0].getName() not in ties:
+                    source = plain(drivers[0].getName()) if drivers else "nothing"
+                    untied.append(f"{pin} on {plain(net.getName()) if net else 'no net'} from {source}")
+    report("spare ties", clusters and not untied and not idle_ties,
+           "every input on its cluster's TIELO or TIEHI net, each of which drives a spare input"
+           if not untied and not idle_ties else
+           f"{len(untied)} inputs on other nets, such as {'; '.join(untied[:3])}" if untied
+           else f"{len(idle_ties)} tie cells drive nothing, such as {', '.join(idle_ties[:3])}")
+    flops = [inst for cells in clusters.values() for inst in cells if inst.getMaster().getName().startswith("SDFH")]
+    report("spare clocks", flops and not unclocked,
+           f"{len(flops)} spare flops clocked by buffers of the clock tree" if not unclocked
+           else f"{len(unclocked)} spare clock pins off the tree, such as {'; '.join(unclocked[:3])}")
+
+    if on_chain is None:
+        report("spare scan", False, "the scan chains could not be traced")
+    else:
+        chained = [plain(inst.getName()) for inst in flops if inst.getName() in on_chain or not is_spare(inst)]
+        report("spare scan", flops and not chained,
+               f"{len(flops)} spare flops on no chain, D, SI and SE tied low" if not chained
+               else f"{len(chained)} spare flops on a chain or not held, such as {', '.join(chained[:3])}")
+
+    centres = []
+    for cells in clusters.values():
+        points = [centre(inst) for inst in cells]
+        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    samples = row_samples(block)
+    worst, where = 0.0, None
+    for x, y in samples:
+        nearest = min((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in centres) if centres else math.inf
+        if nearest > worst:
+            worst, where = nearest, (x, y)
+    worst = math.sqrt(worst)
+    report("spare spread", centres and samples and worst <= SPARE_DISTANCE,
+           f"farthest of {len(samples)} row points {worst:.2f} um from a cluster centre (at most {SPARE_DISTANCE} um)"
+           + (f" at ({where[0]:.2f}, {where[1]:.2f})" if where and centres else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start", required=True, help="DEF after the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--slots", required=True, help="slot of each sliced register")
+    parser.add_argument("--final", action="store_true", help="judge the spare cells, which follow detailed placement")
     args = parser.parse_args()
 
     try:
@@ -372,14 +542,19 @@ def main():
         print(f"FAIL inputs: {error}")
         sys.exit(1)
 
-    for check in (lambda: check_outline(placed, settings),
-                  lambda: check_utilization(start, placed, settings),
-                  lambda: check_macros(placed, settings),
-                  lambda: check_keepouts(placed, settings),
-                  lambda: check_pins(placed, settings),
-                  lambda: check_layers(placed, settings),
-                  lambda: check_chains(placed, settings),
-                  lambda: check_slots(placed, args.slots)):
+    traced = []
+    checks = [lambda: check_outline(placed, settings),
+              lambda: check_utilization(start, placed, settings),
+              lambda: check_macros(placed, settings),
+              lambda: check_keepouts(placed, settings),
+              lambda: check_pins(placed, settings),
+              lambda: check_layers(placed, settings),
+              lambda: traced.append(check_chains(placed, settings)),
+              lambda: check_slots(placed, args.slots),
+              lambda: check_fetch(placed, settings)]
+    if args.final:
+        checks.append(lambda: check_spares(placed, settings, traced[0] if traced else None))
+    for check in checks:
         try:
             check()
         except Exception as error:
