@@ -48,6 +48,8 @@ detailed_placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 load_built_clock_timing
 estimate_parasitics -placement
 
