@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_def_corners 7_spares
+read_stage_corners 7_detail_place
 load_func_timing
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -71,6 +71,21 @@ foreach inst [$block getInsts] {
       [late_arrival [$inst getName]/clk] $mean_arrival]
   }
 }
+
+# Input ports meet hold at the mean clock arrival with nothing but their port buffer in the way, so
+# nearly every one would take a hold buffer. Where a port's paths have setup to spare, its port
+# buffer becomes a delay cell instead, kept from repair like the SRAM-input delay cells.
+set delayed {}
+foreach inst [$block getInsts] {
+  if {![string match input* [$inst getName]]} { continue }
+  set pin [get_pins [$inst getName]/Y]
+  if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $port_delay_setup} { continue }
+  replace_cell [get_cells [$inst getName]] $port_delay_cell
+  lappend delayed [$inst getName]
+}
+if {[llength $delayed]} { set_dont_touch [get_cells $delayed] }
+puts "clock tree: [llength $delayed] input port buffers now $port_delay_cell"
+
 report_corner_slack "clock tree before repair"
 
 repair_design

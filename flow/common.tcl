@@ -30,14 +30,12 @@ proc read_stage_corners {name} {
   foreach lib $::env(LIBS_FF) { read_liberty -corner ff $lib }
 }
 
-# the same from a stage that an outside script wrote as DEF
-proc read_def_corners {name} {
+# a stage that an outside script wrote as DEF
+proc read_def_stage {name} {
   global layout_dir
-  define_corners ss ff
-  foreach lib $::env(LIBS_SS) { read_liberty -corner ss $lib }
-  foreach lib $::env(LIBS_FF) { read_liberty -corner ff $lib }
   read_lefs
   read_def $layout_dir/$name.def
+  read_libs
 }
 
 proc write_stage {name} {

@@ -1,7 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 3_bit_slices
+read_def_stage 3_spares
 load_func_timing
+
+# The spares stay as placed, with one tie of each kind for a cluster. Repair would otherwise give
+# each tied pin a tie of its own, and take out buffers that drive nothing. The flops are left free,
+# so that the tree can reach them.
+foreach inst [get_cells spare_*] {
+  if {![string match SDFH* [get_property $inst ref_name]]} { set_dont_touch $inst }
+}
+set_dont_touch [get_nets spare_*]
 
 # The fetch unit passes the factor word from the factor SRAMs to the lanes' banks, so its cells are
 # held to a box under those SRAMs, halfway down to the lanes. Left free, its valid flags followed

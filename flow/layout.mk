@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
 
-LAYOUT_SCRIPTS := $(addprefix flow/,settings.tcl common.tcl floorplan.tcl power_grid.tcl scan_swap.tcl \
+LAYOUT_SCRIPTS := $(addprefix flow/,settings.tcl common.tcl floorplan.tcl power_grid.tcl scan_swap.tcl spares.py \
   bit_slices.tcl global_place.tcl scan_stitch.tcl port_buffers.tcl detail_place.tcl placed_timing.tcl)
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FUNC_SDC=$(FUNC_SDC) KIT_LEFS="$(KIT_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)"
@@ -41,7 +41,19 @@ $(LAYOUT_DIR)/2_scan_swap.odb: $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/3_bit_slices.odb: $(LAYOUT_DIR)/2_scan_swap.odb
 	$(call run_layout_stage,3_bit_slices,bit_slices,$(LAYOUT_THREADS))
 
-$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_bit_slices.odb
+# The spare cells are placed before global placement, on a grid of free rows beside the slices,
+# so that placement works around them and the tree reaches the spare flops. The database passes
+# to the spare script and back as DEF.
+$(LAYOUT_DIR)/3_spares.def: $(LAYOUT_DIR)/3_bit_slices.odb
+	@echo "layout stage 3_spares, log in $(LAYOUT_DIR)/3_spares.log"
+	@start=$$(date +%s); KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/spares.py \
+	  --def-in $(LAYOUT_DIR)/3_bit_slices.def --def-out $@.new > $(LAYOUT_DIR)/3_spares.log 2>&1 && test -s $@.new \
+	  || { tail -20 $(LAYOUT_DIR)/3_spares.log; exit 1; }; \
+	echo "3_spares $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtimes.txt
+	@mv $@.new $@
+	@grep -h "^spares: " $(LAYOUT_DIR)/3_spares.log || true
+
+$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_spares.def
 	$(call run_layout_stage,4_global_place,global_place,$(PLACE_THREADS))
 
 $(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_global_place.odb
@@ -72,7 +84,7 @@ place: $(LAYOUT_DIR)/placed_timing.rpt $(LAYOUT_DIR)/7_detail_place.png
 
 check-targets: $(PLACED_DEF) flow/check_targets.py
 	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings flow/settings.tcl \
-	  --start $(LAYOUT_DIR)/2_scan_swap.def --placed $(PLACED_DEF) --slots $(LAYOUT_DIR)/slices.txt \
+	  --start $(LAYOUT_DIR)/3_spares.def --placed $(PLACED_DEF) --slots $(LAYOUT_DIR)/slices.txt \
 	  > $(LAYOUT_DIR)/check_targets.log 2>&1; \
 	status=$$?; grep "^PASS\|^FAIL\|^check_targets" $(LAYOUT_DIR)/check_targets.log; \
 	test $$status -eq 0 || { echo "check_targets ended with status $$status"; exit 1; }
@@ -86,24 +98,10 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_PNG := $(LAYOUT_DIR)/final.png
 STAGE_COMMON := flow/common.tcl flow/settings.tcl
 
-# Spare cells go on free sites after detailed placement, so that the tree reaches the spare flops.
-# The placement database passes to the spare script and back as DEF.
-$(LAYOUT_DIR)/7_spares.sha: FORCE
-	$(call stamp,flow/spares.py,$(KIT_LEFS))
-
-$(LAYOUT_DIR)/7_spares.def: $(LAYOUT_DIR)/7_spares.sha $(LAYOUT_DIR)/7_detail_place.odb
-	@echo "layout stage 7_spares, log in $(LAYOUT_DIR)/7_spares.log"
-	@start=$$(date +%s); KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/spares.py \
-	  --def-in $(LAYOUT_DIR)/7_detail_place.def --def-out $@.new > $(LAYOUT_DIR)/7_spares.log 2>&1 && test -s $@.new \
-	  || { tail -20 $(LAYOUT_DIR)/7_spares.log; exit 1; }; \
-	echo "7_spares $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtimes.txt
-	@mv $@.new $@
-	@grep -h "^spares: " $(LAYOUT_DIR)/7_spares.log || true
-
 $(LAYOUT_DIR)/8_clock_tree.sha: FORCE
 	$(call stamp,flow/clock_tree.tcl flow/scan_order.tcl $(STAGE_COMMON) $(FUNC_SDC),$(LIBS_FF))
 
-$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/8_clock_tree.sha $(LAYOUT_DIR)/7_spares.def
+$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/8_clock_tree.sha $(LAYOUT_DIR)/7_detail_place.odb
 	$(call run_layout_stage,8_clock_tree,clock_tree,$(LAYOUT_THREADS))
 
 $(LAYOUT_DIR)/9_global_route.sha: FORCE

@@ -44,7 +44,7 @@ proc remove_dead_driver {net} {
 # scan flops, cut into equal groups from west to east
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops [list [center_x $inst] [center_y $inst] $inst]
   }
 }

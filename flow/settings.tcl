@@ -49,6 +49,8 @@ set clock_max_skew 30
 set clock_sink_slew 60
 set sram_gate_cell ICGx5_ASAP7_75t_L
 set sram_input_delay_cell HB4xp67_ASAP7_75t_L
+set port_delay_cell HB4xp67_ASAP7_75t_L
+set port_delay_setup 150
 
 # repair after the tree and after global routing, in ps
 set setup_margin 10

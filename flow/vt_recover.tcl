@@ -31,11 +31,14 @@ proc pin_slacks {inst} {
   return [list $setup $hold]
 }
 
-# candidates: data cells of SLVT with an LVT twin of the same footprint, most setup slack first
+# Candidates are data cells of SLVT with an LVT twin of the same footprint, most setup slack first.
+# Clock cells and port buffers keep their Vt, so that skew, insertion and port timing stay as built.
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match *_ASAP7_75t_SL [$master getName]] || [$inst isDoNotTouch]} { continue }
+  if {[string match input* [$inst getName]] || [string match output* [$inst getName]] \
+    || [string match port_buffer* [$inst getName]]} { continue }
   set twin [$db findMaster [regsub {_SL$} [$master getName] _L]]
   if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} { continue }
   set on_clock 0
@@ -51,6 +54,7 @@ puts "vt swap: [llength $candidates] SLVT cells may become LVT, counts before [t
 
 # One cell at a time, kept only where its own paths still meet both margins. Each batch is then
 # checked on the whole design and taken back if a path through a neighbour fell below them.
+set hold_floor [expr {min($vt_hold_margin, [worst_slack -min])}]
 set swapped 0
 set undone 0
 set batch {}
@@ -71,7 +75,7 @@ foreach candidate $candidates {
   }
   lappend batch [list $inst $old]
   if {[llength $batch] >= $vt_batch} {
-    if {[worst_slack -max -corner ss] < $vt_setup_margin || [worst_slack -min -corner ff] < $vt_hold_margin} {
+    if {[worst_slack -max -corner ss] < $vt_setup_margin || [worst_slack -min] < $hold_floor} {
       foreach entry $batch { undo $entry }
       incr undone [llength $batch]
     } else {
@@ -81,7 +85,7 @@ foreach candidate $candidates {
   }
 }
 if {[llength $batch]} {
-  if {[worst_slack -max -corner ss] < $vt_setup_margin || [worst_slack -min -corner ff] < $vt_hold_margin} {
+  if {[worst_slack -max -corner ss] < $vt_setup_margin || [worst_slack -min] < $hold_floor} {
     foreach entry $batch { undo $entry }
     incr undone [llength $batch]
   } else {
