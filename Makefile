@@ -123,7 +123,7 @@ test-place:
 	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
 
 test-check-design: check-design
-test-equiv: equiv
+test-equiv: equiv equiv-release
 test-early: early
 
 test-targets:
@@ -133,10 +133,11 @@ test-targets:
 test:
 	@MAKE="$(MAKE)" scripts/run_tests.sh $(TEST_DIR) $(STEP_TIMEOUT) $(EQUIV_STEP_TIMEOUT)
 
-# Both equivalence proofs together take under two minutes at four threads, each of their jobs under
-# half a minute, so the step and each job get about five times that.
+# The three equivalence proofs (placed netlist, RTL and release 1.2's RTL) take about four minutes
+# together at four threads, each of their jobs under half a minute, so the step gets about four
+# times that and each job five.
 STEP_TIMEOUT := 1100
-EQUIV_STEP_TIMEOUT := 600
+EQUIV_STEP_TIMEOUT := 900
 
 .PHONY: handoff handoff-check commit-views
 handoff: handoff-files
