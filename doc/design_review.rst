@@ -7,7 +7,7 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR33 concern later changes to the architecture and are kept in the
+DR13 to DR39 concern later changes to the architecture and are kept in the
 same form.
 
 The change to one lane was reviewed in the same way, by one reviewer who
@@ -57,6 +57,27 @@ the reviewed copy lacked, is now given in section Release 1.2 of the
 specification. The cases that held were the write rules of both registers
 after reset, the reset of a run in progress, and most figures of the
 four-symbol case.
+
+The plan of release 2.0, which builds the block again with the function of
+release 1.2 and less power, was reviewed by a reviewer who had no part in
+it and was given the requirements, the plan, the specification and
+interface, and the changed RTL and flow scripts. No simulation, flow stage
+or sign-off was run for the review. Its figures come from a build of the
+plan's state through global routing (without the Vt swap), from the final
+layout of release 1.2 and from the kit's Liberty. The cases worked were the hold
+buffers by endpoint and the utilization, the paths into the inferred clock
+gates, the power budget item by item, the project's checks against the
+clocked spare flops, the hold margin after routing and the Vt swap, and the
+read elision through reset, scan, writes of the same and of another group
+and a vector in the cycle of a write. Rows DR34 to DR38 are the serious
+faults, and row DR39 a minor one. The elision held in every case worked.
+The specification was corrected where it still gave 47 clock gates, spare
+cells that neither load the clock tree nor toggle, and chains stitched only
+after global placement. The remaining minor findings ask for checks in the
+first routed timing (the enable path of the factor SRAM gates, the path
+from the fetch region to the decoder, the scan chain ends and the setup
+headroom before the Vt swap) and for a unit testbench of a read elided
+after a write to another group, and are not yet covered.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
 output beat with the reference model. "Model test" names a test in
@@ -635,3 +656,156 @@ case, run or check that is not yet written or not yet run.
        1.0033 at ``LOADING`` 180 and above. The same at settings 8 to 10
        with any diagonals and ``LOADING`` 180 and above (164 s) finds at
        most 1.0006.
+   * - DR34
+     - A build of the plan's state through global routing, func mode at
+       FF. The chains stitched again by clock leaf take the leaf changes
+       from 4,725 to 406, yet repair inserts 567 hold buffers after the
+       tree and 614 after global routing, 1,181 against the target of
+       500. Utilization is 54.4% after the tree and 54.6% after global
+       routing, over the 54.08% that the floorplan's 52.08% and 2 points
+       allow. The 2,391 hold buffers of 1.2 end at scan inputs (1,721), at
+       the SRAM-input delay cells (362), at input port buffers (266), at
+       flop D pins (25) and elsewhere (about 20), and in the build at 204,
+       302, 239, 259 and about 70. The new scan order acts on the first
+       class alone, so about 630 buffers stay at the SRAM inputs and ports
+       even with no scan buffer. The D pins gain where inferred gates
+       split the tree (a gate clocked 170.2 ps before its last register),
+       and the SRAM clocks arrive 221.6 to 228.3 ps against a register
+       mean of 220.5 ps, later than the registers where 1.2 had them
+       earlier.
+     - serious
+     - Partial. The chains are stitched again by clock leaf right after
+       the tree (``flow/scan_order.tcl``). An input port buffer whose
+       paths miss the hold margin with 150 ps of setup to spare becomes
+       an ``HB4xp67`` delay cell in place of a hold buffer behind it (282
+       of 862 hold buffers on the last build before commit bb715e1). The
+       spare cells are placed before global placement and count in the
+       floorplan's utilization, and their ties, nets and gates are
+       ``dont_touch``, which removes the 1,008 tie cells that the tree
+       stage had given spare inputs. Both checks allow 2.0 points of
+       growth. The buffers in front of the SRAM-input delay cells and on
+       D pins are not addressed, and the SRAM gate branches are not held
+       ahead of the register mean. Hold buffers above 500 in the release
+       run are listed as open with their count, and so is a growth of
+       utilization above 2.0 points if the run gives one.
+     - The layout report on the final DEF (``make check-layout`` in
+       ``make checks-final``): hold buffers at most 500, exactly 659
+       SRAM-input delay cells and growth at most 2.0 points. The target
+       check (``check-final-targets``) judges the growth again. The clock
+       tree log gives the leaf changes (``scan order:``) and the port
+       delay cells. The figures of the release run are in the run record
+       "Release 2.0".
+   * - DR35
+     - In the synthesized netlist of the plan, 12 inferred gates cover all
+       169 bits of the head register of ``u_stream_out``, and the enable
+       of every one reads ``m_axis_tready``, because the head loads when it
+       is empty or the ready is high. That input had the least setup slack
+       of 1.2 (+45.1 ps at sign-off). At SS a gate's enable needs 44.5 to
+       58.6 ps of setup against 18 to 26 ps at a flop's D, and the gate is
+       clocked 28 to 47 ps ahead of the flops, which synthesis does not
+       see with its ideal clock. The workload run holds the ready high
+       through the power window, so the 12 gates never close and only add
+       clock pins.
+     - serious
+     - Synthesis gates no register of ``u_stream_out`` (commit 1f39861),
+       so the ready drives only the head register, the valid flags and the
+       pointers, as the port budget of the specification states. 89
+       inferred gates remain. They are not behind the ``clock_gate``
+       wrapper, and the specification lists them apart from the gates of
+       the RTL.
+     - Sign-off setup at SS in func mode with the 650 ps input budget of
+       ``m_axis_tready``, and the port table that ``make handoff-check``
+       reads back. Not yet covered: a netlist check that no gate enable
+       reaches a port.
+   * - DR36
+     - The power goal needs 31.48 - 28.30 = 3.18 mW at TT in the workload
+       window. The plan booked 2.5 mW for the read elision and 1.0 mW for
+       inferred gating without an activity behind either. Of the 1,145
+       bits that synthesis gated, the 169 of ``stream_out`` never close
+       (DR35) and the 226 of ``factorize`` sit under the engine gate of the
+       RTL, which already stops them while idle. At about 1.1 uW a bit the
+       other 750 save at most about 0.8 mW, and only if closed in every
+       cycle, while the new gates and the clocked spare flops cost about
+       0.17 mW. The best case lands at about 28.3 mW and a realistic one
+       at 28.5 to 28.7 mW, over the goal. The leakage saved by the Vt swap
+       was not booked.
+     - serious
+     - The power is measured, not booked. The release is judged by the
+       sign-off power goal on the workload run, and ``make power-table``
+       divides the sign-off's power by unit and by class, and leakage by
+       threshold voltage, so that the items can be compared with release
+       1.2. The read elision is the main saving, since the factor SRAMs are
+       clocked only for a vector whose group differs from that of the last
+       read or that follows a factor write.
+       ``stream_out`` is not gated (DR35), the gates of ``factorize``
+       remain, and the Vt recovery lowers the leakage. The figure of the
+       release run is in the run record "Release 2.0".
+     - Sign-off goal ``power_mw`` at most 28.3 (workload run
+       ``test=workload,seed=1``). ``make power-table`` on the sign-off run,
+       which fails unless its sums match the report's total, clock and
+       sequential power and cell count.
+   * - DR37
+     - Any full build after commit fae4eb9. The 72 spare flops take their
+       clock from the clock net, with D, SI and SE on the cluster's TIELO,
+       but three checks still took a spare to be a register whose clock a
+       TIELO drives. The hand-off chain script counts the 72 among the
+       scan flops and stops with ``<n+72> scan flops in the design, <n> in
+       the chains``, so ``make handoff`` and ``make signoff`` fail. The
+       target check reports 72 scan registers on no chain and fails its
+       scan enable line, and the clock check reports no spare clock. The
+       specification still said that the spares neither load the clock
+       tree nor toggle.
+     - serious
+     - The spare convention is changed in every script at once. A spare
+       register is one named ``spare_*`` whose D, SI and SE a TIELO
+       drives: in ``flow/handoff_scan_chains.tcl`` (commit 6f6cb22), in
+       ``flow/check_targets.py`` (commits fae4eb9 and e9dbaff), and in
+       ``flow/scan_order.tcl``, which stops on a spare found on a chain.
+       The stitch leaves spare flops out (commit bb715e1). The clock check
+       counts them among the sinks of the tree. The specification states
+       that the spare flops are clocked from the tree, with their outputs
+       held constant, and stay out of the chains.
+     - ``make checks-final``, whose target check judges the spare count,
+       mix, ties, clocks and chains. ``make handoff`` with the chain
+       script, the chain view that sign-off compares with the committed
+       one, and ``make check-scan-shift`` on the final netlist.
+   * - DR38
+     - After detailed routing a path has +2 ps of hold at FF. The routed
+       check compares hold with ``eco_hold_margin`` of 0, finds nothing to
+       repair, and the design goes to sign-off below the 5 ps of the
+       release (1.2 passed with +5.5 ps). The planned Vt swap after routing
+       had no exclusions. The clock buffers, the clock root and the port buffers
+       are SLVT, and swapping a leaf driver delays the capture clock of
+       its 20 to 30 sinks and moves port skew, insertion and the SRAM
+       balance. Hold was to be checked at FF only, while the routed check
+       takes the lower of SS and FF.
+     - serious
+     - ``eco_hold_margin`` is 5 ps, so the routed repair acts wherever hold
+       at SS or FF is below the margin (commit 6f6cb22). The Vt swap
+       leaves out every cell on a clock net, the port buffers and the
+       ``dont_touch`` cells, keeps 20 ps of setup at SS and 5 ps of hold
+       on each cell's own paths, and times the whole design after every
+       200 swaps, taking the batch back if setup at SS or hold at any
+       corner fell below the margins (commits 6f6cb22 and bb715e1). The
+       swap still follows the routed repair, so its own checks keep the
+       margins. It times the functional mode only, and the shift mode is
+       timed by sign-off.
+     - The log of the Vt stage (``11_vt``: counts and slack at each corner
+       before and after the swaps) and of the routed check. Sign-off hold
+       at SS and FF in func and shift modes, and its port skew.
+       ``make check-layout``: clock skew, insertion and at most 10% SLVT
+       cells.
+   * - DR39
+     - Commit f4632ff folded the patches of 1.2 into ``rtl/`` but kept
+       ``rtl/taveta_irc.sv`` at the text of 1.0. The ``cfg_floor`` input of
+       ``factorize`` was left unconnected, so a write of ``FLOOR`` had no
+       effect and the pivot floor did not follow the register. The
+       commit's message reports only the lock check.
+     - minor
+     - Commit 6fd87c7 connects ``cfg_floor`` from ``packet_decode`` to
+       ``factorize`` again, as in the patched text of 1.2.
+     - Testbench run ``config`` (segments ``config_2`` and ``config_3``
+       write and rely on ``FLOOR``), which passes with the other eleven at
+       commit 6fd87c7. ``make equiv-release`` proves the flat netlist
+       against the RTL of 1.2, where an unconnected ``cfg_floor`` would
+       show as a difference.

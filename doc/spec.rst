@@ -72,9 +72,10 @@ unit               function
 ``cov_store``      five SRAMs holding the estimates, one 320-bit word per group
 ``factorize``      diagonal loading, LDL factorization with four chained reciprocal
                    square roots, packing of the factor word, one group at a time
-``factor_store``   four SRAMs holding the factor words, one 256-bit word per group
-``factor_fetch``   reads the factor word of each vector after its pending check, and
-                   keeps the factor valid bits
+``factor_store``   four SRAMs holding the factor words, one 256-bit word per group,
+                   with the write held off in every cycle that hands a vector over
+``factor_fetch``   reads the factor word of each vector after its pending check, unless
+                   the SRAMs still hold that group's word, and keeps the factor valid bits
 ``dispatch``       sends each vector to the first lane open to it, counted from the
                    one in turn, spaced as the lanes' shared multipliers require
 ``lane``           forward substitution and scaling of one vector every 4 cycles on 16
@@ -92,6 +93,28 @@ Lane count). Lanes never stall. ``stream_out`` grants credits to
 ``dispatch``, so a vector is dispatched only when the output buffer has room
 for its result (section Output buffer).
 
+Factor fetch
+------------
+
+A vector is handed over to ``dispatch`` together with its group's factor
+word, which ``factor_fetch`` reads from the four factor SRAMs in that cycle.
+The SRAM clocks are gated by the chip enable, so the read ports keep the
+last word read until the SRAMs are clocked again. The fetch records the
+group of its last read (``held_q`` and ``held_group_q``). A vector of that
+same group takes the word from the read ports and the SRAMs are not
+clocked, so a run of vectors of one group costs a single read. The record
+is cleared by reset and by every factor write, because a write clocks the
+SRAMs and replaces the word on their read ports.
+
+A write therefore must not fall in a cycle in which a vector takes the held
+word. ``factor_store`` accepts a write only in a cycle that hands over no
+vector (``r_busy`` low), whether that vector reads or takes the held word,
+and the write of ``factorize`` waits for the next such cycle. The word on
+the read ports always equals the SRAMs' contents for the recorded group,
+because any write, to that group or another, ends the record. A vector thus
+receives the same word as a read would give, and the ordering rules of
+"Taveta-IRC interface" hold unchanged.
+
 
 Clocking and reset
 ==================
@@ -106,13 +129,15 @@ tester changes it on the same timing as ``scan_in``: no earlier than the
 clock edge and by the middle of the cycle. Clock uncertainty is 30 ps for
 setup and 8 ps for hold.
 
-Integrated clock gates, each with its test enable tied to ``scan_en``, stop
-registers that have no work. The one-lane netlist has 47 (synthesis at
-commit 2c10d06), and each further lane adds 18, its own 14 and four buffer
-rows of ``stream_out``:
+Integrated clock gates stop registers that have no work. Two kinds stand
+in the netlist, and every gate of either kind has its test enable on
+``scan_en``, so that shift clocks every flop. The gates of the RTL are
+instances of the ``clock_gate`` wrapper. At one lane there are 47 of them,
+and each further lane adds 18, its own 14 and four buffer rows of
+``stream_out``:
 
 ==================  =====================================================  =====
-unit                gated registers                                        gates
+unit                gates of the RTL, gated registers                      gates
 ==================  =====================================================  =====
 each lane           the whole lane while it holds no vector, and below     14
                     that each of its four factor banks and, in each of
@@ -127,6 +152,21 @@ each lane           the whole lane while it holds no vector, and below     14
 ``sram_256x64``     the macro clock, enabled by the chip enable            9
 ==================  =====================================================  =====
 
+Synthesis adds gates of its own (``ICGx2_ASAP7_75t_L``) for registers
+with a load enable, in place of their multiplexers, and ties their test
+enables low. The scan swap after the floorplan moves each of these test
+enables to ``scan_en``, as for the gates of the RTL, and removes the tie
+cell once nothing else reads it. These gates stand in ``packet_decode``,
+``stream_in``, ``factorize``, ``cov_accum``, the held group of
+``factor_fetch`` and four bits of the lane, 89 of them in the synthesis of
+commit 1f39861. The registers of ``stream_out`` are left on multiplexers,
+because every enable that synthesis would take there depends on
+``m_axis_tready``, the input with the least setup slack (section Port
+timing). At a gate the enable must be set up
+ahead of a clock that comes earlier than the registers' clock, with a
+longer setup time than a flop's, which the ready cannot spare. The ready is
+also high through the workload run, so such gates would stay open.
+
 The SRAM clock pins are driven through their wrapper gates from the
 register clock tree, not from a separate macro tree. The layout flow
 replaces each wrapper gate by a stronger cell of the same function before
@@ -136,7 +176,8 @@ clock pin.
 Every SRAM input other than the clock is driven through one
 ``HB4xp67_ASAP7_75t_L`` delay cell, which the layout flow places at the pin
 before the clock tree is built. The kit's list of cells barred from repair
-still holds this cell, so it appears only here. The cell is chosen from the
+still holds this cell, so it appears only at the SRAM inputs and at the
+input ports below. The cell is chosen from the
 SRAM's hold time. The SRAM takes its inputs 50 ps after its clock edge, and
 the hold uncertainty adds 8 ps. The flops that drive the inputs stand in the
 channel beside the pins, their clock-to-output at FF is 30 to 45 ps, and the
@@ -149,7 +190,18 @@ which the write paths can spare: their smallest setup slack at SS is 316 ps
 without the cells (``addr_in`` from ``packet_decode``) and 246 ps with them.
 The SRAM clock stays balanced with the registers, so the read paths are not
 changed. The SRAM output is valid 218 ps after its clock edge, or 240 ps
-with the macro's derate of 10%.
+with the macro's derate of 10%. The layout report holds the layout to
+exactly one delay cell at each SRAM input that a logic cell drives, 659 on
+the netlist of release 2.0. SRAM inputs held by a tie cell get none.
+
+Input ports have the same hazard. An input is timed from the mean clock
+arrival at the registers, and with nothing but its port buffer on the way
+nearly every input path would take a hold buffer at FF. Once the tree is built,
+every input port buffer whose paths miss the 5 ps hold margin and keep at
+least 150 ps of setup slack becomes an ``HB4xp67_ASAP7_75t_L`` delay cell,
+kept from repair as the SRAM-input cells are. On the last build before
+commit bb715e1, 282 of the 862 hold buffers stood behind input port
+buffers, and these cells take their place.
 
 ``rst_n`` is asserted asynchronously and released synchronously by
 ``reset_sync``, whose two flops are the only flops with an asynchronous
@@ -1010,8 +1062,8 @@ wait for the covariance SRAMs, which ``cov_accum`` has      at most 1
 first, and whose accesses by ``cov_accum`` are never in
 consecutive cycles
 factorization, from leaving the queue to the factor write   44
-wait for the factor SRAMs, which the fetch reads have       at most 1
-first, and which one lane reads at most once in 4 cycles
+wait for the factor SRAMs, which a vector hand-over has     at most 1
+first, and which one lane takes at most once in 4 cycles
 clear of the pending bit                                    1
 total                                                       at most 66
 ==========================================================  =========
@@ -1058,7 +1110,7 @@ unit               cycles  registers
 =================  ======  ==============================================
 ``stream_in``      1       skid buffer entry
 ``packet_decode``  2       decode register, vector register
-``dispatch``       1       lane load register, with the factor read
+``dispatch``       1       lane load register, with the factor word
 lane               13      three substitution steps and the scaling step,
                            issued 3 cycles apart and each a multiply, a
                            sum and a round stage, and the output register
@@ -1388,8 +1440,9 @@ margin of 2.16 um to the west, north and east. The south margin is 8 to 15
 rows, so that it and the core together hold a multiple of 8 rows, and it is
 11 rows (2.97 um) in the outline of the second freeze. The data flow runs
 west to east, with storage in the north, control in the middle and the
-lanes in the south. The layout flow fixes the SRAMs, the pins and the lanes'
-sliced registers, and global placement puts the other cells.
+lanes in the south. The layout flow fixes the SRAMs, the pins, the lanes'
+sliced registers and the spare cells, holds ``factor_fetch`` to a region,
+and global placement puts the other cells.
 
 North band
     The nine SRAMs stand flush with the north core edge, covariance SRAMs to
@@ -1425,8 +1478,16 @@ North band
     that gives the shortfall.
 Middle band
     ``cov_accum``, ``factorize``, ``factor_fetch`` and the rest of the
-    control, between the SRAMs and the lanes. Their positions are left to
-    global placement.
+    control, between the SRAMs and the lanes. ``factor_fetch`` passes the
+    factor word from the factor SRAMs to the lane's banks, so its cells are
+    held to a region under those SRAMs. The region spans the factor SRAMs
+    from west to east, is centred halfway between the top of the lane
+    strips and the bottom of the SRAMs, and is as tall as the unit's cells
+    with scan need at a density of 0.5. Left free, the unit's valid flags
+    followed the decoder to the west end. The target check requires the
+    centroid of the unit's cells to lie within the SRAMs' span, above the
+    lane registers and below the SRAMs. The positions of the other units
+    are left to global placement.
 South band
     The lanes, one horizontal strip each from the south core edge up,
     running west to east from ``dispatch`` to ``merge``. Each strip is as
@@ -1512,14 +1573,21 @@ carry power only.
 Spare cells
 -----------
 
-Release 1.1 adds spare cells to the base layers, so that a later change can
-be made in the metal layers alone. They stand in 36 clusters on a grid of 9
-columns by 4 rows over the core, at a pitch of 22.56 um x 31.12 um. A grid
+Spare cells in the base layers allow a later change to be made in the
+metal layers alone. The layout flow places them after the bit slices and
+before global placement (``flow/spares.py``), so that placement works
+around them and they count in the utilization of the floorplan. They stand
+in clusters on a grid over the core, the grid with the fewest points that
+keeps every point of the standard-cell rows within 20 um of a grid point.
+The rows are sampled every 0.5 um, and rows under 1.0 um of free length
+(the strip between the east SRAM and the core edge holds only end caps)
+are left out. On the outline of the second freeze this is a grid of 9
+columns by 4 rows, 36 clusters at a pitch of 22.56 um x 31.12 um. A grid
 point that falls inside an SRAM or its halo moves to the nearest row, so
 the clusters of the north grid row stand in the channels between the SRAMs.
-Each cell takes the free sites nearest to its grid point, no cell of the
-1.0 layout moves, and the spares are fixed (``flow/eco_spares.py`` of
-commit a3c6a53).
+Each cell takes the free sites nearest to its grid point, within 8 um, and
+is fixed there. The target check holds every sampled point of the rows
+within 20 um of a cluster's centre in the final layout.
 
 ==========  ========================  ==========  =====
 kind        cell                      a cluster   total
@@ -1539,55 +1607,42 @@ total                                 20          720
 ==========  ========================  ==========  =====
 
 The kit has no 2:1 multiplexer, so an AO22 with an inverter on its select
-stands in for one. The 720 spares are 1.44% of the 50,015 placed cells of
-the patched layout without fill, taps and macros, about 86 um2. No point of
-the standard-cell rows may lie more than 20 um from the centre of a
-cluster. The rows are sampled every 0.5 um, and rows under 1.0 um of free
-length (the strip between the east SRAM and the core edge holds only end
-caps) are left out. The farthest point lies 19.43 um from a cluster, at the
-east core edge, and the cells of a cluster lie within 7.04 um of its grid
-point (build of the ECO at commit 7d08dc0).
+stands in for one. Cells are named ``spare_<column>_<row>_<kind><n>``,
+column 0 at the west and row 0 at the south.
 
-Every input of a spare, the clock, D, SI and SE of the flops included, is
-tied to the cluster's own TIELO (net ``spare_<column>_<row>_tielo``), so
-the spares neither load the clock tree nor toggle. Their outputs are open,
-and the TIEHI is itself a spare. Cells are named
-``spare_<column>_<row>_<kind><n>``, column 0 at the west and row 0 at the
-south. The spare flops are in no scan chain. The project's scan and clock
-checks leave out a register only if its name starts with ``spare_`` and a
-TIELO drives its clock, and they report how many they left out. Sign-off's
-frozen comparison lists the spares as added cells (``spare_*``), and its
-structure check accepts tie nets and open outputs without a listing.
+Every input of a spare is tied to the cluster's own TIELO (net
+``spare_<column>_<row>_tielo``), with two exceptions. The clock pins of the
+two flops are on the clock net, so the tree reaches them and balances them
+with the registers, and a metal change that uses a flop finds its clock
+already in place. Input B of ``nand0`` is on the cluster's TIEHI (net
+``spare_<column>_<row>_tiehi``), so that the TIEHI drives a pin and stays in
+the routed netlist, where a later change can take a constant high from it.
+Outputs are open. The spare flops load the clock tree and take its clock in
+every cycle, but their D, SI and SE are tied low, so their outputs never
+change.
 
-Release 1.2 uses five of the AO22 gates (section Release 1.2). A spare that
-has been used is named as before, so the next change must read the rewire
-report of the release build (``build/eco/layout/1_rewire_spares.tsv``) or
-the table below to find what is left. A TIEHI that drives nothing is left
-out of the routed netlist, and sign-off's frozen comparison counts it as an
-added cell once it is connected. A later metal-only change should therefore
-make its constants from the cluster's TIELO, or from a net and its inverse,
-as release 1.2 does.
+Every spare cell other than the flops is ``dont_touch`` from global
+placement on, and so is every net named ``spare_*``, the tie nets included.
+Repair would otherwise give every
+tied pin a tie cell of its own and remove cells that drive nothing, and on
+a build before commit bb715e1 the clock tree stage gave 1,008 spare inputs
+a tie cell of their own. The flops are left free so that the tree can be
+built to them.
 
-==========  ==========  ====  ====
-kind        placed      used  left
-==========  ==========  ====  ====
-flop        72          0     72
-xor         36          0     36
-xnor        36          0     36
-aoi         36          0     36
-ao          72          5     67
-nand        108         0     108
-nor         108         0     108
-buf         72          0     72
-inv         108         0     108
-tiehi       36          0     36
-tielo       36          0     36
-total       720         5     715
-==========  ==========  ====  ====
+The spare flops are in no scan chain. The stitch leaves them out, and the
+re-stitch after the clock tree stops on a spare that it finds on a chain.
+The project's scan checks and the chain file leave out a register only if
+its name starts with ``spare_`` and a TIELO drives its D, SI and SE, and
+they report how many they left out. The clock check counts the spare flops
+among the sinks of the tree. The target check judges the final layout: 720
+cells in 36 clusters of the mix above, every input on its cluster's TIELO
+or TIEHI and each of these driving a spare input, every spare flop clocked
+by a buffer of the tree and on no chain, and the spread of the clusters.
 
-The used gates are ``ao0`` and ``ao1`` of clusters 1_2 and 2_0 and ``ao0``
-of cluster 2_2, all in the west half of the core beside ``packet_decode``.
-Clusters 1_2 and 2_0 have no AO22 left.
+Release 1.1 placed the same mix on the same grid in its ECO of the routed
+1.0 layout, with the clocks of the spare flops tied low, and release 1.2
+used five of those AO22 gates (section Release 1.2). The spares of release
+2.0 are new cells of a new placement, and none is used.
 
 
 Test
@@ -1595,20 +1650,42 @@ Test
 
 Flops are synthesized as ``DFFHQN`` cells and replaced by ``SDFH`` scan cells
 after the floorplan. Sixteen scan chains (``scan_in[15:0]`` to
-``scan_out[15:0]``) are stitched by location after the first global
-placement and balanced to within one flop. The two flops of ``reset_sync``
-are left out of the chains. ``scan_en`` selects the shift path and enables
-every clock gate through its test enable, and it is buffered as a tree.
-``scan_out`` is tied low in the RTL until the chains are stitched. Shift
-runs at 100 MHz.
+``scan_out[15:0]``) are stitched by location after global placement and
+balanced to within one flop. The two flops of ``reset_sync`` and the spare
+flops are left out of the chains. ``scan_en`` selects the shift path and
+enables every clock gate through its test enable, and it is buffered as a
+tree. ``scan_out`` is tied low in the RTL until the chains are stitched.
+Shift runs at 100 MHz.
 
-The frozen netlist has 7,638 registers (synthesis at commit 2c10d06). Less
-the two synchronizer flops, 7,636 are scanned, and 7,636 / 16 = 477.25, so
-the chains hold 477 or 478 flops each and a chain loads in 4.78 us. These
-counts are derived from synthesis. The final layout of the second freeze
-(build of commit 2c10d06) gives the same, four chains of 478 and twelve of
-477, and the scan shift simulation (``make check-scan-shift``) on its final
-netlist passes on all 16 chains.
+A chain stitched by location hops between clock leaves, and every hop is a
+shift path that repair pads for hold at FF. The chains are therefore cut
+and stitched again by clock leaf as soon as the tree is built
+(``flow/scan_order.tcl``, part of the clock tree stage). The leaves are
+taken from west to east, and each chain takes them in turn and splits a
+leaf only where the chain is full, so the lengths stay within one. Each
+chain runs up the western half of its leaves and down the eastern half,
+so that both of its ends lie near its pins on the south edge, and within a
+leaf it steps to the nearest flop not yet taken. The chains keep their port
+buffers. Only the SI pins and the inputs of the output buffers are moved,
+repeaters left on old links are removed, and the chain file is written
+again from the chains as walked. The script stops on a chain that it
+cannot walk, a spare or other register outside the chains, a count of
+``scan_in`` ports other than the chain count, uneven lengths, or an
+inversion that the chain file cannot state. In the runs of commit 5e35a44
+the re-stitch took the leaf changes along the chains from 4,092 to 265 on
+the placement of release 1.0 with spare cells, and the hold buffers from
+1,443 to 469. On a placement of release 2.0 it took the hold buffers from
+1,424 to 567, the rest being on functional and port paths.
+
+At the second freeze the netlist had 7,638 registers (synthesis at commit
+2c10d06). Less the two synchronizer flops, 7,636 were scanned, and
+7,636 / 16 = 477.25, so the chains held 477 or 478 flops each and a chain
+loaded in 4.78 us. The final layout of the second freeze (build of commit
+2c10d06) gave the same, four chains of 478 and twelve of 477, and the scan
+shift simulation (``make check-scan-shift``) on its final netlist passed on
+all 16 chains. Release 1.1 added three registers (section Release 1.1),
+and release 2.0 adds the nine of the held group in ``factor_fetch``
+(``held_q`` and ``held_group_q``).
 
 Mutant survivors
 ----------------
@@ -1678,6 +1755,12 @@ kept in the project.
 Release 1.1
 ===========
 
+Releases 1.1 and 1.2 are built from their own commits, 1.1 from a3c6a53
+and 1.2 from 6c0de11, by ``make signoff`` in a checkout of the commit. Their
+ECO scripts, patches and sign-off configurations live there and are not in
+the tree from release 2.0 on. This section and the next describe the two
+releases as those commits build them.
+
 Release 1.1 adds the ``FLOOR`` register (section Pivot accuracy) and the
 spare cells (section Spare cells) to release 1.0, the one-lane block of
 commit d1bee23. It is made as a functional ECO on the routed database of
@@ -1688,9 +1771,7 @@ committed database. The tree's RTL and flow scripts stay those of 1.0. The
 RTL, testbench, unit bench and case changes of 1.1 are the patch
 ``eco/floor.patch``, which ``make`` applies to a copy of the tree in
 ``build/eco/src``, and the synthesis of that copy is the reference that the
-patched layout is proved equal to. The ECO files named in this section are
-those of commit a3c6a53, which builds release 1.1. They are no longer in
-the tree, whose ECO scripts are those of release 1.2.
+patched layout is proved equal to.
 
 Gate-level patch
 ----------------
@@ -1930,10 +2011,155 @@ The hold slack at FF is that of 1.0 again (+5.5 ps). The synthesized cells
 are those of the 1.2 RTL, the reference of the equivalence checks, and the
 layout's own cells are those of 1.1.
 
+
+Release 2.0
+===========
+
+Release 2.0 is the block synthesized, placed and routed again from
+``rtl/``, with the function of release 1.2 bit for bit, the same outline,
+ports, pins and integration views, and less power. The RTL of release 1.2
+was held as two patches on the RTL of release 1.0, ``eco/floor.patch`` and
+``eco/defaults.patch``. Commit f4632ff folds them into ``rtl/``, the
+testbench, the cases and the model, so ``make`` builds the block from
+``rtl/`` with no patch step, and the bench and cases equal the locked ones.
+Because the base layers are made again, the release is not an ECO and has
+no frozen comparison. Its sign-off configuration judges the tree's own
+layout with the locked limits and a power goal.
+
+The targets of the release are given against release 1.2:
+
+====================================  =========================================  ===============================
+figure                                target of 2.0                              release 1.2
+====================================  =========================================  ===============================
+workload power, TT (estimate)         28.3 mW at most                            31.48 mW, 10.8 mW of it the
+                                                                                 1.2 mW that sign-off adds to
+                                                                                 each SRAM
+hold buffers inserted by repair       500 at most, the SRAM-input delay cells    2,391, and 659 SRAM-input
+                                      (exactly 659) counted apart                delay cells
+SLVT cells after routing              10% at most                                20.3%
+setup slack, SS, func                 +20 ps at least                            +44.5 ps
+hold slack, FF                        +5 ps at least                             +5.5 ps
+utilization after routing             at most 2 points over the floorplan's      55.08%, 3.0 points over 52.08%
+``factor_fetch`` placement            between the factor SRAMs and the lane      left to global placement
+spare cells                           720 in the mix and grid of 1.1, placed     720, placed by the ECO of 1.1
+                                      by the base flow, each in the netlist
+                                      (the TIEHI included), flops clocked
+                                      from the tree and balanced with it, out
+                                      of the chains
+====================================  =========================================  ===============================
+
+Sign-off judges the power goal (``power_mw`` in the sign-off configuration).
+The layout report judges the hold buffers, the SRAM-input delay cells, the
+SLVT share and the growth of utilization on the final DEF, and the target
+check judges the growth again, the placement of ``factor_fetch`` and the
+spare cells. The flow keeps the two slack margins: the routed repair acts
+below 5 ps of hold, and the Vt recovery keeps 20 ps of setup at SS and 5 ps
+of hold.
+
+Changes
+-------
+
+Power. Sign-off adds a fixed 1.2 mW to each of the nine SRAMs, so the
+3.18 mW to be saved must come from the other 20.68 mW of release 1.2. The
+largest saving is expected from the read elision of ``factor_fetch``
+(section Factor fetch), the one change of the RTL. In release 1.2 every
+vector clocked all four factor SRAMs. Now they are clocked only for a
+vector whose group differs from that of the last read, or that follows a
+factor write, so the saving grows with the number of vectors in a row that
+share a group. The clock gates that synthesis infers for registers with a
+load enable stop further registers while they hold their value (section
+Clocking and reset). ``u_stream_out`` is left out of this, because its
+enables read ``m_axis_tready``. The other changes below save power as well,
+as fewer hold buffers and fewer SLVT cells leak and switch less.
+
+Hold. Most of the 2,391 hold buffers of release 1.2 padded shift paths
+between flops of different clock leaves (1,721 of them end at a scan input
+in its final layout), because the chains were stitched by location before
+the tree existed. The chains are now stitched again by clock leaf right
+after the tree is built (section Test). Input ports whose
+paths have setup to spare take a delay cell in place of their port buffer,
+which saves a hold buffer behind each (section Clocking and reset). The
+routed repair now acts wherever hold at SS or FF is below the 5 ps margin
+of the release, where it acted only on a miss before.
+
+Vt. Repair after the tree and after global routing still uses SLVT cells
+where it needs them. After the routed repair a last stage swaps SLVT data
+cells back to their LVT twins wherever the margins allow (section Cell
+mix), to bring the share of SLVT cells below 10%.
+
+Placement. ``factor_fetch`` is held to a region under the factor SRAMs,
+halfway down to the lane (section Floorplan). The spare cells are placed
+by the base flow before global placement (section Spare cells), where
+release 1.1 added them to the routed layout of 1.0. Placement now works
+around them, they count in the utilization of the floorplan, and the
+flops are built into the clock tree. Their ties and nets are kept from
+repair, which had given each tied input a tie cell of its own.
+
+Proof against release 1.2
+-------------------------
+
+The function of release 2.0 equals that of release 1.2 except in the
+factor fetch, where the read that a held word makes unnecessary is left
+out. ``make equiv-release`` proves the synthesized netlist of 2.0 against
+the RTL of 1.2, unit by unit. On every call the sources of 1.2 are made
+again from commit 6c0de11, with the ``rtl/`` parts of its two patches
+applied, and each unit's job runs as in the proof against the tree's own
+RTL, with the RTL of 1.2 as the reference and ``scan_en`` held low.
+
+``tools/release_proof.txt`` lists the pins that the proof leaves out or
+ties, each with its reason:
+
+=======================  ====================================================================
+job                      pins left out or tied
+=======================  ====================================================================
+every job                the four new connections of the top, ``r_busy`` and ``w_fire`` of
+                         ``u_factor_fetch`` and ``u_factor_store``, are taken off where the
+                         instance is a black box, since release 1.2 lacks them
+``factor_fetch``         the fetch's ``r_en`` output is left out, because in 2.0 it stays low
+                         for a vector of the held group. The store's ``r_en`` pin is compared
+                         with ``r_busy`` instead, which is high for every vector handed over,
+                         as the ``r_en`` of 1.2 was. ``w_fire`` is tied low, because it only
+                         ends the hold, which reaches nothing but the ``r_en`` left out
+``factor_store``         ``r_busy`` is tied to ``r_en``, which makes the store that of 1.2, so
+                         only the cycles that hand over a vector without a read are left out
+=======================  ====================================================================
+
+The proof thus covers every unit and the flat netlist but not the elision
+itself, the cycles in which a vector takes the held word. That part rests
+on the argument of section Factor fetch and on the testbench, whose twelve
+runs pass unchanged on the RTL of 2.0 (commit 6fd87c7). At commit 7373af7
+all twelve units and the flat netlist were proved equivalent in 2 min 6 s
+from an empty build folder. The synthesized netlist is proved against the
+tree's own RTL by ``make equiv`` as before, and that proof passes with the
+inferred clock gates in place (commit f9d1170).
+
+The figures of the release run are given in the run record "Release 2.0"
+and in the README.
+
 Cell mix
 ========
 
 LVT cells may be used without restriction. SLVT cells are limited to 35% of
-the cell count. Synthesis at commit 2c10d06 uses 3,756 SLVT cells, 8.7% of
-43,405. The routed netlist that the whole sign-off run of the second freeze
-judged has 10,071 SLVT cells of 49,501 (20.3%).
+the cell count, and the layout report holds the placed layout to that.
+Synthesis at commit 2c10d06 used 3,756 SLVT cells, 8.7% of 43,405. The
+routed netlist that the whole sign-off run of the second freeze judged had
+10,071 SLVT cells of 49,501 (20.3%), most of them added by the layout
+flow.
+
+From release 2.0 the routed layout is held to 10% SLVT cells, because the
+leakage of an SLVT cell is several times that of its LVT twin. Repair still
+uses SLVT cells where it needs them, and a last stage after the routed
+repair (``flow/vt_recover.tcl``) gives the slack back. Every SLVT data cell
+with an LVT twin of the same footprint is a candidate, so the wires stay as
+routed. Cells on a clock net, port buffers and ``dont_touch`` cells keep
+their threshold, so that skew, insertion and port timing stay as built.
+The candidates are taken in order of setup slack, the largest first. Each
+is swapped alone and kept where its own paths keep 20 ps of setup at SS and
+5 ps of hold, or its earlier hold where that was lower. After every 200
+kept swaps the whole design is timed, and the batch is taken back if setup
+at SS fell below 20 ps or hold at any corner below 5 ps (or below the
+design's worst hold before the swaps, if that was lower). No repair
+follows the swap, so it keeps these margins itself. On the first route of
+release 2.0 (commit 6f6cb22) 7,800 of 10,621 candidates were swapped in
+150 s, the SLVT cells fell from 11,569 to 3,769, setup at SS went from
++29.7 ps to +20.0 ps and hold at FF was +8.0 ps.
