@@ -59,7 +59,8 @@ set macro_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
 }
-# Spare registers have their clock tied low by a TIELO until a metal change uses them.
+# Spare registers are clocked from the tree and count like any flop. Releases before 2.0 tied their
+# clock low, and such a spare is left out.
 set spare_clocks {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} { continue }

@@ -301,8 +301,13 @@ The stream is in order, so every beat behind a held beat waits with it.
 Factor fetch
 ------------
 
-Each vector or column reads its group's factor word from the factor SRAMs
-after it has passed rule 4. Its lane takes the coefficients of the first
+Each vector or column takes its group's factor word from the factor SRAMs
+after it has passed rule 4. The SRAM clocks are gated by their chip enable,
+so the read ports hold the word of the last read until the next access. A
+vector whose group is that of the last read, with no factor write since,
+takes the held word without a new read. Any factor write ends the hold, and
+no write is accepted in a cycle that hands a vector over, read or not, so a
+vector always receives the word that a read in its cycle would give. Its lane takes the coefficients of the first
 substitution step from the word as read, and keeps the rest of the word in
 one of its four banks until the vector leaves the lane. A bank belongs to
 one vector and is never shared. Every factor that a vector uses was
@@ -346,24 +351,25 @@ and not yet taken by ``factorize``    until ``factorize`` takes one of them, and
 ``factorize`` reads ``g`` while       cannot occur: ``g`` is queued only after its write has
 ``cov_accum`` writes ``g``            completed (rule 3), and no new run of ``g`` can end
                                       until ``pending(g)`` clears (rule 2)
-a fetch read and a ``factorize``      the fetch read is served first. The write waits at most
-write request the factor SRAMs in     ``LANES`` consecutive cycles, one cycle with one lane
-one cycle
+a vector hand-over and a              the vector is served first, whether it reads or takes
+``factorize`` write request the       the held word. The write waits at most ``LANES``
+factor SRAMs in one cycle             consecutive cycles, one cycle with one lane
 a fetch of group ``g`` and a write    order is free
 of another group
 a fetch of group ``g`` and a write    the fetch reads the factor that was valid at its pending
 of group ``g``                        check (see Factor fetch)
-two vectors of one group in flight    each reads and keeps its own copy, order of the reads
-                                      is free
+two vectors of one group in flight    each keeps its own copy of the word, read or held
 refreshes of two different groups     order is free. Each vector waits only on its own
 queued together                       group's bit, and a configuration beat waits for all
 a vector of a group never refreshed   the identity factor is used, whatever the factor SRAMs
 since reset                           hold at that address
 first run of a group after reset      the estimate becomes the run's scaled sums, whatever
                                       the covariance SRAMs hold at that address
-a read and a write on one SRAM in     never issued. Each SRAM has one port, the arbiters grant
-one cycle                             one access, and read data is used only in the cycle
-                                      after a read with chip enable high and write enable low
+a read and a write on one SRAM in     never issued. Each SRAM has one port and the arbiters
+one cycle                             grant one access. Factor read data is used in the cycle
+                                      after a read, or later while no access has clocked the
+                                      SRAMs since that read; covariance read data only in the
+                                      cycle after a read
 ``m_axis_tready`` low                 lanes never stall. ``dispatch`` stops when the output
                                       buffer has no credit, and ``s_axis_tready`` falls when
                                       ``LANES`` + 1 vectors wait for dispatch or ``stream_in``

@@ -15,7 +15,7 @@ model = ["tb/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched into sixteen chains after the first global placement"
+reason = "flops are swapped to scan flops after the floorplan, stitched into sixteen chains after the first global placement and stitched again by clock leaf after the clock tree"
 
 # port limits that the specification leaves to the block: scan data, the shift mode, drivers and loads
 [[timing.port]]
