@@ -108,6 +108,8 @@ module back_admit_tb #(
     .vec_group(vec_group),
     .clr_valid(1'b0),
     .clr_group(8'd0),
+    .w_fire(1'b0),
+    .r_busy(),
     .r_en(r_en),
     .r_addr(r_addr),
     .r_data(r_data),

@@ -17,6 +17,7 @@ module back_path_tb #(
   logic         clr_valid = 1'b0;
   logic [7:0]   clr_group = '0;
   logic         r_en;
+  logic         r_busy;
   logic [7:0]   r_addr;
   logic [255:0] r_data;
   logic [255:0] word;
@@ -47,6 +48,8 @@ module back_path_tb #(
     .vec_group(vec_group),
     .clr_valid(clr_valid),
     .clr_group(clr_group),
+    .w_fire(mem_write),
+    .r_busy(r_busy),
     .r_en(r_en),
     .r_addr(r_addr),
     .r_data(r_data),
@@ -115,16 +118,30 @@ module back_path_tb #(
 
   always #5 clk = ~clk;
 
-  // factor SRAM: data only in the cycle after a read, a marker pattern otherwise
+  // Factor SRAM: a read gives the word in the next cycle, and the read ports hold it while the
+  // SRAMs are not clocked. A write clocks them and leaves a marker pattern, so a held word used
+  // after a write shows in the outputs.
   logic [255:0] memory [137];
   logic         mem_write = 1'b0;
   logic [7:0]   mem_group = '0;
   logic [255:0] mem_word = '0;
+  int           reads = 0;
+  int           held_words = 0;
 
   always @(posedge clk) begin
-    r_data <= r_en ? memory[r_addr] : {8{32'hdeadbeef}};
+    if (r_en) begin
+      r_data <= memory[r_addr];
+    end else if (mem_write) begin
+      r_data <= {8{32'hdeadbeef}};
+    end
     if (mem_write) begin
       memory[mem_group] <= mem_word;
+    end
+    if (!rst && r_en) begin
+      reads++;
+    end
+    if (!rst && r_busy && !r_en) begin
+      held_words++;
     end
   end
 
@@ -269,11 +286,16 @@ module back_path_tb #(
       $error("burst of %0d vectors took %0d cycles", burst_count, burst_last - burst_first);
       errors++;
     end
+    // the case must take held words, or the fetch's hold is untested
+    if (held_words == 0) begin
+      $error("no vector took a held factor word");
+      errors++;
+    end
     if (errors != 0) begin
       $fatal(1, "back_path_tb: %0d errors", errors);
     end
-    $display("back_path_tb %0d lanes, %s: %0d vectors pass, largest latency %0d, burst of %0d in %0d cycles, %0d rows used",
-             Lanes, mode, checked, max_latency, burst_count, burst_last - burst_first, most_stored);
+    $display("back_path_tb %0d lanes, %s: %0d vectors pass, largest latency %0d, burst of %0d in %0d cycles, %0d rows used, %0d factor reads, %0d held words",
+             Lanes, mode, checked, max_latency, burst_count, burst_last - burst_first, most_stored, reads, held_words);
     $finish;
   end
 
