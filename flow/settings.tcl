@@ -53,7 +53,10 @@ set sram_input_delay_cell HB4xp67_ASAP7_75t_L
 set port_delay_cell HB4xp67_ASAP7_75t_L
 set port_delay_setup 150
 
-# repair after the tree and after global routing, in ps
+# Repair after the tree and after global routing, in ps. The tree's repair aims at less setup,
+# because global routing repairs again: at 10 ps it rebuilt 56 um2 more logic than at 5 ps, which
+# routed utilization cannot spare.
+set tree_setup_margin 5
 set setup_margin 10
 set hold_margin 5
 set port_buffer_cell BUFx3_ASAP7_75t_SL

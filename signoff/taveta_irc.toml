@@ -94,6 +94,16 @@ fails = "bench:run/test=refresh,seed=2"
 figure = "power_mw"
 max = 28.3
 
+# margins that release 2.0 keeps: 20 ps of setup at SS in the functional mode, 5 ps of hold in
+# every mode and corner
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # The release's text views are committed in views/ (make commit-views after a release run); each run
 # of make signoff builds them again by make handoff, and they must come out equal.
 [[rebuilt]]
