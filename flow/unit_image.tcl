@@ -12,14 +12,20 @@ set block [ord::get_db_block]
 # colours of the eight highlight groups, which the GUI fixes
 set group_colours {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #008000 #800080 #0000ff}
 set unit_groups {
-  u_cov_store 7 u_factor_store 1 u_cov_accum 2 u_factorize 3 u_factor_fetch 4 gen_lane 5
+  u_cov_store 7 u_factor_store 7 u_cov_accum 2 u_factorize 3 u_factor_fetch 4 gen_lane 5
   u_stream_in 6 u_packet_decode 6 u_dispatch 6 u_merge 6 u_stream_out 6
 }
 set slice_group 0
+set spare_group 1
 
 # units by instance name, sliced registers being the lane's fixed ones
 set counts [dict create]
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] $spare_group
+    dict incr counts $spare_group
+    continue
+  }
   set unit [lindex [split [plain_name $inst] .] 0]
   regsub {\[\d+\]$} $unit {} unit
   if {![dict exists $unit_groups $unit]} { continue }
@@ -30,7 +36,7 @@ foreach inst [$block getInsts] {
   gui::highlight_inst [$inst getName] $group
   dict incr counts $group
 }
-foreach group [lsort -integer -unique [list $slice_group {*}[dict values $unit_groups]]] {
+foreach group [lsort -integer -unique [list $slice_group $spare_group {*}[dict values $unit_groups]]] {
   if {![dict exists $counts $group]} {
     error "unit picture: no cells found for highlight group $group"
   }
@@ -47,7 +53,7 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 set die_height [expr {$die_top - $die_bottom}]
 set legend_height [expr {0.16 * $die_height}]
 set legend {
-  "covariance SRAMs" 7 "factor SRAMs" 1 u_cov_accum 2 u_factorize 3
+  "SRAMs" 7 "spare cells" 1 u_cov_accum 2 u_factorize 3
   u_factor_fetch 4 "lane logic" 5 "sliced registers" 0 "stream units" 6
 }
 set column_width [expr {($die_right - $die_left) / 4}]
