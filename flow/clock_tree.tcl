@@ -45,12 +45,7 @@ detailed_placement
 # gate and the SRAM's pin as part of the branch and balances the SRAM's clock against the registers
 # from the same tree. Taken off their gates instead, as is usual with other builders, the gates are
 # balanced as plain leaves and the SRAMs are clocked 60 to 80 ps after the registers at SS.
-#
-# The SRAM pins are built early by a negative latency that the tree turns into skew. Balanced with
-# the registers they came a few ps late, and 282 of 596 hold buffers then stood before the SRAM
-# input delay cells. Early, they give the SRAMs' read data that time back as setup slack.
-set_clock_latency -$sram_clock_lead [get_pins *u_macro/clk]
-clock_tree_synthesis -latency_as_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 
 source [file join [file dirname [info script]] scan_order.tcl]

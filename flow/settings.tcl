@@ -48,7 +48,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_sink_slew 60
 set sram_gate_cell ICGx5_ASAP7_75t_L
-set sram_clock_lead 25
 set sram_input_delay_cell HB4xp67_ASAP7_75t_L
 set port_delay_cell HB4xp67_ASAP7_75t_L
 set port_delay_setup 150
