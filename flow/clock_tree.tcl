@@ -89,7 +89,7 @@ puts "clock tree: [llength $delayed] input port buffers now $port_delay_cell"
 report_corner_slack "clock tree before repair"
 
 repair_design
-repair_timing -setup -hold -setup_margin $tree_setup_margin -hold_margin $hold_margin
+repair_timing -hold_missed_only -setup -hold -setup_margin $tree_setup_margin -hold_margin $hold_margin
 buffer_bare_inputs
 detailed_placement
 check_placement -verbose

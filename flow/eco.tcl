@@ -28,7 +28,7 @@ if {"setup" in $failing} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {"hold" in $failing} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_missed_only -hold_margin $eco_hold_margin
 }
 detailed_placement
 

@@ -10,7 +10,7 @@ report_corner_slack "global route before repair"
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold_missed_only -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 buffer_bare_inputs
 detailed_placement
 global_route -end_incremental

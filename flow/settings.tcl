@@ -52,6 +52,10 @@ set sram_input_delay_cell HB4xp67_ASAP7_75t_L
 set port_delay_cell HB4xp67_ASAP7_75t_L
 set port_delay_setup 150
 
+# Hold repair pads only the ends that miss the 5 ps margin. By default the repair also padded ends
+# that met it narrowly, against crosstalk and variation that sign-off does not time, with about
+# 470 buffers on the last build.
+#
 # Repair after the tree and after global routing, in ps. The tree's repair aims at less setup,
 # because global routing repairs again: at 10 ps it rebuilt 56 um2 more logic than at 5 ps, which
 # routed utilization cannot spare.
