@@ -29,7 +29,7 @@ grep -h "^[a-z ]*: " $(LAYOUT_DIR)/$(1).log || true
 endef
 
 $(LAYOUT_DIR)/inputs.sha: FORCE $(SYNTH_NETLIST)
-	$(call stamp,$(LAYOUT_SCRIPTS) $(SYNTH_NETLIST) $(FUNC_SDC),$(KIT_LEFS) $(LIBS_SS))
+	$(call stamp,$(LAYOUT_SCRIPTS) views/taveta_irc.lef $(SYNTH_NETLIST) $(FUNC_SDC),$(KIT_LEFS) $(LIBS_SS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/inputs.sha $(SYNTH_NETLIST)
 	@rm -f $(LAYOUT_DIR)/runtimes.txt

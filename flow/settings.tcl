@@ -22,7 +22,8 @@ set sram_back_gap 0.216
 set lane_west_reserve 0.10
 set lane_east_reserve 0.08
 
-# pins
+# pins, from the released abstract
+set released_lef views/taveta_irc.lef
 set pin_layer_west_east M4
 set pin_layer_south M5
 set supply_pin_layer M9
