@@ -65,13 +65,15 @@ set setup_margin 10
 set hold_margin 5
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 
-# routed repair, only where the extracted design misses these, in ps
+# Routed repair, only where the extracted design misses these, in ps. Hold keeps 1 ps over the
+# release's 5 ps margin, because sign-off's extraction read the worst hold path 0.6 ps lower than
+# the flow's (+4.5 against +5.1 ps at FF).
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 6
 
 # SLVT cells back to LVT after routing, where the extracted design keeps these, in ps
 set vt_setup_margin 20
-set vt_hold_margin 5
+set vt_hold_margin 6
 set vt_batch 200
 
 # finish
