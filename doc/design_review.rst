@@ -781,9 +781,12 @@ case, run or check that is not yet written or not yet run.
        takes the lower of SS and FF.
      - serious
      - ``eco_hold_margin`` is 5 ps, so the routed repair acts wherever hold
-       at SS or FF is below the margin (commit 6f6cb22). The Vt swap
+       at SS or FF is below the margin (commit 6f6cb22), and later 6 ps,
+       after the whole sign-off run at commit 21787e0 read the worst hold
+       path at FF 0.6 ps lower than the flow (+4.5 against +5.1 ps) and
+       missed its goal of 5 ps. The Vt swap
        leaves out every cell on a clock net, the port buffers and the
-       ``dont_touch`` cells, keeps 20 ps of setup at SS and 5 ps of hold
+       ``dont_touch`` cells, keeps 20 ps of setup at SS and 6 ps of hold
        on each cell's own paths, and times the whole design after every
        200 swaps, taking the batch back if setup at SS or hold at any
        corner fell below the margins (commits 6f6cb22 and bb715e1). The

@@ -2052,9 +2052,10 @@ Sign-off judges the power goal (``power_mw`` in the sign-off configuration).
 The layout report judges the hold buffers, the SRAM-input delay cells, the
 SLVT share and the growth of utilization on the final DEF, and the target
 check judges the growth again, the placement of ``factor_fetch`` and the
-spare cells. The flow keeps the two slack margins: the routed repair acts
-below 5 ps of hold, and the Vt recovery keeps 20 ps of setup at SS and 5 ps
-of hold.
+spare cells. The flow keeps the two slack margins, with 1 ps of hold to
+spare for the difference between its extraction and sign-off's: the routed
+repair acts below 6 ps of hold, and the Vt recovery keeps 20 ps of setup at
+SS and 6 ps of hold.
 
 Changes
 -------
@@ -2078,14 +2079,27 @@ in its final layout), because the chains were stitched by location before
 the tree existed. The chains are now stitched again by clock leaf right
 after the tree is built (section Test). Input ports whose
 paths have setup to spare take a delay cell in place of their port buffer,
-which saves a hold buffer behind each (section Clocking and reset). The
-routed repair now acts wherever hold at SS or FF is below the 5 ps margin
-of the release, where it acted only on a miss before.
+which saves a hold buffer behind each (section Clocking and reset). Hold
+repair pads only the ends that miss the margin of 5 ps. Left to itself, the
+repair also padded ends that met the margin narrowly, against crosstalk and
+variation that sign-off does not time, and that padding was most of what
+remained, among it about 240 buffers before SRAM input delay cells that met
+the margin by 12 ps or more. The routed repair keeps 6 ps in the flow's own
+timing, because sign-off's extraction read the worst hold path 0.6 ps lower
+than the flow's. Clocking the SRAMs 25 ps ahead of the registers also took
+the hold buffers off the SRAM inputs, but the tree then delayed every
+register branch by about 25 ps, and the clock buffers drew 0.86 mW more, so
+the SRAM clocks stay balanced with the registers.
 
 Vt. Repair after the tree and after global routing still uses SLVT cells
 where it needs them. After the routed repair a last stage swaps SLVT data
 cells back to their LVT twins wherever the margins allow (section Cell
 mix), to bring the share of SLVT cells below 10%.
+
+Pins. The floorplan places every signal pin where the released abstract
+(``views/taveta_irc.lef``) has it. The pin placer, given the constraints of
+release 1.0, put the stream pins up to 6 um away on the new placement,
+because it follows the cells that the pins connect to.
 
 Placement. ``factor_fetch`` is held to a region under the factor SRAMs,
 halfway down to the lane (section Floorplan). The spare cells are placed
@@ -2155,9 +2169,9 @@ routed. Cells on a clock net, port buffers and ``dont_touch`` cells keep
 their threshold, so that skew, insertion and port timing stay as built.
 The candidates are taken in order of setup slack, the largest first. Each
 is swapped alone and kept where its own paths keep 20 ps of setup at SS and
-5 ps of hold, or its earlier hold where that was lower. After every 200
+6 ps of hold, or its earlier hold where that was lower. After every 200
 kept swaps the whole design is timed, and the batch is taken back if setup
-at SS fell below 20 ps or hold at any corner below 5 ps (or below the
+at SS fell below 20 ps or hold at any corner below 6 ps (or below the
 design's worst hold before the swaps, if that was lower). No repair
 follows the swap, so it keeps these margins itself. On the first route of
 release 2.0 (commit 6f6cb22) 7,800 of 10,621 candidates were swapped in
