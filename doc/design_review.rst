@@ -674,20 +674,22 @@ case, run or check that is not yet written or not yet run.
        mean of 220.5 ps, later than the registers where 1.2 had them
        earlier.
      - serious
-     - Partial. The chains are stitched again by clock leaf right after
-       the tree (``flow/scan_order.tcl``). An input port buffer whose
-       paths miss the hold margin with 150 ps of setup to spare becomes
-       an ``HB4xp67`` delay cell in place of a hold buffer behind it (282
-       of 862 hold buffers on the last build before commit bb715e1). The
+     - The chains are stitched again by clock leaf right after the tree
+       (``flow/scan_order.tcl``). An input port buffer whose paths miss
+       the hold margin with 150 ps of setup to spare becomes an
+       ``HB4xp67`` delay cell in place of a hold buffer behind it (282 of
+       862 hold buffers on the last build before commit bb715e1). The
        spare cells are placed before global placement and count in the
        floorplan's utilization, and their ties, nets and gates are
        ``dont_touch``, which removes the 1,008 tie cells that the tree
-       stage had given spare inputs. Both checks allow 2.0 points of
-       growth. The buffers in front of the SRAM-input delay cells and on
-       D pins are not addressed, and the SRAM gate branches are not held
-       ahead of the register mean. Hold buffers above 500 in the release
-       run are listed as open with their count, and so is a growth of
-       utilization above 2.0 points if the run gives one.
+       stage had given spare inputs. Repair after the tree aims at 5 ps of
+       setup, not 10. The buffers before the SRAM-input delay cells were
+       the repair's own padding of ends that met the margin (at least 12
+       ps there after global routing), which is now left out (commit
+       77e484b). Clocking the SRAMs ahead of the registers would also
+       have removed them, but cost 0.86 mW of clock power (DR36). The
+       whole sign-off run at commit 21787e0 had 115 hold buffers and a
+       growth of 1.96 points (52.22% to 54.18%).
      - The layout report on the final DEF (``make check-layout`` in
        ``make checks-final``): hold buffers at most 500, exactly 659
        SRAM-input delay cells and growth at most 2.0 points. The target
