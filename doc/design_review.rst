@@ -684,7 +684,7 @@ case, run or check that is not yet written or not yet run.
        ``dont_touch``, which removes the 1,008 tie cells that the tree
        stage had given spare inputs. Repair after the tree aims at 5 ps of
        setup, not 10. The buffers before the SRAM-input delay cells were
-       the repair's own padding of ends that met the margin (at least 12
+       the repair's own padding of ends that met the margin (hold slack at least 12
        ps there after global routing), which is now left out (commit
        77e484b). Clocking the SRAMs ahead of the registers would also
        have removed them, but cost 0.86 mW of clock power (DR36). The

@@ -2083,8 +2083,8 @@ which saves a hold buffer behind each (section Clocking and reset). Hold
 repair pads only the ends that miss the margin of 5 ps. Left to itself, the
 repair also padded ends that met the margin narrowly, against crosstalk and
 variation that sign-off does not time, and that padding was most of what
-remained, among it about 240 buffers before SRAM input delay cells that met
-the margin by 12 ps or more. The routed repair keeps 6 ps in the flow's own
+remained, among it about 240 buffers before SRAM input delay cells whose
+hold slack was 12 ps or more. The routed repair keeps 6 ps in the flow's own
 timing, because sign-off's extraction read the worst hold path 0.6 ps lower
 than the flow's. Clocking the SRAMs 25 ps ahead of the registers also took
 the hold buffers off the SRAM inputs, but the tree then delayed every
