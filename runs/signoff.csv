@@ -8,16 +8,16 @@ taveta_irc,bench_refresh_cycles,82
 taveta_irc,bench_residual_cycles,15265
 taveta_irc,bench_stretch_excess_cycles,0
 taveta_irc,bench_unloaded_latency_cycles,18
-taveta_irc,cell_area_um2,7481.23
+taveta_irc,cell_area_um2,7254.47
 taveta_irc,core_area_um2,25272.4
 taveta_irc,die_area_um2,26873.9
 taveta_irc,excepted_endpoints,8
 taveta_irc,exceptions,5
-taveta_irc,hold_slack_ns,0.005846
+taveta_irc,hold_slack_ns,0.005357
 taveta_irc,max_delays_ns,0.5
 taveta_irc,period_ns,1
-taveta_irc,power_mw,31.4743
-taveta_irc,setup_slack_ns,0.044542
-taveta_irc,synth_cells,43746
-taveta_irc,timed_endpoints,40017
-taveta_irc,wire_length_um,398711
+taveta_irc,power_mw,28.1506
+taveta_irc,setup_slack_ns,0.023353
+taveta_irc,synth_cells,42654
+taveta_irc,timed_endpoints,40330
+taveta_irc,wire_length_um,379561
