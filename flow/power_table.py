@@ -22,7 +22,7 @@ TOLERANCE_MW = 0.01
 # kind of cell is never counted as logic unseen.
 TOP_RULES = [
     (r"hold\d+", "hold"),
-    (r"(input|output)\d+", "port"),
+    (r"((input|output)\d+|port_buffer_.*)", "port"),
     (r"(clkbuf_.*|clkload\d+)", "clock"),
     (r"(rebuffer|split|load_slew)\d+", "repair_buffer"),
     (r"remap\d+", "repair_logic"),
