@@ -9,35 +9,35 @@ reset behaviour are specified in "Taveta-IRC interface", and its function in
 "Taveta-IRC specification". These notes give what the parent needs to place,
 supply, time and test the block.
 
-Release 1.2 changes the reset values of two configuration registers and
-nothing else: ``FLOOR`` resets to setting 9 and ``LOADING`` to 180, where
-releases 1.0 and 1.1 reset them to 12 and 16. It is a metal-only ECO on the
-routed database of release 1.1. Five spare AO22 gates of 1.1 are connected
-and 15 nets are routed again up to M4, and no cell is added, removed, moved
-or resized. The ports, pins, outline, placement, base layers, clock tree,
-scan chains and the M8 and M9 supply straps are those of 1.1. Release 1.1
-had added the ``FLOOR`` register (address 0x03) and 720 spare cells to
-release 1.0 as a functional ECO ("Taveta-IRC specification", sections
-Release 1.1 and Release 1.2).
+Release 2.0 is the block synthesized, placed and routed again from its RTL.
+Its function is that of release 1.2 bit for bit, and its outline, ports,
+pins and abstract are those of 1.2, so nothing changes for the parent at the
+pins. It draws less power, and its timing models, the register from which
+the port budgets count, the order of its scan chains and its spare cells are
+new ("Taveta-IRC specification", section Release 2.0). Release 1.1 had added
+the ``FLOOR`` register (address 0x03) and 720 spare cells to release 1.0 as
+a functional ECO, and release 1.2 reset ``FLOOR`` to setting 9 and
+``LOADING`` to 180, where 1.0 and 1.1 reset them to 12 and 16, as a
+metal-only ECO on the routed database of 1.1.
 
-Every measured figure in these notes is from the release 1.2 build, made by
-the release run: ``make signoff`` at 8 threads in a clean checkout of commit
-6c0de11 with an empty build folder, which gave SIGNOFF PASS. The read-back
-rows come from ``make handoff-check`` on that build's hand-off folder. An
-earlier whole run on the working tree at commit 19e57a0 gave the same final
-DEF byte for byte and the same figures, and the pin tables were generated
-from its final DEF. The figures are collected in the section Figures.
+Every measured figure of release 2.0 in these notes is from the whole
+sign-off run of the working tree at commit 4d66ef6 (``make signoff``), which
+passed. The read-back rows come from ``make handoff-check`` on that
+build's hand-off folder, and the pin tables are generated from its final
+DEF. Figures of release 1.2 are from its release run, ``make signoff`` in a
+clean checkout of commit 6c0de11. The figures are collected in the section
+Figures.
 
 
 Views
 =====
 
 ``make handoff`` writes the views below to ``build/handoff`` from the final
-database of the ECO, with a manifest that names each file, its corner or
-mode, and the commit it was built from. ``make handoff-check`` reads every
-view back in a fresh timing session and fails on a view that is missing or
-cannot be read, and on a timing model whose port slacks are more than 5 ps
-better than the routed block's.
+database, with a manifest that names each file, its corner or mode, and the
+commit it was built from. ``make handoff-check`` reads every view back in a
+fresh timing session and fails on a view that is missing or cannot be read,
+and on a timing model whose port slacks are more than 5 ps better than the
+routed block's.
 
 ==============================  ==========  ===============================================
 file                            corner      contents
@@ -71,18 +71,20 @@ helper.
 The text views (the LEF, both timing models, both mode SDC files, the pin
 table and the chain file) are also committed in ``views/``, and every
 sign-off run builds them again and compares them with the committed copies.
-The committed views are those of the release 1.2 build. Its LEF, both SDC
-files, the pin table and the chain file are equal byte for byte to those
-of release 1.1, and its timing models differ from those of 1.1 in 3,215
-values at SS and 1,613 at FF, by at most 0.04 ps and 0.02 ps. The sign-off
-run of the build compared its views with the views of 1.1 then committed
-and passed, because sign-off allows Liberty figures to differ by 1%. The
-GDS, the netlist and the SPEF files change with release 1.2, are too large
-to commit and come from ``make handoff``.
+The committed views are those of release 2.0, from the run named above.
+The LEF and the pin table are equal byte for byte to those of release 1.2,
+because the floorplan places every signal pin where the abstract of 1.2 has
+it. Both mode SDC files keep every budget, driver, load and exception of 1.2
+and differ from them only in the register named by ``-reference_pin``, which
+is now ``u_stream_out.head_q[51]`` in both modes, where it was
+``u_factorize.m_entry[4].value_re[17]`` in 1.2. The timing models and the
+chain file are made again from the new layout. The GDS, the netlist and the
+SPEF files are new as well, are too large to commit and come from
+``make handoff``.
 
 ``make handoff`` makes the views and the folder again whenever the final
 files differ from those of the last hand-off, and takes the reference model
-from the release's patched copy (``build/eco/src/model``).
+from ``model/``.
 
 The timing models cover the functional mode. The parent times scan shift
 with the netlist, the SPEF and the shift SDC. A model's arcs include the
@@ -92,12 +94,18 @@ ideal clock, OpenSTA takes the tree off the capture edge, and the port slacks
 come out wrong by about one insertion delay.
 
 The read-back compares each model with the routed block's port slacks at
-the same corner. On the release 1.2 build the input slacks of both models lie
-within 2.4 ps of the block's, and the output slacks are up to 13.4 ps (SS)
-and 6.6 ps (FF) pessimistic. The netlist read with its SPEF gives the same worst
-slacks at SS as the flow, to 0.1 ps, in both modes. The flow times on the
-router's extraction and differs from sign-off, so the Figures table gives
-both.
+the same corner. On the release 2.0 build the FF model lies within 1.2 ps of
+the block at the inputs, and its output slacks are 2.1 to 4.3 ps
+pessimistic, up to 15.0 ps at ``scan_out``. The SS model lies within 2.5 ps
+of the block for input setup, and between 8.0 ps pessimistic and 0.9 ps
+optimistic at the outputs, but its input hold slacks are up to 6.3 ps better
+than the block's. That is over the read-back's limit of 5 ps, so the SS step
+of ``make handoff-check`` failed. Until an SS model that meets the limit is
+delivered, the parent must take 6.3 ps off the input hold slacks of the SS
+model, or time input hold at SS with the netlist, the SPEF and the
+functional SDC. The netlist read with its SPEF gives the same worst slacks
+at SS as the flow, to 0.1 ps, in both modes. The flow times on the router's
+extraction and differs from sign-off, so the Figures table gives both.
 
 
 Outline and pins
@@ -117,7 +125,7 @@ block and reaches its supplies only through the M9 pins.
 .. begin pin table
 
 The tables below are generated by ``flow/handoff_pin_table.py`` from the final DEF of the
-release 1.2 build (working tree at commit 19e57a0). The die is 207.360 um x 129.600 um. Positions are pin
+whole sign-off run of the working tree at commit 4d66ef6. The die is 207.360 um x 129.600 um. Positions are pin
 centres in um from the die's lower left corner, y on the west and east edges and x on the
 south edge.
 
@@ -283,12 +291,14 @@ specification's rules for the pivot floor and the loading at the reset
 value, which suits one DMRS symbol in a slot, so firmware that sends more
 DMRS symbols in a slot must still write it ("Taveta-IRC interface", section
 Configuration registers, and "Taveta-IRC specification", section Reset
-values). No register reads back and the block has no version register, so
-firmware cannot tell release 1.2 from 1.1 and must write what it relies on.
-The outputs that firmware gets from release 1.2 are these:
+values). Release 2.0 keeps these reset values and the function of 1.2 bit
+for bit. No register reads back and the block has no version register, so
+firmware cannot tell releases 1.1, 1.2 and 2.0 apart and must write what it
+relies on. The outputs that firmware gets from releases 1.2 and 2.0 are
+these:
 
 ==========================================  ================================================
-firmware after every reset                  outputs of release 1.2
+firmware after every reset                  outputs of releases 1.2 and 2.0
 ==========================================  ================================================
 never writes ``FLOOR`` or ``LOADING``       every refresh takes the new reset values, so the
                                             outputs of refreshed groups differ from those
@@ -322,15 +332,23 @@ reset, ahead of any residual ("Taveta-IRC interface", section Reset values).
 Scan
 ====
 
-The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, stitched
-by location and balanced to within one flop. Each pair of pins lies under its
-sixteenth of the core, in chain order from west to east. The chains shift
-with ``scan_en`` high at 100 MHz, and ``scan_en`` also opens every clock gate
-through its test enable. In functional mode ``scan_en`` is held low. In shift
-mode it is timed as an input with the scan data's budget, so the shift, the
+The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``. Each
+pair of pins lies under its sixteenth of the core, in chain order from west
+to east. The chains shift with ``scan_en`` high at 100 MHz, and ``scan_en``
+also opens every clock gate through its test enable, those that synthesis
+inferred included. In functional mode ``scan_en`` is held low. In shift mode
+it is timed as an input with the scan data's budget, so the shift, the
 capture that follows it and the test enables of the clock gates are checked
 at 100 MHz. The two synchronizer flops are outside the chains, and ``rst_n``
 reaches only them.
+
+The chains are first stitched by location after global placement, and cut
+and stitched again by clock leaf as soon as the clock tree is built. Each
+chain takes the leaves of its strip in turn, up the western half and down
+the eastern half, so that both of its ends lie near its pins, and within a
+leaf it steps to the nearest flop not yet taken. Most shift paths therefore
+join flops of one leaf and need no hold buffer ("Taveta-IRC specification",
+section Test).
 
 ``taveta_irc_scan_chains.txt`` gives each chain's ports, length and register
 order from ``scan_in``, traced through the final database after every
@@ -339,44 +357,49 @@ repair. It also counts the inversions on the way, one for each register
 the chain, because they decide the pattern that the tester expects at
 ``scan_out``.
 
-The chains hold 7,639 registers, seven chains of 478 (chains 0 to 6) and
-nine of 477. Release 1.1 inserted its three ``FLOOR`` registers
-(``u_packet_decode.cfg_floor``) into chains 4, 5 and 6, which had 477 in
-release 1.0, so patterns written for release 1.0 do not fit these three
-chains. Release 1.2 leaves the chains as they were in 1.1. The chain file
-of its build is equal to that of the 1.1 database, with the same registers,
-order and inversions. The logic in front of five configuration registers
-changed, though (section Spare cells), so patterns that capture into them
-must be generated again from the netlist of release 1.2.
+The chains hold 7,648 registers, 478 in each chain. Release 2.0 adds the
+nine registers of the held group in ``factor_fetch`` (``held_q`` and
+``held_group_q``) to the 7,639 of release 1.2, whose chains held seven of 478
+and nine of 477. The order of every chain is new, so patterns of release 1.2
+do not fit, and every pattern must be generated again from the netlist and
+the chain file of release 2.0. The five configuration registers whose reset
+values release 1.2 changed by ECO (``u_packet_decode.cfg_floor[0]`` and
+``[2]``, ``u_packet_decode.cfg_loading[2]``, ``[5]`` and ``[7]``) are now
+synthesized with those values, so the suffix that synthesis gives their
+names (``$_SDFFE_PP0P_`` or ``$_SDFFE_PP1P_``) follows the new reset value.
+The 72 spare flops are in no chain, and the chain file leaves them
+out.
 
 
 Spare cells
 ===========
 
-Release 1.1 placed 720 spare cells in 36 clusters of 20 on a grid of 9
-columns by 4 rows over the core, so that a later change can be made in the
-metal layers alone. A cluster holds two scan flops and the usual small gates
-(NAND2, NOR2, INV, AO22 as a multiplexer, AOI22, XOR2, XNOR2, buffers) with
-a TIEHI and a TIELO ("Taveta-IRC specification", section Spare cells). Cells
+The block holds 720 spare cells in 36 clusters of 20 on a grid of 9 columns
+by 4 rows over the core, so that a later change can be made in the metal
+layers alone. The mix and the grid are those of release 1.1, but the cells
+are new cells of the new placement. The layout flow places them before
+global placement, so placement works around them and they count in the
+block's utilization. A cluster holds two scan flops and the usual small gates
+(NAND2, NOR2, INV, AO22 as a multiplexer, AOI22, XOR2, XNOR2, buffers) with a
+TIEHI and a TIELO ("Taveta-IRC specification", section Spare cells). Cells
 are named ``spare_<column>_<row>_<kind><n>``, column 0 at the west and row 0
 at the south.
 
-Every input of an unused spare, the clock, D, SI and SE of the flops
-included, is tied to the TIELO of its own cluster, and every output is open,
-so the spares neither load the clock tree nor toggle. The spare flops are in
-no scan chain, and unused spares need no test patterns because they drive
-nothing. A spare flop put into use must be connected to a clock leaf, and
-into a chain if it is to be tested, which changes the chain file.
+Every input of a spare is tied to the TIELO of its own cluster, with two
+exceptions. The clock pins of the flops are on the clock tree, which
+balances them with the registers, so a change that uses a flop finds its
+clock already in place. Input B of ``nand0`` is on the cluster's TIEHI, which
+keeps the TIEHI in the netlist as a constant high for a later change. Every
+output is open. The spare flops load the clock tree and are clocked in
+every cycle, but their D, SI and SE are tied low, so their outputs never
+change. Unused spares need no test patterns because they drive nothing. A
+spare flop put into use must be put into a chain if it is to be tested,
+which changes the chain file.
 
-Release 1.2 uses five AO22 gates: ``ao0`` and ``ao1`` of clusters 1_2 and
-2_0 and ``ao0`` of cluster 2_2, in the west half of the core beside
-``packet_decode``. Each sits in front of the D pin of one register whose
-reset value changes (three ``LOADING`` bits and two ``FLOOR`` bits). The
-gates take their constants from the nets they already use or from their
-cluster's TIELO, and no TIEHI is used. A spare that is in use keeps its
-name, so its name does not show whether it is free. The rewire report of
-the release build (``build/eco/layout/1_rewire_spares.tsv``) lists what is
-left:
+Release 2.0 uses no spare cell. In the final DEF of the run named at the
+top of these notes every output of a spare is open, every input other than
+a flop's clock is on a tie net of its own cluster, and the 72 flop clocks
+are on 30 leaf nets of the tree. Every cell is therefore left:
 
 =======  =======================  ======  ====  ====
 kind     cell                     placed  used  left
@@ -385,34 +408,15 @@ flop     ``SDFHx1_ASAP7_75t_L``   72      0     72
 xor      ``XOR2x1_ASAP7_75t_L``   36      0     36
 xnor     ``XNOR2x1_ASAP7_75t_L``  36      0     36
 aoi      ``AOI22x1_ASAP7_75t_L``  36      0     36
-ao       ``AO22x1_ASAP7_75t_L``   72      5     67
+ao       ``AO22x1_ASAP7_75t_L``   72      0     72
 nand     ``NAND2x1_ASAP7_75t_L``  108     0     108
 nor      ``NOR2x1_ASAP7_75t_L``   108     0     108
 buf      ``BUFx2_ASAP7_75t_L``    72      0     72
 inv      ``INVx1_ASAP7_75t_L``    108     0     108
 tiehi    ``TIEHIx1_ASAP7_75t_L``  36      0     36
 tielo    ``TIELOx1_ASAP7_75t_L``  36      0     36
-total                             720     5     715
+total                             720     0     720
 =======  =======================  ======  ====  ====
-
-Clusters 1_2 and 2_0 have no AO22 left.
-
-
-Masks
-=====
-
-Release 1.2 changes six masks of release 1.1: V1, M2, V2, M3, V3 and M4.
-The base layers, M1 and every mask from V4 up are those of 1.1, M8 and M9
-with the supply straps included. The masks were compared in the GDS of the
-release build against that of the 1.1 database (``build/eco/layout/layers.txt``,
-"Taveta-IRC specification", section Masks). Sign-off's frozen comparison
-with the 1.1 database found no change of ports, pins, pin order, outline,
-placement, base layers or clock tree, and none on M8, M9, V7 and V8.
-
-A parent that integrated release 1.1 takes the GDS, the netlist and both
-SPEF files of release 1.2. The LEF, the SDC files, the pin table and the
-chain file are those of 1.1, and the figures of the timing models differ
-from those of 1.1 by at most 0.04 ps (section Views).
 
 
 SRAM model
@@ -447,69 +451,123 @@ delivered again. At two and three lanes the 24-cycle latency bound rests on
 simulation alone.
 
 
+Changes from release 1.2
+========================
+
+A parent that integrated release 1.2 takes every file of the hand-off of
+release 2.0, because the block is placed and routed again and every mask is
+new. At the pins nothing changes. The outline, the signal and supply pins,
+the abstract and the pin table are those of 1.2 byte for byte, the port
+budgets, drivers and loads of both mode SDC files are unchanged, and so is
+the configuration after reset. What changes is listed below, with figures of
+the runs named at the top of these notes. The clock tree row gives the
+latest rising arc of the models' clock tree path on ``clk`` at an input
+slew of 20 ps, and the budget register is the one named by
+``-reference_pin`` in both mode SDC files.
+
+========================  ========================================  ========================================
+item                      release 2.0                               release 1.2
+========================  ========================================  ========================================
+workload power, TT        28.15 mW                                  31.48 mW
+mean clock arrival        209.9 ps at SS, 160.2 ps at TT, 133.5 ps  183.1 ps at SS, 139.4 ps at TT, 116.2 ps
+                          at FF                                     at FF
+clock tree in the models  214.5 ps at SS, 136.6 ps at FF            180.6 ps at SS, 117.9 ps at FF
+models less routed block  -8.0 to +6.3 ps at SS, -15.0 to +1.2 ps   -13.4 to +2.4 ps at SS, -6.6 to +1.3 ps
+                          at FF                                     at FF
+budget register           ``u_stream_out.head_q[51]``               ``u_factorize.m_entry[4].value_re[17]``
+scan chains               16 of 478, stitched again by clock leaf   seven of 478 and nine of 477, stitched
+                          after the tree                            by location
+spare cells               720 new cells, none used, flop clocks on  720 of release 1.1, five AO22 used, flop
+                          the tree                                  clocks tied low
+========================  ========================================  ========================================
+
+The budgets count from the mean clock arrival at the registers, which is
+26.8 ps later at SS than in release 1.2, 20.8 ps at TT and 17.3 ps at FF, so
+every budget taken from the edge at the ``clk`` pin moves by that much. The
+parent must balance its registers against the new mean arrival (section
+Clock) and time the block with the new models.
+
+
 Figures
 =======
 
-Rows marked sign-off are from the release run of 1.2, and rows marked
-read-back from the seven read-back steps of ``make handoff-check``, run on
-its hand-off folder after the sign-off run. All seven steps passed. The
-sign-off run passed 32 checks. The antenna check did not apply because the
-kit has no antenna rules, and the levels check did not apply because no
-macro is a hardened block with a GDS and no netlist.
+Rows marked sign-off are from the whole sign-off run of the working tree at
+commit 4d66ef6, and rows marked read-back from the seven read-back steps of
+``make handoff-check`` on its hand-off folder. Six of the seven steps
+passed, and the step that reads the SS timing model failed (section Views).
+The sign-off run passed 30 checks, and four did not apply: the antenna check
+because the kit has no antenna rules, the levels check because no macro is
+a hardened block with a GDS and no netlist, the frozen check because
+release 2.0 freezes nothing, and the record check, which writes the figures
+without comparing them. The column of release 1.2 repeats the figures of its
+release run.
 
-=======================================  ========================================  =========
-figure                                   value                                     run
-=======================================  ========================================  =========
-die                                      207.360 um x 129.600 um                   sign-off
-cells after routing, utilization         50,737 cells, 55.08% of the core          sign-off
-cells against release 1.1                none added, removed, moved or resized     sign-off
-nets routed again against release 1.1    15                                        sign-off
-mean clock arrival at the registers      183.1 ps at SS, 139.4 ps at TT,           sign-off
-                                         116.2 ps at FF
-clock skew over the registers            21.1 ps                                   sign-off
-port register skew from the mean, SS     9.4 ps in func, 11.6 ps in shift          sign-off
-clock slew at the registers, TT          24.4 ps                                   sign-off
-worst setup slack, func                  +44.5 ps at SS                            sign-off
-worst hold slack, func                   +5.5 ps at FF (``scan_in[10]`` to the     sign-off
-                                         first register of chain 10)
-worst setup slack, shift                 +3.80 ns at SS (``scan_en``)              sign-off
-``rst_n`` recovery slack                 +287.5 ps at SS                           sign-off
-worst output setup slack, SS             +173.3 ps (``m_axis_tuser[16]``)          sign-off
-worst output hold slack, FF              +37.4 ps (``scan_out[15]``)               sign-off
-worst input setup slack, SS              +48.5 ps (``m_axis_tready``), flow's      read-back
-                                         port report
-flow's worst slack, func, SS             setup +34.5 ps, hold +14.3 ps             read-back
-flow's worst slack, shift, SS            setup +288.1 ps (``rst_n`` recovery),     read-back
-                                         hold +14.3 ps
-flow's worst hold slack, func, FF        +5.2 ps                                   read-back
-timing model less routed block, SS       -13.4 to +2.4 ps                          read-back
-timing model less routed block, FF       -6.6 to +1.3 ps                           read-back
-scan chains                              16 of 477 or 478 flops, 7,639 in all      read-back
-static IR drop, TT (estimate)            2.41% on VDD (16.9 mV), 2.34% on VSS      sign-off
-                                         (16.4 mV)
-workload power, TT (estimate)            31.5 mW, 14.7 mW of it in the SRAMs       sign-off
-whitening rate                           50.000 RE/us at four layers               sign-off
-latency                                  23 cycles at most, 22 in the workload     sign-off
-                                         run, 18 unloaded
-=======================================  ========================================  =========
+====================================  ==============================  ==============================  =========
+figure                                release 2.0                     release 1.2                     run
+====================================  ==============================  ==============================  =========
+die                                   207.360 um x 129.600 um         the same                        sign-off
+cells after routing, utilization      47,282 cells, 54.18% of the     50,737 cells, 55.08%            sign-off
+                                      core
+mean clock arrival at the registers   209.9 ps at SS, 160.2 ps at     183.1 ps at SS, 139.4 ps at     sign-off
+                                      TT, 133.5 ps at FF              TT, 116.2 ps at FF
+clock skew over the registers         19.8 ps                         21.1 ps                         sign-off
+port register skew from the mean, SS  7.9 ps in func, 11.3 ps in      9.4 ps in func, 11.6 ps in      sign-off
+                                      shift                           shift
+clock slew at the registers, TT       25.1 ps                         24.4 ps                         sign-off
+worst setup slack, func               +23.4 ps at SS                  +44.5 ps at SS                  sign-off
+worst hold slack, func                +5.4 ps at FF                   +5.5 ps at FF                   sign-off
+worst setup slack, shift              +3.81 ns at SS (``scan_en``)    +3.80 ns at SS (``scan_en``)    sign-off
+``rst_n`` recovery slack              +257.3 ps at SS                 +287.5 ps at SS                 sign-off
+worst output setup slack, SS          +179.8 ps                       +173.3 ps                       sign-off
+                                      (``m_axis_tdata[56]``)          (``m_axis_tuser[16]``)
+worst output hold slack, FF           +41.7 ps                        +37.4 ps (``scan_out[15]``)     sign-off
+                                      (``m_axis_tdata[39]``)
+worst input setup slack, SS           +49.2 ps (``m_axis_tready``),   +48.5 ps (``m_axis_tready``),   read-back
+                                      flow's port report              flow's port report
+flow's worst slack, func, SS          setup +20.0 ps, hold +19.6 ps   setup +34.5 ps, hold +14.3 ps   read-back
+flow's worst slack, shift, SS         setup +261.1 ps (``rst_n``      setup +288.1 ps (``rst_n``      read-back
+                                      recovery), hold +19.6 ps        recovery), hold +14.3 ps
+flow's worst hold slack, func, FF     +6.2 ps                         +5.2 ps                         read-back
+timing model less routed block, SS    -8.0 to +6.3 ps, over the       -13.4 to +2.4 ps                read-back
+                                      limit of 5 ps
+timing model less routed block, FF    -15.0 to +1.2 ps                -6.6 to +1.3 ps                 read-back
+scan chains                           16 of 478 flops, 7,648 in all   16 of 477 or 478 flops, 7,639   read-back
+                                                                      in all
+static IR drop, TT (estimate)         2.30% on VDD (16.1 mV), 2.30%   2.41% on VDD (16.9 mV), 2.34%   sign-off
+                                      on VSS (16.1 mV)                on VSS (16.4 mV)
+workload power, TT (estimate)         28.15 mW, 12.25 mW of it in     31.48 mW, 14.7 mW of it in the  sign-off
+                                      the SRAMs                       SRAMs
+whitening rate                        50.000 RE/us at four layers     the same                        sign-off
+latency                               23 cycles at most, 22 in the    the same                        sign-off
+                                      workload run, 18 unloaded
+====================================  ==============================  ==============================  =========
 
 The clock arrivals lie midway between the early and late arrival with the
 5% derates, at the routed block's extracted wires, and the port budgets
 count from the mean arrival. The port register skew is the largest distance
 from the mean arrival of a register at a port, over 476 port registers in
-func and 7,639 in shift. Sign-off reports no input slack at SS on its own,
+func and 7,648 in shift. Sign-off reports no input slack at SS on its own,
 so that row is the flow's timing of the routed block, which the read-back
 sets beside the SS model.
 
-The worst hold path at FF runs from ``scan_in[10]`` through two hold
-buffers to the SI pin of ``gen_lane[0].u_lane.first_out_q[1]``, the first
-register of chain 10. Its cells, wires and clock are those of 1.1, where it
-had +6.0 ps. Sign-off counts the input budgets from a register whose clock
-arrival is nearest the mean, and at FF that is now another register, whose
-early arrival is 0.5 ps earlier (``u_cov_accum.sums[14][8]`` at 106.9 ps,
-``u_factorize.d_value[5]`` at 107.4 ps in 1.1). Every input hold path at FF
-therefore has 0.5 ps less. The worst path of 1.1, a scan link in
-``u_stream_out``, keeps its +5.8 ps. The read-back at FF also counts from
-another register than in 1.1, 0.7 ps earlier, so its model comparison moved
-from -5.9 to +2.0 ps to -6.6 to +1.3 ps while the block's own port slacks
-stayed the same.
+Sign-off times both modes at every corner. The worst slacks of the run are
+these, setup and hold at register and macro pins, the output slacks at the
+ports and the recovery of ``rst_n`` at the synchronizer:
+
+=====  ======  =========  ========  ============  ===========  ================
+mode   corner  setup      hold      output setup  output hold  ``rst_n`` recovery
+=====  ======  =========  ========  ============  ===========  ================
+func   SS      +23.4 ps   +19.1 ps  +179.8 ps     +82.1 ps     +257.3 ps
+func   TT      +124.5 ps  +10.1 ps  +221.0 ps     +55.8 ps     +315.7 ps
+func   FF      +165.4 ps  +5.4 ps   +243.5 ps     +41.7 ps     +347.5 ps
+shift  SS      +3.81 ns   +19.1 ps  +4.69 ns      +82.1 ps     +257.3 ps
+shift  TT      +4.14 ns   +10.1 ps  +4.77 ns      +55.8 ps     +315.7 ps
+shift  FF      +4.30 ns   +5.4 ps   +4.82 ns      +41.7 ps     +347.5 ps
+=====  ======  =========  ========  ============  ===========  ================
+
+The worst setup path at SS runs inside the lane's multiplier
+(``gen_lane[0].u_lane.op_a_q[9][6]`` to ``prod_q[9][21]``). The worst hold
+path at FF is a scan link in ``u_stream_out``, from
+``gen_row[2].row_q[111]`` to the SI pin of ``head_q[127]``, and at SS and TT
+it is another scan link of that unit. The worst setup path of shift mode
+runs from ``scan_en`` to the test enable of the clock gate of factor SRAM 3.
