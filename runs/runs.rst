@@ -273,6 +273,72 @@ the paths, causes and fixes.
      - 0
      - 26,874
      - Release 1.2 as a metal-only ECO
+   * - 24
+     - 6f6cb22
+     - first build of 2.0 (b20): read elision, inferred clock gates, spares after detailed placement, chains by clock leaf, Vt swap; sign-off power check alone
+     - GDS, power (28.00 mW)
+     - +20.0
+     - 0
+     - +8.0
+     - --
+     - --
+     - 26,874
+     - Release 2.0 (5)
+   * - 25
+     - f295043
+     - SRAM clocks built 25 ps early (b22)
+     - GDS, power (28.93 mW)
+     - +20.0
+     - 0
+     - +7.4
+     - --
+     - --
+     - 26,874
+     - Release 2.0 (5)
+   * - 26
+     - 77e484b
+     - hold repair without padding, tree repair at 5 ps (b25)
+     - GDS
+     - +20.0
+     - 0
+     - +5.2
+     - --
+     - --
+     - 26,874
+     - Release 2.0 (5)
+   * - 27
+     - 21787e0
+     - pins from the released abstract; whole sign-off run (b26)
+     - GDS, hand-off, sign-off (FAIL: hold goal, +4.5 ps)
+     - +23.4
+     - 0
+     - +4.5
+     - --
+     - 0
+     - 26,874
+     - Release 2.0
+   * - 28
+     - 4d66ef6
+     - routed repair keeps 6 ps of hold; whole sign-off run with --record (b27)
+     - GDS, hand-off, sign-off (PASS), own checks (PASS)
+     - +23.4
+     - 0
+     - +5.4
+     - --
+     - 0
+     - 26,874
+     - Release 2.0
+   * - 29
+     - 367a3a3
+     - release 2.0: plain ``make signoff`` in a clean checkout, empty build folder (release run)
+     - synthesis, GDS, hand-off, sign-off (PASS), own checks (PASS)
+     - +23.4
+     - 0
+     - +5.4
+     - --
+     - 0
+     - 26,874
+     - Release 2.0
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -294,3 +360,6 @@ overflow figure of their own.
 
 (4) Runs 20 and 21 built the working tree between commits 64281fa and 88df127. Their WNS and hold
 are the flow's own timing of the routed layout, which was the same as 1.1's in both.
+
+(5) Runs 24 to 26 give the flow's own timing of the routed layout after the Vt swap, and the power
+of the sign-off's power check run alone (``--only power``) where one was made.
