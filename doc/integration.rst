@@ -21,10 +21,12 @@ a functional ECO, and release 1.2 reset ``FLOOR`` to setting 9 and
 metal-only ECO on the routed database of 1.1.
 
 Every measured figure of release 2.0 in these notes is from the whole
-sign-off run of the working tree at commit 4d66ef6 (``make signoff``), which
-passed. The read-back rows come from ``make handoff-check`` on that
-build's hand-off folder, and the pin tables are generated from its final
-DEF. Figures of release 1.2 are from its release run, ``make signoff`` in a
+sign-off run of the working tree at commit 4d66ef6, which passed. The
+release run, ``make signoff`` at 8 threads in a clean checkout of commit
+367a3a3 with an empty build folder, gave SIGNOFF PASS with the same final
+DEF byte for byte and the same sign-off figures. The read-back rows come
+from ``make handoff-check`` on the hand-off folder of the whole run, and the
+pin tables are generated from its final DEF. Figures of release 1.2 are from its release run, ``make signoff`` in a
 clean checkout of commit 6c0de11. The figures are collected in the section
 Figures.
 
