@@ -2140,8 +2140,15 @@ every job                the four new connections of the top, ``r_busy`` and ``w
 
 The proof thus covers every unit and the flat netlist but not the elision
 itself, the cycles in which a vector takes the held word. That part rests
-on the argument of section Factor fetch and on the testbench, whose twelve
-runs pass unchanged on the RTL of 2.0 (commit 6fd87c7). At commit 7373af7
+on the argument of section Factor fetch, on the testbench, whose twelve
+runs pass unchanged on the RTL of 2.0 (commit 6fd87c7), and on two unit
+benches. The back-end path bench models SRAM read ports that hold their
+word while unclocked and leave a marker after a write, and fails when no
+vector takes a held word or when a held word outlives a write. The
+front-end bench of the factor store hands vectors over with and without a
+read and fails on a write granted during a hand-over and on a held word
+that differs from the memory. Each was seen to fail on a copy of the RTL
+with the fault it aims at (commits 0b26a5d and 09bbe44). At commit 7373af7
 all twelve units and the flat netlist were proved equivalent in 2 min 6 s
 from an empty build folder. The synthesized netlist is proved against the
 tree's own RTL by ``make equiv`` as before, and that proof passes with the
