@@ -122,6 +122,32 @@ the registers, and hold D, SI and SE on their cluster's TIELO, out of the
 chains. Each TIEHI drives input B of its cluster's first NAND, so that it
 stays in the netlist.
 
+Proof against release 1.2
+------------------------
+
+``make equiv-release`` proves the synthesized netlist of 2.0 against the RTL
+of 1.2, made again from commit 6c0de11 and the ``rtl/`` parts of its two
+patches, unit by unit ("Taveta-IRC specification", section Release 2.0). In
+the CI rehearsal at commit 09bbe44 (4 threads) every job ended equivalent::
+
+    cov_accum        EQUIVALENT            0       12
+    factor_fetch     EQUIVALENT            0        2
+    factor_store     EQUIVALENT            0        1
+    factorize        EQUIVALENT            0       18
+    lane             EQUIVALENT            0       19
+    ...
+    flat             EQUIVALENT            0        4
+
+The jobs of the fetch and the store leave out the points of the read
+elision (the fetch's ``r_en``, and the store's behaviour in a cycle that
+hands a vector over without a read), as ``tools/release_proof.txt`` lists
+them. Those cycles are covered by the bench, whose twelve runs pass
+unchanged, by coverage (99.1% of lines, 98.3% of branches) and mutants
+(93% and 95%, the three survivors of 1.0), and by the back-end path bench
+and the front-end factor store bench, each seen to fail on the fault it
+aims at. The proof of the synthesized netlist against 2.0's own RTL and of
+the placed netlist against the synthesized one passed as before.
+
 Whole sign-off run
 ------------------
 
