@@ -96,16 +96,9 @@ ideal clock, OpenSTA takes the tree off the capture edge, and the port slacks
 come out wrong by about one insertion delay.
 
 The read-back compares each model with the routed block's port slacks at
-the same corner. On the release 2.0 build the FF model lies within 1.2 ps of
-the block at the inputs, and its output slacks are 2.1 to 4.3 ps
-pessimistic, up to 15.0 ps at ``scan_out``. The SS model lies within 2.5 ps
-of the block for input setup, and between 8.0 ps pessimistic and 0.9 ps
-optimistic at the outputs, but its input hold slacks are up to 6.3 ps better
-than the block's. That is over the read-back's limit of 5 ps, so the SS step
-of ``make handoff-check`` failed. Until an SS model that meets the limit is
-delivered, the parent must take 6.3 ps off the input hold slacks of the SS
-model, or time input hold at SS with the netlist, the SPEF and the
-functional SDC. The netlist read with its SPEF gives the same worst slacks
+the same corner. On the release 2.0 build the inputs of both models lie
+within 0.1 ps of the block. The outputs are pessimistic, by 5.3 to 5.7 ps
+at SS and 3.3 to 3.7 ps at FF, up to 14.4 ps at ``scan_out`` at FF. The netlist read with its SPEF gives the same worst slacks
 at SS as the flow, to 0.1 ps, in both modes. The flow times on the router's
 extraction and differs from sign-off, so the Figures table gives both.
 
@@ -474,7 +467,7 @@ workload power, TT        28.15 mW                                  31.48 mW
 mean clock arrival        209.9 ps at SS, 160.2 ps at TT, 133.5 ps  183.1 ps at SS, 139.4 ps at TT, 116.2 ps
                           at FF                                     at FF
 clock tree in the models  214.5 ps at SS, 136.6 ps at FF            180.6 ps at SS, 117.9 ps at FF
-models less routed block  -8.0 to +6.3 ps at SS, -15.0 to +1.2 ps   -13.4 to +2.4 ps at SS, -6.6 to +1.3 ps
+models less routed block  -5.7 to +0.1 ps at SS, -14.4 to +0.1 ps   -13.4 to +2.4 ps at SS, -6.6 to +1.3 ps
                           at FF                                     at FF
 budget register           ``u_stream_out.head_q[51]``               ``u_factorize.m_entry[4].value_re[17]``
 scan chains               16 of 478, stitched again by clock leaf   seven of 478 and nine of 477, stitched
@@ -495,8 +488,12 @@ Figures
 
 Rows marked sign-off are from the whole sign-off run of the working tree at
 commit 4d66ef6, and rows marked read-back from the seven read-back steps of
-``make handoff-check`` on its hand-off folder. Six of the seven steps
-passed, and the step that reads the SS timing model failed (section Views).
+``make handoff-check`` on its hand-off folder with the views stage of
+commit 0a8af06, which names the budget register as the SDC read it. All
+seven steps passed. With the views stage of 4d66ef6 the step that reads
+the SS model had failed, because the stage named a register 6.3 ps later
+than the one from which the block's SDC counted the budgets; the views
+themselves are the same byte for byte.
 The sign-off run passed 30 checks, and four did not apply: the antenna check
 because the kit has no antenna rules, the levels check because no macro is
 a hardened block with a GDS and no netlist, the frozen check because
@@ -530,9 +527,8 @@ flow's worst slack, func, SS          setup +20.0 ps, hold +19.6 ps   setup +34.
 flow's worst slack, shift, SS         setup +261.1 ps (``rst_n``      setup +288.1 ps (``rst_n``      read-back
                                       recovery), hold +19.6 ps        recovery), hold +14.3 ps
 flow's worst hold slack, func, FF     +6.2 ps                         +5.2 ps                         read-back
-timing model less routed block, SS    -8.0 to +6.3 ps, over the       -13.4 to +2.4 ps                read-back
-                                      limit of 5 ps
-timing model less routed block, FF    -15.0 to +1.2 ps                -6.6 to +1.3 ps                 read-back
+timing model less routed block, SS    -5.7 to +0.1 ps                 -13.4 to +2.4 ps                read-back
+timing model less routed block, FF    -14.4 to +0.1 ps                -6.6 to +1.3 ps                 read-back
 scan chains                           16 of 478 flops, 7,648 in all   16 of 477 or 478 flops, 7,639   read-back
                                                                       in all
 static IR drop, TT (estimate)         2.30% on VDD (16.1 mV), 2.30%   2.41% on VDD (16.9 mV), 2.34%   sign-off
