@@ -249,12 +249,23 @@ date.
 Not checked
 -----------
 
-``make handoff-check`` on the build of the whole run fails one of its seven
-steps. The SS timing model gives every input 6.2 to 6.3 ps more hold slack,
-and every output up to 7.9 ps less, than the routed block at SS, over the
-project's bound of 5 ps. The offset is the same for every port, as from the
-clock arrival that the model takes, and its cause was not found. The FF
-model lies within -15.0 to +1.2 ps of the block and passes.
+``make handoff-check`` on the build of the whole run first failed one of its
+seven steps. The SS timing model gave every input 6.2 to 6.3 ps more hold
+slack, and every output up to 7.9 ps less, than the routed block at SS, over
+the project's bound of 5 ps. The views stage had named, as the block's
+budget register, the register nearest the mean clock arrival after it read
+the SPEF again, ``u_stream_out.head_q[51]`` at 180.6 ps early, while the SDC
+it had read before counted the budgets from ``u_factorize.y_column[0][0]``
+at 174.3 ps. The stage now takes the register as the SDC read it (commit
+0a8af06). On the same build the views came out byte for byte as committed,
+and the read-back passed 7 of 7::
+
+    readback liberty ss: pass, the Liberty's port slacks lie -5.7 to 0.1 ps from the routed block's
+    readback liberty ff: pass, the Liberty's port slacks lie -14.4 to 0.1 ps from the routed block's
+    handoff read-back: 7 passed, 0 failed
+
+The release run at 367a3a3 used the earlier views stage, which makes the
+same views, and ``make signoff`` does not run the read-back.
 
 Sign-off's DRC ran its deck on 55 of the die's 273 windows. The read
 elision rests on the SRAM holding its read data while its clock is gated,

@@ -75,6 +75,7 @@ from the release run of 1.2 at commit 6c0de11.
 | spare cells | 720 of 1.1's mix and grid, each in the netlist, flops on the tree, out of the chains | 720 in 36 clusters, farthest point 19.36 um from a cluster | 720, clocks tied low | own target check |
 | DRC, LVS | no violation beyond a stock block's | 0 DRC violations, LVS clean | the same | sign-off drc, lvs |
 | hand-off views | equal to a fresh build | LEF, Liberty at SS and FF, SDC of both modes, pin table, chain file equal | the same | sign-off rebuilt |
+| timing models | within 5 ps of the routed block (read-back) | inputs within 0.1 ps, outputs 3.3 to 5.7 ps pessimistic (14.4 ps at `scan_out`, FF) | -13.4 to +2.4 ps | own read-back (`make handoff-check`, 7 of 7) on the whole run at 4d66ef6 with the views stage of 0a8af06 |
 
 The SRAM model has a typical corner only, so the SRAM's delays carry a 10%
 derate each way, and the power and IR figures that include it are estimates.
@@ -143,15 +144,6 @@ Open:
   wrapper. The wrapper holds every gate that the RTL writes; the inferred
   ones are cells of the netlist, with their test enable tied to `scan_en`
   by the flow.
-- The read-back of the hand-off (`make handoff-check`) fails one of its
-  seven steps: the SS timing model gives every input 6.2 to 6.3 ps more
-  hold slack, and every output up to 7.9 ps less, than the routed block
-  gives at SS, over the project's bound of 5 ps. The offset is the same for
-  every port, as from the clock arrival that the model takes at SS; its
-  cause was not found. The FF model, which decides hold, lies within
-  -15.0 to +1.2 ps and passes. The integration notes tell the parent to
-  take 6.3 ps off the SS model's input hold slacks or to time input hold at
-  SS with the netlist, SPEF and SDC.
 - The SRAM model has a typical corner only, and the platform ships no layout
   of it, so the GDS holds the SRAM as an empty cell that DRC and LVS treat as
   a black box.
