@@ -1751,6 +1751,62 @@ the 12 runs for a ``LOADING`` bit (the ``extremes`` run writes its own
 values) and the ``config`` run for a ``FLOOR`` bit. These copies are not
 kept in the project.
 
+On the two-lane derivative (``LANES`` = 2, the RTL of commit e360a7c) the
+check catches 27 of 30 and 18 of 20. Mutants are drawn for each design, so
+the draw differs from the one-lane block's. Three of the five survivors are
+those above, with the lines of that commit: 0 (``factorize``, line 858), 1
+(``rst_cov_store``, line 52 of the two-lane top, survivor 2 above) and 106
+(``factorize``, line 811, survivor 105 above). The two others are in lane 1:
+
+======  ========================  ============================================
+number  place                     change
+======  ========================  ============================================
+20      ``lane``, line 112        bit 2 of the copy ``pair_step_q[2]`` of
+                                  ``mul_step`` stuck at 0
+109     ``lane``, line 29         ``|stage_valid_q`` stuck at 1, which holds
+                                  ``lane_busy`` high
+======  ========================  ============================================
+
+Bit 2 marks step 3 in the sum stage. The copy ``pair_step_q[2]`` serves the
+sum of products 0 to 3, and reads that bit only to pass ``prod_q[1]``.
+Multipliers 0 to 7 are idle in step 3, so ``prod_q[1]`` is zero whenever
+the bit is set, unless another vector of the lane issues step 1, 2 or 4 in
+the same cycle. That takes two loads of one lane 3 or 6 cycles apart, which
+``dispatch`` never issues (section Latency). Survivor 20 therefore changes
+no port of the block, nor of a lane fed as ``dispatch`` feeds it. With loads
+3 or 6 cycles apart, which break the lane's rule, the outputs of a lane do
+differ, as a simulation of the lane beside a mutated copy showed.
+
+Survivor 109 clocks lane 1 in every cycle. In a cycle in which the lane
+gate is closed, the lane holds no vector, and every register of the lane
+already holds what a clock edge would load, except ``sum_shift_q``,
+``round_shift_q`` and ``round_mask_q``. These hold a shift computed from the
+last vector's factor bank after its last issue, which the extra edges pass
+on. A shift reaches an output only through the rounding of a sum, and the
+sums are zero from the cycle after the last round stage until two cycles
+after the next load. The extra edges thus change no port of the lane. The
+only exception is a lane whose datapath registers, which have no reset,
+still hold their power-up values, after a lane reset of fewer than five
+edges and before its first vector. The mutant then sets ``out_data``,
+``out_user`` and ``out_last`` to their idle values while ``out_valid`` is
+low, where the lane keeps the power-up values. ``merge`` passes a lane's outputs only with its
+``out_valid``, which the mutant leaves unchanged, so no port of the block
+differs and the mutant costs only power.
+
+Both are answered in the lane unit testbench (``tests/unit/run_back.sh
+lane``). It checks every copy of the step select against the step of the
+vector in the sum stage, and checks that the lane clock runs from each load
+until the output has left and stops in every other cycle (the 324 idle
+cycles of its 741 cases). With survivor 20 or 109 applied by hand in a copy
+of the RTL, the testbench passed before these checks and fails with them
+(``cycle 18: step select copy 2 is 0000, expected 0100`` and ``cycle 4:
+lane clock ran with no vector in the lane``). On the RTL it passes. The
+mutants check runs only the top-level testbench, so its figures stay as
+above. Lane 0 holds the same logic. Neither change was drawn at one lane,
+and with either change in every lane the top-level testbench passes all 12
+of its runs at one lane and at two, so it would not catch lane 0's
+equivalent either. These copies are not kept in the project.
+
 
 Release 1.1
 ===========

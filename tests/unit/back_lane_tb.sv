@@ -18,6 +18,8 @@ module back_lane_tb;
   logic [575:0] cases [MaxCases];
   int           case_count = 0;
   int           load_cycle [MaxCases];
+  bit           loaded [int];
+  int           last_load = -100;
   int           cycle = 0;
   int           checked = 0;
   int           errors = 0;
@@ -67,6 +69,65 @@ module back_lane_tb;
     end
   end
 
+  // lane clock gate
+  // The gate must run from the load cycle until the output has left, and stop while the
+  // lane holds no vector. An open gate changes no output, so only its clock shows it.
+  int lane_edges = 0;
+  int edges_seen = 0;
+  int idle_cycles = 0;
+  bit gate_expected = 1'b1;
+
+  always @(posedge dut.gclk) begin
+    lane_edges++;
+  end
+
+  always @(posedge clk) begin
+    gate_expected <= rst || (cycle - last_load <= Latency);
+  end
+
+  always @(negedge clk) begin
+    int edges;
+    edges = lane_edges - edges_seen;
+    edges_seen = lane_edges;
+    if (cycle > 1) begin
+      if (!gate_expected) begin
+        idle_cycles++;
+      end
+      if (gate_expected && edges != 1) begin
+        $error("cycle %0d: lane clock stopped while the lane held a vector", cycle - 1);
+        errors++;
+      end else if (!gate_expected && edges != 0) begin
+        $error("cycle %0d: lane clock ran with no vector in the lane", cycle - 1);
+        errors++;
+      end
+    end
+  end
+
+  // copies of the step select
+  // A vector loaded in cycle l is in the sum stage in cycles l + 2, 5, 8 and 11, for steps
+  // 1 to 4. Every copy must hold that step, also where its own sum ignores a bit (step 3
+  // on multipliers 0 to 7, which are idle then).
+  always @(negedge clk) begin
+    if (!rst && cycle > 1) begin
+      logic [3:0] step;
+      for (int k = 0; k < 4; k++) begin
+        step[k] = loaded.exists(cycle - 3 * k - 2) != 0;
+      end
+      for (int u = 2; u <= 5; u++) begin
+        if (dut.pair_step_q[u] !== step) begin
+          $error("cycle %0d: step select copy %0d is %b, expected %b", cycle, u, dut.pair_step_q[u], step);
+          errors++;
+        end
+      end
+      for (int u = 0; u < 2; u++) begin
+        if (dut.first_out_q[u] !== step[3]) begin
+          $error("cycle %0d: step 4 select copy %0d is %b, expected %b", cycle, u, dut.first_out_q[u], step[3]);
+          errors++;
+        end
+      end
+    end
+  end
+
   initial begin
     string path;
     if (!$value$plusargs("cases=%s", path)) begin
@@ -99,6 +160,8 @@ module back_lane_tb;
       ld_data = cases[n][527:432];
       ld_word = cases[n][431:176];
       load_cycle[n] = cycle;
+      loaded[cycle] = 1'b1;
+      last_load = cycle;
       @(negedge clk);
       ld_valid = 1'b0;
       ld_word = 'x;
@@ -112,10 +175,14 @@ module back_lane_tb;
       $error("%0d outputs for %0d cases", checked, case_count);
       errors++;
     end
+    if (idle_cycles == 0) begin
+      $error("the lane was never idle, so its clock gate went unchecked");
+      errors++;
+    end
     if (errors != 0) begin
       $fatal(1, "back_lane_tb: %0d errors", errors);
     end
-    $display("back_lane_tb: %0d cases pass", checked);
+    $display("back_lane_tb: %0d cases pass, lane clock stopped in %0d idle cycles", checked, idle_cycles);
     $finish;
   end
 
