@@ -1,12 +1,30 @@
+# The project has two levels, each with its own build folder, flow settings, views folder and
+# sign-off configuration: the one-lane block taveta_irc (release 2.0) and the two-lane derivative
+# taveta_irc_2l. LEVEL selects one; both have the top module taveta_irc and the same ports. The
+# derivative reads every unit from rtl/ but its top, whose copy in rtl_2l/ has LANES = 2 as its
+# default (scripts/gen_top_2l.py).
+LEVELS := taveta_irc taveta_irc_2l
+LEVEL ?= taveta_irc
 TOP := taveta_irc
+ifeq ($(LEVEL),taveta_irc)
 BUILD := build
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FLOW_SETTINGS := flow/settings.tcl
+VIEWS_FOLDER := views
+else ifeq ($(LEVEL),taveta_irc_2l)
+BUILD := build_2l
+RTL_FILES := $(sort $(filter-out rtl/taveta_irc.sv,$(wildcard rtl/*.sv)) rtl_2l/taveta_irc.sv)
+FLOW_SETTINGS := flow/taveta_irc_2l/settings.tcl
+VIEWS_FOLDER := views_2l
+else
+$(error LEVEL is '$(LEVEL)'; the levels are $(LEVELS))
+endif
 # The layout repeats exactly only at a fixed thread count, and the recorded sign-off figures were made
 # with 8. CI sets 4 for each of its parallel chains.
 THREADS ?= 8
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # kit views, read in place; LVT first so that its units hold, the SRAM last
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -26,7 +44,7 @@ EQUIV_WALL := 120
 EQUIV_THREADS ?= $(THREADS)
 TEST_DIR := $(BUILD)/test
 
-export FLOW_HOME PLATFORM_DIR TOP BUILD THREADS RTL_FILES FUNC_SDC SHIFT_SDC LIBS_SS LIBS_TT LIBS_FF KIT_LEFS SYNTH_NETLIST
+export FLOW_HOME PLATFORM_DIR LEVEL TOP BUILD FLOW_SETTINGS THREADS RTL_FILES FUNC_SDC SHIFT_SDC LIBS_SS LIBS_TT LIBS_FF KIT_LEFS SYNTH_NETLIST
 
 .PHONY: all synth check-design equiv early test signoff FORCE
 all: synth
@@ -103,8 +121,10 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(TEST_DIR)/early
 
 # Each step runs even when an earlier one failed, and a step that cannot run counts as failed. The steps
-# run in parallel chains (scripts/run_tests.sh), each with its own log and time.
-TEST_STEPS := model units bench place check-design equiv early targets
+# run in parallel chains (scripts/run_tests.sh), each with its own log and time. Steps ending in -2l
+# are those of the derivative, run as the same step at LEVEL=taveta_irc_2l.
+LEVEL_STEPS := bench place check-design equiv early targets
+TEST_STEPS := model units $(LEVEL_STEPS) $(addsuffix -2l,$(LEVEL_STEPS))
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
 test-model:
@@ -115,7 +135,9 @@ test-units:
 	@set -- tests/unit/run_*.sh; test -e "$$1" || { echo "no unit benches in tests/unit"; exit 1; }; \
 	failed=0; for bench in "$$@"; do echo "== $$bench"; bash "$$bench" || failed=1; done; exit $$failed
 
+# the derivative's top must be rtl/taveta_irc.sv at two lanes
 test-bench:
+	$(if $(filter taveta_irc_2l,$(LEVEL)),python3 scripts/gen_top_2l.py --check)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/bench
 
 test-place:
@@ -123,12 +145,15 @@ test-place:
 	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
 
 test-check-design: check-design
-test-equiv: equiv equiv-release
+test-equiv: equiv $(if $(filter taveta_irc,$(LEVEL)),equiv-release)
 test-early: early
 
 test-targets:
 	@grep -q '^check-targets:' flow/layout.mk 2>/dev/null || { echo "flow/layout.mk has no check-targets target"; exit 1; }
 	$(MAKE) check-targets
+
+$(addprefix test-,$(addsuffix -2l,$(LEVEL_STEPS))): test-%-2l:
+	@$(MAKE) --no-print-directory LEVEL=taveta_irc_2l test-$*
 
 test:
 	@MAKE="$(MAKE)" scripts/run_tests.sh $(TEST_DIR) $(STEP_TIMEOUT) $(EQUIV_STEP_TIMEOUT)
@@ -146,9 +171,18 @@ handoff-check: handoff-readback
 # copies the release's text views into views/, to be committed after a release run
 commit-views: release-views
 
-# everything to GDS and its hand-off, then the whole sign-off run and the project's own checks;
-# outside CI, about 36 GB
+# Each level to GDS and its hand-off, then its whole sign-off run and the project's own checks, one
+# level after the other; outside CI, about 36 GB a run. SIGNOFF_LEVELS picks some.
+SIGNOFF_LEVELS ?= $(LEVELS)
+.PHONY: signoff-level
 signoff:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  start=$$(date +%s); echo "== level $$level"; \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	  echo "== level $$level: $$(( $$(date +%s) - start )) s"; \
+	done; exit $$status
+
+signoff-level:
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set: flow/layout.mk is missing"; exit 1; }
 	$(MAKE) $(FINAL_GDS) handoff
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
@@ -156,10 +190,10 @@ signoff:
 
 # Workload power by unit and class, leakage by Vt and cells by purpose, from the whole sign-off run's
 # per-instance power and the final layout. POWER_RUN and POWER_LAYOUT name another build's folders.
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_RUN ?= build/signoff/$(LEVEL)
 POWER_LAYOUT ?= $(LAYOUT_DIR)
 .PHONY: power-table
 power-table:
 	python3 flow/power_table.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
 	  --def $(POWER_LAYOUT)/final.def --chains $(POWER_LAYOUT)/scan_chains.txt \
-	  --limits signoff/$(TOP).limits.toml --out $(POWER_LAYOUT)/power_table.rst
+	  --limits signoff/$(LEVEL).limits.toml --out $(POWER_LAYOUT)/power_table.rst

@@ -71,7 +71,7 @@ check-slices:
 check-final-targets:
 	@test -f "$(FINAL_DEF)" || { echo "check_targets: FAIL, no final layout at '$(FINAL_DEF)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings flow/settings.tcl \
+	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings $(FLOW_SETTINGS) \
 	  --start $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --slots $(SLICE_SLOTS) --final > $(CHECKS_DIR)/final_targets.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^check_targets" $(CHECKS_DIR)/final_targets.log; \
 	  test $$status -eq 0 || { echo "check_targets ended with status $$status"; exit 1; }

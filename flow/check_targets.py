@@ -18,8 +18,7 @@ METALS = [f"M{n}" for n in range(1, 10)]
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 REGISTER = re.compile(r"^(SDF|DFF)")
 
-# spare cells
-SPARE_CLUSTERS = 36
+# spare cells; the cluster count is the level's setting spare_clusters
 SPARE_MIX = {
     "SDFHx1_ASAP7_75t_L": 2,
     "XOR2x1_ASAP7_75t_L": 1,
@@ -438,11 +437,12 @@ def check_spares(block, settings, on_chain):
     columns = 1 + max((column for column, _ in clusters), default=-1)
     rows = 1 + max((row for _, row in clusters), default=-1)
     total = sum(SPARE_MIX.values())
+    expected = int(settings["spare_clusters"])
     full_grid = len(clusters) == columns * rows
-    report("spare count", len(spares) == SPARE_CLUSTERS * total and len(clusters) == SPARE_CLUSTERS and full_grid
+    report("spare count", len(spares) == expected * total and len(clusters) == expected and full_grid
            and not strays,
-           f"{len(spares)} cells named spare_* (exactly {SPARE_CLUSTERS * total}), {len(clusters)} clusters "
-           f"(exactly {SPARE_CLUSTERS}) on a grid of {columns} x {rows}" + ("" if full_grid else " with gaps")
+           f"{len(spares)} cells named spare_* (exactly {expected * total}), {len(clusters)} clusters "
+           f"(exactly {expected}) on a grid of {columns} x {rows}" + ("" if full_grid else " with gaps")
            + (f"; {len(strays)} outside the cluster names, such as "
               + ", ".join(f"{plain(inst.getName())} {inst.getMaster().getName()}" for inst in strays[:3])
               if strays else ""))

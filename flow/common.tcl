@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] settings.tcl]
+# The level's settings: the one-lane block's beside this file unless FLOW_SETTINGS names others.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source [file join [file dirname [info script]] settings.tcl]
+}
 
 set platform_dir $::env(PLATFORM_DIR)
 set layout_dir $::env(LAYOUT_DIR)

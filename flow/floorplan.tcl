@@ -154,27 +154,61 @@ puts [format "floorplan: SRAM channels %.2f um, %.2f um free at the east end" $c
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# Pins stay where the released abstract puts them, so that integration is unchanged from release
-# 1.0 on. Release 1.0 chose them from the data flow: the streams enter and leave at the height of
-# the lanes' middle in the south band, the clock at the south midpoint with reset and scan enable
-# beside it, and one scan pair under each sixteenth of the core, in chain order from west to east.
-set handle [open $released_lef]
-set abstract [read $handle]
-close $handle
-set pin_pattern {PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;}
-set released 0
-foreach {match name layer x1 y1 x2 y2} [regexp -all -inline $pin_pattern $abstract] {
-  if {[$block findBTerm $name] eq "NULL"} { error "pin $name of $released_lef is no port of the design" }
-  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-  incr released
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    error "port [$bterm getName] has no pin in $released_lef"
+if {$released_lef ne "none"} {
+  # Pins stay where the released abstract puts them, so that integration is unchanged from release
+  # 1.0 on. Release 1.0 chose them by the rule below.
+  set handle [open $released_lef]
+  set abstract [read $handle]
+  close $handle
+  set pin_pattern {PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;}
+  set released 0
+  foreach {match name layer x1 y1 x2 y2} [regexp -all -inline $pin_pattern $abstract] {
+    if {[$block findBTerm $name] eq "NULL"} { error "pin $name of $released_lef is no port of the design" }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr released
   }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "port [$bterm getName] has no pin in $released_lef"
+    }
+  }
+  puts "floorplan: $released pins placed as in $released_lef"
+} else {
+  # Pins by the data flow: the streams enter at the west end of the lanes' strips and leave at their
+  # east end, centred on the south band that the strips share; the clock at the south midpoint with
+  # reset and scan enable beside it, and one scan pair under each chain's share of the core, in
+  # chain order from west to east.
+  set strips [lane_strips]
+  set band_ly [expr {double([lindex $strips 0 1]) / $dbu}]
+  set band_uy [expr {double([lindex $strips end 2]) / $dbu}]
+  set band_mid [expr {($band_ly + $band_uy) / 2}]
+  puts [format "floorplan: south band %.2f to %.2f um, %d lanes" $band_ly $band_uy [llength $strips]]
+
+  set pin_pitch 0.096
+  set west_pins [get_ports s_axis_*]
+  set east_pins [get_ports m_axis_*]
+  set west_span [expr {0.75 * [llength $west_pins] * $pin_pitch}]
+  set east_span [expr {0.75 * [llength $east_pins] * $pin_pitch}]
+  set_io_pin_constraint -pin_names $west_pins \
+    -region left:[expr {$band_mid - $west_span}]-[expr {$band_mid + $west_span}]
+  set_io_pin_constraint -pin_names $east_pins \
+    -region right:[expr {$band_mid - $east_span}]-[expr {$band_mid + $east_span}]
+
+  set mid_x [expr {$die_width / 2}]
+  place_pin -pin_name clk -layer $pin_layer_south -location [list $mid_x 0] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $pin_layer_south -location [list [expr {$mid_x - 2.0}] 0] -force_to_die_boundary
+  place_pin -pin_name $scan_enable_port -layer $pin_layer_south -location [list [expr {$mid_x + 2.0}] 0] -force_to_die_boundary
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set x [expr {$core_lx + ($chain + 0.5) * $core_width / $scan_chains}]
+    if {abs($x - $mid_x) < 4.0} {
+      set x [expr {$x < $mid_x ? $mid_x - 4.0 : $mid_x + 4.0}]
+    }
+    place_pin -pin_name scan_in\[$chain\] -layer $pin_layer_south -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_south -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
+  }
+  place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south
 }
-puts "floorplan: $released pins placed as in $released_lef"
 
 source [file join [file dirname [info script]] power_grid.tcl]
 

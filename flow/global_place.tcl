@@ -47,6 +47,6 @@ puts [format "global place: %d cells of u_factor_fetch (%.1f um2) in %.2f to %.2
   [llength $fetch_cells] $fetch_area [expr {double($fetch_lx) / $dbu}] [expr {double($fetch_ux) / $dbu}] \
   [expr {double($fetch_mid - $fetch_height / 2) / $dbu}] [expr {double($fetch_mid + $fetch_height / 2) / $dbu}]]
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 write_stage 4_global_place

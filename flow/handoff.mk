@@ -10,12 +10,12 @@ READBACK_DIR := $(BUILD)/handoff_readback
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/taveta_irc,.lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
-HANDOFF_PLACEMENT := $(addprefix $(HANDOFF_DIR)/placement/,bit_slices.tcl common.tcl settings.tcl)
+HANDOFF_PLACEMENT := $(addprefix $(HANDOFF_DIR)/placement/,bit_slices.tcl common.tcl)
 # the reference model of the release, which the top Makefile takes from the patched copy
 MODEL_DIR ?= model
 HANDOFF_MODEL := $(patsubst $(MODEL_DIR)/%,$(HANDOFF_DIR)/model/%,$(wildcard $(MODEL_DIR)/*.py $(MODEL_DIR)/tests/*.py))
 HANDOFF_FILES := $(HANDOFF_DIR)/taveta_irc.gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/taveta_irc_scan_chains.txt \
-  $(HANDOFF_DIR)/taveta_irc_pins.rst $(HANDOFF_PLACEMENT) $(HANDOFF_DIR)/placement/slices.txt $(HANDOFF_MODEL)
+  $(HANDOFF_DIR)/taveta_irc_pins.rst $(HANDOFF_PLACEMENT) $(HANDOFF_DIR)/placement/settings.tcl $(HANDOFF_DIR)/placement/slices.txt $(HANDOFF_MODEL)
 
 # The router's provenance line is left out, so that the text views compare equal to their committed
 # copies whatever the tool's build.
@@ -28,6 +28,11 @@ $(HANDOFF_DIR)/taveta_irc.gds: $(FINAL_GDS)
 	cp $< $@
 
 $(HANDOFF_PLACEMENT): $(HANDOFF_DIR)/placement/%: flow/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the level's own settings, under the name that the placement script sources
+$(HANDOFF_DIR)/placement/settings.tcl: $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -122,12 +127,12 @@ PIN_TABLE_SOURCE ?= build at commit $(shell git describe --always --dirty)
 pin-table: $(FINAL_DEF)
 	python3 flow/handoff_pin_table.py --def $(FINAL_DEF) --doc doc/integration.rst --source "$(PIN_TABLE_SOURCE)"
 
-# The release's text views are committed in views/, and sign-off compares them with the ones just built.
+# The release's text views are committed in the level's views folder (views/ or views_2l/), and sign-off compares them with the ones just built.
 RELEASE_VIEWS := taveta_irc.lef taveta_irc_ss.lib taveta_irc_ff.lib taveta_irc_func.sdc taveta_irc_shift.sdc \
   taveta_irc_pins.rst taveta_irc_scan_chains.txt
 
 release-views: $(addprefix $(HANDOFF_DIR)/,$(RELEASE_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_FOLDER)
+	cp $^ $(VIEWS_FOLDER)/
 
 endif

@@ -1,4 +1,8 @@
-source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source [file join [file dirname [info script]] settings.tcl]
+}
 
 read_lef $::env(READBACK_TECH_LEF)
 read_lef $::env(READBACK_LEF)

@@ -11,9 +11,12 @@ PYTHON_EXE ?= python3
 PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
 
-LAYOUT_SCRIPTS := $(addprefix flow/,settings.tcl common.tcl floorplan.tcl power_grid.tcl scan_swap.tcl spares.py \
+LAYOUT_SCRIPTS := $(FLOW_SETTINGS) $(addprefix flow/,common.tcl floorplan.tcl power_grid.tcl scan_swap.tcl spares.py \
   bit_slices.tcl global_place.tcl scan_stitch.tcl port_buffers.tcl detail_place.tcl placed_timing.tcl)
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+# The one-lane block places its pins as its released abstract has them; the derivative has none.
+RELEASED_LEF := $(if $(filter taveta_irc,$(LEVEL)),views/taveta_irc.lef)
+
+LAYOUT_ENV = FLOW_SETTINGS=$(FLOW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FUNC_SDC=$(FUNC_SDC) KIT_LEFS="$(KIT_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)"
 
 # $(1) stage, $(2) script, $(3) threads; the log keeps the whole output and runtimes.txt the time
@@ -29,7 +32,7 @@ grep -h "^[a-z ]*: " $(LAYOUT_DIR)/$(1).log || true
 endef
 
 $(LAYOUT_DIR)/inputs.sha: FORCE $(SYNTH_NETLIST)
-	$(call stamp,$(LAYOUT_SCRIPTS) views/taveta_irc.lef $(SYNTH_NETLIST) $(FUNC_SDC),$(KIT_LEFS) $(LIBS_SS))
+	$(call stamp,$(LAYOUT_SCRIPTS) $(RELEASED_LEF) $(SYNTH_NETLIST) $(FUNC_SDC),$(KIT_LEFS) $(LIBS_SS) $(SPARE_GRID_MARGIN))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/inputs.sha $(SYNTH_NETLIST)
 	@rm -f $(LAYOUT_DIR)/runtimes.txt
@@ -41,13 +44,17 @@ $(LAYOUT_DIR)/2_scan_swap.odb: $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/3_bit_slices.odb: $(LAYOUT_DIR)/2_scan_swap.odb
 	$(call run_layout_stage,3_bit_slices,bit_slices,$(LAYOUT_THREADS))
 
+# The derivative's grid keeps 0.5 um under the distance limit: its first grid left 19.84 um at the
+# grid points and 20.00 um at the clusters' centres.
+SPARE_GRID_MARGIN := $(if $(filter taveta_irc_2l,$(LEVEL)),0.5)
+
 # The spare cells are placed before global placement, on a grid of free rows beside the slices,
 # so that placement works around them and the tree reaches the spare flops. The database passes
 # to the spare script and back as DEF.
 $(LAYOUT_DIR)/3_spares.def: $(LAYOUT_DIR)/3_bit_slices.odb
 	@echo "layout stage 3_spares, log in $(LAYOUT_DIR)/3_spares.log"
 	@start=$$(date +%s); KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/spares.py \
-	  --def-in $(LAYOUT_DIR)/3_bit_slices.def --def-out $@.new > $(LAYOUT_DIR)/3_spares.log 2>&1 && test -s $@.new \
+	  --def-in $(LAYOUT_DIR)/3_bit_slices.def --def-out $@.new $(if $(SPARE_GRID_MARGIN),--margin $(SPARE_GRID_MARGIN)) > $(LAYOUT_DIR)/3_spares.log 2>&1 && test -s $@.new \
 	  || { tail -20 $(LAYOUT_DIR)/3_spares.log; exit 1; }; \
 	echo "3_spares $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtimes.txt
 	@mv $@.new $@
@@ -83,7 +90,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/placed_timing.rpt $(LAYOUT_DIR)/7_detail_place.png
 
 check-targets: $(PLACED_DEF) flow/check_targets.py
-	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings flow/settings.tcl \
+	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings $(FLOW_SETTINGS) \
 	  --start $(LAYOUT_DIR)/3_spares.def --placed $(PLACED_DEF) --slots $(LAYOUT_DIR)/slices.txt \
 	  > $(LAYOUT_DIR)/check_targets.log 2>&1; \
 	status=$$?; grep "^PASS\|^FAIL\|^check_targets" $(LAYOUT_DIR)/check_targets.log; \
@@ -96,7 +103,7 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_PNG := $(LAYOUT_DIR)/final.png
-STAGE_COMMON := flow/common.tcl flow/settings.tcl
+STAGE_COMMON := flow/common.tcl $(FLOW_SETTINGS)
 
 $(LAYOUT_DIR)/8_clock_tree.sha: FORCE
 	$(call stamp,flow/clock_tree.tcl flow/scan_order.tcl $(STAGE_COMMON) $(FUNC_SDC),$(LIBS_FF))
@@ -208,3 +215,14 @@ $(VIEWS_DIR)/taveta_irc.v: $(FINAL_NETLIST)
 
 .PHONY: views
 views: $(VIEWS) $(FINAL_GDS)
+
+# setup slack from the detector's ready to every unit that it reaches, at SS on the final layout
+READY_REPORT := $(LAYOUT_DIR)/ready_paths.txt
+
+$(READY_REPORT): flow/ready_paths.tcl $(VIEWS_DIR)/taveta_irc_ss.spef
+	$(call run_layout_stage,ready_paths,ready_paths,$(LAYOUT_THREADS))
+
+$(READY_REPORT): STAGE_ENV = READY_SPEF=$(VIEWS_DIR)/taveta_irc_ss.spef READY_REPORT=$(READY_REPORT)
+
+.PHONY: ready-report
+ready-report: $(READY_REPORT)

@@ -36,11 +36,15 @@ set clock_layers M4-M7
 set scan_chains 16
 set scan_enable_port scan_en
 
+# spare cells: clusters of release 1.1's mix on the grid that the spare script chooses
+set spare_clusters 36
+
 # placement
 set place_density 0.60
 set slice_fill 0.33
 set slice_min_width 13
 set fetch_density 0.5
+set place_keep_resize 1
 
 # clock tree
 set clock_wire_layer M5

@@ -108,9 +108,10 @@ def worst_distance(samples, points):
     return math.sqrt(worst[0]), worst[1]
 
 
-def choose_grid(core, rows, samples, dbu):
+def choose_grid(core, rows, samples, dbu, margin):
     # Grids are tried from the fewest points up. A point inside a macro or its halo moves to the
     # nearest row, which puts the top grid row's clusters into the channels between the SRAMs.
+    # The margin leaves room for the cluster's centre, which lands up to a few sites off its point.
     width = core.dx() / dbu
     height = core.dy() / dbu
     candidates = []
@@ -128,7 +129,7 @@ def choose_grid(core, rows, samples, dbu):
                 points[(column, grid_row)] = nearest_point(rows, x, y)
         worst, _ = worst_distance(samples, [(x / dbu, y / dbu) for x, y in points.values()])
         print(f"spares: grid of {columns} x {grid_rows} leaves {worst:.2f} um")
-        if worst <= MAX_DISTANCE:
+        if worst <= MAX_DISTANCE - margin:
             return columns, grid_rows, points
     raise SpareError(f"no grid up to 40 x 40 keeps every sample within {MAX_DISTANCE} um")
 
@@ -150,6 +151,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def-in", required=True)
     parser.add_argument("--def-out", required=True)
+    parser.add_argument("--margin", type=float, default=0.0, help="um kept under the distance limit by the grid")
     args = parser.parse_args()
 
     db, block = load(args.def_in)
@@ -192,7 +194,7 @@ def main():
             samples.update((x / dbu, y / dbu) for x in xs)
     samples = sorted(samples)
     core = block.getCoreArea()
-    columns, grid_rows, points = choose_grid(core, rows, samples, dbu)
+    columns, grid_rows, points = choose_grid(core, rows, samples, dbu, args.margin)
     print(f"spares: grid of {columns} columns x {grid_rows} rows, pitch {core.dx() / dbu / columns:.2f} x "
           f"{core.dy() / dbu / grid_rows:.2f} um, {len(samples)} samples of {len(rows)} rows "
           f"(rows under {MIN_ROW_WIDTH} um left out)")

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Runs the test steps of `make test` in three parallel chains, each step with its own log and
-# time limit, then prints the logs in step order. The layout steps and the equivalence proof all
-# read the placed design, so they start only once the place step has passed.
+# Runs the test steps of `make test` in parallel chains, each step with its own log and time limit,
+# then prints the logs in step order. The layout steps and the equivalence proof all read the placed
+# design, so they start only once the level's place step has passed. Steps ending in -2l are the
+# two-lane derivative's.
 # Usage: run_tests.sh TEST_DIR STEP_TIMEOUT EQUIV_STEP_TIMEOUT (make and its flags come from the caller)
 set -u
 
@@ -9,7 +10,8 @@ test_dir=$1
 step_timeout=$2
 equiv_timeout=$3
 make_command=${MAKE:-make}
-steps=(model units bench place check-design equiv early targets)
+steps=(model units bench place check-design equiv early targets
+  bench-2l place-2l check-design-2l equiv-2l early-2l targets-2l)
 
 mkdir -p "$test_dir/steps"
 rm -f "$test_dir"/steps/*
@@ -18,7 +20,7 @@ run_step() {
   local step=$1
   local limit=$step_timeout
   local start
-  test "$step" = equiv && limit=$equiv_timeout
+  case $step in equiv|equiv-2l) limit=$equiv_timeout ;; esac
   start=$(date +%s)
   timeout "$limit" "$make_command" --no-print-directory "test-$step" > "$test_dir/steps/$step.log" 2>&1
   echo $? > "$test_dir/steps/$step.status"
@@ -26,7 +28,7 @@ run_step() {
 }
 
 skip_step() {
-  echo "not run: the place step failed" > "$test_dir/steps/$1.log"
+  echo "not run: the level's place step failed" > "$test_dir/steps/$1.log"
   echo 1 > "$test_dir/steps/$1.status"
   echo 0 > "$test_dir/steps/$1.time"
 }
@@ -38,21 +40,28 @@ skip_step() {
   done
 ) &
 
-# placement, then the equivalence proof beside the checks of the placed design
+# the derivative's bench, coverage and mutants
 (
-  run_step place
-  if [ "$(cat "$test_dir/steps/place.status")" = 0 ]; then
-    run_step equiv &
-    for step in check-design early targets; do
-      run_step "$step"
-    done
-    wait
-  else
-    for step in equiv check-design early targets; do
-      skip_step "$step"
-    done
-  fi
+  run_step bench-2l
 ) &
+
+# each level's placement, then its equivalence proof beside the checks of the placed design
+for suffix in "" -2l; do
+  (
+    run_step "place$suffix"
+    if [ "$(cat "$test_dir/steps/place$suffix.status")" = 0 ]; then
+      run_step "equiv$suffix" &
+      for step in check-design early targets; do
+        run_step "$step$suffix"
+      done
+      wait
+    else
+      for step in equiv check-design early targets; do
+        skip_step "$step$suffix"
+      done
+    fi
+  ) &
+done
 wait
 
 passed=0
