@@ -64,9 +64,11 @@ define stamp
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-# synthesis
+# Synthesis writes the same netlists at any thread count (seen at 2, 4 and 8), so THREADS stays out of
+# its stamp. With it there, a make at another count in the same build folder redid synthesis and then
+# the whole layout.
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/cell_report.py,$(LIBS_SS) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/cell_report.py,$(LIBS_SS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }

@@ -34,7 +34,9 @@ endef
 $(LAYOUT_DIR)/inputs.sha: FORCE $(SYNTH_NETLIST)
 	$(call stamp,$(LAYOUT_SCRIPTS) $(RELEASED_LEF) $(SYNTH_NETLIST) $(FUNC_SDC),$(KIT_LEFS) $(LIBS_SS) $(SPARE_GRID_MARGIN))
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/inputs.sha $(SYNTH_NETLIST)
+# The netlist is followed through the stamp, which holds its hash, so that a synthesis that writes the
+# same netlist again leaves the layout alone.
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/inputs.sha
 	@rm -f $(LAYOUT_DIR)/runtimes.txt
 	$(call run_layout_stage,1_floorplan,floorplan,$(LAYOUT_THREADS))
 
