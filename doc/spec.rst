@@ -1162,8 +1162,9 @@ loads in a row over more than 4 cycles, after which three lanes in turn stay
 at one load every 7 cycles each. The limit of ``LANES`` + 1 waiting vectors
 still keeps every lane fed: a vector taken in the cycle after a load can be
 dispatched 4 cycles after that load, and the ``LANES`` vectors still ahead
-fill the slots until then. The wait at two and three lanes is not derived
-here, and the bound of 24 cycles rests on the simulation below.
+fill the slots until then. The wait at two lanes is derived in section
+Latency at two lanes, 22 cycles at most. At three lanes it is not derived,
+and the bound of 24 cycles rests on the simulation below.
 
 The rate after a gap in the input is checked with one to ``LANES`` + 1
 vectors, an idle gap of 1 to 12 cycles and then 40 vectors back to back.
@@ -1399,10 +1400,10 @@ layers, so two lanes carry a whole carrier. Such a build changes:
 * the size as in the table above, and with it the outline, which the layout
   flow derives from the netlist.
 
-At two and three lanes the latency bound of 24 cycles is not derived
-(section Latency) and rests on simulation alone. With input admission those
-lane counts have been run only in the admission unit testbench, and the
-top-level testbench and sign-off have run one lane.
+Two lanes are built as the derivative of release 3.0, whose latency bound
+is derived in section Latency at two lanes and whose top-level testbench
+runs pass. At three lanes the latency bound of 24 cycles is not derived
+(section Latency) and rests on the admission unit testbench alone.
 
 Outline
 -------
@@ -2212,6 +2213,478 @@ inferred clock gates in place (commit f9d1170).
 
 The figures of the release run are given in the run record "Release 2.0"
 and in the README.
+
+Release 3.0
+===========
+
+Release 3.0 adds a second hardened level, the two-lane derivative
+``taveta_irc_2l``, beside the one-lane block ``taveta_irc``, which stays as
+signed off in release 2.0. The derivative is the RTL of release 2.0 at
+``LANES`` = 2. Its top, ``rtl_2l/taveta_irc.sv``, is written by
+``scripts/gen_top_2l.py`` from ``rtl/taveta_irc.sv`` with the parameter's
+default set to 2, and every other unit is read from ``rtl/``. Its ports,
+clock, modes, port budgets, protocol and configuration registers are those
+of the one-lane block. It has its own sign-off configuration
+(``signoff/taveta_irc_2l.toml``), build folder (``build_2l``), outline,
+floorplan, closure and hand-off views.
+
+Rate and slot budget
+--------------------
+
+Each lane takes one vector every 4 cycles, so the two lanes whiten 500 M
+vectors/s at 1.0 GHz, 100 M RE/s at four layers and 50 M RE/s a lane. A slot
+of 500,000 cycles holds one DMRS symbol and 13 data symbols. The DMRS symbol
+takes the accumulator's residual time, which does not depend on the lane
+count (15,265 cycles in the bench run at two lanes below), and the last
+group's factor is refreshed 82 cycles after the last residual. Both are
+counted here in series with the data symbols, although the refresh overlaps
+the first groups of the next symbol. A data symbol of the full carrier takes
+3,276 x (1 + layers) x 4 / 2 cycles, and the carrier load is that of section
+Whitening rate:
+
+======  ===========  ============  ===========  =============  ===============
+layers  carrier      share of the  data symbol  slot with the  cycles left
+        load, M      two lanes'    (cycles)     DMRS symbol,   in the slot
+        vectors/s    rate                       13 data
+                                                symbols and
+                                                refresh
+======  ===========  ============  ===========  =============  ===============
+1       183.5        36.7%         13,104       185,699        314,301 (62.9%)
+2       275.2        55.0%         19,656       270,875        229,125 (45.8%)
+3       366.9        73.4%         26,208       356,051        143,949 (28.8%)
+4       458.6        91.7%         32,760       441,227        58,773 (11.8%)
+======  ===========  ============  ===========  =============  ===============
+
+A full carrier fits at every layer count. At four layers a data symbol takes
+32,760 of the 35,714 cycles that a symbol lasts, so the block keeps pace
+symbol by symbol. A slot carries one to four DMRS symbols, each in place of
+a data symbol. From two layers on a DMRS symbol with its refresh (15,347
+cycles) takes less than a data symbol, so one DMRS symbol is the worst case.
+At one layer four DMRS symbols and 10 data symbols leave 307,572 cycles
+(61.5%). The input stream carries at most 0.46 vector beats a cycle, as in
+section Whitening rate.
+
+Latency at two lanes
+--------------------
+
+A vector that meets the latency conditions of "Taveta-IRC interface",
+section Latency and throughput, passes these registers, counted from the
+cycle ``a`` of its input handshake:
+
+============  ================================================================
+cycle         the vector
+============  ================================================================
+a             handshake, into an entry of ``stream_in``
+a + 1         into the decode register of ``packet_decode``
+a + 2         past its pending check into the vector register
+a + 3         taken by ``dispatch``, while ``factor_fetch`` reads its word
+a + 4         load cycle of the lane (``ld_valid``), the word on the read ports
+a + 5 to 16   lane stages 1 to 12
+a + 17        lane output register, through ``merge`` into the head register
+a + 18        ``m_axis_tvalid`` high, output handshake
+============  ================================================================
+
+A vector taken by ``dispatch`` in cycle ``f`` leaves in ``f`` + 15, so its
+latency is 18 + ``w`` with the wait ``w = f - (a + 3)``. With
+``m_axis_tready`` high the credits never hold ``dispatch`` back (section
+Output buffer at two lanes), and three rules of the RTL bound ``w``.
+
+Admission
+    ``stream_in`` raises ``s_axis_tready`` for cycle ``a`` only while fewer
+    than ``LANES`` + 1 = 3 vectors wait for ``dispatch``, the beat taken in
+    cycle ``a`` - 1 counted as one. At the start of cycle ``a`` at most two
+    earlier vectors are not yet dispatched, U2 right ahead of the vector and
+    U1 ahead of U2, and every vector before them was dispatched by
+    ``a`` - 1.
+Entry
+    A vector X taken in cycle ``a_X`` enters the vector register in cycle
+    ``max(a_X + 3, f' + 1)``, where ``f'`` is the dispatch of the vector
+    ahead of it, and is dispatched in the first cycle from then on in which
+    a lane is open.
+Lanes
+    After a load in cycle ``q`` a lane is closed in cycles ``q`` + 1, 2, 3,
+    5, 6 and 9 and open in ``q`` + 4, 7, 8 and from ``q`` + 10 until its
+    next load. Its state depends on its last load alone, because its earlier
+    loads lie 4, 7, 8 or 10 and more cycles before that one and close no
+    later cycle.
+
+Let the last load be in cycle ``q`` and the other lane's last load ``g``
+cycles earlier. Both lanes are closed in cycle ``q + r`` for these ``r``:
+
+==========  =========
+``g``       ``r``
+==========  =========
+1 and 4     1, 2, 5
+2           1, 3
+3           2, 3, 6
+5 and 8     1
+6           3
+7           2
+9 and more  none
+==========  =========
+
+A vector therefore waits at most 2 cycles in the vector register, and 2
+cycles only when it enters at ``r = 1`` with ``g = 1`` or 4, or at
+``r = 2`` with ``g = 3``. It is then loaded into the other lane, at
+``r = 3`` with a new ``g`` of 3 or at ``r = 4`` with a new ``g`` of 4.
+
+A discarded beat spends one cycle in the decode register and can delay the
+vector behind it only if the vector ahead is dispatched in the very cycle
+in which it enters the vector register. With two or more such beats between
+them the input entries would be full at the vector's handshake, and with
+one the admission allows a single pattern: vectors taken in ``a`` - 4 and
+``a`` - 3, the discarded beat in ``a`` - 2 and the vector in ``a``, the
+first of them waiting two cycles from ``r = 2``. That wait needs ``g = 3``
+and ends with a load into the other lane at a new ``g`` of 4, after which
+the vector taken in ``a`` - 3 waits at ``r = 1`` and is not dispatched as
+it enters. The entry rule therefore holds with discarded beats as well.
+
+The wait then follows from the vectors ahead of a vector taken in cycle
+``a``:
+
+No vector ahead
+    The vector enters at ``a`` + 3, at least 4 cycles after the last load,
+    where the table closes single cycles only. ``w`` is at most 1.
+U2 alone ahead
+    U2 enters by ``a`` + 2 and is dispatched by ``a`` + 4. Dispatched by
+    ``a`` + 2, it lets the vector enter at ``a`` + 3, and ``w`` is at most
+    2. Dispatched at ``a`` + 3, it has the vector enter at ``r = 1``, where
+    a two-cycle wait needs a load in ``a`` + 2 or ``a`` - 1. Nothing is
+    loaded in ``a`` + 2, so only ``g = 4`` remains and ``w`` is at most 3.
+    Dispatched at ``a`` + 4, U2 entered at ``a`` + 2 and nothing was loaded
+    from ``a`` to ``a`` + 3, so ``g`` is at least 5 and ``w`` is at most 3.
+U1 and U2 ahead
+    U1 enters by ``a`` + 1 and is dispatched by ``a`` + 3. A dispatch of the
+    vector at ``a`` + 8 or later would need it to enter at ``a`` + 6 or
+    later, so U2 would be dispatched at ``a`` + 5 or later and would enter
+    at ``a`` + 3 or later, after its own ``a_2`` + 3, and U1 would be
+    dispatched at ``a`` + 2 or ``a`` + 3. At ``a`` + 2, U2 enters at
+    ``r = 1`` and must wait two cycles, and with no load in ``a`` + 1, where
+    U1 waited, that takes ``g = 4``. U2 is then loaded at ``a`` + 5 at a new
+    ``g`` of 3, and the vector enters at ``a`` + 6 and is loaded at once. At
+    ``a`` + 3, U1 waited in ``a`` + 1 and ``a`` + 2, nothing was loaded from
+    ``a`` to ``a`` + 2, and U2 waits at ``r = 1``, so ``g`` is 4, 5 or 8.
+    With 4, U2 is loaded at ``a`` + 6 at a new ``g`` of 3 and the vector at
+    ``a`` + 7. With 5 or 8, U2 is loaded at ``a`` + 5 at a new ``g`` of 2,
+    and the vector enters at ``a`` + 6 and is loaded at ``a`` + 7. ``w`` is
+    thus at most 4.
+
+The latency at two lanes is therefore at most 22 cycles, 2 under the
+specification's 24, against 23 at one lane (section Latency). The bound is
+reached by vectors taken in cycles ``a`` - 6, ``a`` - 3, ``a`` - 1 and
+``a``. They are loaded at ``a`` - 3 into lane 0, at ``a`` into lane 1, at
+``a`` + 4 into lane 0, both lanes being closed in ``a`` + 2 and ``a`` + 3,
+and at ``a`` + 7 into lane 1, both being closed in ``a`` + 5 and ``a`` + 6.
+The last one leaves at ``a`` + 22.
+
+The admission unit testbench at commit e360a7c (``tests/unit/run_back.sh
+admit``) reaches the bound. At two lanes it measured 22 cycles with
+discarded and configuration beats mixed in and 21 with vectors back to
+back. The top-level testbench ran at two lanes in the sign-off run of
+``signoff/taveta_irc_2l.toml`` on the working tree at commit e360a7c, whose
+lock, design, bench, coverage and mutants checks passed. All 12 runs passed,
+and the largest latency, which sign-off reads as
+``bench_max_latency_cycles``, was 21 cycles:
+
+=============================  =========  ========
+figure                         limit      measured
+=============================  =========  ========
+``re_per_us``                  >= 100     100.018
+``latency_cycles``             <= 24      21
+``unloaded_latency_cycles``               18
+``refresh_cycles``             <= 4,096   82
+``residual_cycles``            <= 74,120  15,265
+``groupchange_cycles``         <= 1,152   1,152
+``stretch_excess_cycles``      <= 2       1
+=============================  =========  ========
+
+Output buffer at two lanes
+--------------------------
+
+A credit taken by a dispatch in cycle ``f`` is back for a dispatch in cycle
+``f`` + 17 when the vector leaves at once. The vector is in the lane's
+output register in ``f`` + 14 and in the head register in ``f`` + 15, where
+it leaves. ``credit_return`` is high in ``f`` + 16, ``dispatch`` counts it
+in ``credit_next`` in that cycle, and ``vec_ready`` allows the next
+dispatch from ``f`` + 17. Each credit is thus held for the 17 cycles ``f``
+to ``f`` + 16.
+
+A lane is loaded at most once in 4 cycles, so it takes at most 5 loads in 17
+consecutive cycles, and 5 only when it is loaded in the first of them. Loads
+come one a cycle, so the other lane then starts a cycle later and takes at
+most 4. No more than 9 vectors are dispatched in any 17 cycles, and
+``OutDepth`` = (17 x 2 + 3) / 4 = 9 is exactly that. At full rate the loads
+come at spacings of 3 and 1 or of 2 and 2 (section Dispatch and merge
+order), and either puts 9 loads into 17 cycles, so all 9 credits are in use
+and 8 would hold ``dispatch`` back with ``m_axis_tready`` high. The depth
+has no margin. A register added to the loop, between dispatch and the output
+handshake or on the credit return, would need a tenth credit and a ninth
+buffer row.
+
+While ``m_axis_tready`` is low ``dispatch`` stops once 9 vectors lie
+between dispatch and the credit return, and the head register and the 8
+buffer rows hold every one of them. No result is lost and no lane stalls.
+The back-end path testbench at commit e360a7c (``tests/unit/run_back.sh
+path``) filled all 8 rows in its stall mode at two lanes, and its 807
+vectors passed in each of its three modes.
+
+Dispatch and merge order
+------------------------
+
+The vector register of ``packet_decode`` offers one vector at a time in
+input order, and ``dispatch`` takes at most one in a cycle, so the lanes are
+loaded in input order. A vector goes to the lane in ``turn_q``, which
+``dispatch`` chose in the cycle before as the first lane open in the coming
+cycle, counted from the lane after the one loaded last. At two lanes that is
+the other lane when it is open and the same lane otherwise, 4, 7, 8 or 10
+and more cycles after its last load.
+
+With vectors back to back, the table of section Latency at two lanes gives
+the next spacing from ``g``: 3 after ``g = 1`` or 4, 1 after ``g = 3``, 6,
+7 or 9 and more, and 2 after ``g = 2``, 5 or 8. Each of these loads goes to
+the other lane, whose last load is then the new ``g``. After at most two
+loads the spacings settle at 3 and 1 or at 2 and 2, so each lane is loaded
+every 4 cycles and the pair takes two vectors every 4 cycles. The
+admission unit testbench took 600 vectors back to back in 1,197 cycles, and
+the ``groupchange`` run gave its 577 outputs in 1,152 cycles.
+
+Every lane takes exactly 13 cycles from its load cycle to its output
+register and never stalls. A vector loaded in cycle ``t`` leaves its lane
+in ``t`` + 13 whichever lane it is in, so the lanes deliver in load order,
+which is input order, and at most one vector in a cycle. ``merge`` is
+therefore an OR of the lane outputs, each gated by its own valid, with no
+arbitration and no reorder buffer, and ``stream_out`` receives the beats in
+input order.
+
+Factor word at two lanes
+------------------------
+
+``factor_fetch`` drives one factor word, the word on the SRAM read ports or
+the identity factor, to ``ld_word`` of both lanes, and the lane whose
+``ld_valid`` is high takes it in the load cycle. A lane uses 252 of the 256
+bits, 162 in each of its four banks, of which only the bank of the vector is
+clocked, and the 90 bits of M21, M31 and M41 in the operand selects of step
+1. Bits 247:244 are unused, because ``e_M`` is at most 14. At two lanes each
+of the 252 nets reaches both strips, and a bank bit drives 8 flop inputs.
+The word is read in the dispatch cycle and must reach the banks and the
+operand registers within the load cycle, 240 ps after the SRAM clock with
+the macro's derate, through the identity multiplexer and the wire from the
+fetch box under the factor SRAMs down into both strips.
+
+The held word belongs to the SRAM read ports, not to a lane. ``held_q`` and
+``held_group_q`` record the group of the last read, and a vector of that
+group takes the word from the read ports in its load cycle, whichever lane
+``dispatch`` gives it. Each lane keeps its own copy in a bank, so a run of
+vectors of one group, which alternate between the lanes, costs one read at
+two lanes as at one, and the reads per vector are those of release 2.0.
+
+``factor_store`` refuses a factor write in every cycle that hands a vector
+over (``r_busy``), whether the vector reads or takes the held word. A write
+granted in a load cycle clocks the SRAMs at its end, after the lane has
+taken the word, so a held word never changes under a vector. The lanes can
+be loaded in two consecutive cycles but not in three, because after a
+spacing of 1 the new ``g`` is 1, which closes ``r = 1`` and 2. A write
+therefore waits at most 2 cycles ("Taveta-IRC interface", section Shared
+resources), and the refresh of section Refresh takes at most 67 cycles in
+place of 66. In each mode of the back-end path testbench at two lanes its
+807 vectors took 781 reads and 26 held words, as at one and three lanes.
+
+Output ready at two lanes
+-------------------------
+
+The detector drives ``m_axis_tready`` late, and the specification leaves it
+320 ps of the cycle (section Port timing). The ready reaches no lane. The
+lanes have no stall, and the detector's back pressure reaches ``dispatch``
+through the credit loop, whose ``credit_q`` in ``stream_out`` and
+``vec_ready_q`` in ``dispatch`` are both flops. The ready's paths therefore
+end in ``stream_out``, as at one lane. It forms ``pop`` (head valid and
+ready) and ``load`` (head empty, or ``pop``), and these only select among
+next states formed beforehand for both outcomes. They reach 183 flops at
+two lanes: the 169 bits of the head register, ``valid_q`` and ``tvalid_q``,
+the 3 bits of each of ``rd_q`` and ``wr_q``, the 5 of ``count_q`` and
+``credit_q``. At one lane the pointers have 2 bits, and the flops are 181.
+
+Within the 320 ps lie the port's driver and buffer, the wire from the east
+pin to ``stream_out``, the two gates of ``pop`` and ``load``, a buffer tree
+to 183 loads, and the multiplexer and setup of the flop. No register of
+``stream_out`` is behind a gate of synthesis, because a gate's enable would
+need more setup than the ready leaves ("Taveta-IRC design review", row
+DR35). In release 2.0 the path kept +49.2 ps at SS in the flow's port
+report ("Taveta-IRC integration notes", section Figures). At two lanes it
+has the same gates and two more loads, and the same geometry, since the
+east pins are centred on the south band and ``stream_out`` stands at the
+east edge between the ends of the two strips. The flow's ready report
+(``flow/ready_paths.tcl``) lists the ready's endpoints by unit on the final
+layout and names every lane without one. The derivative's slack on this
+path at SS is given in the run record "Release 3.0".
+
+Size at two lanes
+-----------------
+
+The first synthesis of the derivative, on the working tree at commit
+e360a7c, gave 61,211 cells with the nine SRAMs, 11,105 registers and
+15,078.6 um2, and met the clock of 1,000 ps with 2 ps to spare by its
+estimate of the layout:
+
+========================  ======  =========  ==========  ========
+unit                      cells   registers  area (um2)  SLVT (%)
+========================  ======  =========  ==========  ========
+``gen_lane[0].u_lane``    17,531  2,767      2,511.4     9.1
+``gen_lane[1].u_lane``    17,531  2,767      2,511.4     9.1
+``u_factorize``           11,911  1,410      1,609.6     13.9
+``u_cov_accum``           7,496   1,474      1,078.1     5.1
+``u_stream_out``          2,987   1,535      597.6       10.8
+``u_packet_decode``       1,800   568        274.8       1.4
+``u_factor_fetch``        881     147        109.1       0.3
+``u_stream_in``           474     267        107.5       0.8
+``u_dispatch``            335     155        55.6        0.0
+``u_merge``               172     0          19.9        0.6
+top level                 45      13         5.7         8.9
+``u_cov_store``           17      0          2.6         0.0
+``u_factor_store``        16      0          2.3         6.2
+``u_reset_sync``          6       2          0.9         0.0
+total                     61,202  11,105     8,886.8     9.2
+========================  ======  =========  ==========  ========
+
+The macros add 6,191.7 um2. Against the 42,654 cells of release 2.0 the
+derivative adds 18,557: the second lane and four more buffer rows of
+``stream_out`` (678 registers, 2,987 cells against 1,899 at one lane in
+section Size). The count is 914 under the 62,125 of the earlier two-lane
+synthesis (section Lane count) and about half the ceiling of 124,000 in the
+derivative's limits.
+
+Floorplan at two lanes
+----------------------
+
+The derivative follows the floorplan of section Floorplan with two lane
+strips. Its first floorplan on the synthesis above sized the core from
+9,696.2 um2 of cells with scan and 6,320.2 um2 of SRAMs with their halos,
+(9,696.2 + 6,320.2) / 0.52 = 30,801 um2, and the row search at 1.6:1 gave
+512 rows over 4,144 sites, a die of 228.096 um x 142.560 um, at an
+estimated 52.14% (52.21% with the tap cells). The 800 spare cells of its
+grid of 8 by 5 took it to 52.51%, more than half a point over the starting
+utilization of 52%. At 1.6:1 the die grows in steps of 2.16 um, so the
+outline is fixed one step larger in the flow settings (``frozen_rows`` 513,
+``frozen_core_sites`` 4,208): a die of 231.552 um x 144.720 um
+(33,510.2 um2, the goal ``die_area_um2``) and a core of 227.232 um x
+138.510 um, at 51.25% estimated, 51.31% with the tap cells and 51.65% with
+the spare cells. The die is 25% larger than the one-lane die.
+
+The floorplan of this outline with the flow of commit c9c75e6 gives the
+placement below. The pins follow the rule of release 1.0, because the
+derivative has no earlier abstract to take them from.
+
+===========  ================================================================
+item         placement
+===========  ================================================================
+SRAMs        north core edge at y = 100.560 um, covariance SRAMs from
+             x = 2.160 um, factor SRAMs from x = 122.256 um, channels of
+             12.00 um (the flow's full widening of 20%), 16.00 um free east
+lane strips  4.05 to 66.42 um, lane 0 at the bottom (116 rows), lane 1 above
+             it (115 rows), between the stream units' reserves of 10% of the
+             core width at the west and 8% at the east
+fetch box    880 cells of ``u_factor_fetch`` (119.8 um2) in 122.26 to
+             213.39 um by 81.77 to 84.40 um, about halfway up the middle band
+bit slices   2,698 registers a lane in 40 bands, 71 of the strip's rows, 12
+             stages, bands filled to 0.07 to 0.34
+spare cells  45 clusters of release 1.1's mix on a grid of 9 by 5, 900 cells
+             (1.47% of 61,198), every row point within 18.86 um of a centre
+scan         16 chains of 693 or 694 registers (11,103), the synchronizer
+             left out, the 90 clock gates of synthesis tested by ``scan_en``
+pins         streams centred on the south band on M4, ``s_axis_*`` west and
+             ``m_axis_*`` east, ``clk`` at the south midpoint between
+             ``rst_n`` and ``scan_en``, scan pairs by sixteenths, on M5
+===========  ================================================================
+
+The grid of 8 by 5 leaves 19.84 um on this outline, and the spare script
+takes 9 by 5 to stay half a micron under the limit of 20 um. A chain loads
+in 6.94 us at 100 MHz. After detailed placement, before the clock tree and
+repair, the worst setup slack was -9.2 ps on the first floorplan and -14.4
+ps on the fixed outline.
+
+``u_cov_accum`` is left to global placement, as in release 2.0. In the final
+layout of release 2.0 it lies in two parts. Its datapath, about 6,030 cells
+with 1,134 registers (the residual ring, the eight multipliers and their
+term registers, the 16 run sums in their rings, the scaling and the estimate
+register), stands under the covariance SRAMs, because both of its wide
+connections end there, the 96-bit residual from the decoder's command
+register to the west and the 320-bit read and write words at the SRAM pins.
+The rest, about 1,370 cells with 340 registers, stands in the middle band
+from x = 89 to 134 um, above the lane and under ``factorize``. It is the
+unit's bookkeeping, the valid and fresh bits of the 137 groups with their
+decoders and lookups, the refresh queue, the group of the run end and the
+requests of port A. It meets the covariance SRAMs only through the 8-bit
+address, and its other links are as narrow:
+
+* the group of a run end from the decoder,
+* the queue's group and handshake with ``factorize``,
+* the busy flag back to the decoder.
+
+Global placement therefore puts it where those links meet. The derivative's
+flow (commit 2071e27) does the same. It holds only the fetch unit to a
+region and leaves ``u_cov_accum`` to global placement, where the same two
+wide connections draw the datapath under the covariance SRAMs. A region for
+the whole unit under those SRAMs would move the bookkeeping away from the
+units it serves and shorten no wide connection.
+
+Power budget
+------------
+
+The derivative's sign-off goal ``power_mw`` is at most 44.6 mW, at TT over
+the data symbols of the workload run. It is derived from the power table of
+release 2.0 (``make power-table`` on the whole sign-off run at commit
+4d66ef6, 28.151 mW). The workload run sends the same 2,730 vectors at any
+lane count, so at two lanes its power window is half as long (5,485 ns in
+the bench run above). Per cycle of the window each lane does the work of
+the one lane of release 2.0, the stream units and the factor reads do twice
+theirs, and the covariance side is idle as at one lane. Dynamic power is
+internal and switching power, and leakage is taken apart. The stream units
+are ``stream_in``, ``packet_decode``, ``dispatch``, ``merge`` and
+``stream_out``, and the covariance side is ``cov_accum``, ``cov_store``,
+``factorize`` and ``reset_sync``:
+
+===========================  =======  ============================================  ==========
+item                         2.0      rule at two lanes                             derivative
+                             (mW)                                                   (mW)
+===========================  =======  ============================================  ==========
+lane, dynamic                9.203    two lanes at the activity of 2.0's lane,      19.338
+                                      switching x 1.119 for the longer strip
+                                      (186.3 against 166.5 um between the
+                                      reserves)
+stream units, dynamic        1.727    x 2, twice the beats a cycle                  3.454
+``factor_fetch``, dynamic    0.189    internal x 2, switching x 4 (twice the        0.400
+                                      words, each to both lanes)
+factor SRAMs, dynamic        0.286    x 2, the reads per vector unchanged           0.572
+covariance side, dynamic     0.432    idle in the window, unchanged                 0.432
+clock tree, dynamic          2.639    x 1.450, 11,195 clocked flops against         3.826
+                                      7,722, spare flops included
+timing repair, dynamic       1.374    x 1.435, 61,211 cells against 42,654          1.972
+port buffers, dynamic        0.101    x 2                                           0.202
+spare cells, dynamic         0.090    x 900 / 720                                   0.113
+other top level, dynamic     0.021    x 1.435                                       0.030
+leakage, standard cells      0.130    x 1.435                                       0.187
+leakage, SRAMs               1.160    unchanged                                     1.160
+sign-off addition, SRAMs     10.800   unchanged, 9 x 1.2 mW                         10.800
+estimate                     28.151                                                 42.486
+margin, 5%                                                                          2.124
+budget                                                                              44.6
+===========================  =======  ============================================  ==========
+
+The rows of release 2.0 are rounded to 1 uW. Doubling the dynamic power of
+the stream units is an upper bound, because the clock pins of their ungated
+registers, among them the head register of ``stream_out`` and the decoder's
+scoreboard, do not follow the rate. So is the factor for the longer lane
+strip, which is also lower than the one-lane strip. The margin of 5% covers
+the timing repair and the threshold voltage mix of a block whose synthesis
+met the clock by 2 ps.
+
+The budget is 0.446 nJ per RE at 100 RE/us, 21% under the 0.563 nJ per RE of
+release 2.0, whose energy would allow 56.3 mW at this rate. Most of the
+difference is the fixed 10.8 mW that sign-off adds to the SRAMs, now spread
+over twice the REs. Without it the estimate is 0.317 nJ per RE against 0.347
+nJ in release 2.0, because the covariance side, the SRAMs' leakage and the
+root of the clock tree serve both lanes.
+
 
 Cell mix
 ========
