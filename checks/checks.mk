@@ -18,7 +18,7 @@ UTILIZATION_TOLERANCE := 0.5
 UTILIZATION_GROWTH := 2.0
 HOLD_BUFFER_MAX := 500
 # one delay cell at each SRAM input that a logic cell drives, 659 on the 2.0 netlist
-SRAM_INPUT_DELAYS := 659
+SRAM_INPUT_DELAYS := $(if $(filter taveta_irc_2l,$(LEVEL)),666,659)
 
 # A routed layout is held to its own SLVT share. Repair adds SLVT cells and only the routed design
 # trades them back, so a placed layout keeps the share that synthesis may use.

@@ -96,6 +96,11 @@ figure = "die_area_um2"
 min = 33509.0
 max = 33511.0
 
+# the specification's power budget of the derivative, derived from release 2.0's power table
+[[goal]]
+figure = "power_mw"
+max = 44.6
+
 # margins of release 2.0, kept by the derivative: 20 ps of setup at SS in the functional mode, 5 ps of hold in
 # every mode and corner
 [[goal]]
