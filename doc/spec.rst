@@ -2478,10 +2478,14 @@ group takes the word from the read ports in its load cycle, whichever lane
 vectors of one group, which alternate between the lanes, costs one read at
 two lanes as at one, and the reads per vector are those of release 2.0.
 
-``factor_store`` refuses a factor write in every cycle that hands a vector
-over (``r_busy``), whether the vector reads or takes the held word. A write
-granted in a load cycle clocks the SRAMs at its end, after the lane has
-taken the word, so a held word never changes under a vector. The lanes can
+Every granted factor write (``w_fire``) clears ``held_q``, as at one lane
+(section Factor fetch), because it clocks the SRAMs and replaces the word
+on their read ports. The first vector dispatched after a write therefore
+reads, whichever lane takes it and whatever group was written, and no
+vector takes a word that a write has disturbed. ``factor_store`` also
+refuses a factor write in every cycle that hands a vector over
+(``r_busy``), whether the vector reads or takes the held word, so that a
+write never falls in the cycle in which a lane takes the word. The lanes can
 be loaded in two consecutive cycles but not in three, because after a
 spacing of 1 the new ``g`` is 1, which closes ``r = 1`` and 2. A write
 therefore waits at most 2 cycles ("Taveta-IRC interface", section Shared
@@ -2558,17 +2562,40 @@ Floorplan at two lanes
 
 The derivative follows the floorplan of section Floorplan with two lane
 strips. Its first floorplan on the synthesis above sized the core from
-9,696.2 um2 of cells with scan and 6,320.2 um2 of SRAMs with their halos,
-(9,696.2 + 6,320.2) / 0.52 = 30,801 um2, and the row search at 1.6:1 gave
-512 rows over 4,144 sites, a die of 228.096 um x 142.560 um, at an
-estimated 52.14% (52.21% with the tap cells). The 800 spare cells of its
-grid of 8 by 5 took it to 52.51%, more than half a point over the starting
-utilization of 52%. At 1.6:1 the die grows in steps of 2.16 um, so the
-outline is fixed one step larger in the flow settings (``frozen_rows`` 513,
-``frozen_core_sites`` 4,208): a die of 231.552 um x 144.720 um
-(33,510.2 um2, the goal ``die_area_um2``) and a core of 227.232 um x
-138.510 um, at 51.25% estimated, 51.31% with the tap cells and 51.65% with
-the spare cells. The die is 25% larger than the one-lane die.
+9,696.2 um2 of cells with scan, the nine SRAMs of 16.720 x 42.000 um
+(702.2 um2 each, 6,320.2 um2 in all) and an estimate of the tap cells, one
+every two tap distances of each row and two end caps. The row search at
+1.6:1 gave 512 rows over 4,144 sites, a die of 228.096 um x 142.560 um,
+whose estimate with taps was 52.14% (52.21% with the tap cells as placed).
+The 800 spare cells of its grid of 8 by 5 took it to 52.51%, more than
+half a point over the starting utilization of 52%.
+
+The core's top edge must lie on a multiple of 2.16 um, so that the SRAMs
+set against it have their M4 pins on tracks, and the rows under the core
+make up the rest, 8 to 15 rows of 0.27 um. At 1.6:1 the die therefore
+grows in steps of 2.16 um, eight rows, whatever the row count. The outline
+is fixed one step larger in the flow settings (``frozen_rows`` 513,
+``frozen_core_sites`` 4,208): 513 rows above 15 rows of margin, where the
+first outline had 512 above 8, so the core gains one row and the die 2.16
+um. That gives a die of 231.552 um x 144.720 um (33,510.2 um2, the goal
+``die_area_um2``) and a core of 227.232 um x 138.510 um, at 51.25%
+estimated, 51.31% with the tap cells and 51.65% with the spare cells. The
+die is 25% larger than the one-lane die.
+
+The SRAMs stand in pairs whose pin edges (M4, the left edge in R0) face a
+shared channel, and the pairs stand back to back 0.216 um apart, because
+their M4 obstructions reach to 20 nm of the macro edge. The fifth
+covariance SRAM has a channel of its own on its pin side, which separates
+the two groups. The five channels are widened by the flow's full 20% to
+12.00 um, so the row from x = 2.160 um reads: covariance SRAMs 0 and 1
+(2.160 and 30.888 um), 2 and 3 (47.844 and 76.572 um), 4 (93.528 um) with
+its channel, then factor SRAMs 0 and 1 (122.256 and 150.984 um) and 2 and 3
+(167.940 and 196.668 um), each SRAM one site wider than its 16.720 um on
+the site grid. The last ends at 213.396 um, 16.00 um from the core's east
+edge at 229.392 um. The floorplan stage and the target check
+(``make check-targets``) confirm the orientations, the channels of 8 to 16
+um in front of every pin edge, the 1 um keep-outs and the starting
+utilization from the DEF.
 
 The floorplan of this outline with the flow of commit c9c75e6 gives the
 placement below. The pins follow the rule of release 1.0, because the
@@ -2626,6 +2653,28 @@ region and leaves ``u_cov_accum`` to global placement, where the same two
 wide connections draw the datapath under the covariance SRAMs. A region for
 the whole unit under those SRAMs would move the bookkeeping away from the
 units it serves and shorten no wide connection.
+
+IR drop at two lanes
+--------------------
+
+The derivative keeps the grid of section Power grid, with its pitches, so
+the larger outline carries more straps of the same kind: M5 and M6 every
+10.8 um, M7 every 21.6 um and M8 and M9 every 24.0 um, with the supply pins
+on the M9 straps and the dense macro grid over each SRAM. The block's
+current grows with its power, 49% over release 2.0's at the sign-off
+workload, while the area it is spread over grows by 25%, and the lanes
+draw most of it.
+
+The specification's limit is 3% a rail, with 1.2 mW for each active SRAM.
+The whole sign-off run on the derivative's first routed layout (flow of
+commit c9c75e6, ``signoff run signoff/taveta_irc_2l.toml``) read a static
+drop of 2.36% (16.5 mV) at 41.87 mW, against 2.30% for release 2.0 at
+28.15 mW. Like the one-lane figure it is static, with ideal supplies at the
+pin shapes of each rail on M9, over the activity of the workload run's data
+symbols, and with an SRAM model of a typical corner only, so it is an
+estimate. A window in which the refresh runs beside full data traffic
+draws more current in ``factorize`` and ``cov_accum``, under the
+covariance SRAMs, away from the lane strips, and was not run.
 
 Power budget
 ------------
