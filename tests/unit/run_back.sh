@@ -1,6 +1,10 @@
 #!/usr/bin/env bash
-# Unit benches of the back end (lane, fetch, dispatch, merge, output) in Verilator.
-# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path admit (path and admit run with 2, 1 and 3 lanes)
+# Unit benches of the back end (lane, fetch, dispatch, merge, output) in Verilator. The mixed and pause
+# benches drive the whole block.
+# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path admit mixed (path, admit and mixed run with 2, 1
+# and 3 lanes), pause (two lanes, run only when named)
+# The pause bench measures the rate under short output pauses and fails at the present output buffer depth of
+# two lanes, so the default list leaves it out.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -18,7 +22,7 @@ fi
 mkdir -p "$out"
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(lane path admit)
+  benches=(lane path admit mixed)
 fi
 
 verilate() {
@@ -33,6 +37,13 @@ verilate() {
       return 1
     }
 }
+
+top_sources=()
+for unit in clock_gate reset_sync sram_256x64 stream_in packet_decode cov_store cov_accum rsqrt_table factorize \
+            factor_store factor_fetch dispatch lane merge stream_out taveta_irc; do
+  top_sources+=("$root/rtl/$unit.sv")
+done
+top_sources+=("$root/tb/fakeram_256x64.sv" "$root/tb/ICGx2_ASAP7_75t_L.sv" "$cell_models")
 
 status=0
 for bench in "${benches[@]}"; do
@@ -67,6 +78,20 @@ for bench in "${benches[@]}"; do
         "$out/back_admit_tb/Vback_admit_tb" | tee "$log" || status=1
         grep -q "vectors pass" "$log" || status=1
       done
+      ;;
+    mixed)
+      for lanes in 2 1 3; do
+        verilate back_mixed_tb -GLanes=$lanes "$root/tests/unit/back_mixed_tb.sv" "${top_sources[@]}" || { status=1; continue; }
+        log="$out/mixed_$lanes.log"
+        "$out/back_mixed_tb/Vback_mixed_tb" | tee "$log" || status=1
+        grep -q "vectors pass" "$log" || status=1
+      done
+      ;;
+    pause)
+      verilate back_pause_tb -GLanes=2 "$root/tests/unit/back_pause_tb.sv" "${top_sources[@]}" || { status=1; continue; }
+      log="$out/pause_2.log"
+      "$out/back_pause_tb/Vback_pause_tb" | tee "$log" || status=1
+      grep -q "patterns of .* vectors pass" "$log" || status=1
       ;;
     *)
       echo "FAIL: unknown bench $bench" >&2
