@@ -7,7 +7,7 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR39 concern later changes to the architecture and are kept in the
+DR13 to DR44 concern later changes to the architecture and are kept in the
 same form.
 
 The change to one lane was reviewed in the same way, by one reviewer who
@@ -78,6 +78,22 @@ first routed timing (the enable path of the factor SRAM gates, the path
 from the fetch region to the decoder, the scan chain ends and the setup
 headroom before the Vt swap) and for a unit testbench of a read elided
 after a write to another group, and are not yet covered.
+
+The two-lane derivative of release 3.0 was reviewed by one reviewer who
+had no part in the design and was given only the requirements and the
+specification's section Release 3.0. The cases worked were the rate with
+stalls and group changes on both lanes, the latency at full load, the credit
+loop and the output buffer, the late ready, the factor word's fan-out and
+the read elision with two lanes taking held words, the outline and
+floorplan against the data flow, IR drop at the larger current and the power
+budget. Rows DR40 to DR44 are the five serious faults raised, each with the
+project's finding. The minor findings were the refresh bound of 67 cycles
+beside the bench's 82 (two different quantities, the second measured from
+a later reference point), the ready path's slack at two lanes, now given in
+the run record "Release 3.0", and the synthesized size against the
+requirements' estimate, which release 2.0 already exceeded. The cases that
+held were the latency bound of 22 cycles under the section's own rules and
+the credit loop with ``m_axis_tready`` held high.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
 output beat with the reference model. "Model test" names a test in
@@ -814,3 +830,78 @@ case, run or check that is not yet written or not yet run.
        commit 6fd87c7. ``make equiv-release`` proves the flat netlist
        against the RTL of 1.2, where an unconnected ``cfg_floor`` would
        show as a difference.
+   * - DR40
+     - A run of group 0 takes the SRAM word at cycle 100, a refresh write of
+       group 136 is granted at cycle 101, in which no vector is handed
+       over, and the next vector of group 0 at cycle 102 takes the held
+       word from read ports that the write has disturbed. The section said
+       only that writes are refused in hand-over cycles.
+     - serious (document)
+     - The design already clears ``held_q`` on every granted write
+       (``factor_fetch``, as in release 2.0), so the vector at cycle 102
+       reads. The section Release 3.0 now states it (commit 38c7970).
+     - The back-end path unit bench at two lanes, which fails when a write
+       does not end the hold and counts the held words (781 reads and 26
+       held words for 807 vectors), and the bench at two lanes, which
+       compares every output with the model.
+   * - DR41
+     - With nine credits for the 17-cycle credit loop, two lanes have one
+       cycle of slack (one lane three). A detector that holds
+       ``m_axis_tready`` low for 3 cycles after every fifth beat, or on
+       10% of cycles at random, costs dispatch slots that never return:
+       0.4652 and 0.4747 vectors a cycle against 0.5, and 0.4349 with 4
+       low cycles, below the carrier's own rate at four layers.
+     - serious
+     - ``OutDepth`` takes two rows more for each lane beyond the first,
+       11 at two lanes (5 cycles of slack) and still 5 at one, whose
+       synthesized netlist is unchanged byte for byte. A copy at 10 rows,
+       the review's first proposal, still lost slots with 4 low cycles
+       (0.4653) and on 20% random (0.4974).
+     - Unit bench ``back_pause_tb`` (``tests/unit/run_back.sh``, two
+       lanes, five ready patterns of 4,400 vectors): it failed four
+       patterns at 9 rows and passes all five at 11 (0.5001 vectors a
+       cycle). The bench, coverage and mutants at both levels, and the
+       whole sign-off run of the derivative.
+   * - DR42
+     - Nine SRAMs sized from their Liberty area, with 12 um channels
+       between every pair, do not fit the stated row, and the stated
+       utilizations do not follow from cells and SRAMs alone; the die
+       grew by 2.16 um while the row count grew by one.
+     - serious (document)
+     - The SRAMs are 16.720 x 42.000 um from their LEF and stand in pairs
+       back to back, 0.216 um apart, with the pin edges facing five
+       channels of 12.00 um. The utilization includes the tap cells, and
+       the rows under the core take 8 to 15 rows so that the core's top
+       lies on the 2.16 um grid. The section now gives each of these
+       (commit 38c7970).
+     - The floorplan stage's log and ``make check-targets``: macro
+       orientation, channels of 8 to 16 um at every pin edge, 1 um
+       keep-outs, starting utilization 51.65% from the DEF. Sign-off
+       macros and placement.
+   * - DR43
+     - Residuals interleaved with vectors and columns (data in a DMRS
+       symbol) hold the decoder while the accumulator is busy, so a
+       vector behind them would reach 25 to 27 cycles of latency, over
+       24, while inside the interface's latency conditions.
+     - serious (not confirmed)
+     - No change. Each vector of such an interleave ends the open residual
+       run, so its own beat makes a run end and takes it out of the
+       latency conditions; it is covered by the refresh bound. Vectors
+       inside the conditions keep the bound.
+     - Unit bench ``back_mixed_tb`` (``tests/unit/run_back.sh``, one, two
+       and three lanes), which follows the marks at the ports: largest
+       latency inside the conditions 22, 21 and 20 cycles; no vector of an
+       interleave meets them. A copy that admits ``LANES`` + 2 vectors
+       fails it at 26 cycles.
+   * - DR44
+     - The section had no IR argument, while its power budget draws about
+       50% more current than release 2.0 over 25% more area, and release
+       2.0 already read 2.30% against the limit of 3%.
+     - serious (document)
+     - A subsection IR drop at two lanes gives the grid, which keeps its
+       pitches on the larger core, and the sign-off figure (commit
+       38c7970). The window with a refresh beside full data traffic was
+       not run.
+     - Whole sign-off run of the derivative: static drop 2.36% (16.5 mV)
+       on its first routed layout, and the figure of the release run in
+       the run record "Release 3.0".

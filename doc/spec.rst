@@ -1208,14 +1208,17 @@ vector is dispatched and comes back 17 cycles later if the vector leaves at
 once: 15 cycles from dispatch to the output handshake, one for the credit
 return and one for the ready register of ``dispatch``. The lanes take
 ``LANES`` vectors every 4 cycles, so up to 17 x ``LANES`` / 4 vectors are in
-flight, and the RTL rounds this up to ``OutDepth = (17 x LANES + 3) / 4``:
+flight. The RTL rounds this up and adds two rows for each lane beyond the
+first, ``OutDepth = (17 x LANES + 3) / 4 + 2 x (LANES - 1)``, so that the
+detector can hold ready low for a few cycles without costing the lanes a
+dispatch slot (section Output buffer at two lanes):
 
 =====  =================  ========  ===========
 lanes  vectors in flight  OutDepth  buffer rows
 =====  =================  ========  ===========
 1      4.25               5         4
-2      8.5                9         8
-3      12.75              13        12
+2      8.5                11        10
+3      12.75              17        16
 =====  =================  ========  ===========
 
 With ``m_axis_tready`` held high the credits never hold back dispatch. While
@@ -1393,8 +1396,8 @@ of the frozen netlist (section Outline). The step from one lane to two,
 A build at two or three lanes raises the rate to 100 or 150 M RE/s at four
 layers, so two lanes carry a whole carrier. Such a build changes:
 
-* ``OutDepth`` to 9 or 13, and the buffer rows of ``stream_out`` to 8 or 12
-  (section Output buffer),
+* ``OutDepth`` to 11 or 17, and the buffer rows of ``stream_out`` to 10 or
+  16 (section Output buffer),
 * the south band to two or three lane strips, each with its own bit slices
   (section Floorplan),
 * the size as in the table above, and with it the outline, which the layout
@@ -2412,21 +2415,40 @@ to ``f`` + 16.
 A lane is loaded at most once in 4 cycles, so it takes at most 5 loads in 17
 consecutive cycles, and 5 only when it is loaded in the first of them. Loads
 come one a cycle, so the other lane then starts a cycle later and takes at
-most 4. No more than 9 vectors are dispatched in any 17 cycles, and
-``OutDepth`` = (17 x 2 + 3) / 4 = 9 is exactly that. At full rate the loads
-come at spacings of 3 and 1 or of 2 and 2 (section Dispatch and merge
-order), and either puts 9 loads into 17 cycles, so all 9 credits are in use
-and 8 would hold ``dispatch`` back with ``m_axis_tready`` high. The depth
-has no margin. A register added to the loop, between dispatch and the output
-handshake or on the credit return, would need a tenth credit and a ninth
-buffer row.
+most 4. No more than 9 vectors are dispatched in any 17 cycles, and at full
+rate the loads come at spacings of 3 and 1 or of 2 and 2 (section Dispatch
+and merge order), either of which puts 9 loads into 17 cycles. Nine
+credits, (17 x 2 + 3) / 4, would therefore be exactly enough with
+``m_axis_tready`` held high and would leave no margin for the detector. With
+nine, each cycle in which the detector holds ready low with a beat waiting
+delays a credit, and at full rate the dispatch slot it costs never returns:
+ready low for 3 cycles after every fifth beat gave 0.4652 vectors a cycle
+against 0.5, although the detector accepted 72% of the cycles (design
+review row DR41).
 
-While ``m_axis_tready`` is low ``dispatch`` stops once 9 vectors lie
-between dispatch and the credit return, and the head register and the 8
+``OutDepth`` therefore takes two rows more for each lane beyond the first,
+(17 x ``LANES`` + 3) / 4 + 2 x (``LANES`` - 1): 11 at two lanes, 17 at
+three, and 5 at one lane, whose netlist is unchanged. At two lanes the 11
+credits cover 22 cycles of the lanes' output, the 17 of the loop and 5 for
+the detector, so ready may be low for up to 4 cycles at a time, at any rate
+of such pauses that leaves the detector accepting at least half the cycles,
+without losing a dispatch slot. The buffer has 10 rows and 4-bit pointers.
+A register added to the loop, between dispatch and the output handshake or
+on the credit return, would take 2 cycles of that margin.
+
+While ``m_axis_tready`` is low ``dispatch`` stops once 11 vectors lie
+between dispatch and the credit return, and the head register and the 10
 buffer rows hold every one of them. No result is lost and no lane stalls.
-The back-end path testbench at commit e360a7c (``tests/unit/run_back.sh
-path``) filled all 8 rows in its stall mode at two lanes, and its 807
-vectors passed in each of its three modes.
+The unit bench ``back_pause_tb`` (``tests/unit/run_back.sh pause``) runs
+4,400 vectors at two lanes under five ready patterns (always high, 3 or 4
+cycles low after every fifth beat, 10% or 20% of cycles low at random),
+checks every beat once and in order and every credit back when idle, and
+measures the sustained rate against the lower of 0.5 vectors a cycle and
+the detector's share of ready cycles. At 11 rows all five give 0.5001
+vectors a cycle; at 9 four failed (0.4349 to 0.4747), and at 10 two (4 low
+cycles, 0.4653, and 20% at random, 0.4974). Random pauses of 20% still
+lost a few cycles at 11 rows on two of eight other seeds (0.4994 and
+0.4998), which 12 rows would avoid.
 
 Dispatch and merge order
 ------------------------
@@ -2527,17 +2549,19 @@ Size at two lanes
 
 The first synthesis of the derivative, on the working tree at commit
 e360a7c, gave 61,211 cells with the nine SRAMs, 11,105 registers and
-15,078.6 um2, and met the clock of 1,000 ps with 2 ps to spare by its
-estimate of the layout:
+15,078.6 um2. With the output buffer of 11 rows (section Output buffer at
+two lanes) it gives 61,733 cells, 11,445 registers and 15,196.1 um2, and
+meets the clock of 1,000 ps with 2 ps to spare by its estimate of the
+layout:
 
 ========================  ======  =========  ==========  ========
 unit                      cells   registers  area (um2)  SLVT (%)
 ========================  ======  =========  ==========  ========
-``gen_lane[0].u_lane``    17,531  2,767      2,511.4     9.1
-``gen_lane[1].u_lane``    17,531  2,767      2,511.4     9.1
+``gen_lane[0].u_lane``    17,558  2,767      2,507.9     8.4
+``gen_lane[1].u_lane``    17,558  2,767      2,507.9     8.4
 ``u_factorize``           11,911  1,410      1,609.6     13.9
 ``u_cov_accum``           7,496   1,474      1,078.1     5.1
-``u_stream_out``          2,987   1,535      597.6       10.8
+``u_stream_out``          3,455   1,875      722.1       10.0
 ``u_packet_decode``       1,800   568        274.8       1.4
 ``u_factor_fetch``        881     147        109.1       0.3
 ``u_stream_in``           474     267        107.5       0.8
@@ -2547,15 +2571,15 @@ top level                 45      13         5.7         8.9
 ``u_cov_store``           17      0          2.6         0.0
 ``u_factor_store``        16      0          2.3         6.2
 ``u_reset_sync``          6       2          0.9         0.0
-total                     61,202  11,105     8,886.8     9.2
+total                     61,724  11,445     9,004.4     8.7
 ========================  ======  =========  ==========  ========
 
 The macros add 6,191.7 um2. Against the 42,654 cells of release 2.0 the
-derivative adds 18,557: the second lane and four more buffer rows of
-``stream_out`` (678 registers, 2,987 cells against 1,899 at one lane in
-section Size). The count is 914 under the 62,125 of the earlier two-lane
-synthesis (section Lane count) and about half the ceiling of 124,000 in the
-derivative's limits.
+derivative adds 19,070: the second lane and six more buffer rows of
+``stream_out`` (1,018 registers, 3,455 cells against 1,899 at one lane in
+section Size). The count is about half the ceiling of 124,000 in the
+derivative's limits. The outline below was fixed on the first synthesis;
+the larger buffer raises its starting utilization by 0.4 points.
 
 Floorplan at two lanes
 ----------------------

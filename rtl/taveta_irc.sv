@@ -18,8 +18,10 @@ module taveta_irc #(
 );
 
   // Output buffer depth: a credit returns 17 cycles after its vector was dispatched,
-  // and the lanes take LANES vectors every 4 cycles.
-  localparam int OutDepth = (17 * LANES + 3) / 4;
+  // and the lanes take LANES vectors every 4 cycles. Each lane beyond the first adds two
+  // rows, so that at two lanes the detector can hold ready low for 4 cycles at a time
+  // without losing a dispatch slot; the one-lane block keeps its 5.
+  localparam int OutDepth = (17 * LANES + 3) / 4 + 2 * (LANES - 1);
 
   // scan chains are stitched after placement
   assign scan_out = '0;

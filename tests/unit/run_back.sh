@@ -2,9 +2,7 @@
 # Unit benches of the back end (lane, fetch, dispatch, merge, output) in Verilator. The mixed and pause
 # benches drive the whole block.
 # Usage: tests/unit/run_back.sh [bench ...]   benches: lane path admit mixed (path, admit and mixed run with 2, 1
-# and 3 lanes), pause (two lanes, run only when named)
-# The pause bench measures the rate under short output pauses and fails at the present output buffer depth of
-# two lanes, so the default list leaves it out.
+# and 3 lanes), pause (two lanes)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -22,7 +20,7 @@ fi
 mkdir -p "$out"
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(lane path admit mixed)
+  benches=(lane path admit mixed pause)
 fi
 
 verilate() {
