@@ -4,7 +4,8 @@ read_db $layout_dir/final.odb
 set block [ord::get_db_block]
 
 # Repair may have put buffers or inverter pairs into a chain, so each link is followed from the
-# driving net through buffers and inverters until it meets a scan input or a scan_out port. The
+# driving net through buffers and inverters, the clock inverters that repair also uses on data
+# among them, until it meets a scan input or a scan_out port. The
 # inverters on the way are counted, because they change the pattern that a tester expects.
 proc next_links {net} {
   set found {}
@@ -21,8 +22,8 @@ proc next_links {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list register $inst $inversions]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        set step [expr {[string match INV* $master] ? 1 : 0}]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set step [expr {[regexp {^(INV|CKINV)} $master] ? 1 : 0}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend stack [list [$output getNet] [expr {$inversions + $step}]]
