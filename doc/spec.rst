@@ -2604,7 +2604,8 @@ first outline had 512 above 8, so the core gains one row and the die 2.16
 um. That gives a die of 231.552 um x 144.720 um (33,510.2 um2, the goal
 ``die_area_um2``) and a core of 227.232 um x 138.510 um, at 51.25%
 estimated, 51.31% with the tap cells and 51.65% with the spare cells. The
-die is 25% larger than the one-lane die.
+output buffer of 11 rows, added after the outline was fixed, raises the
+start to 52.10%. The die is 25% larger than the one-lane die.
 
 The SRAMs stand in pairs whose pin edges (M4, the left edge in R0) face a
 shared channel, and the pairs stand back to back 0.216 um apart, because
@@ -2621,8 +2622,8 @@ edge at 229.392 um. The floorplan stage and the target check
 um in front of every pin edge, the 1 um keep-outs and the starting
 utilization from the DEF.
 
-The floorplan of this outline with the flow of commit c9c75e6 gives the
-placement below. The pins follow the rule of release 1.0, because the
+The floorplan of this outline with the flow of commit 7ac8145 and the
+output buffer of 11 rows gives the placement below. The pins follow the rule of release 1.0, because the
 derivative has no earlier abstract to take them from.
 
 ===========  ================================================================
@@ -2631,16 +2632,16 @@ item         placement
 SRAMs        north core edge at y = 100.560 um, covariance SRAMs from
              x = 2.160 um, factor SRAMs from x = 122.256 um, channels of
              12.00 um (the flow's full widening of 20%), 16.00 um free east
-lane strips  4.05 to 66.42 um, lane 0 at the bottom (116 rows), lane 1 above
-             it (115 rows), between the stream units' reserves of 10% of the
+lane strips  4.05 to 65.34 um, lane 0 at the bottom (114 rows), lane 1 above
+             it (113 rows), between the stream units' reserves of 10% of the
              core width at the west and 8% at the east
 fetch box    880 cells of ``u_factor_fetch`` (119.8 um2) in 122.26 to
-             213.39 um by 81.77 to 84.40 um, about halfway up the middle band
+             213.39 um by 81.37 to 83.99 um, about halfway up the middle band
 bit slices   2,698 registers a lane in 40 bands, 71 of the strip's rows, 12
              stages, bands filled to 0.07 to 0.34
 spare cells  45 clusters of release 1.1's mix on a grid of 9 by 5, 900 cells
-             (1.47% of 61,198), every row point within 18.86 um of a centre
-scan         16 chains of 693 or 694 registers (11,103), the synchronizer
+             (1.46% of 61,720), every row point within 18.86 um of a centre
+scan         16 chains of 715 or 716 registers (11,443), the synchronizer
              left out, the 90 clock gates of synthesis tested by ``scan_en``
 pins         streams centred on the south band on M4, ``s_axis_*`` west and
              ``m_axis_*`` east, ``clk`` at the south midpoint between
@@ -2649,7 +2650,7 @@ pins         streams centred on the south band on M4, ``s_axis_*`` west and
 
 The grid of 8 by 5 leaves 19.84 um on this outline, and the spare script
 takes 9 by 5 to stay half a micron under the limit of 20 um. A chain loads
-in 6.94 us at 100 MHz. After detailed placement, before the clock tree and
+in 7.16 us at 100 MHz. After detailed placement, before the clock tree and
 repair, the worst setup slack was -9.2 ps on the first floorplan and -14.4
 ps on the fixed outline.
 
@@ -2672,11 +2673,16 @@ address, and its other links are as narrow:
 * the busy flag back to the decoder.
 
 Global placement therefore puts it where those links meet. The derivative's
-flow (commit 2071e27) does the same. It holds only the fetch unit to a
-region and leaves ``u_cov_accum`` to global placement, where the same two
-wide connections draw the datapath under the covariance SRAMs. A region for
+flow does the same. It holds only the fetch unit to a region and leaves
+``u_cov_accum`` to global placement, where the same two wide connections
+draw the datapath under the covariance SRAMs. In the derivative's layout of
+commit 7ac8145 the unit's median height is 76 um, against 51 um in release
+2.0, and its bookkeeping (1,336 cells with 333 registers) stands east of
+the covariance SRAMs beside the fetch box and ``factorize``. A region for
 the whole unit under those SRAMs would move the bookkeeping away from the
-units it serves and shorten no wide connection.
+units it serves and shorten no wide connection. Tried at global route, such
+a region cost 0.2 to 0.4 points of routed utilization (run record "Release
+3.0").
 
 IR drop at two lanes
 --------------------

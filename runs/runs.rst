@@ -339,6 +339,72 @@ the paths, causes and fixes.
      - 0
      - 26,874
      - Release 2.0
+   * - 30
+     - e360a7c
+     - derivative: first synthesis and floorplan (61,211 cells), row search 512 rows
+     - placement (FAIL: starting utilization 52.51%)
+     - -14.4
+     - --
+     - --
+     - --
+     - --
+     - 32,517
+     - Release 3.0 (6)
+   * - 31
+     - c9c75e6
+     - derivative: outline of 513 rows, spare grid 9 x 5; placer's own buffering kept
+     - GDS, own checks (FAIL: utilization +2.30 points)
+     - +20.0
+     - 0
+     - +6.4
+     - --
+     - --
+     - 33,510
+     - Release 3.0 (6)
+   * - 32
+     - c9c75e6
+     - derivative: placer leaves the netlist alone; whole sign-off run
+     - GDS, own checks (PASS), sign-off (FAIL: rebuilt, record)
+     - +25.3
+     - 0
+     - +5.2
+     - --
+     - 0
+     - 33,510
+     - Release 3.0
+   * - 33
+     - 2071e27
+     - derivative: region for ``u_cov_accum`` at densities 0.5 and 0.65
+     - global route (dropped: +0.2 and +0.4 points)
+     - +22.5, +24.6
+     - 0
+     - +5.1
+     - --
+     - --
+     - 33,510
+     - Release 3.0 (6)
+   * - 34
+     - 8c248dc
+     - derivative: output buffer of 11 rows
+     - GDS, own checks (PASS), hand-off (FAIL: chain tracer)
+     - +20.0
+     - 0
+     - +6.2
+     - --
+     - --
+     - 33,510
+     - Release 3.0 (6)
+   * - 35
+     - 7ac8145
+     - derivative: whole sign-off run with --record
+     - GDS, hand-off, sign-off (PASS), own checks (PASS)
+     - +23.3
+     - 0
+     - +5.5
+     - --
+     - 0
+     - 33,510
+     - Release 3.0
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -363,3 +429,7 @@ are the flow's own timing of the routed layout, which was the same as 1.1's in b
 
 (5) Runs 24 to 26 give the flow's own timing of the routed layout after the Vt swap, and the power
 of the sign-off's power check run alone (``--only power``) where one was made.
+
+(6) Runs 30 to 35 are of the derivative ``taveta_irc_2l``. Their WNS and hold are the flow's own
+timing of the layout they reached (detailed placement for run 30, global route for run 33, the routed
+layout after the Vt swap otherwise), and run 32 gives the sign-off run's.
