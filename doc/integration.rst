@@ -2,12 +2,16 @@
 Taveta-IRC integration notes
 ==============================
 
-Taveta-IRC is delivered as one flat hard block, ``taveta_irc``, on ASAP7. It
-runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), has one whitening lane
-(``LANES`` = 1) and holds nine ``fakeram_256x64`` SRAMs. Its ports, transfers and
-reset behaviour are specified in "Taveta-IRC interface", and its function in
+Taveta-IRC is delivered as a flat hard block on ASAP7, built from one RTL at
+two lane counts. The one-lane block ``taveta_irc`` (``LANES`` = 1) is that of
+release 2.0, and release 3.0 adds the two-lane derivative ``taveta_irc_2l``
+(``LANES`` = 2). Both run at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C)
+and hold nine ``fakeram_256x64`` SRAMs. Their ports, transfers and reset
+behaviour are specified in "Taveta-IRC interface", and their function in
 "Taveta-IRC specification". These notes give what the parent needs to place,
-supply, time and test the block.
+supply, time and test the block. The sections from Views to Figures describe
+the one-lane block, and section Two-lane derivative gives the derivative
+with what differs from it.
 
 Release 2.0 is the block synthesized, placed and routed again from its RTL.
 Its function is that of release 1.2 bit for bit, and its outline, ports,
@@ -439,11 +443,12 @@ measured values are given under Figures.
 A build at two or three lanes carries 100 or 150 M RE/s at four layers with
 the same ports, budgets and protocol, and accepts a vector every 2 or
 4/3 cycles. Each lane adds about 20,000 cells ("Taveta-IRC specification",
-section Lane count), so the outline grows with it, because the layout flow
-derives the outline from the netlist. The pin positions, the number of
-supply straps, the chain lengths and every view then change and must be
-delivered again. At two and three lanes the 24-cycle latency bound rests on
-simulation alone.
+section Lane count), so the outline grows with it. The pin positions, the
+number of supply straps, the chain lengths and every view then change. The
+two-lane build is delivered as the derivative of section Two-lane
+derivative, with its own views, and its latency bound is derived in the
+specification. At three lanes the 24-cycle latency bound rests on
+simulation alone, and no views exist.
 
 
 Changes from release 1.2
@@ -569,3 +574,338 @@ path at FF is a scan link in ``u_stream_out``, from
 ``gen_row[2].row_q[111]`` to the SI pin of ``head_q[127]``, and at SS and TT
 it is another scan link of that unit. The worst setup path of shift mode
 runs from ``scan_en`` to the test enable of the clock gate of factor SRAM 3.
+
+
+Two-lane derivative
+===================
+
+``taveta_irc_2l`` is the RTL of release 2.0 at ``LANES`` = 2
+("Taveta-IRC specification", section Release 3.0). Its top module is named
+``taveta_irc`` and has the ports, clock, modes, port budgets, protocol,
+reset and configuration registers of the one-lane block, so sections Port
+budgets, Reset and Configuration after reset hold for it unchanged. Its
+outline, pins, layout, timing models, scan chains and spare cells are its
+own, and it whitens twice as many resource elements a second.
+
+Both abstracts name the cell ``taveta_irc``, with the same module name and
+ports, so a chip instantiates one of them, not both. A chip with the
+one-lane block takes its views from ``views/`` and the hand-off folder
+``build/handoff`` (``make handoff``). A chip with the derivative takes them
+from ``views_2l/`` and ``build_2l/handoff`` (``make handoff
+LEVEL=taveta_irc_2l``). The files of both folders carry the same names and
+name the same cell, so a file of one level mixed into the other's set is
+not caught by its name. The manifest of each folder gives the commit it was
+built from, and the LEF tells the two apart by its size.
+
+The measured figures of this section come from one layout, the
+derivative's build at commit 8c248dc. The two commits after it, 13b3407
+and 7ac8145, change only the hand-off's chain tracer and add the committed
+views, so the layout is that of the tree being signed off. Each figure
+names one of these runs:
+
+* sign-off: the whole sign-off run of the derivative on the working tree at
+  commit 7ac8145 (``signoff run signoff/taveta_irc_2l.toml``). It gave
+  SIGNOFF PASS with 30 checks passed. The antenna, levels, frozen and record
+  checks did not apply, as at one lane (section Figures).
+* read-back: ``make handoff-check LEVEL=taveta_irc_2l`` on the hand-off
+  folder of that build, made with the tracer of 13b3407. All seven steps
+  passed. Its text views are those committed in ``views_2l/`` at 7ac8145,
+  and the sign-off run found them equal to the folder's.
+* own checks: ``make checks-final LEVEL=taveta_irc_2l`` (scan shift
+  simulation, four-state reset simulation, layout report, slice check and
+  the floorplan and scan targets) on the final netlist and DEF, 5 of 5
+  passed, and ``make ready-report LEVEL=taveta_irc_2l``.
+
+Outline and pins
+----------------
+
+The die is 231.552 um x 144.720 um (33,510.2 um2), 25% larger than the
+one-lane die, with a core of 227.232 um x 138.510 um. The pins follow the
+same plan as at one lane. The streams enter on the west edge and leave on
+the east edge on M4, at the height of the two lane strips in the south
+band. Clock, reset, scan enable and the 16 scan pairs are on the south edge
+on M5, with ``clk`` at the midpoint. The north edge has no pins, and the
+SRAMs lie along it. The abstract blocks M1 to M9 over the whole outline
+except the pin shapes, so the parent routes no wire over the block.
+
+The table below is the signal part of ``views_2l/taveta_irc_pins.rst``,
+which ``flow/handoff_pin_table.py`` generated from the final DEF of the
+build at 8c248dc. Positions are pin centres in um from the die's lower left
+corner, y on the west and east edges and x on the south edge.
+
+=====  =======================  =====  =====  ================  =============
+edge   pins                     count  layer  position (um)     shape (um)
+=====  =======================  =====  =====  ================  =============
+west   ``s_axis_tdata[127:0]``  128    M4     31.884 to 44.076  0.084 x 0.024
+west   ``s_axis_tlast``         1      M4     31.788            0.084 x 0.024
+west   ``s_axis_tready``        1      M4     31.692            0.084 x 0.024
+west   ``s_axis_tvalid``        1      M4     31.596            0.084 x 0.024
+east   ``m_axis_tdata[127:0]``  128    M4     23.436 to 46.476  0.084 x 0.024
+east   ``m_axis_tlast``         1      M4     37.452            0.084 x 0.024
+east   ``m_axis_tready``        1      M4     30.348            0.084 x 0.024
+east   ``m_axis_tuser[39:0]``   40     M4     22.764 to 46.956  0.084 x 0.024
+east   ``m_axis_tvalid``        1      M4     22.476            0.084 x 0.024
+south  ``clk``                  1      M5     115.788           0.024 x 0.084
+south  ``rst_n``                1      M5     113.772           0.024 x 0.084
+south  ``scan_en``              1      M5     117.756           0.024 x 0.084
+=====  =======================  =====  =====  ================  =============
+
+Each scan pair lies under its sixteenth of the core, in chain order from
+west to east, with ``scan_in`` about 1 um to the west of ``scan_out``. The
+pair of chain 0 is at x = 8.748 and 9.756 um and that of chain 15 at
+221.772 and 222.780 um, about 14.2 um apart. The pin table in
+``views_2l/`` gives every position, and the pin shapes of the LEF lie at
+the same positions. The read-back found 131 signal pins on the west edge,
+171 on the east edge and 35 on the south edge in the LEF, 337 in all, each
+matching a port of the netlist.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are the M9 straps of the core grid, as at one lane, and
+the grid keeps its widths, pitches and offsets. The LEF gives 10 straps of
+each net, one more than at one lane:
+
+=======  =====  ======  ==========  ====================  ==========  ================
+net      layer  straps  width (um)  first centre x (um)   pitch (um)  y (um)
+=======  =====  ======  ==========  ====================  ==========  ================
+``VDD``  M9     10      1.600       11.360                24.000      4.041 to 142.569
+``VSS``  M9     10      1.600       8.160                 24.000      4.041 to 142.569
+=======  =====  ======  ==========  ====================  ==========  ================
+
+The parent's M9 straps must lie on these pins, with ground at the block's
+x + 8.16 um and power at x + 11.36 um every 24.0 um, so one parent grid
+serves either level. The straps start 4.041 um above the die's south edge,
+where the one-lane block's start at 2.961 um, because the core of the
+derivative begins 15 rows above the die edge.
+
+The derivative takes the same share of the supply as the one-lane block,
+3% on each rail measured from its M9 pins, or 21.0 mV at the typical
+corner, and the parent's drop up to the pins adds to it. Sign-off reads a
+static drop of 2.36% on ``VDD`` (16.5 mV) and 2.37% on ``VSS`` (16.6 mV),
+both at a clock buffer of lane 0 near x = 116 um, y = 22 um. The figure is
+an estimate for the reasons given under Supply, and leaves 0.63 points of
+the share, against 0.70 at one lane.
+
+Clock
+-----
+
+``clk`` is the only clock, and the tree is built inside the block, as at
+one lane, with the periods, uncertainties and derates of section Clock. The
+budgets count from the mean clock arrival at the registers. Both mode SDC
+files name ``u_stream_out.gen_row[1].row_q[145]$_DFF_P_/CLK`` as
+``-reference_pin``. In the sign-off run its arrival lies within 2.2 ps of
+the mean at every corner:
+
+=======  ======================  ============================  ===============
+corner   mean clock arrival      arrival of the budget         port register
+         (sign-off)              register (sign-off)           skew, func
+=======  ======================  ============================  ===============
+SS       209.7 ps                209.2 ps                      8.0 ps
+TT       161.4 ps                162.5 ps                      6.1 ps
+FF       136.0 ps                138.2 ps                      5.4 ps
+=======  ======================  ============================  ===============
+
+The skew over the 11,535 register clock pins is 24.7 ps, the clock slew at
+the registers 25.7 ps at TT, and the port register skew in shift mode
+12.4 ps at SS over the 11,443 scan registers, all from the sign-off run.
+The timing models carry the tree as at one lane. At an input slew of 20 ps
+their latest rising arc (``max_clock_tree_path``) is 220.6 ps at SS and
+142.9 ps at FF, and their earliest (``min_clock_tree_path``) 183.3 ps and
+121.5 ps.
+
+The read-back moves each budget by the arrival of the register that the
+views stage found nearest the mean at that corner, in a session without
+the input drivers: at SS the clock pin of covariance SRAM 1
+(``u_cov_store.g_bank[1].u_sram.u_macro/clk``, 185.0 to 213.8 ps, mean
+arrival 197.0 ps) and at FF ``u_factorize.first_im[2][12]$_DFF_P_/CLK``
+(120.5 to 139.3 ps, mean arrival 128.9 ps). The views stage times without
+the drivers, and its mean arrivals lie 12.7 ps at SS and 7.1 ps at FF under
+those of the sign-off run.
+
+Port budgets
+------------
+
+The budgets, drivers, loads and exceptions are those of section Port
+budgets. Both mode SDC files in ``views_2l/`` equal those in ``views/``
+line for line except for the register named by ``-reference_pin``. The
+worst port slacks of the derivative are these:
+
+==============================  ===================================  =========
+figure                          value                                run
+==============================  ===================================  =========
+worst output setup slack, SS    +117.8 ps (``m_axis_tlast``)         sign-off
+worst output hold slack, FF     +38.2 ps (``m_axis_tdata[37]``)      sign-off
+``m_axis_tready`` setup, SS     +45.2 ps without the driver, flow's  read-back
+                                port report
+``m_axis_tready`` setup, SS     +33.2 ps with the driving            own checks
+                                ``BUFx2``, at
+                                ``u_stream_out.wr_q[2]``
+==============================  ===================================  =========
+
+The detector's ready reaches 185 endpoints, all in ``u_stream_out``, and no
+lane (ready report). Compared with the routed block at the same corner, the
+SS model lies within 0.1 ps of it at every input, and its outputs are
+pessimistic by 6.0 to 10.9 ps, most at ``s_axis_tready``, ``scan_out`` and
+``m_axis_tuser``. The FF model lies within 0.1 ps at the inputs and is 4.0
+to 7.2 ps pessimistic at the outputs (read-back).
+
+Scan
+----
+
+The derivative has 16 scan chains, as at one lane, with the same pins, the
+same shift mode and the same stitching by clock leaf after the tree. The
+chains hold 11,443 registers, 716 in chains 0 to 2 and 715 in chains 3 to
+15, so a chain loads in 716 cycles, 7.16 us at 100 MHz. The synchronizer
+flops and the 90 spare flops are in no chain. The chain file
+``views_2l/taveta_irc_scan_chains.txt`` gives each chain's ports, length,
+register order and inversions, traced through the final database.
+
+Repair put inverters on 14 of the chains, 672 in all, from none in chains
+1 and 15 to 356 in chain 6, among them a ``CKINVDCx20``. Each chain has an
+even number of them, so the polarity at ``scan_out`` follows the chain's
+length. Chains 0 to 2 give ``scan_in`` true at ``scan_out`` after 716
+cycles, and chains 3 to 15 give it inverted after 715. The scan shift
+simulation of the final netlist (own checks) measured these lengths and
+polarities on all 16 chains. Patterns of
+the one-lane block do not fit the derivative, and its patterns must be
+generated from its own netlist and chain file.
+
+Spare cells
+-----------
+
+The derivative holds 900 spare cells in 45 clusters of 20, on a grid of 9
+columns by 5 rows, against 720 in 36 clusters at one lane. Each cluster
+holds the mix of section Spare cells, with the same naming, ties and
+clocking, so 90 of the spares are flops on the clock tree. Every spare
+input is on its cluster's tie nets and the spare flops' D, SI and SE are
+tied low, as for the unused spares at one lane. Every point of the rows
+lies within 18.86 um of a cluster centre (own checks).
+
+Rate, latency and output buffer
+-------------------------------
+
+The two lanes take one vector or column every 2 cycles, 500 M vectors/s or
+100 M resource elements a second at four layers, which covers the
+91.7 M RE/s of a full carrier. The workload run of the bench at two lanes
+measured 100.02 RE/us (``bench_re_per_us`` in the sign-off run).
+
+A vector or column that meets the latency conditions of "Taveta-IRC
+interface" leaves at most 22 cycles after its input handshake, by the
+derivation of the specification (section Latency at two lanes), against
+the limit of 24. In the sign-off run the largest latency over the bench's
+12 runs was 22 cycles (the reset run), the workload run's 21 and the
+unloaded latency 18. The last group's factor was refreshed 82 cycles after
+the last residual.
+
+The output buffer holds 11 beats (the head register and 10 rows), where
+the one-lane block holds 5. The detector may hold ``m_axis_tready`` low for
+up to 4 cycles at a time without the block losing rate, as long as it
+accepts at least half the cycles ("Taveta-IRC specification", section
+Output buffer at two lanes). Longer pauses, and random pauses that string
+together, can cost dispatch slots for good. While the ready is low no
+result is lost and no lane stalls.
+
+Power
+-----
+
+Sign-off reads a workload power of 41.93 mW at TT over the data symbols of
+the workload run (5,485 ns), against the specification's budget of 44.6 mW
+(section Release 3.0, Power budget), with 2.67 mW to spare. Of it 12.53 mW
+is in the SRAMs, 10.8 mW of that the 1.2 mW for each SRAM that sign-off
+adds, and 1.35 mW is leakage. The figure is an estimate, because the SRAM
+model is typical-only. At 100.02 RE/us it is 0.419 nJ per resource
+element, against 0.563 nJ at one lane.
+
+Differences from the one-lane block
+-----------------------------------
+
+The derivative's column is from the runs named at the top of this section,
+and the one-lane column from those named at the top of these notes.
+
+=======================  ========================================  ========================================
+item                     ``taveta_irc_2l`` (release 3.0)           ``taveta_irc`` (release 2.0)
+=======================  ========================================  ========================================
+lanes, rate              2, 100.02 RE/us                           1, 50.000 RE/us
+latency bound, bench     22 cycles, 22 at most in the bench        23 cycles, 23 at most in the bench
+output buffer            11 beats, ready low for up to 4 cycles    5 beats
+die                      231.552 um x 144.720 um                   207.360 um x 129.600 um
+signal pins              west 31.596 to 44.076 um, east 22.476     west 15.276 to 31.404 um, east 13.068
+                         to 46.956 um, ``clk`` at x = 115.788 um   to 34.284 um, ``clk`` at x = 103.692 um
+supply pins              10 straps of each net on M9               9 straps of each net on M9
+cells after routing      67,715, 54.05% of the core                47,282, 54.18% of the core
+mean clock arrival       209.7 ps at SS, 161.4 ps at TT, 136.0 ps  209.9 ps at SS, 160.2 ps at TT, 133.5 ps
+                         at FF                                     at FF
+clock tree in the        220.6 ps at SS, 142.9 ps at FF            214.5 ps at SS, 136.6 ps at FF
+models
+budget register          ``u_stream_out.gen_row[1].row_q[145]``    ``u_stream_out.head_q[51]``
+models less routed       -10.9 to 0.0 ps at SS, -7.2 to +0.1 ps    -5.7 to +0.1 ps at SS, -14.4 to +0.1 ps
+block                    at FF                                     at FF
+scan chains              16 of 715 or 716, 11,443 registers        16 of 478, 7,648 registers
+spare cells              900 in 45 clusters, 9 by 5                720 in 36 clusters, 9 by 4
+workload power, TT       41.93 mW                                  28.15 mW
+static IR drop, TT       2.37% (16.6 mV)                           2.30% (16.1 mV)
+=======================  ========================================  ========================================
+
+Figures
+-------
+
+Rows marked sign-off are from the whole sign-off run of the derivative at
+commit 7ac8145, rows marked read-back from ``make handoff-check
+LEVEL=taveta_irc_2l`` and rows marked own checks from ``make checks-final
+LEVEL=taveta_irc_2l`` and the ready report, all on the build at 8c248dc
+named at the top of this section.
+
+=====================================  ========================================  ==========
+figure                                 ``taveta_irc_2l``                         run
+=====================================  ========================================  ==========
+die                                    231.552 um x 144.720 um                   sign-off
+cells after routing, utilization       67,715 cells, 54.05% of the core          sign-off
+synthesized cells, registers           61,724 cells, 11,445 registers            sign-off
+mean clock arrival at the registers    209.7 ps at SS, 161.4 ps at TT, 136.0 ps  sign-off
+                                       at FF
+clock skew over the registers          24.7 ps                                   sign-off
+port register skew from the mean, SS   8.0 ps in func, 12.4 ps in shift          sign-off
+clock slew at the registers, TT        25.7 ps                                   sign-off
+worst setup slack, func                +23.3 ps at SS                            sign-off
+worst hold slack, func                 +5.5 ps at FF                             sign-off
+worst setup slack, shift               +3.83 ns at SS (``scan_en``)              sign-off
+``rst_n`` recovery slack               +259.3 ps at SS                           sign-off
+flow's worst slack, func, SS           setup +20.0 ps, hold +19.9 ps             read-back
+flow's worst slack, shift, SS          setup +260.4 ps (``rst_n`` recovery),     read-back
+                                       hold +19.9 ps
+netlist with SPEF, func, FF            setup +163.2 ps, hold +6.2 ps             read-back
+timing model less routed block, SS     -10.9 to 0.0 ps                           read-back
+timing model less routed block, FF     -7.2 to +0.1 ps                           read-back
+scan chains                            16 of 715 or 716 flops, 11,443 in all     read-back
+layout's clock skew, insertion         27.0 ps, 220.2 ps at most                 own checks
+SLVT share                             5,932 of 67,715 cells, 8.8%               own checks
+static IR drop, TT (estimate)          2.36% on VDD (16.5 mV), 2.37% on VSS      sign-off
+                                       (16.6 mV)
+workload power, TT (estimate)          41.93 mW, 12.53 mW of it in the SRAMs     sign-off
+whitening rate                         100.02 RE/us at four layers               sign-off
+latency                                22 cycles at most, 21 in the workload     sign-off
+                                       run, 18 unloaded
+=====================================  ========================================  ==========
+
+The layout's skew and insertion are the layout report's, on its own
+extraction, and differ from sign-off's figures. Sign-off times both modes
+at every corner:
+
+=====  ======  =========  ========  ============  ===========  ==================
+mode   corner  setup      hold      output setup  output hold  ``rst_n`` recovery
+=====  ======  =========  ========  ============  ===========  ==================
+func   SS      +23.3 ps   +19.6 ps  +117.8 ps     +74.8 ps     +259.3 ps
+func   TT      +120.6 ps  +11.3 ps  +176.3 ps     +51.3 ps     +314.4 ps
+func   FF      +166.4 ps  +5.5 ps   +206.7 ps     +38.2 ps     +345.0 ps
+shift  SS      +3.83 ns   +19.6 ps  +4.68 ns      +74.8 ps     +259.3 ps
+shift  TT      +4.15 ns   +11.3 ps  +4.76 ns      +51.3 ps     +314.4 ps
+shift  FF      +4.31 ns   +5.5 ps   +4.81 ns      +38.2 ps     +345.0 ps
+=====  ======  =========  ========  ============  ===========  ==================
+
+The worst setup path at SS runs inside a multiplier of lane 0
+(``gen_lane[0].u_lane.op_a_q[14][1]`` to ``prod_q[14][20]``), and at TT and
+FF from ``m_axis_tready`` to ``u_stream_out.wr_q[2]``. The worst hold path
+at FF is a scan link in ``u_stream_out``, from ``gen_row[9].row_q[158]``
+to the SI pin of ``gen_row[7].row_q[158]``, and at SS a scan link in
+``u_cov_accum``.
