@@ -2386,8 +2386,11 @@ discarded and configuration beats mixed in and 21 with vectors back to
 back. The top-level testbench ran at two lanes in the sign-off run of
 ``signoff/taveta_irc_2l.toml`` on the working tree at commit e360a7c, whose
 lock, design, bench, coverage and mutants checks passed. All 12 runs passed,
-and the largest latency, which sign-off reads as
-``bench_max_latency_cycles``, was 21 cycles:
+with the figures of the workload run below. With the output buffer of 11
+rows the whole sign-off run at commit 7ac8145 gave the same figures, and
+the largest latency over all 12 runs, which sign-off reads as
+``bench_max_latency_cycles``, was 22 cycles, in the reset run, at the
+derived bound:
 
 =============================  =========  ========
 figure                         limit      measured
@@ -2525,24 +2528,27 @@ through the credit loop, whose ``credit_q`` in ``stream_out`` and
 ``vec_ready_q`` in ``dispatch`` are both flops. The ready's paths therefore
 end in ``stream_out``, as at one lane. It forms ``pop`` (head valid and
 ready) and ``load`` (head empty, or ``pop``), and these only select among
-next states formed beforehand for both outcomes. They reach 183 flops at
+next states formed beforehand for both outcomes. They reach 185 flops at
 two lanes: the 169 bits of the head register, ``valid_q`` and ``tvalid_q``,
-the 3 bits of each of ``rd_q`` and ``wr_q``, the 5 of ``count_q`` and
-``credit_q``. At one lane the pointers have 2 bits, and the flops are 181.
+the 4 bits of each of ``rd_q`` and ``wr_q`` for the 10 rows, the 5 of
+``count_q`` and ``credit_q``. At one lane the pointers have 2 bits, and the
+flops are 181.
 
 Within the 320 ps lie the port's driver and buffer, the wire from the east
 pin to ``stream_out``, the two gates of ``pop`` and ``load``, a buffer tree
-to 183 loads, and the multiplexer and setup of the flop. No register of
+to 185 loads, and the multiplexer and setup of the flop. No register of
 ``stream_out`` is behind a gate of synthesis, because a gate's enable would
 need more setup than the ready leaves ("Taveta-IRC design review", row
 DR35). In release 2.0 the path kept +49.2 ps at SS in the flow's port
 report ("Taveta-IRC integration notes", section Figures). At two lanes it
-has the same gates and two more loads, and the same geometry, since the
-east pins are centred on the south band and ``stream_out`` stands at the
-east edge between the ends of the two strips. The flow's ready report
-(``flow/ready_paths.tcl``) lists the ready's endpoints by unit on the final
-layout and names every lane without one. The derivative's slack on this
-path at SS is given in the run record "Release 3.0".
+has the same gates and four more loads, since the east pins are centred on
+the south band and ``stream_out`` stands at the east edge between the ends
+of the two strips. The flow's ready report (``flow/ready_paths.tcl``, ``make
+ready-report``) times every setup path from the ready on the final layout
+at SS and lists its endpoints by unit, naming every lane without one. On
+the derivative's layout of commit 7ac8145 no path reaches either lane, and
+the worst of the 185 endpoints, bit 2 of ``wr_q``, keeps +33.2 ps (run
+record "Release 3.0").
 
 Size at two lanes
 -----------------
