@@ -217,7 +217,7 @@ port skew, clock slew             12.4 ps, 25.7    --
 routed utilization                54.05%           2 points over 52.10%
 DRC, router violations            0, 0             none
 rate, latency, refresh            100.02 RE/us,    100, 24, 4,096
-                                  21, 82 cycles
+                                  22, 82 cycles
 coverage, mutants                 99.1% lines,     90%, 26 of 30, 14 of 20
                                   98.5% branches,
                                   27 of 30, 18 of
