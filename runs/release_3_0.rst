@@ -231,3 +231,31 @@ clock tree took 4.00 mW against 3.83 and the timing repair buffers 2.84
 against 1.97, where the repair of the tree added the fanout buffers that
 the placer no longer keeps. The total is 0.56 mW under the estimate of
 42.49 mW and 2.67 mW under the budget.
+
+Release run
+-----------
+
+Plain ``make signoff`` in a clean checkout of commit 6196c31, with empty
+build folders for both levels, 8 threads, 70 min 28 s on 15 cores. It
+built the one-lane block and then the derivative from their RTL to GDS and
+their hand-off, ran each level's whole sign-off and the project's own
+checks:
+
+::
+
+   SIGNOFF PASS taveta_irc: 31 passed; not applicable: frozen, antenna, levels
+   checks: 5 passed, 0 failed
+   == level taveta_irc: 1786 s
+   SIGNOFF PASS taveta_irc_2l: 31 passed; not applicable: frozen, antenna, levels
+   checks: 5 passed, 0 failed
+   == level taveta_irc_2l: 2441 s
+
+At both levels the checks' make found the final netlist up to date and ran
+no stage again (``make[4]: 'build_2l/layout/final.v' is up to date.``). The
+one-lane block's synthesized netlist and final DEF are byte for byte those
+of release 2.0's release run (commit 367a3a3), and its figures are 2.0's:
+28.15 mW, setup +23.4 ps at SS, hold +5.4 ps at FF, IR drop 2.30%. The
+derivative's final DEF is byte for byte that of the run with ``--record``
+at 7ac8145, and ``record`` found its figures equal to the recorded row:
+41.93 mW, setup +23.3 ps at SS, hold +5.5 ps at FF, IR drop 2.37%, 61,724
+synthesized cells, 100.02 RE/us.

@@ -405,6 +405,17 @@ the paths, causes and fixes.
      - 0
      - 33,510
      - Release 3.0
+   * - 36
+     - 6196c31
+     - release 3.0: plain ``make signoff`` in a clean checkout, empty build folders, both levels (release run)
+     - synthesis, GDS, hand-off, sign-off (PASS at both levels), own checks (PASS at both)
+     - +23.4, +23.3
+     - 0
+     - +5.4, +5.5
+     - --
+     - 0
+     - 26,874, 33,510
+     - Release 3.0
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -430,6 +441,6 @@ are the flow's own timing of the routed layout, which was the same as 1.1's in b
 (5) Runs 24 to 26 give the flow's own timing of the routed layout after the Vt swap, and the power
 of the sign-off's power check run alone (``--only power``) where one was made.
 
-(6) Runs 30 to 35 are of the derivative ``taveta_irc_2l``. Their WNS and hold are the flow's own
+(6) Runs 30 to 35 are of the derivative ``taveta_irc_2l``, and run 36 gives the one-lane figures first. Their WNS and hold are the flow's own
 timing of the layout they reached (detailed placement for run 30, global route for run 33, the routed
 layout after the Vt swap otherwise), and run 32 gives the sign-off run's.
