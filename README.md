@@ -143,8 +143,8 @@ Open:
   gives an antenna 1.968 times its exact gain at every setting from 8 to 12,
   the reset values of 1.0 to 2.0 included (`R - 179 I` at `LOADING` 180).
   Whether the block's rounding can produce it is not shown. Removing the
-  miss needs a wider floor register, which release 2.0, holding 1.2's
-  function bit for bit, does not add ("Taveta-IRC specification", section
+  miss needs a wider floor register, which releases 2.0 and 3.0, holding
+  1.2's function bit for bit, do not add ("Taveta-IRC specification", section
   Diagonals near the field's limit; design review row DR33, open).
 - `SCALE` still resets to 5, the value for one DMRS symbol. A block that
   is never configured saturates its estimates above 591, 482 and 418 rms a
