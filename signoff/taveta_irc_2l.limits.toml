@@ -56,3 +56,9 @@ max = 24
 [[goal]]
 figure = "bench_max_refresh_cycles"
 max = 4096
+
+# outline fixed at the derivative's first synthesis: 231.552 x 144.720 um, 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33509.0
+max = 33511.0

@@ -89,13 +89,6 @@ to_ns = "data_end_ns"
 patch = "tests/faults/slow_refresh.patch"
 fails = "bench:run/test=refresh,seed=2,rtl=rtl_2l"
 
-# outline fixed at the derivative's first synthesis: 231.552 x 144.720 um, 1.6:1 at 51.65% starting
-# utilization with the spare cells
-[[goal]]
-figure = "die_area_um2"
-min = 33509.0
-max = 33511.0
-
 # the specification's power budget of the derivative, derived from release 2.0's power table
 [[goal]]
 figure = "power_mw"
