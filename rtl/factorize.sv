@@ -118,16 +118,15 @@ module factorize (
     return 28'(value);
   endfunction
 
-  function automatic logic [12:0] pivot_floor(input logic signed [21:0] diag, input logic [2:0] setting);
+  // A loaded diagonal is at most 2^19 - 1 + 2^20 - 1 = 1,572,862 LSBs, so the floor of setting 8,
+  // the widest, is at most 98,303 in Q.4 and 17 bits hold every floor without a clamp.
+  function automatic logic [16:0] pivot_floor(input logic signed [21:0] diag, input logic [2:0] setting);
     logic signed [21:0] shifted;
     shifted = diag >>> (5'd4 + 5'(setting));
     if (shifted < 22'sd16) begin
-      return 13'd16;
+      return 17'd16;
     end
-    if (shifted > 22'sd8191) begin
-      return 13'd8191;
-    end
-    return shifted[12:0];
+    return shifted[16:0];
   endfunction
 
   function automatic logic [28:0] magnitude(input logic signed [29:0] value);
@@ -331,7 +330,7 @@ module factorize (
 
   logic signed [21:0] loaded_a11;
   logic signed [21:0] loaded_diag [3];
-  logic [12:0]        floor_value [3];
+  logic [16:0]        floor_value [3];
   logic signed [27:0] d_floor;
 
   assign loaded_a11 = 22'(field(rd_data, 0)) + 22'($signed({1'b0, cfg_loading}));
@@ -658,9 +657,8 @@ module factorize (
     .gclk(first_clk)
   );
 
-  // pivot floors of columns 2 to 4, max(16, a_jj >> k) in Q.4 with k = cfg_floor + 8
-  // The floor is held to 13 bits, because the pivot comparator takes no wider floor. Only settings
-  // below 12 reach the limit, at diagonals of 2^(k + 9) and more.
+  // pivot floors of columns 2 to 4, max(16, a_jj >> k) in Q.4 with k = cfg_floor + 8, for every
+  // loaded diagonal up to the field's limit
   always_ff @(posedge first_clk) begin
     for (int k = 0; k < 3; k++) begin
       floor_value[k] <= pivot_floor(loaded_diag[k], cfg_floor);
@@ -721,9 +719,9 @@ module factorize (
 
   always_comb begin
     case (post_dest)
-      3'd1: d_floor = $signed({15'd0, floor_value[1]});
-      3'd2: d_floor = $signed({15'd0, floor_value[2]});
-      default: d_floor = $signed({15'd0, floor_value[0]});
+      3'd1: d_floor = $signed({11'd0, floor_value[1]});
+      3'd2: d_floor = $signed({11'd0, floor_value[2]});
+      default: d_floor = $signed({11'd0, floor_value[0]});
     endcase
   end
 

@@ -225,8 +225,8 @@ module packet_decode (
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_k <= 4'd4;
-      cfg_m <= 4'd5;
-      cfg_loading <= 20'd180;
+      cfg_m <= 4'd7;
+      cfg_loading <= 20'd224;
       cfg_floor <= 3'd1;
     end else if (consume && cur_config) begin
       case (config_address)
