@@ -20,8 +20,8 @@ from taveta_model import OFF_DIAGONAL, pair_field  # noqa: E402
 from test_gain import (BOUNDED_SETTINGS, CASE_A, CASE_B, GAIN_BOUND, LIMIT, gain_ratios,  # noqa: E402
                        loaded_estimate, near_singular_estimates, reference_defined)
 
-# With every stored diagonal at 2^18 or more, the 13-bit limit holds the floor of settings 8 and 9
-# in every column, so the floor is a smaller share of the diagonal than 2^-F.
+# With every stored diagonal at 2^18 or more, the floors of settings 8 and 9 lie above 8,191 in Q.4
+# in every column, which only a floor register wider than 13 bits holds at 2^-F of the diagonal.
 TOP_DIAGONAL = 1 << 18
 
 

@@ -15,8 +15,8 @@ ADDR_LOADING = 0x02
 ADDR_FLOOR = 0x03
 
 RESET_FORGET = 4
-RESET_SCALE = 5
-RESET_LOADING = 180
+RESET_SCALE = 7
+RESET_LOADING = 224
 RESET_FLOOR = 9
 
 # settings of FLOOR
@@ -31,8 +31,9 @@ Z_BITS = 24
 OUT_BITS = 16
 MANT_BITS = 15
 D_FLOOR = 16
-# the RTL keeps each pivot floor in 13 bits, the width that its pivot comparator takes
-FLOOR_LIMIT = (1 << 13) - 1
+# The RTL holds each pivot floor in 17 bits, enough for 2^-8 of the largest loaded diagonal
+# (98,303 in Q.4), so no floor is clamped.
+FLOOR_BITS = 17
 RECIPROCAL_BIAS = 16
 
 # field order of the covariance word: diagonal first, then (i, j) pairs, i > j
@@ -232,7 +233,10 @@ def sub_w(a, b):
 
 
 def pivot_floor(a_jj, floor=RESET_FLOOR):
-    return min(FLOOR_LIMIT, max(D_FLOOR, a_jj >> floor))
+    value = max(D_FLOOR, a_jj >> floor)
+    if value >> FLOOR_BITS:
+        raise ValueError("pivot floor wider than its register")
+    return value
 
 
 def factor_terms(R, loading, floor=RESET_FLOOR):

@@ -2,9 +2,10 @@ import random
 
 import pytest
 
+import taveta_model
 from taveta_model import (ADDR_FLOOR, ADDR_FORGET, ADDR_LOADING, ADDR_SCALE, KIND_COLUMN, KIND_CONFIG,
-                          KIND_RESIDUAL, KIND_VECTOR, RESET_FLOOR, RESET_LOADING, Block, accumulate,
-                          config_beat, cov_update, factor_terms, factorize, identity_word, input_beat,
+                          KIND_RESIDUAL, KIND_VECTOR, RESET_FLOOR, RESET_LOADING, RESET_SCALE, Block, accumulate,
+                          config_beat, cov_update, factor_terms, factorize, identity_word, input_beat, pivot_floor,
                           make_tag, pack_output, run_sums_to_S, unpack_output, unpack_tag, whiten)
 
 
@@ -22,7 +23,7 @@ def residual_run(group, residuals, flag=1, last=1):
     return beats
 
 
-def expected_estimate(runs, k=4, m=5):
+def expected_estimate(runs, k=4, m=RESET_SCALE):
     R, valid, fresh = [0] * 16, 0, 0
     for residuals, flag in runs:
         sums = [0] * 16
@@ -129,7 +130,7 @@ def test_missing_tlast_closes_at_the_next_beat():
     assert block.valid[136] == 0
     block.run([config_beat(0x55, 0)])
     assert block.valid[136] == 1
-    assert block.estimate[136] == expected_estimate([(residuals, 1)], m=4)
+    assert block.estimate[136] == expected_estimate([(residuals, 1)], m=RESET_SCALE - 1)
 
 
 def test_discarded_beats_have_no_effect():
@@ -158,22 +159,22 @@ def test_rb_272_is_group_136():
     y = random_samples(generator)
     block = Block()
     outputs = block.run(residual_run(136, residuals) + [input_beat(KIND_VECTOR, y, rb=272)])
-    word = factorize(expected_estimate([(residuals, 1)], m=4), RESET_LOADING, RESET_FLOOR)
+    word = factorize(expected_estimate([(residuals, 1)], m=RESET_SCALE - 1), RESET_LOADING, RESET_FLOOR)
     assert unpack_output(outputs[0][0], outputs[0][1])[:2] == whiten(y, word)
 
 
 def test_configuration_registers():
     block = Block()
-    assert (block.forget, block.scale, block.loading, block.floor) == (4, 5, 180, 9)
-    block.run([config_beat(ADDR_FORGET, 0xFFFFFFF3), config_beat(ADDR_SCALE, 0x17),
+    assert (block.forget, block.scale, block.loading, block.floor) == (4, 7, 224, 9)
+    block.run([config_beat(ADDR_FORGET, 0xFFFFFFF3), config_beat(ADDR_SCALE, 0x15),
                config_beat(ADDR_LOADING, 0xFFF12345)])
-    assert (block.forget, block.scale, block.loading) == (3, 7, 0x12345)
+    assert (block.forget, block.scale, block.loading) == (3, 5, 0x12345)
     block.run([config_beat(ADDR_LOADING, 0x00100000)])
     assert block.loading == 1
     block.run([config_beat(ADDR_LOADING, 0)])
     assert block.loading == 1
     block.run([config_beat(0x03, 9), config_beat(0xFF, 9)])
-    assert (block.forget, block.scale, block.loading) == (3, 7, 1)
+    assert (block.forget, block.scale, block.loading) == (3, 5, 1)
 
 
 @pytest.mark.parametrize("value, stored", [
@@ -184,18 +185,18 @@ def test_floor_register(value, stored):
     block = Block()
     assert block.floor == 9
     block.run([config_beat(ADDR_FLOOR, value)])
-    assert (block.floor, block.forget, block.scale, block.loading) == (stored, 4, 5, 180)
+    assert (block.floor, block.forget, block.scale, block.loading) == (stored, 4, 7, 224)
     block.reset()
     assert block.floor == 9
 
 
 def test_floor_applies_at_the_next_refresh():
-    # opposite full-scale samples on antennas 0 and 1 leave d2 to the floor at settings 8 to 10
+    # opposite full-scale samples on antennas 0 and 1 leave d2 to the floor at settings 8 and 9
     opposite = [(2047, 2047), (-2047, -2047), (0, 0), (0, 0)]
     R = expected_estimate([([opposite], 1)])
-    assert factor_terms(R, 16, 8)["d"][1] == 8191
-    assert factor_terms(R, 16, 10)["d"][1] == 4092
-    assert factorize(R, 16, 11) == factorize(R, 16, 12)
+    assert factor_terms(R, 16, 8)["d"][1] == ((R[1] + 16) << 4) >> 8 == 4093
+    assert factor_terms(R, 16, 9)["d"][1] == 2046
+    assert factorize(R, 16, 10) == factorize(R, 16, 12)
     y = [(1000, 1000), (900, 1100), (0, 0), (0, 0)]
     block = Block()
     outputs = block.run([config_beat(ADDR_LOADING, 16), config_beat(ADDR_FLOOR, 12)]
@@ -275,7 +276,7 @@ def test_reset_restores_every_register_and_bit():
               + residual_run(2, [random_samples(generator, 400) for _ in range(4)], last=0))
     block.reset()
     clean = Block()
-    assert (block.forget, block.scale, block.loading, block.floor) == (4, 5, 180, 9)
+    assert (block.forget, block.scale, block.loading, block.floor) == (4, 7, 224, 9)
     assert block.valid == clean.valid and block.fresh == clean.fresh
     assert block.factor_valid == clean.factor_valid
     assert block.run_group is None
@@ -301,9 +302,10 @@ def test_configuration_beat_has_no_output():
 
 
 def test_reset_values_reach_the_first_refresh():
-    # group 10 gets its second pivot from the floor of setting 9, group 11 the loading alone
+    # Group 10 gets its second pivot from the floor of setting 9, group 11 the loading alone.
+    # Eight residuals at SCALE 7 give the estimate that two gave at SCALE 5.
     close = [[(2047, 2047), (1433, 1433), (300, -200), (-100, 50)],
-             [(2047, 2047), (1433, 1433), (-250, 100), (80, 90)]]
+             [(2047, 2047), (1433, 1433), (-250, 100), (80, 90)]] * 4
     zero = [(0, 0)] * 4
     y = [(2047, 0), (-2048, 2047), (1500, -700), (-900, 300)]
     block = Block()
@@ -311,41 +313,94 @@ def test_reset_values_reach_the_first_refresh():
                         + [input_beat(KIND_VECTOR, y, rb=20), input_beat(KIND_VECTOR, y, rb=22)])
     floored, plain = (unpack_output(tdata, tuser)[:2] for tdata, tuser, _ in outputs)
 
-    R = expected_estimate([(close, 1)])
-    terms = factor_terms(R, 180, 9)
-    assert terms["d"][1] == ((R[1] + 180) << 4) >> 9 == 8027
-    assert floored == whiten(y, factorize(R, 180, 9))
-    for loading, floor in ((180, 8), (180, 10), (16, 12), (181, 9)):
+    R = expected_estimate([(close, 1)], m=7)
+    assert block.estimate[10] == R != expected_estimate([(close, 1)], m=5)
+    terms = factor_terms(R, 224, 9)
+    assert terms["d"][1] == ((R[1] + 224) << 4) >> 9 == 8028
+    assert floored == whiten(y, factorize(R, 224, 9))
+    for loading, floor in ((224, 8), (224, 10), (16, 12), (180, 9), (225, 9)):
         assert floored != whiten(y, factorize(R, loading, floor))
 
-    assert plain == whiten(y, factorize([0] * 16, 180, 9))
-    for loading in (16, 179, 181, 52):
+    assert plain == whiten(y, factorize([0] * 16, 224, 9))
+    for loading in (16, 180, 223, 225, 96):
         assert plain != whiten(y, factorize([0] * 16, loading, 9))
+
+
+# writes that give the outputs of earlier releases from the reset values of release 3.1
+RELEASE_1_1_WRITES = [(ADDR_SCALE, 5), (ADDR_LOADING, 16), (ADDR_FLOOR, 12)]
+RELEASE_3_0_WRITES = [(ADDR_SCALE, 5), (ADDR_LOADING, 180), (ADDR_FLOOR, 9)]
 
 
 def release_1_1_block():
     block = Block()
-    block.loading, block.floor = 16, 12
+    block.scale, block.loading, block.floor = 5, 16, 12
     return block
 
 
-def test_writes_of_the_old_values_give_release_1_1_outputs():
-    generator = random.Random(55)
+def release_3_0_block(monkeypatch):
+    # release 3.0 held every pivot floor at 8,191 in Q.4
+    monkeypatch.setattr(taveta_model, "pivot_floor", lambda a_jj, floor: min(8191, max(16, a_jj >> floor)))
+    block = Block()
+    block.scale, block.loading, block.floor = 5, 180, 9
+    return block
+
+
+def random_slots(generator, smallest_shift=0):
     beats = []
     for slot in range(6):
         for symbol in range(1 + slot % 4):
             for group in (0, 1, 2, 136):
-                residuals = [random_samples(generator, 2047 >> generator.randrange(8))
+                residuals = [random_samples(generator, 2047 >> generator.randrange(smallest_shift, 8))
                              for _ in range(generator.choice([1, 4, 24]))]
                 beats += residual_run(group, residuals, flag=int(symbol == 0), last=int(group == 136))
             for _ in range(6):
                 beats.append(input_beat(KIND_VECTOR, random_samples(generator), rb=generator.choice([0, 2, 5, 272])))
         if slot == 3:
             beats.append(config_beat(ADDR_FORGET, 2))
-    old = [config_beat(ADDR_LOADING, 16), config_beat(ADDR_FLOOR, 12)]
+    return beats
+
+
+def written(writes):
+    return [config_beat(address, value) for address, value in writes]
+
+
+def test_writes_of_the_old_values_give_release_1_1_outputs():
+    beats = random_slots(random.Random(55))
     expected = release_1_1_block().run(beats)
-    assert Block().run(old + beats) == expected
+    assert Block().run(written(RELEASE_1_1_WRITES) + beats) == expected
     assert Block().run(beats) != expected
+    for count in range(3):
+        assert Block().run(written(RELEASE_1_1_WRITES[:count]) + beats) != expected
+
+
+def floored_above_the_old_limit(R, loading, floor):
+    terms = factor_terms(R, loading, floor)
+    return any(terms["d"][j] == pivot_floor(terms["a"][(j, j)], floor) > 8191 for j in range(1, 4))
+
+
+def test_writes_of_the_release_3_0_values_give_its_outputs(monkeypatch):
+    # Opposite full-scale samples saturate A11, A22 and A21 of group 3 at SCALE 5. Setting 9
+    # then floors d2 at 16,389 in Q.4, which release 3.0 held at 8,191, below the computed d2.
+    opposite = [(2047, 2047), (-2047, -2047), (0, 0), (0, 0)]
+    y = [(1000, 1000), (900, 1100), (0, 0), (0, 0)]
+    beats = (random_slots(random.Random(56)) + residual_run(3, [opposite] * 24)
+             + [input_beat(KIND_VECTOR, y, rb=6)])
+
+    # only the vectors of groups whose factor has a pivot on a floor above 8,191 differ
+    block = Block()
+    block.run(written(RELEASE_3_0_WRITES))
+    ours = []
+    floored = []
+    for beat in beats:
+        for output in block.step(beat):
+            group = unpack_tag(unpack_output(*output[:2])[2])["rb"] >> 1
+            ours.append(output)
+            floored.append(bool(block.factor_valid[group])
+                           and floored_above_the_old_limit(block.estimate[group], 180, 9))
+    theirs = release_3_0_block(monkeypatch).run(beats)
+    assert len(ours) == len(theirs)
+    assert [new != old for new, old in zip(ours, theirs)] == floored
+    assert floored[-1] and sum(floored) < len(floored) // 2
 
 
 def test_kept_segments_are_the_outputs_of_release_1_1():
@@ -354,7 +409,7 @@ def test_kept_segments_are_the_outputs_of_release_1_1():
     # each segment writes these ahead of its own beats, which are those of release 1.1
     segments = {
         "extremes_1": (gen_cases.case_extremes()[0], [(ADDR_FLOOR, 12)]),
-        "dmrs3_1": (gen_cases.case_dmrs3()[0], [(ADDR_LOADING, 16), (ADDR_FLOOR, 12)]),
+        "dmrs3_1": (gen_cases.case_dmrs3()[0], RELEASE_1_1_WRITES),
     }
     assert sorted(segments) == sorted(gen_cases.KEPT_OUTPUTS)
     for name, ((reset_before, stream), writes) in segments.items():
@@ -369,39 +424,47 @@ def test_kept_segments_are_the_outputs_of_release_1_1():
                                                      for tdata, tuser, last in outputs]
 
 
-# Group 3 with 24 residuals of (100, 0, 0, 0), so R = diag(7500, 0, 0, 0), and its probe, whitened
-# at the reset values (FLOOR 9, LOADING 180) and at 1.1's (FLOOR 12, LOADING 16)
+# Group 3 with 24 residuals of (100, 0, 0, 0), so R = diag(1875, 0, 0, 0) at the reset SCALE of 7
+# and diag(7500, 0, 0, 0) at 5, and its probe, whitened at the reset values (SCALE 7, FLOOR 9,
+# LOADING 224), at those of 1.1 (SCALE 5, FLOOR 12, LOADING 16) and at LOADING 16 and FLOOR 12
+# alone, which reset_3 writes
 SINGLE = [(100, 0), (0, 0), (0, 0), (0, 0)]
 PROBE = [(200, 0), (0, 200), (100, -100), (-50, 0)]
-AT_RESET_VALUES = ([(36, 0), (0, 238), (119, -119), (-60, 0)], 4)
+AT_RESET_VALUES = ([(70, 0), (0, 214), (107, -107), (-53, 0)], 4)
 AT_OLD_VALUES = ([(18, 0), (0, 400), (200, -200), (-100, 0)], 3)
+AT_WRITES_OF_RESET_3 = ([(37, 0), (0, 400), (200, -200), (-100, 0)], 3)
 
 
-def test_old_values_need_both_writes_ahead_of_the_first_run():
+def test_old_values_need_every_write_ahead_of_the_first_run():
     run = residual_run(3, [SINGLE] * 24)
     probe = [input_beat(KIND_VECTOR, PROBE, rb=6)]
 
     def seen(writes, beats):
-        outputs = Block().run([config_beat(address, value) for address, value in writes] + beats)
+        outputs = Block().run(written(writes) + beats)
         return [unpack_output(tdata, tuser)[:2] for tdata, tuser, _ in outputs]
 
-    old = [(ADDR_LOADING, 16), (ADDR_FLOOR, 12)]
+    old = RELEASE_1_1_WRITES
     assert seen(old, run + probe) == [AT_OLD_VALUES]
     assert seen([], run + probe) == [AT_RESET_VALUES]
     assert seen([(ADDR_FLOOR, 12)], run + probe) == [AT_RESET_VALUES]
+    assert seen(old[1:], run + probe) == [AT_WRITES_OF_RESET_3]
 
-    # a run that ends ahead of the writes keeps the reset values until its group's next refresh
-    assert seen([], run + [config_beat(*value) for value in old] + probe + run + probe) == [AT_RESET_VALUES,
-                                                                                            AT_OLD_VALUES]
+    # A run that ends ahead of the writes keeps the reset values until its group's next refresh.
+    # SCALE acts on the runs that end after its write, so the estimate of the run before it is
+    # still at the reset SCALE in the next refresh, and that probe differs from AT_OLD_VALUES.
+    assert seen([], run + written(old[1:]) + probe + run + probe) == [AT_RESET_VALUES, AT_WRITES_OF_RESET_3]
+    assert seen([], run + written(old) + probe + run + probe)[1] not in (AT_OLD_VALUES, AT_RESET_VALUES)
 
 
-def test_runs_ahead_of_the_old_values_in_reset_3():
+def test_runs_ahead_of_the_writes_in_reset_3():
     import gen_cases
 
     reset_before, stream = gen_cases.case_reset()[2]
     assert reset_before
     outputs = Block().run(stream.beats)
-    expected = release_1_1_block().run(stream.beats)
+    written_block = Block()
+    written_block.loading, written_block.floor = 16, 12
+    expected = written_block.run(stream.beats)
     assert len(outputs) == len(expected) == 4 * len(gen_cases.WINDOW_GROUPS)
 
     # only the vectors of the two groups refreshed ahead of the writes differ, up to the next slot
@@ -410,4 +473,4 @@ def test_runs_ahead_of_the_old_values_in_reset_3():
     assert changed == [0, 1, 2, 3]
     assert [groups[n] for n in changed] == [62, 62, 63, 63]
     assert unpack_output(*outputs[0][:2])[:2] == AT_RESET_VALUES
-    assert unpack_output(*expected[0][:2])[:2] == AT_OLD_VALUES
+    assert unpack_output(*expected[0][:2])[:2] == AT_WRITES_OF_RESET_3

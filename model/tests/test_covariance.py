@@ -2,7 +2,7 @@ import random
 
 from taveta_model import (Block, accumulate, config_beat, cov_update, input_beat, outer_product,
                           pack_cov, pair_field, run_shift, run_sums_to_S, sat, unpack_cov,
-                          OFF_DIAGONAL, ADDR_FORGET, ADDR_SCALE, KIND_RESIDUAL, KIND_VECTOR)
+                          OFF_DIAGONAL, ADDR_FORGET, ADDR_SCALE, KIND_RESIDUAL, KIND_VECTOR, RESET_SCALE)
 
 
 def random_residual(generator, bound=2048):
@@ -156,7 +156,7 @@ def test_slots_through_the_stream():
         sums = [0] * 16
         for r in residuals:
             accumulate(sums, r)
-        R, valid, fresh = cov_update(R, run_sums_to_S(sums, 5), valid, fresh, flag, 2)
+        R, valid, fresh = cov_update(R, run_sums_to_S(sums, RESET_SCALE), valid, fresh, flag, 2)
         assert block.estimate[7] == R
         assert (block.valid[7], block.fresh[7]) == (valid, fresh)
     assert fresh == 0

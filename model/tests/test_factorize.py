@@ -4,8 +4,8 @@ import random
 import pytest
 
 from floating import complex_samples, condition, decoded_factor, float_whiten, hermitian, ldl
-from taveta_model import (FACTOR_ORDER, accumulate, factor_terms, factorize, identity_word,
-                          pack_factor, rne_shift, rsqrt, run_sums_to_S, unpack_factor, whiten)
+from taveta_model import (FACTOR_ORDER, FLOOR_BITS, accumulate, factor_terms, factorize, identity_word,
+                          pack_factor, pivot_floor, rne_shift, rsqrt, run_sums_to_S, unpack_factor, whiten)
 
 M_BOUND = 1e-3
 # the low reciprocal adds up to 0.07% of each pivot to the later columns, as extra loading
@@ -116,15 +116,25 @@ def test_pivot_floor_scales_with_the_diagonal():
     R[1] = 4350
     assert factor_terms(R, 1, 12)["d"][1] == 16
 
-    # the same at the reset setting 9, up to the 13-bit limit
+    # the same at the reset setting 9, above 8,191 in Q.4 as well
     R[1] = 100000
     assert factor_terms(R, 1)["d"][1] == 3125
     R[1] = limit
-    assert factor_terms(R, 1)["d"][1] == 8191
+    assert factor_terms(R, 1)["d"][1] == 16384
+    assert factor_terms(R, 1, 8)["d"][1] == 32768
     R[1] = 543
     assert factor_terms(R, 1)["d"][1] == 17
     R[1] = 542
     assert factor_terms(R, 1)["d"][1] == 16
+
+
+def test_widest_floor_fills_its_register():
+    # setting 8 at the largest loaded diagonal, 2^19 - 1 + 2^20 - 1 LSBs
+    widest = pivot_floor(((1 << 19) - 1 + (1 << 20) - 1) << 4, 8)
+    assert widest == 98303
+    assert widest.bit_length() == FLOOR_BITS == 17
+    with pytest.raises(ValueError):
+        pivot_floor(1 << 25, 8)
 
 
 def test_single_residual_on_a_fresh_group():

@@ -4,8 +4,7 @@ import random
 import numpy
 import pytest
 
-import taveta_model
-from taveta_model import (FLOOR_HIGH, FLOOR_LIMIT, FLOOR_LOW, OFF_DIAGONAL, RESET_FLOOR, RESET_FORGET,
+from taveta_model import (FLOOR_HIGH, FLOOR_LOW, OFF_DIAGONAL, RESET_FLOOR, RESET_FORGET,
                           RESET_LOADING, accumulate, factor_terms, factorize, pair_field, pivot_floor,
                           run_sums_to_S, whiten)
 
@@ -209,14 +208,17 @@ OUTSIDE_THE_DOMAIN = [
 ]
 
 
-# Known miss of the gain bound inside the domain, smallest eigenvalue 2.628, every diagonal within
-# 2,386 LSBs of the field's limit (gain search with --diagonals top). The 13-bit limit holds the
-# floor of settings 8 and 9 at 8,191 in Q.4 in every column, below the computed d2 of 14,905 (exact
-# 10,738), and the error carried to the last column leaves d4 at 8,194 against an exact 31,756.
-# Antenna 3 gets the same ratio at every setting, so no FLOOR write avoids it.
+# Found by the gain search with --diagonals top when the floor was held to 13 bits (8,191 in Q.4):
+# smallest eigenvalue 2.628, every diagonal within 2,386 LSBs of the field's limit. With that limit
+# d2 came out 14,905 (exact 10,738) and the error carried to the last column left d4 at 8,194
+# against an exact 31,756, 1.968 times the exact gain of antenna 3 at every setting. The floors of
+# settings 8 and 9 are now 2^-F of the loaded diagonals and set d2 above that error.
 NEAR_THE_LIMIT = [524150, 524260, 524242, 521901, 210328, -479794, -358795, 380216, -492680, -176019,
                   -1324, -469, -59, -2485, -23691, -20163]
-NEAR_THE_LIMIT_RATIO = 1.9679
+NEAR_THE_LIMIT_RATIOS = {8: 0.9975, 9: 0.9892}
+NEAR_THE_LIMIT_D = {8: [32766, 42534, 1874699], 9: [16383, 35467, 378904]}
+# settings 10 to 12 still leave d2 to the offset and exceed the bound
+PAST_THE_RANGE_RATIO = 1.9679
 
 
 def lowered(R, amount):
@@ -263,45 +265,50 @@ def test_indefinite_estimates_exceed_the_bound_at_every_setting(R, loading, rati
     assert min(measured) > GAIN_BOUND
 
 
-# R - 179 I at the reset LOADING gives the same loaded estimate as NEAR_THE_LIMIT at LOADING 1,
-# and lies within the rounding bound that the reset LOADING is sized for
-NEAR_THE_LIMIT_LOADINGS = [(NEAR_THE_LIMIT, 1), (lowered(NEAR_THE_LIMIT, RESET_LOADING - 1), RESET_LOADING)]
+# R - 179 I at LOADING 180 and R - 223 I at LOADING 224 give the same loaded estimate as
+# NEAR_THE_LIMIT at LOADING 1, within the rounding bounds of four and five runs that these
+# loadings are sized for
+NEAR_THE_LIMIT_LOADINGS = [(NEAR_THE_LIMIT, 1, 4), (lowered(NEAR_THE_LIMIT, 179), 180, 4),
+                           (lowered(NEAR_THE_LIMIT, 223), 224, 5)]
 
 
-@pytest.mark.parametrize("R, loading", NEAR_THE_LIMIT_LOADINGS)
-def test_near_the_limit_is_in_the_domain(R, loading):
+@pytest.mark.parametrize("R, loading, runs", NEAR_THE_LIMIT_LOADINGS)
+def test_near_the_limit_is_in_the_domain(R, loading, runs):
     from loading_search import derived_bound
 
-    assert smallest_eigenvalue(R) >= derived_bound(4, RESET_FORGET)
+    assert smallest_eigenvalue(R) >= derived_bound(runs, RESET_FORGET)
     assert smallest_eigenvalue(R, loading) >= 1
     assert smallest_eigenvalue(NEAR_THE_LIMIT) >= 0
     for floor in BOUNDED_SETTINGS:
-        assert [pivot_floor((R[j] + loading) << 4, floor) for j in range(4)] == [FLOOR_LIMIT] * 4
+        diagonals = [(R[j] + loading) << 4 for j in range(4)]
+        floors = [pivot_floor(a_jj, floor) for a_jj in diagonals]
+        assert floors == [a_jj >> floor for a_jj in diagonals]
+        assert min(floors) > (1 << 13) - 1
 
 
-# A listed miss: the test holds the measured ratio, so a change that removes the miss fails it.
-@pytest.mark.parametrize("floor", SETTINGS)
-@pytest.mark.parametrize("R, loading", NEAR_THE_LIMIT_LOADINGS)
-def test_near_the_limit_exceeds_the_bound_at_every_setting(R, loading, floor):
+@pytest.mark.parametrize("floor", BOUNDED_SETTINGS)
+@pytest.mark.parametrize("R, loading, runs", NEAR_THE_LIMIT_LOADINGS)
+def test_near_the_limit_keeps_the_bound_in_the_range(R, loading, runs, floor):
     ratios = gain_ratios(R, loading, floor)
-    assert max(ratios) == pytest.approx(NEAR_THE_LIMIT_RATIO, abs=1e-4)
-    assert max(ratios) > GAIN_BOUND
+    assert max(ratios) <= GAIN_BOUND
+    assert max(ratios) == pytest.approx(NEAR_THE_LIMIT_RATIOS[floor], abs=1e-4)
+    assert factor_terms(R, loading, floor)["d"][1:] == NEAR_THE_LIMIT_D[floor]
+
+
+@pytest.mark.parametrize("floor", [10, 11, 12])
+@pytest.mark.parametrize("R, loading, runs", NEAR_THE_LIMIT_LOADINGS)
+def test_near_the_limit_exceeds_the_bound_past_the_range(R, loading, runs, floor):
+    ratios = gain_ratios(R, loading, floor)
+    assert max(ratios) == pytest.approx(PAST_THE_RANGE_RATIO, abs=1e-4)
     assert ratios.index(max(ratios)) == 3
     assert factor_terms(R, loading, floor)["d"][1:] == [14905, 34063, 8194]
 
 
-# With a floor register of 15 bits, settings 8 and 9 would floor d2 at 2^-F of its loaded diagonal
-# and keep the bound on this estimate.
-@pytest.mark.parametrize("floor", BOUNDED_SETTINGS)
-def test_wider_floor_keeps_the_bound_near_the_limit(monkeypatch, floor):
-    monkeypatch.setattr(taveta_model, "FLOOR_LIMIT", (1 << 15) - 1)
-    assert max(gain_ratios(NEAR_THE_LIMIT, 1, floor)) <= GAIN_BOUND
-
-
 # Real and imaginary parts saturate separately, so |R21| can reach sqrt(2) times the saturated
 # diagonals and leave the estimate indefinite by far more than any LOADING.
-def test_saturated_fields_leave_the_estimate_indefinite():
+@pytest.mark.parametrize("scale", [5, 7])
+def test_saturated_fields_leave_the_estimate_indefinite(scale):
     residual = [(2047, 0), (1447, 1447), (0, 0), (0, 0)]
-    R = residual_estimate([residual] * 24, 5)
+    R = residual_estimate([residual] * 24, scale)
     assert R[:2] == [LIMIT, LIMIT] and R[4:6] == [LIMIT, LIMIT]
     assert smallest_eigenvalue(R) == pytest.approx(-217167, abs=1)

@@ -66,16 +66,18 @@ def test_known_saturated_case_is_listed():
 
 
 def test_required_loading():
-    assert loading_search.required_loading(4, RESET_FORGET) == RESET_LOADING
+    # five runs, four DMRS symbols and one split run, at the reset FORGET
+    assert loading_search.required_loading(5, RESET_FORGET) == RESET_LOADING == 224
+    assert loading_search.required_loading(4, RESET_FORGET) == 180
     assert loading_search.required_loading(1, RESET_FORGET) == 46
     assert [loading_search.required_loading(4, k) for k in (5, 7, 9, 12, 15)] == [348, 1354, 5380, 42960, 343594]
-    for symbols in range(1, 5):
+    for runs in range(1, 6):
         for forget in range(16):
-            loading = loading_search.required_loading(symbols, forget)
-            assert loading - 2 < -loading_search.derived_bound(symbols, forget) <= loading - 1
+            loading = loading_search.required_loading(runs, forget)
+            assert loading - 2 < -loading_search.derived_bound(runs, forget) <= loading - 1
             assert loading < 1 << 20
 
-    # 2.62 in place of 1/2 + 3/sqrt(2) leaves LOADING one LSB short at four symbols and k = 5
+    # 2.62 in place of 1/2 + 3/sqrt(2) leaves LOADING one LSB short at four runs and k = 5
     assert math.ceil(2.62 * 4 * (2 ** 5 + 1) + 1) == 347
 
 
@@ -87,24 +89,27 @@ def slots_of(residual, symbols, scale, slots=100):
     return estimate
 
 
-def test_reset_scale_saturates_four_symbols():
-    # one interferer on two antennas at about a fifth of full scale
+def test_reset_scale_keeps_four_symbols():
+    # one interferer on two antennas at about a fifth of full scale, which saturated at SCALE 5
     residual = [(420, 0), (297, 297), (0, 0), (0, 0)]
-    one = slots_of(residual, 1, RESET_SCALE)
-    assert not one.saturated
-    assert loading_search.smallest_eigenvalue(one.R, RESET_LOADING) == pytest.approx(180.0, abs=0.05)
-
     four = slots_of(residual, 4, RESET_SCALE)
-    assert four.saturated
-    assert four.R[0] == four.R[1] == loading_search.FIELD_LIMIT
-    assert loading_search.smallest_eigenvalue(four.R, RESET_LOADING) == pytest.approx(-4757.17, abs=0.05)
+    assert not four.saturated
+    assert loading_search.smallest_eigenvalue(four.R, RESET_LOADING) == pytest.approx(213.92, abs=0.05)
 
-    written = slots_of(residual, 4, 7)
-    assert not written.saturated
-    assert loading_search.smallest_eigenvalue(written.R, RESET_LOADING) == pytest.approx(169.92, abs=0.05)
+    old = slots_of(residual, 4, 5)
+    assert old.saturated
+    assert old.R[0] == old.R[1] == loading_search.FIELD_LIMIT
+    assert loading_search.smallest_eigenvalue(old.R, 180) == pytest.approx(-4757.17, abs=0.05)
+
+    # twice the amplitude stays unsaturated at one DMRS symbol and saturates at four
+    double = [(840, 0), (594, 594), (0, 0), (0, 0)]
+    one = slots_of(double, 1, RESET_SCALE)
+    assert not one.saturated
+    assert loading_search.smallest_eigenvalue(one.R, RESET_LOADING) == pytest.approx(224.0, abs=0.05)
+    assert slots_of(double, 4, RESET_SCALE).saturated
 
 
-@pytest.mark.parametrize("symbols, level", [(1, 836), (2, 591), (3, 482), (4, 418)])
+@pytest.mark.parametrize("symbols, level", [(1, 1672), (2, 1182), (3, 965), (4, 836)])
 def test_largest_level_at_the_reset_scale(symbols, level):
     assert loading_search.largest_level(symbols, RESET_SCALE) == level
     for amplitude, saturated in ((level, False), (level + 1, True)):
