@@ -157,8 +157,8 @@ module front_decode_tb;
     run_group = '0;
     run_flag = 1'b0;
     k = 4'd4;
-    m = 4'd5;
-    loading = 20'd180;
+    m = 4'd7;
+    loading = 20'd224;
     floor = 3'd1;
     for (int g = 0; g < 256; g++) begin
       ends_in_group[g] = 0;
@@ -414,7 +414,7 @@ module front_decode_tb;
       $display("FAIL cycle %0d: command or vector valid after a reset cycle", cycle);
       errors++;
     end
-    if (rst_before && !rst && {cfg_k, cfg_m, cfg_loading, cfg_floor} !== {4'd4, 4'd5, 20'd180, 3'd1}) begin
+    if (rst_before && !rst && {cfg_k, cfg_m, cfg_loading, cfg_floor} !== {4'd4, 4'd7, 20'd224, 3'd1}) begin
       $display("FAIL cycle %0d: configuration %0d %0d %0d %0d after reset", cycle, cfg_k, cfg_m, cfg_loading,
                cfg_floor);
       errors++;

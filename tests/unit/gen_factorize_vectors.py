@@ -113,7 +113,7 @@ def directed():
     cases.append(([-FIELD_MAX] * 4 + [0] * 12, LOADING_MAX))
     cases = [(R, loading, RELEASE_1_0_SETTING) for R, loading in cases]
 
-    # every setting on floors from 16 up to the 13-bit limit, and on saturated estimates
+    # every setting on floors from 16 up to beyond 13 bits, and on saturated estimates
     estimates = [
         skewed([(2047, 2047), (300, 0), (250, 0), (200, 0)]),
         skewed([(2047, 2047), (400, 0), (60, 0), (1, 0)]),
@@ -168,7 +168,7 @@ def count_events(R, loading, setting, events):
         floor = model.pivot_floor(terms["a"][(j, j)], setting)
         events["d at floor"] += j > 0 and d == floor
         events["d at shifted floor"] += j > 0 and d == floor > model.D_FLOOR
-        events["d at limited floor"] += j > 0 and d == floor == model.FLOOR_LIMIT
+        events["d at floor above 13 bits"] += j > 0 and d == floor > (1 << 13) - 1
         events[f"d at floor of setting {setting}"] += j > 0 and d == floor > model.D_FLOOR
         p = terms["roots"][j][1]
         if p > 7:
@@ -228,7 +228,7 @@ def main():
         lines.append(line)
 
     names = ["cterm tie", "mscale tie", "xq tie", "mantissa tie", "reciprocal tie", "d at floor",
-             "d at shifted floor", "d at limited floor", "W saturated", "M saturated", "mantissa saturated",
+             "d at shifted floor", "d at floor above 13 bits", "W saturated", "M saturated", "mantissa saturated",
              "xq clamped"] + [f"d at floor of setting {setting}" for setting in SETTINGS]
     print("gen_factorize_vectors: " + ", ".join(f"{name} {events[name]}" for name in names))
     missing = [name for name in names if events[name] == 0]
