@@ -292,8 +292,7 @@ def case_config():
     residual_run(stream, scene, 135, 3, flag=1, last=True)
     vector(stream, rng, 135)
 
-    # FORGET and SCALE back to their reset values and LOADING to 16, with configuration beats
-    # back to back
+    # FORGET 4, SCALE 5 and LOADING 16, with configuration beats back to back
     stream.config(FORGET, 4)
     stream.config(SCALE, 5)
     stream.config(LOADING, 16, last=1)
@@ -345,10 +344,10 @@ def case_config():
     residual_run(floored, scene, 20, 1, flag=1, last=True, samples=[skewed])
     vector(floored, rng, 20, last=1)
 
-    # After the reset nothing is written, so every refresh takes the reset values. Group 20 gets
-    # its second pivot from the floor of setting 9 (8,027 in Q.4), where setting 8 gives 8,191
-    # and settings 10 to 12 the computed 6,404. Zero residuals leave group 21 with the loading
-    # alone, so every bit of the reset LOADING shows in its outputs.
+    # After the reset nothing is written, so every refresh takes the reset values. Every bit of
+    # the reset SCALE shows in the outputs of groups 20 and 22. The second pivot of group 20 is
+    # 5,841 in Q.4 at SCALE 7, above the floor of every setting. Zero residuals leave group 21
+    # with the loading alone, so every bit of the reset LOADING shows in its outputs.
     after = Stream()
     close = [[(2047, 2047), (1433, 1433), (300, -200), (-100, 50)],
              [(2047, 2047), (1433, 1433), (-250, 100), (80, 90)]]
@@ -389,10 +388,10 @@ def case_reset():
         residual_run(after, scene, group, 4, flag=0, last=(group == groups[2]))
     mixed_traffic(after, scene, rng, 30, groups, configs=False)
 
-    # The residuals of a symbol go on after the reset, ahead of the writes of 1.1's values. The
-    # runs of groups 62 and 63 end before the writes, the second at the LOADING write itself, so
-    # both are refreshed at the reset values and keep those factors until the next slot. Group 64
-    # ends its run after the writes and gives 1.1's outputs at once.
+    # The residuals of a symbol go on after the reset, ahead of the writes of 1.1's LOADING and
+    # FLOOR. The runs of groups 62 and 63 end before the writes, the second at the LOADING write
+    # itself, so both are refreshed at the reset values and keep those factors until the next
+    # slot. Group 64 ends its run after the writes and takes them at once.
     window = Stream()
     single = [(100, 0), (0, 0), (0, 0), (0, 0)]
     probe = [(200, 0), (0, 200), (100, -100), (-50, 0)]
@@ -633,8 +632,8 @@ def case_extremes():
     floors.config(LOADING, 1)
 
     # A saturated A11 with smaller diagonals leaves every later pivot to the floor. Each group
-    # is refreshed at every setting, from a floor of 16 up to one that the 13-bit limit holds
-    # (A22 of 160,000 at setting 8).
+    # is refreshed at every setting, from a floor of 16 up to floors above 13 bits (A22 of
+    # 160,000 gives 10,000 in Q.4 at setting 8, a saturated one 32,768).
     skewed = {
         90: [(2047, 2047), (300, 0), (250, 0), (200, 0)],
         91: [(2047, 2047), (400, 0), (60, 0), (1, 0)],
@@ -651,7 +650,7 @@ def case_extremes():
             vector(floors, rng, group, amplitude=2047)
 
     # Opposite samples leave the second pivot to the reciprocal's offset, which the larger
-    # floors exceed. At full scale the 13-bit limit holds the floors of settings 8 to 10.
+    # floors exceed. At full scale the floors of settings 8 to 10 take more than 13 bits.
     for setting in (8, 9, 10, 11):
         floors.config(FLOOR, setting)
         for group, samples in ((94, opposite), (95, small)):
@@ -659,7 +658,7 @@ def case_extremes():
             for probe in probes:
                 floors.data(VECTOR, probe, rbs_of(group)[0])
 
-    # the largest loading, whose floors stop at the limit far below the pivots
+    # the largest loading, whose floors of up to 98,303 in Q.4 lie far below the pivots
     floors.config(LOADING, 0xFFFFF)
     floors.config(FLOOR, 8)
     residual_run(floors, scene, 96, 1, flag=1, last=True, samples=[skewed[90]])
