@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Proves the synthesized netlist equal to the RTL of an earlier release, one unit at a time, with the pins that
-the newer RTL changed left out as a list names them (tools/release_proof.txt)."""
+the newer RTL changed left out as a list names them (tools/release_proof.txt). A unit that the list marks as
+changed must be found to differ, and only at the registers that the list names."""
 import argparse
+import json
 import os
 import pathlib
 import re
@@ -23,11 +25,13 @@ def read_points(path):
         if not text or text.startswith("#"):
             continue
         words = text.split(None, 4)
-        if len(words) < 5 or words[1] not in ("new", "tie", "unit"):
-            sys.exit(f"{path}:{number}: expected job, new|tie|unit, instance.pin, value and reason")
+        if len(words) < 5 or words[1] not in ("new", "tie", "unit", "differs"):
+            sys.exit(f"{path}:{number}: expected job, new|tie|unit|differs, instance.pin, value and reason")
         job, action, pin, value, reason = words
         if action != "unit" and pin.count(".") != 1:
-            sys.exit(f"{path}:{number}: {pin} is no instance.pin")
+            sys.exit(f"{path}:{number}: {pin} is no instance.pin or instance.register")
+        if action == "differs" and job == "*":
+            sys.exit(f"{path}:{number}: differs names one unit, not every unit")
         if action == "tie" and not (CONSTANT.match(value) or value.count(".") == 1):
             sys.exit(f"{path}:{number}: a tie takes a constant or instance.pin, not {value}")
         points.append({"job": job, "action": action, "pin": pin, "value": value, "reason": reason, "line": number})
@@ -173,6 +177,13 @@ def main():
             found = instance_span(netlist, args.top, instance)
             module = found.group(1) if found else None
             ports = stub_ports(boxes_text, module or "")
+            if point["action"] == "differs":
+                if module is None:
+                    problems.append(f"{instance} is not found in the netlist")
+                else:
+                    applied.append(point)
+                    print(f"  expected to differ at {point['pin']}")
+                continue
             if module is None or pin not in dict(CONNECTION.findall(found.group(2))):
                 problems.append(f"{point['pin']} is not found in the netlist")
                 continue
@@ -210,6 +221,10 @@ def main():
                          wall=args.wall, threads=args.threads, hints="in/stages")
         status, seconds = prove_rtl.prove(folder, args.equiv)
         verdict = verdict_of(folder, status)
+        expected = [point["pin"] for point in applied if point["action"] == "differs"]
+        if expected:
+            verdict = difference_of(folder, status, verdict, expected)
+            print(f"  {verdict}")
         results.append((unit, verdict, status, seconds, applied))
 
     # the flat netlist that layout reads, against the netlist by units
@@ -226,9 +241,35 @@ def main():
 
     summary = report(results, points, args.points)
     (work / "summary.txt").write_text(summary)
-    failed = [job for job, verdict, status, _, _ in results if verdict != "left out" and (status or verdict != "EQUIVALENT")]
+    failed = [job for job, verdict, status, _, _ in results if verdict not in PASSED or (verdict == "EQUIVALENT" and status)]
     if failed:
         sys.exit(f"prove_release: no proof for {', '.join(failed)}")
+
+
+PASSED = ("EQUIVALENT", "left out", "differs as listed")
+
+
+def difference_of(folder, status, verdict, expected):
+    """A changed unit passes only when the checker shows a difference (exit 1) and every point that its
+    diagnosis names lies on a register listed for the unit. The diagnosis names at most a few points."""
+    if status != 1 or not verdict.startswith("NOT-EQUIVALENT"):
+        print(f"  no difference shown: {verdict}")
+        return "no difference"
+    report = json.loads((pathlib.Path(folder) / "report.json").read_text())
+    print(f"  first difference: {report.get('why', 'not given')}")
+    diagnosis = report.get("diagnosis") or {}
+    named = [point["candidate"] for point in diagnosis.get("failing", [])]
+    if not named:
+        return "differs, no point"
+    registers = sorted({re.sub(r"\[\d+\](?=[^\[]*$)|\$_\w+|:\w+$", "", name) for name in named})
+    found = diagnosis.get("failing_found", len(named))
+    print(f"  {len(named)} of {found} differing points named, on {', '.join(registers)}")
+    outside = [name for name in named if not any(name.startswith(prefix + suffix)
+                                                 for prefix in expected for suffix in ("[", "$"))]
+    if outside:
+        print(f"  not listed: {', '.join(outside[:4])}")
+        return "differs elsewhere"
+    return "differs as listed"
 
 
 def verdict_of(folder, status):
@@ -244,15 +285,19 @@ def report(results, points, source):
     lines = [f"{'job':16} {'verdict':18} {'exit':>4} {'seconds':>8}  left out"]
     for job, verdict, status, seconds, applied in results:
         pins = ", ".join(point["pin"] + (f"={point['value']}" if point["action"] == "tie" else "")
-                         for point in applied if point["action"] != "unit") or ("all" if applied else "-")
+                         for point in applied if point["action"] in ("new", "tie"))
+        if not pins:
+            pins = "all" if any(point["action"] == "unit" for point in applied) else "-"
         shown = "-" if status is None else str(status)
         lines.append(f"{job:16} {verdict:18} {shown:>4} {seconds:8.0f}  {pins}")
     lines.append("")
-    lines.append(f"left out of the comparison ({source}):")
+    lines.append(f"left out of the comparison or expected to differ ({source}):")
     for point in points:
         job = "every unit" if point["job"] == "*" else point["job"]
         value = f" = {point['value']}" if point["action"] == "tie" else ""
         lines.append(f"  {job}, {point['action']} {point['pin']}{value}: {point['reason']}")
+    if not points:
+        lines.append("  nothing")
     return "\n".join(lines) + "\n"
 
 

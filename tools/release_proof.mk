@@ -40,3 +40,38 @@ $(BUILD)/equiv/release.pass: $(BUILD)/equiv/release.sha
 
 equiv-release: $(BUILD)/equiv/release.pass
 	@cat $(RELEASE_PROOF_DIR)/summary.txt
+
+# equivalence of the synthesized netlist with the RTL of release 3.0, unit by unit, at either level
+RELEASE_30 := 6196c31
+RELEASE_30_DIR := $(BUILD)/release_3.0
+RELEASE_30_GOLDEN ?= $(RELEASE_30_DIR)/src/rtl
+RELEASE_30_PROOF_DIR := $(BUILD)/equiv/release_3.0
+RELEASE_30_POINTS := tools/release_3_0_proof.txt
+
+.PHONY: equiv-rtl-3.0
+
+# The derivative's top of release 3.0 stands in its rtl_2l/ and takes the place of the one-lane top.
+$(RELEASE_30_DIR)/src.sha: FORCE
+	@rm -rf $(RELEASE_30_DIR)/src && mkdir -p $(RELEASE_30_DIR)/src
+	@git archive $(RELEASE_30) rtl rtl_2l | tar -x -C $(RELEASE_30_DIR)/src
+	$(if $(filter taveta_irc_2l,$(LEVEL)),@cp $(RELEASE_30_DIR)/src/rtl_2l/taveta_irc.sv $(RELEASE_30_DIR)/src/rtl/taveta_irc.sv)
+	$(call stamp,$(RELEASE_30_DIR)/src/rtl/*.sv,$(RELEASE_30) $(LEVEL))
+
+$(BUILD)/equiv/release_3.0.sha: FORCE $(SYNTH_NETLIST) $(RELEASE_30_DIR)/src.sha
+	$(call stamp,$(SYNTH_NETLIST) $(EQUIV_RTL_INPUTS) $(RTL_FILES) $(FUNC_SDC) $(RELEASE_30_DIR)/src.sha \
+	  $(wildcard $(RELEASE_30_GOLDEN)/*.sv) tools/prove_release.py tools/release_proof.mk $(RELEASE_30_POINTS),$(LIBS_SS) $(EQUIV_WALL) $(RELEASE_30_GOLDEN))
+
+$(BUILD)/equiv/release_3.0.pass: $(BUILD)/equiv/release_3.0.sha
+	@rm -f $@
+	@echo "equivalence of $(SYNTH_NETLIST) with the RTL of release 3.0 in $(RELEASE_30_GOLDEN) by units, logs in $(RELEASE_30_PROOF_DIR)"
+	@rm -rf $(RELEASE_30_PROOF_DIR) && mkdir -p $(RELEASE_30_PROOF_DIR)
+	@timeout $(RELEASE_PROOF_TIMEOUT) python3 tools/prove_release.py --top $(TOP) --synth-dir $(SYNTH_DIR) \
+	  --work $(RELEASE_30_PROOF_DIR) --sdc $(FUNC_SDC) --sources "$(RTL_FILES)" --golden-rtl $(RELEASE_30_GOLDEN) \
+	  --points $(RELEASE_30_POINTS) --synth "$(SYNTH)" --equiv "$(EQUIV)" --remove-port scan_out --hold scan_en=0 \
+	  --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) $(LIBS_SS); \
+	  status=$$?; test $$status -ne 124 || echo "prove_release: no answer within $(RELEASE_PROOF_TIMEOUT) s"; \
+	  test $$status -eq 0 || { cat $(RELEASE_30_PROOF_DIR)/summary.txt 2>/dev/null; exit $$status; }
+	@touch $@
+
+equiv-rtl-3.0: $(BUILD)/equiv/release_3.0.pass
+	@cat $(RELEASE_30_PROOF_DIR)/summary.txt
