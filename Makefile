@@ -147,7 +147,7 @@ test-place:
 	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
 
 test-check-design: check-design
-test-equiv: equiv $(if $(filter taveta_irc,$(LEVEL)),equiv-release)
+test-equiv: equiv $(if $(filter taveta_irc,$(LEVEL)),equiv-release) equiv-rtl-3.0
 test-early: early
 
 test-targets:
