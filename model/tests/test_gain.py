@@ -304,6 +304,30 @@ def test_near_the_limit_exceeds_the_bound_past_the_range(R, loading, runs, floor
     assert factor_terms(R, loading, floor)["d"][1:] == [14905, 34063, 8194]
 
 
+# Found by the gain search with --diagonals top at the 17-bit floor (seed 1, commit ba77661):
+# smallest eigenvalue 3.870, every diagonal within 35,028 LSBs of the field's limit. At setting 9
+# the offset leaves d2 at 17,727 in Q.4 (exact 14,350), just above its floor of 16,382, and the
+# error carried to the last column leaves d4 at 15,299 against an exact 42,967. Setting 8 floors
+# d2 at 32,765 and keeps the bound. A listed miss of setting 9: the test holds the measured ratios.
+ABOVE_THE_FLOOR_OF_SETTING_9 = [524263, 524250, 524236, 489259, 210298, -479740, -358735, 380199, -492732,
+                                -176008, -492, -549, 321, -1606, -22917, -19535]
+ABOVE_THE_FLOOR_RATIOS = [0.9976, 1.6752, 1.6752, 1.6752, 1.6752]
+
+
+@pytest.mark.parametrize("R, loading, runs", [(ABOVE_THE_FLOOR_OF_SETTING_9, 1, 4),
+                                              (lowered(ABOVE_THE_FLOOR_OF_SETTING_9, 179), 180, 4),
+                                              (lowered(ABOVE_THE_FLOOR_OF_SETTING_9, 223), 224, 5)])
+def test_estimate_above_the_floor_of_setting_9_exceeds_the_bound(R, loading, runs):
+    from loading_search import derived_bound
+
+    assert smallest_eigenvalue(R) >= derived_bound(runs, RESET_FORGET)
+    assert smallest_eigenvalue(R, loading) >= 1
+    measured = [max(gain_ratios(R, loading, floor)) for floor in SETTINGS]
+    assert measured == pytest.approx(ABOVE_THE_FLOOR_RATIOS, abs=1e-4)
+    assert measured[0] <= GAIN_BOUND < measured[1]
+    assert factor_terms(R, loading, 9)["d"][1:] == [17727, 32303, 15299]
+
+
 # Real and imaginary parts saturate separately, so |R21| can reach sqrt(2) times the saturated
 # diagonals and leave the estimate indefinite by far more than any LOADING.
 @pytest.mark.parametrize("scale", [5, 7])
