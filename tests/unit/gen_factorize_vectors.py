@@ -4,7 +4,8 @@
 Each line of factorize_vectors.hex holds the group, the loading, the stall flags (bit 0 holds
 b_ready low at random, bit 1 w_ready, bit 2 leaves idle cycles before the next request), the
 FLOOR setting less 8, the 320-bit estimate and the expected 256-bit factor word.
-factorize_count.hex holds the number of cases.
+factorize_count.hex holds the number of cases. floor_vectors.hex and floor_count.hex hold, in the
+same form, the cases of settings 8 and 9 whose pivots are set by a floor above 13 bits.
 """
 
 import argparse
@@ -15,14 +16,20 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "model" / "tests"))
 
 import taveta_model as model  # noqa: E402
+from test_gain import NEAR_THE_LIMIT_D, NEAR_THE_LIMIT_LOADINGS  # noqa: E402
 
 FIELD_MAX = (1 << 19) - 1
 LOADING_MAX = (1 << 20) - 1
 SETTINGS = range(model.FLOOR_LOW, model.FLOOR_HIGH + 1)
 # the directed cases and half the random ones keep the one floor of release 1.0
 RELEASE_1_0_SETTING = 12
+# release 3.0 held every pivot floor to 13 bits, 8,191 in Q.4
+RELEASE_3_0_FLOOR_LIMIT = (1 << 13) - 1
+WIDE_SETTINGS = (8, 9)
+LOADED_LIMIT = FIELD_MAX + LOADING_MAX
 
 
 def residual(levels, directions, rng):
@@ -190,9 +197,136 @@ def count_events(R, loading, setting, events):
         events["reciprocal tie"] += is_tie(y, p - p_min)
 
 
+def release_3_0_word(R, loading, setting):
+    clamped = model.pivot_floor
+    model.pivot_floor = lambda a_jj, floor: min(RELEASE_3_0_FLOOR_LIMIT, clamped(a_jj, floor))
+    try:
+        return model.factorize(R, loading, setting)
+    finally:
+        model.pivot_floor = clamped
+
+
+def wide_floors(R, loading, setting):
+    """The columns (2 to 4) whose pivot is set by a floor above 13 bits, with those floors."""
+    terms = model.factor_terms(R, loading, setting)
+    found = {}
+    for j in range(1, 4):
+        floor = model.pivot_floor(terms["a"][(j, j)], setting)
+        if terms["d"][j] == floor > RELEASE_3_0_FLOOR_LIMIT:
+            found[j + 1] = floor
+    return found
+
+
+def split(loaded, loading=1):
+    """The stored diagonal and LOADING that give a loaded diagonal, with the loading raised where
+    the field alone cannot reach it."""
+    loading = max(loading, loaded - FIELD_MAX)
+    return loaded - loading, loading
+
+
+def opposed(diagonals):
+    # every off-diagonal part at -FIELD_MAX leaves A indefinite, so the floors set d2 to d4
+    return list(diagonals) + [-FIELD_MAX] * 12
+
+
+def floor_cases(rng):
+    cases = []
+    for setting in WIDE_SETTINGS:
+        shift = setting - 4
+        onset = 1 << (setting + 9)
+        highest = LOADED_LIMIT >> shift
+
+        # every loaded diagonal alike, at floors from the onset of the old limit to the field's limit
+        floors = [1 << 13, (1 << 13) + 1, 0x3FFF, 0x4000, 0x7FFF, 0x8000, 0xFFFF, 0x10000, highest]
+        for floor in sorted({value for value in floors if value <= highest}):
+            for low in (0, (1 << shift) - 1):
+                loaded = min(LOADED_LIMIT, floor << shift | low)
+                for loading in (1, model.RESET_LOADING):
+                    stored, loading = split(loaded, loading)
+                    if stored >= -FIELD_MAX:
+                        cases.append((opposed([stored] * 4), loading, setting))
+
+        # one column above the onset at a time, the others at the last floor that 13 bits hold
+        below = RELEASE_3_0_FLOOR_LIMIT << shift
+        for column in (1, 2, 3):
+            for loaded in (onset, 0x8000 << shift, 0x10000 << shift):
+                if loaded > LOADED_LIMIT:
+                    continue
+                stored, loading = split(loaded)
+                diagonals = [below - loading] * 4
+                diagonals[column] = stored
+                cases.append((opposed(diagonals), loading, setting))
+
+        # the gain test's estimate near the field's limit, with the loadings that it is kept at
+        for R, loading, _ in NEAR_THE_LIMIT_LOADINGS:
+            if model.factor_terms(R, loading, setting)["d"][1:] != NEAR_THE_LIMIT_D[setting]:
+                raise SystemExit(f"gen_factorize_vectors: the estimate near the limit moved at setting {setting}")
+            cases.append((list(R), loading, setting))
+
+    # random diagonals from the onset to the field's limit beside large off-diagonal parts
+    kept = 0
+    while kept < 120:
+        setting = rng.choice(WIDE_SETTINGS)
+        loading = rng.choice([1, model.RESET_LOADING, rng.randint(1, LOADING_MAX)])
+        lowest = max(1 << (setting + 9), loading - FIELD_MAX)
+        diagonals = [rng.randint(lowest, FIELD_MAX + loading) - loading for _ in range(4)]
+        parts = [rng.choice((-1, 1)) * rng.randint(FIELD_MAX // 2, FIELD_MAX) for _ in range(12)]
+        R = diagonals + parts
+        if wide_floors(R, loading, setting):
+            cases.append((R, loading, setting))
+            kept += 1
+    return cases
+
+
+def write_cases(folder, name, cases, rng, plain):
+    lines = []
+    for n, (R, loading, setting) in enumerate(cases):
+        word = model.factorize(R, loading, setting)
+        u_mantissas = model.unpack_factor(word)["u_mant"]
+        if 0 in u_mantissas:
+            raise SystemExit(f"{name} case {n}: a reciprocal mantissa is 0")
+        # the first cases run without stalls so that the bench measures the plain latency
+        flags = 0 if n < plain else rng.randint(0, 7)
+        group = n % 137
+        line = f"{group:02x}{loading:05x}{flags:01x}{setting - model.FLOOR_LOW:01x}{model.pack_cov(R):080x}{word:064x}"
+        lines.append(line)
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / f"{name}_vectors.hex").write_text("\n".join(lines) + "\n")
+    (folder / f"{name}_count.hex").write_text(f"{len(lines):08x}\n")
+
+
+def check_floor_cases(cases):
+    """Every case must set a pivot by a floor above 13 bits and so give another word than release 3.0."""
+    events = collections.Counter()
+    for n, (R, loading, setting) in enumerate(cases):
+        found = wide_floors(R, loading, setting)
+        if not found:
+            raise SystemExit(f"gen_factorize_vectors: floor case {n} sets no pivot by a floor above 13 bits")
+        if model.factorize(R, loading, setting) == release_3_0_word(R, loading, setting):
+            raise SystemExit(f"gen_factorize_vectors: floor case {n} gives the word of release 3.0")
+        loaded = [R[j] + loading for j in range(4)]
+        for column, floor in found.items():
+            events[f"setting {setting} column {column}"] += 1
+            for bit in range(13, model.FLOOR_BITS):
+                events[f"setting {setting} bit {bit}"] += floor >> bit & 1
+            events[f"setting {setting} onset"] += loaded[column - 1] == 1 << (setting + 9)
+            events[f"setting {setting} limit"] += loaded[column - 1] == LOADED_LIMIT
+        events[f"setting {setting} near the limit"] += R in [list(near) for near, _, _ in NEAR_THE_LIMIT_LOADINGS]
+    names = []
+    for setting in WIDE_SETTINGS:
+        highest = (LOADED_LIMIT >> (setting - 4)).bit_length()
+        names += [f"setting {setting} column {column}" for column in (2, 3, 4)]
+        names += [f"setting {setting} bit {bit}" for bit in range(13, highest)]
+        names += [f"setting {setting} {name}" for name in ("onset", "limit", "near the limit")]
+    print(f"gen_factorize_vectors: {len(cases)} floor cases, " + ", ".join(f"{name} {events[name]}" for name in names))
+    missing = [name for name in names if events[name] == 0]
+    if missing:
+        raise SystemExit("gen_factorize_vectors: no floor case has " + ", ".join(missing))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--output", required=True, help="folder for the two files")
+    parser.add_argument("--output", required=True, help="folder for the files")
     parser.add_argument("--random", type=int, default=3000, help="random estimates after the directed ones")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -213,20 +347,9 @@ def main():
         setting = RELEASE_1_0_SETTING if setting_rng.random() < 0.5 else setting_rng.choice(SETTINGS)
         cases.append((R, loading, setting))
 
-    lines = []
     events = collections.Counter()
-    for n, (R, loading, setting) in enumerate(cases):
+    for R, loading, setting in cases:
         count_events(R, loading, setting, events)
-        word = model.factorize(R, loading, setting)
-        u_mantissas = model.unpack_factor(word)["u_mant"]
-        if 0 in u_mantissas:
-            raise SystemExit(f"case {n}: a reciprocal mantissa is 0")
-        # the first cases run without stalls so that the bench measures the plain latency
-        flags = 0 if n < 40 else rng.randint(0, 7)
-        group = n % 137
-        line = f"{group:02x}{loading:05x}{flags:01x}{setting - model.FLOOR_LOW:01x}{model.pack_cov(R):080x}{word:064x}"
-        lines.append(line)
-
     names = ["cterm tie", "mscale tie", "xq tie", "mantissa tie", "reciprocal tie", "d at floor",
              "d at shifted floor", "d at floor above 13 bits", "W saturated", "M saturated", "mantissa saturated",
              "xq clamped"] + [f"d at floor of setting {setting}" for setting in SETTINGS]
@@ -236,9 +359,13 @@ def main():
         raise SystemExit("gen_factorize_vectors: no case has " + ", ".join(missing))
 
     folder = pathlib.Path(args.output)
-    folder.mkdir(parents=True, exist_ok=True)
-    (folder / "factorize_vectors.hex").write_text("\n".join(lines) + "\n")
-    (folder / "factorize_count.hex").write_text(f"{len(lines):08x}\n")
+    write_cases(folder, "factorize", cases, rng, 40)
+
+    # the floor cases draw from their own generator, so the cases above stay as they were
+    floor_rng = random.Random(f"floors {args.seed}")
+    floors = floor_cases(floor_rng)
+    check_floor_cases(floors)
+    write_cases(folder, "floor", floors, floor_rng, 10)
 
 
 if __name__ == "__main__":

@@ -22,7 +22,15 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   "$root/tb/ICGx2_ASAP7_75t_L.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log" >&2; exit 1; }
 
+# every case set runs, and a failed one fails the script
 cd "$out"
-"$out/obj/factorize_tb" +vectors="$out/factorize_vectors.hex" +count="$out/factorize_count.hex" \
-  | tee "$out/run.log"
-grep -q "^factorize_tb: PASS" "$out/run.log"
+failed=0
+for set in factorize floor; do
+  echo "run_factorize: $set cases"
+  if ! "$out/obj/factorize_tb" +vectors="$out/${set}_vectors.hex" +count="$out/${set}_count.hex" \
+      | tee "$out/$set.log"; then
+    failed=1
+  fi
+  grep -q "^factorize_tb: PASS" "$out/$set.log" || failed=1
+done
+exit $failed
