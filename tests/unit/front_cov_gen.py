@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Writes the command list and the expected estimates for the cov_accum and cov_store bench.
+"""Writes the command list and the expected estimates for the cov_accum and cov_store bench, and the
+reset values of the configuration registers for the packet decode bench.
 
 Generated files (not committed), in the folder given as the first argument:
-  front_cov.cmd.hex   one command a line, 120 bits:
-                      {kind 4, k 4, m 4, flag 4, group 8, residual 96}, kind 0 residual, 1 run end
-  front_cov.exp.hex   one line a run end, 328 bits: {group 8, estimate word 320}
-  front_cov.cnt.hex   number of commands, number of run ends
+  front_cov.cmd.hex        one command a line, 120 bits:
+                           {kind 4, k 4, m 4, flag 4, group 8, residual 96}, kind 0 residual, 1 run end
+  front_cov.exp.hex        one line a run end, 328 bits: {group 8, estimate word 320}
+  front_cov.cnt.hex        number of commands, number of run ends
+  front_decode.reset.hex   FORGET, SCALE, LOADING and the FLOOR setting less 8, one a line
 """
 
 import pathlib
@@ -14,8 +16,9 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
-from taveta_model import (GROUPS, LAST_GROUP, accumulate, cov_update, pack_cov,  # noqa: E402
-                          pack_samples, run_shift, run_sums_to_S)
+from taveta_model import (FLOOR_LOW, GROUPS, LAST_GROUP, RESET_FLOOR, RESET_FORGET,  # noqa: E402
+                          RESET_LOADING, RESET_SCALE, accumulate, cov_update, pack_cov, pack_samples,
+                          run_shift, run_sums_to_S)
 
 
 class Stimulus:
@@ -98,6 +101,8 @@ def main():
                      generator.randrange(2), generator.randrange(16), generator.randrange(16))
 
     stimulus.write(folder)
+    resets = [RESET_FORGET, RESET_SCALE, RESET_LOADING, RESET_FLOOR - FLOOR_LOW]
+    (folder / "front_decode.reset.hex").write_text("".join(f"{value:x}\n" for value in resets))
 
 
 if __name__ == "__main__":

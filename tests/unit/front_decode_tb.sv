@@ -81,6 +81,28 @@ module front_decode_tb;
   int cycle = 0;
   int errors = 0;
 
+  // reset values of FORGET, SCALE, LOADING and FLOOR (its setting less 8), written from the model
+  logic [19:0] reset_values [4];
+  logic [3:0]  reset_k;
+  logic [3:0]  reset_m;
+  logic [19:0] reset_loading;
+  logic [2:0]  reset_floor;
+
+  task automatic read_reset_values();
+    string folder;
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = ".";
+    end
+    $readmemh({folder, "/front_decode.reset.hex"}, reset_values);
+    if ($isunknown({reset_values[0], reset_values[1], reset_values[2], reset_values[3]})) begin
+      $fatal(1, "front_decode_tb: no reset values in %s/front_decode.reset.hex", folder);
+    end
+    reset_k = 4'(reset_values[0]);
+    reset_m = 4'(reset_values[1]);
+    reset_loading = reset_values[2];
+    reset_floor = 3'(reset_values[3]);
+  endtask
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
@@ -156,10 +178,10 @@ module front_decode_tb;
     run_active = 1'b0;
     run_group = '0;
     run_flag = 1'b0;
-    k = 4'd4;
-    m = 4'd7;
-    loading = 20'd224;
-    floor = 3'd1;
+    k = reset_k;
+    m = reset_m;
+    loading = reset_loading;
+    floor = reset_floor;
     for (int g = 0; g < 256; g++) begin
       ends_in_group[g] = 0;
     end
@@ -399,6 +421,15 @@ module front_decode_tb;
   // no port moves while the logic behind it is in reset
   logic rst_before = 1'b1;
   int   handshakes_in_reset = 0;
+  int   resets_checked = 0;
+
+  task automatic check_reset_value(input string name, input logic [19:0] value, input logic [19:0] expected);
+    if (value !== expected) begin
+      $display("FAIL cycle %0d: %s is %0d in the first cycle after reset %0d, expected %0d", cycle, name, value,
+               resets_checked + 1, expected);
+      errors++;
+    end
+  endtask
 
   always @(posedge clk) begin
     rst_before <= rst;
@@ -414,10 +445,12 @@ module front_decode_tb;
       $display("FAIL cycle %0d: command or vector valid after a reset cycle", cycle);
       errors++;
     end
-    if (rst_before && !rst && {cfg_k, cfg_m, cfg_loading, cfg_floor} !== {4'd4, 4'd7, 20'd224, 3'd1}) begin
-      $display("FAIL cycle %0d: configuration %0d %0d %0d %0d after reset", cycle, cfg_k, cfg_m, cfg_loading,
-               cfg_floor);
-      errors++;
+    if (rst_before && !rst) begin
+      check_reset_value("FORGET", 20'(cfg_k), 20'(reset_k));
+      check_reset_value("SCALE", 20'(cfg_m), 20'(reset_m));
+      check_reset_value("LOADING", cfg_loading, reset_loading);
+      check_reset_value("FLOOR less 8", 20'(cfg_floor), 20'(reset_floor));
+      resets_checked++;
     end
   end
 
@@ -449,6 +482,7 @@ module front_decode_tb;
   endtask
 
   initial begin
+    read_reset_values();
     for (int g = 0; g < 256; g++) begin
       issued_ends[g] = 0;
       cleared_ends[g] = 0;
@@ -518,6 +552,13 @@ module front_decode_tb;
       end
     end
 
+    // every register leaves its reset value ahead of the reset in traffic, so that the reset shows
+    add_run(84, 2, 0, 0);
+    add_config(8'h00, 32'(reset_k + 4'd1), 0);
+    add_config(8'h01, 32'(reset_m + 4'd1), 0);
+    add_config(8'h02, 32'(reset_loading + 20'd1), 0);
+    add_config(8'h03, 32'(reset_floor == 3'd0 ? 9 : 8), 0);
+
     // the last run ends at its tlast with nothing behind it
     add_run(136 * 2, 3, 1, 1);
     first_count = beat_count;
@@ -547,6 +588,12 @@ module front_decode_tb;
     repeat (200) @(posedge clk);
     check_counts("before the reset");
 
+    if (cfg_k === reset_k || cfg_m === reset_m || cfg_loading === reset_loading || cfg_floor === reset_floor) begin
+      $display("FAIL ahead of the reset in traffic: configuration %0d %0d %0d %0d holds a reset value", cfg_k, cfg_m,
+               cfg_loading, cfg_floor);
+      errors++;
+    end
+
     // reset while beats keep arriving; the input closes a cycle ahead, as the top level drives it
     // beats taken just ahead of the reset are lost with it, so nothing is compared until it ends
     resetting = 1'b1;
@@ -573,6 +620,10 @@ module front_decode_tb;
     end
     repeat (200) @(posedge clk);
     check_counts("after the reset");
+    if (resets_checked != 2) begin
+      $display("FAIL the reset values were checked after %0d resets, expected 2", resets_checked);
+      errors++;
+    end
     if (r2_waits == 0 || r4_waits == 0 || r5_waits == 0) begin
       $display("FAIL a stall rule was not exercised: R2 %0d, R4 %0d, R5 %0d cycles", r2_waits, r4_waits, r5_waits);
       errors++;
