@@ -227,7 +227,7 @@ module packet_decode (
       cfg_k <= 4'd4;
       cfg_m <= 4'd7;
       cfg_loading <= 20'd224;
-      cfg_floor <= 3'd1;
+      cfg_floor <= 3'd0;
     end else if (consume && cur_config) begin
       case (config_address)
         8'h00: cfg_k <= config_value[3:0];
