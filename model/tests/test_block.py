@@ -165,7 +165,7 @@ def test_rb_272_is_group_136():
 
 def test_configuration_registers():
     block = Block()
-    assert (block.forget, block.scale, block.loading, block.floor) == (4, 7, 224, 9)
+    assert (block.forget, block.scale, block.loading, block.floor) == (4, 7, 224, 8)
     block.run([config_beat(ADDR_FORGET, 0xFFFFFFF3), config_beat(ADDR_SCALE, 0x15),
                config_beat(ADDR_LOADING, 0xFFF12345)])
     assert (block.forget, block.scale, block.loading) == (3, 5, 0x12345)
@@ -183,11 +183,11 @@ def test_configuration_registers():
 ])
 def test_floor_register(value, stored):
     block = Block()
-    assert block.floor == 9
+    assert block.floor == 8
     block.run([config_beat(ADDR_FLOOR, value)])
     assert (block.floor, block.forget, block.scale, block.loading) == (stored, 4, 7, 224)
     block.reset()
-    assert block.floor == 9
+    assert block.floor == 8
 
 
 def test_floor_applies_at_the_next_refresh():
@@ -272,11 +272,12 @@ def test_reset_restores_every_register_and_bit():
     generator = random.Random(53)
     block = Block()
     block.run([config_beat(ADDR_FORGET, 1), config_beat(ADDR_SCALE, 2),
-               config_beat(ADDR_LOADING, 3), config_beat(ADDR_FLOOR, 8)]
+               config_beat(ADDR_LOADING, 3), config_beat(ADDR_FLOOR, 11)]
               + residual_run(2, [random_samples(generator, 400) for _ in range(4)], last=0))
+    assert (block.forget, block.scale, block.loading, block.floor) == (1, 2, 3, 11)
     block.reset()
     clean = Block()
-    assert (block.forget, block.scale, block.loading, block.floor) == (4, 7, 224, 9)
+    assert (block.forget, block.scale, block.loading, block.floor) == (4, 7, 224, 8)
     assert block.valid == clean.valid and block.fresh == clean.fresh
     assert block.factor_valid == clean.factor_valid
     assert block.run_group is None
@@ -302,7 +303,7 @@ def test_configuration_beat_has_no_output():
 
 
 def test_reset_values_reach_the_first_refresh():
-    # Group 10 gets its second pivot from the floor of setting 9, group 11 the loading alone.
+    # Group 10 gets its second pivot from the floor of setting 8, group 11 the loading alone.
     # Eight residuals at SCALE 7 give the estimate that two gave at SCALE 5.
     close = [[(2047, 2047), (1433, 1433), (300, -200), (-100, 50)],
              [(2047, 2047), (1433, 1433), (-250, 100), (80, 90)]] * 4
@@ -315,15 +316,15 @@ def test_reset_values_reach_the_first_refresh():
 
     R = expected_estimate([(close, 1)], m=7)
     assert block.estimate[10] == R != expected_estimate([(close, 1)], m=5)
-    terms = factor_terms(R, 224, 9)
-    assert terms["d"][1] == ((R[1] + 224) << 4) >> 9 == 8028
-    assert floored == whiten(y, factorize(R, 224, 9))
-    for loading, floor in ((224, 8), (224, 10), (16, 12), (180, 9), (225, 9)):
+    terms = factor_terms(R, 224, 8)
+    assert terms["d"][1] == ((R[1] + 224) << 4) >> 8 == 16056
+    assert floored == whiten(y, factorize(R, 224, 8))
+    for loading, floor in ((224, 9), (224, 10), (16, 12), (180, 8), (225, 8)):
         assert floored != whiten(y, factorize(R, loading, floor))
 
-    assert plain == whiten(y, factorize([0] * 16, 224, 9))
+    assert plain == whiten(y, factorize([0] * 16, 224, 8))
     for loading in (16, 180, 223, 225, 96):
-        assert plain != whiten(y, factorize([0] * 16, loading, 9))
+        assert plain != whiten(y, factorize([0] * 16, loading, 8))
 
 
 # writes that give the outputs of earlier releases from the reset values of release 3.1
@@ -425,7 +426,7 @@ def test_kept_segments_are_the_outputs_of_release_1_1():
 
 
 # Group 3 with 24 residuals of (100, 0, 0, 0), so R = diag(1875, 0, 0, 0) at the reset SCALE of 7
-# and diag(7500, 0, 0, 0) at 5, and its probe, whitened at the reset values (SCALE 7, FLOOR 9,
+# and diag(7500, 0, 0, 0) at 5, and its probe, whitened at the reset values (SCALE 7, FLOOR 8,
 # LOADING 224), at those of 1.1 (SCALE 5, FLOOR 12, LOADING 16) and at LOADING 16 and FLOOR 12
 # alone, which reset_3 writes
 SINGLE = [(100, 0), (0, 0), (0, 0), (0, 0)]

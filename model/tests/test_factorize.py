@@ -116,15 +116,15 @@ def test_pivot_floor_scales_with_the_diagonal():
     R[1] = 4350
     assert factor_terms(R, 1, 12)["d"][1] == 16
 
-    # the same at the reset setting 9, above 8,191 in Q.4 as well
+    # the same at the reset setting 8, above 8,191 in Q.4 as well
     R[1] = 100000
-    assert factor_terms(R, 1)["d"][1] == 3125
+    assert factor_terms(R, 1)["d"][1] == 6250
     R[1] = limit
-    assert factor_terms(R, 1)["d"][1] == 16384
-    assert factor_terms(R, 1, 8)["d"][1] == 32768
-    R[1] = 543
+    assert factor_terms(R, 1)["d"][1] == 32768
+    assert factor_terms(R, 1, 9)["d"][1] == 16384
+    R[1] = 271
     assert factor_terms(R, 1)["d"][1] == 17
-    R[1] = 542
+    R[1] = 270
     assert factor_terms(R, 1)["d"][1] == 16
 
 

@@ -10,8 +10,9 @@ from taveta_model import (FLOOR_HIGH, FLOOR_LOW, OFF_DIAGONAL, RESET_FLOOR, RESE
 
 # the specification's bound on the gain of every antenna against the exact whitening
 GAIN_BOUND = 1.27
-# settings that keep the bound on semidefinite estimates, the rest of FLOOR's settings exceed it
-BOUNDED_SETTINGS = range(FLOOR_LOW, 10)
+# the legal range of FLOOR, which keeps the bound on semidefinite estimates; every other setting
+# has a listed estimate that exceeds it
+BOUNDED_SETTINGS = range(FLOOR_LOW, FLOOR_LOW + 1)
 LIMIT = (1 << 19) - 1
 PROBE = 2047
 
@@ -212,7 +213,8 @@ OUTSIDE_THE_DOMAIN = [
 # smallest eigenvalue 2.628, every diagonal within 2,386 LSBs of the field's limit. With that limit
 # d2 came out 14,905 (exact 10,738) and the error carried to the last column left d4 at 8,194
 # against an exact 31,756, 1.968 times the exact gain of antenna 3 at every setting. The floors of
-# settings 8 and 9 are now 2^-F of the loaded diagonals and set d2 above that error.
+# settings 8 and 9 are now 2^-F of the loaded diagonals and set d2 above that error, so setting 9
+# keeps the bound on this estimate as well, though it misses on ABOVE_THE_FLOOR_OF_SETTING_9.
 NEAR_THE_LIMIT = [524150, 524260, 524242, 521901, 210328, -479794, -358795, 380216, -492680, -176019,
                   -1324, -469, -59, -2485, -23691, -20163]
 NEAR_THE_LIMIT_RATIOS = {8: 0.9975, 9: 0.9892}
@@ -242,7 +244,7 @@ def test_named_cases_keep_the_bound_in_the_range(name, loading, floor):
     assert max(ratios) <= GAIN_BOUND, ratios
 
 
-# Settings 10 to 12 are stored but lie past the range. These figures measure how far past.
+# Settings 9 to 12 are stored but lie past the range. These figures measure how far past.
 @pytest.mark.parametrize("name", SEMIDEFINITE_CASES)
 def test_named_cases_across_the_settings(name):
     R = SEMIDEFINITE_CASES[name]
@@ -251,9 +253,12 @@ def test_named_cases_across_the_settings(name):
 
 
 def test_settings_past_the_range_exceed_the_bound():
+    listed = dict(SEMIDEFINITE_CASES, above_the_floor=ABOVE_THE_FLOOR_OF_SETTING_9)
     above = {name: [floor for floor in SETTINGS if max(gain_ratios(R, 1, floor)) > GAIN_BOUND]
-             for name, R in SEMIDEFINITE_CASES.items()}
-    assert above == {"A": [11, 12], "B": [12], "C": [10, 11, 12], "D": [11, 12]}
+             for name, R in listed.items()}
+    assert above == {"A": [11, 12], "B": [12], "C": [10, 11, 12], "D": [11, 12],
+                     "above_the_floor": [9, 10, 11, 12]}
+    assert sorted(set().union(*above.values())) == [floor for floor in SETTINGS if floor not in BOUNDED_SETTINGS]
 
 
 @pytest.mark.parametrize("R, loading, ratios", OUTSIDE_THE_DOMAIN)
@@ -279,16 +284,16 @@ def test_near_the_limit_is_in_the_domain(R, loading, runs):
     assert smallest_eigenvalue(R) >= derived_bound(runs, RESET_FORGET)
     assert smallest_eigenvalue(R, loading) >= 1
     assert smallest_eigenvalue(NEAR_THE_LIMIT) >= 0
-    for floor in BOUNDED_SETTINGS:
+    for floor in NEAR_THE_LIMIT_RATIOS:
         diagonals = [(R[j] + loading) << 4 for j in range(4)]
         floors = [pivot_floor(a_jj, floor) for a_jj in diagonals]
         assert floors == [a_jj >> floor for a_jj in diagonals]
         assert min(floors) > (1 << 13) - 1
 
 
-@pytest.mark.parametrize("floor", BOUNDED_SETTINGS)
+@pytest.mark.parametrize("floor", NEAR_THE_LIMIT_RATIOS)
 @pytest.mark.parametrize("R, loading, runs", NEAR_THE_LIMIT_LOADINGS)
-def test_near_the_limit_keeps_the_bound_in_the_range(R, loading, runs, floor):
+def test_near_the_limit_keeps_the_bound_at_settings_8_and_9(R, loading, runs, floor):
     ratios = gain_ratios(R, loading, floor)
     assert max(ratios) <= GAIN_BOUND
     assert max(ratios) == pytest.approx(NEAR_THE_LIMIT_RATIOS[floor], abs=1e-4)
@@ -307,8 +312,9 @@ def test_near_the_limit_exceeds_the_bound_past_the_range(R, loading, runs, floor
 # Found by the gain search with --diagonals top at the 17-bit floor (seed 1, commit ba77661):
 # smallest eigenvalue 3.870, every diagonal within 35,028 LSBs of the field's limit. At setting 9
 # the offset leaves d2 at 17,727 in Q.4 (exact 14,350), just above its floor of 16,382, and the
-# error carried to the last column leaves d4 at 15,299 against an exact 42,967. Setting 8 floors
-# d2 at 32,765 and keeps the bound. A listed miss of setting 9: the test holds the measured ratios.
+# error carried to the last column leaves d4 at 15,299 against an exact 42,967. Setting 8, the
+# reset value and the legal range, floors d2 at 32,765 and keeps the bound. This is the listed
+# miss of setting 9, and the test holds the measured ratios.
 ABOVE_THE_FLOOR_OF_SETTING_9 = [524263, 524250, 524236, 489259, 210298, -479740, -358735, 380199, -492732,
                                 -176008, -492, -549, 321, -1606, -22917, -19535]
 ABOVE_THE_FLOOR_RATIOS = [0.9976, 1.6752, 1.6752, 1.6752, 1.6752]
@@ -325,6 +331,7 @@ def test_estimate_above_the_floor_of_setting_9_exceeds_the_bound(R, loading, run
     measured = [max(gain_ratios(R, loading, floor)) for floor in SETTINGS]
     assert measured == pytest.approx(ABOVE_THE_FLOOR_RATIOS, abs=1e-4)
     assert measured[0] <= GAIN_BOUND < measured[1]
+    assert max(gain_ratios(R, loading)) == measured[0]
     assert factor_terms(R, loading, 9)["d"][1:] == [17727, 32303, 15299]
 
 
