@@ -1,5 +1,5 @@
 # Release 3.0: the two-lane derivative taveta_irc_2l, release 2.0's RTL at LANES = 2 on its own outline
-include = "signoff/taveta_irc_2l.limits.toml"
+include = ["signoff/taveta_irc_2l.limits.toml", "signoff/power_window_$power_window.toml"]
 design = "designs/taveta_irc_2l.json"
 
 [files]
@@ -80,10 +80,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift rst_n still reaches only the two flops of reset_sync, which the chains leave out"
 
+# the power window comes from signoff/power_window_data.toml, or with -D power_window=busy from
+# power_window_busy.toml
+[vars]
+power_window = "data"
+
 [power]
 workload = "test=workload,seed=1,rtl=rtl_2l"
-from_ns = "data_start_ns"
-to_ns = "data_end_ns"
 
 [[fault]]
 patch = "tests/faults/slow_refresh.patch"
