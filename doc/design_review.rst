@@ -565,8 +565,8 @@ case, run or check that is not yet written or not yet run.
        commit 5341778 with the patch of commit e835a90, and with 1.1's
        outputs put in its expected file the run fails at the first four
        output beats. Model tests
-       ``test_runs_ahead_of_the_old_values_in_reset_3`` and
-       ``test_old_values_need_both_writes_ahead_of_the_first_run``.
+       ``test_runs_ahead_of_the_writes_in_reset_3`` and
+       ``test_old_values_need_every_write_ahead_of_the_first_run``.
    * - DR30
      - The interface still said that ``FLOOR`` values 12 to 15 keep the
        output of release 1.0. With ``LOADING`` at its new reset of 180,
@@ -583,7 +583,7 @@ case, run or check that is not yet written or not yet run.
        stores 1, and that the kept segments run on the model in 1.2's
        reset state with their writes, as ``model/gen_cases.py`` and the
        test already did.
-     - Model tests ``test_old_values_need_both_writes_ahead_of_the_first_run``
+     - Model tests ``test_old_values_need_every_write_ahead_of_the_first_run``
        (``FLOOR`` 12 alone leaves the probe at the reset values) and
        ``test_kept_segments_are_the_outputs_of_release_1_1``. On a scratch
        copy of the patched sources with the ``LOADING`` write of
@@ -607,7 +607,7 @@ case, run or check that is not yet written or not yet run.
        write 6 or 7. ``SCALE`` still resets to 5, so a block that is never
        configured and carries more than one DMRS symbol stays open above
        those levels.
-     - Model tests ``test_reset_scale_saturates_four_symbols`` and
+     - Model tests ``test_reset_scale_keeps_four_symbols`` and
        ``test_largest_level_at_the_reset_scale`` (each level over 30
        slots without saturation, and a field saturated one LSB higher).
        The loading search at ``SCALE`` 7 with three and four DMRS symbols
@@ -660,11 +660,11 @@ case, run or check that is not yet written or not yet run.
        DMRS symbols). Widening the floor is an RTL change of the pivot
        comparator, which has 41 ps of setup slack (DR27). Open.
      - Model tests ``test_near_the_limit_is_in_the_domain`` and
-       ``test_near_the_limit_exceeds_the_bound_at_every_setting`` keep the
+       ``test_near_the_limit_exceeds_the_bound_past_the_range`` keep the
        estimate at ``LOADING`` 1 and as ``R - 179 I`` at 180, and fail if
        it leaves the domain or its ratio moves from 1.968, so also if it
-       drops below 1.27. ``test_wider_floor_keeps_the_bound_near_the_limit``
-       gives 0.989 at setting 9 and 0.997 at 8 with a 15-bit floor. At
+       drops below 1.27. ``test_near_the_limit_keeps_the_bound_at_settings_8_and_9``
+       gives 0.989 at setting 9 and 0.997 at 8 with the 17-bit floor. At
        commit e835a90, ``python3 model/gain_search.py --seed 1 --settings
        8-11 --loadings 1,180,348,5380,42960,343594,1048575 --starts 16
        --steps 3000 --diagonals top`` (302 s on four processes) exits 1

@@ -24,6 +24,15 @@ a functional ECO, and release 1.2 reset ``FLOOR`` to setting 9 and
 ``LOADING`` to 180, where 1.0 and 1.1 reset them to 12 and 16, as a
 metal-only ECO on the routed database of 1.1.
 
+Release 3.1 changes the function of both levels alike. The pivot floor of
+the factorization is held in 17 bits, so it is 2^-F of every loaded
+diagonal, ``FLOOR``, ``SCALE`` and ``LOADING`` reset to 8, 7 and 224, and
+the legal ``FLOOR`` setting is 8 alone (section Configuration after reset,
+and "Taveta-IRC specification", section Release 3.1). Ports, transfers and
+register addresses are unchanged. The change is made as a functional ECO
+on the released layout of each level, and the figures of these notes are
+those of releases 2.0 and 3.0.
+
 Every measured figure of release 2.0 in these notes is from the whole
 sign-off run of the working tree at commit 4d66ef6, which passed. The
 release run, ``make signoff`` at 8 threads in a clean checkout of commit
@@ -283,50 +292,73 @@ Reset).
 Configuration after reset
 =========================
 
-A reset returns every configuration register to its reset value. From
-release 1.2 ``FLOOR`` and ``LOADING`` reset to values that follow the
-specification's rules for the pivot floor and the loading at the reset
-``FORGET``, where those of 1.0 and 1.1 did not. ``SCALE`` keeps its reset
-value, which suits one DMRS symbol in a slot, so firmware that sends more
-DMRS symbols in a slot must still write it ("Taveta-IRC interface", section
-Configuration registers, and "Taveta-IRC specification", section Reset
-values). Release 2.0 keeps these reset values and the function of 1.2 bit
-for bit. No register reads back and the block has no version register, so
-firmware cannot tell releases 1.1, 1.2 and 2.0 apart and must write what it
-relies on. The outputs that firmware gets from releases 1.2 and 2.0 are
-these:
+A reset returns every configuration register to its reset value:
+
+===========  =============  ================  =========
+register     releases 1.0   releases 1.2      release
+             and 1.1        to 3.0            3.1
+===========  =============  ================  =========
+``FORGET``   4              4                 4
+``SCALE``    5              5                 7
+``LOADING``  16             180               224
+``FLOOR``    12             9                 8
+===========  =============  ================  =========
+
+Release 1.0 has no ``FLOOR`` register and always uses setting 12. With the
+values of release 3.1 a block whose firmware writes nothing keeps
+every conforming stream of one to four DMRS symbols a slot unsaturated up
+to an rms residual level of 836 sample LSBs on every antenna, its estimates
+in the domain of the gain bound for up to five runs of a group in a slot,
+and ``FLOOR`` at its legal setting 8 ("Taveta-IRC specification", section
+Reset values). Release 3.1 also holds every pivot floor at 2^-F of its
+loaded diagonal, where releases 1.0 to 3.0 held it at 8,191 in Q.4. Both
+levels take the same change. No register reads back and the block has no
+version register, so firmware cannot tell the releases apart and must
+write what it relies on. The outputs that firmware gets from release 3.1
+are these:
 
 ==========================================  ================================================
-firmware after every reset                  outputs of releases 1.2 and 2.0
+firmware after every reset                  outputs of release 3.1
 ==========================================  ================================================
-never writes ``FLOOR`` or ``LOADING``       every refresh takes the new reset values, so the
+writes ``SCALE``, ``LOADING`` and           those of release 3.0 for the same values, except
+``FLOOR`` as the first beats after reset    for a factor with a pivot on a floor above
+                                            8,191 in Q.4 (``FLOOR`` 8 to 11 and a loaded
+                                            diagonal of ``2^(F+9) - 2^(F-4)`` LSBs or more),
+                                            where the floor is now 2^-F of the diagonal
+writes ``SCALE`` 5, ``LOADING`` 16 and      those of release 1.1 bit for bit, since no
+``FLOOR`` 12                                floor of setting 12 exceeds 8,191 in Q.4
+writes ``FLOOR`` and ``LOADING`` only, as   ``SCALE`` stays 7, so the estimates of a slot of
+a driver of release 3.0 for one DMRS        one DMRS symbol are four times smaller and the
+symbol may                                  written ``LOADING`` a four times larger share
+                                            of them. The outputs differ from those of
+                                            release 3.0
+never writes any of the three               every refresh takes the new reset values, so the
                                             outputs of refreshed groups differ from those
-                                            of release 1.1
-writes ``FLOOR`` 12 and ``LOADING`` 16 as   those of release 1.1, bit for bit
-the first beats after reset
-writes only one of the two                  the other keeps its new reset value, so the
-                                            outputs differ from those of release 1.1
-                                            wherever that value acts
-writes ``FLOOR`` 8 or 9, a ``LOADING`` by   those of release 1.1 for the same values, with
-the rule of the specification and           the gain bound as far as the specification
-``SCALE`` for the DMRS symbols of a slot    states it
+                                            of release 3.0
 ==========================================  ================================================
 
-The ``LOADING`` that the rule asks for depends on ``FORGET`` and on the
-number of runs that a group ends in a slot, and "Taveta-IRC interface",
-section Loading, lists it. The gain bound is claimed only for loaded
-diagonals below the onset of the floor's upper limit. Above it a known
-estimate exceeds the bound at every ``FLOOR`` setting and at the reset
-``LOADING``, in releases 1.0 and 1.1 as well, and no ``FLOOR`` write avoids
-it ("Taveta-IRC interface", section Pivot floor).
+A driver of release 3.0 that writes its own ``SCALE``, ``LOADING`` and
+``FLOOR`` therefore keeps everything it had, and at ``FLOOR`` 8 it gains
+the bound on estimates whose diagonals lie near the field's limit. It must
+write all three to keep the outputs of 3.0, since all three reset to new
+values and firmware cannot tell the releases apart. A driver that writes
+``FLOOR`` 9, the legal setting of 3.0, keeps setting 9, which now lies
+outside the legal range with a listed estimate above the bound near the
+field's limit, so it should write 8. A driver that writes nothing gets
+setting 8, ``SCALE`` 7 and ``LOADING`` 224 where 3.0 gave 9, 5 and 180.
+At one DMRS symbol its estimates then carry two bits less resolution and a
+larger share of loading ("Taveta-IRC specification", section Release
+3.1). The ``LOADING`` that the rule asks for depends on ``FORGET`` and on
+the number of runs that a group ends in a slot, and "Taveta-IRC
+interface", section Loading, lists it.
 
 A configuration beat applies only to the beats after it, and a factor that
 already exists is not computed again when a register changes. A run that
 ends before the writes is therefore refreshed with the reset values, and its
 group keeps that factor until its next refresh. Firmware that needs the
-outputs of release 1.1 must make the two writes the first beats after every
-reset, ahead of any residual ("Taveta-IRC interface", section Reset values).
-
+outputs of an earlier release must make the writes the first beats after
+every reset, ahead of any residual ("Taveta-IRC interface", section Reset
+values).
 
 Scan
 ====

@@ -121,21 +121,17 @@ Configuration registers
 addr    name         bits    reset  function
 ======  ===========  ======  =====  ==============================================================
 0x00    ``FORGET``   3:0     4      ``k``, forgetting factor ``2^-k``
-0x01    ``SCALE``    3:0     5      ``m``, run sums scaled by ``2^-m`` (group 136 by
-                                    ``2^-max(m-1, 0)``). The reset value suits one DMRS
-                                    symbol in a slot. Firmware writes 6 for two DMRS symbols
-                                    and 7 for three or four
-0x02    ``LOADING``  19:0    180    diagonal loading in estimate LSBs. A value with bits 19:0
+0x01    ``SCALE``    3:0     7      ``m``, run sums scaled by ``2^-m`` (group 136 by
+                                    ``2^-max(m-1, 0)``). The reset value suits one to four
+                                    DMRS symbols in a slot. Firmware may write 5 for one DMRS
+                                    symbol or 6 for two, which gives more resolution
+0x02    ``LOADING``  19:0    224    diagonal loading in estimate LSBs. A value with bits 19:0
                                     all zero stores 1. The value needed for a ``FORGET`` and
                                     a number of runs in a slot is given under Loading
-0x03    ``FLOOR``    3:0     9      ``F``, pivot floor ``2^-F`` of the loaded diagonal, at least
-                                    16 in Q.4 (one estimate LSB) and at most 8,191 in Q.4
-                                    (511.94 estimate LSBs). The upper limit is reached from a
-                                    loaded diagonal ``R_jj + L`` of ``2^(F+9) - 2^(F-4)`` LSBs
-                                    (262,112 at setting 9). Bits 3:0 of 0 to 7 store 8, 8 to
-                                    12 store themselves and 13 to 15 store 12. Legal settings
-                                    are 8 and 9. The gain bound is claimed only for loaded
-                                    diagonals below the upper limit's onset (see Pivot floor)
+0x03    ``FLOOR``    3:0     8      ``F``, pivot floor ``2^-F`` of the loaded diagonal, at least
+                                    16 in Q.4 (one estimate LSB). Bits 3:0 of 0 to 7 store 8,
+                                    8 to 12 store themselves and 13 to 15 store 12. The legal
+                                    setting is 8 (see Pivot floor)
 ======  ===========  ======  =====  ==============================================================
 
 Bits of the value outside the listed field are ignored. A write to any
@@ -156,26 +152,30 @@ the written value in order. A write of 15 stores 12, while 16 (0x10) stores
 Release 1.0 had no register at 0x03 and ignored writes to it, always using
 setting 12. From release 1.1 on such a write takes effect. A write of 0 now
 stores 8, the strongest floor. Only values whose bits 3:0 are 12 to 15 keep
-the floor of release 1.0, and from release 1.2 the output of release 1.0
-also needs a ``LOADING`` of 16, written ahead of the first run after reset
-(see Reset values below). Firmware cannot find out which release it drives
-from the block itself.
+the floor of release 1.0, and the output of release 1.0 also needs a
+``LOADING`` of 16 from release 1.2 on and a ``SCALE`` of 5 from release 3.1
+on, written ahead of the first run after reset (see Reset values below).
+Firmware cannot find out which release it drives from the block itself.
 
-The specification's gain bound of 1.27 is claimed at the legal settings
+The specification's gain bound of 1.27 is claimed at the legal setting 8
 for a loaded estimate whose smallest eigenvalue is at least one estimate
-LSB and whose loaded diagonals all lie below the onset of the floor's upper
-limit ("Taveta-IRC specification", section Domain and legal range).
-Settings 10 to 12 are stored, but each of them can exceed the bound also
-below the onset. Above the onset the bound does not hold for every
-estimate. A positive semidefinite estimate with every diagonal within 2,386
-LSBs of the field's limit gives one antenna 1.968 times its exact gain at
-every setting, as it does in releases 1.0 and 1.1, and the same estimate
-less 179 on each diagonal does so at the reset ``LOADING`` of 180. No
-``FLOOR`` write avoids it, and widening the floor needs an RTL change
-("Taveta-IRC specification", section Diagonals near the field's limit).
+LSB, with any loaded diagonal up to the field's limit ("Taveta-IRC
+specification", section Domain and legal range). Settings 9 to 12 are
+stored, but each of them can exceed the bound. Releases 1.0 to 3.0 held
+every floor at 8,191 in Q.4 from a loaded diagonal ``R_jj + L`` of
+``2^(F+9) - 2^(F-4)`` LSBs on (262,112 at setting 9), and there a positive
+semidefinite estimate with every diagonal within 2,386 LSBs of the field's
+limit gave one antenna 1.968 times its exact gain at every setting. From
+release 3.1 the floor is 2^-F of every loaded diagonal, and that estimate
+stays within the bound at settings 8 and 9. Another one, with every
+diagonal within 35,028 LSBs of the field's limit, gives 1.675 at settings 9
+to 12, also less 223 on each diagonal at the reset ``LOADING``, and 0.998
+at setting 8 ("Taveta-IRC specification", section Diagonals near the
+field's limit). Setting 9 was a legal setting and the reset value of
+releases 1.2 to 3.0, and a write of 9 still stores it.
 
 The ``LOADING`` that keeps a stored estimate in the domain is given under
-Loading. Firmware should write ``FLOOR`` (8 or 9) and ``LOADING`` before
+Loading. Firmware that writes ``FLOOR`` (8) and ``LOADING`` does so before
 the first DMRS symbol of a slot. A write between the runs of two groups in
 a DMRS symbol leaves the groups on different settings until each has been
 refreshed again, and the output does not show which setting a factor was
@@ -190,28 +190,31 @@ domain of the gain bound when it is at least the value below for the
 ``FORGET`` setting ``k`` and the number of runs that a group ends in a slot
 ("Taveta-IRC specification", section Estimates outside the domain). A
 conforming stream gives one run for each DMRS symbol. A split run, or a
-configuration beat inside a run, adds one.
+configuration beat inside a run, adds one. The reset ``LOADING`` of 224 is
+the value for five runs at the reset ``FORGET`` of 4: four DMRS symbols and
+one such run end in every slot. A sixth run end in every slot needs 269 at
+``k`` = 4, and the reset value does not cover it.
 
-====  =======  =======  =======  =======
-k     1 run    2 runs   3 runs   4 runs
-====  =======  =======  =======  =======
-0     7        12       17       22
-1     9        17       25       33
-2     15       28       41       54
-3     25       49       72       96
-4     46       91       135      180
-5     88       175      261      348
-6     172      342      513      683
-7     340      678      1016     1354
-8     675      1349     2023     2696
-9     1346     2691     4036     5380
-10    2688     5375     8062     10749
-11    5373     10744    16115    21486
-12    10741    21481    32220    42960
-13    21478    42954    64431    85907
-14    42952    85902    128853   171803
-15    85900    171798   257696   343594
-====  =======  =======  =======  =======
+====  =======  =======  =======  =======  =======
+k     1 run    2 runs   3 runs   4 runs   5 runs
+====  =======  =======  =======  =======  =======
+0     7        12       17       22       28
+1     9        17       25       33       41
+2     15       28       41       54       67
+3     25       49       72       96       119
+4     46       91       135      180      224
+5     88       175      261      348      434
+6     172      342      513      683      853
+7     340      678      1016     1354     1692
+8     675      1349     2023     2696     3370
+9     1346     2691     4036     5380     6725
+10    2688     5375     8062     10749    13436
+11    5373     10744    16115    21486    26857
+12    10741    21481    32220    42960    53699
+13    21478    42954    64431    85907    107384
+14    42952    85902    128853   171803   214753
+15    85900    171798   257696   343594   429492
+====  =======  =======  =======  =======  =======
 
 The values hold for estimates without a saturated field. A saturated field
 can leave the estimate indefinite by far more than any useful ``LOADING``,
@@ -224,37 +227,50 @@ Reset values
 ------------
 
 Releases 1.0 and 1.1 reset ``FLOOR`` to 12 and ``LOADING`` to 16, both
-outside these limits. From release 1.2 they reset to 9 and 180, the
-``LOADING`` of the table for four runs in a slot at the reset ``FORGET`` of
-4. ``SCALE`` still resets to 5, which suits one DMRS symbol, so a block that
-is never configured keeps its estimates unsaturated with more DMRS symbols
-only at lower residual levels.
+outside these limits, and releases 1.2 to 3.0 reset them to 9 and 180, the
+``LOADING`` of the table for four runs, with ``SCALE`` at 5. From release
+3.1 ``FLOOR`` resets to 8, its legal setting, ``SCALE`` to 7, which keeps
+every slot of one to four DMRS symbols unsaturated up to the same residual
+level as 5 did at one, and ``LOADING`` to 224, the value of the table for
+five runs at the reset ``FORGET`` of 4. A block that is never configured
+thus keeps its estimates in the domain of the gain bound for every
+conforming stream up to that level ("Taveta-IRC specification", section
+Reset values).
 
 A configuration beat applies to no beat before it. After a reset, a run that
 ends ahead of the writes is therefore refreshed at the reset values, and
 its group keeps that factor until its next refresh, up to a slot later.
-Firmware that keeps other values writes them as the first beats after every
-reset, ahead of any residual. Firmware sees the change as follows:
+``SCALE`` acts on the sums of the runs that end after its write, so the
+share of an earlier run stays in the estimate at the old scale until the
+forgetting takes it out. Firmware that keeps other values writes them as
+the first beats after every reset, ahead of any residual. Firmware sees the
+change as follows:
 
 =====================================  ==============================================================
-firmware                               outputs of release 1.2
+firmware                               outputs of release 3.1
 =====================================  ==============================================================
-writes ``FLOOR`` and ``LOADING``       as in release 1.1 for the same values. Writes of 12 and 16
-after every reset, ahead of any        give the outputs of release 1.1 bit for bit
-residual
-writes them after every reset, with    a group whose run ends ahead of the writes is whitened with
-residuals ahead of the writes          the factor of setting 9 and a loading of 180 until its next
-                                       refresh. Every other output is that of release 1.1 for the
-                                       same values
-never writes either register           a group refreshed since reset is whitened at setting 9 and a
-                                       loading of 180, so its outputs differ from those of release
-                                       1.1. A group not refreshed since reset gets the identity
-                                       factor, as in release 1.1
-writes one of the two                  the other takes its new reset value, so the outputs of a
-                                       refreshed group differ from those of release 1.1 wherever
-                                       that value acts
+writes ``SCALE``, ``LOADING`` and      as in release 3.0 for the same values, except for a factor
+``FLOOR`` after every reset, ahead     with a pivot on a floor above 8,191 in Q.4, which 3.0 held at
+of any residual                        8,191. It needs ``FLOOR`` 8 to 11 and a loaded diagonal of
+                                       ``2^(F+9) - 2^(F-4)`` LSBs or more. A written ``FLOOR`` of 9
+                                       keeps setting 9, outside the legal range. Writes of 5, 16
+                                       and 12 give the outputs of release 1.1 bit for bit
+writes them after every reset, with    a group whose run ends ahead of the writes is refreshed at
+residuals ahead of the writes          the reset values until its next refresh, and keeps the share
+                                       of that run at ``SCALE`` 7 until the forgetting takes it
+                                       out. Every other output is that of release 3.0 for the same
+                                       values, with the exception above
+never writes any of the three          a group refreshed since reset is whitened at ``SCALE`` 7,
+                                       setting 8 and a loading of 224, so its outputs differ from
+                                       those of release 3.0. A group not refreshed since reset gets
+                                       the identity factor, as before
+writes ``FLOOR`` and ``LOADING`` but   ``S`` and ``R`` are four times smaller than in release 3.0,
+not ``SCALE``                          and the written ``LOADING`` a four times larger share of
+                                       them, so the outputs of every refreshed group differ
+writes one or two of the three         the others take their reset values, so the outputs of a
+                                       refreshed group differ from those of release 3.0 wherever
+                                       those values act
 =====================================  ==============================================================
-
 
 Residual runs
 =============

@@ -281,7 +281,8 @@ first-DMRS flag of its first residual. At the end of a run the sums are
 scaled to ``S_f = sat(rne_shift(sum_f, shift), 20)`` with ``shift = m``, or
 ``max(m - 1, 0)`` for group 136, which receives half the residuals of the
 others. ``2^m`` is about the number of residuals a group receives in a slot
-(24 for one DMRS symbol, so ``m = 5`` at reset).
+(24 a DMRS symbol, 96 at four). ``m`` resets to 7, the value for four DMRS
+symbols.
 
 Each group has a valid bit (an estimate has been written since reset) and a
 fresh bit (the first slot since reset is still open), both cleared by
@@ -306,8 +307,9 @@ in a slot. The stored word holds field ``f`` in bits ``[20f+19 : 20f]``, and
 
 A slot carries one to four DMRS symbols, and never more: a front-loaded
 symbol and up to three additional positions, or two double symbols. The
-block does not count them, but the loading derived in section Pivot
-accuracy holds only up to four runs of a group in a slot. In steady state
+block does not count them, but the loading derived in section Estimates
+outside the domain holds only for a stated number of runs of a group in a
+slot, five at the reset values. In steady state
 ``R`` approaches the sum of the scaled sums of the slot's ``n`` symbols,
 ``n`` times the level of one symbol.
 
@@ -315,16 +317,26 @@ A diagonal field stays below the field's limit while the sum of ``|r_i|^2``
 over the residuals that a group receives in a slot stays within
 ``(2^19 - 1) 2^m`` on every antenna ``i``. Since ``|A_ij|^2`` is at most
 ``A_ii A_jj``, the other fields then stay within the limit as well, up to
-rounding. With 24 residuals a symbol and the reset ``m = 5`` this allows an
-rms residual amplitude on an antenna of 836 sample LSBs at one DMRS symbol,
-and of 591, 482 and 418 at two, three and four (``largest_level`` in
-``model/loading_search.py``). The model test
-``test_largest_level_at_the_reset_scale`` repeats a residual of each of
-these amplitudes over 30 slots without saturation and sees a field saturate
-one LSB higher. ``SCALE`` should therefore follow the residuals of a slot,
-``m`` = 5 for one DMRS symbol, 6 for two and 7 for three or four, which
-allows 836 at two and four symbols and 965 at three. It resets to 5, so
-firmware that sends more than one DMRS symbol in a slot writes it. A
+rounding. With 24 residuals a symbol the largest rms residual amplitude on
+an antenna, in sample LSBs, is (``largest_level`` in
+``model/loading_search.py``):
+
+=====  ===========  ===========  =============  ============
+``m``  one DMRS     two DMRS     three DMRS     four DMRS
+       symbol       symbols      symbols        symbols
+=====  ===========  ===========  =============  ============
+5      836          591          482            418
+6      1,182        836          682            591
+7      1,672        1,182        965            836
+=====  ===========  ===========  =============  ============
+
+At the reset ``m`` of 7 every slot of one to four DMRS symbols stays
+unsaturated up to 836, the level that ``m`` = 5 allows at one DMRS symbol.
+The model test ``test_largest_level_at_the_reset_scale`` repeats a residual
+of each amplitude of that row over 30 slots without saturation and sees a
+field saturate one LSB higher. Firmware that sends fewer DMRS symbols in a
+slot can write 5 for one symbol or 6 for two, which keeps 836 and gains two
+bits or one of resolution in ``S`` and ``R`` (section Release 3.1). A
 saturated estimate lies outside the domain of the gain bound (section
 Estimates outside the domain).
 
@@ -376,7 +388,7 @@ least one estimate LSB. The working values use ``satW = sat(., 28)`` and
     mscale(W, yy, p) = ( satM(cshift(Wr*yy, 2p - 1)),
                          satM(cshift(Wi*yy, 2p - 1)) )        # W / d, Q.16
 
-    f_j = min(8191, max(16, a_jj >> F))                      # pivot floor, Q.4
+    f_j = max(16, a_jj >> F)                                 # pivot floor, Q.4
 
     column 1:  d1 = max(a11, f1);  (Y1, p1) = rsqrt(d1)
                W_i1 = a_i1,  M_i1 = mscale(W_i1, yy1, p1)            i = 2, 3, 4
@@ -392,15 +404,14 @@ least one estimate LSB. The working values use ``satW = sat(., 28)`` and
                                           - Re cterm(M_43, W_43)), f4);  (Y4, p4) = rsqrt(d4)
 
 Real and imaginary parts are saturated separately. ``F`` is the setting of
-the FLOOR register. It stores 8 to 12 with a reset value of 9, and its legal
-range is 8 and 9 (section Pivot accuracy). The floor ``f_j`` is one estimate
-LSB, or 2^-F of the loaded diagonal where that is larger. It is held at
-8,191 in Q.4 (511.94 estimate LSBs), because the RTL keeps it in a 13-bit
-register for the pivot comparator. The limit is reached on loaded diagonals
-``R_jj + L`` of ``2^(F+9) - 2^(F-4)`` estimate LSBs or more (262,112 at
-setting 9). The largest loaded diagonal is 1,572,862 LSBs, below the onset
-of setting 12, so at setting 12 every floor is that of release 1.0. The
-floor keeps the reciprocal square root defined for an estimate that is not
+the FLOOR register. It stores 8 to 12, resets to 8, and its legal range is
+setting 8 alone (section Domain and legal range). The floor ``f_j`` is one
+estimate LSB, or 2^-F of the loaded diagonal where that is larger. The RTL
+holds it in a 17-bit register. The largest loaded diagonal is ``2^19 - 1 +
+2^20 - 1`` = 1,572,862 LSBs, whose floor at setting 8 is 98,303 in Q.4
+(6,143.94 estimate LSBs), so every floor of every setting is 2^-F of its
+loaded diagonal. At setting 12 every floor is that of release 1.0. The floor
+keeps the reciprocal square root defined for an estimate that is not
 positive definite, and it bounds the gain of every antenna as derived below.
 ``d1`` equals ``a11``, because ``a11`` is at least 16.
 
@@ -438,6 +449,8 @@ quantity                                 bound
 ``e_k``, reciprocal offset ``b`` = 16    -6.9e-4 to -3.4e-4
 ``d_k`` and ``a_jj``                     16 x (2^19 - 1 + 2^20 - 1) = 25,165,792 at most
 ``x``                                    ``a_jj`` at most
+floor ``f_j``                            16 to 98,303 (``a_jj >> 8`` at the largest
+                                         ``a_jj``), 17 bits
 =======================================  ==========================================
 
 Without the offset, ``d_j`` can come out ``1.9e-4 a_jj`` below the value
@@ -455,17 +468,22 @@ so over at most three terms ``d_j`` lies at most 8 (half an estimate LSB)
 below the value that the earlier columns imply. The floor is at least 16,
 twice that error, so a computed pivot is at least 1/1.5 of that value, and
 its gain ``1/sqrt(d_j)`` at most sqrt(1.5) = 1.22 times the gain of the
-value. The floor
-also keeps every ``p_j`` at 2 or more and ``d_j`` below 4^13 keeps it at 12 or
-less, so ``u_mant_j`` is at least 16 and its rounding adds at most 1/32. The
-gain of an antenna is therefore at most 1.22 x 1.03 = 1.27 times the gain of
-the exact whitening of ``A``.
+value. The floor also keeps every ``p_j`` at 2 or more. A computed pivot is
+at most ``a_jj``, because every term is at least 0, and so is its floor, so
+``d_j`` stays below 4^13 and ``p_j`` at 12 or less. ``u_mant_j`` is
+therefore at least 16 and its rounding adds at most 1/32. The gain of an
+antenna is therefore at most 1.22 x 1.03 = 1.27 times the gain of the exact
+whitening of ``A``.
 
 An error left in an earlier pivot ``d_k`` reaches ``d_j`` through the term
 ``|W_jk|^2 / d_k`` in proportion to the relative error of ``d_k``, which is
 largest when ``d_k`` is a small remainder of ``a_kk``. The relative floor
-``a_kk >> F`` limits that case. This part is not derived in closed form. It
-is measured by a worst-case search, and it sets the legal range of ``F``.
+``a_kk >> F`` limits that case. The offset raises a pivot by at most about
+6.9e-4 of ``a_kk``, so a pivot that the floor does not set is at most 1.21
+times its exact value at setting 8, whose floor is 3.9e-3 of ``a_kk``, and
+1.55 times at setting 9 (2.0e-3). How far such an error carries into the
+later pivots is not derived in closed form. It is measured by worst-case
+searches, and they set the legal range of ``F``.
 
 Domain and legal range
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -476,15 +494,17 @@ A positive semidefinite stored estimate ``R`` always gives such an ``A``,
 because ``L`` is at least 1, and a covariance of residuals is positive
 semidefinite before it is rounded.
 
-The legal range of ``F`` is 8 and 9. Within the domain the bound is claimed
-at these settings while every loaded diagonal ``R_jj + L`` lies below the
-onset of the 13-bit floor limit, ``2^(F+9) - 2^(F-4)`` LSBs (131,056 at
-setting 8 and 262,112 at setting 9), where each floor is 2^-F of its loaded
-diagonal. Settings 8 and 9 kept the bound on every estimate with such
-diagonals that the searches below tried. Above the onset the limit holds
-the floor at 8,191 in Q.4, and the bound does not hold for every estimate.
-The searches found one estimate near the field's limit that exceeds it at
-every setting (section Diagonals near the field's limit).
+The legal range of ``F`` is setting 8. Within the domain the bound is
+claimed at setting 8 for every loaded diagonal ``R_jj + L`` up to the
+field's limit, where each floor is 2^-F of its loaded diagonal. Setting 8
+kept the bound on every estimate that the searches below tried, the
+diagonals near the field's limit included. Setting 9 kept it in the
+searches with any diagonals as well, but near the field's limit the search
+found a positive semidefinite estimate that gives 1.675 there (section
+Diagonals near the field's limit). Up to release 3.0 the range was 8 and 9,
+and the bound was claimed only for loaded diagonals below the onset of the
+13-bit floor limit. Release 3.1 removes that limit and narrows the range to
+setting 8 (section Release 3.1).
 
 The search ``model/gain_search.py`` looks for the ``R`` that gives one
 antenna the largest ratio, for each setting from 12 down to 8 and each
@@ -495,11 +515,13 @@ residual sets. A move changes one field part, scales or turns one
 off-diagonal entry, scales one diagonal or takes a rank-one step along an
 eigenvector of ``R``, and a move that leaves ``R`` indefinite is refused. A
 worse estimate is accepted with a probability that falls over the climb.
-The search exits with an error when setting 8 or 9 exceeds the bound, and
-it did so for setting 10 before the range was narrowed (commit c42b3d2).
-It was run for seeds 1 to 4 at commit 53f62f6, with 24 climbs of 5,000
-moves for every setting and loading (2.4 million moves a seed), each seed
-taking 370 to 490 s on three processes::
+The search exits with an error when a setting of the legal range exceeds
+the bound. It did so for setting 10 before the range was first narrowed
+(commit c42b3d2), and for setting 9 near the field's limit at commit
+ba77661. From commit b995e84 on, only setting 8 makes it exit. It was run
+for seeds 1 to 4 at commit 53f62f6, with 24 climbs of 5,000 moves for every
+setting and loading (2.4 million moves a seed), each seed taking 370 to 490
+s on three processes::
 
     python3 model/gain_search.py --seed 1 --starts 24 --steps 5000
 
@@ -517,7 +539,10 @@ setting  LOADING 1  LOADING 2  LOADING 4  LOADING 16
 
 Settings 8 and 9 stay at or below 1.063 on every estimate that the search
 tried. The search takes setting 12 before 11, so its figure at 12 lies below
-that of case D, which it found at setting 11.
+that of case D, which it found at setting 11. The same four seeds at commit
+ba77661, with the 17-bit floor and the reset values of release 3.1, gave
+this table unchanged and exited without an error (456 to 465 s a seed on
+three processes).
 
 A larger ``LOADING`` adds nothing new to the search at ``LOADING`` 1,
 because ``R + L*I`` equals ``(R + (L-1)*I) + 1*I`` and the first part is
@@ -530,10 +555,11 @@ Diagonals near the field's limit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 With ``--diagonals top`` the gain search keeps every stored diagonal
-between 2^18 LSBs and the field's limit, so that the 13-bit limit holds the
-floor of settings 8 and 9 in every column. It was run at commit e835a90 for
-seed 1 on four processes in 302 s, with 16 climbs of 3,000 moves for every
-setting and loading::
+between 2^18 LSBs and the field's limit. There the floors of settings 8
+and 9 lie above 8,191 in Q.4 in every column, the value at which releases
+1.0 to 3.0 held the floor. With that 13-bit floor, the search ran at
+commit e835a90 for seed 1 on four processes in 302 s, with 16 climbs of
+3,000 moves for every setting and loading::
 
     python3 model/gain_search.py --seed 1 --settings 8-11 \
         --loadings 1,180,348,5380,42960,343594,1048575 --starts 16 --steps 3000 --diagonals top
@@ -550,56 +576,114 @@ setting  LOADING 1  LOADING 180  LOADING 348  LOADING 5,380 to
 
 The same command with any diagonals, at settings 8 to 10 and the loadings
 from 180 up, took 164 s and found at most 1.0006 (``LOADING`` 348). At
-settings 8 and 9 and ``LOADING`` 1 the search reported one estimate over
-the bound and exited with an error. The gain test keeps it as
-``NEAR_THE_LIMIT``::
+settings 8 and 9 and ``LOADING`` 1 the search found one estimate over the
+bound. The gain test keeps it as ``NEAR_THE_LIMIT``::
 
     R = [524150, 524260, 524242, 521901, 210328, -479794, -358795, 380216,
          -492680, -176019, -1324, -469, -59, -2485, -23691, -20163]
 
 Its smallest eigenvalue is 2.63 LSBs, 3.63 at ``LOADING`` 1, so ``A`` lies
 in the domain. Every diagonal is within 2,386 LSBs of the field's limit, so
-the floor of every column is 8,191 in Q.4 at settings 8 and 9 and no more
-at 10 to 12. The offset raises ``d2`` to 14,905 against an exact 10,738,
-above that floor, and the error carried through columns 2 and 3 leaves
-``d4`` at 8,194 against an exact 31,756, just above the floor as well.
-Antenna 3 then gets 1.968 times its exact gain at every setting from 8 to
-12. Setting 12 is the floor of release 1.0 and the reset value of release
-1.1, so both give the same. The climbs of setting 10 ran before
-those of setting 9 and missed the estimate. With the floor held to 15 bits
-instead, setting 9 would floor ``d2`` at 16,383 and give 0.989, and setting
-8 would floor it at 32,766 and give 0.997 (model test
-``test_wider_floor_keeps_the_bound_near_the_limit``).
+the 13-bit floor of every column was 8,191 in Q.4 at settings 8 and 9. The
+offset raises ``d2`` to 14,905 against an exact 10,738, above that floor,
+and the error carried through columns 2 and 3 leaves ``d4`` at 8,194
+against an exact 31,756, just above the floor as well. Antenna 3 got 1.968
+times its exact gain at every setting from 8 to 12 (design review row
+DR33).
 
-The factorization sees only ``A``, so ``R - 179 I`` at the reset
-``LOADING`` of 180 gives the same 1.968 at setting 9. Its smallest
-eigenvalue of -176.37 lies within the rounding bound of -178.25 that
-``LOADING`` 180 is sized for (section Estimates outside the domain).
-Whether the rounding and forgetting of the block can produce such a stored
-estimate is not shown. The worst-case rounding search of section Reset
-values reaches -91.00 at four DMRS symbols.
+Release 3.1 holds every floor at 2^-F of its loaded diagonal. Setting 9
+then floors ``d2`` of this estimate at 16,383 and gives 0.9892, and setting
+8 floors it at 32,766 and gives 0.9975. Settings 10 to 12 keep 1.968,
+because their floors (8,191 and less) lie below the offset's ``d2``. The
+factorization sees only ``A``, so ``R - 179 I`` at ``LOADING`` 180 and
+``R - 223 I`` at ``LOADING`` 224 give the same ratios. Their smallest
+eigenvalues of -176.37 and -220.37 lie within the rounding bounds of
+-178.25 at four runs and -222.81 at five that these loadings are sized for
+(section Estimates outside the domain). The model tests
+``test_near_the_limit_is_in_the_domain``,
+``test_near_the_limit_keeps_the_bound_at_settings_8_and_9`` and
+``test_near_the_limit_exceeds_the_bound_past_the_range`` hold the three
+forms, their loaded diagonals above the old onset and these ratios. The
+first two fail on the model with the 13-bit floor put back.
 
-The case stays open as a known miss of the bound. The model test
-``test_near_the_limit_is_in_the_domain`` checks that both forms lie in the
-domain, with their loaded diagonals above the onset of settings 8 and 9, and
-``test_near_the_limit_exceeds_the_bound_at_every_setting`` checks the ratio
-of 1.968 at settings 8 to 12 for both. The second test fails when the ratio
-changes, so a change that removes the miss is noticed. Widening the floor
-register is an RTL change of the pivot comparator, which has 41 ps of setup
-slack in the 1.0 layout ("Taveta-IRC design review", row DR27), and release
-1.2 changes only two reset values in metal (section Release 1.2).
+With the 17-bit floor the search ran at commit ba77661 for seed 1 on four
+processes in 446 s, with ``LOADING`` 224 added::
 
-Settings 10 to 12
-^^^^^^^^^^^^^^^^^
+    python3 model/gain_search.py --seed 1 --settings 8-11 \
+        --loadings 1,180,224,348,5380,42960,343594,1048575 --starts 16 --steps 3000 --diagonals top
 
-Settings 10 to 12 are accepted and stored but lie outside the legal range.
-Setting 12 was the reset value in release 1.1, kept then so that a block
-whose FLOOR is never written gives output bit-identical to release 1.0.
-Release 1.2 resets FLOOR to 9 and ``LOADING`` to 180 (section Reset values),
-so from then on output identical to release 1.0 needs FLOOR 12 to 15 and a
-``LOADING`` of 16, both written ahead of the first run after reset. The
-model's gain test keeps four semidefinite estimates (``CASE_A`` to
-``CASE_D``) and checks their ratios at ``LOADING`` 1:
+=======  =========  ===========  ===========  ===========  =====================
+setting  LOADING 1  LOADING 180  LOADING 224  LOADING 348  LOADING 5,380 to
+                                                           1,048,575
+=======  =========  ===========  ===========  ===========  =====================
+8        1.0001     1.0000       1.0001       1.0000       0.9999 at most
+9        1.6752     1.0032       1.0003       1.0014       0.9999 at most
+10       1.0000     1.0032       1.0013       1.0011       0.9999 at most
+11       1.5286     1.0022       1.0002       1.0011       0.9999 at most
+=======  =========  ===========  ===========  ===========  =====================
+
+It exited with an error, because setting 9, then in the legal range,
+exceeded the bound at ``LOADING`` 1. The gain test keeps the estimate as
+``ABOVE_THE_FLOOR_OF_SETTING_9``::
+
+    R = [524263, 524250, 524236, 489259, 210298, -479740, -358735, 380199,
+         -492732, -176008, -492, -549, 321, -1606, -22917, -19535]
+
+Its smallest eigenvalue is 3.87 LSBs, and every diagonal is within 35,028
+LSBs of the field's limit. At setting 9 the offset raises ``d2`` to 17,727
+in Q.4 against an exact 14,350, 1.24 times, just above its floor of 16,382.
+The error carried through columns 2 and 3 leaves ``d4`` at 15,299 against
+an exact 42,967, just above its floor of 15,289, and antenna 3 gets 1.6752
+times its exact gain at settings 9 to 12. Setting 8 floors ``d2`` at 32,765
+and gives 0.9976. ``R - 179 I`` at ``LOADING`` 180 and ``R - 223 I`` at 224,
+with smallest eigenvalues of -175.13 and -219.13, lie within the same
+rounding bounds and give the same ratios. This estimate is the reason why
+the legal range is setting 8 alone and FLOOR resets to 8 (section Release
+3.1). Setting 9 stays accepted, and this estimate is its listed miss
+(section Settings 9 to 12). The model test
+``test_estimate_above_the_floor_of_setting_9_exceeds_the_bound`` holds the
+ratios of all three forms at settings 8 to 12, and that the reset setting
+keeps the bound on them.
+
+At the reset FLOOR of setting 8, commit b995e84, the search ran at settings
+8 and 9 with the loadings of releases 3.0 and 3.1, for seeds 1 and 2 on
+four processes (74 s and 63 s)::
+
+    python3 model/gain_search.py --seed 1 --settings 8-9 --loadings 1,180,224 \
+        --starts 16 --steps 3000 --diagonals top
+
+=======  ====  =========  ===========  ===========
+setting  seed  LOADING 1  LOADING 180  LOADING 224
+=======  ====  =========  ===========  ===========
+8        1     1.0000     1.0000       1.0001
+8        2     1.0000     1.0000       0.9999
+9        1     1.6752     1.0000       1.0001
+9        2     1.0000     0.9999       0.9999
+=======  ====  =========  ===========  ===========
+
+Both runs exited without an error, since setting 9 no longer belongs to the
+legal range. Seed 1 found ``ABOVE_THE_FLOOR_OF_SETTING_9`` again at
+``LOADING`` 1. Each setting starts some climbs from the best estimates of
+the setting searched before it, so the figures of setting 8 differ slightly
+from those of the run at ba77661. With the 17-bit floor, setting 8 stays
+at or below 1.0001 in every search near the field's limit. Whether the block's rounding and
+forgetting can produce either estimate is not shown. The rounding search of
+section Reset values reaches -117.52 at five runs.
+
+Settings 9 to 12
+^^^^^^^^^^^^^^^^
+
+Settings 9 to 12 are accepted and stored but lie outside the legal range.
+Setting 9 was the reset value of releases 1.2 to 3.0, and its listed miss
+is ``ABOVE_THE_FLOOR_OF_SETTING_9`` (section Diagonals near the field's
+limit). Setting 12 was the reset value in release 1.1, kept then so that a
+block whose FLOOR is never written gives output bit-identical to release
+1.0. Release 1.2 reset FLOOR to 9 and ``LOADING`` to 180, and release 3.1
+resets FLOOR to 8, ``SCALE`` to 7 and ``LOADING`` to 224 (section Reset
+values). Output identical to release 1.0 therefore needs FLOOR 12 to 15, a
+``LOADING`` of 16 and a ``SCALE`` of 5, all written ahead of the first run
+after reset. The model's gain test keeps four semidefinite estimates
+(``CASE_A`` to ``CASE_D``) and checks their ratios at ``LOADING`` 1:
 
 ====  =========================  =====  =====  =====  =====  =====
 case  smallest eigenvalue of R   8      9      10     11     12
@@ -620,9 +704,12 @@ into the term of ``d4``, which falls to its floor of 104 against an exact
 183.8. Case D is the search's worst at setting 11. There the offset raises
 ``d2`` to 1,811 against an exact 803.4, and the error carried through
 columns 2 and 3 leaves ``d4`` at 3,445 against an exact 144,975. All four
-stay at or below 1.0 at settings 8 and 9 for ``LOADING`` 1, 2, 4 and 16.
+stay at or below 1.0 at settings 8 and 9 for ``LOADING`` 1, 2, 4 and 16,
+and the gain test checks the bound on them at setting 8 for these loadings.
 Release 1.0 always used setting 12, so its floor breaks the bound too, by
-6.49 on case D at a loading of one LSB.
+6.49 on case D at a loading of one LSB. The model test
+``test_settings_past_the_range_exceed_the_bound`` checks that every setting
+from 9 to 12 has a listed estimate above the bound.
 
 Random residual sets
 ^^^^^^^^^^^^^^^^^^^^
@@ -636,25 +723,28 @@ above, so they do not bound the legal range, but they set the upper edge of
 the stored settings. ``python3 model/gain_sweep.py --seeds 61,1-100
 --settings 8-18`` at commit 41b699c lists seed 61 twice, so it covers 100
 distinct seeds and 200,000 distinct sets. The seed 61 column comes from
-``--seeds 61`` at commit 4ed3f72.
+``--seeds 61`` at commit 4ed3f72. With the 17-bit floor, ``python3
+model/gain_sweep.py --seeds 1-100 --settings 8-18`` at commit ba77661 gave
+the same largest ratios and counts in 1,132 s on two processes. It exits
+with an error because settings 13 to 18 exceed the bound.
 
-=======  ==========  =========================  ============  =================  ============
-setting  floor, of   13-bit limit from          largest       largest ratio,     sets above
-         ``a_jj``    ``R_jj + L`` (LSB)         ratio,        200,000 sets       1.27
-                                                seed 61       (seed, set)
-=======  ==========  =========================  ============  =================  ============
-8        3.9e-3      131,056                    1.026         1.095 (41, 256)    0
-9        2.0e-3      262,112                    1.026         1.095 (41, 256)    0
-10       9.8e-4      524,224                    1.043         1.095 (41, 256)    0
-11       4.9e-4      1,048,448                  1.043         1.095 (41, 256)    0
-12       2.4e-4      not reached                1.043         1.141 (92, 1558)   0
-13       1.2e-4                                 1.043         1.376 (39, 947)    1
-14       6.1e-5                                 1.169         1.685 (39, 947)    1
-15       3.1e-5                                 1.169         1.685 (39, 947)    2
-16       1.5e-5                                 1.169         1.739 (76, 672)    13
-17       7.6e-6                                 1.169         1.739 (76, 672)    48
-18       3.8e-6                                 1.438         1.739 (76, 672)    106
-=======  ==========  =========================  ============  =================  ============
+=======  ==========  ============  =================  ============
+setting  floor, of   largest       largest ratio,     sets above
+         ``a_jj``    ratio,        200,000 sets       1.27
+                     seed 61       (seed, set)
+=======  ==========  ============  =================  ============
+8        3.9e-3      1.026         1.095 (41, 256)    0
+9        2.0e-3      1.026         1.095 (41, 256)    0
+10       9.8e-4      1.043         1.095 (41, 256)    0
+11       4.9e-4      1.043         1.095 (41, 256)    0
+12       2.4e-4      1.043         1.141 (92, 1558)   0
+13       1.2e-4      1.043         1.376 (39, 947)    1
+14       6.1e-5      1.169         1.685 (39, 947)    1
+15       3.1e-5      1.169         1.685 (39, 947)    2
+16       1.5e-5      1.169         1.739 (76, 672)    13
+17       7.6e-6      1.169         1.739 (76, 672)    48
+18       3.8e-6      1.438         1.739 (76, 672)    106
+=======  ==========  ============  =================  ============
 
 The sweep printed 107 sets above the bound at setting 18, because set 1643
 of seed 61 was counted twice. Settings above 12 exceed the bound on these
@@ -679,24 +769,17 @@ reciprocal of column ``k`` adds at most ``6.9e-4 d_k`` to antenna ``k`` for
 the later columns, and this offset alone resolves a pivot only to about 7e-4
 of its loaded diagonal (3.4e-4 to 6.9e-4 of the terms). Where the floor sets
 ``d_j``, it adds at most ``f_j`` to antenna ``j``, which is 2^-F of ``a_jj``
-but at least one estimate LSB and at most 511.94. That is 2.4e-4 of the
-diagonal at setting 12, below the offset's level, and 3.9e-3 at setting 8,
-about six times above it. A smaller setting regularizes more and resolves
-small pivots less. From ``2^(F+9) - 2^(F-4)`` LSBs on (262,112 at setting
-9), the 13-bit limit holds the floor at 8,191, a smaller share of the
-diagonal, and the settings below it give the same floor. At ``R_jj`` =
-524,287 and a loading of 16 (``a_jj`` = 8,388,848) settings 8 to 10 all give
-8,191, which is 9.8e-4 of the diagonal. At the largest loaded diagonal
-(``a_jj`` = 25,165,792) settings 8 to 11 all give 8,191, which is 3.25e-4 of
-the diagonal and below the offset's smallest lift of 3.4e-4. Section
-Diagonals near the field's limit gives an estimate on which this floor
-breaks the bound.
+but at least one estimate LSB. That is 2.4e-4 of the diagonal at setting
+12, below the offset's level, and 3.9e-3 at setting 8, about six times
+above it, at every diagonal up to the largest (6,143.94 estimate LSBs at
+setting 8). A smaller setting regularizes more and resolves small pivots
+less.
 
-In the opposite-pair example above the offset makes ``d2``
-4,112 instead of 32 at a loading of one LSB, above the floors of 2,048 at
-setting 12 and 4,096 at setting 11, and antenna 1 gets 0.088 of its exact
-gain. At settings 8 to 10 the floor sets ``d2`` to the 13-bit limit of
-8,191, and antenna 1 gets 0.062 of its exact gain.
+In the opposite-pair example above the offset makes ``d2`` 4,112 instead of
+32 at a loading of one LSB, above the floors of 2,048 at setting 12 and
+4,096 at setting 11, and antenna 1 gets 0.088 of its exact gain. At
+settings 10, 9 and 8 the floor sets ``d2`` to 8,192, 16,384 and 32,768,
+and antenna 1 gets 0.062, 0.044 and 0.031 of its exact gain.
 
 Estimates outside the domain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -726,23 +809,35 @@ most ``c`` = 1/2 + 3/sqrt(2) = 2.6213 LSBs (Gershgorin's theorem applied to
 the rounding). Under the forgetting updates the rounding of older slots
 decays with ``1 - 2^-k``, so an estimate without a saturated field stays at
 or above ``-c n (2^k + 1)`` LSBs, where ``n`` counts the runs that the
-group ends in a slot. A conforming stream ends one run for each DMRS
+group ends in every slot. A conforming stream ends one run for each DMRS
 symbol, and a split run or a configuration beat inside a run adds one. The
-bound is -44.6 at ``k`` = 4 and one run, and -178.2 at four.
+bound is -44.6 at ``k`` = 4 and one run, -178.2 at four, -222.8 at five
+and -267.4 at six. An extra run end in a single slot adds at most
+``c (1 + 2^-k)`` = 2.79 LSBs at ``k`` = 4, which then decays with the older
+rounding.
 
 A ``LOADING`` of at least ``c n (2^k + 1) + 1`` keeps ``A`` in the domain.
 It must be rounded up from the unrounded ``c``: with 2.62 in its place the
 value falls one LSB short at four runs and ``k`` = 5 (347 against 348), and
 173 short at ``k`` = 15. "Taveta-IRC interface", section Loading, lists the
-value for one to four runs and every ``FORGET``, as ``required_loading`` in
-``model/loading_search.py`` gives it (model test ``test_required_loading``).
-At the reset ``LOADING`` of 180 the bound leaves 1.75 LSBs at four runs,
-and a fifth run takes it to -222.8. Section Reset values gives the search
-that tests the bound.
+value for one to five runs and every ``FORGET``, as ``required_loading``
+in ``model/loading_search.py`` gives it (model test
+``test_required_loading``). The reset ``LOADING`` of 224 is the value for
+five runs at the reset ``FORGET``, 2.62132 x 5 x (2^4 + 1) + 1 = 223.81
+rounded up. The five run ends are the four DMRS symbols of a slot and one
+more, from a run split by a framing fault or from a configuration beat
+inside a run. With four DMRS symbols alone it leaves 44.75 LSBs, room for
+sixteen extra run ends in single slots. A sixth run end in every slot, a
+second split or a configuration beat beside a split, needs 269 and is left
+out. Each run end covered adds 44.6 LSBs of loading to every group of every
+conforming stream, while split runs come only from a fault of the sender
+and firmware writes its registers between slots ("Taveta-IRC interface",
+section Pivot floor), so neither recurs in every slot. Section Reset values
+gives the search that tests the bound.
 
 A saturated field has no such bound. Real and imaginary parts saturate
-separately, so 24 residuals of (2047, 1447+1447j, 0, 0) at ``SCALE`` 5 give
-``R21`` = 524,287 + 524,287j beside diagonals of 524,287, and a smallest
+separately, so 24 residuals of (2047, 1447+1447j, 0, 0) at ``SCALE`` 5 or 7
+give ``R21`` = 524,287 + 524,287j beside diagonals of 524,287, and a smallest
 eigenvalue of -217,167 LSBs (``test_saturated_fields_leave_the_estimate_indefinite``).
 Only a ``LOADING`` of 217,168 or more, 41% of the saturated diagonal, brings
 it into the domain, so no ``LOADING`` that keeps the estimate of use covers
@@ -751,190 +846,191 @@ which no field of ``S`` or of ``R`` saturates. ``R`` grows with the number
 of DMRS symbols in a slot, and so must ``SCALE`` (section Covariance
 estimate).
 
-Firmware should therefore set FLOOR to 8 or 9, ``SCALE`` as given in
-section Covariance estimate, and ``LOADING`` to at least the value above.
-The reset values of releases 1.0 and 1.1 lay outside these limits: FLOOR 12
-and a ``LOADING`` of 16, which does not cover even one DMRS symbol at ``k``
-= 4.
+Firmware should therefore keep FLOOR at 8, ``SCALE`` as given in section
+Covariance estimate, and ``LOADING`` at least at the value above. The reset
+values of release 3.1 meet these limits for one to four DMRS symbols and up
+to five runs a slot at the reset ``FORGET`` (section Reset values). Those
+of releases 1.0 and 1.1 lay outside them: FLOOR 12 and a ``LOADING`` of 16,
+which does not cover even one DMRS symbol at ``k`` = 4.
 
 Reset values
 ^^^^^^^^^^^^
 
-From release 1.2 FLOOR resets to 9 and ``LOADING`` to 180. With them every
-stored estimate without a saturated field stays in the domain at the reset
-FORGET (``k`` = 4) for up to four runs of a group in a slot, the most that
-four DMRS symbols give. SCALE still resets to 5, the value for one DMRS
-symbol, because release 1.2 changes no other reset value (section Release
-1.2). A block that is never configured therefore keeps its estimates
-unsaturated only up to the residual levels of section Covariance estimate,
-836 rms at one DMRS symbol and 418 at four, and above them no reset value
-keeps the bound. For example 24 residuals a run of (420, 297+297j, 0, 0),
-one interferer on two antennas at about a fifth of full scale, give after
-100 slots of four DMRS symbols ``R11 = R22`` = 524,287 beside ``R21`` =
-374,218 + 374,218j, and a smallest eigenvalue of ``A`` of -4,757. With one
-DMRS symbol, or with four at SCALE 7, the same residuals saturate nothing
-and the smallest eigenvalue of ``A`` is 180.0 and 169.9 (model test
-``test_reset_scale_saturates_four_symbols``). Firmware that sends more than
-one DMRS symbol in a slot must write SCALE.
+From release 3.1 FLOOR resets to setting 8, ``SCALE`` to 7 and ``LOADING``
+to 224, beside ``FORGET`` at 4. A block that is never configured then keeps
+every field of ``S`` and ``R`` unsaturated for conforming streams of one to
+four DMRS symbols a slot up to an rms residual level of 836 sample LSBs on
+every antenna, every estimate without a saturated field in the domain for
+up to five runs of a group in a slot, and FLOOR at its legal setting.
+Releases 1.0 and 1.1 reset FLOOR to 12, ``SCALE`` to 5 and ``LOADING`` to
+16, and releases 1.2 to 3.0 reset them to 9, 5 and 180 (section Release
+1.2).
 
-Both 8 and 9 are legal, with a worst ratio of 1.063 in the worst-case search
-of section Domain and legal range, and both give 1.968 on the estimate near
-the field's limit. Setting 9 is taken because it regularizes less (a floor
-of 2.0e-3 of the loaded diagonal against 3.9e-3 at setting 8) and is the
-nearer to release 1.1. ``LOADING`` follows from the rounding bound at ``n``
-= 4 and ``k`` = 4, the most DMRS symbols a slot carries: 2.6213 x 4 x (2^4 +
-1) + 1 = 179.25, rounded up to 180. Firmware that writes a larger FORGET
-needs a larger ``LOADING`` by the same rule, 348 at ``k`` = 5 ("Taveta-IRC
-interface", section Loading).
+``SCALE`` 7 is the value for four DMRS symbols, the most that a slot
+carries. It allows rms levels of 1,672, 1,182, 965 and 836 at one to four
+DMRS symbols (section Covariance estimate), so no stream that ``SCALE`` 5
+kept unsaturated at one DMRS symbol saturates at any number of them. At
+``SCALE`` 5 a block that was never configured saturated at two to four
+DMRS symbols. For example 24 residuals a run of (420, 297+297j, 0, 0), one
+interferer on two antennas at about a fifth of full scale, gave after 100
+slots of four DMRS symbols ``R11 = R22`` = 524,287 beside ``R21`` =
+374,218 + 374,218j, and a smallest eigenvalue of ``A`` of -4,757 at
+``LOADING`` 180. At the reset values of release 3.1 the same residuals
+saturate nothing, and the smallest eigenvalue of ``A`` is 213.92 (model
+test ``test_reset_scale_keeps_four_symbols``). The cost at one DMRS symbol,
+two bits of resolution and a larger share of ``LOADING`` in the estimate,
+is given in section Release 3.1.
 
-``LOADING`` 180 keeps the loaded estimate in the domain, but the domain
-alone does not keep the bound once loaded diagonals pass the onset of the
-floor limit. ``R - 179 I`` of section Diagonals near the field's limit lies
-within the rounding bound at four runs and gives 1.968 at the reset values.
-FLOOR 9 and ``LOADING`` 180 are kept, because they remain the values that
-the rules above give, the RTL cannot change beyond these two reset values
-in release 1.2, and it is not shown that the block's rounding can produce
-that estimate.
+FLOOR 8 is the legal range. Setting 9, the reset value of releases 1.2 to
+3.0, regularizes less (a floor of 2.0e-3 of the loaded diagonal against
+3.9e-3), but it gives 1.675 on ``ABOVE_THE_FLOOR_OF_SETTING_9``, also as
+``R - 223 I`` at the reset ``LOADING`` (section Diagonals near the field's
+limit).
+
+``LOADING`` follows from the rounding bound at ``n`` = 5 runs and ``k`` = 4:
+2.62132 x 5 x (2^4 + 1) + 1 = 223.81, rounded up to 224. The five runs are
+four DMRS symbols and one more run end in a slot, from a run split by a
+framing fault or from a configuration beat inside a run. A sixth would need
+269 and is left out (section Estimates outside the domain). Firmware that
+writes a larger ``FORGET`` needs a larger ``LOADING`` by the same rule, 434
+at ``k`` = 5 for five runs ("Taveta-IRC interface", section Loading).
 
 The rounding bound rests on a derivation, so it is tested by a search
 through the model's own accumulation, rounding, saturation and forgetting.
 ``model/loading_search.py`` builds one group's stored estimate over 100
-slots of 1 to 4 DMRS symbols, the first of each slot flagged and each a run
-of 24 residuals, at the reset FORGET, SCALE, FLOOR and ``LOADING``. Each
-residual is a Gaussian-integer combination of a basis of the null space of a
-chosen direction ``v``, with coefficients of up to a level of 60 or 200,
-plus at most one sample LSB in each part. The exact estimate then keeps
-``v`` nearly null, and its smallest eigenvalue comes from rounding alone.
-The offset keeps fields that the basis ties together from rounding alike.
-Before each run a hill climb of 600 moves picks the residuals that leave
-``v^H R v`` lowest after the update, which pushes every rounding of ``S``
-and of the forgetting step the worst way. The directions are equal phases,
-phases a quarter and an eighth turn apart, one antenna pair and four random
-Gaussian-integer directions, each at both levels. From slot 60 on, the
-script takes the smallest eigenvalue of ``R`` and of ``A = R + LOADING I``
-after every slot, and the gain test's ratio (``gain_ratios``) every ten
-slots and at the lowest estimate. It also runs the saturated residual of the
-gain test. An estimate counts as saturated if any field of its run sums, of
-``S`` or of an update was ever saturated. The script exits with an error
-when an estimate without saturation leaves the domain or exceeds 1.27. It
-was run at commit 696a8a0 on four processes in 213 s::
+slots of ``n`` runs, the first of each slot flagged and each a run of 24
+residuals, at the reset FORGET, SCALE, FLOOR and ``LOADING``. ``n`` counts
+DMRS symbols (``--symbols``), and 5 stands for four of them and one extra
+run end. Each residual is a Gaussian-integer combination of a basis of the
+null space of a chosen direction ``v``, with coefficients of up to a level
+of 60 or 200, plus at most one sample LSB in each part. The exact estimate
+then keeps ``v`` nearly null, and its smallest eigenvalue comes from
+rounding alone. The offset keeps fields that the basis ties together from
+rounding alike. Before each run a hill climb of 600 moves picks the
+residuals that leave ``v^H R v`` lowest after the update, which pushes every
+rounding of ``S`` and of the forgetting step the worst way. The directions
+are equal phases, phases a quarter and an eighth turn apart, one antenna
+pair and four random Gaussian-integer directions, each at both levels. From
+slot 60 on, the script takes the smallest eigenvalue of ``R`` and of ``A =
+R + LOADING I`` after every slot, and the gain test's ratio
+(``gain_ratios``) every ten slots and at the lowest estimate. It also runs
+the saturated residual of the gain test. An estimate counts as saturated if
+any field of its run sums, of ``S`` or of an update was ever saturated. The
+script exits with an error when an estimate without saturation leaves the
+domain or exceeds 1.27. At the reset values of release 3.1 it was run at
+commit b995e84 on two processes in 738 s::
 
-    python3 model/loading_search.py --seed 1
+    python3 model/loading_search.py --seed 1 --symbols 1-5
 
-=======  ==========  =========  =============  ===========  ===========  =============
-DMRS     estimates   saturated  derived bound  smallest     smallest     largest ratio
-symbols                                        eigenvalue   eigenvalue
-                                               of ``R``     of ``A``
-=======  ==========  =========  =============  ===========  ===========  =============
-1        17          1          -44.6          -23.60       156.40       0.9997
-2        17          2          -89.1          -46.55       133.45       0.9998
-3        17          6          -133.7         -69.97       110.03       0.9998
-4        17          6          -178.2         -91.00       89.00        0.9998
-=======  ==========  =========  =============  ===========  ===========  =============
+=====  ==========  =========  =============  ===========  ===========  =============
+runs   estimates   saturated  derived bound  smallest     smallest     largest ratio
+                                             eigenvalue   eigenvalue
+                                             of ``R``     of ``A``
+=====  ==========  =========  =============  ===========  ===========  =============
+1      17          1          -44.6          -23.67       200.33       0.9998
+2      17          1          -89.1          -46.24       177.76       0.9998
+3      17          1          -133.7         -69.35       154.65       0.9998
+4      17          1          -178.2         -91.58       132.42       0.9998
+5      17          1          -222.8         -117.52      106.48       0.9998
+=====  ==========  =========  =============  ===========  ===========  =============
 
-Seed 2 at the same commit gives smallest eigenvalues of ``R`` of -23.26,
--44.83, -68.27 and -89.85 and ratios of at most 0.9999. The search reaches
-about half the derived bound, and no estimate without saturation comes near
-the edge of the domain or the gain bound. The same search with
-``--loading 16 --symbols 1,4 --directions 0 --levels 60 --moves 300``, which
-keeps the four named directions at level 60, exits with an error: with one
-DMRS symbol three of these four estimates leave the domain (smallest
-eigenvalue of ``A`` down to -4.68), and with four DMRS symbols all four do
-(down to -65.39). At the ``SCALE`` of 7 that firmware writes for three and
-four DMRS symbols, ``--scale 7 --symbols 3,4`` with seed 1 at commit
-3e47de3 (four processes, 160 s) gives smallest eigenvalues of ``R`` of
--69.60 and -91.25, of ``A`` 110.40 and 88.75, and ratios of at most 0.9999.
-Only the known saturated residual of the gain test saturates there, and the
-climbs at level 200 that saturate at ``SCALE`` 5 do not.
-The model tests in ``test_loading_search.py`` run a short
-climb with four DMRS symbols and check that it stays above the derived
-bound, inside the domain at ``LOADING`` 180 and outside it at 16, and that
-the search's estimates equal those of the model's stream.
+Seed 2 at commit e0e35b0, whose model is that of b995e84 (four processes,
+355 s), gives smallest eigenvalues of ``R`` of -23.35, -46.12, -69.11,
+-90.70 and -117.96 and ratios of at most 0.9999. At commit ba77661, with
+FLOOR at 9, both seeds gave the same eigenvalues, since FLOOR acts only on
+the ratios. The search reaches about half the derived bound, and no estimate
+without saturation comes near the edge of the domain or the gain bound.
+The only saturated estimate is the gain test's saturated residual, with a
+smallest eigenvalue of ``A`` of -216,943 at every number of runs. The
+climbs at level 200 that saturated at ``SCALE`` 5 (one with two DMRS
+symbols and five with three and four, at the reset values of release 1.2
+and commit 696a8a0) stay clear at ``SCALE`` 7. At those reset values the
+same search with seed 1 gave smallest eigenvalues of ``R`` of -23.60 to
+-91.00 at one to four DMRS symbols. With ``--loading 16 --symbols 1,4
+--directions 0 --levels 60 --moves 300``, which keeps the four named
+directions at level 60, it exits with an error: with one DMRS symbol three
+of these four estimates leave the domain (smallest eigenvalue of ``A`` down
+to -4.68), and with four DMRS symbols all four do (down to -65.39). The
+model tests in ``test_loading_search.py`` run a short climb with four DMRS
+symbols and check that it stays above the derived bound, inside the domain
+at the reset ``LOADING`` and outside it at 16, and that the search's
+estimates equal those of the model's stream.
 
-Saturated estimates still leave the domain, as the section above states.
-The search lists 15 of them, none with a defined exact whitening:
+The cases of the testbench were made for release 1.1 and made again at the
+reset values of releases 1.2 and 3.1. Each was either made again by
+``model/gen_cases.py`` from the same inputs, where its purpose does not
+depend on the reset values, or writes the old values ahead of its own
+beats. Every segment starts from a reset except ``config_2``,
+``refresh_2``, ``groupchange_2`` (sent twice), ``race_2`` and ``race_3``,
+which go on from the state that the segment before leaves. ``reset_1`` is
+cut short by the reset ahead of ``reset_2``. Against the cases of release
+3.0 (commit 6196c31) the outputs change as follows, in beats that differ
+out of the segment's output beats:
 
-==================================  =======  =====================================
-estimate                            symbols  smallest eigenvalue of ``A``
-==================================  =======  =====================================
-saturated residual of the gain      1 to 4   -216,987
-test, 24 of (2047, 1447+1447j,
-0, 0)
-climb at level 200                  2        -36,006
-climb at level 200                  3        -552 to -288,777 (five estimates)
-climb at level 200                  4        -66,976 to -447,199 (five estimates)
-==================================  =======  =====================================
+=============================================  ==============================================
+segments and changed output beats              at release 3.1
+=============================================  ==============================================
+``workload_1`` 2,730 of 2,730,                 outputs made again from unchanged inputs.
+``groupchange_2`` 403 of 577, ``stalls_1``     ``SCALE`` 7 and ``LOADING`` 224 act on every
+212 of 286, ``race_1`` 162 of 483,             group refreshed before the segment's own
+``dmrs3_3`` 100 of 140, ``reset_2`` 76 of      writes, if it has any
+102, ``config_3`` 30 of 30, ``race_2`` 23
+of 23, ``framing_1`` 22 of 23,
+``groupchange_1`` 15 of 15, ``race_3`` 7 of
+7, ``dmrs3_2`` 6 of 14, ``refresh_2`` 4 of 4
+``config_1`` 26 of 26, ``faults_1`` 3 of 7,    outputs made again. The runs ahead of the
+``reset_3`` 12 of 12                           segment's own ``SCALE`` and ``LOADING``
+                                               writes take the reset values, and
+                                               ``reset_3`` writes ``LOADING`` 16 and FLOOR
+                                               12 but no ``SCALE``
+``extremes_2`` 29 of 185                       outputs made again. Pivots on floors above
+                                               8,191 in Q.4 at the settings 8 to 11 that it
+                                               writes, which release 3.0 held at 8,191
+``reset_1`` 2 of 210                           outputs made again. Group 136 has ``d3`` and
+                                               ``d4`` on the floor of the reset setting 8,
+                                               32,830 in Q.4, which release 3.0 held at
+                                               8,191
+``config_2``, none                             writes FLOOR 9 first, so that its first write
+                                               (7, stored as 8) still changes the setting,
+                                               and keeps the outputs of release 3.0
+``dmrs3_1``, none                              writes ``SCALE`` 5, ``LOADING`` 16 and FLOOR
+                                               12 first and keeps the outputs of release 1.1
+``extremes_1``, ``refresh_1``, none            unchanged. ``extremes_1`` writes FLOOR 12
+                                               first and its own ``LOADING`` and ``SCALE``
+                                               before any run, and the one vector of
+                                               ``refresh_1`` meets no factor
+=============================================  ==============================================
 
-At level 200 the samples of the antenna that the null basis loads most
-reach about 1,000, above the levels of section Covariance estimate. At
-``m`` = 5 one of the eight level-200 climbs saturates with two DMRS symbols
-and five with three and four.
+``config_3`` runs from reset with no write and shows every bit of the reset
+``SCALE`` and ``LOADING``: group 21 has residuals of value zero, so its
+factor holds the loading alone. Its group 20 no longer reaches the floor at
+``SCALE`` 7, and of all segments only ``reset_1`` differs between a reset
+FLOOR of 8 and one of 9. The written
+segments keep their own beats, sequence numbers included. Those of
+``dmrs3_1`` and ``extremes_1`` are the output files of release 1.1:
+``model/gen_cases.py`` makes them on the model in the reset state of
+release 3.1, writes included, and stops when they differ from the files in
+place. The model test ``test_kept_segments_are_the_outputs_of_release_1_1``
+runs them the same way and compares the outputs with the files and with
+those of a model in the reset state of release 1.1 that is given the
+segment without the writes. The locked testbench passes on these cases at
+both levels (section Release 3.1).
 
-The cases of the testbench were made at 1.1's reset values. Each was either
-made again by ``model/gen_cases.py`` at the new values, where its purpose
-does not depend on them, or now writes the old values ahead of its own beats.
-Every segment starts from a reset except ``config_2``, ``refresh_2``,
-``groupchange_2`` (sent twice), ``race_2`` and ``race_3``, which go on from
-the state that the segment before leaves. ``reset_1`` is cut short by the
-reset ahead of ``reset_2``:
-
-================================================  ==============================================
-segments                                          at release 1.2
-================================================  ==============================================
-``workload_1``, ``refresh_1``, ``refresh_2``,     outputs made again at the new reset values
-``stalls_1``, ``groupchange_1``,                  from unchanged inputs. Those of ``refresh_1``
-``groupchange_2``, ``config_1``, ``config_2``,    stay the same, because its one vector meets
-``reset_1``, ``reset_2``, ``framing_1``,          no factor
-``faults_1``, ``dmrs3_2``, ``race_1`` to
-``race_3``
-``extremes_1``                                    writes FLOOR 12 first, because its pivots were
-                                                  chosen at that setting, and keeps the outputs
-                                                  of release 1.1. Its own first beat writes
-                                                  ``LOADING`` 0, which stores 1, before any run
-``reset_3``                                       new: after a reset, runs of groups 62 and 63
-                                                  end ahead of writes of ``LOADING`` 16 and
-                                                  FLOOR 12, the second at the ``LOADING`` write,
-                                                  and keep factors at the reset values until the
-                                                  next slot. Group 64 ends its run after the
-                                                  writes
-``dmrs3_1``                                       writes ``LOADING`` 16 and FLOOR 12 first and
-                                                  keeps the outputs of release 1.1 bit for bit
-``extremes_2``                                    unchanged, it writes both registers before its
-                                                  first refresh
-``config_3``                                      new: from reset with no configuration write.
-                                                  FLOOR 9 sets the second pivot of group 20
-                                                  (8,027 in Q.4), and group 21 has residuals
-                                                  of value zero, so its factor shows every bit
-                                                  of ``LOADING``
-``dmrs3_3``                                       new: five slots of four DMRS symbols at the
-                                                  reset values
-================================================  ==============================================
-
-The written segments keep their own beats, sequence numbers included, so
-their expected outputs are the files of release 1.1. ``model/gen_cases.py``
-makes them on the model in the reset state of release 1.2, writes included,
-and stops when they differ from the files in place. The model test
-``test_kept_segments_are_the_outputs_of_release_1_1`` runs them the same way
-and compares the outputs with the files and with those of a model in the
-reset state of release 1.1 that is given the segment without the writes.
-Both checks would fail if a segment lacked a ``LOADING`` write ahead of its
-first run.
-
-Writes of 1.1's values give 1.1's outputs only for the runs that end after
-them. After a reset, a run that ends ahead of the writes is refreshed at the
-reset values, and its group keeps that factor until its next refresh, up to
-a slot later, where release 1.1 used 12 and 16 from the start. In
-``reset_3``, 24 residuals of (100, 0, 0, 0) give group 62 the estimate
-``R`` = diag(7500, 0, 0, 0). The probe (200, 200j, 100 - 100j, -50) comes
-out as (36, 238j, 119 - 119j, -60) with ``t_exp`` 4 at the reset values,
-against (18, 400j, 200 - 200j, -100) with ``t_exp`` 3 at 1.1's values, so
-antennas 1 to 3 come out 3.35 times smaller (sqrt(180/16)). The model test
-``test_runs_ahead_of_the_old_values_in_reset_3`` checks that only the
-vectors of groups 62 and 63 ahead of the next slot differ from 1.1's
-outputs, and ``test_old_values_need_both_writes_ahead_of_the_first_run``
-that a write of FLOOR 12 alone leaves this probe at the reset values. With
-1.1's outputs put in its expected file, the testbench fails ``reset_3`` at
-its first four output beats.
+Writes give their values only to the runs that end after them. After a
+reset, a run that ends ahead of the writes is refreshed at the reset values,
+and its group keeps that factor until its next refresh, up to a slot later.
+In ``reset_3``, 24 residuals of (100, 0, 0, 0) give group 62 the estimate
+``R`` = diag(1875, 0, 0, 0) at the reset ``SCALE`` of 7. The probe (200,
+200j, 100 - 100j, -50) comes out as (70, 214j, 107 - 107j, -53) with
+``t_exp`` 4 at the reset values, against (37, 400j, 200 - 200j, -100) with
+``t_exp`` 3 at the ``LOADING`` 16 and FLOOR 12 that ``reset_3`` writes, and
+(18, 400j, 200 - 200j, -100) with ``t_exp`` 3 at all three values of
+release 1.1. The model test ``test_runs_ahead_of_the_writes_in_reset_3``
+checks that only the vectors of groups 62 and 63 ahead of the next slot
+differ from the outputs with the writes in place, and
+``test_old_values_need_every_write_ahead_of_the_first_run`` that a write of
+FLOOR 12 alone leaves this probe at the reset values and that ``SCALE``
+acts only on runs that end after its write.
 
 Factor word
 ~~~~~~~~~~~
@@ -1940,7 +2036,8 @@ Release 1.2
 ===========
 
 Release 1.2 resets ``FLOOR`` to setting 9 and ``LOADING`` to 180 (section
-Reset values) and changes nothing else. The base layers of release 1.1 are
+Reset values lists the reset values of every release) and changes nothing
+else. The base layers of release 1.1 are
 taken as manufactured, so it is made as a metal-only ECO from the spare
 cells that 1.1 placed. ``make`` rebuilds the routed database of 1.1 from
 commit a3c6a53's own files in a worktree of that commit
@@ -2769,6 +2866,233 @@ difference is the fixed 10.8 mW that sign-off adds to the SRAMs, now spread
 over twice the REs. Without it the estimate is 0.317 nJ per RE against 0.347
 nJ in release 2.0, because the covariance side, the SRAMs' leakage and the
 root of the clock tree serve both lanes.
+
+
+Release 3.1
+===========
+
+Release 3.1 changes the function of both levels alike, from the one RTL in
+``rtl/``. The pivot floor register of ``factorize`` is 17 bits wide with no
+clamp, and ``packet_decode`` resets FLOOR to setting 8, ``SCALE`` to 7 and
+``LOADING`` to 224. The legal range of FLOOR narrows to setting 8. Ports,
+transfers, register addresses and every other function are those of
+release 3.0. The RTL is commit f48bcc6, the model and its tests b995e84,
+and the cases of the testbench e0e35b0.
+
+Floor width
+-----------
+
+Releases 1.0 to 3.0 kept the floor in 13 bits for the pivot comparator.
+From a loaded diagonal of ``2^(F+9) - 2^(F-4)`` LSBs on (131,056 at setting
+8, 262,112 at setting 9) the floor stopped at 8,191 in Q.4 and fell below
+2^-F of the diagonal, and there ``NEAR_THE_LIMIT`` gave 1.968 (section
+Diagonals near the field's limit). The legal setting needs the floor at
+2^-F of every loaded diagonal up to the field's limit, and the width
+follows from that range. The largest loaded diagonal, ``2^19 - 1 + 2^20 -
+1`` = 1,572,862 LSBs or 25,165,792 in Q.4, has a floor of 98,303 at setting
+8, so the register takes 17 bits. The floor is compared with the 28-bit
+pivot as before, extended with zeros.
+
+A 16-bit register would hold the floor of setting 8 at 65,535 from a loaded
+diagonal of 2^20 LSBs on, which a ``LOADING`` above 524,288 reaches. At the
+largest loaded diagonal that floor is 2.6e-3 of it, between the floors of
+settings 9 and 8, and setting 9 has a listed miss near the field's limit.
+No derivation or search shows that such a clamp keeps the bound, and the
+17th bit costs one flop for each of the three floors, so no narrower
+register is taken. In the unit testbench of the factorization, 294 of the
+3,169 cases of the first set and all 205 of the floor set have a pivot on a
+floor above 13 bits, and 19 pivots of the floor set lie on a floor with bit
+16 set (``tests/unit/run_factorize.sh`` at commit e0e35b0).
+
+Reset FLOOR
+-----------
+
+With the floor at 2^-F of every diagonal, the search near the field's limit
+found ``ABOVE_THE_FLOOR_OF_SETTING_9``, which gives antenna 3 1.6752 times
+its exact gain at setting 9, also as ``R - 179 I`` at ``LOADING`` 180 and
+``R - 223 I`` at 224 within their rounding bounds. Setting 8 floors its
+second pivot and gives 0.9976. FLOOR therefore resets to setting 8 (stored
+as 0 in ``cfg_floor``), and the legal range narrows to setting 8. Setting 9
+stays accepted, outside the legal range, with that estimate as its listed
+miss. Setting 8 regularizes more, with a floor of 3.9e-3 of the loaded
+diagonal against 2.0e-3 (section Regularization).
+
+Reset SCALE
+-----------
+
+``SCALE`` resets to 7, the value for four DMRS symbols, the most that a
+slot carries. The sum of ``|r_i|^2`` over the 24 residuals that a group
+receives in each DMRS symbol must stay within ``(2^19 - 1) 2^m`` over a
+slot (section Covariance estimate), so at ``m`` = 7 an rms level of 836 on
+an antenna stays unsaturated at four DMRS symbols and 1,672 at one. 836 is
+the level that ``m`` = 5, the reset value up to release 3.0, allowed at one
+DMRS symbol, so no stream that release 3.0 kept unsaturated without a
+``SCALE`` write saturates at release 3.1.
+
+The cost falls on slots with fewer DMRS symbols. At one DMRS symbol the
+estimate LSB is 128 sample LSBs squared instead of 32, so ``S`` and ``R``
+carry two bits less. ``R`` is four times smaller for the same residuals,
+and ``LOADING`` a larger share of the loaded estimate. The loading acts as
+white interference of ``L 2^m / (24 n)`` sample LSBs squared on every
+antenna, with ``n`` DMRS symbols in a slot. That is an rms level of 15.5
+at the reset values of release 3.0 and one DMRS symbol, and of 34.6 at
+those of release 3.1 (17.3 at four DMRS symbols). As a share of the loaded
+diagonal ``R_jj + L`` at one DMRS symbol:
+
+=======================  ==========================  ==========================
+rms residual level on    release 3.0 (``SCALE`` 5,   release 3.1 (``SCALE`` 7,
+the antenna              ``LOADING`` 180)            ``LOADING`` 224)
+=======================  ==========================  ==========================
+30                       21.1%                       57.0%
+100                      2.34%                       10.7%
+300                      0.27%                       1.31%
+836                      0.034%                      0.17%
+=======================  ==========================  ==========================
+
+At low residual levels the reset loading thus dominates the estimate, and
+the whitening approaches a plain scaling. Firmware that knows it sends one
+DMRS symbol in a slot can write ``SCALE`` 5, and 6 for two, which keeps the
+level of 836 with the resolution of release 3.0. Its ``LOADING`` then
+follows the runs that it covers ("Taveta-IRC interface", section Loading).
+
+Reset LOADING
+-------------
+
+``LOADING`` resets to 224, the rounding bound ``c n (2^k + 1) + 1`` with
+``c`` = 1/2 + 3/sqrt(2) = 2.62132, ``k`` = 4 (the reset ``FORGET``) and
+``n`` = 5 runs of a group in every slot: 2.62132 x 5 x 17 + 1 = 223.81,
+rounded up. The five runs are four DMRS symbols and one more run end, from
+a run split by a framing fault or from a configuration beat inside a run. A
+sixth run end in every slot would need 269. It is left out, because each
+run end covered adds 44.6 LSBs of loading to every group of every stream,
+while a split run or a write inside a run does not recur in every slot, and
+an extra run end in a single slot costs only 2.79 LSBs (section Estimates
+outside the domain). The value of release 3.0, 180, covered four runs and
+left 1.75 LSBs.
+
+Searches
+--------
+
+Each search exits with an error when a setting of the legal range exceeds
+the bound or, for the rounding search, when an estimate without saturation
+leaves the domain. The commands, from the repository root, are::
+
+    python3 model/gain_search.py --seed 1 --starts 24 --steps 5000
+    python3 model/gain_search.py --seed 1 --settings 8-11 \
+        --loadings 1,180,224,348,5380,42960,343594,1048575 --starts 16 --steps 3000 --diagonals top
+    python3 model/gain_search.py --seed 1 --settings 8-9 --loadings 1,180,224 \
+        --starts 16 --steps 3000 --diagonals top
+    python3 model/gain_sweep.py --seeds 1-100 --settings 8-18
+    python3 model/loading_search.py --seed 1 --symbols 1-5
+
+with the seed and ``--jobs`` as listed:
+
+================================  ========  ==================  ======  ===================================
+search                            commit    processes, time     exit    figures
+================================  ========  ==================  ======  ===================================
+worst case, seeds 1 to 4          ba77661   3, 456 to 465 s     0       the table of section Domain and
+                                            a seed                      legal range unchanged, setting 8
+                                                                        at most 1.0628, 9 at most 1.0613
+near the limit, seed 1,           ba77661   4, 446 s            1       setting 9 1.6752 at ``LOADING`` 1
+settings 8 to 11                                                        (``ABOVE_THE_FLOOR_OF_SETTING_9``),
+                                                                        setting 8 at most 1.0001
+near the limit, seed 1,           b995e84   4, 74 s             0       setting 8 at most 1.0001, setting 9
+settings 8 and 9, ``LOADING``                                           1.6752 at ``LOADING`` 1
+1, 180, 224
+the same, seed 2                  b995e84   4, 63 s             0       setting 8 at most 1.0000, setting 9
+                                                                        at most 1.0000
+sweep, seeds 1 to 100,            ba77661   2, 1,132 s          1       the table of section Random
+settings 8 to 18                                                        residual sets unchanged, settings
+                                                                        13 to 18 above the bound
+rounding, seed 1, 1 to 5 runs,    ba77661   3, 502 s            0       smallest eigenvalue of ``R``
+FLOOR 9                                                                 -23.67 to -117.52, of ``A`` 106.48
+                                                                        at five runs, ratio at most 0.9998
+rounding, seed 2, 1 to 5 runs,    ba77661   3, 504 s            0       of ``R`` -23.35 to -117.96, of
+FLOOR 9                                                                 ``A`` 106.04 at five runs, ratio at
+                                                                        most 0.9999
+rounding, seed 1, 1 to 5 runs,    b995e84   2, 738 s            0       the figures of seed 1 at FLOOR 9
+reset FLOOR 8                                                           (section Reset values)
+rounding, seed 2, 1 to 5 runs,    e0e35b0   4, 355 s            0       the figures of seed 2 at FLOOR 9
+reset FLOOR 8
+================================  ========  ==================  ======  ===================================
+
+In every rounding run only the gain test's saturated residual saturates.
+The estimates of the rounding search do not depend on FLOOR, which acts
+only on their ratios.
+
+Model tests
+-----------
+
+The model test that held the ratio of 1.968 on ``NEAR_THE_LIMIT`` at every
+setting (``test_near_the_limit_exceeds_the_bound_at_every_setting``) is
+replaced by two. ``test_near_the_limit_keeps_the_bound_at_settings_8_and_9``
+holds ``NEAR_THE_LIMIT`` at ``LOADING`` 1, ``R - 179 I`` at 180 and ``R -
+223 I`` at 224 at 0.9975 and 0.9892 at settings 8 and 9, and
+``test_near_the_limit_exceeds_the_bound_past_the_range`` keeps 1.968 at
+settings 10 to 12. ``test_estimate_above_the_floor_of_setting_9_exceeds_the_bound``
+lists the miss of setting 9. The gain test takes setting 8 alone as the
+legal range, so ``model/gain_search.py`` exits with an error for setting 8
+only, and ``test_settings_past_the_range_exceed_the_bound`` requires a
+listed estimate above the bound at every other setting.
+``test_writes_of_the_release_3_0_values_give_its_outputs`` holds that
+writes of ``SCALE`` 5, ``LOADING`` 180 and FLOOR 9 give the outputs of a
+model of release 3.0, except exactly the vectors of groups whose factor has
+a pivot on a floor above 8,191. The tests of the reset values follow
+FLOOR 8, ``SCALE`` 7 and ``LOADING`` 224.
+
+``make test-model`` passes 216 tests at commit b995e84, and 20 of them fail
+with the reset FLOOR of 9. With the 13-bit floor put back in a copy of the
+model at commit e0e35b0, 14 test cases fail, among them those of the first
+near-limit test, of the miss of setting 9, of the near-limit domain and of
+the release 3.0 writes. The test of settings 10 to 12 keeps passing there,
+since the floors of ``NEAR_THE_LIMIT`` at those settings do not exceed
+8,191.
+
+Cases
+-----
+
+The cases of the testbench were made again by ``model/gen_cases.py`` at
+commit e0e35b0 from the same inputs. ``config_2`` now writes FLOOR 9 ahead
+of its own beats, and section Reset values lists every segment whose
+outputs differ from those of release 3.0, with the count of beats and the
+cause. With them the locked testbench passes on the RTL of release 3.1 at
+both levels: ``signoff run signoff/taveta_irc.toml --only lock,design,bench``
+and the same with ``signoff/taveta_irc_2l.toml``, on the tree of commit
+e0e35b0, give 15 of 15 bench items at each level, 50 and 100.02 RE/us, a
+largest latency of 22 and 21 cycles and a refresh of 82 cycles. ``make
+test-units THREADS=4`` passes there as well. The packet decode unit bench
+takes its reset values from the model, and with ``packet_decode`` of commit
+ba77661, which reset FLOOR to 9, it fails 16 checks: FLOOR after both
+resets and 14 run ends ahead of the first FLOOR write.
+
+Firmware
+--------
+
+A driver of release 3.0 that writes ``SCALE``, ``LOADING`` and FLOOR as
+the first beats after every reset keeps its outputs, except where a pivot
+of 3.0 stood on the floor held at 8,191 in Q.4 (FLOOR 8 to 11 and a loaded
+diagonal of ``2^(F+9) - 2^(F-4)`` LSBs or more). There the floor is now
+2^-F of the diagonal. A driver that writes FLOOR 9, the legal setting and
+reset value of release 3.0, keeps setting 9, which now lies outside the
+legal range with a listed miss near the field's limit, and should write 8.
+It must write all three values to keep the outputs of 3.0, because they
+have new reset values and firmware cannot tell the releases apart.
+
+A driver that writes nothing got FLOOR 9, ``SCALE`` 5 and ``LOADING`` 180
+from release 3.0 and gets 8, 7 and 224 from release 3.1, so the outputs of
+every refreshed group differ. In exchange every conforming stream of one to
+four DMRS symbols stays unsaturated up to an rms level of 836, every
+estimate without saturation stays in the domain for up to five runs of a
+group in a slot, and FLOOR is at its legal setting. A slot of one DMRS
+symbol pays with the resolution and loading share given under Reset SCALE.
+A driver that writes ``LOADING`` and FLOOR but not ``SCALE``, as one of
+release 3.0 for one DMRS symbol could, gets estimates four times smaller
+with the loading it wrote ("Taveta-IRC interface", section Reset values).
+
+Functional ECO
+--------------
+
+The layout change of each level is described in this section.
 
 
 Cell mix
