@@ -38,6 +38,9 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 
 SYNTH_DIR := $(BUILD)/synth
+# Release 3.1 is a functional ECO on release 3.0's routed layout at each level (flow/eco.mk); its
+# layout, not the flow's own route of rtl/, is the one that is handed off and signed off.
+FINAL_DIR := $(BUILD)/eco/layout
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SLVT_MAX_PCT := 35
 EQUIV_WALL := 120
@@ -51,6 +54,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include checks/checks.mk
 -include tools/release_proof.mk
@@ -193,7 +197,7 @@ signoff-level:
 # Workload power by unit and class, leakage by Vt and cells by purpose, from the whole sign-off run's
 # per-instance power and the final layout. POWER_RUN and POWER_LAYOUT name another build's folders.
 POWER_RUN ?= build/signoff/$(LEVEL)
-POWER_LAYOUT ?= $(LAYOUT_DIR)
+POWER_LAYOUT ?= $(FINAL_DIR)
 .PHONY: power-table
 power-table:
 	python3 flow/power_table.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \

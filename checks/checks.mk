@@ -100,4 +100,5 @@ checks:
 checks-final:
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_NETLIST)" || { echo "checks: FAIL, FINAL_DEF or FINAL_NETLIST is not set"; exit 1; }
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_STEPS="$(CHECK_STEPS) check-final-targets" \
-	  CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF="$(FINAL_SPEF)" JUDGE_CLOCK=1 ROUTED_CHECKS=1
+	  CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF="$(FINAL_SPEF)" JUDGE_CLOCK=1 ROUTED_CHECKS=1 \
+	  SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt SLICE_SLOTS=$(FINAL_DIR)/slices.txt FLOORPLAN_DEF=$(FINAL_DIR)/floorplan.def

@@ -36,9 +36,9 @@ $(HANDOFF_DIR)/placement/settings.tcl: $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/placement/slices.txt: $(FINAL_ODB)
+$(HANDOFF_DIR)/placement/slices.txt: $(FINAL_ODB) $(FINAL_DIR)/slices.txt
 	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/slices.txt $@
+	cp $(FINAL_DIR)/slices.txt $@
 
 $(HANDOFF_MODEL): $(HANDOFF_DIR)/model/%: $(MODEL_DIR)/%
 	@mkdir -p $(@D)
@@ -50,6 +50,7 @@ $(HANDOFF_DIR)/taveta_irc_scan_chains.txt: flow/handoff_scan_chains.tcl $(FINAL_
 	$(call run_layout_stage,handoff_scan_chains,handoff_scan_chains,$(LAYOUT_THREADS))
 
 $(HANDOFF_DIR)/taveta_irc_scan_chains.txt: STAGE_ENV = HANDOFF_CHAINS=$(HANDOFF_DIR)/taveta_irc_scan_chains.txt
+$(HANDOFF_DIR)/taveta_irc_scan_chains.txt: LAYOUT_DIR := $(FINAL_DIR)
 
 # pin table of the final DEF, the same tables as in the integration notes
 $(HANDOFF_DIR)/taveta_irc_pins.rst: flow/handoff_pin_table.py $(FINAL_DEF)

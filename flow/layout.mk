@@ -2,6 +2,9 @@
 # kit views, netlist and constraints it takes. PNR comes from tools/tools.mk.
 
 LAYOUT_DIR := $(BUILD)/layout
+# the released layout, which the views, the hand-off and the checks read; the top Makefile may name
+# another folder than the flow's own
+FINAL_DIR ?= $(LAYOUT_DIR)
 LAYOUT_THREADS ?= $(THREADS)
 PLACE_THREADS ?= $(THREADS)
 ROUTE_THREADS ?= 8
@@ -100,11 +103,13 @@ check-targets: $(PLACED_DEF) flow/check_targets.py
 
 # From the placed design to GDS. Each stage has a stamp of its own scripts and settings, so that a
 # change after placement redoes only the stages from there on.
-FINAL_ODB := $(LAYOUT_DIR)/final.odb
-FINAL_DEF := $(LAYOUT_DIR)/final.def
-FINAL_NETLIST := $(LAYOUT_DIR)/final.v
-FINAL_GDS := $(LAYOUT_DIR)/final.gds
-FINAL_PNG := $(LAYOUT_DIR)/final.png
+FINAL_ODB := $(FINAL_DIR)/final.odb
+FINAL_DEF := $(FINAL_DIR)/final.def
+FINAL_NETLIST := $(FINAL_DIR)/final.v
+FINAL_GDS := $(FINAL_DIR)/final.gds
+FINAL_PNG := $(FINAL_DIR)/final.png
+ROUTED_ODB := $(LAYOUT_DIR)/final.odb
+READY_REPORT := $(FINAL_DIR)/ready_paths.txt
 STAGE_COMMON := flow/common.tcl $(FLOW_SETTINGS)
 
 $(LAYOUT_DIR)/8_clock_tree.sha: FORCE
@@ -143,34 +148,38 @@ $(LAYOUT_DIR)/11_vt.odb: $(LAYOUT_DIR)/11_vt.sha $(LAYOUT_DIR)/11_eco.odb
 $(LAYOUT_DIR)/12_finish.sha: FORCE
 	$(call stamp,flow/finish.tcl $(STAGE_COMMON),)
 
-$(FINAL_ODB): $(LAYOUT_DIR)/12_finish.sha $(LAYOUT_DIR)/11_vt.odb
+$(ROUTED_ODB): $(LAYOUT_DIR)/12_finish.sha $(LAYOUT_DIR)/11_vt.odb
 	$(call run_layout_stage,12_finish,finish,$(LAYOUT_THREADS))
 
-$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB) ;
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(ROUTED_ODB) ;
 
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
-	@echo "GDS merge, log in $(LAYOUT_DIR)/merge_gds.log"
+	@echo "GDS merge, log in $(FINAL_DIR)/merge_gds.log"
 	@KIT_LEFS="$(KIT_LEFS)" $(PYTHON_EXE) flow/merge_gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) \
-	  --out $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1; }
-	@grep -h "^[a-z ]*: " $(LAYOUT_DIR)/merge_gds.log || true
+	  --out $@ > $(FINAL_DIR)/merge_gds.log 2>&1 || { tail -20 $(FINAL_DIR)/merge_gds.log; exit 1; }
+	@grep -h "^[a-z ]*: " $(FINAL_DIR)/merge_gds.log || true
 
 $(FINAL_PNG): flow/layout_image.tcl $(FINAL_DEF)
 	@$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/final_image.log; exit 1; }
+	  $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(FINAL_DIR)/final_image.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/final_image.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
 	@echo "picture of the routed design in $@"
 
+$(FINAL_PNG): LAYOUT_DIR := $(FINAL_DIR)
+
 # The units are coloured by highlight groups, which need the GUI, run here without a display.
-UNITS_PNG := $(LAYOUT_DIR)/units.png
+UNITS_PNG := $(FINAL_DIR)/units.png
 
 $(UNITS_PNG): flow/unit_image.tcl $(FINAL_DEF)
 	@$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -gui -no_settings -no_init -exit flow/unit_image.tcl > $(LAYOUT_DIR)/units_image.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/units_image.log; exit 1; }
+	  $(OPENROAD) -gui -no_settings -no_init -exit flow/unit_image.tcl > $(FINAL_DIR)/units_image.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/units_image.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
-	@grep -h "^unit picture: " $(LAYOUT_DIR)/units_image.log
+	@grep -h "^unit picture: " $(FINAL_DIR)/units_image.log
 	@echo "picture of the units in $@"
+
+$(UNITS_PNG): LAYOUT_DIR := $(FINAL_DIR)
 
 .PHONY: unit-image
 unit-image: $(UNITS_PNG)
@@ -180,13 +189,13 @@ clock-tree: $(LAYOUT_DIR)/8_clock_tree.odb
 global-route: $(LAYOUT_DIR)/9_global_route.odb
 eco: $(LAYOUT_DIR)/11_eco.odb
 vt: $(LAYOUT_DIR)/11_vt.odb
-route: $(FINAL_ODB)
+route: $(ROUTED_ODB)
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
 # Hand-off views from the final database, one corner or mode a session. The driving cells are left
 # out of the SDC for the timing views, because the tool would count the clock port's driver into
 # every arc. The SDC of each mode keeps them.
-VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEWS_DIR := $(FINAL_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/taveta_irc,.lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 
 $(VIEWS_DIR)/func_views.sdc: $(FUNC_SDC)
@@ -196,6 +205,9 @@ $(VIEWS_DIR)/func_views.sdc: $(FUNC_SDC)
 $(VIEWS_DIR)/taveta_irc_ss.lib $(VIEWS_DIR)/taveta_irc_ff.lib: flow/views.tcl $(VIEWS_DIR)/func_views.sdc $(FINAL_ODB)
 	$(call run_layout_stage,views_$(VIEW_CORNER),views,$(LAYOUT_THREADS))
 
+# the view stages read the released layout
+$(VIEWS_DIR)/taveta_irc_ss.lib $(VIEWS_DIR)/taveta_irc_ff.lib $(VIEWS_DIR)/taveta_irc_func.sdc \
+  $(VIEWS_DIR)/taveta_irc_shift.sdc $(READY_REPORT): LAYOUT_DIR := $(FINAL_DIR)
 $(VIEWS_DIR)/taveta_irc_ss.lib: VIEW_CORNER = ss
 $(VIEWS_DIR)/taveta_irc_ff.lib: VIEW_CORNER = ff
 $(VIEWS_DIR)/taveta_irc_ss.lib: STAGE_ENV = VIEW_CORNER=ss VIEW_LIBS="$(LIBS_SS)" VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_views.sdc
@@ -219,7 +231,6 @@ $(VIEWS_DIR)/taveta_irc.v: $(FINAL_NETLIST)
 views: $(VIEWS) $(FINAL_GDS)
 
 # setup slack from the detector's ready to every unit that it reaches, at SS on the final layout
-READY_REPORT := $(LAYOUT_DIR)/ready_paths.txt
 
 $(READY_REPORT): flow/ready_paths.tcl $(VIEWS_DIR)/taveta_irc_ss.spef
 	$(call run_layout_stage,ready_paths,ready_paths,$(LAYOUT_THREADS))

@@ -82,6 +82,12 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 set eco_setup_margin 0
 set eco_hold_margin 6
 
+# functional ECO on a released layout: patch paths keep the release's 20 ps of setup at SS
+set eco_patch_setup_margin 20
+set eco_patch_place 1
+set eco_tap_cell BUFx2_ASAP7_75t_SL
+set eco_speed_rounds 6
+
 # SLVT cells back to LVT after routing, where the extracted design keeps these, in ps
 set vt_setup_margin 20
 set vt_hold_margin 6
