@@ -416,6 +416,18 @@ the paths, causes and fixes.
      - 0
      - 26,874, 33,510
      - Release 3.0
+   * - 37
+     - e0e35b0
+     - release 3.1 RTL at both levels: unit testbenches, proof against release 3.0 by units, sign-off
+       function checks (lock, design, bench, coverage, mutants)
+     - equivalence (PASS at both levels), sign-off function checks (PASS at both levels)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 3.1: function checks
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
