@@ -7,8 +7,8 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR44 concern later changes to the architecture and are kept in the
-same form.
+DR13 to DR49 concern later changes to the architecture and the releases up
+to 3.1, and are kept in the same form.
 
 The change to one lane was reviewed in the same way, by one reviewer who
 was given only the requirements and the updated specification. The cases
@@ -94,6 +94,51 @@ the run record "Release 3.0", and the synthesized size against the
 requirements' estimate, which release 2.0 already exceeded. The cases that
 held were the latency bound of 22 cycles under the section's own rules and
 the credit loop with ``m_axis_tready`` held high.
+
+Release 3.1 was reviewed by one reviewer who had no part in the design and
+was given only the requirements, the specification's changed sections, the
+interface's register sections and the plan of the functional ECO. The cases
+worked were the reset state at one and four DMRS symbols with residuals at
+the largest levels, the example of section Reset values, ``NEAR_THE_LIMIT``
+with its forms ``R - 179 I`` and ``R - 223 I``, the largest loaded
+diagonal, release 1.1's values written ahead of any residual, and a driver
+of release 3.0. All of them held. At one DMRS symbol and a level of 1,672,
+``S_ii`` and ``R_ii`` reach 524,172 with nothing saturated, the smallest
+eigenvalue of ``A`` is 224.00 (rank one), the ratio is at most 0.9997, and
+``S`` saturates at 1,673. At four DMRS symbols and 836, ``S_ii`` is 131,043
+and ``R_ii`` 524,171 with nothing saturated, the smallest eigenvalue lies
+between 220.33 and 224.00, and ``R`` saturates at 837. The example gives
+-4,757.17 at the values of release 3.0 and 213.92 at those of 3.1. The
+near-limit ``A`` has a smallest eigenvalue of 3.63 and gives 0.9975 at
+setting 8, 0.9892 at 9 and 1.9679 at 10 and 12, and
+``ABOVE_THE_FLOOR_OF_SETTING_9`` gives 0.9976 at 8 and 1.6752 at 9 to 12.
+The largest loaded diagonal, 1,572,862 LSBs, has a floor of 98,303 at
+setting 8 (0x17FFF, 17 bits) and 49,151 at 9. Release 1.1's values give
+its outputs bit for bit, and a driver of release 3.0 keeps its outputs
+except where a pivot sits on a floor above 8,191. Rows DR45 to DR49 are the
+five serious faults raised, each with the project's finding.
+
+The minor findings of that review were five. The onset of the old clamp,
+``2^(F+9) - 2^(F-4)`` LSBs, is where the floor first equals 8,191, but
+outputs differ from release 3.0 only from ``2^(F+9)`` (131,072 and 262,144
+LSBs), so the "or more" of the firmware table ("Taveta-IRC interface",
+section Reset values) starts 16 to 32 LSBs early. The searches near the
+field's limit at ``LOADING`` 180 and 224 try semidefinite ``R`` only and
+never reach an ``A`` whose smallest eigenvalue lies between 1 and ``L``
+with diagonals above the field's limit. A climb there found ``R`` =
+(524284, 524178, 524163, 509176, 210261, -479644, -358692, 380208,
+-492852, -176042, -212, -4, 286, -1666, -23781, -20213), whose smallest
+eigenvalue of -218.16 lies within the bound of -222.81 for five runs, with
+1.7054 at settings 9 to 12 and 0.9978 at setting 8 at ``LOADING`` 224, and
+24 climbs kept setting 8 at or below 1.0011. The 17th bit of the floor acts
+only at a ``LOADING`` of 524,289 or more, above the largest value of the
+interface's table, and up to that value a 16-bit register would be provably
+equivalent. Each new floor register is a scan flop with only a QN output
+and adds an inversion to the chain it joins, which the scan shift check
+follows from the chain file. The interface's "until the forgetting takes
+it out" holds only to within 7 LSBs, a dead band of the rounding (``R11``
+is 7,492 against 7,500 after 399 slots). The specification and interface do
+not yet take up these findings.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
 output beat with the reference model. "Model test" names a test in
@@ -658,20 +703,41 @@ case, run or check that is not yet written or not yet run.
        values in metal, and it is not shown that the block's rounding can
        produce the estimate (the rounding search reached -91.00 at four
        DMRS symbols). Widening the floor is an RTL change of the pivot
-       comparator, which has 41 ps of setup slack (DR27). Open.
-     - Model tests ``test_near_the_limit_is_in_the_domain`` and
-       ``test_near_the_limit_exceeds_the_bound_past_the_range`` keep the
-       estimate at ``LOADING`` 1 and as ``R - 179 I`` at 180, and fail if
-       it leaves the domain or its ratio moves from 1.968, so also if it
-       drops below 1.27. ``test_near_the_limit_keeps_the_bound_at_settings_8_and_9``
-       gives 0.989 at setting 9 and 0.997 at 8 with the 17-bit floor. At
-       commit e835a90, ``python3 model/gain_search.py --seed 1 --settings
-       8-11 --loadings 1,180,348,5380,42960,343594,1048575 --starts 16
-       --steps 3000 --diagonals top`` (302 s on four processes) exits 1
-       with 1.9679 at settings 8 and 9 and ``LOADING`` 1, and at most
-       1.0033 at ``LOADING`` 180 and above. The same at settings 8 to 10
-       with any diagonals and ``LOADING`` 180 and above (164 s) finds at
-       most 1.0006.
+       comparator, which has 41 ps of setup slack (DR27). Open up to
+       release 3.0. Release 3.1 holds the floor in 17 bits with no clamp
+       (commit dd5f32a), so every floor is 2^-F of its loaded diagonal up
+       to the field's limit, and this estimate keeps 0.9975 at setting 8
+       and 0.9892 at 9. The search near the field's limit with that floor
+       (commit ba77661) then found ``ABOVE_THE_FLOOR_OF_SETTING_9``, a
+       semidefinite estimate that gives 1.6752 at setting 9, also as
+       ``R - 179 I`` at ``LOADING`` 180 and ``R - 223 I`` at 224, and
+       0.9976 at setting 8. The legal range therefore narrows to setting 8,
+       and FLOOR resets to 8 (commit f48bcc6). Setting 9 stays accepted,
+       outside the range, with that estimate as its listed miss. Closed in
+       release 3.1.
+     - Model tests ``test_near_the_limit_is_in_the_domain``,
+       ``test_near_the_limit_keeps_the_bound_at_settings_8_and_9`` and
+       ``test_near_the_limit_exceeds_the_bound_past_the_range`` hold the
+       estimate at ``LOADING`` 1, as ``R - 179 I`` at 180 and as
+       ``R - 223 I`` at 224. They require every floor of settings 8 and 9
+       to lie above 8,191 in Q.4, and the ratios of 0.9975 and 0.9892 at
+       settings 8 and 9 and 1.968 at 10 to 12. The first two fail on the
+       model with the 13-bit floor put back.
+       ``test_estimate_above_the_floor_of_setting_9_exceeds_the_bound``
+       holds 0.9976 at setting 8 and 1.6752 at 9 to 12 on the same three
+       forms. ``make test-model`` passes 216 tests at commit b995e84. At
+       commit e835a90, with the 13-bit floor, ``python3
+       model/gain_search.py --seed 1 --settings 8-11 --loadings
+       1,180,348,5380,42960,343594,1048575 --starts 16 --steps 3000
+       --diagonals top`` (302 s on four processes) exits 1 with 1.9679 at
+       settings 8 and 9 and ``LOADING`` 1, and at most 1.0033 at
+       ``LOADING`` 180 and above. The same at settings 8 to 10 with any
+       diagonals and ``LOADING`` 180 and above (164 s) finds at most
+       1.0006. At commit ba77661, with the 17-bit floor, the same search
+       with ``LOADING`` 224 added (446 s) exits 1 with 1.6752 at setting 9
+       and at most 1.0001 at setting 8. At commit b995e84 the search at
+       settings 8 and 9 and ``LOADING`` 1, 180 and 224 exits 0 for seeds 1
+       and 2 (74 s and 63 s), setting 8 at most 1.0001.
    * - DR34
      - A build of the plan's state through global routing, func mode at
        FF. The chains stitched again by clock leaf take the leaf changes
@@ -905,3 +971,117 @@ case, run or check that is not yet written or not yet run.
      - Whole sign-off run of the derivative: static drop 2.36% (16.5 mV)
        on its first routed layout, and the figure of the release run in
        the run record "Release 3.0".
+   * - DR45
+     - The plan of release 3.1 changes ``rtl/`` in place and makes the
+       cases again in ``tests/cases``, while the requirements ask an ECO to
+       keep the frozen RTL and scripts and to carry its RTL and test
+       changes as patches in ``eco/``.
+     - serious (document, process)
+     - Not changed. The work order of the release asks ``rtl/`` to hold
+       the RTL of release 3.1, one RTL for both levels with ``rtl_2l`` made
+       by its generator, and the cases to be made again in
+       ``tests/cases``, as release 2.0 folded the patches of 1.2 into the
+       tree. The frozen design is release 3.0's commit 6196c31. ``make``
+       rebuilds its routed layout from that commit's own files, RTL and
+       scripts as they are, in a tree of its own
+       (``build/release_3.0/src`` and ``build_2l/release_3.0/src``), never
+       from a cache or a committed database, as release 1.1 rebuilt 1.0
+       from its commit. The ECO is a script on that database (stages
+       ``1_apply`` and ``2_route`` of ``flow/eco.mk``), and its gate-level
+       patch of each level (``eco/taveta_irc.patch.v`` and
+       ``eco/taveta_irc_2l.patch.v``) is kept in ``eco/`` with its
+       generator. The sign-off configuration of each level keeps the
+       locked limits and the release's goals and adds a ``[frozen]`` table
+       (``signoff/LEVEL.frozen.toml``, written by ``flow/eco_frozen.py``).
+       Subsection Functional ECO of the specification's section Release
+       3.1 is reserved for the layout change and the release run's figures.
+     - Not yet covered: the release run (``make signoff`` in a clean
+       checkout), which rebuilds both starts from commit 6196c31 and signs
+       off the ECO layout of each level with ``[frozen]``.
+   * - DR46
+     - The reset values of ``SCALE``, ``LOADING`` and FLOOR change, and
+       the patch rebuilds only the cones of D pins. With ``rst_n`` taken as
+       asynchronous, a new reset value would lie in a flop's set or clear
+       pin and be invisible to such a patch.
+     - serious (not confirmed)
+     - No change. ``rst_n`` is synchronized by ``reset_sync`` and reaches
+       the configuration registers as a synchronous reset through their D
+       pins. The scan registers (``SDFHx1``) have no set or clear pin, and
+       synthesis records these registers as enable flops with a
+       synchronous set or reset. The patch generator's simulation finds
+       exactly the five reset bits (``cfg_m[1]``, ``cfg_loading[2]``,
+       ``[4]`` and ``[6]``, ``cfg_floor[0]``) as changed next-state
+       functions, and the patch rebuilds their D cones.
+     - The proof of the RTL against release 3.0 unit by unit (``make
+       equiv-rtl-3.0``), in which ``packet_decode`` differs at exactly
+       those five bits, passes at both levels on the tree of commit
+       e0e35b0 with the list of commit d7622cd. Testbench segment
+       ``config_3`` (reset values only, no write) passes in sign-off's
+       bench on the RTL at both levels at commit e0e35b0. Not yet covered:
+       the equivalence of the patched netlist with the synthesis of
+       ``rtl/`` (``make eco-equiv``, and sign-off's equiv check, which
+       compares the next state of every register with the reset), and
+       ``config_3`` on the ECO's gate-level netlist (sign-off gatesim
+       check).
+   * - DR47
+     - The plan keeps the clock tree of release 3.0 byte for byte, while
+       the ECO adds the 12 new floor registers as sinks of the tree, adds
+       pins to scan enable nets and to tapped start nets and routes them
+       again, takes filler cells out and puts them back, and serves patch
+       gates from spare cells. The plan did not say how the frozen check
+       treats any of these.
+     - serious (partly confirmed)
+     - The tree's cells, places and net drivers stay those of release
+       3.0. The 12 new floor registers are new sinks on the leaf net
+       behind ``u_factorize.u_first_gate`` and are excepted by name in
+       ``[frozen]``, whose clock tree item counts sinks. Leaf skew and
+       insertion are judged by the layout report (skew at most 50 ps,
+       insertion at most 300 ps). The scan enable nets and the tapped
+       start nets gain pins and are routed again, each listed in
+       ``build/eco/layout/1_apply_nets.txt``. ``[frozen]`` keeps ports,
+       pins, pin order, outline, placement and clock tree, not the netlist
+       or routing. Filler cells are taken out and put back around the
+       patch, and sign-off's placement item does not count fill. Spare
+       cells are locked and ``dont_touch`` and are not resized.
+     - Not yet covered: sign-off's frozen check against the rebuilt start,
+       and the layout report's skew and insertion (``make check-layout``)
+       on the ECO layout of each level.
+   * - DR48
+     - With only patch cells free to change, trials of the ECO at one lane
+       reach about -33 ps of setup at SS on the patch paths into
+       ``d_value`` and about -23 ps on start paths of the ``cterm``
+       datapath whose nets the patch taps, in the flow's own timing. The
+       worst path of release 3.0, the pivot comparator into ``d_value``,
+       had +20.2 ps.
+     - serious
+     - The patch takes each input from a start net that computes the same
+       function about as early as the new logic needs it (80 ps of slack
+       at synthesis once the start net's lateness is added). Its cone is
+       synthesized again alone against the start's arrival and required
+       times. A start net with less than 60 ps of slack or more than four
+       patch loads is tapped through a buffer beside its driver. After
+       repair, the data cells on the paths that still miss 20 ps become
+       their SLVT twins of the same footprint, with no change of placement
+       or wiring, and each is listed as a cell that the patch replaces
+       (``build/eco/layout/2_route_swapped.txt``). The stages are those of
+       commits 239759d and 3e536f4.
+     - Whole sign-off run of each level (run record "Release 3.1").
+   * - DR49
+     - A stray ``s_axis_tlast`` after residual 11 of group 62 in the first
+       DMRS symbol of slot 0 splits the flagged first run, so the group
+       forgets twice in the slot. On the one-lane model at four DMRS
+       symbols and the rank-one level of 836, ``R11`` falls to 90,092
+       against 524,172 (0.172) and recovers to 0.566 after 10 slots, 0.881
+       after 30 and 0.983 after 60. The same split in steady state gives
+       0.941, and 0.991 after 30 slots. At one DMRS symbol the split in
+       slot 0 gives 0.500.
+     - serious
+     - Not changed in release 3.1. The estimate stays in the domain
+       (smallest eigenvalue of ``A`` 224), so the gain bound holds, but its
+       scale is wrong for tens of slots while its factorization is not. A
+       fix needs ``cov_accum`` to ignore the flag on a run that continues
+       the same group after a fault's run end, an RTL change beyond this
+       release, or an interface rule that flags only the first residual of
+       each group in a slot's first DMRS symbol. Open.
+     - Not yet covered in the testbench. The figures come from the
+       review's script on the model, which is not in the repository.
