@@ -129,7 +129,7 @@ early:
 # Each step runs even when an earlier one failed, and a step that cannot run counts as failed. The steps
 # run in parallel chains (scripts/run_tests.sh), each with its own log and time. Steps ending in -2l
 # are those of the derivative, run as the same step at LEVEL=taveta_irc_2l.
-LEVEL_STEPS := bench place check-design equiv early targets
+LEVEL_STEPS := bench place check-design equiv early targets eco eco-equiv
 TEST_STEPS := model units $(LEVEL_STEPS) $(addsuffix -2l,$(LEVEL_STEPS))
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
@@ -153,6 +153,13 @@ test-place:
 test-check-design: check-design
 test-equiv: equiv $(if $(filter taveta_irc,$(LEVEL)),equiv-release) equiv-rtl-3.0
 test-early: early
+
+# the ECO at each level: the start rebuilt from its commit, the committed patch made again and
+# compared, applied, routed and held to the floorplan and slice targets; then its proof
+test-eco:
+	$(MAKE) eco-patch-check eco-route eco-checks
+
+test-eco-equiv: eco-equiv
 
 test-targets:
 	@grep -q '^check-targets:' flow/layout.mk 2>/dev/null || { echo "flow/layout.mk has no check-targets target"; exit 1; }

@@ -110,10 +110,17 @@ $(ECO_DIR)/equiv/layout.pass: $(ECO_DIR)/equiv/layout.sha
 	$(call prove_netlist,$(ECO_DIR)/equiv/layout,$(FINAL_NETLIST))
 	@touch $@
 
-.PHONY: eco-start eco-route eco-equiv
+# the patched layout's own checks that need no sign-off run: the floorplan, spare and fetch targets
+# against the start's floorplan, and the bit slices
+.PHONY: eco-start eco-route eco-equiv eco-checks
 eco-start: $(ECO_START)/final.def
 eco-route: $(FINAL_DEF) $(FINAL_DIR)/slices.txt
-eco-equiv: $(ECO_DIR)/equiv/layout.pass $(BUILD)/equiv/rtl.pass
+eco-equiv: $(ECO_DIR)/equiv/layout.pass
+
+eco-checks: $(FINAL_DEF) $(FINAL_DIR)/slices.txt
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_STEPS="check-slices check-final-targets" \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) SLICE_SLOTS=$(FINAL_DIR)/slices.txt \
+	  FLOORPLAN_DEF=$(FINAL_DIR)/floorplan.def SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt
 
 # the [frozen] table of the level's sign-off configuration, committed as signoff/LEVEL.frozen.toml
 .PHONY: eco-frozen

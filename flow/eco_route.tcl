@@ -133,11 +133,14 @@ proc unlock_start_cells {} {
   }
 }
 
+# A start cell keeps its place and its master, or the SLVT twin that a listed swap gave it.
+set expected_master [dict create]
 proc check_start_cells {} {
-  global start_cells
+  global start_cells expected_master
   set moved 0
   foreach entry $start_cells {
     lassign $entry inst location orient status master
+    if {[dict exists $expected_master [$inst getName]]} { set master [dict get $expected_master [$inst getName]] }
     if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne $status
         || [[$inst getMaster] getName] ne $master} {
       incr moved
@@ -149,12 +152,80 @@ proc check_start_cells {} {
 
 # The patch cells move from the places that the apply stage gave them to those of a placement with
 # every start cell fixed.
-if {$eco_patch_place} {
+if {$eco_patch_place ne "none"} {
   lock_start_cells
-  global_placement -incremental -timing_driven
+  if {$eco_patch_place eq "timing"} {
+    global_placement -incremental -timing_driven
+  } else {
+    global_placement -incremental
+  }
   detailed_placement
   unlock_start_cells
   check_start_cells
+}
+
+# The taps load the cterm datapath, whose paths kept only the release's 20 ps. Data cells on the
+# paths that now miss it become their SLVT twins, which share footprint, pins and wires, so no net is
+# routed again. Clock cells, clock gates and port buffers keep their Vt, and registers do so where
+# their swap would take hold below the margin. Each swapped start cell is listed as a cell that the
+# patch replaces.
+proc swap_candidates {path} {
+  set db [ord::get_db]
+  set found {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" && $pin ne [get_property $path endpoint]} { continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || $inst eq ""} { continue }
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master] || [string match ICG* $master]} { continue }
+    if {[string match input* [$inst getName]] || [string match output* [$inst getName]]
+        || [string match port_buffer* [$inst getName]] || [string match *clk* [$inst getName]]} { continue }
+    set twin [$db findMaster [regsub {_L$} $master _SL]]
+    if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} { continue }
+    lappend found [list $inst $master [$twin getName]]
+  }
+  return $found
+}
+
+set swapped {}
+proc speed_swaps {label} {
+  global eco_speed_rounds eco_patch_setup_margin eco_hold_margin swapped expected_master
+  for {set round 1} {$round <= $eco_speed_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $eco_patch_setup_margin]
+    set changes 0
+    set registers {}
+    foreach path $paths {
+      foreach candidate [swap_candidates $path] {
+        lassign $candidate inst master twin
+        if {[[$inst getMaster] getName] ne $master} { continue }
+        replace_cell $inst $twin
+        if {[is_register [$inst getMaster]]} {
+          lappend registers $candidate
+        } else {
+          lappend swapped [list [plain_name $inst] $master $twin]
+          dict set expected_master [$inst getName] $twin
+          incr changes
+        }
+      }
+    }
+    # a faster register takes hold from the paths that it starts, so those swaps must keep the margin
+    if {[llength $registers] && [worst_slack -min] < $eco_hold_margin} {
+      foreach candidate $registers { replace_cell [lindex $candidate 0] [lindex $candidate 1] }
+      set registers {}
+    }
+    foreach candidate $registers {
+      lassign $candidate inst master twin
+      lappend swapped [list [plain_name $inst] $master $twin]
+      dict set expected_master [$inst getName] $twin
+      incr changes
+    }
+    puts [format "eco speed: $label round %d, %d paths under %.0f ps, %d cells to SLVT, setup worst %.1f ps" $round \
+      [llength $paths] $eco_patch_setup_margin $changes [worst_slack -max -corner ss]]
+    if {$changes == 0} { break }
+  }
+  report_corner_slack $label
 }
 
 # patched nets routed again
@@ -169,6 +240,7 @@ puts "eco route: [destroy_wires $touched] touched nets lose their wires"
 global_route -end_incremental
 route_until_clean $layout_dir/eco_route_drc.rpt
 extract_and_time eco_routed "eco routed"
+speed_swaps "eco swapped"
 
 # repair only where the routed patch misses
 set setup [worst_slack -max -corner ss]
@@ -201,58 +273,17 @@ if {$setup < $eco_patch_setup_margin || $hold < $eco_hold_margin || $electrical 
   global_route -end_incremental
   route_until_clean $layout_dir/eco_repair_drc.rpt
   extract_and_time eco_repaired "eco repaired"
+  speed_swaps "eco swapped again"
 } else {
   puts "eco route: nothing to repair"
 }
 check_start_cells
 
-# The taps load the cterm datapath, whose paths kept only the release's 20 ps. Data cells on the
-# paths that now miss it become their SLVT twins, which share footprint, pins and wires, so no net is
-# routed again. Clock cells, registers and port buffers keep their Vt. Each swapped start cell is
-# listed as a cell that the patch replaces.
-proc swap_candidates {path} {
-  set db [ord::get_db]
-  set found {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} { continue }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst eq "NULL" || $inst eq ""} { continue }
-    set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_L $master] || [is_register [$inst getMaster]]} { continue }
-    if {[string match input* [$inst getName]] || [string match output* [$inst getName]]
-        || [string match port_buffer* [$inst getName]] || [string match *clk* [$inst getName]]} { continue }
-    set twin [$db findMaster [regsub {_L$} $master _SL]]
-    if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} { continue }
-    lappend found [list $inst $master [$twin getName]]
-  }
-  return $found
-}
-
-set swapped {}
-for {set round 1} {$round <= $eco_speed_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $eco_patch_setup_margin]
-  set changes 0
-  foreach path $paths {
-    foreach candidate [swap_candidates $path] {
-      lassign $candidate inst master twin
-      if {[[$inst getMaster] getName] ne $master} { continue }
-      replace_cell $inst $twin
-      lappend swapped [list [plain_name $inst] $master $twin]
-      incr changes
-    }
-  }
-  puts [format "eco speed: round %d, %d paths under %.0f ps, %d cells to SLVT, setup worst %.1f ps" $round \
-    [llength $paths] $eco_patch_setup_margin $changes [worst_slack -max -corner ss]]
-  if {$changes == 0} { break }
-}
 if {[worst_slack -min -corner ff] < $eco_hold_margin} {
   lock_start_cells
   repair_timing -hold -hold_missed_only -hold_margin $eco_hold_margin
   unlock_start_cells
 }
-report_corner_slack "eco swapped"
 set handle [open $layout_dir/2_route_swapped.txt w]
 foreach entry $swapped { puts $handle [join $entry " "] }
 close $handle

@@ -10,8 +10,8 @@ test_dir=$1
 step_timeout=$2
 equiv_timeout=$3
 make_command=${MAKE:-make}
-steps=(model units bench place check-design equiv early targets
-  bench-2l place-2l check-design-2l equiv-2l early-2l targets-2l)
+steps=(model units bench place check-design equiv early targets eco eco-equiv
+  bench-2l place-2l check-design-2l equiv-2l early-2l targets-2l eco-2l eco-equiv-2l)
 
 mkdir -p "$test_dir/steps"
 rm -f "$test_dir"/steps/*
@@ -28,7 +28,7 @@ run_step() {
 }
 
 skip_step() {
-  echo "not run: the level's place step failed" > "$test_dir/steps/$1.log"
+  echo "not run: the step it follows failed" > "$test_dir/steps/$1.log"
   echo 1 > "$test_dir/steps/$1.status"
   echo 0 > "$test_dir/steps/$1.time"
 }
@@ -59,6 +59,18 @@ for suffix in "" -2l; do
       for step in equiv check-design early targets; do
         skip_step "$step$suffix"
       done
+    fi
+  ) &
+done
+
+# each level's ECO on release 3.0's layout, then the proof of the patched netlist
+for suffix in "" -2l; do
+  (
+    run_step "eco$suffix"
+    if [ "$(cat "$test_dir/steps/eco$suffix.status")" = 0 ]; then
+      run_step "eco-equiv$suffix"
+    else
+      skip_step "eco-equiv$suffix"
     fi
   ) &
 done

@@ -84,9 +84,10 @@ set eco_hold_margin 6
 
 # functional ECO on a released layout: patch paths keep the release's 20 ps of setup at SS
 set eco_patch_setup_margin 20
-set eco_patch_place 1
+# The timing-driven mode of incremental placement stops with an internal error on this layout.
+set eco_patch_place plain
 set eco_tap_cell BUFx2_ASAP7_75t_SL
-set eco_speed_rounds 6
+set eco_speed_rounds 20
 
 # SLVT cells back to LVT after routing, where the extracted design keeps these, in ps
 set vt_setup_margin 20
