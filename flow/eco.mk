@@ -11,10 +11,12 @@ ECO_START := $(ECO_START_SRC)/$(BUILD)/layout
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH := eco/$(LEVEL).patch.v
 ECO_PATCH_REPORT := eco/$(LEVEL).patch.txt
-# the patch's cut: new logic keeps 80 ps of slack at synthesis once the start net's lateness is
+# the patch's cut: new logic keeps this much slack at synthesis once the start net's lateness is
 # added, and start nets with less than 60 ps of slack or more than four patch loads meet it through
-# a buffer
-ECO_PATCH_OPTIONS := --golden-slack 80 --isolate-slack 60 --isolate-fanout 4 --tap-slack=-1e9
+# a buffer. On the derivative a cut at 80 ps left +5.5 ps of setup at SS after the swaps and one at
+# 95 ps +18.0 ps; the one-lane block keeps +20.0 ps at 80.
+ECO_GOLDEN_SLACK := $(if $(filter taveta_irc_2l,$(LEVEL)),95,80)
+ECO_PATCH_OPTIONS := --golden-slack $(ECO_GOLDEN_SLACK) --isolate-slack 60 --isolate-fanout 4 --tap-slack=-1e9
 
 # start: release 3.0 to its routed layout, in its own tree, built once and never removed here
 $(ECO_START)/final.def $(ECO_START)/final.v $(ECO_START)/scan_chains.txt &:

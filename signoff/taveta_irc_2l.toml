@@ -1,11 +1,11 @@
-# Release 3.0: the two-lane derivative taveta_irc_2l, release 2.0's RTL at LANES = 2 on its own outline
-include = ["signoff/taveta_irc_2l.limits.toml", "signoff/power_window_$power_window.toml"]
+# Release 3.1: release 3.0's routed two-lane layout with the function of the RTL in rtl/, as a functional ECO
+include = ["signoff/taveta_irc_2l.limits.toml", "signoff/power_window_$power_window.toml", "signoff/taveta_irc_2l.frozen.toml"]
 design = "designs/taveta_irc_2l.json"
 
 [files]
 synth = "build_2l/synth/taveta_irc.v"
-def = "build_2l/layout/final.def"
-gds = "build_2l/layout/final.gds"
+def = "build_2l/eco/layout/final.def"
+gds = "build_2l/eco/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
