@@ -20,6 +20,7 @@ ECO_PATCH_OPTIONS := --golden-slack $(ECO_GOLDEN_SLACK) --isolate-slack 60 --iso
 
 # start: release 3.0 to its routed layout, in its own tree, built once and never removed here
 $(ECO_START)/final.def $(ECO_START)/final.v $(ECO_START)/scan_chains.txt &:
+	@git cat-file -e $(ECO_START_COMMIT)^{commit} 2>/dev/null || { echo "eco: commit $(ECO_START_COMMIT) of release 3.0 is not in this clone"; exit 1; }
 	@if [ ! -d $(ECO_START_SRC) ]; then \
 	  mkdir -p $(dir $(ECO_START_SRC)) && git archive --prefix=src/ $(ECO_START_COMMIT) | tar -x -C $(dir $(ECO_START_SRC)); fi
 	cd $(ECO_START_SRC) && env -u MAKEFLAGS -u MFLAGS $(MAKE) LEVEL=$(LEVEL) route THREADS=$(ECO_START_THREADS)
