@@ -43,7 +43,8 @@ equiv-release: $(BUILD)/equiv/release.pass
 
 # equivalence of the synthesized netlist with the RTL of release 3.0, unit by unit, at either level
 RELEASE_30 := 6196c31
-RELEASE_30_DIR := $(BUILD)/release_3.0
+# release 3.0's RTL alone, apart from the tree in which the ECO rebuilds its layout
+RELEASE_30_DIR := $(BUILD)/equiv/rtl_3.0
 RELEASE_30_GOLDEN ?= $(RELEASE_30_DIR)/src/rtl
 RELEASE_30_PROOF_DIR := $(BUILD)/equiv/release_3.0
 RELEASE_30_POINTS := tools/release_3_0_proof.txt
