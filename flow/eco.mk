@@ -131,3 +131,22 @@ eco-frozen: $(FINAL_DIR)/1_apply.def flow/eco_frozen.py
 	python3 flow/eco_frozen.py --level $(LEVEL) --start $(ECO_START)/final.def --removed $(FINAL_DIR)/1_apply_removed.txt \
 	  --cells $(FINAL_DIR)/1_apply_cells.txt --out signoff/$(LEVEL).frozen.toml
 	@git diff --stat -- signoff/$(LEVEL).frozen.toml
+
+# the patch, its registers and buffers, the swapped start cells and the spares used, coloured by
+# highlight groups, which need the GUI
+ECO_CELLS_PNG := $(FINAL_DIR)/eco_cells.png
+
+$(ECO_CELLS_PNG): flow/eco_image.tcl $(FINAL_DEF)
+	@$(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ \
+	  ECO_CELLS=$(FINAL_DIR)/1_apply_cells.txt ECO_SWAPPED=$(FINAL_DIR)/2_route_swapped.txt \
+	  ECO_SPARES=$(FINAL_DIR)/1_apply_spares.txt QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_settings -no_init -exit flow/eco_image.tcl > $(FINAL_DIR)/eco_image.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/eco_image.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+	@grep -h "^eco picture: " $(FINAL_DIR)/eco_image.log
+	@echo "picture of the patch in $@"
+
+$(ECO_CELLS_PNG): LAYOUT_DIR := $(FINAL_DIR)
+
+.PHONY: eco-image
+eco-image: $(ECO_CELLS_PNG)
