@@ -150,3 +150,13 @@ $(ECO_CELLS_PNG): LAYOUT_DIR := $(FINAL_DIR)
 
 .PHONY: eco-image
 eco-image: $(ECO_CELLS_PNG)
+
+# the worst setup path at SS into d_value, the pivot comparator's register
+$(FINAL_DIR)/comparator_path.rpt: flow/eco_paths.tcl $(FINAL_ODB)
+	$(call run_layout_stage,comparator_path,eco_paths,$(LAYOUT_THREADS))
+
+$(FINAL_DIR)/comparator_path.rpt: LAYOUT_DIR := $(FINAL_DIR)
+$(FINAL_DIR)/comparator_path.rpt: STAGE_ENV = PATH_REPORT=$(FINAL_DIR)/comparator_path.rpt
+
+.PHONY: comparator-report
+comparator-report: $(FINAL_DIR)/comparator_path.rpt
