@@ -43,7 +43,9 @@ SYNTH_DIR := $(BUILD)/synth
 FINAL_DIR := $(BUILD)/eco/layout
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SLVT_MAX_PCT := 35
-EQUIV_WALL := 120
+# The derivative's lane job of the RTL proof ran out of 120 s while CI's ECO steps rebuilt release
+# 3.0 beside it, where an earlier rehearsal took 67 s.
+EQUIV_WALL := 300
 EQUIV_THREADS ?= $(THREADS)
 TEST_DIR := $(BUILD)/test
 
@@ -169,13 +171,14 @@ $(addprefix test-,$(addsuffix -2l,$(LEVEL_STEPS))): test-%-2l:
 	@$(MAKE) --no-print-directory LEVEL=taveta_irc_2l test-$*
 
 test:
-	@MAKE="$(MAKE)" scripts/run_tests.sh $(TEST_DIR) $(STEP_TIMEOUT) $(EQUIV_STEP_TIMEOUT)
+	@MAKE="$(MAKE)" scripts/run_tests.sh $(TEST_DIR) $(STEP_TIMEOUT) $(EQUIV_STEP_TIMEOUT) $(ECO_STEP_TIMEOUT)
 
-# The three equivalence proofs (placed netlist, RTL and release 1.2's RTL) take about four minutes
-# together at four threads, each of their jobs under half a minute, so the step gets about four
-# times that and each job five.
+# The equivalence proofs (placed netlist, RTL and the RTL of releases 1.2 and 3.0) take about ten
+# minutes together at four threads beside the other steps. An ECO step rebuilds release 3.0's layout
+# first, which took 17 minutes at two lanes beside the other steps.
 STEP_TIMEOUT := 1100
-EQUIV_STEP_TIMEOUT := 900
+EQUIV_STEP_TIMEOUT := 1800
+ECO_STEP_TIMEOUT := 2700
 
 .PHONY: handoff handoff-check commit-views
 handoff: handoff-files
