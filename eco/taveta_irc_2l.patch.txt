@@ -1,4 +1,4 @@
-eco patch: 61 changed registers, 12 new registers, 819 gates, 678 nets taken from the start layout
+eco patch: 61 changed registers, 12 new registers, 842 gates, 573 nets taken from the start layout
 changed u_factorize.d_value[0]$_DFFE_PP_
 changed u_factorize.d_value[10]$_DFFE_PP_
 changed u_factorize.d_value[11]$_DFFE_PP_
@@ -72,5 +72,5 @@ added u_factorize.floor_value[2][13]$_DFF_P_ behind u_factorize.u_first_gate.u_i
 added u_factorize.floor_value[2][14]$_DFF_P_ behind u_factorize.u_first_gate.u_icg
 added u_factorize.floor_value[2][15]$_DFF_P_ behind u_factorize.u_first_gate.u_icg
 added u_factorize.floor_value[2][16]$_DFF_P_ behind u_factorize.u_first_gate.u_icg
-gates u_factorize 814
+gates u_factorize 837
 gates u_packet_decode 5

@@ -441,7 +441,7 @@ def main():
     enable_nets = scan_enable_nets(block, settings["scan_enable_port"])
     scan_flops = [inst for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("SDFH") and inst.getName() in start]
-    used_chains = set()
+    new_registers = []
     for inst, _ in created:
         if not inst.getMaster().getName().startswith("SDFH"):
             continue
@@ -461,22 +461,33 @@ def main():
         enable = neighbour.findITerm("SE").getNet()
         inst.findITerm("SE").connect(enable)
         touched.add(enable.getName())
+        new_registers.append(inst)
 
-        # A link whose registers hang on the same clock leaf keeps the shift paths clear of the
-        # earlier clock of the gated branches, where hold would be tight.
+    # Each register goes into a different chain among the shortest, so that the chains stay within one
+    # register of each other. Of all pairs of a waiting register and such a chain, the one with the
+    # shortest link goes first. A link whose registers hang on the register's own clock leaf counts
+    # 20 um shorter, which keeps shift paths clear of the earlier clock of the gated branches.
+    used_chains = set()
+    waiting = list(new_registers)
+    while waiting:
         shortest = min(len(chains[chain]) for chain in chains if chain not in used_chains)
         best = None
-        for chain, order in chains.items():
-            if chain in used_chains or len(order) != shortest:
-                continue
-            for index in range(1, len(order)):
-                before = block.findInst(db_name(order[index - 1]))
-                after = block.findInst(db_name(order[index]))
-                other_leaf = sum(flop.findITerm("CLK").getNet().getName() != net.getName() for flop in (before, after))
-                cost = (other_leaf, distance(center(before), here) + distance(center(after), here))
-                if best is None or cost < best[0]:
-                    best = (cost, chain, index, after)
-        _, chain, index, after = best
+        for inst in waiting:
+            here = center(inst)
+            leaf = inst.findITerm("CLK").getNet().getName()
+            for chain, order in chains.items():
+                if chain in used_chains or len(order) != shortest:
+                    continue
+                for index in range(1, len(order)):
+                    before = block.findInst(db_name(order[index - 1]))
+                    after = block.findInst(db_name(order[index]))
+                    other_leaf = sum(flop.findITerm("CLK").getNet().getName() != leaf for flop in (before, after))
+                    cost = distance(center(before), here) + distance(center(after), here) + other_leaf * 20 * dbu
+                    if best is None or cost < best[0]:
+                        best = (cost, inst, chain, index, after)
+        _, inst, chain, index, after = best
+        waiting.remove(inst)
+        enable = inst.findITerm("SE").getNet()
         scan_in = after.findITerm("SI")
         link = scan_in.getNet()
         scan_in.disconnect()

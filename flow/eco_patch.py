@@ -240,6 +240,11 @@ def write_cone(args, library, gates, inputs, outputs, port_name, cut, start, tim
             direction, function = library[master][1].get(pin, ("input", None))
             if direction == "output" and function and (net in outputs or net not in inputs):
                 body.append(f"  assign {name_of(net)} = {verilog_function(function, connections, name_of)};")
+    assigned = {line.split()[1] for line in body}
+    undriven = sorted(net for net, name in internal.items()
+                      if name not in assigned and not re.fullmatch(r"\d+'[bh][01]", net))
+    if undriven:
+        sys.exit(f"eco_patch: the cone reads {len(undriven)} nets that nothing in it drives, e.g. {undriven[:3]}")
     declarations = [f"  wire {name};" for name in sorted(internal.values(), key=lambda item: int(item[1:]))]
     ports = [f"  input {port_name('i', net)}" for net in inputs] + [f"  output {port_name('o', net)}" for net in outputs]
     with open(args.cone_rtl, "w") as handle:
@@ -503,7 +508,8 @@ def main():
             continue
         value = new.value[net]
         driver = new.driver.get(net)
-        is_register = driver is not None and library[new.instances[driver[0]][0]][0] == "register"
+        # registers, SRAMs and clock gates are always taken from the start, whatever their timing
+        is_register = driver is not None and library[new.instances[driver[0]][0]][0] in ("register", "macro", "clock_gate")
         if value in by_value and not (driver and driver[0] in added) and (
                 driver is None or is_register or in_time(net, by_value[value][0])):
             cut[net] = by_value[value][0]

@@ -94,8 +94,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Their nets are dont_touch as well, because repair would otherwise rebuffer a start net and hang
-# start loads behind a patch buffer.
+# The nets that they drive are dont_touch as well, because repair would otherwise rebuffer a start
+# net and hang start loads behind a patch buffer. Nets that patch cells drive stay free.
 # The scan links into the new registers stay free, so that hold repair can buffer them.
 set scan_links [dict create]
 foreach inst [$block getInsts] {
@@ -113,6 +113,7 @@ proc lock_start_cells {} {
     $inst setPlacementStatus LOCKED
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $::scan_links [$net getName]]} {
         $net setDoNotTouch 1
@@ -242,41 +243,38 @@ route_until_clean $layout_dir/eco_route_drc.rpt
 extract_and_time eco_routed "eco routed"
 speed_swaps "eco swapped"
 
-# repair only where the routed patch misses
+# Repair of patch cells where the routed patch misses, and of slews within 5% of their limit on every
+# patched layout, since sign-off's extraction read one scan input 0.8 ps over where the flow's was
+# under.
 set setup [worst_slack -max -corner ss]
 set hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup < $eco_patch_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  lock_start_cells
-  global_route -start_incremental
-  if {$electrical > 0} { repair_design }
-  # Only patch cells can change, which are few, so repair may spend area freely on them.
-  set_opt_config -area_per_period 30
-  if {$setup < $eco_patch_setup_margin} { repair_timing -setup -setup_margin $eco_patch_setup_margin }
-  if {$hold < $eco_hold_margin} { repair_timing -hold -hold_missed_only -hold_margin $eco_hold_margin }
-  detailed_placement
-  unlock_start_cells
-  check_start_cells
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      lappend changed $inst
-    }
-  }
-  puts "eco route: repair changed [llength $changed] cells, [destroy_wires [nets_of $changed]] nets lose their wires"
-  global_route -end_incremental
-  route_until_clean $layout_dir/eco_repair_drc.rpt
-  extract_and_time eco_repaired "eco repaired"
-  speed_swaps "eco swapped again"
-} else {
-  puts "eco route: nothing to repair"
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+lock_start_cells
+global_route -start_incremental
+repair_design -slew_margin 5
+# Only patch cells can change, which are few, so repair may spend area freely on them.
+set_opt_config -area_per_period 30
+if {$setup < $eco_patch_setup_margin} { repair_timing -setup -setup_margin $eco_patch_setup_margin }
+if {$hold < $eco_hold_margin} { repair_timing -hold -hold_missed_only -hold_margin $eco_hold_margin }
+detailed_placement
+unlock_start_cells
+check_start_cells
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+puts "eco route: repair changed [llength $changed] cells, [destroy_wires [nets_of $changed]] nets lose their wires"
+global_route -end_incremental
+route_until_clean $layout_dir/eco_repair_drc.rpt
+extract_and_time eco_repaired "eco repaired"
+speed_swaps "eco swapped again"
 check_start_cells
 
 if {[worst_slack -min -corner ff] < $eco_hold_margin} {
