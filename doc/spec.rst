@@ -3136,9 +3136,9 @@ item                                     one lane    two lanes
 =======================================  ==========  ==========
 changed registers                        61          61
 new registers                            12          12
-patch gates                              559         819
-start nets taken by the patch            412         678
-buffers beside tapped start nets         225         375
+patch gates                              559         842
+start nets taken by the patch            412         573
+buffers beside tapped start nets         225         352
 start gates removed                      297         291
 spare gates used                         0           4
 =======================================  ==========  ==========
@@ -3177,30 +3177,32 @@ placement then moves them with every start cell locked and dont_touch, and
 with the start nets dont_touch but for the scan links into the new
 registers (with timing weights at one lane; at two lanes the timing-driven
 mode stops with an internal error, and the placement runs on wire length).
-The touched nets (459 at one lane, 738 at two) lose their wires and are
+The touched nets (458 at one lane, 632 at two) lose their wires and are
 routed again by an incremental global route and a detailed route. Repair
 acts on patch cells alone, to 20 ps of setup at SS and 6 ps of hold at FF.
 
 The taps load the cterm datapath, whose paths kept only the release's
 20 ps, and no placement of the patch alone gave that back: at one lane the
-routed patch read -57.6 ps at SS in the flow's timing before repair. Data
+routed patch read -52.0 ps at SS in the flow's timing before repair. Data
 cells on every path that misses 20 ps therefore become their SLVT twins,
 which share footprint, pins and wires, so no net is routed again.
 Registers may change too where hold keeps 6 ps, and clock cells, clock
 gates and port buffers keep their Vt. These cells are start cells that
 the patch replaces, each listed in ``2_route_swapped.txt`` of the layout
-folder: 612 at one lane and 841 at two. The flow's own timing of the
-patched layouts:
+folder: 630 at one lane and 772 at two. Repair also mends every slew
+within 5% of its limit, because sign-off's extraction once read a scan
+input 0.8 ps over the limit where the flow's was under. The flow's own
+timing of the patched layouts:
 
 ==========================  ===========  ===========  ===========
 figure, flow's extraction   3.0, one     3.1, one     3.1, two
                             lane         lane         lanes
 ==========================  ===========  ===========  ===========
-setup at SS, routed patch   +20.2 ps     -57.6 ps     -38.8 ps
-setup at SS, after swaps    --           +20.0 ps     +18.0 ps
+setup at SS, routed patch   +20.2 ps     -52.0 ps     -43.7 ps
+setup at SS, after swaps    --           +20.0 ps     +20.0 ps
 and repair
 hold at FF                  --           +6.2 ps      +6.2 ps
-cells swapped to SLVT       --           612          841
+cells swapped to SLVT       --           630          772
 ==========================  ===========  ===========  ===========
 
 The worst setup path through the wider comparator at SS is given for each
