@@ -428,6 +428,41 @@ the paths, causes and fixes.
      - --
      - --
      - Release 3.1: function checks
+   * - 38
+     - 239759d to 37180cb
+     - release 3.1 ECO trials on the rebuilt 3.0 layouts (cut, taps, cone synthesized alone,
+       swaps to SLVT), flow's timing (7)
+     - ECO route
+     - -155 to +20.0
+     - --
+     - +6.2
+     - --
+     - 0
+     - 26,874, 33,510
+     - Release 3.1 as a functional ECO
+   * - 39
+     - b60b240
+     - one-lane ECO layout: ``make signoff-level`` on the working tree
+     - sign-off (31 passed, ``rebuilt`` failed on the changed views), own checks (utilization 2.16
+       points over the floorplan failed)
+     - +23.4
+     - 0
+     - +5.4
+     - --
+     - 0
+     - 26,874
+     - Release 3.1 as a functional ECO
+   * - 40
+     - f8fe5c7
+     - derivative ECO layout: ``make signoff-level LEVEL=taveta_irc_2l``, stopped
+     - sign-off: gate simulation (``extremes``, seed 9) and one scan input's slew failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 33,510
+     - Release 3.1 as a functional ECO
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -456,3 +491,7 @@ of the sign-off's power check run alone (``--only power``) where one was made.
 (6) Runs 30 to 35 are of the derivative ``taveta_irc_2l``, and run 36 gives the one-lane figures first. Their WNS and hold are the flow's own
 timing of the layout they reached (detailed placement for run 30, global route for run 33, the routed
 layout after the Vt swap otherwise), and run 32 gives the sign-off run's.
+
+(7) Run 38 gathers the ECO trials of the run record "Release 3.1 as a functional ECO", timed by the
+flow's own extraction at SS; their patches and layouts stood in a scratch folder and the working
+build, and the last of them is the layout that the release run rebuilds.
