@@ -188,7 +188,9 @@ handoff-check: handoff-readback
 commit-views: release-views
 
 # Each level to GDS and its hand-off, then its whole sign-off run and the project's own checks, one
-# level after the other; outside CI, about 36 GB a run. SIGNOFF_LEVELS picks some.
+# level after the other; outside CI, about 36 GB a run. SIGNOFF_LEVELS picks some. The synthesis of
+# rtl/ is built as well, since the ECO's layout stages read only the committed patch and sign-off
+# compares the final netlist with that synthesis; the committed patch is checked against it.
 SIGNOFF_LEVELS ?= $(LEVELS)
 .PHONY: signoff-level
 signoff:
@@ -200,7 +202,7 @@ signoff:
 
 signoff-level:
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set: flow/layout.mk is missing"; exit 1; }
-	$(MAKE) $(FINAL_GDS) handoff
+	$(MAKE) $(SYNTH_NETLIST) eco-patch-check $(FINAL_GDS) handoff
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  $(MAKE) --no-print-directory checks-final || status=1; exit $$status
 

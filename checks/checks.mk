@@ -60,7 +60,7 @@ check-layout:
 	  --clock $(CHECKS_DIR)/layout/clock.log $(if $(JUDGE_CLOCK),--judge-clock) \
 	  --utilization $(UTILIZATION_TARGET) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
 	  --utilization-growth $(UTILIZATION_GROWTH) --slvt-max $(if $(ROUTED_CHECKS),$(LAYOUT_SLVT_MAX_PCT),$(SLVT_MAX_PCT)) \
-	  --hold-max $(HOLD_BUFFER_MAX) $(if $(ROUTED_CHECKS),--sram-delays $(SRAM_INPUT_DELAYS)) \
+	  --hold-max $(HOLD_BUFFER_MAX) $(if $(ROUTED_CHECKS),--sram-delays $(SRAM_INPUT_DELAYS)) --pending signoff/pending \
 	  --skew-max $(CLOCK_SKEW_MAX_PS) --insertion-max $(CLOCK_INSERTION_MAX_PS)
 
 check-slices:
@@ -72,8 +72,9 @@ check-final-targets:
 	@test -f "$(FINAL_DEF)" || { echo "check_targets: FAIL, no final layout at '$(FINAL_DEF)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings $(FLOW_SETTINGS) \
-	  --start $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --slots $(SLICE_SLOTS) --final > $(CHECKS_DIR)/final_targets.log 2>&1; \
-	  status=$$?; grep "^PASS\|^FAIL\|^check_targets" $(CHECKS_DIR)/final_targets.log; \
+	  --start $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --slots $(SLICE_SLOTS) --final --pending signoff/pending \
+	  > $(CHECKS_DIR)/final_targets.log 2>&1; \
+	  status=$$?; grep "^PASS\|^FAIL\|^PENDING\|^check_targets" $(CHECKS_DIR)/final_targets.log; \
 	  test $$status -eq 0 || { echo "check_targets ended with status $$status"; exit 1; }
 
 # every check runs, also after one has failed

@@ -9,7 +9,21 @@ results = []
 unjudged = []
 
 
-def report(name, ok, detail):
+pending = set()
+listed = []
+
+
+def report(name, ok, detail, key=None):
+    """An item that fails under a key of the open items (signoff/pending) is printed as pending and
+    does not fail the report; one that passes under a listed key fails, so that the row is removed."""
+    if key in pending:
+        listed.append(key)
+        if ok:
+            results.append(False)
+            print(f"FAIL {name}: {detail}; passes, so the open item {key} must leave signoff/pending")
+        else:
+            print(f"PENDING {name}: {detail} (open item {key} in signoff/pending)")
+        return
     results.append(bool(ok))
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
 
@@ -196,10 +210,16 @@ def main():
     parser.add_argument("--slvt-max", type=float, required=True, help="largest SLVT share of cells, percent")
     parser.add_argument("--hold-max", type=int, required=True, help="largest number of hold buffers")
     parser.add_argument("--sram-delays", type=int, help="delay cells, one at each SRAM input, in a layout after the clock tree")
+    parser.add_argument("--pending", help="open items (signoff/pending); an item under a listed key is pending")
     parser.add_argument("--skew-max", type=float, required=True, help="ps")
     parser.add_argument("--insertion-max", type=float, required=True, help="ps")
     args = parser.parse_args()
 
+    if args.pending:
+        for line in open(args.pending):
+            key = line.split()[0] if line.strip() and not line.startswith("#") else None
+            if key and ":" not in key:
+                pending.add(key)
     try:
         masters, sites = read_lef_masters(args.lef)
         floorplan = read_def(args.floorplan, sites)
@@ -220,7 +240,8 @@ def main():
     same_core = floorplan.core == layout.core and floorplan.die == layout.die
     report("layout utilization", same_core and start <= placed <= start + args.utilization_growth,
            f"{placed:.2f}% of the core (from {start:.2f}% to {start + args.utilization_growth:.2f}%)"
-           + ("" if same_core else "; the die or core differs from the floorplan's"))
+           + ("" if same_core else "; the die or core differs from the floorplan's"),
+           key="utilization-growth" if same_core else None)
 
     cells = sum(counts.values())
     share = 100.0 * counts["SL"] / cells if cells else 100.0
@@ -241,6 +262,8 @@ def main():
     failed = results.count(False)
     verdict = "PASS" if failed == 0 else "FAIL"
     line = f"layout_report: {verdict}, {len(results)} items judged, {failed} failed, on {args.layout}"
+    if listed:
+        line += f"; pending: {', '.join(sorted(set(listed)))}"
     if unjudged:
         line += f"; not judged: {', '.join(unjudged)}"
     print(line)

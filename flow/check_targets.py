@@ -38,11 +38,33 @@ SPARE_SAMPLE_STEP = 0.5
 SPARE_MIN_ROW_WIDTH = 1.0
 
 results = []
+pending = set()
+listed = []
 
 
-def report(name, ok, detail):
+def report(name, ok, detail, key=None):
+    """An item that fails under a key of the open items (signoff/pending) is printed as pending and
+    does not fail the check; one that passes under a listed key fails, so that the row is removed."""
+    if key in pending:
+        listed.append(key)
+        if ok:
+            results.append(False)
+            print(f"FAIL {name}: {detail}; passes, so the open item {key} must leave signoff/pending")
+        else:
+            print(f"PENDING {name}: {detail} (open item {key} in signoff/pending)")
+        return
     results.append(bool(ok))
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+
+
+def read_pending(path):
+    """Keys without a colon are the project's own open items."""
+    keys = set()
+    for line in open(path):
+        key = line.split()[0] if line.strip() and not line.startswith("#") else None
+        if key and ":" not in key:
+            keys.add(key)
+    return keys
 
 
 def read_settings(path):
@@ -103,7 +125,8 @@ def check_utilization(start_block, placed_block, settings):
            f"{start:.2f}% of the core after the scan swap (target {target}% +-{UTILIZATION_TOLERANCE})")
     placed = utilization(placed_block)
     report("placed utilization", start <= placed <= start + UTILIZATION_GROWTH,
-           f"{placed:.2f}% in the layout checked (at most {UTILIZATION_GROWTH} points over the start)")
+           f"{placed:.2f}% in the layout checked (at most {UTILIZATION_GROWTH} points over the start)",
+           key="utilization-growth")
 
 
 def macros_of(block, settings):
@@ -532,8 +555,11 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--slots", required=True, help="slot of each sliced register")
     parser.add_argument("--final", action="store_true", help="judge the spare cells, which follow detailed placement")
+    parser.add_argument("--pending", help="open items (signoff/pending); an item under a listed key is pending")
     args = parser.parse_args()
 
+    if args.pending:
+        pending.update(read_pending(args.pending))
     try:
         settings = read_settings(args.settings)
         start = load_block(args.start, settings)
@@ -561,7 +587,8 @@ def main():
             report("check error", False, repr(error))
 
     failed = results.count(False)
-    print(f"check_targets: {len(results)} checks, {failed} failed")
+    print(f"check_targets: {len(results)} checks, {failed} failed"
+          + (f", {len(listed)} pending ({', '.join(sorted(set(listed)))})" if listed else ""))
     sys.exit(1 if failed else 0)
 
 
