@@ -73,6 +73,7 @@ check-final-targets:
 	@mkdir -p $(CHECKS_DIR)
 	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings $(FLOW_SETTINGS) \
 	  --start $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --slots $(SLICE_SLOTS) --final --pending signoff/pending \
+	  $(if $(wildcard $(FINAL_DIR)/1_apply_spares.txt),--spares-used $(FINAL_DIR)/1_apply_spares.txt) \
 	  > $(CHECKS_DIR)/final_targets.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^PENDING\|^check_targets" $(CHECKS_DIR)/final_targets.log; \
 	  test $$status -eq 0 || { echo "check_targets ended with status $$status"; exit 1; }

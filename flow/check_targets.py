@@ -39,6 +39,7 @@ SPARE_MIN_ROW_WIDTH = 1.0
 
 results = []
 pending = set()
+used_spares = set()
 listed = []
 
 
@@ -503,6 +504,8 @@ def check_spares(block, settings, on_chain):
                     continue
                 if not iterm.isInputSignal():
                     continue
+                if plain(inst.getName()) in used_spares:
+                    continue
                 if mterm.getSigType() == "CLOCK":
                     drivers = [it for it in net.getITerms() if it.isOutputSignal()] if net else []
                     driver = drivers[0].getInst().getMaster().getName() if drivers else ""
@@ -516,6 +519,7 @@ def check_spares(block, settings, on_chain):
                     untied.append(f"{pin} on {plain(net.getName()) if net else 'no net'} from {source}")
     report("spare ties", clusters and not untied and not idle_ties,
            "every input on its cluster's TIELO or TIEHI net, each of which drives a spare input"
+           + (f"; {len(used_spares)} spares that a change uses left out" if used_spares else "")
            if not untied and not idle_ties else
            f"{len(untied)} inputs on other nets, such as {'; '.join(untied[:3])}" if untied
            else f"{len(idle_ties)} tie cells drive nothing, such as {', '.join(idle_ties[:3])}")
@@ -556,10 +560,13 @@ def main():
     parser.add_argument("--slots", required=True, help="slot of each sliced register")
     parser.add_argument("--final", action="store_true", help="judge the spare cells, which follow detailed placement")
     parser.add_argument("--pending", help="open items (signoff/pending); an item under a listed key is pending")
+    parser.add_argument("--spares-used", help="spares that a change took into its logic, a name first on each line")
     args = parser.parse_args()
 
     if args.pending:
         pending.update(read_pending(args.pending))
+    if args.spares_used:
+        used_spares.update(line.split()[0] for line in open(args.spares_used) if line.strip())
     try:
         settings = read_settings(args.settings)
         start = load_block(args.start, settings)
