@@ -123,6 +123,26 @@ less in the window than over the whole data window (9.40 against 9.64 mW
 and 0.92 against 1.03 mW). Both levels stay within the specification's 3%
 a rail.
 
+Release 3.1 layouts
+-------------------
+
+The same commands ran on the ECO layouts of release 3.1 in the working
+build at commit e9a8113 (``signoff run signoff/taveta_irc.toml --only
+power,ir -j 4 -D power_window=busy`` and the same with
+``signoff/taveta_irc_2l.toml``, 21 and 32 minutes), whose final DEFs are
+those of the release run. The window is the same, since release 3.1's
+RTL gives the workload run the same cycle log.
+
+==================  ==============  ==============
+level               busy, power     busy, IR drop
+==================  ==============  ==============
+one lane            32.73 mW        2.32%
+two lanes           46.33 mW        2.30%
+==================  ==============  ==============
+
+Both stay within the specification's 3% a rail; the data window's figures
+of release 3.1 are those of its release run.
+
 Not checked
 -----------
 
@@ -131,5 +151,4 @@ which hold for the data symbols, so ``-D power_window=busy`` serves only
 with ``--only power,ir``. Goals, record and the other checks were not run.
 The drop is static, with ideal supplies and an SRAM model of one corner, so
 it is an estimate. The monitor and the window search are not part of the
-project, so the search is repeated by hand. The release 3.1 layouts were
-not run.
+project, so the search is repeated by hand.
