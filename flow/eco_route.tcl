@@ -282,6 +282,131 @@ if {[worst_slack -min -corner ff] < $eco_hold_margin} {
   repair_timing -hold -hold_missed_only -hold_margin $eco_hold_margin
   unlock_start_cells
 }
+# A swap round takes every cell of each path that misses, so more cells become SLVT than the paths
+# need, and the derivative ends over the project's SLVT share. While the share of the layout lies
+# above eco_slvt_share percent, the cells that the ECO made SLVT (patch cells, and start cells that a
+# swap changed) go back to LVT, those with the most setup slack at SS first. A cell stays LVT only
+# while the worst path through it keeps eco_patch_setup_margin plus eco_recover_guard ps; its twin
+# has the same footprint, pins and wires, so no net is routed again. A start cell that goes back
+# has its start master again and leaves the list of swapped cells.
+proc slvt_share {} {
+  global block
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type in {BLOCK CORE_SPACER CORE_WELLTAP} || [string match PAD* $type] || [string match ENDCAP* $type]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+proc pin_slacks {inst} {
+  set setup 1e9
+  set hold 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  return [list $setup $hold]
+}
+
+# One cell at a time, kept only where its own paths keep both margins, as the release flow's own
+# recovery does; each batch of 50 is then checked on the whole design and taken back if the worst
+# path fell below the margins or below where it stood before the recovery.
+proc recover_lvt {} {
+  global block start_cells swapped expected_master eco_slvt_share eco_patch_setup_margin
+  global eco_recover_guard eco_hold_margin
+  set share [slvt_share]
+  if {$share <= $eco_slvt_share} {
+    puts [format "eco recover: SLVT share %.2f%%, at most %.1f%%, no cell goes back" $share $eco_slvt_share]
+    return 0
+  }
+  set start_master [dict create]
+  foreach entry $start_cells { dict set start_master [[lindex $entry 0] getName] [lindex $entry 4] }
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [string match ICG* $master]} { continue }
+    if {[dict exists $start_master $name]} {
+      if {![dict exists $expected_master $name]} { continue }
+      set back [dict get $start_master $name]
+    } else {
+      set back [regsub {_SL$} $master _L]
+    }
+    set twin [$db findMaster $back]
+    if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} { continue }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    if {$on_clock} { continue }
+    lappend candidates [list [lindex [pin_slacks $inst] 0] $inst $master $back]
+  }
+  set floor [expr {$eco_patch_setup_margin + $eco_recover_guard}]
+  set setup_floor [expr {min($floor, [worst_slack -max -corner ss])}]
+  set hold_floor [expr {min($eco_hold_margin, [worst_slack -min])}]
+  set kept {}
+  set batch {}
+  set tried 0
+  set undone 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst master back
+    if {$slack < $floor} { break }
+    incr tried
+    set start_hold [lindex [pin_slacks $inst] 1]
+    replace_cell $inst $back
+    lassign [pin_slacks $inst] setup hold
+    if {$setup < $floor || ($hold < $eco_hold_margin && $hold < $start_hold)} {
+      replace_cell $inst $master
+      continue
+    }
+    lappend batch [list $inst $master]
+    if {[llength $batch] >= 50} {
+      if {[worst_slack -max -corner ss] < $setup_floor || [worst_slack -min] < $hold_floor} {
+        foreach entry $batch { replace_cell {*}$entry }
+        incr undone [llength $batch]
+      } else {
+        lappend kept {*}$batch
+        if {[slvt_share] <= $eco_slvt_share} { set batch {}; break }
+      }
+      set batch {}
+    }
+  }
+  if {[llength $batch]} {
+    if {[worst_slack -max -corner ss] < $setup_floor || [worst_slack -min] < $hold_floor} {
+      foreach entry $batch { replace_cell {*}$entry }
+      incr undone [llength $batch]
+    } else {
+      lappend kept {*}$batch
+    }
+  }
+  foreach entry $kept {
+    set inst [lindex $entry 0]
+    set name [$inst getName]
+    if {[dict exists $expected_master $name]} {
+      dict unset expected_master $name
+      set swapped [lsearch -all -inline -not -exact -index 0 $swapped [plain_name $inst]]
+    }
+  }
+  puts [format "eco recover: SLVT share %.2f%% -> %.2f%% (at most %.1f%%), %d of %d cells tried went back to LVT, %d taken back with their batch" \
+    $share [slvt_share] $eco_slvt_share [llength $kept] $tried $undone]
+  report_corner_slack "eco recovered"
+  return [llength $kept]
+}
+if {[recover_lvt] > 0} {
+  speed_swaps "eco swapped after recovery"
+  check_start_cells
+}
+
 set handle [open $layout_dir/2_route_swapped.txt w]
 foreach entry $swapped { puts $handle [join $entry " "] }
 close $handle

@@ -80,6 +80,10 @@ set eco_patch_setup_margin 20
 set eco_patch_place timing
 set eco_tap_cell BUFx2_ASAP7_75t_SL
 set eco_speed_rounds 20
+# after the swaps, ECO cells go back to LVT while the SLVT share lies above this, in percent (the
+# layout report's limit is 10), keeping the patch margin plus this guard in ps
+set eco_slvt_share 9.5
+set eco_recover_guard 2
 
 # SLVT cells back to LVT after routing, where the extracted design keeps these, in ps
 set vt_setup_margin 20
