@@ -995,9 +995,11 @@ case, run or check that is not yet written or not yet run.
        (``signoff/LEVEL.frozen.toml``, written by ``flow/eco_frozen.py``).
        Subsection Functional ECO of the specification's section Release
        3.1 is reserved for the layout change and the release run's figures.
-     - Not yet covered: the release run (``make signoff`` in a clean
-       checkout), which rebuilds both starts from commit 6196c31 and signs
-       off the ECO layout of each level with ``[frozen]``.
+     - Release run of 3.1 (``make signoff`` in a clean checkout of commit
+       2f5e20e with empty build folders): it rebuilt both starts from
+       commit 6196c31, applied the committed patches and gave SIGNOFF PASS
+       at both levels, with ``[frozen]`` passing 7 of 7 items at each (run
+       record "Release 3.1 as a functional ECO", section Release run).
    * - DR46
      - The reset values of ``SCALE``, ``LOADING`` and FLOOR change, and
        the patch rebuilds only the cones of D pins. With ``rst_n`` taken as
@@ -1017,12 +1019,14 @@ case, run or check that is not yet written or not yet run.
        those five bits, passes at both levels on the tree of commit
        e0e35b0 with the list of commit d7622cd. Testbench segment
        ``config_3`` (reset values only, no write) passes in sign-off's
-       bench on the RTL at both levels at commit e0e35b0. Not yet covered:
-       the equivalence of the patched netlist with the synthesis of
-       ``rtl/`` (``make eco-equiv``, and sign-off's equiv check, which
-       compares the next state of every register with the reset), and
-       ``config_3`` on the ECO's gate-level netlist (sign-off gatesim
-       check).
+       bench on the RTL at both levels at commit e0e35b0. In the release
+       run of 3.1 at commit 2f5e20e, sign-off's equiv check proved the
+       patched netlist equal to the synthesis of ``rtl/`` (every
+       register's next state, clock and reset; 6 of 6 items at one lane,
+       6 of 6 at two), and its gatesim check passed every run of the
+       bench, ``config`` among them, on the synthesized and the final
+       netlist (24 of 24 at one lane, 24 of 24 at two). ``make eco-equiv``
+       is run by CI's ECO steps.
    * - DR47
      - The plan keeps the clock tree of release 3.0 byte for byte, while
        the ECO adds the 12 new floor registers as sinks of the tree, adds
@@ -1043,9 +1047,11 @@ case, run or check that is not yet written or not yet run.
        or routing. Filler cells are taken out and put back around the
        patch, and sign-off's placement item does not count fill. Spare
        cells are locked and ``dont_touch`` and are not resized.
-     - Not yet covered: sign-off's frozen check against the rebuilt start,
-       and the layout report's skew and insertion (``make check-layout``)
-       on the ECO layout of each level.
+     - Release run of 3.1 at commit 2f5e20e: sign-off's frozen check
+       against the rebuilt start passed 7 of 7 items at each level (no
+       change of ports, pins, pin order, outline, placement or clock
+       tree), and the layout report gave skew 23.0 ps and insertion
+       213.8 ps at one lane, 26.9 ps and 220.2 ps at two.
    * - DR48
      - With only patch cells free to change, trials of the ECO at one lane
        reach about -33 ps of setup at SS on the patch paths into
@@ -1065,7 +1071,12 @@ case, run or check that is not yet written or not yet run.
        or wiring, and each is listed as a cell that the patch replaces
        (``build/eco/layout/2_route_swapped.txt``). The stages are those of
        commits 239759d and 3e536f4.
-     - Whole sign-off run of each level (run record "Release 3.1").
+     - Release run of 3.1 at commit 2f5e20e: setup +23.4 ps at SS in
+       func at one lane, +23.3 ps at two, against the goal of +20 ps;
+       the comparator report on its layouts (``make comparator-report``)
+       gives +21.3 ps into ``d_value`` at one lane and +20.3 ps at two
+       in the flow's extraction (run record "Release 3.1 as a functional
+       ECO").
    * - DR49
      - A stray ``s_axis_tlast`` after residual 11 of group 62 in the first
        DMRS symbol of slot 0 splits the flagged first run, so the group

@@ -2904,6 +2904,18 @@ register is taken. In the unit testbench of the factorization, 294 of the
 floor above 13 bits, and 19 pivots of the floor set lie on a floor with bit
 16 set (``tests/unit/run_factorize.sh`` at commit e0e35b0).
 
+The wider floor costs 12 registers (four for each floor). Synthesis of
+``rtl/`` gives 42,482 cells at one lane and 61,521 at two, within the
+spread of synthesis (release 3.0: 42,654 and 61,724). In the released
+layouts the change is a patch (subsection Functional ECO): 559 and 842
+gates, the 12 registers and 225 and 352 buffers beside tapped start nets,
+less 297 and 291 old gates. The pivot comparator's result ``d_value`` is
+the end of the worst path of the cterm datapath, which kept +20.2 ps at SS
+in release 3.0's one-lane layout in the flow's own timing (row DR27 gave
+41 ps in 1.0). In the released layouts of 3.1 its worst setup path at SS
+keeps +21.3 ps at one lane and +20.3 ps at two (``make
+comparator-report`` on the release run's build).
+
 Reset FLOOR
 -----------
 
@@ -3189,10 +3201,26 @@ which share footprint, pins and wires, so no net is routed again.
 Registers may change too where hold keeps 6 ps, and clock cells, clock
 gates and port buffers keep their Vt. These cells are start cells that
 the patch replaces, each listed in ``2_route_swapped.txt`` of the layout
-folder: 630 at one lane and 772 at two. Repair also mends every slew
+folder: 630 at one lane and, after the recovery below, 443 at two. Repair also mends every slew
 within 5% of its limit, because sign-off's extraction once read a scan
-input 0.8 ps over the limit where the flow's was under. The flow's own
-timing of the patched layouts:
+input 0.8 ps over the limit where the flow's was under.
+
+A swap round takes every cell of each path that misses, and the taps are
+SLVT buffers, so the ECO leaves more SLVT cells than its paths need. At two
+lanes the release run at commit 57ea1a6 ended with 7,212 SLVT cells of
+68,626, 10.5% against the 10% that the layout report holds the routed
+layout to (section Cell mix). The route stage therefore ends, while the
+layout's SLVT share lies above 9.5%, with the recovery of the release
+flow's last stage applied to the cells that the ECO made SLVT: patch cells,
+and start cells that a swap changed, which go back to their start master
+and leave the list. Cells are taken in order of setup slack, each kept
+only where its own paths keep 22 ps at SS (the patch margin and 2 ps) and
+the hold margin, and each batch of 50 only where the design's worst setup
+and hold stay where they stood (commit 374f1b5). At two lanes 700 of the
+724 cells tried went back to LVT, the share fell to 9.49%, and 443 start
+cells stay swapped; the flow's worst setup at SS stayed +20.0 ps and hold
+at FF +6.2 ps. At one lane the share is 8.59% and the stage changes
+nothing. The flow's own timing of the patched layouts:
 
 ==========================  ===========  ===========  ===========
 figure, flow's extraction   3.0, one     3.1, one     3.1, two
@@ -3203,6 +3231,8 @@ setup at SS, after swaps    --           +20.0 ps     +20.0 ps
 and repair
 hold at FF                  --           +6.2 ps      +6.2 ps
 cells swapped to SLVT       --           630          772
+start cells SLVT after      --           630          443
+the recovery
 ==========================  ===========  ===========  ===========
 
 The worst setup path through the wider comparator at SS is given for each
