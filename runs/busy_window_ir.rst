@@ -130,7 +130,7 @@ The same commands ran on the ECO layouts of release 3.1 in the working
 build at commit e9a8113 (``signoff run signoff/taveta_irc.toml --only
 power,ir -j 4 -D power_window=busy`` and the same with
 ``signoff/taveta_irc_2l.toml``, 21 and 32 minutes), whose final DEFs are
-those of the release run. The window is the same, since release 3.1's
+those of the first release run of 3.1 at commit 57ea1a6. The window is the same, since release 3.1's
 RTL gives the workload run the same cycle log.
 
 ==================  ==============  ==============
@@ -138,6 +138,21 @@ level               busy, power     busy, IR drop
 ==================  ==============  ==============
 one lane            32.73 mW        2.32%
 two lanes           46.33 mW        2.30%
+==================  ==============  ==============
+
+The derivative's layout then changed: the ECO's route stage took 700
+cells back to LVT (commit 374f1b5), so the derivative's command ran again
+on the working build at commit 2f5e20e, whose final DEF the release run of
+3.1 made again byte for byte (``--out`` of its own, 25 minutes beside the
+release run): 46.31 mW, and a drop of 2.28% on VDD (15.9 mV) and 2.30% on
+VSS (16.1 mV). The one-lane layout did not change, and the release run
+made its final DEF again byte for byte too.
+
+==================  ==============  ==============
+level               busy, power     busy, IR drop
+==================  ==============  ==============
+one lane            32.73 mW        2.32%
+two lanes, 2f5e20e  46.31 mW        2.30%
 ==================  ==============  ==============
 
 Both stay within the specification's 3% a rail; the data window's figures

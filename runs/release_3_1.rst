@@ -139,3 +139,84 @@ second (at 30cc206) failed the derivative's RTL proof, whose lane job ran
 out of its 120 s while both starts were rebuilt beside it, and both ECO
 steps ran into the step limit of 1,100 s; the jobs now have 300 s, the
 equivalence steps 30 minutes and the ECO steps 45 (commit 641ab1c).
+
+First release run
+-----------------
+
+``make signoff THREADS=8`` ran in a clean checkout of commit 57ea1a6 with
+empty build folders, one level after the other, on 15 cores. For each level
+it synthesized ``rtl/``, checked the committed patch against that synthesis
+(``eco-patch-check``), rebuilt release 3.0's routed layout from commit
+6196c31's own files in a tree of its own, applied and routed the patch,
+wrote the hand-off, ran the whole sign-off run and then the project's own
+checks. Both levels gave SIGNOFF PASS with 32 checks passed (antenna and
+levels not applicable), in 3,309 s at one lane and 2,946 s at two. The own
+checks passed 5 of 5 at one lane, with the routed utilization pending, and
+3 of 5 at two lanes::
+
+    FAIL threshold voltage mix: SLVT 7212 of 68626 cells, 10.5% (at most 10.0%), LVT 61414, RVT 0
+    FAIL spare ties: 5 inputs on other nets, such as spare_3_2_inv0/A on u_factorize.eco_tap_net_20 from u_factorize.eco_tap_20; ...
+
+The spare ties check of that commit still expected every spare input on a
+tie net, and commit d2c463e, made while the run went on, leaves out the
+spares that the apply stage lists as used. The SLVT share was new: each
+swap round takes every cell of a path that misses, and the taps are SLVT
+buffers, so the ECO had made 1,315 cells SLVT (601 patch cells and 714
+start cells), more than its paths needed. The route stage now ends with the
+recovery that the release flow's last stage makes, applied to those cells
+while the share lies above 9.5% (commit 374f1b5, "Taveta-IRC
+specification", section Release 3.1, subsection Functional ECO). On the
+working build 700 of the 724 cells tried went back to LVT, the share fell
+to 9.49% (6,512 of 68,626), 443 start cells stayed swapped, and the flow's
+worst setup at SS stayed +20.0 ps and hold at FF +6.2 ps; the one-lane
+stage changed nothing and its final DEF stayed the same byte for byte.
+Only the derivative's FF timing model changed among the views (commit
+2f5e20e). The sign-off command's slack, electrical, clocks, rebuilt, frozen
+and power checks then passed on the derivative's working build (``--only``,
+setup +23.3 ps, hold +5.5 ps, 41.94 mW), and its own checks passed 5 of 5
+with the utilization pending.
+
+Release run
+-----------
+
+The same command ran in a clean checkout of commit 2f5e20e with empty
+build folders.
+
+==========================================  =================================  =================================
+figure                                      ``taveta_irc``                     ``taveta_irc_2l``
+==========================================  =================================  =================================
+verdict                                     SIGNOFF PASS, 32 passed            SIGNOFF PASS, 32 passed
+frozen, rebuilt, equiv, gatesim             7/7, 7/7, 6/6, 24/24 items         7/7, 7/7, 6/6, 24/24 items
+cells added, removed, moved, resized        805, 297, 0, 568                   1,202, 291, 0, 409
+nets routed again                           1,717                              2,241
+synthesized cells                           42,482                             61,521
+workload power, TT                          28.17 mW (at most 28.3)            41.94 mW (at most 44.6)
+setup, func, SS                             +23.4 ps                           +23.3 ps
+hold, every mode and corner                 +5.4 ps at FF                      +5.5 ps at FF
+static IR drop                              2.30%                              2.37%
+worst slew at SS, limit 0.32 ns             0.2165 ns                          0.3175 ns (0.2892 ns at 57ea1a6)
+DRC, LVS                                    0, clean                           0, clean
+own checks                                  5 passed, utilization 54.38%       5 passed, utilization 54.35%
+                                            pending                            pending
+hold buffers, SLVT share                    124, 8.6% (4,104 of 47,790)        124, 9.5% (6,512 of 68,626)
+clock skew, insertion (layout report)       23.0 ps, 213.8 ps                  26.9 ps, 220.2 ps
+comparator report into ``d_value``          +21.3 ps (flow's extraction)       +20.3 ps (flow's extraction)
+hand-off read-back                          7 of 7                             7 of 7
+level time                                  41 min 8 s                         54 min 50 s
+==========================================  =================================  =================================
+
+Both levels passed sign-off and every own check, the routed utilization
+printed as pending under ``utilization-growth``. Both final DEFs are byte
+for byte those of the working build, and the one-lane DEF that of the first
+release run. The derivative's figures moved little from the first run: the
+LVT recovery left setup, hold, IR drop, skew and insertion where they were,
+took power from 41.95 to 41.94 mW and the resized start cells from 714 to
+409, and raised the worst slew at SS to 0.3175 ns on an input of a patch
+gate, since the recovery keeps setup and hold margins but not the 5% of
+slew that the ECO's repair keeps. The run took 95 min 58 s. ``make
+handoff-check`` and ``make comparator-report`` ran afterwards in the same
+checkout on its build folders.
+
+The CI rehearsal of ``.ci/run`` with an empty HOME at commit 2f5e20e,
+beside the release run on the same machine, passed 18 steps in 26 min 40 s;
+the commits after it change only documents.

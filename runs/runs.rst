@@ -463,6 +463,31 @@ the paths, causes and fixes.
      - --
      - 33,510
      - Release 3.1 as a functional ECO
+   * - 41
+     - 57ea1a6
+     - release 3.1: plain ``make signoff`` in a clean checkout, empty build folders, both levels (first
+       release run)
+     - sign-off (PASS at both levels, 32 checks each), own checks (one lane PASS with utilization
+       pending; two lanes FAIL: SLVT share 10.5%, spare ties)
+     - +23.4, +23.3
+     - 0
+     - +5.4, +5.5
+     - --
+     - 0
+     - 26,874, 33,510
+     - Release 3.1 as a functional ECO
+   * - 42
+     - 2f5e20e
+     - release 3.1 after the LVT recovery of the ECO: plain ``make signoff`` in a clean checkout, empty
+       build folders, both levels (release run)
+     - synthesis, GDS, hand-off, sign-off (PASS at both levels, 32 checks each), own checks (PASS at both, utilization pending)
+     - +23.4, +23.3
+     - 0
+     - +5.4, +5.5
+     - --
+     - 0
+     - 26,874, 33,510
+     - Release 3.1 as a functional ECO
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
