@@ -5,6 +5,9 @@ module packet_decode (
   output logic         beat_ready,
   input  logic [127:0] beat_data,
   input  logic         beat_last,
+  input  logic         accept,
+  input  logic         accepted_residual,
+  output logic         queue_room,
   output logic [3:0]   cfg_k,
   output logic [3:0]   cfg_m,
   output logic [19:0]  cfg_loading,
@@ -63,7 +66,6 @@ module packet_decode (
   assign pending_by_group = 256'(pending);
 
   // decision
-  logic acc_free;
   logic vec_free;
   logic end_needed;
   logic end_go;
@@ -73,17 +75,18 @@ module packet_decode (
   logic consume;
   logic cur_load;
 
-  assign acc_free = !acc_valid || acc_ready;
   assign vec_free = !vec_valid || vec_ready;
 
   // any beat other than a residual of the open group, or a tlast, closes the run first
   assign end_needed = run_active && (end_due || (cur_valid && !cur_discard && !(cur_residual && cur_group == run_group)));
 
-  // a run end waits for a vector held in the output register, because that vector
-  // has passed its pending check and must fetch the factor from before this run
-  assign end_go = end_needed && !pending_by_group[run_group] && acc_free && vec_free;
+  // A run end waits for a vector held in the output register, because that vector
+  // has passed its pending check and must fetch the factor from before this run.
+  // Residuals and run ends never wait for the command queue: the input admits a beat
+  // only while the queue has room for every residual ahead of it and their run ends.
+  assign end_go = end_needed && !pending_by_group[run_group] && vec_free;
 
-  assign residual_go = cur_residual && acc_free;
+  assign residual_go = cur_residual;
   assign vector_go = cur_vector && !pending_by_group[cur_group] && vec_free;
   assign config_go = cur_config && !any_pending && !end_sent && !refresh_busy;
   assign consume = cur_valid && !end_needed && (cur_discard || residual_go || vector_go || config_go);
@@ -158,27 +161,94 @@ module packet_decode (
     end
   end
 
-  // covariance command register
+  // covariance command queue
+  // Run ends and residuals wait here in stream order for cov_accum, so that a vector
+  // behind them goes on to dispatch. Residual data has a queue of its own.
+  localparam int CommandSlots = 8;
+  localparam int ResidualSlots = 2;
+
+  logic       command_push;
+  logic       command_pop;
+  logic       residual_push;
+  logic       residual_pop;
+  logic [2:0] command_write;
+  logic [2:0] command_read;
+  logic [3:0] command_count;
+  logic [3:0] command_count_next;
+  logic       residual_write;
+  logic       residual_read;
+  logic [1:0] residual_count;
+  logic [1:0] residual_count_next;
+  logic       command_end [0:CommandSlots-1];
+  logic [7:0] command_group [0:CommandSlots-1];
+  logic       command_flag [0:CommandSlots-1];
+  logic [95:0] residual_data [0:ResidualSlots-1];
+
+  assign residual_push = consume && cur_residual;
+  assign command_push = end_go || residual_push;
+  assign command_pop = acc_valid && acc_ready;
+  assign residual_pop = command_pop && !acc_end;
+  assign command_count_next = command_count + 4'(command_push) - 4'(command_pop);
+  assign residual_count_next = residual_count + 2'(residual_push) - 2'(residual_pop);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      acc_valid <= 1'b0;
-    end else if (end_go || (consume && cur_residual)) begin
-      acc_valid <= 1'b1;
-    end else if (acc_ready) begin
-      acc_valid <= 1'b0;
+    if (command_push) begin
+      command_end[command_write] <= end_go;
+      command_group[command_write] <= end_go ? run_group : cur_group;
+      command_flag[command_write] <= end_go ? run_flag : cur_flag;
+    end
+    if (residual_push) begin
+      residual_data[residual_write] <= cur_data[95:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (end_go) begin
-      acc_end <= 1'b1;
-      acc_group <= run_group;
-      acc_flag <= run_flag;
-    end else if (consume && cur_residual) begin
-      acc_end <= 1'b0;
-      acc_data <= cur_data[95:0];
-      acc_group <= cur_group;
-      acc_flag <= cur_flag;
+    if (rst) begin
+      command_write <= 3'd0;
+      command_read <= 3'd0;
+      command_count <= 4'd0;
+      residual_write <= 1'b0;
+      residual_read <= 1'b0;
+      residual_count <= 2'd0;
+      acc_valid <= 1'b0;
+    end else begin
+      command_write <= command_write + 3'(command_push);
+      command_read <= command_read + 3'(command_pop);
+      command_count <= command_count_next;
+      residual_write <= residual_write ^ residual_push;
+      residual_read <= residual_read ^ residual_pop;
+      residual_count <= residual_count_next;
+      acc_valid <= (command_count_next != 4'd0);
+    end
+  end
+
+  assign acc_end = command_end[command_read];
+  assign acc_group = command_group[command_read];
+  assign acc_flag = command_flag[command_read];
+  assign acc_data = residual_data[residual_read];
+
+  // queue admission
+  // Residuals between the input and the queue are counted from the cycle after their
+  // handshake, and the beat accepted at this edge counts as a residual whatever its kind.
+  // Each of them may need a command slot for a run end besides its own, and the open
+  // run holds one for its end. queue_room admits one more beat at the next edge.
+  logic [1:0] arriving;
+  logic [1:0] arriving_next;
+  logic [2:0] residuals_ahead;
+  logic [4:0] commands_ahead;
+  logic       run_active_next;
+
+  assign arriving_next = arriving + 2'(accepted_residual) - 2'(residual_push);
+  assign run_active_next = end_go ? 1'b0 : (residual_push ? 1'b1 : run_active);
+  assign residuals_ahead = 3'(residual_count_next) + 3'(arriving_next) + 3'(accept);
+  assign commands_ahead = 5'(command_count_next) + 5'(run_active_next) + 5'({arriving_next, 1'b0}) + 5'({accept, 1'b0});
+  assign queue_room = (residuals_ahead < 3'(ResidualSlots)) && (commands_ahead + 5'd2 <= 5'(CommandSlots));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arriving <= 2'd0;
+    end else begin
+      arriving <= arriving_next;
     end
   end
 

@@ -12,7 +12,10 @@ module stream_in #(
   input  logic         beat_ready,
   output logic [127:0] beat_data,
   output logic         beat_last,
-  input  logic         vector_sent
+  input  logic         vector_sent,
+  output logic         accept,
+  output logic         accepted_residual,
+  input  logic         queue_room
 );
 
   // At most LANES + 1 vectors wait between the input and dispatch, which keeps every lane
@@ -29,6 +32,7 @@ module stream_in #(
   logic         pop;
 
   assign push = s_axis_tvalid & s_axis_tready;
+  assign accept = push;
   assign pop = beat_valid & beat_ready;
 
   // entry load ignores tvalid so that the input data sees no logic ahead of its register
@@ -61,6 +65,7 @@ module stream_in #(
   assign pushed_data = entry_data[!write_index];
   assign pushed_vector = pushed && (pushed_data[127:125] == 3'd1 || pushed_data[127:125] == 3'd2)
                          && (pushed_data[124:116] < 9'd273);
+  assign accepted_residual = pushed && (pushed_data[127:125] == 3'd0) && (pushed_data[124:116] < 9'd273);
   assign vectors_next = vectors + 3'(pushed_vector) - 3'(vector_sent);
   assign vectors_ahead = vectors_next + 3'(push);
 
@@ -82,7 +87,7 @@ module stream_in #(
       end
       pushed <= push;
       vectors <= vectors_next;
-      s_axis_tready <= !hold && (count_next != 2'd2) && (vectors_ahead < VectorLimit);
+      s_axis_tready <= !hold && (count_next != 2'd2) && (vectors_ahead < VectorLimit) && queue_room;
     end
   end
 

@@ -89,6 +89,9 @@ module taveta_irc #(
   logic         vec_last;
   logic [7:0]   vec_group;
   logic         vector_sent;
+  logic         accept;
+  logic         accepted_residual;
+  logic         queue_room;
 
   assign vector_sent = vec_valid & vec_ready;
 
@@ -106,7 +109,10 @@ module taveta_irc #(
     .beat_ready(beat_ready),
     .beat_data(beat_data),
     .beat_last(beat_last),
-    .vector_sent(vector_sent)
+    .vector_sent(vector_sent),
+    .accept(accept),
+    .accepted_residual(accepted_residual),
+    .queue_room(queue_room)
   );
 
   packet_decode u_packet_decode (
@@ -116,6 +122,9 @@ module taveta_irc #(
     .beat_ready(beat_ready),
     .beat_data(beat_data),
     .beat_last(beat_last),
+    .accept(accept),
+    .accepted_residual(accepted_residual),
+    .queue_room(queue_room),
     .cfg_k(cfg_k),
     .cfg_m(cfg_m),
     .cfg_loading(cfg_loading),

@@ -18,6 +18,7 @@ module taveta_irc_tb;
   localparam int SLOT_CYCLES = 500000;
   localparam int STRETCH_VECTORS = 36;
   localparam int IDLE_GAP = 20;
+  localparam int REFRESH_BOUND = 4096;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -134,16 +135,26 @@ module taveta_irc_tb;
   longint accepted = 0;
 
   // The stream's own view of runs and refreshes, for the latency condition. A run end marks
-  // its group until a vector of that group sent after it has left, which proves the refresh
-  // done. Only a vector that enters with no group marked and no configuration beat possibly
-  // waiting, and that sees m_axis_tready high until it leaves, counts for latency_cycles.
+  // its group until a vector of that group sent after it has left, or until the refresh bound
+  // has passed since its handshake, either of which proves the refresh done. A configuration
+  // beat that enters while a run end is marked is marked the same way, until a later vector has
+  // left or the bound has passed. A vector waits on an ordering rule, and is covered by the
+  // refresh bound instead of the latency bound, when it enters while its own group is marked
+  // (rule 4), while a configuration beat is marked (rule 5), behind a run end of a group that
+  // was already marked (rule 2), or behind a vector that waits on a rule. Every other vector
+  // that sees m_axis_tready high until it leaves counts for latency_cycles.
   bit     run_open = 0;
   int     run_group = 0;
   bit     refresh_open [0:GROUPS-1];
   longint refresh_sequence [0:GROUPS-1];
+  longint refresh_cycle [0:GROUPS-1];
+  bit     rule2_open [0:GROUPS-1];
+  int     rule2_count = 0;
   int     refreshes_open = 0;
   bit     config_open = 0;
   longint config_sequence = 0;
+  longint config_cycle = 0;
+  int     held_in_flight = 0;
 
   // figures
   int     latency_max = 0;
@@ -296,18 +307,46 @@ module taveta_irc_tb;
     run_open = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       refresh_open[g] = 1'b0;
+      rule2_open[g] = 1'b0;
     end
+    rule2_count = 0;
     refreshes_open = 0;
     config_open = 1'b0;
+    held_in_flight = 0;
+  endtask
+
+  task automatic close_mark(input int group);
+    refresh_open[group] = 1'b0;
+    refreshes_open--;
+    if (rule2_open[group]) begin
+      rule2_open[group] = 1'b0;
+      rule2_count--;
+    end
+  endtask
+
+  // marks whose refresh is done by the bound
+  task automatic expire_marks();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (refresh_open[g] && cycle - refresh_cycle[g] > REFRESH_BOUND) begin
+        close_mark(g);
+      end
+    end
+    if (config_open && cycle - config_cycle > REFRESH_BOUND) begin
+      config_open = 1'b0;
+    end
   endtask
 
   task automatic end_run();
     if (run_open) begin
       if (!refresh_open[run_group]) begin
         refreshes_open++;
+      end else if (!rule2_open[run_group]) begin
+        rule2_open[run_group] = 1'b1;
+        rule2_count++;
       end
       refresh_open[run_group] = 1'b1;
       refresh_sequence[run_group] = accepted;
+      refresh_cycle[run_group] = cycle;
       run_open = 1'b0;
     end
   endtask
@@ -321,6 +360,7 @@ module taveta_irc_tb;
     rb = int'(beat[124:116]);
     group = rb >> 1;
     accepted++;
+    expire_marks();
 
     if (kind > 3 || (kind != 3 && rb >= RB_LIMIT)) begin
       return;
@@ -345,8 +385,11 @@ module taveta_irc_tb;
 
     end_run();
     if (kind == 3) begin
-      config_open = 1'b1;
-      config_sequence = accepted;
+      if (refreshes_open > 0) begin
+        config_open = 1'b1;
+        config_sequence = accepted;
+        config_cycle = cycle;
+      end
       return;
     end
 
@@ -356,7 +399,11 @@ module taveta_irc_tb;
     flight_cycle[flight_tail % FLIGHT_SLOTS] = cycle;
     flight_group[flight_tail % FLIGHT_SLOTS] = group;
     flight_sequence[flight_tail % FLIGHT_SLOTS] = accepted;
-    flight_unloaded[flight_tail % FLIGHT_SLOTS] = (refreshes_open == 0) && !config_open;
+    flight_unloaded[flight_tail % FLIGHT_SLOTS] = !refresh_open[group] && !config_open && rule2_count == 0
+                                                  && held_in_flight == 0;
+    if (!flight_unloaded[flight_tail % FLIGHT_SLOTS]) begin
+      held_in_flight++;
+    end
     flight_ready_low[flight_tail % FLIGHT_SLOTS] = ready_low_cycles;
     flight_stretch[flight_tail % FLIGHT_SLOTS] = stretch_of[in_next];
     flight_tail++;
@@ -427,9 +474,11 @@ module taveta_irc_tb;
         latency_max = latency;
       end
     end
+    if (!flight_unloaded[slot]) begin
+      held_in_flight--;
+    end
     if (refresh_open[group] && flight_sequence[slot] >= refresh_sequence[group]) begin
-      refresh_open[group] = 1'b0;
-      refreshes_open--;
+      close_mark(group);
     end
     if (config_open && flight_sequence[slot] > config_sequence) begin
       config_open = 1'b0;

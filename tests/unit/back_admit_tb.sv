@@ -58,6 +58,10 @@ module back_admit_tb #(
   logic             merge_last;
 
   // the vector path of the top level, with no residuals and so no refresh
+  logic accept;
+  logic accepted_residual;
+  logic queue_room;
+
   stream_in #(.LANES(Lanes)) u_stream_in (
     .clk(clk),
     .rst(rst),
@@ -70,7 +74,10 @@ module back_admit_tb #(
     .beat_ready(beat_ready),
     .beat_data(beat_data),
     .beat_last(beat_last),
-    .vector_sent(vec_valid && vec_ready)
+    .vector_sent(vec_valid && vec_ready),
+    .accept(accept),
+    .accepted_residual(accepted_residual),
+    .queue_room(queue_room)
   );
 
   packet_decode u_packet_decode (
@@ -80,6 +87,9 @@ module back_admit_tb #(
     .beat_ready(beat_ready),
     .beat_data(beat_data),
     .beat_last(beat_last),
+    .accept(accept),
+    .accepted_residual(accepted_residual),
+    .queue_room(queue_room),
     .cfg_k(cfg_k),
     .cfg_m(cfg_m),
     .cfg_loading(cfg_loading),

@@ -2,11 +2,16 @@ module back_mixed_tb #(
   parameter int Lanes = 1
 );
 
-  localparam int MaxBeats = 16384;
+  localparam int MaxBeats = 32768;
   localparam int LatencyLimit = 24;
   localparam int SetGroups = 8;
   localparam int RunGroup = 40;
   localparam int Context = 10;
+  localparam int RefreshBound = 4096;
+  localparam int Groups = 137;
+  localparam int Windows = 5;
+  localparam int NearBeats = 8;
+  localparam int NearLeast = 300;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -86,21 +91,57 @@ module back_mixed_tb #(
     return int'($urandom_range(0, SetGroups - 1));
   endfunction
 
-  // latency conditions at the ports: run-end and configuration marks
+  // Run ends and configuration beats outstanding at the ports. A vector waits on an ordering
+  // rule, and is left out of the latency bound, when it enters while a run end of its own group
+  // or a configuration beat is outstanding, behind a run end of a group that already had one
+  // outstanding, or behind a vector that waits.
   bit run_open = 1'b0;
   int run_group = 0;
-  bit marked [256];
-  int mark_from [256];
-  int group_marks = 0;
-  bit config_marked = 1'b0;
+  bit refresh_open [256];
+  int refresh_from [256];
+  int refresh_cycle [256];
+  bit rule2_open [256];
+  int rule2_count = 0;
+  int refreshes_open = 0;
+  bit config_open = 1'b0;
   int config_from = 0;
+  int config_cycle = 0;
+  int held_in_flight = 0;
 
-  task automatic mark_group(input int group, input int index);
-    if (!marked[group]) begin
-      group_marks++;
+  task automatic close_refresh(input int group);
+    refresh_open[group] = 1'b0;
+    refreshes_open--;
+    if (rule2_open[group]) begin
+      rule2_open[group] = 1'b0;
+      rule2_count--;
     end
-    marked[group] = 1'b1;
-    mark_from[group] = index;
+  endtask
+
+  // refreshes done by the bound
+  task automatic expire_outstanding();
+    for (int g = 0; g < 256; g++) begin
+      if (refresh_open[g] && cycle - refresh_cycle[g] > RefreshBound) begin
+        close_refresh(g);
+      end
+    end
+    if (config_open && cycle - config_cycle > RefreshBound) begin
+      config_open = 1'b0;
+    end
+  endtask
+
+  task automatic end_run(input int index);
+    if (run_open) begin
+      if (!refresh_open[run_group]) begin
+        refreshes_open++;
+      end else if (!rule2_open[run_group]) begin
+        rule2_open[run_group] = 1'b1;
+        rule2_count++;
+      end
+      refresh_open[run_group] = 1'b1;
+      refresh_from[run_group] = index;
+      refresh_cycle[run_group] = cycle;
+      run_open = 1'b0;
+    end
   endtask
 
   // handshakes and outputs
@@ -125,10 +166,17 @@ module back_mixed_tb #(
   int phase_outside_worst = 0;
   bit in_taken = 1'b0;
 
+  // inside vectors close behind a residual
+  int last_residual = -NearBeats - 1;
+  bit vector_near [MaxBeats];
+  bit vector_behind [MaxBeats];
+  int near_inside = 0;
+  int behind_inside = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    // outputs first: a mark that ends on the edge of an input handshake does not count
+    // outputs first: a run end closed at the edge of an input handshake no longer holds that beat
     if (rst_n && m_axis_tvalid && m_axis_tready) begin
       int latency;
       int index;
@@ -147,6 +195,8 @@ module back_mixed_tb #(
         end
         if (vector_inside[checked]) begin
           phase_inside++;
+          near_inside += int'(vector_near[checked]);
+          behind_inside += int'(vector_behind[checked]);
           if (latency > phase_inside_worst) begin
             phase_inside_worst = latency;
           end
@@ -164,12 +214,14 @@ module back_mixed_tb #(
             outside_worst_vector = checked;
           end
         end
-        if (marked[group] && index >= mark_from[group]) begin
-          marked[group] = 1'b0;
-          group_marks--;
+        if (!vector_inside[checked]) begin
+          held_in_flight--;
         end
-        if (config_marked && index > config_from) begin
-          config_marked = 1'b0;
+        if (refresh_open[group] && index >= refresh_from[group]) begin
+          close_refresh(group);
+        end
+        if (config_open && index > config_from) begin
+          config_open = 1'b0;
         end
       end
       checked++;
@@ -184,30 +236,34 @@ module back_mixed_tb #(
       rb = int'(s_axis_tdata[124:116]);
       group = rb >> 1;
       take_cycle[taken] = cycle;
+      expire_outstanding();
       if (kind == 3'd3) begin
-        if (run_open) begin
-          mark_group(run_group, taken);
-          run_open = 1'b0;
+        end_run(taken);
+        if (refreshes_open > 0) begin
+          config_open = 1'b1;
+          config_from = taken;
+          config_cycle = cycle;
         end
-        config_marked = 1'b1;
-        config_from = taken;
       end else if (kind < 3'd3 && rb < 273) begin
-        if (run_open && !(kind == 3'd0 && group == run_group)) begin
-          mark_group(run_group, taken);
-          run_open = 1'b0;
-        end
         if (kind == 3'd0) begin
+          if (run_open && group != run_group) begin
+            end_run(taken);
+          end
+          last_residual = taken;
           run_open = 1'b1;
           run_group = group;
           if (s_axis_tlast) begin
-            mark_group(group, taken);
-            run_open = 1'b0;
+            end_run(taken);
           end
         end else begin
+          end_run(taken);
           vector_beat[vectors_in] = taken;
           vector_group[vectors_in] = group;
           vector_cycle[vectors_in] = cycle;
-          vector_inside[vectors_in] = (group_marks == 0) && !config_marked;
+          vector_near[vectors_in] = taken - last_residual <= NearBeats;
+          vector_behind[vectors_in] = taken - last_residual == 1;
+          vector_inside[vectors_in] = !refresh_open[group] && !config_open && rule2_count == 0 && held_in_flight == 0;
+          held_in_flight += int'(!vector_inside[vectors_in]);
           inside_count += int'(vector_inside[vectors_in]);
           vectors_in++;
         end
@@ -294,13 +350,15 @@ module back_mixed_tb #(
       idle_before[b] = 0;
     end
     for (int g = 0; g < 256; g++) begin
-      marked[g] = 1'b0;
-      mark_from[g] = 0;
+      refresh_open[g] = 1'b0;
+      refresh_from[g] = 0;
+      refresh_cycle[g] = 0;
+      rule2_open[g] = 1'b0;
     end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    // a DMRS symbol of the vector groups, then one vector of each, which ends every mark
+    // a DMRS symbol of the vector groups, then one vector of each, which closes every run end
     for (int g = 0; g < SetGroups; g++) begin
       for (int n = 0; n < 24; n++) begin
         add_residual(g, g == SetGroups - 1 && n == 23);
@@ -345,7 +403,7 @@ module back_mixed_tb #(
     end
     drain("discarded R,V,C");
 
-    // vectors just ahead of a run, and behind the vector that ends its mark
+    // vectors just ahead of a run, and behind the vector that ends it
     for (int n = 0; n < 60; n++) begin
       int residuals;
       bit last;
@@ -386,6 +444,83 @@ module back_mixed_tb #(
         add_vector(RunGroup + g);
       end
       drain(pass == 0 ? "random mix" : "random mix with gaps");
+    end
+
+    // Runs of groups that no vector of the phase uses, so that the vectors behind them wait on no
+    // rule. Each group ends one run per window, and a window starts past the refresh bound of the
+    // one before, which keeps rule 2 away. A group comes back within a window only after a late
+    // vector of its own group, and the idle cycles behind that vector let it leave first.
+    gap_percent = 0;
+    near_inside = 0;
+    behind_inside = 0;
+    for (int window = 0; window < Windows; window++) begin
+      int free_groups [$];
+      int used_groups [$];
+      free_groups.delete();
+      used_groups.delete();
+      for (int g = SetGroups; g < Groups; g++) begin
+        free_groups.push_back(g);
+      end
+      free_groups.shuffle();
+      idle_before[beat_count] = RefreshBound + 100;
+      while (free_groups.size() >= 8) begin
+        int choice;
+        int group;
+        int count;
+        bit last;
+        choice = int'($urandom_range(0, 99));
+        count = int'($urandom_range(3, 8));
+        last = 1'($urandom);
+
+        // one run, ended by tlast or by the next beat
+        if (choice < 30) begin
+          group = free_groups.pop_front();
+          count = int'($urandom_range(1, 24));
+          for (int r = 0; r < count; r++) begin
+            add_residual(group, last && r == count - 1);
+          end
+          used_groups.push_back(group);
+
+        // single-residual runs back to back
+        end else if (choice < 55) begin
+          for (int r = 0; r < count; r++) begin
+            group = free_groups.pop_front();
+            add_residual(group, last && r == count - 1);
+            used_groups.push_back(group);
+          end
+
+        // each run ended by a vector
+        end else if (choice < 85) begin
+          for (int r = 0; r < count; r++) begin
+            group = free_groups.pop_front();
+            add_residual(group, $urandom_range(0, 3) == 0);
+            used_groups.push_back(group);
+            add_vector(set_group());
+          end
+
+        // late vector of an early run
+        end else if (used_groups.size() > 30) begin
+          group = used_groups.pop_front();
+          add_vector(group);
+          idle_before[beat_count] = int'($urandom_range(24, 40));
+          free_groups.push_back(group);
+        end
+
+        for (int v = int'($urandom_range(0, 6)); v > 0; v--) begin
+          add_vector(set_group());
+        end
+      end
+      add_vector(set_group());
+    end
+    if (beat_count > MaxBeats) begin
+      $fatal(1, "back_mixed_tb: %0d beats, more than %0d", beat_count, MaxBeats);
+    end
+    drain("runs of unused groups");
+    $display("back_mixed_tb %0d lanes, runs of unused groups: %0d vectors inside within %0d beats of a residual, %0d right behind one",
+             Lanes, near_inside, NearBeats, behind_inside);
+    if (near_inside < NearLeast) begin
+      $error("%0d vectors inside within %0d beats of a residual, fewer than %0d", near_inside, NearBeats, NearLeast);
+      errors++;
     end
 
     if (checked != vectors_in) begin

@@ -32,6 +32,9 @@ module front_decode_tb;
   logic [31:0]  vec_tag;
   logic         vec_last;
   logic [7:0]   vec_group;
+  logic         accept;
+  logic         accepted_residual;
+  logic         queue_room;
 
   stream_in u_stream_in (
     .clk(clk),
@@ -45,7 +48,10 @@ module front_decode_tb;
     .beat_ready(beat_ready),
     .beat_data(beat_data),
     .beat_last(beat_last),
-    .vector_sent(vec_valid && vec_ready)
+    .vector_sent(vec_valid && vec_ready),
+    .accept(accept),
+    .accepted_residual(accepted_residual),
+    .queue_room(queue_room)
   );
 
   packet_decode dut (
@@ -55,6 +61,9 @@ module front_decode_tb;
     .beat_ready(beat_ready),
     .beat_data(beat_data),
     .beat_last(beat_last),
+    .accept(accept),
+    .accepted_residual(accepted_residual),
+    .queue_room(queue_room),
     .cfg_k(cfg_k),
     .cfg_m(cfg_m),
     .cfg_loading(cfg_loading),
@@ -292,18 +301,26 @@ module front_decode_tb;
     end
   end
 
-  // downstream ready patterns: the accumulator takes one command every fourth cycle at most
+  // Downstream ready patterns: the accumulator takes one command every fourth cycle at most, holds
+  // for 16 cycles after a run end and takes nothing while four run ends wait for their refresh, as
+  // cov_accum does.
   int acc_spacing = 0;
+  int ends_taken = 0;
 
   always @(posedge clk) begin
+    if (rst) begin
+      ends_taken = 0;
+    end else if (acc_valid && acc_ready && acc_end) begin
+      ends_taken++;
+    end
     if (acc_valid && acc_ready) begin
-      acc_spacing <= 3;
+      acc_spacing <= acc_end ? 15 : 3;
       acc_ready <= 1'b0;
     end else if (acc_spacing != 0) begin
       acc_spacing <= acc_spacing - 1;
-      acc_ready <= (acc_spacing == 1) && (($urandom % 4) != 0);
+      acc_ready <= (acc_spacing == 1) && (($urandom % 4) != 0) && (ends_taken - cleared_total < 4);
     end else begin
-      acc_ready <= ($urandom % 4) != 0;
+      acc_ready <= (($urandom % 4) != 0) && (ends_taken - cleared_total < 4);
     end
     vec_ready <= ($urandom % 3) != 0;
   end
@@ -402,6 +419,21 @@ module front_decode_tb;
         end
       end
       vectors_seen++;
+    end
+  end
+
+  // the input admits no residual or run end that the command queue cannot hold
+  int queue_peak = 0;
+
+  always @(posedge clk) begin
+    // two residuals' data let at most three run ends in between, so five commands at most
+    if (!rst && (dut.command_count > 4'd5 || dut.residual_count > 2'd2)) begin
+      $display("FAIL cycle %0d: command queue holds %0d commands and %0d residuals, over 5 and 2",
+               cycle, dut.command_count, dut.residual_count);
+      errors++;
+    end
+    if (int'(dut.command_count) > queue_peak) begin
+      queue_peak = int'(dut.command_count);
     end
   end
 
@@ -535,6 +567,12 @@ module front_decode_tb;
     end
     add_run(82, 2, 0, 1);
 
+    // runs of one residual each, in new groups, fill the command queue behind the accumulator
+    for (int i = 0; i < 12; i++) begin
+      add_run(100 + 2 * i, 1, 0, 0);
+    end
+    add(1, 11, 0, 0);
+
     // random traffic over every kind
     for (int i = 0; i < 3000; i++) begin
       int choice;
@@ -628,8 +666,12 @@ module front_decode_tb;
       $display("FAIL a stall rule was not exercised: R2 %0d, R4 %0d, R5 %0d cycles", r2_waits, r4_waits, r5_waits);
       errors++;
     end
-    $display("front_decode_tb: %0d beats, waits R2 %0d R4 %0d R5 %0d, %0d cycles",
-             beat_count, r2_waits, r4_waits, r5_waits, cycle);
+    if (queue_peak < 5) begin
+      $display("FAIL the command queue never held more than %0d commands", queue_peak);
+      errors++;
+    end
+    $display("front_decode_tb: %0d beats, waits R2 %0d R4 %0d R5 %0d, queue peak %0d, %0d cycles",
+             beat_count, r2_waits, r4_waits, r5_waits, queue_peak, cycle);
     if (errors == 0) begin
       $display("PASS front_decode_tb");
     end else begin

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Unit benches of the back end (lane, fetch, dispatch, merge, output) in Verilator. The mixed and pause
-# benches drive the whole block.
-# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path admit mixed (path, admit and mixed run with 2, 1
-# and 3 lanes), pause (two lanes)
+# Unit benches of the back end (lane, fetch, dispatch, merge, output) in Verilator. The mixed, latency and
+# pause benches drive the whole block.
+# Usage: tests/unit/run_back.sh [bench ...]   benches: lane path admit mixed latency rate (path, admit, mixed,
+# latency and rate run with 2, 1 and 3 lanes), pause (two lanes)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -20,7 +20,7 @@ fi
 mkdir -p "$out"
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(lane path admit mixed pause)
+  benches=(lane path admit mixed latency pause rate)
 fi
 
 verilate() {
@@ -85,11 +85,28 @@ for bench in "${benches[@]}"; do
         grep -q "vectors pass" "$log" || status=1
       done
       ;;
+    latency)
+      for lanes in 2 1 3; do
+        verilate back_latency_tb -GLanes=$lanes "$root/tests/unit/back_latency_tb.sv" "${top_sources[@]}" || { status=1; continue; }
+        log="$out/latency_$lanes.log"
+        "$out/back_latency_tb/Vback_latency_tb" | tee "$log" || status=1
+        grep -q "cases pass, largest latency" "$log" || status=1
+      done
+      ;;
     pause)
       verilate back_pause_tb -GLanes=2 "$root/tests/unit/back_pause_tb.sv" "${top_sources[@]}" || { status=1; continue; }
       log="$out/pause_2.log"
       "$out/back_pause_tb/Vback_pause_tb" | tee "$log" || status=1
       grep -q "patterns of .* vectors pass" "$log" || status=1
+      grep -q "low over .* seeds, .* lose cycles" "$log" || status=1
+      ;;
+    rate)
+      for lanes in 2 1 3; do
+        verilate back_rate_tb -GLanes=$lanes "$root/tests/unit/back_rate_tb.sv" "${top_sources[@]}" || { status=1; continue; }
+        log="$out/rate_$lanes.log"
+        "$out/back_rate_tb/Vback_rate_tb" | tee "$log" || status=1
+        grep -q "cases of .* vectors pass" "$log" || status=1
+      done
       ;;
     *)
       echo "FAIL: unknown bench $bench" >&2
