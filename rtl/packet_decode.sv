@@ -1,4 +1,6 @@
-module packet_decode (
+module packet_decode #(
+  parameter int LANES = 1
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         beat_valid,
@@ -163,42 +165,55 @@ module packet_decode (
 
   // covariance command queue
   // Run ends and residuals wait here in stream order for cov_accum, so that a vector
-  // behind them goes on to dispatch. Residual data has a queue of its own.
+  // behind them goes on to dispatch. A residual keeps its data and a run end its group
+  // and flag in queues of their own, in the same order. Every two run ends in the queue
+  // have a residual between them, so the run ends number at most one more than the
+  // residuals. One lane takes a vector in 4 cycles, so one residual's data is enough
+  // there, although the input then closes for a cycle after every beat. With more
+  // lanes a second keeps the input open while a residual waits.
   localparam int CommandSlots = 8;
-  localparam int ResidualSlots = 2;
+  localparam int ResidualSlots = (LANES == 1) ? 1 : 2;
+  localparam int EndSlots = 2 * ResidualSlots;
+  localparam int EndBits = $clog2(EndSlots);
 
-  logic       command_push;
-  logic       command_pop;
-  logic       residual_push;
-  logic       residual_pop;
-  logic [2:0] command_write;
-  logic [2:0] command_read;
-  logic [3:0] command_count;
-  logic [3:0] command_count_next;
-  logic       residual_write;
-  logic       residual_read;
-  logic [1:0] residual_count;
-  logic [1:0] residual_count_next;
-  logic       command_end [0:CommandSlots-1];
-  logic [7:0] command_group [0:CommandSlots-1];
-  logic       command_flag [0:CommandSlots-1];
+  logic        command_push;
+  logic        command_pop;
+  logic        residual_push;
+  logic        residual_pop;
+  logic        end_pop;
+  logic [2:0]  command_write;
+  logic [2:0]  command_read;
+  logic [3:0]  command_count;
+  logic [3:0]  command_count_next;
+  logic        residual_write;
+  logic        residual_read;
+  logic [1:0]  residual_count;
+  logic [1:0]  residual_count_next;
+  logic [EndBits-1:0] end_write;
+  logic [EndBits-1:0] end_read;
+  logic        command_end [0:CommandSlots-1];
   logic [95:0] residual_data [0:ResidualSlots-1];
+  logic [7:0]  end_group [0:EndSlots-1];
+  logic        end_flag [0:EndSlots-1];
 
   assign residual_push = consume && cur_residual;
   assign command_push = end_go || residual_push;
   assign command_pop = acc_valid && acc_ready;
   assign residual_pop = command_pop && !acc_end;
+  assign end_pop = command_pop && acc_end;
   assign command_count_next = command_count + 4'(command_push) - 4'(command_pop);
   assign residual_count_next = residual_count + 2'(residual_push) - 2'(residual_pop);
 
   always_ff @(posedge clk) begin
     if (command_push) begin
       command_end[command_write] <= end_go;
-      command_group[command_write] <= end_go ? run_group : cur_group;
-      command_flag[command_write] <= end_go ? run_flag : cur_flag;
     end
     if (residual_push) begin
       residual_data[residual_write] <= cur_data[95:0];
+    end
+    if (end_go) begin
+      end_group[end_write] <= run_group;
+      end_flag[end_write] <= run_flag;
     end
   end
 
@@ -210,21 +225,26 @@ module packet_decode (
       residual_write <= 1'b0;
       residual_read <= 1'b0;
       residual_count <= 2'd0;
+      end_write <= '0;
+      end_read <= '0;
       acc_valid <= 1'b0;
     end else begin
       command_write <= command_write + 3'(command_push);
       command_read <= command_read + 3'(command_pop);
       command_count <= command_count_next;
-      residual_write <= residual_write ^ residual_push;
-      residual_read <= residual_read ^ residual_pop;
+      residual_write <= (ResidualSlots > 1) && (residual_write ^ residual_push);
+      residual_read <= (ResidualSlots > 1) && (residual_read ^ residual_pop);
       residual_count <= residual_count_next;
+      end_write <= end_write + EndBits'(end_go);
+      end_read <= end_read + EndBits'(end_pop);
       acc_valid <= (command_count_next != 4'd0);
     end
   end
 
+  // a residual's command carries no group or flag, which cov_accum reads at run ends only
   assign acc_end = command_end[command_read];
-  assign acc_group = command_group[command_read];
-  assign acc_flag = command_flag[command_read];
+  assign acc_group = end_group[end_read];
+  assign acc_flag = end_flag[end_read];
   assign acc_data = residual_data[residual_read];
 
   // queue admission

@@ -115,7 +115,9 @@ module taveta_irc #(
     .queue_room(queue_room)
   );
 
-  packet_decode u_packet_decode (
+  packet_decode #(
+    .LANES(LANES)
+  ) u_packet_decode (
     .clk(clk),
     .rst(rst_packet_decode),
     .beat_valid(beat_valid),

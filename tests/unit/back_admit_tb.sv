@@ -80,7 +80,7 @@ module back_admit_tb #(
     .queue_room(queue_room)
   );
 
-  packet_decode u_packet_decode (
+  packet_decode #(.LANES(Lanes)) u_packet_decode (
     .clk(clk),
     .rst(rst),
     .beat_valid(beat_valid),
@@ -338,14 +338,15 @@ module back_admit_tb #(
     end
     latency_burst = max_latency;
 
-    // discarded beats with no vector waiting pass one a cycle
+    // discarded beats with no vector waiting pass one a cycle, or one every other cycle at one
+    // lane, whose input closes for a cycle after every beat
     discard_first = beat_count;
     for (int n = 0; n < 200; n++) begin
       add_discard();
     end
     drain();
     discard_cycles = take_cycle[discard_first + 199] - take_cycle[discard_first];
-    if (discard_cycles != 199) begin
+    if (discard_cycles != ((Lanes == 1) ? 398 : 199)) begin
       $error("200 discarded beats took %0d cycles", discard_cycles);
       errors++;
     end

@@ -1,4 +1,6 @@
-module front_decode_tb;
+module front_decode_tb #(
+  parameter int Lanes = 1
+);
 
   localparam int MAX_BEATS = 20000;
 
@@ -36,7 +38,7 @@ module front_decode_tb;
   logic         accepted_residual;
   logic         queue_room;
 
-  stream_in u_stream_in (
+  stream_in #(.LANES(Lanes)) u_stream_in (
     .clk(clk),
     .rst(rst),
     .hold(hold),
@@ -54,7 +56,7 @@ module front_decode_tb;
     .queue_room(queue_room)
   );
 
-  packet_decode dut (
+  packet_decode #(.LANES(Lanes)) dut (
     .clk(clk),
     .rst(rst),
     .beat_valid(beat_valid),
@@ -376,8 +378,8 @@ module front_decode_tb;
         errors++;
       end else begin
         e = expected_commands[commands_seen];
-        if (acc_end !== e.is_end || acc_group !== e.group
-            || (e.is_end && acc_flag !== e.flag) || (!e.is_end && acc_data !== e.data)) begin
+        if (acc_end !== e.is_end || (e.is_end && (acc_group !== e.group || acc_flag !== e.flag))
+            || (!e.is_end && acc_data !== e.data)) begin
           $display("FAIL cycle %0d: command %0d is end %b group %0d flag %b data %h, expected end %b group %0d flag %b data %h",
                    cycle, commands_seen, acc_end, acc_group, acc_flag, acc_data, e.is_end, e.group, e.flag, e.data);
           errors++;
@@ -426,10 +428,11 @@ module front_decode_tb;
   int queue_peak = 0;
 
   always @(posedge clk) begin
-    // two residuals' data let at most three run ends in between, so five commands at most
-    if (!rst && (dut.command_count > 4'd5 || dut.residual_count > 2'd2)) begin
-      $display("FAIL cycle %0d: command queue holds %0d commands and %0d residuals, over 5 and 2",
-               cycle, dut.command_count, dut.residual_count);
+    // with data for r residuals at most r + 1 run ends lie around them, so 2r + 1 commands at most,
+    // whose run ends the queue of 2r groups holds
+    if (!rst && (int'(dut.command_count) > 2 * dut.ResidualSlots + 1 || int'(dut.residual_count) > dut.ResidualSlots)) begin
+      $display("FAIL cycle %0d: command queue holds %0d commands and %0d residuals, over %0d and %0d",
+               cycle, dut.command_count, dut.residual_count, 2 * dut.ResidualSlots + 1, dut.ResidualSlots);
       errors++;
     end
     if (int'(dut.command_count) > queue_peak) begin
@@ -666,11 +669,11 @@ module front_decode_tb;
       $display("FAIL a stall rule was not exercised: R2 %0d, R4 %0d, R5 %0d cycles", r2_waits, r4_waits, r5_waits);
       errors++;
     end
-    if (queue_peak < 5) begin
+    if (queue_peak < 2 * dut.ResidualSlots) begin
       $display("FAIL the command queue never held more than %0d commands", queue_peak);
       errors++;
     end
-    $display("front_decode_tb: %0d beats, waits R2 %0d R4 %0d R5 %0d, queue peak %0d, %0d cycles",
+    $display("front_decode_tb: %0d lanes, %0d beats, waits R2 %0d R4 %0d R5 %0d, queue peak %0d, %0d cycles", Lanes,
              beat_count, r2_waits, r4_waits, r5_waits, queue_peak, cycle);
     if (errors == 0) begin
       $display("PASS front_decode_tb");

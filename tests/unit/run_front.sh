@@ -56,6 +56,9 @@ run_bench() {
 run_bench front_sram_tb "${memory[@]}"
 run_bench front_cov_tb "$root/rtl/cov_accum.sv" "$root/rtl/cov_store.sv" "${memory[@]}"
 run_bench front_factor_tb "$root/rtl/factor_store.sv" "${memory[@]}"
-run_bench front_decode_tb "$root/rtl/stream_in.sv" "$root/rtl/packet_decode.sv"
+# the command queue keeps one residual's data at one lane and two at more lanes
+for lanes in 1 2; do
+  run_bench front_decode_tb -GLanes=$lanes "$root/rtl/stream_in.sv" "$root/rtl/packet_decode.sv"
+done
 
 exit $failed
