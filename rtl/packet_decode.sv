@@ -168,11 +168,13 @@ module packet_decode #(
   // behind them goes on to dispatch. A residual keeps its data and a run end its group
   // and flag in queues of their own, in the same order. Every two run ends in the queue
   // have a residual between them, so the run ends number at most one more than the
-  // residuals. One lane takes a vector in 4 cycles, so one residual's data is enough
-  // there, although the input then closes for a cycle after every beat. With more
-  // lanes a second keeps the input open while a residual waits.
-  localparam int CommandSlots = 8;
+  // residuals, and room for the residuals' data is room for every command. One lane
+  // takes a vector in 4 cycles, so one residual's data is enough there, although the
+  // input then closes for a cycle after every beat. With more lanes a second keeps the
+  // input open while a residual waits.
   localparam int ResidualSlots = (LANES == 1) ? 1 : 2;
+  localparam int CommandSlots = 4 * ResidualSlots;
+  localparam int CommandBits = $clog2(CommandSlots);
   localparam int EndSlots = 2 * ResidualSlots;
   localparam int EndBits = $clog2(EndSlots);
 
@@ -181,10 +183,10 @@ module packet_decode #(
   logic        residual_push;
   logic        residual_pop;
   logic        end_pop;
-  logic [2:0]  command_write;
-  logic [2:0]  command_read;
-  logic [3:0]  command_count;
-  logic [3:0]  command_count_next;
+  logic [CommandBits-1:0] command_write;
+  logic [CommandBits-1:0] command_read;
+  logic [CommandBits:0]   command_count;
+  logic [CommandBits:0]   command_count_next;
   logic        residual_write;
   logic        residual_read;
   logic [1:0]  residual_count;
@@ -201,7 +203,7 @@ module packet_decode #(
   assign command_pop = acc_valid && acc_ready;
   assign residual_pop = command_pop && !acc_end;
   assign end_pop = command_pop && acc_end;
-  assign command_count_next = command_count + 4'(command_push) - 4'(command_pop);
+  assign command_count_next = command_count + (CommandBits + 1)'(command_push) - (CommandBits + 1)'(command_pop);
   assign residual_count_next = residual_count + 2'(residual_push) - 2'(residual_pop);
 
   always_ff @(posedge clk) begin
@@ -219,9 +221,9 @@ module packet_decode #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      command_write <= 3'd0;
-      command_read <= 3'd0;
-      command_count <= 4'd0;
+      command_write <= '0;
+      command_read <= '0;
+      command_count <= '0;
       residual_write <= 1'b0;
       residual_read <= 1'b0;
       residual_count <= 2'd0;
@@ -229,15 +231,15 @@ module packet_decode #(
       end_read <= '0;
       acc_valid <= 1'b0;
     end else begin
-      command_write <= command_write + 3'(command_push);
-      command_read <= command_read + 3'(command_pop);
+      command_write <= command_write + CommandBits'(command_push);
+      command_read <= command_read + CommandBits'(command_pop);
       command_count <= command_count_next;
       residual_write <= (ResidualSlots > 1) && (residual_write ^ residual_push);
       residual_read <= (ResidualSlots > 1) && (residual_read ^ residual_pop);
       residual_count <= residual_count_next;
       end_write <= end_write + EndBits'(end_go);
       end_read <= end_read + EndBits'(end_pop);
-      acc_valid <= (command_count_next != 4'd0);
+      acc_valid <= (command_count_next != '0);
     end
   end
 
@@ -250,19 +252,14 @@ module packet_decode #(
   // queue admission
   // Residuals between the input and the queue are counted from the cycle after their
   // handshake, and the beat accepted at this edge counts as a residual whatever its kind.
-  // Each of them may need a command slot for a run end besides its own, and the open
-  // run holds one for its end. queue_room admits one more beat at the next edge.
+  // queue_room admits one more beat at the next edge.
   logic [1:0] arriving;
   logic [1:0] arriving_next;
   logic [2:0] residuals_ahead;
-  logic [4:0] commands_ahead;
-  logic       run_active_next;
 
   assign arriving_next = arriving + 2'(accepted_residual) - 2'(residual_push);
-  assign run_active_next = end_go ? 1'b0 : (residual_push ? 1'b1 : run_active);
   assign residuals_ahead = 3'(residual_count_next) + 3'(arriving_next) + 3'(accept);
-  assign commands_ahead = 5'(command_count_next) + 5'(run_active_next) + 5'({arriving_next, 1'b0}) + 5'({accept, 1'b0});
-  assign queue_room = (residuals_ahead < 3'(ResidualSlots)) && (commands_ahead + 5'd2 <= 5'(CommandSlots));
+  assign queue_room = residuals_ahead < 3'(ResidualSlots);
 
   always_ff @(posedge clk) begin
     if (rst) begin
