@@ -43,14 +43,3 @@ endef
 # eqcheck refuses a path through a link, so it runs in the folder's real path
 run_eqcheck = cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
   grep -E 'Verdict|diagnosis' run.log; exit $$status
-
-# The ECO patch's cone alone, from the RTL and constraints that flow/eco_patch.py writes into $(1), with
-# the cell choices of the full synthesis.
-CONE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
-define synthesize_cone
-	@echo "synthesis of the ECO cone, log in $(1)/cone_synth.log"
-	@cd $(1) && $(SYNTH) --top eco_cone $(addprefix --lib ,$(LIBS_SS)) --sdc cone.sdc --same-polarity \
-	  --threads $(THREADS) $(foreach pattern,$(CONE_DONT_USE),--dont-use '$(pattern)') -o cone_synth.v cone.sv \
-	  > cone_synth.log 2>&1 || { tail -20 cone_synth.log; exit 1; }
-	@grep -E 'FLOW-04[06]' $(1)/cone_synth.log
-endef
