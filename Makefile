@@ -38,13 +38,10 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 
 SYNTH_DIR := $(BUILD)/synth
-# Release 3.1 is a functional ECO on release 3.0's routed layout at each level (flow/eco.mk); its
-# layout, not the flow's own route of rtl/, is the one that is handed off and signed off.
-FINAL_DIR := $(BUILD)/eco/layout
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SLVT_MAX_PCT := 35
-# The derivative's lane job of the RTL proof ran out of 120 s while CI's ECO steps rebuilt release
-# 3.0 beside it, where an earlier rehearsal took 67 s.
+# The derivative's lane job of the RTL proof ran out of 120 s beside CI's other steps, where an
+# earlier rehearsal took 67 s.
 EQUIV_WALL := 300
 EQUIV_THREADS ?= $(THREADS)
 TEST_DIR := $(BUILD)/test
@@ -56,7 +53,6 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
--include flow/eco.mk
 -include flow/handoff.mk
 -include checks/checks.mk
 -include tools/release_proof.mk
@@ -131,7 +127,7 @@ early:
 # Each step runs even when an earlier one failed, and a step that cannot run counts as failed. The steps
 # run in parallel chains (scripts/run_tests.sh), each with its own log and time. Steps ending in -2l
 # are those of the derivative, run as the same step at LEVEL=taveta_irc_2l.
-LEVEL_STEPS := bench place check-design equiv early targets eco eco-equiv
+LEVEL_STEPS := bench place check-design equiv early targets
 TEST_STEPS := model units $(LEVEL_STEPS) $(addsuffix -2l,$(LEVEL_STEPS))
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
@@ -156,13 +152,6 @@ test-check-design: check-design
 test-equiv: equiv $(if $(filter taveta_irc,$(LEVEL)),equiv-release) equiv-rtl-3.0
 test-early: early
 
-# the ECO at each level: the start rebuilt from its commit, the committed patch made again and
-# compared, applied, routed and held to the floorplan and slice targets; then its proof
-test-eco:
-	$(MAKE) eco-patch-check eco-route eco-checks
-
-test-eco-equiv: eco-equiv
-
 test-targets:
 	@grep -q '^check-targets:' flow/layout.mk 2>/dev/null || { echo "flow/layout.mk has no check-targets target"; exit 1; }
 	$(MAKE) check-targets
@@ -171,14 +160,12 @@ $(addprefix test-,$(addsuffix -2l,$(LEVEL_STEPS))): test-%-2l:
 	@$(MAKE) --no-print-directory LEVEL=taveta_irc_2l test-$*
 
 test:
-	@MAKE="$(MAKE)" scripts/run_tests.sh $(TEST_DIR) $(STEP_TIMEOUT) $(EQUIV_STEP_TIMEOUT) $(ECO_STEP_TIMEOUT)
+	@MAKE="$(MAKE)" scripts/run_tests.sh $(TEST_DIR) $(STEP_TIMEOUT) $(EQUIV_STEP_TIMEOUT)
 
 # The equivalence proofs (placed netlist, RTL and the RTL of releases 1.2 and 3.0) take about ten
-# minutes together at four threads beside the other steps. An ECO step rebuilds release 3.0's layout
-# first, which took 17 minutes at two lanes beside the other steps.
+# minutes together at four threads beside the other steps.
 STEP_TIMEOUT := 1100
 EQUIV_STEP_TIMEOUT := 1800
-ECO_STEP_TIMEOUT := 2700
 
 .PHONY: handoff handoff-check commit-views
 handoff: handoff-files
@@ -188,9 +175,7 @@ handoff-check: handoff-readback
 commit-views: release-views
 
 # Each level to GDS and its hand-off, then its whole sign-off run and the project's own checks, one
-# level after the other; outside CI, about 36 GB a run. SIGNOFF_LEVELS picks some. The synthesis of
-# rtl/ is built as well, since the ECO's layout stages read only the committed patch and sign-off
-# compares the final netlist with that synthesis; the committed patch is checked against it.
+# level after the other; outside CI, about 36 GB a run. SIGNOFF_LEVELS picks some.
 SIGNOFF_LEVELS ?= $(LEVELS)
 .PHONY: signoff-level
 signoff:
@@ -202,7 +187,7 @@ signoff:
 
 signoff-level:
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set: flow/layout.mk is missing"; exit 1; }
-	$(MAKE) $(SYNTH_NETLIST) eco-patch-check $(FINAL_GDS) handoff
+	$(MAKE) $(FINAL_GDS) handoff
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  $(MAKE) --no-print-directory checks-final || status=1; exit $$status
 

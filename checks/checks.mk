@@ -60,7 +60,7 @@ check-layout:
 	  --clock $(CHECKS_DIR)/layout/clock.log $(if $(JUDGE_CLOCK),--judge-clock) \
 	  --utilization $(UTILIZATION_TARGET) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
 	  --utilization-growth $(UTILIZATION_GROWTH) --slvt-max $(if $(ROUTED_CHECKS),$(LAYOUT_SLVT_MAX_PCT),$(SLVT_MAX_PCT)) \
-	  --hold-max $(HOLD_BUFFER_MAX) $(if $(ROUTED_CHECKS),--sram-delays $(SRAM_INPUT_DELAYS)) --pending signoff/pending \
+	  --hold-max $(HOLD_BUFFER_MAX) $(if $(ROUTED_CHECKS),--sram-delays $(SRAM_INPUT_DELAYS)) --pending signoff/pending --level $(LEVEL) \
 	  --skew-max $(CLOCK_SKEW_MAX_PS) --insertion-max $(CLOCK_INSERTION_MAX_PS)
 
 check-slices:
@@ -72,8 +72,7 @@ check-final-targets:
 	@test -f "$(FINAL_DEF)" || { echo "check_targets: FAIL, no final layout at '$(FINAL_DEF)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@KIT_LEFS="$(KIT_LEFS)" $(OPENROAD) -python -exit flow/check_targets.py --settings $(FLOW_SETTINGS) \
-	  --start $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --slots $(SLICE_SLOTS) --final --pending signoff/pending \
-	  $(if $(wildcard $(FINAL_DIR)/1_apply_spares.txt),--spares-used $(FINAL_DIR)/1_apply_spares.txt) \
+	  --start $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --slots $(SLICE_SLOTS) --final --pending signoff/pending --level $(LEVEL) \
 	  > $(CHECKS_DIR)/final_targets.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^PENDING\|^check_targets" $(CHECKS_DIR)/final_targets.log; \
 	  test $$status -eq 0 || { echo "check_targets ended with status $$status"; exit 1; }
@@ -102,5 +101,4 @@ checks:
 checks-final:
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_NETLIST)" || { echo "checks: FAIL, FINAL_DEF or FINAL_NETLIST is not set"; exit 1; }
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_STEPS="$(CHECK_STEPS) check-final-targets" \
-	  CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF="$(FINAL_SPEF)" JUDGE_CLOCK=1 ROUTED_CHECKS=1 \
-	  SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt SLICE_SLOTS=$(FINAL_DIR)/slices.txt FLOORPLAN_DEF=$(FINAL_DIR)/floorplan.def
+	  CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF="$(FINAL_SPEF)" JUDGE_CLOCK=1 ROUTED_CHECKS=1

@@ -13,6 +13,11 @@ pending = set()
 listed = []
 
 
+def growth_key(level):
+    """Each level keeps its own open item for the growth of its utilization."""
+    return f"utilization-growth-{level}" if level else "utilization-growth"
+
+
 def report(name, ok, detail, key=None):
     """An item that fails under a key of the open items (signoff/pending) is printed as pending and
     does not fail the report; one that passes under a listed key fails, so that the row is removed."""
@@ -211,6 +216,7 @@ def main():
     parser.add_argument("--hold-max", type=int, required=True, help="largest number of hold buffers")
     parser.add_argument("--sram-delays", type=int, help="delay cells, one at each SRAM input, in a layout after the clock tree")
     parser.add_argument("--pending", help="open items (signoff/pending); an item under a listed key is pending")
+    parser.add_argument("--level", help="the level judged, which names its own open items")
     parser.add_argument("--skew-max", type=float, required=True, help="ps")
     parser.add_argument("--insertion-max", type=float, required=True, help="ps")
     args = parser.parse_args()
@@ -241,7 +247,7 @@ def main():
     report("layout utilization", same_core and start <= placed <= start + args.utilization_growth,
            f"{placed:.2f}% of the core (from {start:.2f}% to {start + args.utilization_growth:.2f}%)"
            + ("" if same_core else "; the die or core differs from the floorplan's"),
-           key="utilization-growth" if same_core else None)
+           key=growth_key(args.level) if same_core else None)
 
     cells = sum(counts.values())
     share = 100.0 * counts["SL"] / cells if cells else 100.0

@@ -127,7 +127,7 @@ def check_utilization(start_block, placed_block, settings):
     placed = utilization(placed_block)
     report("placed utilization", start <= placed <= start + UTILIZATION_GROWTH,
            f"{placed:.2f}% in the layout checked (at most {UTILIZATION_GROWTH} points over the start)",
-           key="utilization-growth")
+           key=f"utilization-growth-{settings['level']}" if settings.get("level") else "utilization-growth")
 
 
 def macros_of(block, settings):
@@ -561,6 +561,7 @@ def main():
     parser.add_argument("--final", action="store_true", help="judge the spare cells, which follow detailed placement")
     parser.add_argument("--pending", help="open items (signoff/pending); an item under a listed key is pending")
     parser.add_argument("--spares-used", help="spares that a change took into its logic, a name first on each line")
+    parser.add_argument("--level", help="the level judged, which names its own open items")
     args = parser.parse_args()
 
     if args.pending:
@@ -569,6 +570,7 @@ def main():
         used_spares.update(line.split()[0] for line in open(args.spares_used) if line.strip())
     try:
         settings = read_settings(args.settings)
+        settings["level"] = args.level
         start = load_block(args.start, settings)
         placed = load_block(args.placed, settings)
     except Exception as error:

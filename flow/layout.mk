@@ -16,8 +16,8 @@ PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
 
 LAYOUT_SCRIPTS := $(FLOW_SETTINGS) $(addprefix flow/,common.tcl floorplan.tcl power_grid.tcl scan_swap.tcl spares.py \
   bit_slices.tcl global_place.tcl scan_stitch.tcl port_buffers.tcl detail_place.tcl placed_timing.tcl)
-# The one-lane block places its pins as its released abstract has them; the derivative has none.
-RELEASED_LEF := $(if $(filter taveta_irc,$(LEVEL)),views/taveta_irc.lef)
+# Each level places its pins as its released abstract has them.
+RELEASED_LEF := $(if $(filter taveta_irc,$(LEVEL)),views/taveta_irc.lef,views_2l/taveta_irc.lef)
 
 LAYOUT_ENV = FLOW_SETTINGS=$(FLOW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FUNC_SDC=$(FUNC_SDC) KIT_LEFS="$(KIT_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)"

@@ -75,16 +75,6 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 set eco_setup_margin 0
 set eco_hold_margin 6
 
-# functional ECO on a released layout: patch paths keep the release's 20 ps of setup at SS
-set eco_patch_setup_margin 20
-set eco_patch_place timing
-set eco_tap_cell BUFx2_ASAP7_75t_SL
-set eco_speed_rounds 20
-# after the swaps, ECO cells go back to LVT while the SLVT share lies above this, in percent (the
-# layout report's limit is 10), keeping the patch margin plus this guard in ps
-set eco_slvt_share 9.5
-set eco_recover_guard 2
-
 # SLVT cells back to LVT after routing, where the extracted design keeps these, in ps
 set vt_setup_margin 20
 set vt_hold_margin 6

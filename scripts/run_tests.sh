@@ -3,17 +3,15 @@
 # then prints the logs in step order. The layout steps and the equivalence proof all read the placed
 # design, so they start only once the level's place step has passed. Steps ending in -2l are the
 # two-lane derivative's.
-# Usage: run_tests.sh TEST_DIR STEP_TIMEOUT EQUIV_STEP_TIMEOUT ECO_STEP_TIMEOUT (make and its flags come
-# from the caller)
+# Usage: run_tests.sh TEST_DIR STEP_TIMEOUT EQUIV_STEP_TIMEOUT (make and its flags come from the caller)
 set -u
 
 test_dir=$1
 step_timeout=$2
 equiv_timeout=$3
-eco_timeout=$4
 make_command=${MAKE:-make}
-steps=(model units bench place check-design equiv early targets eco eco-equiv
-  bench-2l place-2l check-design-2l equiv-2l early-2l targets-2l eco-2l eco-equiv-2l)
+steps=(model units bench place check-design equiv early targets
+  bench-2l place-2l check-design-2l equiv-2l early-2l targets-2l)
 
 mkdir -p "$test_dir/steps"
 rm -f "$test_dir"/steps/*
@@ -22,10 +20,7 @@ run_step() {
   local step=$1
   local limit=$step_timeout
   local start
-  case $step in
-    equiv|equiv-2l|eco-equiv|eco-equiv-2l) limit=$equiv_timeout ;;
-    eco|eco-2l) limit=$eco_timeout ;;
-  esac
+  case $step in equiv|equiv-2l) limit=$equiv_timeout ;; esac
   start=$(date +%s)
   timeout "$limit" "$make_command" --no-print-directory "test-$step" > "$test_dir/steps/$step.log" 2>&1
   echo $? > "$test_dir/steps/$step.status"
@@ -68,17 +63,6 @@ for suffix in "" -2l; do
   ) &
 done
 
-# each level's ECO on release 3.0's layout, then the proof of the patched netlist
-for suffix in "" -2l; do
-  (
-    run_step "eco$suffix"
-    if [ "$(cat "$test_dir/steps/eco$suffix.status")" = 0 ]; then
-      run_step "eco-equiv$suffix"
-    else
-      skip_step "eco-equiv$suffix"
-    fi
-  ) &
-done
 wait
 
 passed=0

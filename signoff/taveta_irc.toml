@@ -1,11 +1,11 @@
-# Release 3.1: release 3.0's routed one-lane layout with the function of the RTL in rtl/, as a functional ECO
-include = ["signoff/taveta_irc.limits.toml", "signoff/power_window_$power_window.toml", "signoff/taveta_irc.frozen.toml"]
+# Release 4.0: the one-lane block placed and routed again from rtl/, with the outline and pins of release 3.0
+include = ["signoff/taveta_irc.limits.toml", "signoff/power_window_$power_window.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/taveta_irc.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

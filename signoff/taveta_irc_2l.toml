@@ -1,11 +1,11 @@
-# Release 3.1: release 3.0's routed two-lane layout with the function of the RTL in rtl/, as a functional ECO
-include = ["signoff/taveta_irc_2l.limits.toml", "signoff/power_window_$power_window.toml", "signoff/taveta_irc_2l.frozen.toml"]
+# Release 4.0: the two-lane derivative placed and routed again from rtl/, with the outline and pins of release 3.0
+include = ["signoff/taveta_irc_2l.limits.toml", "signoff/power_window_$power_window.toml"]
 design = "designs/taveta_irc_2l.json"
 
 [files]
 synth = "build_2l/synth/taveta_irc.v"
-def = "build_2l/eco/layout/final.def"
-gds = "build_2l/eco/layout/final.gds"
+def = "build_2l/layout/final.def"
+gds = "build_2l/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -25,9 +25,9 @@ set sram_back_gap 0.216
 set lane_west_reserve 0.10
 set lane_east_reserve 0.08
 
-# Pins are placed by the floorplan's rule (streams at the lanes' entrance and exit, the clock, reset
-# and scan on the south edge), since the derivative has no earlier release.
-set released_lef none
+# Pins stay where release 3.0's abstract puts them. That release placed them by the floorplan's rule
+# (streams at the lanes' entrance and exit, the clock, reset and scan on the south edge).
+set released_lef views_2l/taveta_irc.lef
 set pin_layer_west_east M4
 set pin_layer_south M5
 set supply_pin_layer M9
@@ -81,17 +81,6 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 # the flow's (+4.5 against +5.1 ps at FF).
 set eco_setup_margin 0
 set eco_hold_margin 6
-
-# functional ECO on a released layout: patch paths keep the release's 20 ps of setup at SS
-set eco_patch_setup_margin 20
-# The timing-driven mode of incremental placement stops with an internal error on this layout.
-set eco_patch_place plain
-set eco_tap_cell BUFx2_ASAP7_75t_SL
-set eco_speed_rounds 20
-# after the swaps, ECO cells go back to LVT while the SLVT share lies above this, in percent (the
-# layout report's limit is 10), keeping the patch margin plus this guard in ps
-set eco_slvt_share 9.5
-set eco_recover_guard 2
 
 # SLVT cells back to LVT after routing, where the extracted design keeps these, in ps
 set vt_setup_margin 20
