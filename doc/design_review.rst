@@ -7,8 +7,8 @@ cases through it: area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Each row below is a fault shown with its failing case, the
 change made to the architecture, and the test or run that covers it. Rows
-DR13 to DR49 concern later changes to the architecture and the releases up
-to 3.1, and are kept in the same form.
+DR13 to DR49 and DR50 on concern later changes to the architecture and the
+releases up to 4.0, and are kept in the same form.
 
 The change to one lane was reviewed in the same way, by one reviewer who
 was given only the requirements and the updated specification. The cases
@@ -139,6 +139,24 @@ follows from the chain file. The interface's "until the forgetting takes
 it out" holds only to within 7 LSBs, a dead band of the rounding (``R11``
 is 7,492 against 7,500 after 399 slots). The specification and interface do
 not yet take up these findings.
+
+The covariance command queue of release 4.0 was reviewed in the same way,
+by a reviewer given only the requirements and the changed specification and
+interface, with a cycle model of what the documents state. The cases
+worked were overflow and deadlock of the queue with four refreshes waiting
+for ``factorize``, with rule 2 holding a run end, with configuration beats
+and with a run end held behind a vector in the vector register; a vector's
+order against residuals of its own group (split runs, a missing
+``s_axis_tlast``, a discarded beat between residuals, a vector ending its
+own group's run); every stream of up to 6 beats and 20,000 random streams
+of up to 13 beats at each lane count for the latency bound; the residual
+rate; and the refresh bound of a conforming symbol. All of them held: no
+overflow or deadlock, no vector with another group's order, at most 24, 23
+and 21 cycles at one, two and three lanes, one residual every 4 cycles and
+the residual time unchanged, and about 77 cycles of refresh. Rows DR50 to
+DR55 are the faults raised. The review read the change while the queue
+still kept two residuals' data at every lane count and counted command
+slots at the input.
 
 A testbench run is named by its test (``+test=NAME``) and compares every
 output beat with the reference model. "Model test" names a test in
@@ -443,18 +461,22 @@ case, run or check that is not yet written or not yet run.
        then holds the accumulator, and V leaves after 40 cycles against
        the limit of 24.
      - high
-     - The latency conditions are stated at the ports, as the testbench
-       applies them. A run end marks its group from the handshake of the
-       beat that ends it until a vector of that group accepted no earlier
-       has left, a configuration beat is marked until a later vector has
-       left, and a vector counts only if it enters with nothing marked and
-       sees ``m_axis_tready`` high until it leaves. A vector behind a run
-       end is covered by the refresh bound.
-     - Testbench figure ``latency_cycles``, which has always used these
-       conditions: 22 cycles at most in runs ``workload``,
-       ``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``
-       at commit 55d2c12. A vector behind the last run end of a symbol is
-       measured by ``refresh_cycles`` (run ``refresh``).
+     - Release 4.0: residuals and run ends wait for ``cov_accum`` in the
+       covariance command queue of ``packet_decode``, not in the stream,
+       and ``stream_in`` admits a beat only while the queue has room for
+       it. A vector waits on them no longer. The latency conditions,
+       stated at the ports, exempt only a vector that waits on ordering
+       rule 2, 4 or 5 ("Taveta-IRC interface", section Latency and
+       throughput). Until release 3.1 they exempted every vector that
+       entered while any run end was marked, which covered this case
+       without mending it.
+     - Unit bench ``back_latency_tb`` (``tests/unit/run_back.sh
+       latency``): this case and vectors behind 24 residuals and a run
+       end, behind split runs and behind one-residual runs of up to eight
+       groups take 18 cycles at one, two and three lanes, against 28 to
+       93 cycles on release 3.1's RTL. Testbench figure
+       ``latency_cycles`` under the conditions of release 4.0 in every
+       run (run record "Release 4.0").
    * - DR21
      - V1 is accepted at edge 1, V2 after an input gap at edge 6, and V3
        onward back to back. The lane loads V1 at 4 and V2 at 9, 5 cycles
@@ -949,16 +971,17 @@ case, run or check that is not yet written or not yet run.
        symbol) hold the decoder while the accumulator is busy, so a
        vector behind them would reach 25 to 27 cycles of latency, over
        24, while inside the interface's latency conditions.
-     - serious (not confirmed)
-     - No change. Each vector of such an interleave ends the open residual
-       run, so its own beat makes a run end and takes it out of the
-       latency conditions; it is covered by the refresh bound. Vectors
-       inside the conditions keep the bound.
-     - Unit bench ``back_mixed_tb`` (``tests/unit/run_back.sh``, one, two
-       and three lanes), which follows the marks at the ports: largest
-       latency inside the conditions 22, 21 and 20 cycles; no vector of an
-       interleave meets them. A copy that admits ``LANES`` + 2 vectors
-       fails it at 26 cycles.
+     - serious
+     - Until release 3.1 no change: each vector of such an interleave
+       ended the open run and so left the latency conditions. Release 4.0
+       keeps the vector inside them unless it waits on an ordering rule,
+       and mends the cause as in DR20: residuals and run ends wait in the
+       covariance command queue, so the decoder is never held by the
+       accumulator.
+     - Unit bench ``back_mixed_tb`` (``tests/unit/run_back.sh mixed``, one,
+       two and three lanes), which follows the conditions of release 4.0
+       at the ports (figures in the run record "Release 4.0"); on release
+       3.1's RTL it fails with 54 and 55 cycles inside the conditions.
    * - DR44
      - The section had no IR argument, while its power budget draws about
        50% more current than release 2.0 over 25% more area, and release
@@ -1096,3 +1119,83 @@ case, run or check that is not yet written or not yet run.
        each group in a slot's first DMRS symbol. Open.
      - Not yet covered in the testbench. The figures come from the
        review's script on the model, which is not in the repository.
+   * - DR50
+     - Two one-residual runs, each with ``s_axis_tlast``, then 40 vectors
+       back to back at three lanes. The second residual waits in the
+       covariance command queue behind the first run end's 16 cycles, and
+       with a data slot claimed the input takes a beat only every other
+       cycle, so the 40 outputs span 60 cycles against 52. With ten
+       one-residual runs ahead and four refreshes waiting, the input is
+       closed for 44 cycles, and the interface's rate sentence and "each
+       other beat takes an input cycle" did not say so.
+     - serious
+     - The interface states the rate for vectors back to back while no
+       residual waits in the queue, and what a residual among vectors
+       costs (up to 4 cycles, 16 behind a run end, about 45 a refresh while
+       four wait). Latency is not affected, since such vectors wait for
+       their handshake. Decoding the kind at the port, which would let a
+       vector claim no residual slot, was not taken: it puts logic behind
+       the input's 450 ps budget.
+     - Unit bench ``back_rate_tb`` (``tests/unit/run_back.sh rate``):
+       vectors with a residual after every 1 to 64 vectors at one, two and
+       three lanes (figures in the run record "Release 4.0").
+   * - DR51
+     - The queue never holds more than one run end beyond its residuals,
+       so at most 5 commands were claimed against the 6 that closed the
+       input: the command count at the input never bound, and a mutant on
+       that sum survived the testbench.
+     - document
+     - The input counts residual data alone (commit 3e3cb14), and the
+       command queue takes 4 places at one lane and 8 at more, above the
+       3 and 5 that can occur.
+     - Unit bench ``front_decode_tb`` at one and two lanes: the queue never
+       holds more than twice its residual places plus one commands (peak 3
+       and 4), with the accumulator's run-end hold and full refresh queue
+       modelled.
+   * - DR52
+     - Rules 1, 2 and 4 still hold residuals and run ends in
+       ``packet_decode``, so "not held in the stream" was false. At two
+       lanes vectors taken at 0, 3, 5 and 6, a residual of another group at
+       7 and a vector ``W`` at 9 that ends its run give ``W`` 23 cycles
+       against the 22 derived in section Latency at two lanes.
+     - minor
+     - The interface and the specification's Latency section name the
+       holds, and the specification gives 23 cycles at two lanes and 24 at
+       one with rule 1's hold. Holding a run end only for a vector of its
+       own group in the vector register was not taken in this release.
+     - The bound of 24 by the review's cycle model. The case itself is not
+       yet in a bench; ``back_mixed_tb`` and ``back_admit_tb`` give at most
+       22, 21 and 20 cycles at one, two and three lanes.
+   * - DR53
+     - ``m_axis_tready`` low for 5,000 cycles at one lane: a vector waits in
+       the vector register for a credit, and a run end of group 7 accepted
+       behind it waits with it (rule 4). A vector of group 7 accepted after
+       ready rises, more than 4,096 cycles after the run end's handshake,
+       counts under the latency conditions and leaves after about 85
+       cycles. The refresh completes about 5,000 cycles after the symbol's
+       last residual.
+     - minor
+     - The interface states that the refresh bound and the outstanding
+       window assume that the detector takes the output. Open; a change of
+       rule 4 to hold only a run end of the waiting vector's own group
+       would let the other groups' refreshes go on.
+     - Not yet covered.
+   * - DR54
+     - The Reset section did not name the covariance command queue, whose
+       run ends would refresh a group after reset, and the Ports paragraph
+       left the queue out of the reasons for a low ``s_axis_tready``.
+     - document
+     - Both sections name the queue. A reset drops its residuals and run
+       ends with every other beat inside the block.
+     - Testbench run ``reset`` (reset in mid-traffic) and
+       ``front_decode_tb``'s reset in traffic at one and two lanes.
+   * - DR55
+     - The Measured figures and the latency table quoted the RTL of the
+       second freeze, measured under the wider latency conditions of
+       release 3.1, and section Refresh gave a run end accepted about 20
+       cycles after the last residual's handshake (7 to 11 under the
+       queue).
+     - document
+     - Figures measured again on the RTL of release 4.0 are marked so, and
+       section Refresh gives the queue's timing.
+     - The release run of release 4.0 (run record "Release 4.0").

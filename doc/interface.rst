@@ -42,7 +42,9 @@ stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, and
 ``s_axis_tready`` can be low in any cycle. The input stream is expected to
 follow the same rules. Besides reset and a full input buffer,
 ``s_axis_tready`` is held low so that vectors and columns are accepted no
-faster than the lanes take them, as given under Latency and throughput.
+faster than the lanes take them, and so that the covariance command queue
+has room for every residual accepted, as given under Latency and
+throughput.
 
 
 Input beat
@@ -313,6 +315,15 @@ pending bit for each group, cleared by reset.
    with the identity factor (``t_exp = 0``, output equal to input).
 
 The stream is in order, so every beat behind a held beat waits with it.
+Residuals and run ends do not wait in the stream for ``cov_accum``. They
+wait for it in the covariance command queue (section Input admission), in
+stream order, so a vector or column can leave before residuals and run ends
+of other groups that entered ahead of it. Rules 1, 2 and 4 still hold them
+in ``packet_decode``, and the beats behind them wait too. A vector or
+column that passes them is still whitened with every residual of its own
+group that entered before it, because such a residual either is in a run
+that the vector ends (rule 1) or has its run end made already, and rule 4
+then holds the vector.
 
 Factor fetch
 ------------
@@ -360,8 +371,12 @@ run
 read request the covariance SRAMs     waits at most 1 cycle, because ``cov_accum`` never
 in one cycle                          uses the SRAMs in two consecutive cycles
 four run ends have been accepted      ``cov_accum`` takes no further residual or run end
-and not yet taken by ``factorize``    until ``factorize`` takes one of them, and the stream
-                                      stalls
+and not yet taken by ``factorize``    until ``factorize`` takes one of them. Residuals and
+                                      run ends wait in the covariance command queue, and the
+                                      input closes when the queue has no room
+a vector or column behind residuals   the vector or column goes on to ``dispatch``. The
+or run ends of other groups that      residuals and run ends wait in the covariance command
+``cov_accum`` has not taken           queue in stream order
 ``factorize`` reads ``g`` while       order is free, the two groups' words are independent
 ``cov_accum`` updates another group
 ``factorize`` reads ``g`` while       cannot occur: ``g`` is queued only after its write has
@@ -389,7 +404,8 @@ one cycle                             grant one access. Factor read data is used
 ``m_axis_tready`` low                 lanes never stall. ``dispatch`` stops when the output
                                       buffer has no credit, and ``s_axis_tready`` falls when
                                       ``LANES`` + 1 vectors wait for dispatch or ``stream_in``
-                                      is full. No beat is lost or reordered
+                                      is full or the covariance command queue lacks room. No
+                                      beat is lost or reordered
 ====================================  =========================================================
 
 
@@ -436,28 +452,53 @@ whatever the estimate holds.
 Latency and throughput
 ======================
 
-The latency conditions are stated at the ports. A run end marks its group
-from the input handshake of the beat that ends it (the residual with
-``s_axis_tlast``, or the next beat that is not discarded) up to the output
-handshake of a vector or column of that group accepted no earlier than that
-beat. A configuration beat is marked from its input handshake up to the
-output handshake of any vector or column accepted after it. A reset clears
-every mark. A vector or column meets the latency conditions when nothing is
-marked at its input handshake, including a run end that its own beat
-makes, and ``m_axis_tready`` is high at every rising edge after its input
-handshake up to its output handshake. A mark that ends at an output
-handshake on the same edge as the input handshake does not count. Such a
-vector or column leaves at most 24 cycles after its input handshake, at any
-input load. The pending bits cannot serve here, because a run that ended
-ahead of a vector at the port can still be in the input pipeline, with no
-pending bit set, when the vector enters. With its one lane
-and ``m_axis_tready`` held high the block accepts one vector or column
-every 4 cycles, sustained, in any order of groups and also after a gap in
-the input, while no ordering rule holds the stream. A build with ``LANES``
-lanes accepts one every 4 / ``LANES`` cycles. A vector or column that
-enters while a run end or a configuration beat is marked can wait for
-refreshes, and is covered by the refresh bound of "Taveta-IRC
-specification" instead.
+The latency bound is stated at the ports. A run end is outstanding from the
+input handshake of the beat that ends the run (the residual with
+``s_axis_tlast``, or the next beat that is not discarded) until a vector or
+column of its group accepted no earlier than that beat has left, and for at
+most the refresh bound of 4,096 cycles after that handshake. A
+configuration beat that enters while a run end is outstanding is
+outstanding the same way, until a vector or column accepted after it has
+left or 4,096 cycles have passed since its handshake. A reset ends
+everything outstanding.
+
+A vector or column waits on an ordering rule when it enters while a run end
+of its own group is outstanding (rule 4), while a configuration beat is
+outstanding (rule 5), behind a run end of a group that already had one
+outstanding (rule 2), or behind a vector or column that waits on a rule and
+has not yet left. Such a vector or column is covered by the refresh bound of
+"Taveta-IRC specification" instead. Every other vector or column that sees
+``m_axis_tready`` high at every rising edge from its input handshake to its
+output handshake leaves at most 24 cycles after its input handshake, at any
+input load. This includes a vector behind residuals, behind a run end that
+``cov_accum`` has not yet taken and behind four refreshes that wait for
+``factorize``, because residuals and run ends wait in the covariance command
+queue and not in the stream. The input closes instead while residuals wait
+in the queue (section Input admission), and a vector that waits there for
+its handshake is not yet counted.
+
+The 4,096 cycles assume that the detector takes the output. While
+``m_axis_tready`` stays low, a vector that has passed its pending check
+waits in the vector register for a credit, and every run end behind it
+waits with it (rule 4). A run end can then still wait for its refresh more
+than 4,096 cycles after its handshake, so neither the refresh bound nor the
+latency of a vector of its group behind it holds after output pauses of
+that length.
+
+With its one lane and ``m_axis_tready`` held high the block accepts one
+vector or column every 4 cycles, sustained, in any order of groups and also
+after a gap in the input, while no ordering rule holds the stream. A build
+with ``LANES`` lanes accepts one every 4 / ``LANES`` cycles. The rate holds
+for vectors and columns back to back while no residual waits in the
+covariance command queue. Each configuration or discarded beat among them
+takes an input cycle (two at one lane), and at three lanes it can also cost
+a lane slot. A residual among them ends a run at the next vector and makes
+a refresh, and the input closes while it waits in the queue: for up to 4
+cycles behind a residual, 16 behind a run end and about 45 a refresh while
+four refreshes wait for ``factorize``. Residuals belong in DMRS symbols.
+
+Input admission
+---------------
 
 To keep the latency bound at full load, the input admits vectors only as
 fast as the lanes take them. A vector or column counts as waiting from its
@@ -465,14 +506,36 @@ input handshake until ``dispatch`` sends it to a lane. ``s_axis_tready`` is
 low in every cycle that starts with ``LANES`` + 1 vectors waiting, where
 the beat accepted at the clock edge that starts the cycle counts as a
 vector whatever its kind, because the kind is decoded only after the
-handshake. A sender therefore sees the following:
+handshake.
 
-* Vectors offered back to back at one lane are accepted on two consecutive
-  edges and then one every 4 cycles, each in the cycle after a vector ahead
-  is dispatched. They leave at most 22 cycles after their handshakes.
-* A residual, configuration or discarded beat accepted while ``LANES``
-  vectors wait closes the input for the next cycle. While fewer vectors
-  wait, such beats are accepted one a cycle.
+Residuals and run ends leave ``packet_decode`` in stream order for the
+covariance command queue, which holds the data of one residual at one lane
+and of two at two and three lanes, and ``cov_accum`` takes them from its
+head. A residual claims a data slot from its handshake until ``cov_accum``
+takes it, and the beat accepted at the clock edge that starts a cycle
+claims one whatever its kind, because its kind is decoded only after the
+handshake. ``s_axis_tready`` is also low in every cycle that starts with
+every data slot claimed, so that the beat accepted in that cycle finds room
+as a residual. Every two run ends in the queue have a residual of a run
+between them, so the queue never holds more than one run end beyond its
+residuals, and the run ends never lack room. At one lane the beat accepted
+at the edge that starts a cycle claims the one data slot, so the input
+closes for a cycle after every handshake. A sender therefore sees the
+following:
+
+* Vectors offered back to back at one lane are accepted one every 4
+  cycles, each in the cycle after a vector ahead is dispatched, after the
+  first two 2 cycles apart. They leave at most 22 cycles after their
+  handshakes.
+* At two and three lanes a residual, configuration or discarded beat
+  accepted while ``LANES`` vectors wait closes the input for the next
+  cycle. While fewer vectors wait, such beats are accepted one a cycle, as
+  long as the queue has room. At one lane they are accepted one every
+  other cycle.
+* Residuals offered back to back are accepted one in the cycle after
+  ``cov_accum`` takes one from the queue, every 4 cycles, 16 after a run
+  end, and not at all while four refreshes wait for ``factorize``. At two
+  and three lanes the first two are accepted on consecutive edges.
 * While a vector is held by rule 4, or waits behind a configuration beat
   held by rule 5, the input closes as soon as ``LANES`` + 1 vectors wait,
   before ``stream_in`` is full. The stream is in order, so this delays no
@@ -492,7 +555,8 @@ its reset state:
 * every pending, valid, fresh and factor valid bit is cleared,
 * an open run and its sums are dropped, and queued or running refreshes are
   abandoned,
-* every beat inside the block is dropped without an output.
+* every beat inside the block, the residuals and run ends in the
+  covariance command queue among them, is dropped without an output.
 
 The SRAM contents are kept but are never used: a group's first run after
 reset takes its scaled sums as the estimate, and a group without a refresh
@@ -514,7 +578,10 @@ transfer while the logic behind it is in reset. Seen at the ports:
 event                                    ports
 =======================================  ==================================================
 ``rst_n`` falls                          ``s_axis_tready`` and ``m_axis_tvalid`` are low
-                                         after the second rising edge of ``clk``
+                                         after the second rising edge of ``clk``. Until
+                                         then either can be high, also when ``rst_n``
+                                         falls during a release, and an input beat
+                                         accepted then is dropped
 ``rst_n`` low                            both stay low. ``s_axis_*`` and ``m_axis_tready``
                                          are ignored. ``m_axis_tdata``, ``m_axis_tuser``
                                          and ``m_axis_tlast`` are undefined
@@ -528,6 +595,11 @@ first cycle with ``s_axis_tready`` high  a beat is accepted and handled like any
 
 Transfers can still take place on the first two rising edges after
 ``rst_n`` falls. An input beat accepted on them is dropped by the reset
-without an output, and an output beat transferred on them is complete.
+without an output, and an output beat transferred on them is complete. When
+``rst_n`` falls during a release, before edge 6, the unit resets may already
+be released while ``rst_early`` follows the fall only one edge later, so
+``s_axis_tready`` can rise after the first edge after the fall and a waiting
+beat is accepted on the second. The logic behind the port is not yet in
+reset on that edge, and the beat is dropped with the reset.
 ``clk`` must run during reset, and ``rst_n`` must stay low for at least one
 clock cycle.

@@ -63,9 +63,11 @@ Units
 unit               function
 =================  ==========================================================================
 ``stream_in``      registered two-entry skid buffer, ``s_axis_tready`` from a flop, at
-                   most ``LANES`` + 1 vectors admitted ahead of ``dispatch``
+                   most ``LANES`` + 1 vectors admitted ahead of ``dispatch``, a beat
+                   admitted only with room in the covariance command queue
 ``packet_decode``  kind and range decode, configuration registers, run detection,
-                   scoreboard of pending bits, stalls
+                   scoreboard of pending bits, stalls, covariance command queue with
+                   the data of one residual (two at two and three lanes)
 ``cov_accum``      outer product of one residual every 4 cycles on eight shared
                    multipliers, 16 run sums in four rotating rings, update of the group's
                    estimate one field a cycle, refresh queue of four places
@@ -1174,14 +1176,14 @@ residuals, and its run end comes 12 x 4 + 16 = 64 cycles after that of
 group 135. By then ``factorize`` has finished group 135 (45 cycles plus at
 most 2 cycles of SRAM waits), so group 136 does not wait either.
 
-The input stalls while ``cov_accum`` works through a symbol's residuals, so
-the last residual enters behind the few residuals already held in
-``stream_in``, ``packet_decode`` and the accumulator, 4 cycles each. Its run
-end is accepted about 20 cycles after its handshake, and the last pending
-bit clears within about 90 cycles of it, far inside the bound of 4,096
-cycles. The testbench run ``refresh`` measured ``refresh_cycles`` = 82 in
-the whole sign-off run of the second freeze, as with two lanes at commit
-7dbf139. Rule 2 of the scoreboard never stalls a conforming stream, because
+The input admits residuals only as ``cov_accum`` takes them from the
+covariance command queue, so the last residual enters behind at most two
+residuals still in the queue, 4 cycles each. Its run end is accepted about
+7 to 11 cycles after its handshake, and the last pending bit clears within
+about 75 cycles of it, far inside the bound of 4,096 cycles. The testbench
+run ``refresh`` measured ``refresh_cycles`` = 82 in the whole sign-off run
+of the second freeze, and 74 at both levels on the RTL of release 4.0
+(run record "Release 4.0"). Rule 2 of the scoreboard never stalls a conforming stream, because
 a group's next run comes one DMRS symbol later.
 
 Runs that end faster than one refresh time apart queue in ``cov_accum``'s
@@ -1189,7 +1191,9 @@ refresh queue. This happens with very short runs and with framing faults
 (a split run, a missing ``s_axis_tlast``), and it is outside the derivation
 above. The queue has four places. A place is held from the acceptance of the
 run end until ``factorize`` takes the group, and ``cov_accum`` accepts no
-further residual or run end while all four are held, so the input stalls.
+further residual or run end while all four are held. Residuals and run ends
+then wait in the covariance command queue, and the input closes once its
+residual data is claimed.
 Queued refreshes complete in order, one every 45 cycles plus the SRAM
 waits. A burst of runs of all 137 groups therefore needs about
 137 x 47 = 6,439 cycles of refresh, during which the stream is held back.
@@ -1198,8 +1202,9 @@ Latency
 -------
 
 The latency from a vector's input handshake to its output handshake is at
-most 24 cycles under the conditions given in "Taveta-IRC interface". A
-vector that meets no wait takes 18 cycles:
+most 24 cycles for every vector that waits on no ordering rule and sees
+``m_axis_tready`` high ("Taveta-IRC interface", section Latency and
+throughput). A vector that meets no wait takes 18 cycles:
 
 =================  ======  ==============================================
 unit               cycles  registers
@@ -1214,6 +1219,29 @@ lane               13      three substitution steps and the scaling step,
 ``stream_out``     1       output register
 total              18
 =================  ======  ==============================================
+
+Residuals and run ends do not delay a vector. ``packet_decode`` moves each
+of them into the covariance command queue in the cycle after it reaches the
+decode register, and ``cov_accum`` takes them from the queue's head in
+stream order. ``stream_in`` admits a beat only while the queue has room for
+every residual between the input and the queue and for the run ends that
+these can make, counting the beat just admitted as a residual ("Taveta-IRC
+interface", section Input admission), so a residual or run end never waits
+in the decode register. A residual taken in cycle ``a`` reaches the queue
+in cycle ``a`` + 2 and ``cov_accum`` can take it in ``a`` + 3. With the data
+of one residual the input opens again in the cycle after ``cov_accum`` takes
+it, so the next residual reaches the accumulator exactly 4 cycles later and
+the accumulator keeps its rate of one residual every 4 cycles. That is the
+one-lane block's queue. Its cost is that every beat taken closes the input
+for the next cycle, since the beat may be a residual, which one lane's
+vector every 4 cycles allows. At two and three lanes the data of a second
+residual keeps the input open for one beat a cycle while no residual
+waits, and for one beat every other cycle while one waits. Every two run
+ends in the queue have a residual of a run between them, so the queue holds
+at most one run end more than residuals, 3 commands at one lane and 5 at
+two and three. The queue of commands has 4 and 8 places and that of the
+run ends' groups and flags 2 and 4, so room for the residuals' data is
+room for every command, and the input counts nothing else.
 
 Vectors that arrive faster than the lanes take them queue ahead of
 ``dispatch``, and each vector ahead of a vector delays it by up to one lane
@@ -1250,6 +1278,14 @@ cycles. Vectors offered back to back are taken one in the cycle after each
 load and wait 4 cycles each (22 cycles in all). The vector ahead fills the
 lane slot in between, so the lane is still loaded every 4 cycles.
 
+Rule 1 holds a vector that ends a run one cycle in the decode register,
+and rule 4 holds a run end while a vector waits in the vector register,
+which the derivations here do not count. At one lane the hold delays ``U``
+or the vector by one cycle and the bound becomes 24 cycles. At two lanes it
+can add a cycle to the 22 of section Latency at two lanes: vectors taken in
+cycles 0, 3, 5 and 6, a residual of another group in 7 and a vector ``W``
+in 9 that ends its run give ``W`` 23 cycles.
+
 At two and three lanes ``dispatch`` sends a vector to the first lane that
 may take a load, counted from the lane after the one loaded last. The lanes
 finish in the order in which they were loaded, whichever lane is taken. A
@@ -1259,7 +1295,8 @@ at one load every 7 cycles each. The limit of ``LANES`` + 1 waiting vectors
 still keeps every lane fed: a vector taken in the cycle after a load can be
 dispatched 4 cycles after that load, and the ``LANES`` vectors still ahead
 fill the slots until then. The wait at two lanes is derived in section
-Latency at two lanes, 22 cycles at most. At three lanes it is not derived,
+Latency at two lanes, 22 cycles at most, 23 with rule 1's hold. At three
+lanes it is not derived,
 and the bound of 24 cycles rests on the simulation below.
 
 The rate after a gap in the input is checked with one to ``LANES`` + 1
@@ -1275,13 +1312,15 @@ LANES  vectors  wait,    latency  largest       largest       first to last   40
        ahead    derived  bound    latency,      latency,      of 600 outputs  after a gap
                                   mixed         back to back                  (limit)
 =====  =======  =======  =======  ============  ============  ==============  ===========
-1      1        5        23       23            22            2,396 cycles    156 (159)
+1      1        5        24       22            22            2,396 cycles    156 (159)
 2      2                 24       22            21            1,197 cycles    79 (81)
 3      3                 24       21            20            798 cycles      53 (55)
 =====  =======  =======  =======  ============  ============  ==============  ===========
 
 The measured figures are from the unit testbench ``back_admit_tb``
-(``tests/unit/run_back.sh admit``) at commit 196cfca. It drives the path
+(``tests/unit/run_back.sh admit``) on the RTL of release 4.0, where they
+are those of commit 196cfca but the largest latency mixed at one lane, 23
+cycles there. It drives the path
 from ``stream_in`` to ``stream_out`` with ``m_axis_tready`` high, first
 with 600 vectors back to back and a group change on every one, whose
 outputs come one every 4 / ``LANES`` cycles, then with 3,000 vectors mixed
@@ -1348,8 +1387,9 @@ The testbench prints the figures below. Sign-off compares the first three
 with the specification's limits, and the runs ``refresh`` and
 ``groupchange`` fail when ``residual_cycles``, ``groupchange_cycles`` or
 ``stretch_excess_cycles`` exceeds its limit. The measured values are from
-the whole sign-off run of the second freeze, on the RTL of commit 2c10d06
-with one lane ("Closure at one lane", section Second whole run).
+the whole sign-off run of release 4.0 at one lane (run record "Release
+4.0"); the second freeze's, on the RTL of commit 2c10d06 and under the
+latency conditions of release 3.1, are in parentheses where they differ.
 
 =============================  ================================================  =========  ========  ===============
 figure                         definition                                        limit      measured  run
@@ -1357,16 +1397,17 @@ figure                         definition                                       
 ``re_per_us``                  resource elements a microsecond at 1.0 ns and     >= 50      50.000    ``workload``
                                four layers, over one contiguous run of data
                                symbols (below)
-``latency_cycles``             largest distance from input handshake to output   <= 24      23        ``groupchange``
-                               handshake of a vector that entered under the
-                               latency conditions of "Taveta-IRC interface"
-``refresh_cycles``             from the last residual's handshake to the output  <= 4,096   82        ``refresh``
+``latency_cycles``             largest distance from input handshake to output   <= 24      22 (23)   ``groupchange``
+                               handshake of a vector that waits on no ordering
+                               rule ("Taveta-IRC interface")
+``refresh_cycles``             from the last residual's handshake to the output  <= 4,096   70 (82)   ``refresh``
                                handshake of a vector of the last group sent
                                right behind it, less
                                ``unloaded_latency_cycles``
 ``unloaded_latency_cycles``    latency of a group's first vector with no                    18        ``refresh``
                                refresh pending
-``residual_cycles``            from the first to the last residual handshake     <= 65,520  15,265    ``refresh``
+``residual_cycles``            from the first to the last residual handshake     <= 65,520  15,277    ``refresh``
+                                                                                            (15,265)
                                of one DMRS symbol
 ``groupchange_cycles``         from the first to the last output handshake of    <= 2,304   2,304     ``groupchange``
                                577 vectors and columns with a group change
@@ -1376,8 +1417,14 @@ figure                         definition                                       
                                one vector every 4 / ``LANES`` cycles
 =============================  ================================================  =========  ========  ===============
 
-``latency_cycles`` is 22 in the ``workload`` run, whose vectors come back to
-back, and 23 in ``groupchange``, whose second burst has input gaps.
+``latency_cycles`` is 22 in the runs ``workload``, ``groupchange`` and
+``reset``, 20 in ``dmrs3`` and ``faults`` and 18 in ``refresh``. In the
+runs ``config``, ``extremes``, ``framing``, ``race`` and ``stalls`` every
+vector waits on an ordering rule or sees ``m_axis_tready`` low, so they
+give no figure. ``residual_cycles`` is 12 cycles longer than on the RTL of
+release 3.1 (8 at two lanes, run record "Release 4.0"), under the
+estimate of 15,296 cycles of section Residual time. Which run ends cost the
+extra cycles was not traced.
 
 ``re_per_us`` is taken at four layers, one received vector and four
 channel columns an RE. The interval runs from the first to the last output
@@ -1851,6 +1898,17 @@ the 12 runs for a ``LOADING`` bit (the ``extremes`` run writes its own
 values) and the ``config`` run for a ``FLOOR`` bit. These copies are not
 kept in the project.
 
+On the RTL of release 4.0 at one lane (commit 3e3cb14) the check catches
+28 of 30 and 19 of 20 again, with one more proved equivalent, and the three
+that survive are those above: 1 (``factorize``, line 856), 3
+(``rst_cov_store``, line 52 of the top) and 104 (``factorize``, line 809),
+none in the units that release 4.0 changes. On the first queue of release
+4.0 (commit 9e0dc7b) a fourth survived, bit 3 of the command count and
+open run summed at the input stuck at 0. That sum never reached 8, because
+the queue holds at most one run end more than residuals, and commit
+3e3cb14 took the command count out of the admission (design review row
+DR51).
+
 On the two-lane derivative (``LANES`` = 2, the RTL of commit e360a7c) the
 check catches 27 of 30 and 18 of 20. Mutants are drawn for each design, so
 the draw differs from the one-lane block's. Three of the five survivors are
@@ -1906,6 +1964,13 @@ above. Lane 0 holds the same logic. Neither change was drawn at one lane,
 and with either change in every lane the top-level testbench passes all 12
 of its runs at one lane and at two, so it would not catch lane 0's
 equivalent either. These copies are not kept in the project.
+
+On the derivative's RTL of release 4.0 (commit 3e3cb14) the check catches
+27 of 30 and 18 of 20, with one more proved equivalent, and the five that
+survive are those above: 1 (``factorize``, line 856), 2 (``rst_cov_store``,
+line 54 of the two-lane top), 21 (lane 1's ``pair_step_q``, as 20 above),
+105 (``factorize``, line 809) and 108 (lane 1's ``lane_busy``, as 109
+above).
 
 
 Release 1.1
@@ -2470,7 +2535,9 @@ U1 and U2 ahead
     thus at most 4.
 
 The latency at two lanes is therefore at most 22 cycles, 2 under the
-specification's 24, against 23 at one lane (section Latency). The bound is
+specification's 24, against 23 at one lane (section Latency), for a vector
+that no run end holds. Rule 1's hold of a vector that ends a run adds a
+cycle, 23 at two lanes and 24 at one (section Latency). The bound of 22 is
 reached by vectors taken in cycles ``a`` - 6, ``a`` - 3, ``a`` - 1 and
 ``a``. They are loaded at ``a`` - 3 into lane 0, at ``a`` into lane 1, at
 ``a`` + 4 into lane 0, both lanes being closed in ``a`` + 2 and ``a`` + 3,
@@ -2540,15 +2607,26 @@ While ``m_axis_tready`` is low ``dispatch`` stops once 11 vectors lie
 between dispatch and the credit return, and the head register and the 10
 buffer rows hold every one of them. No result is lost and no lane stalls.
 The unit bench ``back_pause_tb`` (``tests/unit/run_back.sh pause``) runs
-4,400 vectors at two lanes under five ready patterns (always high, 3 or 4
-cycles low after every fifth beat, 10% or 20% of cycles low at random),
-checks every beat once and in order and every credit back when idle, and
-measures the sustained rate against the lower of 0.5 vectors a cycle and
-the detector's share of ready cycles. At 11 rows all five give 0.5001
-vectors a cycle; at 9 four failed (0.4349 to 0.4747), and at 10 two (4 low
-cycles, 0.4653, and 20% at random, 0.4974). Random pauses of 20% still
-lost a few cycles at 11 rows on two of eight other seeds (0.4994 and
-0.4998), which 12 rows would avoid.
+4,400 vectors at two lanes under each ready pattern, checks every beat once
+and in order and every credit back when idle, and measures the sustained
+rate against the lower of 0.5 vectors a cycle and the detector's share of
+ready cycles. With ready high the input handshakes span 8,796 cycles, two
+fewer than the lanes' rate of one vector every 2 cycles gives (8,798),
+because the first vectors are taken on consecutive edges. Five patterns
+(always high, 3 or 4 cycles low after every fifth beat, 10% or 20% of
+cycles low at random) give 0.5001 vectors a cycle at 11 rows; at 9 four
+failed (0.4349 to 0.4747), and at 10 two (4 low cycles, 0.4653, and 20% at
+random, 0.4974). Twenty repeating patterns of 1 to 4 cycles low and as many
+to 4 more high, down to exactly half the cycles, lose no input cycle, which
+the bench checks.
+
+Pauses longer than 4 cycles can cost dispatch slots: 5 cycles low and 6
+high took 9,300 cycles (0.4730 vectors a cycle), 504 more than with ready
+high. Random pauses are not covered by the promise either.
+With ready low on 20% of cycles at random, the bench's 64 seeded patterns
+lose cycles against the lanes' rate on 48 of them, by up to 10 cycles in
+4,400 vectors (8,808 cycles, 0.4994 vectors a cycle, seed 59), at the RTL
+of release 4.0. The requirements set no rate under output pauses.
 
 Dispatch and merge order
 ------------------------
@@ -3105,7 +3183,9 @@ Functional ECO
 --------------
 
 Release 3.1 is made at each level as a functional ECO on the routed layout
-of release 3.0. ``make`` rebuilds that layout from commit 6196c31's own
+of release 3.0. Its scripts are those of commit 2f5e20e, which builds it;
+release 4.0 places and routes both levels again and leaves them out. In that
+commit ``make`` rebuilds that layout from commit 6196c31's own
 files in a tree of its own (``build/release_3.0/src`` and
 ``build_2l/release_3.0/src``), never from a cache or a committed database,
 and the stages of ``flow/eco.mk`` change it. Outline, pins, power grid,
@@ -3239,6 +3319,54 @@ The worst setup path through the wider comparator at SS is given for each
 level in the run record "Release 3.1", from sign-off's own timing, and so
 are the figures of sign-off's frozen check (cells added, removed, moved
 and resized, nets routed again).
+
+
+Release 4.0
+===========
+
+Release 4.0 changes how residuals and run ends pass ``packet_decode``, at
+both levels from the one RTL in ``rtl/``. Until release 3.1 the decode
+register held a residual, and the next beat behind it, until ``cov_accum``
+was free, and a run end held the stream for the accumulator's 16 cycles
+and while four refreshes waited for ``factorize``. A vector of another group
+behind them waited for none of its own group's state, so the latency
+conditions of release 3.1 marked every vector that entered while any run
+end was marked, which took nearly all vectors of a data symbol behind a
+DMRS symbol out of the 24-cycle bound. Release 4.0 moves residuals and run
+ends into the covariance command queue (section Latency), and the latency
+bound applies to every vector or column that waits on no ordering rule
+("Taveta-IRC interface", section Latency and throughput).
+
+Ports, transfers, register addresses, ordering rules, outputs and the order
+of outputs are those of release 3.1. The cycles of ``s_axis_tready`` and of
+the outputs change. The one-lane block keeps the data of one residual in
+the queue, and its input closes for a cycle after every handshake. The
+derivative keeps two.
+
+Both levels are placed and routed again by the flow from ``rtl/``, with the
+outline, pins and abstract of release 3.0, whose LEF and pin table they
+give byte for byte. An ECO on release 3.1's layouts had no room, since
+their routed utilization already lay 2.16 and 2.25 points over the
+floorplan's against the 2.0 that the project allows.
+
+=============================================  =============  =============
+case (unit bench ``back_latency_tb``, any      release 3.1,   release 4.0,
+lane count), latency of the vector of group    cycles         cycles
+10 behind
+=============================================  =============  =============
+24 residuals of group 50, the last with        28             18
+``s_axis_tlast``
+24 residuals of group 60, then 1, 2, 3 or 4    44, 44, 40,    18
+of group 61                                    28
+one residual in each of 2, 3, 4 to 7 or 8      38, 57, 72,    18
+groups                                         93
+=============================================  =============  =============
+
+The one-lane synthesis has 13 um2 more in ``packet_decode`` than release
+3.1's (290 against 277 um2, 594 registers against 568), and the floorplan's
+utilization stays inside 52.0 +-0.5% (52.27%). The derivative's
+``packet_decode`` takes 344 um2 with its second residual's data. The
+figures of the release run are in the run record "Release 4.0".
 
 
 Cell mix
