@@ -158,6 +158,31 @@ two lanes, 2f5e20e  46.31 mW        2.30%
 Both stay within the specification's 3% a rail; the data window's figures
 of release 3.1 are those of its release run.
 
+Release 4.0 layouts
+-------------------
+
+Release 4.0 changes the cycles of the workload run. A bind of a small
+monitor into the block, built with Verilator beside the locked testbench
+and kept outside the repository, logged the accumulator's run ends and the
+clears of the pending bits in run ``workload`` at both levels. The run
+printed the figures of the sign-off runs (``data_start_ns`` 15,302 and
+15,298) and passed. ``cov_accum`` takes the run end of group 136 at the
+edge of 15,305 ns and its pending bit clears at 15,369 ns at both levels,
+so the window of 15,306 to 15,372 ns still holds the whole refresh while the
+lanes take the first data vectors. The commands above ran on the working
+build of commit 3e3cb14's RTL, whose layouts the release run of 4.0 builds
+(``--out`` of their own):
+
+==================  ==============  ==============  ==============  ==============
+level               data, power     data, IR drop   busy, power     busy, IR drop
+==================  ==============  ==============  ==============  ==============
+one lane            28.27 mW        2.35%           32.24 mW        2.31%
+two lanes           42.77 mW        2.38%           46.75 mW        2.35%
+==================  ==============  ==============  ==============  ==============
+
+The data window's figures are those of the whole sign-off runs of the same
+layouts. Both levels stay within the specification's 3% a rail.
+
 Not checked
 -----------
 

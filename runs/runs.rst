@@ -488,6 +488,68 @@ the paths, causes and fixes.
      - 0
      - 26,874, 33,510
      - Release 3.1 as a functional ECO
+   * - 43
+     - 6d6271e
+     - the flow's own layout of release 3.1's RTL at both levels, to judge a new layout against an ECO
+       (8 threads each, side by side)
+     - routed, Vt swap (flow's timing)
+     - +20.1, +20.0
+     - 0
+     - +6.1, +6.1
+     - --
+     - --
+     - 26,874, 33,510
+     - Release 4.0
+   * - 44
+     - 9e0dc7b
+     - first covariance command queue, one lane: layout and whole sign-off run in the working build
+     - sign-off (30 passed, ``record`` failed on refresh 74 against 82 cycles and the timed
+       endpoints), own checks (floorplan utilization 52.61% failed)
+     - +24.5
+     - 0
+     - +5.8
+     - --
+     - 0
+     - 26,874
+     - Release 4.0
+   * - 45
+     - 68a9d19
+     - trimmed queue (one residual's data at one lane): layout and whole sign-off run with
+       ``--record``
+     - sign-off PASS (30 checks), own checks PASS (floorplan 52.32%)
+     - +23.8
+     - 0
+     - +5.6
+     - --
+     - 0
+     - 26,874
+     - Release 4.0
+   * - 46
+     - 3e3cb14
+     - admission by residual data alone: both levels' layouts and whole sign-off runs with
+       ``--record`` (the record of commit cb3ab4c)
+     - sign-off PASS at both levels (30 checks each), own checks PASS (two lanes with the
+       utilization pending)
+     - +22.1, +22.9
+     - 0
+     - +5.7, +5.6
+     - --
+     - 0
+     - 26,874, 33,510
+     - Release 4.0
+   * - 47
+     - cb3ab4c
+     - release 4.0: plain ``make signoff`` in a clean checkout, empty build folders, both levels
+       (release run)
+     - synthesis, GDS, hand-off, sign-off (PASS at both levels, 31 checks each), own checks (PASS at
+       both, the derivative's utilization pending)
+     - +22.1, +22.9
+     - 0
+     - +5.7, +5.6
+     - --
+     - 0
+     - 26,874, 33,510
+     - Release 4.0
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -520,3 +582,6 @@ layout after the Vt swap otherwise), and run 32 gives the sign-off run's.
 (7) Run 38 gathers the ECO trials of the run record "Release 3.1 as a functional ECO", timed by the
 flow's own extraction at SS; their patches and layouts stood in a scratch folder and the working
 build, and the last of them is the layout that the release run rebuilds.
+
+(8) Runs 43 to 47 give sign-off's setup at SS and hold over every corner, but run 43, which gives
+the flow's own timing of the routed layout after the Vt swap at both levels.
