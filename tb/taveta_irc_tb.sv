@@ -128,6 +128,7 @@ module taveta_irc_tb;
   int     flight_group [0:FLIGHT_SLOTS-1];
   longint flight_sequence [0:FLIGHT_SLOTS-1];
   bit     flight_unloaded [0:FLIGHT_SLOTS-1];
+  bit     flight_held [0:FLIGHT_SLOTS-1];
   longint flight_ready_low [0:FLIGHT_SLOTS-1];
   int     flight_stretch [0:FLIGHT_SLOTS-1];
   int     flight_head = 0;
@@ -139,10 +140,11 @@ module taveta_irc_tb;
   // has passed since its handshake, either of which proves the refresh done. A configuration
   // beat that enters while a run end is marked is marked the same way, until a later vector has
   // left or the bound has passed. A vector waits on an ordering rule, and is covered by the
-  // refresh bound instead of the latency bound, when it enters while its own group is marked
-  // (rule 4), while a configuration beat is marked (rule 5), behind a run end of a group that
-  // was already marked (rule 2), or behind a vector that waits on a rule. Every other vector
-  // that sees m_axis_tready high until it leaves counts for latency_cycles.
+  // refresh bound instead of the latency bound, when it is held by a rule, that is, it enters
+  // while its own group is marked (rule 4), while a configuration beat is marked (rule 5) or
+  // behind a run end of a group that was already marked (rule 2), or when it enters while a
+  // vector held by a rule has not left. Every other vector that sees m_axis_tready high until
+  // it leaves counts for latency_cycles.
   bit     run_open = 0;
   int     run_group = 0;
   bit     refresh_open [0:GROUPS-1];
@@ -399,9 +401,9 @@ module taveta_irc_tb;
     flight_cycle[flight_tail % FLIGHT_SLOTS] = cycle;
     flight_group[flight_tail % FLIGHT_SLOTS] = group;
     flight_sequence[flight_tail % FLIGHT_SLOTS] = accepted;
-    flight_unloaded[flight_tail % FLIGHT_SLOTS] = !refresh_open[group] && !config_open && rule2_count == 0
-                                                  && held_in_flight == 0;
-    if (!flight_unloaded[flight_tail % FLIGHT_SLOTS]) begin
+    flight_held[flight_tail % FLIGHT_SLOTS] = refresh_open[group] || config_open || rule2_count > 0;
+    flight_unloaded[flight_tail % FLIGHT_SLOTS] = !flight_held[flight_tail % FLIGHT_SLOTS] && held_in_flight == 0;
+    if (flight_held[flight_tail % FLIGHT_SLOTS]) begin
       held_in_flight++;
     end
     flight_ready_low[flight_tail % FLIGHT_SLOTS] = ready_low_cycles;
@@ -474,7 +476,7 @@ module taveta_irc_tb;
         latency_max = latency;
       end
     end
-    if (!flight_unloaded[slot]) begin
+    if (flight_held[slot]) begin
       held_in_flight--;
     end
     if (refresh_open[group] && flight_sequence[slot] >= refresh_sequence[group]) begin
