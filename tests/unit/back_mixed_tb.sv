@@ -91,10 +91,10 @@ module back_mixed_tb #(
     return int'($urandom_range(0, SetGroups - 1));
   endfunction
 
-  // Run ends and configuration beats outstanding at the ports. A vector waits on an ordering
-  // rule, and is left out of the latency bound, when it enters while a run end of its own group
-  // or a configuration beat is outstanding, behind a run end of a group that already had one
-  // outstanding, or behind a vector that waits.
+  // Run ends and configuration beats outstanding at the ports. A vector is held by an ordering
+  // rule when it enters while a run end of its own group or a configuration beat is outstanding,
+  // or behind a run end of a group that already had one outstanding. It waits on a rule, and is
+  // left out of the latency bound, when it is held or enters while a held vector has not left.
   bit run_open = 1'b0;
   int run_group = 0;
   bit refresh_open [256];
@@ -154,6 +154,7 @@ module back_mixed_tb #(
   int vector_beat [MaxBeats];
   int vector_group [MaxBeats];
   bit vector_inside [MaxBeats];
+  bit vector_held [MaxBeats];
   int vector_cycle [MaxBeats];
   int inside_count = 0;
   int inside_worst = 0;
@@ -214,7 +215,7 @@ module back_mixed_tb #(
             outside_worst_vector = checked;
           end
         end
-        if (!vector_inside[checked]) begin
+        if (vector_held[checked]) begin
           held_in_flight--;
         end
         if (refresh_open[group] && index >= refresh_from[group]) begin
@@ -262,8 +263,9 @@ module back_mixed_tb #(
           vector_cycle[vectors_in] = cycle;
           vector_near[vectors_in] = taken - last_residual <= NearBeats;
           vector_behind[vectors_in] = taken - last_residual == 1;
-          vector_inside[vectors_in] = !refresh_open[group] && !config_open && rule2_count == 0 && held_in_flight == 0;
-          held_in_flight += int'(!vector_inside[vectors_in]);
+          vector_held[vectors_in] = refresh_open[group] || config_open || rule2_count > 0;
+          vector_inside[vectors_in] = !vector_held[vectors_in] && held_in_flight == 0;
+          held_in_flight += int'(vector_held[vectors_in]);
           inside_count += int'(vector_inside[vectors_in]);
           vectors_in++;
         end
