@@ -421,7 +421,7 @@ case, run or check that is not yet written or not yet run.
        configuration beats with and without input gaps, each checked
        against 24 cycles. It fails on the RTL before the fix (latency
        27 cycles at the fourth vector). Testbench runs ``workload``,
-       ``groupchange``, ``reset``, ``framing``, ``extremes`` and ``race``
+       ``groupchange``, ``reset``, ``config``, ``extremes`` and ``race``
        through ``latency_cycles``.
    * - DR19
      - Full-scale residuals with opposite samples on two antennas
@@ -475,8 +475,8 @@ case, run or check that is not yet written or not yet run.
        end, behind split runs and behind one-residual runs of up to eight
        groups take 18 cycles at one, two and three lanes, against 28 to
        93 cycles on release 3.1's RTL. Testbench figure
-       ``latency_cycles`` under the conditions of release 4.0 in every
-       run (run record "Release 4.0").
+       ``latency_cycles`` in the ten runs that give one ("Taveta-IRC
+       specification", section Measured figures).
    * - DR21
      - V1 is accepted at edge 1, V2 after an input gap at edge 6, and V3
        onward back to back. The lane loads V1 at 4 and V2 at 9, 5 cycles
@@ -979,9 +979,11 @@ case, run or check that is not yet written or not yet run.
        covariance command queue, so the decoder is never held by the
        accumulator.
      - Unit bench ``back_mixed_tb`` (``tests/unit/run_back.sh mixed``, one,
-       two and three lanes), which follows the conditions of release 4.0
-       at the ports (figures in the run record "Release 4.0"); on release
-       3.1's RTL it fails with 54 and 55 cycles inside the conditions.
+       two and three lanes), which follows the latency conditions of
+       "Taveta-IRC interface" at the ports (figures in the run record
+       "Latency conditions and output pauses"). On release 3.1's RTL it
+       fails at every lane count, with up to 55 cycles inside the
+       conditions in its random mix and 147 behind runs of unused groups.
    * - DR44
      - The section had no IR argument, while its power budget draws about
        50% more current than release 2.0 over 25% more area, and release

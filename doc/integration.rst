@@ -532,10 +532,11 @@ A vector or column that waits on no ordering rule and sees
 ``m_axis_tready`` high from its input handshake to its output handshake
 leaves at most 24 cycles after its input handshake, at any input load and
 also behind residuals, run ends and refreshes of other groups. A vector or
-column that waits on ordering rule 2, 4 or 5, or behind one that does, is
-covered by the refresh bound of the specification instead. "Taveta-IRC
-interface", section Latency and throughput, states both conditions and the
-run ends and configuration beats that count. The derivation in
+column that is held by ordering rule 2, 4 or 5, or that enters before a
+vector or column so held has left, is covered by the refresh bound of the
+specification instead. "Taveta-IRC interface", section Latency and
+throughput, states both conditions and the run ends and configuration beats
+that count. The derivation in
 "Taveta-IRC specification", section Latency, reaches the 24 cycles at one
 lane. The measured values are given under Figures.
 
@@ -978,8 +979,9 @@ A vector or column that waits on no ordering rule and sees
 by the derivation, and 23 when rule 1 holds it for a cycle because it ends
 a run ("Taveta-IRC specification", sections Latency and Latency at two
 lanes), against the limit of 24 ("Taveta-IRC interface", section Latency and
-throughput). In the sign-off run the largest latency over the bench's runs
-was 21 cycles, the workload run's 20 and the unloaded latency 18. The last
+throughput). In the sign-off run with the testbench of commit c4e198b the
+largest latency over the bench's runs was 22 cycles (run ``reset``), the
+workload run's 20 and the unloaded latency 18. The last
 group's factor was refreshed 74 cycles after the last residual.
 
 The output buffer holds 11 beats (the head register and 10 rows), where
@@ -1010,7 +1012,7 @@ Both columns are from release 4.0.
 item                      ``taveta_irc_2l``                         ``taveta_irc``
 ========================  ========================================  ========================================
 lanes, rate               2, 100.000 RE/us                          1, 50.000 RE/us
-latency bound, bench      23 cycles, 21 at most in the bench        24 cycles, 22 at most in the bench
+latency bound, bench      23 cycles, 22 at most in the bench        24 cycles, 22 at most in the bench
 command queue             data of two residuals                     data of one residual, input closed for
                                                                     a cycle after every handshake
 output buffer             11 beats, ready low for up to 4 cycles    5 beats
@@ -1080,7 +1082,7 @@ workload power, TT (estimate)          42.77 mW, 12.53 mW of it in the   41.94 m
                                        SRAMs                             SRAMs
 busiest window, TT (estimate)          46.75 mW, 2.35% IR drop           46.31 mW, 2.30% IR drop           busy window
 whitening rate                         100.000 RE/us at four layers      100.02 RE/us at four layers       sign-off
-latency                                21 cycles at most, 20 in the      22 cycles at most, 21 in the      sign-off
+latency                                22 cycles at most, 20 in the      22 cycles at most, 21 in the      sign-off
                                        workload run, 18 unloaded         workload run, 18 unloaded
 =====================================  ================================  ================================  ===========
 

@@ -1387,9 +1387,10 @@ The testbench prints the figures below. Sign-off compares the first three
 with the specification's limits, and the runs ``refresh`` and
 ``groupchange`` fail when ``residual_cycles``, ``groupchange_cycles`` or
 ``stretch_excess_cycles`` exceeds its limit. The measured values are from
-the whole sign-off run of release 4.0 at one lane (run record "Release
-4.0"); the second freeze's, on the RTL of commit 2c10d06 and under the
-latency conditions of release 3.1, are in parentheses where they differ.
+the whole sign-off run of release 4.0 at one lane with the testbench of
+commit c4e198b (run record "Latency conditions and output pauses"); the
+second freeze's, on the RTL of commit 2c10d06 and under the latency
+conditions of release 3.1, are in parentheses where they differ.
 
 =============================  ================================================  =========  ========  ===============
 figure                         definition                                        limit      measured  run
@@ -1417,13 +1418,14 @@ figure                         definition                                       
                                one vector every 4 / ``LANES`` cycles
 =============================  ================================================  =========  ========  ===============
 
-``latency_cycles`` is 22 in the runs ``workload``, ``groupchange`` and
-``reset``, 20 in ``dmrs3`` and ``faults`` and 18 in ``refresh``. In the
-runs ``config``, ``extremes``, ``framing``, ``race`` and ``stalls`` every
-vector waits on an ordering rule or sees ``m_axis_tready`` low, so they
-give no figure. ``residual_cycles`` is 12 cycles longer than on the RTL of
-release 3.1 (8 at two lanes, run record "Release 4.0"), under the
-estimate of 15,296 cycles of section Residual time. Which run ends cost the
+``latency_cycles`` is 22 in the runs ``workload``, ``groupchange``,
+``reset``, ``config``, ``extremes`` and ``race``, 20 in ``dmrs3`` and
+``faults`` and 18 in ``refresh``. In the run ``framing`` every vector waits
+on an ordering rule, and in the two ``stalls`` runs every vector waits on
+one or sees ``m_axis_tready`` low before it leaves, so these give no
+figure. ``residual_cycles`` is 12 cycles longer than on the RTL of release
+3.1 (8 at two lanes, run record "Release 4.0"), under the estimate of
+15,296 cycles of section Residual time. Which run ends cost the
 extra cycles was not traced.
 
 ``re_per_us`` is taken at four layers, one received vector and four

@@ -550,6 +550,18 @@ the paths, causes and fixes.
      - 0
      - 26,874, 33,510
      - Release 4.0
+   * - 48
+     - c4e198b
+     - release 4.0's layout judged with the testbench whose exempt chains start only at held
+       vectors: whole sign-off runs of both levels with ``--record`` (record unchanged)
+     - sign-off PASS at both levels (30 checks each)
+     - +22.1, +22.9
+     - 0
+     - +5.7, +5.6
+     - --
+     - 0
+     - 26,874, 33,510
+     - Latency conditions and output pauses
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -583,5 +595,5 @@ layout after the Vt swap otherwise), and run 32 gives the sign-off run's.
 flow's own extraction at SS; their patches and layouts stood in a scratch folder and the working
 build, and the last of them is the layout that the release run rebuilds.
 
-(8) Runs 43 to 47 give sign-off's setup at SS and hold over every corner, but run 43, which gives
+(8) Runs 43 to 48 give sign-off's setup at SS and hold over every corner, but run 43, which gives
 the flow's own timing of the routed layout after the Vt swap at both levels.

@@ -57,9 +57,10 @@ a3c6a53 builds 1.0 from commit d1bee23 and 1.1 on top, and that of
 need the repository's history. Each of those sign-offs compared the limits
 and bench that were locked at its time. The lock has since taken release
 1.2's bench and cases, which releases 2.0 and 3.0 use unchanged, the
-derivative's limits, and the bench of release 4.0, whose latency condition
-exempts only vectors that wait on an ordering rule; release 3.1's RTL fails
-its runs `workload` and `dmrs3` with 28 cycles. Both abstracts name the cell `taveta_irc`, so a chip
+derivative's limits, and the bench whose latency condition exempts only
+vectors held by ordering rule 2, 4 or 5 and vectors that enter before a
+held one has left; release 3.1's RTL fails its runs `workload` and `dmrs3`
+with 28 cycles at both levels. Both abstracts name the cell `taveta_irc`, so a chip
 takes one of them, with its views from `views/` or `views_2l/`
 ("Taveta-IRC integration notes").
 
@@ -76,7 +77,7 @@ figures are those of 3.1's release run at commit 2f5e20e.
 | clock, func mode | 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty; +20 ps kept | setup +22.1 ps at SS, a lane multiplier (`op_a_q` to `prod_q`) | +22.9 ps, the same path in lane 1 | +23.4 ps | +23.3 ps | sign-off slack and goals |
 | hold, every mode and corner | 8 ps uncertainty; +5 ps kept | +5.7 ps at FF | +5.6 ps | +5.4 ps | +5.5 ps | sign-off slack and goals |
 | whitening rate | 50 RE/us a lane, 100 at two lanes | 50.000 RE/us | 100.000 RE/us | 50.000 | 100.02 | bench, workload run |
-| latency | at most 24 cycles for a vector that waits on no ordering rule | 22 at most over the bench runs (workload, groupchange, reset); 18 behind residuals and run ends (`back_latency_tb`) | 20 at most; 18 | 28 under these conditions (workload, dmrs3), up to 93 behind one-residual runs | the same | bench; unit bench `back_latency_tb` |
+| latency | at most 24 cycles for a vector that waits on no ordering rule | 22 at most over the bench runs (workload, groupchange, reset, config, extremes, race); 18 behind residuals and run ends (`back_latency_tb`) | 22 at most (reset), 20 in workload; 18 | 28 under these conditions (workload, dmrs3), up to 93 behind one-residual runs | the same | bench; unit bench `back_latency_tb` |
 | refresh of 137 groups | within 4,096 cycles | 70 cycles | 74 | 82 | 82 | bench, refresh run |
 | hold buffers | at most 500, the SRAM-input delay cells aside | 107 (659) | 173 (666) | 124 (659) | 124 (666) | own layout report |
 | SLVT share | at most 10% of the routed cells | 7.7% (3,630 of 47,022) | 8.2% (5,582 of 68,224) | 8.6% | 9.5% | own layout report |
