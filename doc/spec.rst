@@ -2628,7 +2628,10 @@ high. Random pauses are not covered by the promise either.
 With ready low on 20% of cycles at random, the bench's 64 seeded patterns
 lose cycles against the lanes' rate on 48 of them, by up to 10 cycles in
 4,400 vectors (8,808 cycles, 0.4994 vectors a cycle, seed 59), at the RTL
-of release 4.0. The requirements set no rate under output pauses.
+of release 4.0. Other patterns lose more: of seeds 1 to 900, five lost 13
+cycles or more, seed 367 16 (8,814 cycles, 0.4991 vectors a cycle; run
+record "Latency conditions and output pauses"). The requirements set no
+rate under output pauses.
 
 Dispatch and merge order
 ------------------------

@@ -166,8 +166,10 @@ Open:
   and IR drop are estimates; at two lanes the output buffer keeps the rate
   under ready pauses of up to 4 cycles, but pauses longer than 4 cycles can
   cost dispatch slots, and random pauses on 20% of cycles lose up to 10
-  cycles in 4,400 vectors (0.4994 vectors a cycle) on 48 of 64 seeded
-  patterns (`back_pause_tb`); mutant survivors argued in the specification;
+  cycles in 4,400 vectors (0.4994 vectors a cycle) on 48 of the bench's 64
+  seeded patterns (`back_pause_tb`), while other patterns lose more (16
+  cycles seen, 0.4991 vectors a cycle); mutant survivors argued in the
+  specification;
   the rtl check leaves some compare points to random simulation, which the
   project's unit-by-unit proof covers.
 - Releases 2.0, 3.0 and 3.1 were not built again from their commits with
