@@ -70,7 +70,11 @@ antenna and levels checks not applicable. The own checks
 passed 5 of 5 at both levels, with the derivative's routed utilization
 listed as an open item (section Two-lane derivative). The read-back passed
 7 of 7 steps at both levels. The one-lane pin table is generated from the
-final DEF of that build. Figures of release 3.1 are from its release run,
+final DEF of that build. The same ``make signoff`` in a clean checkout of
+commit 33a8263, with the testbench of commit c4e198b, gave SIGNOFF PASS at
+both levels with 31 checks each and own checks 5 of 5 (78 min 1 s), with
+the same final DEFs and the same recorded figures; the latency figures by
+bench run are from it. Figures of release 3.1 are from its release run,
 ``make signoff`` in a clean checkout of commit 2f5e20e. The figures are
 collected in the section Figures.
 
@@ -979,9 +983,9 @@ A vector or column that waits on no ordering rule and sees
 by the derivation, and 23 when rule 1 holds it for a cycle because it ends
 a run ("Taveta-IRC specification", sections Latency and Latency at two
 lanes), against the limit of 24 ("Taveta-IRC interface", section Latency and
-throughput). In the sign-off run with the testbench of commit c4e198b the
-largest latency over the bench's runs was 22 cycles (run ``reset``), the
-workload run's 20 and the unloaded latency 18. The last
+throughput). In the sign-off run at commit 33a8263 the largest latency
+over the bench's runs was 22 cycles (run ``reset``), the workload run's 20
+and the unloaded latency 18. The last
 group's factor was refreshed 74 cycles after the last residual.
 
 The output buffer holds 11 beats (the head register and 10 rows), where

@@ -78,6 +78,28 @@ worktree of commit 2f5e20e with the testbench of c4e198b copied in)::
             fail run/test=workload,seed=1: BENCH FAIL workload: a vector took 28 cycles under the latency conditions, over the specification's 24
             fail run/test=dmrs3,seed=10: BENCH FAIL dmrs3: a vector took 28 cycles under the latency conditions, over the specification's 24
 
+Sign-off in a clean checkout
+----------------------------
+
+``make signoff THREADS=8`` in a clean checkout of commit 33a8263, with
+``build`` and ``build_2l`` linked to empty folders, both levels one after
+the other, 78 min 1 s in all (31 min 14 s and 46 min 47 s)::
+
+   SIGNOFF PASS taveta_irc: 31 passed; not applicable: frozen, antenna, levels
+   checks: 5 passed, 0 failed
+   SIGNOFF PASS taveta_irc_2l: 31 passed; not applicable: frozen, antenna, levels
+   PENDING layout utilization: 54.41% of the core (from 52.33% to 54.33%) (open item utilization-growth-taveta_irc_2l in signoff/pending)
+   PENDING placed utilization: 54.41% in the layout checked (at most 2.0 points over the start) (open item utilization-growth-taveta_irc_2l in signoff/pending)
+   checks: 5 passed, 0 failed
+
+Both final DEFs are byte for byte those of the release run of 4.0 and of
+the working build (sha256 7680cc3b... and 5c78d9c5...). ``record`` passed
+24 of 24 items and ``rebuilt`` 7 of 7 at both levels, and ``latency_cycles``
+by run equals the table above at both levels.
+
+A run of ``.ci/run`` with an empty HOME in a clean clone of commit ab05244,
+beside that sign-off, passed 14 steps in 11 min 11 s.
+
 Unit bench ``back_mixed_tb``
 ----------------------------
 

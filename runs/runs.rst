@@ -562,6 +562,19 @@ the paths, causes and fixes.
      - 0
      - 26,874, 33,510
      - Latency conditions and output pauses
+   * - 49
+     - 33a8263
+     - release 4.0 with the testbench of c4e198b: plain ``make signoff`` in a clean checkout,
+       empty build folders, both levels
+     - synthesis, GDS, hand-off, sign-off (PASS at both levels, 31 checks each), own checks (PASS at
+       both, the derivative's utilization pending)
+     - +22.1, +22.9
+     - 0
+     - +5.7, +5.6
+     - --
+     - 0
+     - 26,874, 33,510
+     - Latency conditions and output pauses
 
 (1) The synthesized netlist of the working tree at 22:39, between commits 744b8c4 and c733189.
 
@@ -595,5 +608,5 @@ layout after the Vt swap otherwise), and run 32 gives the sign-off run's.
 flow's own extraction at SS; their patches and layouts stood in a scratch folder and the working
 build, and the last of them is the layout that the release run rebuilds.
 
-(8) Runs 43 to 48 give sign-off's setup at SS and hold over every corner, but run 43, which gives
+(8) Runs 43 to 49 give sign-off's setup at SS and hold over every corner, but run 43, which gives
 the flow's own timing of the routed layout after the Vt swap at both levels.

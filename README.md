@@ -43,7 +43,7 @@ shows the one-lane block.
 | 2.0 | `taveta_irc` | 367a3a3 | `make signoff` in a clean checkout of 367a3a3 with an empty build folder: SIGNOFF PASS (31 checks, `rebuilt`, `record` and the goals judged), own checks pass, 30 min 5 s (run record "Release 2.0") | the function of 1.2 on a new base: factor reads elided, clock gates inferred, chains by clock leaf, hold repair to its margin only, Vt swap after routing, spares and `u_factor_fetch` placed by the base flow; pins and abstract of 1.2 |
 | 3.0 | `taveta_irc` and `taveta_irc_2l` | 6196c31 | `make signoff` in a clean checkout of 6196c31 with empty build folders, both levels one after the other: SIGNOFF PASS at both levels (31 checks each, among them `rebuilt`, `record` and the goals), own checks 5 of 5 at both, 70 min 28 s (run record "Release 3.0") | the two-lane derivative on its own outline beside release 2.0; the output buffer two rows deeper for each lane beyond the first; the one-lane layout and views those of 2.0 byte for byte |
 | 3.1 | `taveta_irc` and `taveta_irc_2l` | 2f5e20e | `make signoff` in a clean checkout of 2f5e20e with empty build folders, both levels one after the other: SIGNOFF PASS at both levels (32 checks each, among them `frozen`, `rebuilt`, `record` and the goals), own checks 5 of 5 at both with the routed utilization pending, 95 min 58 s (run record "Release 3.1 as a functional ECO") | 17-bit pivot floor, reset `FLOOR` 8, `SCALE` 7, `LOADING` 224; a functional ECO on 3.0's routed layout at each level, rebuilt from 6196c31; outline, pins, clock tree and LEF those of 3.0 |
-| 4.0 | `taveta_irc` and `taveta_irc_2l` | cb3ab4c | `make signoff` in a clean checkout of cb3ab4c with empty build folders, both levels one after the other: SIGNOFF PASS at both levels (31 checks each, among them `rebuilt`, `record` and the goals), own checks 5 of 5 at both with the derivative's routed utilization pending, 77 min 21 s (run record "Release 4.0") | covariance command queue, so that a vector waits on no residual or run end of another group; the latency bound applies to every vector that waits on no ordering rule; both levels placed and routed again from `rtl/` with the outline, pins and LEF of 3.0 |
+| 4.0 | `taveta_irc` and `taveta_irc_2l` | cb3ab4c | `make signoff` in a clean checkout of cb3ab4c with empty build folders, both levels one after the other: SIGNOFF PASS at both levels (31 checks each, among them `rebuilt`, `record` and the goals), own checks 5 of 5 at both with the derivative's routed utilization pending, 77 min 21 s (run record "Release 4.0"); again with the testbench of c4e198b, `make signoff` in a clean checkout of 33a8263 with empty build folders: SIGNOFF PASS at both levels (31 checks each), own checks 5 of 5 at both with the same item pending, the same final DEFs, 78 min 1 s (run record "Latency conditions and output pauses") | covariance command queue, so that a vector waits on no residual or run end of another group; the latency bound applies to every vector that waits on no ordering rule; both levels placed and routed again from `rtl/` with the outline, pins and LEF of 3.0 |
 
 Each release stays buildable from its own commit: `make signoff` in a
 checkout of that commit builds it and runs its sign-off, from 3.0 on at
@@ -67,8 +67,10 @@ takes one of them, with its views from `views/` or `views_2l/`
 ## Targets and results
 
 The 4.0 figures below are those of its release run, `make signoff` in a
-clean checkout of commit cb3ab4c with empty build folders; the 3.1
-figures are those of 3.1's release run at commit 2f5e20e.
+clean checkout of commit cb3ab4c with empty build folders, and the same
+sign-off in a clean checkout of commit 33a8263, with the testbench of
+commit c4e198b, gave every one of them again; the latency row is from the
+latter. The 3.1 figures are those of 3.1's release run at commit 2f5e20e.
 
 | target | specification | 4.0, one lane | 4.0, two lanes | 3.1, one lane | 3.1, two lanes | from |
 |---|---|---|---|---|---|---|
@@ -100,16 +102,21 @@ Power includes the 1.2 mW that sign-off adds to each SRAM, 10.8 mW in all.
 
 ## Status
 
-Release 4.0's release run, `make signoff` in a clean checkout of commit
-cb3ab4c with empty build folders, synthesized, placed and routed
-each level from `rtl/`, made the GDS and the hand-off, and ran the whole
-sign-off and the project's own checks, one level after the other,
-77 min 21 s in all:
+Release 4.0 is signed off with the project's testbench, that of commit
+c4e198b. `make signoff` in a clean checkout of commit 33a8263 with empty
+build folders synthesized, placed and routed each level from `rtl/`, made
+the GDS and the hand-off, and ran the whole sign-off and the project's own
+checks, one level after the other, 78 min 1 s in all:
 
 | level | sign-off | own checks | time |
 |---|---|---|---|
-| `taveta_irc` | SIGNOFF PASS, 31 checks passed, among them `rebuilt` (7 of 7 on `views/`), `record` and the goals (power 28.27 mW, setup +22.1 ps, hold +5.7 ps); frozen, antenna, levels not applicable | 5 of 5 | 33 min 0 s |
-| `taveta_irc_2l` | SIGNOFF PASS, 31 checks passed, among them `rebuilt` (7 of 7 on `views_2l/`), `record` and the goals (power 42.77 mW, setup +22.9 ps, hold +5.6 ps); frozen, antenna, levels not applicable | 5 of 5, the routed utilization pending | 44 min 20 s |
+| `taveta_irc` | SIGNOFF PASS, 31 checks passed, among them `bench` (12 runs), `rebuilt` (7 of 7 on `views/`), `record` and the goals (power 28.27 mW, setup +22.1 ps, hold +5.7 ps); frozen, antenna, levels not applicable | 5 of 5 | 31 min 14 s |
+| `taveta_irc_2l` | SIGNOFF PASS, 31 checks passed, among them `bench` (12 runs), `rebuilt` (7 of 7 on `views_2l/`), `record` and the goals (power 42.77 mW, setup +22.9 ps, hold +5.6 ps); frozen, antenna, levels not applicable | 5 of 5, the routed utilization pending | 46 min 47 s |
+
+Its final DEFs are byte for byte those of the release run at commit
+cb3ab4c (77 min 21 s, 33 min 0 s and 44 min 20 s), which ran the
+testbench that commit c4e198b replaced, and every recorded figure is the
+same.
 
 The own checks are the four-state reset, the scan shift through all 16
 chains, the layout report (floorplan and routed utilization, hold buffers,
@@ -183,26 +190,26 @@ clone, and calls `make test THREADS=4`, which runs its chains side by side
 block; the derivative's bench; and each level's placement followed by its
 checks and proofs. The hand-off and the whole sign-off runs are left to
 `make signoff`. Step times from a run of `.ci/run` with an empty HOME in a
-clean clone of commit cb3ab4c, 14 passed in 13 min 40 s, beside the release
-run of 4.0 on the same machine (an earlier run at commit f4faed3, with the
-same code, took 15 min 49 s):
+clean clone of commit ab05244, 14 passed in 11 min 11 s, beside a whole
+sign-off run on the same machine (a run at commit cb3ab4c took 13 min 40
+s):
 
 | step | what it runs | time |
 |---|---|---|
-| model | the reference model's unit tests | 24 s |
-| units | unit benches of the front end (reset values, the wider floor and the command queue at one and two lanes among them), back end (at one, two and three lanes: latency behind residuals, the mixed bench under the latency conditions, the rate with other beats among vectors; the pause bench at two) and factorization | 503 s |
-| bench | the bench, coverage and mutants through the sign-off command | 285 s |
-| place | synthesis and the flow's own placement of `rtl/` | 72 s |
-| check-design | constraints, macros and supplies of the placed design | 16 s |
-| equiv | placed netlist against the synthesized one, that against the RTL unit by unit, and against release 1.2's and release 3.0's RTL unit by unit | 687 s |
-| early | the sign-off command's early run on the placed design | 325 s |
-| targets | floorplan, scan, fetch and spare targets of the placed design | 7 s |
-| bench-2l | the derivative's top compared with `rtl/taveta_irc.sv` at two lanes, then its bench, coverage and mutants | 341 s |
-| place-2l | the derivative's synthesis and the flow's own placement | 168 s |
-| check-design-2l | the same checks on the derivative's placed design | 39 s |
-| equiv-2l | the derivative's placed netlist against its synthesized one, that against its RTL unit by unit, and against release 3.0's | 543 s |
-| early-2l | the sign-off command's early run on the derivative's placed design | 385 s |
-| targets-2l | the derivative's floorplan, scan, fetch and spare targets | 23 s |
+| model | the reference model's unit tests | 22 s |
+| units | unit benches of the front end (reset values, the wider floor and the command queue at one and two lanes among them), back end (at one, two and three lanes: latency behind residuals, the mixed bench under the latency conditions, the rate with other beats among vectors; the pause bench at two) and factorization | 447 s |
+| bench | the bench, coverage and mutants through the sign-off command | 193 s |
+| place | synthesis and the flow's own placement of `rtl/` | 71 s |
+| check-design | constraints, macros and supplies of the placed design | 17 s |
+| equiv | placed netlist against the synthesized one, that against the RTL unit by unit, and against release 1.2's and release 3.0's RTL unit by unit | 550 s |
+| early | the sign-off command's early run on the placed design | 292 s |
+| targets | floorplan, scan, fetch and spare targets of the placed design | 6 s |
+| bench-2l | the derivative's top compared with `rtl/taveta_irc.sv` at two lanes, then its bench, coverage and mutants | 308 s |
+| place-2l | the derivative's synthesis and the flow's own placement | 172 s |
+| check-design-2l | the same checks on the derivative's placed design | 34 s |
+| equiv-2l | the derivative's placed netlist against its synthesized one, that against its RTL unit by unit, and against release 3.0's | 457 s |
+| early-2l | the sign-off command's early run on the derivative's placed design | 305 s |
+| targets-2l | the derivative's floorplan, scan, fetch and spare targets | 8 s |
 
 ## Using the repository
 
@@ -220,7 +227,7 @@ sign-off configuration (`signoff/taveta_irc.toml`,
 | `make gds` | the released layout and its GDS, the flow's own route of `rtl/` in the level's `layout` folder |
 | `make equiv`, `make equiv-release`, `make equiv-rtl-3.0` | the placed netlist against the synthesized one and that against the RTL unit by unit; the synthesized netlist against release 1.2's and release 3.0's RTL unit by unit |
 | `make checks-final` | the project's own checks on the final layout |
-| `make signoff` | each level to GDS and its hand-off, its whole sign-off run and the project's checks, one level after the other (outside CI; 77 min 21 s on 15 cores from empty build folders in the release run of 4.0; run one at a time) |
+| `make signoff` | each level to GDS and its hand-off, its whole sign-off run and the project's checks, one level after the other (outside CI; 78 min 1 s on 15 cores from empty build folders at commit 33a8263; run one at a time) |
 | `make handoff`, `make handoff-check` | the level's hand-off folder and its read-back |
 | `make commit-views` | the level's text views copied into `views/` or `views_2l/` after a release run |
 | `make power-table`, `make ready-report` | workload power by unit and class, leakage by Vt and cells by purpose, from the whole sign-off run; setup paths from `m_axis_tready` by unit |
