@@ -467,10 +467,10 @@ of its own group is outstanding (rule 4), while a configuration beat is
 outstanding (rule 5), behind a run end of a group that already had one
 outstanding (rule 2), and when it enters before a vector or column held in
 one of these three ways has left. Such a vector or column is covered by the
-refresh bound of "Taveta-IRC specification" instead. Every other vector or column that sees
-``m_axis_tready`` high at every rising edge from its input handshake to its
-output handshake leaves at most 24 cycles after its input handshake, at any
-input load. This includes a vector behind residuals, behind a run end that
+refresh bound of "Taveta-IRC specification" instead. Every other vector or
+column that sees ``m_axis_tready`` high at every rising edge from its input
+handshake to its output handshake leaves at most 24 cycles after its input
+handshake, at any input load. This includes a vector behind residuals, behind a run end that
 ``cov_accum`` has not yet taken and behind four refreshes that wait for
 ``factorize``, because residuals and run ends wait in the covariance command
 queue and not in the stream. The input closes instead while residuals wait
